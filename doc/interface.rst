@@ -1,0 +1,302 @@
+Espanola-DCC interface
+======================
+
+Espanola-DCC receives one event per trigger accept from each of eight 4-bit links, removes the
+channels below threshold, packs the kept channels into one sub-packet per link and sends the buffered
+events on a 16-bit output with a forwarded clock. This document gives everything that is seen at the
+ports and registers. The unit structure, the floorplan and the clocking are in the specification
+(``spec.rst``).
+
+Ports
+-----
+
+Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and
+``spi_miso`` uses ``sg13g2_IOPadTriOut16mA``.
+
+==================  =====  ==========  =============================================================
+port                dir    clock       function
+==================  =====  ==========  =============================================================
+``clk_core``        in     --          core clock, 100.2 MHz (test clock in test mode, up to 100 MHz)
+``rst_n``           in     async       chip reset, active low
+``lnk_clk``         in     --          forwarded link clock, 80.16 MHz, asynchronous to the core
+``lnk_d[31:0]``     in     lnk_clk     link i on bits 4i+3 (first bit of a word) to 4i
+``lnk_frame``       in     lnk_clk     trigger accept strobe, shared by all links
+``out_clk``         out    --          forwarded output clock, clk_core divided by 2 (50.1 MHz)
+``out_d[15:0]``     out    out_clk     output data
+``out_frame``       out    out_clk     high for every word of an event
+``out_busy``        out    out_clk     high while truncation is on
+``spi_sclk``        in     --          SPI clock, up to 10 MHz, asynchronous to the core
+``spi_cs_n``        in     spi_sclk    SPI chip select, active low
+``spi_mosi``        in     spi_sclk    SPI data in
+``spi_miso``        out    spi_sclk    SPI data out, high impedance while ``spi_cs_n`` is high
+``test_mode``       in     static      test mode; may change only while ``rst_n`` is low
+``scan_en``         in     clk_core    scan shift enable (test mode only)
+==================  =====  ==========  =============================================================
+
+Port timing is given against the port's clock: link inputs have 5.6 ns of input delay against the
+rising edge of ``lnk_clk``, the output port 8.0 ns of output delay against the rising edge of
+``out_clk``, and SPI 50 ns against ``spi_sclk``. The board loads each output with 5 pF.
+
+Link input
+----------
+
+Each link carries a stream of 32-bit words, eight nibbles a word, the most significant nibble first.
+Between packets a readout chip sends the idle word ``0x1ACFFC1D``. A packet has 40 words:
+
+=======  ============================================================================
+word     content
+=======  ============================================================================
+0        header: [31:24] marker ``0xA5``, [23:12] event number, [11:0] bunch crossing
+1, 2     common-mode words: [29:20] common-mode ADC value, other bits ignored
+3 to 39  channel words of channels 0 to 36
+=======  ============================================================================
+
+A channel word holds two flags and three 10-bit fields:
+
+===========  ==================================================================
+bits         field
+===========  ==================================================================
+[31]         TOT flag: field B holds time over threshold instead of ADC(-1)
+[30]         TOA flag: field C holds a valid time of arrival
+[29:20]      field A: ADC
+[19:10]      field B: previous-crossing ADC, ADC(-1), or time over threshold
+[9:0]        field C: time of arrival
+===========  ==================================================================
+
+Word alignment
+~~~~~~~~~~~~~~
+
+A receiver shifts in one nibble per ``lnk_clk`` cycle and looks for the idle word at every nibble
+position. It is aligned once it has seen four idle words in a row at the same position. While aligned
+it looks at each whole word between packets: an idle word is accepted, a word with ``0xA5`` in
+[31:24] starts a packet, and any other word counts as a miss. Four misses in a row lose alignment,
+and the search starts anew. Inside a packet the words are stored without inspection, except that the
+idle word ends the packet early. The readout chips never send the idle word inside a packet.
+
+Trigger accepts and slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``lnk_clk`` cycle in which ``lnk_frame`` is high is one trigger. A trigger number (12 bits)
+counts every trigger seen while the link side is armed, from 0 after each reset. The readout chips
+number their packets the same way. A trigger is accepted when every link has a free slot for it
+(each link has six slots). Otherwise it is refused and counted in ``TRIG_REFUSED``, and no link
+opens a slot for it.
+
+For each accepted trigger, each link receiver fills exactly one slot, in trigger order. The oldest
+open slot of a link is closed as follows:
+
+==============  ================================================================================
+status (code)   when
+==============  ================================================================================
+complete (0)    a packet whose event number equals the slot's trigger number ended after 40 words
+short (1)       such a packet ended early at an idle word
+late (2)        no packet started within ``LINK_TIMEOUT`` link cycles after the trigger
+missing (3)     a packet with a newer event number arrived first (that packet is then matched
+                against the next open slot)
+unaligned (4)   the link was not aligned when the slot became the oldest, or lost alignment
+disabled (5)    the link is disabled in ``CTRL.LINK_EN``
+==============  ================================================================================
+
+Event numbers are compared modulo 4096: the difference from the slot's trigger number is newer when
+it lies in 1 to 2047 and older when it lies in 2048 to 4095. A packet whose event number is older
+than the oldest open slot's trigger, or that arrives while no slot is open, is discarded and counted
+in the link's ``LINK_ERRORS``. A link therefore never puts the data of one trigger in the slot of
+another, whatever it delivers.
+
+Output
+------
+
+``out_d``, ``out_frame`` and ``out_busy`` change only on the ``clk_core`` edge at which ``out_clk``
+rises. The board samples them on the next rising edge of ``out_clk``. Each 64-bit word is sent as
+four 16-bit words, bits [63:48] first. Between events ``out_frame`` is low and ``out_d`` carries the
+idle word ``0xBCBC``. An event is a header word, its body and a trailer word, with ``out_frame``
+high for all of them:
+
+=========  ====================================================================================
+word       content
+=========  ====================================================================================
+header     [63:56] ``0xEB``, [55:44] event number, [43:32] body length L in 64-bit words,
+           [31:28] flags, [27:0] zero
+body       L words: the sub-packets of links 0 to 7, in order
+trailer    [63:56] ``0xED``, [55:44] event number, [43:32] L, [31:0] zero
+=========  ====================================================================================
+
+The header flags are: [28] truncated, [29] aborted by a reset, [30] some link not complete, [31]
+zero. An aborted event has no body (L is 0). Events leave in the order in which they were accepted.
+At the full output rate an event takes ``8 * (L + 2)`` core cycles and the output carries up to
+62.6 words per event at 200 kHz.
+
+Sub-packet
+~~~~~~~~~~
+
+=========  ====================================================================================
+word       content
+=========  ====================================================================================
+SP0        [63:32] the link's packet header word (zero unless the status is complete or short),
+           [31:0] CRC-32
+SP1        [63:61] link number, [60:58] status, [57:53] data words D, [52:37] zero,
+           [36:0] channel map (bit c set when channel c is kept)
+SP2 ...    D data words: the kept channels, packed
+=========  ====================================================================================
+
+Each kept channel contributes, in channel order, its flags and ADC (12 bits), then field B (10 bits)
+if the TOT flag is set, then field C (10 bits) if the TOA flag is set, so a packed channel has 12, 22
+or 32 bits. The bits fill the data words from bit 63 down, and the last word is padded with zeros, so
+D is the packed bit count divided by 64, rounded up, at most 19. The CRC-32 (polynomial
+``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection, no final inversion) is computed over
+the data words in order and then SP1, each word from bit 63 down. A sub-packet has ``D + 2`` words,
+so a whole event has 16 to 168 words.
+
+Zero suppression
+~~~~~~~~~~~~~~~~
+
+Each of the 296 channels (link l, channel c) has a 32-bit coefficient at address ``37 * l + c``:
+[31:24] FRAC, [23:16] MULT, [15:12] zero, [11:0] OFFSET, all unsigned. A channel is kept when
+
+* its slot is complete, or short and the channel's word arrived, and
+* its TOT flag is set, or ``256 * ADC - FRAC * ADC(-1) > 256 * OFFSET + 4 * MULT * CM``,
+
+where CM is the common mode of the link's group. FRAC is thus a fraction in 1/256 and MULT a
+multiple in 1/64. A channel with the TOT flag has no ADC(-1), so it is always kept.
+
+Common mode
+~~~~~~~~~~~
+
+``CTRL.CM_GROUP4`` selects groups of four links (0 to 3 and 4 to 7) or of two (0 and 1, 2 and 3, and
+so on). The common mode of a group is the mean, rounded down, of the common-mode values (two a link)
+of the group's links whose slot is complete or short with at least three words. Links in any other
+state, disabled links included, do not count, so the divisor is 2, 4, 6 or 8. A group with no such
+link has a common mode of 0, and none of its channels is kept.
+
+Event buffer and truncation
+---------------------------
+
+The event buffer holds 4096 words of 64 bits. Occupancy is the count of words allocated and not yet
+sent. Words are allocated as the packer writes them, the reserved SP0 and SP1 words at the start of
+each sub-packet. Each event is checked when the packer takes it:
+
+#. It is dropped and counted in ``DROPPED`` if no descriptor is free or fewer than 16 words are free.
+#. It is truncated and counted in ``TRUNCATED`` if truncation is on or fewer than 168 words are free.
+   A truncated event keeps SP0 and SP1 of each link (D is 0 and the map still shows the kept
+   channels), and its header flag is set.
+#. Otherwise it is stored whole.
+
+No setting of the thresholds can therefore overwrite unsent data. Truncation is set when an
+allocation carries the occupancy above ``TRUNC_ON``, or while fewer than ``DESC_MIN`` descriptors
+are free. It ends when the occupancy is below ``TRUNC_OFF`` and at least ``DESC_MIN`` descriptors
+are free. An event checked 4 core cycles or more after the allocation that set truncation is
+truncated. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
+of channel data per event beside the 17 words of headers and maps, so ``TRUNC_ON`` should leave
+room for bursts above that.
+
+SPI
+---
+
+SPI is mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``, ``spi_miso`` changes after
+the rising edge and is sampled by the master on the next rising edge. Bits are sent most significant
+first. A frame starts when ``spi_cs_n`` falls:
+
+=========  =======================================================================================
+bits       content
+=========  =======================================================================================
+0          1 for a read, 0 for a write
+1 to 7     register address
+8 to 39    write: the 32-bit data. The write takes effect after bit 39.
+8 to 15    read: turnaround, ``spi_miso`` low
+16 to 47   read: the 32-bit data on ``spi_miso``, driven after rising edges 15 to 46
+=========  =======================================================================================
+
+``spi_miso`` is driven from the first rising edge of a frame until ``spi_cs_n`` rises. A write frame
+that ends before bit 39 writes nothing, and bits after bit 39 (or 47) are ignored, so raising
+``spi_cs_n`` never makes a second write. Reads have no side effects. Writes to read-only registers
+and unused addresses are ignored, and unused addresses read 0.
+
+Registers
+---------
+
+=======  ================  ====  ============  =============================================================
+address  name              type  reset         bits
+=======  ================  ====  ============  =============================================================
+0x00     ``ID``            RO    0xDCC00001
+0x01     ``CTRL``          RW    0x000001FF    [7:0] LINK_EN, [8] CM_GROUP4, [16] LINK_RST, [17] CORE_RST
+0x02     ``STATUS``        RO                  [0] RESET_BUSY, [1] ARMED, [2] TRUNCATING, [3] COEF_BUSY,
+                                               [15:8] ALIGNED (link i on bit 8+i)
+0x03     ``LINK_TIMEOUT``  RW    2048          [15:0] link cycles from a trigger to the start of its packet
+0x04     ``TRUNC_ON``      RW    3072          [12:0] occupancy threshold that sets truncation
+0x05     ``TRUNC_OFF``     RW    2048          [12:0] occupancy threshold below which truncation ends
+0x06     ``DESC_MIN``      RW    4             [5:0] free descriptors below which truncation is held on
+0x07     ``COEF_ADDR``     RW    0             [8:0] coefficient address
+0x08     ``COEF_DATA``     RW                  write: stores the word at COEF_ADDR, then COEF_ADDR
+                                               increments; read: the word fetched by COEF_CMD
+0x09     ``COEF_CMD``      WO                  [0] fetch the word at COEF_ADDR into COEF_DATA
+0x0A     ``EVENTS``        RO    0             events stored, whole or truncated
+0x0B     ``DROPPED``       RO    0             events dropped
+0x0C     ``TRUNCATED``     RO    0             events truncated
+0x0D     ``TRIG_REFUSED``  RO    0             triggers refused for want of a slot
+0x0E     ``OCCUPANCY``     RO                  [12:0] occupancy, [21:16] free descriptors
+0x0F     ``CYCLES_MAX``    RO    0             [9:0] longest event seen, in core cycles from its first
+                                               staging read to its last event-buffer write, both counted
+0x10+i   ``LINK_ERRORS``   RO    0             link i: [7:0] discarded packets, [15:8] alignment losses,
+                                               [23:16] slots closed late, missing or unaligned
+=======  ================  ====  ============  =============================================================
+
+Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest value. They are
+cleared by ``rst_n`` alone. ``LINK_RST`` and ``CORE_RST`` read 0: writing 1 starts a reset of that
+part, and ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
+``LINK_EN`` and ``LINK_TIMEOUT`` are used in the link clock domain and take effect within 8 link
+cycles. ``CM_GROUP4`` and the truncation thresholds are read at each event start.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+The coefficient memory is not reset, so the board loads all 296 words after power-up. The pipeline
+has priority on the memory: an SPI write or fetch waits for a cycle that the pipeline does not use,
+and completes within 310 core cycles. ``STATUS.COEF_BUSY`` is high while one is pending. An SPI frame
+takes at least 4 us, so a write completes before the next one can arrive. A fetch written while a
+write is pending is carried out after it. A coefficient written while an event is in the pipeline
+applies to that event if its channel has not yet been read, so the order is free: load the
+coefficients while no triggers arrive.
+
+Resets
+------
+
+===============  ==============  ==================================================================
+reset            minimum length  what it resets
+===============  ==============  ==================================================================
+``rst_n`` low    1 us            everything; registers return to their reset values
+``LINK_RST``     (internal)      link receivers, trigger counter, staging slots at both ends, the
+                                 event sequencer. The event in progress is closed as aborted. The
+                                 event buffer and the output keep sending the stored events.
+``CORE_RST``     (internal)      as ``LINK_RST``, and also common mode, zero suppression, packer,
+                                 event buffer and framer. Stored events are discarded, and an
+                                 output event in progress ends at once (``out_frame`` falls).
+``spi_cs_n`` hi  none            the SPI frame logic only
+===============  ==============  ==================================================================
+
+``rst_n`` is asserted asynchronously and released through two-stage synchronizers in the core and
+link domains. Its 1 us covers the synchronizers of every clock and the reset sequence below with
+margin. The register resets run a fixed sequence: the core holds the sequencer and the staging read
+side, the link domain is reset, and once every slot count and synchronizer reads zero and at least
+16 link cycles have passed, the link domain is released and then the core read side. Configuration
+registers and counters are kept.
+
+No port accepts a transfer while the logic behind it is in reset. ``lnk_frame`` is ignored, and the
+trigger number does not count, until the link side is armed (``STATUS.ARMED``). The link side arms
+at most 64 link cycles after ``rst_n`` rises or ``STATUS.RESET_BUSY`` falls, so a trigger in the first
+cycle after a reset is ignored. Event numbers restart at 0 after each reset. SPI frames are ignored
+while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. The output sends the idle
+word while the framer is in reset.
+
+In test mode every reset comes from ``rst_n`` alone: ``LINK_RST``, ``CORE_RST`` and the ``spi_cs_n``
+frame reset have no effect, so nothing shifted into a chain can reset a flop.
+
+Test mode
+---------
+
+In test mode the link and SPI clock roots take the clock on ``clk_core``. ``scan_en`` high selects
+shift. There are 16 scan chains: chain c enters on ``lnk_d[2c]`` and leaves on ``out_d[c]``. Chains
+4g to 4g+3 form scan group g. In shift the tester drives a Gray-coded phase on ``lnk_d[3]`` and
+``lnk_d[1]`` (00, 01, 11, 10 for groups 0 to 3), and the flops of group g shift only in the test-clock
+cycle whose phase is g, so each group shifts at a quarter of the test clock and the groups' edges
+are a quarter of the shift period apart. The chain order, the groups and the stagger are listed in
+the scan description delivered with the layout.
