@@ -1,0 +1,135 @@
+Unit interfaces
+===============
+
+The core (``dcc_core``) is built from the units below, connected as in ``rtl/dcc_core.sv``. All
+signals are active high unless their name ends in ``_n``. Every unit has an asynchronous reset
+``rst_n`` from its domain's reset synchronizer. Core units also have a synchronous ``clear`` (or
+``hold`` and ``read_clear``) from the register-bit reset sequence, which acts like a reset but keeps
+configuration. A cycle number t refers to the core clock unless stated otherwise.
+
+Link side
+---------
+
+``trig_ctl``, ``link_rx`` (eight) and the write side of ``stage_ctl`` (four) run on the link clock
+and are reset by ``link_rst_n``.
+
+``trig_ctl`` registers ``lnk_frame`` at the pad, synchronizes ``core_ready`` (``armed`` is the
+synchronized value) and, in each cycle in which the registered strobe is high and ``armed`` is set,
+pulses ``accept`` if every bit of ``can_accept`` is set, or toggles ``refused_toggle`` if not. In
+both cases the trigger number counts. ``trigger_number`` is valid with ``accept``. ``link_time`` is a
+free-running count of link cycles. ``can_accept`` of a link must already allow for an ``accept`` of
+the previous cycle.
+
+``link_rx`` registers its nibble at the pad, aligns, matches packets against its open slots and
+writes the slots. A slot write is held on ``wr_req``, ``wr_addr`` (word within the link's half of
+the staging macro: ``41 * slot + word``), ``wr_data`` and ``wr_last`` until ``wr_ack``. The packet
+words go to words 1 to 40 of the slot and the status word to word 0, last, with ``wr_last`` set.
+The status word is [31:29] status, [28:23] words received (0 to 40), [11:0] trigger number.
+``occupied`` is the number of slots written and not yet freed by the core, from ``stage_ctl``.
+``aligned`` is a level. ``discard_toggle`` and ``align_loss_toggle`` toggle once for each discarded
+packet and each loss of alignment.
+
+``stage_ctl`` grants port A of its macro to its even link on even link cycles and to its odd link on
+odd link cycles, and counts written slots (``wr_last`` writes) and freed slots for each link. Each
+count crosses to the other clock in Gray code through two ``sync_bit`` stages a bit. In the core
+domain ``slot_ready`` is set while the synchronized written count of a link is ahead of its freed
+count, ``slot_free`` advances the freed count, and ``fill_zero`` is set while both links'
+synchronized written counts and the core's freed counts are zero. ``read_clear`` clears the core
+side. A read issued on ``rd_en`` and ``rd_addr`` in cycle t is presented on ``rd_data`` from the
+register at the macro output in cycle t + 2.
+
+Event sequencer
+---------------
+
+``event_seq`` starts an event when every bit of ``slot_ready`` is set, on the oldest slot of each
+link, which is the same slot index on every link. It issues one address a cycle on ``rd_addr`` for
+all four staging macros (``rd_en`` selects which of them read):
+
+=========  ======  ===========================================================================
+cycles     reads   what
+=========  ======  ===========================================================================
+0, 1       4, 4    status words (word 0) of the even links, then of the odd links
+2, 3       4, 4    first common-mode words (word 2)
+4, 5       4, 4    second common-mode words (word 3)
+6, 7       4, 4    link header words (word 1)
+8 to 303   1       the 37 channel words (words 4 to 40) of link 0, then link 1, to link 7
+=========  ======  ===========================================================================
+
+It pulses ``slot_free`` for every link after the last read of the event and can start the next
+event in the following cycle. ``ev_time`` is a free-running core-cycle count taken in cycle 0.
+``cm_values`` (field A of the two common-mode words of each link), ``cm_usable`` (slot complete, or
+short with at least three words) and a ``cm_load`` pulse follow once the last common-mode word is
+registered and at least two cycles before the first ``ch_valid``. ``ev_start`` pulses with
+``ev_number`` (the trigger number of the slots), ``ev_time``, ``ev_link_status`` and
+``ev_link_header`` (zero for a link that is not complete or short) at least one cycle before the
+first ``ch_valid``, and ``bad_slot`` marks the links whose slot was late, missing or unaligned.
+
+The channel stream leaves the link-mux register one channel a cycle: ``ch_valid`` for 296
+consecutive cycles, with ``ch_link``, ``ch_channel``, ``ch_word`` and ``ch_usable`` (the slot is
+complete, or short and the word arrived). ``coef_rd_en`` and ``coef_rd_addr`` (``37 * link +
+channel``) are issued two cycles ahead of the matching ``ch_valid``, so that the coefficient register
+at the macro output holds that channel's word in the ``ch_valid`` cycle.
+
+``hold`` stops the sequencer. If an event is being issued, ``ev_abort`` pulses once, no further
+``ch_valid`` of it follows, and its slots are not freed. ``read_clear`` then clears the sequencer.
+
+Common mode and zero suppression
+--------------------------------
+
+``cm_avg`` computes, for each link, the mean of its group (doc/interface.rst) from ``cm_values`` and
+``cm_usable`` on ``cm_load``. ``cm_mean`` is valid from the third cycle after ``cm_load`` until two
+cycles after the next ``cm_load``.
+
+``zs_pipe`` owns the coefficient macro port. The pipeline read (``coef_rd_en``) has priority. A
+request from the registers (``coef_req`` pulse with ``coef_write``, ``coef_addr`` and
+``coef_wdata``) is carried out in a cycle without a pipeline read, and ``coef_done`` pulses when it
+has ended, with ``coef_rdata`` valid for a fetch. It applies the keep rule with the channel's
+coefficient and the link's ``cm_mean`` and emits one result per channel, in the order received and
+with a fixed latency: ``zs_valid``, ``zs_link``, ``zs_channel``, ``zs_keep`` (never set for a channel
+that is not usable), ``zs_bits`` (the packed channel, first bit at 31) and ``zs_length`` (12, 22 or
+32).
+
+Packer, event buffer and framer
+-------------------------------
+
+``packer`` takes the event on ``ev_start`` and asks ``evbuf`` for admission with an ``adm_req``
+pulse in the cycle before it would allocate the event's first words. ``adm_result`` (0 whole, 1
+truncated, 2 dropped) and ``adm_base`` (the event's first word address) answer in the same cycle.
+``alloc_count`` gives the words allocated in each cycle (0, 1 or 2). Writes (``wr_en``, ``wr_addr``
+of 12 bits, ``wr_data``) always win their bank. At the end of the event ``done`` pulses with
+``done_length``, ``done_flags`` ([0] truncated, [1] aborted, [2] some link not complete) and
+``done_number``, in the cycle of the event's last write. An aborted event is done with length 0, and
+``evbuf`` returns its allocated words. A dropped event writes nothing and is not done.
+``cycles_max`` holds the longest event seen, counted from ``ev_time`` to the cycle of its last
+write, both included.
+
+``evbuf`` keeps the occupancy, the truncation state, the admission rule and the descriptor FIFO of
+``DESC_ENTRIES`` entries, and pulses ``ev_stored``, ``ev_dropped`` and ``ev_truncated`` for the
+counters. The framer pops a descriptor with ``desc_pop`` while ``desc_valid``, reads words with
+``rd_req`` and ``rd_addr`` (one request held until ``rd_valid``) and receives ``rd_data`` from the
+bank-mux register. A word is counted as sent when it is read.
+
+``framer`` loads ``out_d``, ``out_frame`` and ``out_busy`` only in cycles in which ``out_phase`` is
+low, so that they change on the edge at which ``out_clk`` rises.
+
+Control
+-------
+
+``spi_slave`` runs on the SPI clock, with the frame logic on ``frame_rst_n`` and the request toggle
+and held words on ``rst_n``. At the end of a write frame (bit 39) and after the address of a read
+frame (bit 7) it holds ``req_read``, ``req_addr`` and ``req_wdata`` and toggles ``req_toggle``. It
+loads the read data from ``rdata`` at bit 15 of a read frame, after ``ack_toggle`` has been seen
+through a synchronizer.
+
+``regfile`` synchronizes ``req_toggle``, performs the access, captures ``rdata`` and toggles
+``ack_toggle``. It holds the configuration registers and the counters, synchronizes the link-domain
+toggles and levels, and pulses ``req_link_reset`` or ``req_core_reset`` on a write of the CTRL
+bits.
+
+``reset_seq`` runs the register-bit reset sequence. On a request it sets ``seq_hold`` (and
+``dp_clear`` for a core reset) and clears ``core_ready``, then sets ``link_hold`` and
+``read_clear``, waits until the link domain is in reset (``link_rst_n`` seen low through a
+synchronizer), every ``fill_zero`` is set and 32 cycles have passed, then releases ``link_hold``,
+waits until the link domain is out of reset, releases ``read_clear``, ``seq_hold`` and ``dp_clear``
+and sets ``core_ready``. ``reset_busy`` is high from the request to the end. Requests are ignored
+while busy and in test mode.
