@@ -100,8 +100,18 @@ disabled (5)    the link is disabled in ``CTRL.LINK_EN``
 Event numbers are compared modulo 4096: the difference from the slot's trigger number is newer when
 it lies in 1 to 2047 and older when it lies in 2048 to 4095. A packet whose event number is older
 than the oldest open slot's trigger, or that arrives while no slot is open, is discarded and counted
-in the link's ``LINK_ERRORS``. A link therefore never puts the data of one trigger in the slot of
-another, whatever it delivers.
+in the link's ``LINK_ERRORS``. A newer packet that arrives while no further slot is open closes the
+oldest slot as missing and is then discarded. A link therefore never puts the data of one trigger in
+the slot of another, whatever it delivers.
+
+A packet starts in the link cycle in which its header word is complete, and it is on time if that
+cycle is at most ``LINK_TIMEOUT`` cycles after the trigger. A discarded packet does not stop the
+timeout of the oldest slot. Slots close in order, so a slot whose timeout expired while an older
+slot was still receiving is closed as late as soon as it becomes the oldest. A trigger that arrives
+while the link is unaligned has its slot closed as unaligned when that slot becomes the oldest, and
+its packet, if it arrives after the link has aligned again, is discarded. The first alignment after
+a reset is not counted as a loss. The receiver of a disabled link keeps aligning, so
+``STATUS.ALIGNED`` stays valid, but its words are ignored and nothing is counted for it.
 
 Output
 ------
@@ -121,8 +131,9 @@ body       L words: the sub-packets of links 0 to 7, in order
 trailer    [63:56] ``0xED``, [55:44] event number, [43:32] L, [31:0] zero
 =========  ====================================================================================
 
-The header flags are: [28] truncated, [29] aborted by a reset, [30] some link not complete, [31]
-zero. An aborted event has no body (L is 0). Events leave in the order in which they were accepted.
+The header flags are: [28] truncated, [29] aborted by a reset, [30] some link not complete (a
+disabled link included), [31] zero. An aborted event has no body (L is 0) and only flag [29] set. A
+short packet of one or two words gives a sub-packet with its header word and no channels. Events leave in the order in which they were accepted.
 At the full output rate an event takes ``8 * (L + 2)`` core cycles and the output carries up to
 62.6 words per event at 200 kHz.
 
@@ -172,8 +183,9 @@ Event buffer and truncation
 ---------------------------
 
 The event buffer holds 4096 words of 64 bits. Occupancy is the count of words allocated and not yet
-sent. Words are allocated as the packer writes them, the reserved SP0 and SP1 words at the start of
-each sub-packet. Each event is checked when the packer takes it:
+sent. Only the body is stored: the framer builds the header and trailer from the event's descriptor. Words are allocated as the packer writes them, the reserved SP0 and SP1 words at the start of
+each sub-packet. Each event is checked when the packer takes it, once
+every word of the previous event has been allocated:
 
 #. It is dropped and counted in ``DROPPED`` if no descriptor is free or fewer than 16 words are free.
 #. It is truncated and counted in ``TRUNCATED`` if truncation is on or fewer than 168 words are free.
@@ -185,7 +197,9 @@ No setting of the thresholds can therefore overwrite unsent data. Truncation is 
 allocation carries the occupancy above ``TRUNC_ON``, or while fewer than ``DESC_MIN`` descriptors
 are free. It ends when the occupancy is below ``TRUNC_OFF`` and at least ``DESC_MIN`` descriptors
 are free. An event checked 4 core cycles or more after the allocation that set truncation is
-truncated. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
+truncated. One checked earlier may be stored whole or truncated, so the order is free there. An
+allocation that sets truncation wins over the end condition in the same cycle. ``DESC_MIN`` of 0 is
+legal and turns off the descriptor condition. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
 of channel data per event beside the 17 words of headers and maps, so ``TRUNC_ON`` should leave
 room for bursts above that.
 
