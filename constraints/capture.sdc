@@ -1,0 +1,35 @@
+# clk_test
+create_clock -name clk_test -period 10.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_test]
+
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# capture mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# tester inputs, 20% of the test period
+set tester_inputs [get_ports {lnk_d[*] lnk_frame spi_mosi spi_cs_n}]
+set outside [at_mean_arrival clk_test]
+set_input_delay {*}$outside -max 2.0 $tester_inputs
+set_input_delay {*}$outside -min 0.0 $tester_inputs
+
+# tester outputs, 20% of the test period
+set tester_outputs [get_ports {out_d[*] out_frame out_busy out_clk spi_miso}]
+set_output_delay {*}$outside -max 2.0 $tester_outputs
+set_output_delay {*}$outside -min 0.0 $tester_outputs
+
+# rst_n is asserted asynchronously and released through the reset
+# synchronizers, so it is bounded to one test period without a hold check
+set_max_delay 10.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,74 @@
+# clk_core
+create_clock -name clk_core -period 9.98 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2994 [get_clocks clk_core]
+
+# clk_link
+create_clock -name clk_link -period 12.475 [get_ports lnk_clk]
+set_clock_uncertainty -setup 0.3743 [get_clocks clk_link]
+
+# clk_spi
+create_clock -name clk_spi -period 100.0 [get_ports spi_sclk]
+set_clock_uncertainty -setup 3.0 [get_clocks clk_spi]
+
+# clk_out, forwarded from the divider in the east band
+create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 2 [get_ports out_clk]
+set_clock_uncertainty -setup 0.5988 [get_clocks clk_out]
+
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# link inputs
+set link_inputs [get_ports {lnk_d[*] lnk_frame}]
+set outside [at_mean_arrival clk_link]
+set_input_delay {*}$outside -max 5.6 $link_inputs
+set_input_delay {*}$outside -min 0.0 $link_inputs
+
+# output port
+set output_port [get_ports {out_d[*] out_frame out_busy}]
+set outside [at_mean_arrival clk_out]
+set_output_delay {*}$outside -max 8.0 $output_port
+set_output_delay {*}$outside -min 0.0 $output_port
+
+# spi
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set outside [at_mean_arrival clk_spi]
+set_input_delay {*}$outside -max 50.0 $spi_inputs
+set_input_delay {*}$outside -min 0.0 $spi_inputs
+set_output_delay {*}$outside -max 50.0 [get_ports spi_miso]
+set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+
+# rst_n is asserted asynchronously and released through the reset
+# synchronizers, so it is bounded to one core period without a hold check
+set_max_delay 9.98 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# link and core crossings
+# The Gray slot counts and their held words cross through two-stage
+# synchronizers, so each path is bounded to one core period, which keeps a
+# synchronized count within one step of its source, and has no hold check.
+set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+
+# spi and core crossings
+# The request toggle crosses through a synchronizer and the held words it
+# qualifies are stable long before it, so these are bounded to one core
+# period and have no hold check.
+set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
