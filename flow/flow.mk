@@ -1,0 +1,123 @@
+include tools/tools.mk
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+B := $(FLOW_BUILD)
+RTL_FILES := rtl/dcc_pkg.sv $(filter-out rtl/dcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+STAGE_COMMON := flow/settings.tcl flow/flow.mk tools/tools.mk
+
+export FLOW_TOP := espanola_dcc
+export FLOW_THREADS
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_RESULTS := $(abspath $(B))
+export FLOW_MACROS := $(MACROS)
+export FLOW_SDC := $(CURDIR)/constraints/func.sdc
+export FLOW_NETLIST := $(abspath $(B))/synth/netlist.v
+
+# A stage runs again only when the content of one of its inputs changes.
+# Each stage depends on a key file that holds the hash of its inputs and is
+# rewritten only when that hash differs.
+define content_key
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+# run one layout stage with its log
+define layout_stage
+	@mkdir -p $(B)/logs
+	cd $(B) && FLOW_IN=$(abspath $(2)) $(call run_stage,$(CURDIR)/flow/$(1).tcl) > logs/$(1).log 2>&1 \
+		|| { tail -40 logs/$(1).log; exit 1; }
+	@tail -4 $(B)/logs/$(1).log
+endef
+
+.PHONY: FORCE flow-synth flow-floorplan flow-place flow-equivalence flow-early flow-check flow-check-case flow-ci
+
+$(B)/keys/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc flow/flow.mk tools/tools.mk FORCE
+	$(content_key)
+
+$(B)/synth/netlist.v: $(B)/keys/synth
+	@mkdir -p $(B)/synth $(B)/logs
+	cd $(B) && FLOW_TOP=$(FLOW_TOP) SYNTH_OUT=$(abspath $(B))/synth SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		RTL_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(CURDIR)/constraints/func.sdc SDC_HELPERS=/opt/signoff \
+		$(synthesize) > logs/synth.log 2>&1 || { tail -40 logs/synth.log; exit 1; }
+	@grep -i "cells\|slack" $(B)/synth/cells.rpt | tail -3 || true
+
+$(B)/keys/floorplan: $(B)/synth/netlist.v flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl constraints/func.sdc $(STAGE_COMMON) FORCE
+	$(content_key)
+
+$(B)/2_floorplan.odb: $(B)/keys/floorplan
+	$(call layout_stage,floorplan,$(B)/synth/netlist.v)
+
+$(B)/keys/scan_swap: $(B)/2_floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON) FORCE
+	$(content_key)
+
+$(B)/3_scan_swap.odb: $(B)/keys/scan_swap
+	$(call layout_stage,scan_swap,$(B)/2_floorplan.odb)
+
+$(B)/keys/power_grid: $(B)/3_scan_swap.odb flow/power_grid.tcl $(STAGE_COMMON) FORCE
+	$(content_key)
+
+$(B)/4_power_grid.odb: $(B)/keys/power_grid
+	$(call layout_stage,power_grid,$(B)/3_scan_swap.odb)
+
+$(B)/keys/global_place: $(B)/4_power_grid.odb flow/global_place.tcl constraints/func.sdc $(STAGE_COMMON) FORCE
+	$(content_key)
+
+$(B)/5_global_place.odb: $(B)/keys/global_place
+	$(call layout_stage,global_place,$(B)/4_power_grid.odb)
+
+$(B)/keys/scan_chains: $(B)/5_global_place.odb flow/scan_chains.tcl $(STAGE_COMMON) FORCE
+	$(content_key)
+
+$(B)/6_scan_chains.odb: $(B)/keys/scan_chains
+	$(call layout_stage,scan_chains,$(B)/5_global_place.odb)
+
+$(B)/keys/detail_place: $(B)/6_scan_chains.odb flow/detail_place.tcl constraints/func.sdc $(STAGE_COMMON) FORCE
+	$(content_key)
+
+$(B)/7_detail_place.odb: $(B)/keys/detail_place
+	$(call layout_stage,detail_place,$(B)/6_scan_chains.odb)
+
+flow-synth: $(B)/synth/netlist.v
+flow-floorplan: $(B)/4_power_grid.odb
+flow-place: $(B)/7_detail_place.odb
+
+# equivalence of the placed netlist with the RTL, in the build's real
+# folder with its inputs one folder below
+EQUIVALENCE := $(realpath $(dir $(B)))/$(notdir $(B))/equivalence
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIVALENCE_LIBS := '$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', \
+	'$(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib' \
+	$(foreach macro,$(MACROS),, '$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib')
+
+$(B)/equivalence/report.json: $(B)/7_detail_place.odb
+	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in
+	cp $(B)/7_detail_place.v $(EQUIVALENCE)/in/netlist.v
+	cp $(B)/synth/reference.v $(B)/synth/reference.v.boxes $(EQUIVALENCE)/in/
+	cp -r $(B)/synth/stages $(EQUIVALENCE)/in/stages
+	$(call write_equivalence_job,$(EQUIVALENCE),$(EQUIVALENCE_LIBS))
+	$(call prove_equivalent,$(EQUIVALENCE)) > $(B)/logs/equivalence.log 2>&1 \
+		|| { tail -30 $(B)/logs/equivalence.log; exit 1; }
+	@tail -3 $(B)/logs/equivalence.log
+
+flow-equivalence: $(B)/equivalence/report.json
+
+# constraints and taps of the placed design against the limits
+flow-early: $(B)/7_detail_place.odb
+	signoff run signoff/espanola_dcc.toml --early $(B)/7_detail_place.def --out build/signoff/espanola_dcc.early
+
+# the placed design against the floorplan and scan targets
+flow-check: $(B)/7_detail_place.odb
+	python3 scripts/check_layout.py --def $(B)/7_detail_place.def --settings flow/settings.tcl \
+		--chains $(B)/reports/scan_chains.tsv
+
+# the check must reject a layout that breaks its targets
+flow-check-case:
+	! python3 scripts/check_layout.py --def tests/cases/layout_bad.def --settings flow/settings.tcl \
+		--chains tests/cases/layout_bad_chains.tsv
+
+flow-ci: flow-place flow-equivalence flow-early flow-check flow-check-case

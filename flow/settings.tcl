@@ -1,0 +1,80 @@
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set top espanola_dcc
+set results $env(FLOW_RESULTS)
+
+set_thread_count $env(FLOW_THREADS)
+
+# macros of the design
+set macros {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+}
+
+# physical views
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# slow corner, at which placement is judged
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# floorplan targets
+set utilization 0.56
+set seal_margin 140.0
+set pad_depth 180.0
+set ring_space 40.0
+set halo 20.0
+set pin_channel 25.0
+set staging_gap 60.0
+set bank_channel 90.0
+set framer_band 100.0
+
+# placement
+set place_density 0.50
+
+# routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+
+# cells the layout may add
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1}
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_latch sg13g2_dllrq_1
+set chains_per_group 4
+set groups 4
+
+# a stage fails on any warning while the constraints are read
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^(Warning|Error).*$} $log line]} {
+        error "constraints $sdc: $line"
+    }
+}
+
+proc require_constrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^Warning.*$} $log line]} {
+        error "constraints leave a gap: $line"
+    }
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+}

@@ -1,0 +1,452 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LEFS = [
+    "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+    "sg13g2_io/lef/sg13g2_io.lef",
+    "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
+    "sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+    "sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef",
+]
+
+UTILIZATION = 56.0
+UTILIZATION_TOLERANCE = 1.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO"}
+CHAINS = 16
+CHAINS_PER_GROUP = 4
+BALANCE = 0.05
+
+# side of each signal pad, and supply pads by side
+SIGNAL_SIDES = {}
+for bit in range(16):
+    SIGNAL_SIDES[f"lnk_d_{bit}"] = "west"
+    SIGNAL_SIDES[f"lnk_d_{bit + 16}"] = "north"
+    SIGNAL_SIDES[f"out_d_{bit}"] = "east"
+for name in ("lnk_frame", "lnk_clk"):
+    SIGNAL_SIDES[name] = "west"
+for name in ("out_frame", "out_busy", "out_clk"):
+    SIGNAL_SIDES[name] = "east"
+for name in ("clk_core", "rst_n", "spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "test_mode", "scan_en"):
+    SIGNAL_SIDES[name] = "south"
+SUPPLY_SIDES = {
+    "vdd": {"west": 1, "north": 1, "east": 1, "south": 2},
+    "vss": {"west": 1, "north": 1, "east": 1, "south": 2},
+    "iovdd": {"west": 1, "north": 0, "east": 1, "south": 1},
+    "iovss": {"west": 1, "north": 0, "east": 1, "south": 1},
+}
+PAD_COUNTS = {"west": 22, "north": 18, "east": 23, "south": 14}
+
+# macro, the edge it sits on or its place, and the side its pins face
+MACRO_FACING = {
+    "u_stage0": "east", "u_stage1": "east",
+    "u_stage2": "south", "u_stage3": "south",
+    "u_coef": "south",
+    "u_bank0": "north", "u_bank1": "south",
+    "u_bank2": "north", "u_bank3": "south",
+}
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def check(self, condition, text):
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(text)
+        return condition
+
+
+def read_lef_sizes(paths):
+    sizes, pin_edges = {}, {}
+    for path in paths:
+        macro, pin, use, boxes = None, None, None, []
+        pin_boxes = defaultdict(list)
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin_boxes = words[1], defaultdict(list)
+                elif words[0] == "SIZE" and macro and pin is None:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin, use = words[1], "SIGNAL"
+                elif words[0] == "USE" and pin:
+                    use = words[1]
+                elif words[0] == "RECT" and pin and use == "SIGNAL":
+                    pin_boxes[pin].append(tuple(float(value) for value in words[1:5]))
+                elif words[0] == "END" and len(words) > 1:
+                    if pin and words[1] == pin:
+                        pin = None
+                    elif macro and words[1] == macro:
+                        if macro.startswith("RM_IHPSG13") and pin_boxes:
+                            pin_edges[macro] = native_edge(sizes[macro], pin_boxes)
+                        macro = None
+    return sizes, pin_edges
+
+
+def native_edge(size, pin_boxes):
+    width, height = size
+    distance = {"south": 0.0, "north": 0.0, "west": 0.0, "east": 0.0}
+    for boxes in pin_boxes.values():
+        x1, y1, x2, y2 = boxes[0]
+        distance["south"] += y1
+        distance["north"] += height - y2
+        distance["west"] += x1
+        distance["east"] += width - x2
+    return min(distance, key=distance.get)
+
+
+# the side that a native edge faces after the DEF orientation
+TURNS = {
+    "N": {"south": "south", "north": "north", "west": "west", "east": "east"},
+    "FS": {"south": "north", "north": "south", "west": "west", "east": "east"},
+    "FN": {"south": "south", "north": "north", "west": "east", "east": "west"},
+    "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    "W": {"south": "east", "north": "west", "west": "south", "east": "north"},
+    "E": {"south": "west", "north": "east", "west": "north", "east": "south"},
+    "FW": {"south": "west", "north": "east", "west": "south", "east": "north"},
+    "FE": {"south": "east", "north": "west", "west": "north", "east": "south"},
+}
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    scale = float(units.group(1)) if units else 1000.0
+    design["scale"] = scale
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / scale for value in die.groups()) if die else None
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count, rows, step_x, step_y = match.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, int(count), int(step_x) / scale))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+            if match:
+                name, master, status, x, y, orient = match.groups()
+                design["components"][unescape(name)] = (master, status, int(x) / scale, int(y) / scale, orient)
+            else:
+                match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+                if match:
+                    design["components"][unescape(match.group(1))] = (match.group(2), "UNPLACED", 0, 0, "N")
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if match:
+                design["pins"][match.group(1)] = re.findall(r"LAYER (\S+)", entry)
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            if "PLACEMENT" in entry:
+                box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+                if box:
+                    design["blockages"].append(("SOFT" in entry, tuple(int(v) / scale for v in box.groups())))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    design["routed_layers"] = set()
+    if section:
+        for entry in section.group(1).split(";\n"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if not match:
+                continue
+            head = entry.split("+")[0]
+            design["nets"][unescape(match.group(1))] = [
+                (unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            design["routed_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", entry))
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"set (\w+) (\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def box_of(design, sizes, name):
+    master, _, x, y, orient = design["components"][name]
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def core_box(design):
+    rows = design["rows"]
+    x1 = min(row[0] for row in rows)
+    y1 = min(row[1] for row in rows)
+    x2 = max(row[0] + row[2] * row[3] for row in rows)
+    row_height = min(b[1] - a[1] for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:]) if b[1] > a[1])
+    y2 = max(row[1] for row in rows) + row_height
+    return (x1, y1, x2, y2)
+
+
+def side_of(box, die):
+    x1, y1, x2, y2 = box
+    distance = {"west": x1 - die[0], "east": die[2] - x2, "south": y1 - die[1], "north": die[3] - y2}
+    return min(distance, key=distance.get)
+
+
+def check_floorplan(report, design, sizes, pin_edges, settings):
+    core = core_box(design)
+    width, height = core[2] - core[0], core[3] - core[1]
+    report.check(abs(width - height) <= 1.0, f"core is {width:.2f} x {height:.2f} um, not square")
+
+    cells = macros = 0.0
+    for name, (master, _, _, _, _) in design["components"].items():
+        if master not in sizes:
+            report.check(False, f"{name}: no LEF size for {master}")
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master.startswith("RM_IHPSG13"):
+            macros += area
+        elif not master.startswith("sg13g2_IOPad") and not master.startswith("sg13g2_Filler") \
+                and master != "sg13g2_Corner" and not master.startswith("sg13g2_fill") \
+                and not master.startswith("sg13g2_decap"):
+            cells += area
+    utilization = 100.0 * (cells + macros) / (width * height)
+    print(f"utilization {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {width:.2f} x {height:.2f} um)")
+    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE}% of {UTILIZATION}%")
+    report.check(abs(float(settings.get("utilization", 0)) - UTILIZATION / 100) < 1e-6,
+                 f"the flow sizes the core for {settings.get('utilization')}, not {UTILIZATION / 100}")
+
+    # macros: place, facing and spacing
+    found = {}
+    for name, (master, status, _, _, orient) in design["components"].items():
+        if master.startswith("RM_IHPSG13"):
+            match = re.match(r".*(u_stage\d|u_coef|u_bank\d)[./]u_macro$", name)
+            if report.check(match is not None, f"{name}: a macro that the floorplan does not know"):
+                found[match.group(1)] = name
+                report.check(status in ("FIXED", "FIRM"), f"{name} is {status}, not fixed")
+    for unit, facing in MACRO_FACING.items():
+        if not report.check(unit in found, f"{unit}: macro missing"):
+            continue
+        master, _, _, _, orient = design["components"][found[unit]]
+        faces = TURNS.get(orient, {}).get(pin_edges.get(master, ""), "unknown")
+        report.check(faces == facing, f"{unit}: pins face {faces} ({orient}), not {facing}")
+    if len(found) < len(MACRO_FACING):
+        return
+    box = {unit: box_of(design, sizes, name) for unit, name in found.items()}
+    gap = float(settings["staging_gap"])
+    channel = float(settings["bank_channel"])
+    report.check(float(settings["staging_gap"]) == 60.0, "the staging gap setting is not 60 um")
+    report.check(float(settings["bank_channel"]) == 90.0, "the bank channel setting is not 90 um")
+    for unit in ("u_stage0", "u_stage1"):
+        report.check(abs(box[unit][0] - core[0]) < 1.0, f"{unit} is not on the west edge of the core")
+    for unit in ("u_stage2", "u_stage3"):
+        report.check(abs(box[unit][3] - core[3]) < 4.0, f"{unit} is not on the north edge of the core")
+    report.check(abs(box["u_stage1"][1] - box["u_stage0"][3] - gap) < 1.0, "the west staging pair is not 60 um apart")
+    report.check(abs(box["u_stage3"][0] - box["u_stage2"][2] - gap) < 1.0, "the north staging pair is not 60 um apart")
+    for lower, upper in (("u_bank0", "u_bank1"), ("u_bank2", "u_bank3")):
+        report.check(abs(box[upper][1] - box[lower][3] - channel) < 1.0, f"{lower} and {upper} do not face a 90 um channel")
+    column = {box[unit][0] for unit in ("u_bank0", "u_bank1", "u_bank2", "u_bank3")}
+    report.check(len(column) == 1, "the banks do not stand in one column")
+    report.check(abs(core[2] - box["u_bank0"][2] - float(settings["framer_band"])) < 1.0,
+                 "the bank column does not leave the framer band on the east")
+    centre_x = (box["u_coef"][0] + box["u_coef"][2]) / 2
+    report.check(box["u_stage0"][2] < centre_x < box["u_bank0"][0] and box["u_coef"][1] >= (core[1] + core[3]) / 2 - 4.0,
+                 "the coefficient macro is not in the centre, north of the pipeline")
+
+    # keep-outs: halo free of cells, soft blockage in front of each pin edge
+    halo = float(settings["halo"])
+    report.check(halo >= 10.0, f"a halo of {halo} um")
+    margin = halo - 0.5
+    inside = []
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if master.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")) or master not in sizes:
+            continue
+        cell = box_of(design, sizes, name)
+        for unit, macro in box.items():
+            if cell[0] < macro[2] + margin and macro[0] - margin < cell[2] and \
+                    cell[1] < macro[3] + margin and macro[1] - margin < cell[3]:
+                inside.append(f"{name} in the halo of {unit}")
+    report.check(not inside, f"{len(inside)} cells in macro halos, first {inside[:3]}")
+    for unit, macro in box.items():
+        facing = MACRO_FACING[unit]
+        covered = False
+        for soft, (x1, y1, x2, y2) in design["blockages"]:
+            if not soft:
+                continue
+            if facing == "south":
+                covered |= abs(y2 - (macro[1] - halo)) < 1.0 and x1 <= macro[0] + 1 and x2 >= macro[2] - 1
+            elif facing == "north":
+                covered |= abs(y1 - (macro[3] + halo)) < 1.0 and x1 <= macro[0] + 1 and x2 >= macro[2] - 1
+            elif facing == "east":
+                covered |= abs(x1 - (macro[2] + halo)) < 1.0 and y1 <= macro[1] + 1 and y2 >= macro[3] - 1
+        report.check(covered, f"{unit}: no soft blockage in front of its pin edge")
+
+
+def check_pads(report, design, sizes):
+    die = design["die"]
+    by_side = defaultdict(list)
+    for name, (master, _, x, y, _) in design["components"].items():
+        if master.startswith("sg13g2_IOPad"):
+            box = box_of(design, sizes, name)
+            side = side_of(box, die)
+            along = box[1] if side in ("west", "east") else box[0]
+            by_side[side].append((along, name[len("u_pad_"):]))
+    for side, count in PAD_COUNTS.items():
+        report.check(len(by_side[side]) == count, f"{len(by_side[side])} pads on the {side} side, not {count}")
+    placed = {}
+    for side, pads in by_side.items():
+        for index, (_, name) in enumerate(sorted(pads)):
+            placed[name] = (side, index, len(pads))
+    for name, side in SIGNAL_SIDES.items():
+        if report.check(name in placed, f"pad of {name} missing"):
+            report.check(placed[name][0] == side, f"{name} is on the {placed[name][0]} side, not {side}")
+    for kind, sides in SUPPLY_SIDES.items():
+        for side, count in sides.items():
+            found = sum(1 for name, where in placed.items() if re.fullmatch(f"{kind}_\\d+", name) and where[0] == side)
+            report.check(found == count, f"{found} {kind} pads on the {side} side, not {count}")
+    if all(name in placed for name in ("lnk_clk", "lnk_frame", "out_clk", "clk_core")):
+        west = placed["lnk_clk"][2]
+        report.check({placed["lnk_clk"][1], placed["lnk_frame"][1]} == {west - 1, west - 2},
+                     "lnk_clk and lnk_frame are not at the north-west end")
+        report.check(abs(placed["out_clk"][1] - (placed["out_clk"][2] - 1) / 2) <= 1, "out_clk is not in the middle of the east side")
+        report.check(abs(placed["clk_core"][1] - (placed["clk_core"][2] - 1) / 2) <= 1, "clk_core is not at the centre of the south side")
+    for pin, layers in design["pins"].items():
+        report.check(layers and all(layer in SIGNAL_LAYERS for layer in layers), f"port {pin} on {layers}, above Metal5")
+
+
+def check_layers(report, design, settings):
+    report.check(settings.get("signal_layers") == "Metal1-Metal5", f"signal layers {settings.get('signal_layers')}")
+    above = design["routed_layers"] - set(SIGNAL_LAYERS)
+    report.check(not above, f"signal wires on {sorted(above)}")
+
+
+def check_chains(report, design, path):
+    chains = defaultdict(list)
+    with open(path) as table:
+        header = table.readline().split()
+        for line in table:
+            fields = dict(zip(header, line.split()))
+            fields["instance"] = unescape(fields["instance"])
+            chains[int(fields["chain"])].append(fields)
+    report.check(sorted(chains) == list(range(CHAINS)), f"chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    pins_of = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pins_of[inst][pin] = net
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if pin in OUTPUT_PINS:
+                drivers[net] = (inst, pin)
+
+    def source(net):
+        # the net's driver, through repair buffers
+        for _ in range(32):
+            inst, pin = drivers.get(net, (None, None))
+            if inst is None or "_buf_" not in design["components"].get(inst, ("",))[0]:
+                return (inst, pin)
+            net = pins_of[inst].get("A")
+        return (None, None)
+
+    lengths, groups = {}, defaultdict(int)
+    flops = {name for name, (master, *_) in design["components"].items() if master.startswith("sg13g2_sdf")}
+    chained = set()
+    for chain, entries in sorted(chains.items()):
+        group = chain // CHAINS_PER_GROUP
+        expected = (f"u_pad_lnk_d_{2 * chain}", "p2c")
+        previous_root = None
+        count = 0
+        for entry in entries:
+            inst = entry["instance"]
+            report.check(int(entry["group"]) == group, f"chain {chain}: {inst} in group {entry['group']}")
+            if entry["root"] == "lockup":
+                report.check(source(pins_of[inst].get("D")) == expected, f"chain {chain}: lockup {inst} does not follow the chain")
+                expected = (inst, "Q")
+                continue
+            report.check(source(pins_of[inst].get("SCD")) == expected, f"chain {chain}: {inst} scan input is not on the chain")
+            if previous_root is not None and entry["root"] != previous_root:
+                report.check(entries[entries.index(entry) - 1]["root"] == "lockup",
+                             f"chain {chain}: no lockup latch where it passes from {previous_root} to {entry['root']}")
+            clock = pins_of[inst].get("CLK")
+            gate = f"u_core.u_clk_rst.u_gate_{entry['root']}{group}.u_cell"
+            direct = pins_of.get(gate, {}).get("GCLK") == clock
+            report.check(direct or behind_gate(design, pins_of, clock, gate),
+                         f"chain {chain}: {inst} does not hang below {gate}")
+            previous_root = entry["root"]
+            expected = (inst, "Q")
+            chained.add(inst)
+            count += 1
+        tail = entries[-1]["instance"] if entries else None
+        report.check(tail is not None and drives_pad(design, pins_of, tail, f"u_pad_out_d_{chain}"),
+                     f"chain {chain}: the tail {tail} is not the out_d[{chain}] register")
+        lengths[chain] = count
+        groups[group] += count
+    report.check(chained == flops, f"{len(flops - chained)} scan flops in no chain")
+    if lengths:
+        longest, shortest = max(lengths.values()), min(lengths.values())
+        print(f"chains: {shortest} to {longest} flops; groups {dict(groups)}")
+        report.check(longest <= (1 + BALANCE) * shortest, f"chain lengths {shortest} to {longest} differ by over 5%")
+        report.check(max(groups.values()) <= (1 + BALANCE) * min(groups.values()), f"group sizes {dict(groups)} differ by over 5%")
+
+
+def behind_gate(design, pins_of, clock, gate):
+    for inst, pins in pins_of.items():
+        if pins.get("GCLK") == clock and "gcp" in design["components"].get(inst, ("",))[0]:
+            return pins_of.get(gate, {}).get("GCLK") == pins.get("CLK")
+    return False
+
+
+def drives_pad(design, pins_of, inst, pad):
+    net = pins_of[inst].get("Q")
+    for _ in range(8):
+        loads = [(name, pin) for name, pin in design["nets"].get(net, []) if name != inst]
+        if (pad, "c2p") in loads:
+            return True
+        buffers = [name for name, pin in loads if "_buf_" in design["components"].get(name, ("",))[0]]
+        if not buffers:
+            return False
+        inst, net = buffers[0], pins_of[buffers[0]].get("X")
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", required=True)
+    arguments = parser.parse_args()
+
+    report = Report()
+    sizes, pin_edges = read_lef_sizes([os.path.join(KIT, path) for path in LEFS])
+    settings = read_settings(arguments.settings)
+    design = read_def(arguments.layout)
+    if not report.check(design["die"] is not None and design["rows"], "the layout has no die or rows"):
+        print("\n".join(report.failures))
+        return 1
+    check_floorplan(report, design, sizes, pin_edges, settings)
+    check_pads(report, design, sizes)
+    check_layers(report, design, settings)
+    check_chains(report, design, arguments.chains)
+
+    for failure in report.failures:
+        print(f"FAIL {failure}")
+    print(f"{report.passes} checks passed, {len(report.failures)} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
