@@ -1,0 +1,575 @@
+Espanola-DCC specification
+==========================
+
+Espanola-DCC concentrates the data of four calorimeter readout chips on a front-end board. Eight
+4-bit links bring one 40-word packet per trigger accept on each link. The core reads the eight links
+in turn at one word per core cycle, forms the common mode of each group of links, removes the
+channels below threshold, packs the kept channels into one CRC-protected sub-packet per link and
+writes the event into a 32 KiB event buffer. A 16-bit framer sends the buffered events to the
+board's optical serializer on a forwarded 50.1 MHz clock. Registers and the coefficient memory are
+reached over SPI.
+
+The chip is one flat hardened level, ``espanola_dcc``, in IHP SG13G2 with a 77-pad ring, seal ring
+and fill. The top module holds the pads and ``dcc_core u_core``. Everything seen at the ports and
+registers (formats, rules, registers, reset behaviour) is specified in ``interface.rst`` and is not
+repeated here.
+
+Data flow
+---------
+
+Each link receiver deserializes its link on ``lnk_clk``, finds the word boundary and writes exactly
+one slot into its staging memory for every accepted trigger, whatever the link delivers. Two links
+share one two-port staging macro, written on the link clock and read on the core clock. Filled and
+freed slot counts cross between the clocks in Gray code.
+
+An event is handled in two phases. In the first, the sequencer reads the status word, the two
+common-mode words and the header of all eight links through the four staging read ports at once,
+four words a cycle, so that every group mean is known before the first channel needs it. These
+words bypass zero suppression. In the second, it reads the 37 channel words of link 0 to link 7 in
+order, one a cycle. Each channel word meets its coefficient, is kept or dropped, and the kept ones
+are packed into 64-bit words and written to the four interleaved event-buffer banks. The pipeline
+never stalls: an event that cannot be stored whole is truncated or dropped when it is admitted,
+never held back.
+
+The framer reads the stored events in order, one 64-bit word every eight core cycles, and sends
+them as 16-bit words with ``out_clk`` at half the core clock.
+
+Units
+-----
+
+=========================  =================  ====================  ===========  =======================================================  =======
+unit                       module             instance              clock        function                                                 cells
+=========================  =================  ====================  ===========  =======================================================  =======
+link receiver (x8)         ``link_rx``        ``u_link0..7``        link         nibble deserializer, word alignment, event-number        4,800
+                                                                                 check, slot timeout, staging write
+staging control (x4)       ``stage_ctl``      ``u_stage_ctl0..3``   link, core   two links per macro, six slots a link, Gray counts       1,400
+trigger control            ``trig_ctl``       ``u_trig``            link         trigger number, acceptance, arming                       (1)
+event sequencer            ``event_seq``      ``u_seq``             core         waits for all eight slots, issues the staging reads      900
+common mode                ``cm_avg``         ``u_cm``              core         group means over 2 or 4 links                            800
+zero suppression           ``zs_pipe``        ``u_zs``              core         coefficient read, products, compare, field select        3,500
+packer                     ``packer``         ``u_pack``            core         bit packing into 64-bit words, channel map, CRC-32       5,000
+event-buffer manager       ``evbuf``          ``u_evbuf``           core         bank interleave, occupancy, admission, truncation,       6,500
+                                                                                 descriptors
+output framer              ``framer``         ``u_framer``          core         64 to 16-bit framing, idle words, out_clk phase          2,000
+SPI slave, registers       ``spi_slave``,     ``u_spi``,            SPI, core    mode 0 frames, register file, coefficient access         3,500
+                           ``regfile``        ``u_regs``
+reset sequencer            ``reset_seq``      ``u_rstseq``          core, link   register-bit reset sequence and arming                   (1)
+clocks, resets, test       ``clk_rst``,       ``u_clk_rst``,        all          test clock muxes, scan-group gates, reset                300
+                           ``test_ctrl``      ``u_test``                         synchronizers, out_clk divider
+SRAM interface registers   in ``evbuf``,                            core         a register at every macro output                         1,500
+                           ``stage_ctl``
+=========================  =================  ====================  ===========  =======================================================  =======
+
+(1) ``trig_ctl`` and ``reset_seq`` share the remaining 800 cells of the 31,000 planned. The
+descriptor count ``DESC_ENTRIES`` (16 to 48) moves about 155 cells an entry. It is set after the
+first synthesis to the value that brings the total nearest 31,000, and the ``evbuf`` figure assumes
+32 entries.
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_2p_512x32``, ``sram_1p_512x32``,
+``sram_1p_1024x64`` (macro instance ``u_macro``), ``clock_gate``, ``clock_mux`` (cell instance
+``u_cell``) and the two-stage synchronizer wrapper.
+
+Pipeline
+--------
+
+Every stage below is one register. A channel word whose staging address is presented in cycle n
+is written to its bank in cycle n + 9.
+
+=====  ===========================  ===================================================================
+stage  register                     content
+=====  ===========================  ===================================================================
+1      staging address              read address at the four B ports, from the sequencer
+2      staging data                 the four macros' outputs, registered at their pins
+3      link mux                     the word of the link being read, and beside it the coefficient,
+                                    addressed from the channel counter in stage 2, at its macro
+4      products                     FRAC times ADC(-1) and MULT times CM
+5      subtract                     the two sides of the keep rule
+6      compare and field select     keep bit, flags, packed length (12, 22 or 32 bits) and fields
+7      packer length and pointer    bit pointer plus length, the packer's only loop
+8      packer shift and merge       kept bits shifted into the 64-bit word being filled
+9      CRC and bank write register  CRC-32 update, address, bank select and data at the bank inputs
+10     bank write                   the bank captures the word
+=====  ===========================  ===================================================================
+
+Each word's packed length is known one stage before the shift, so the loop in stage 7 is only the
+bit-pointer add. Kept data fills at most one bank write every two cycles (32 bits a cycle at most),
+so the map word (SP1) and the header and CRC word (SP0) of each link are written to slots reserved
+at the start of its sub-packet in the spare write cycles that follow.
+
+Event cycle table
+~~~~~~~~~~~~~~~~~
+
+The throughput goal counts from the cycle of the first staging read of an event to the cycle of its
+last event-buffer write, both included. ``CYCLES_MAX`` and the testbench's ``FIGURE event_cycles``
+measure the same interval. A full event with every channel kept takes:
+
+==========  ======  ==============================================================================
+cycles      count   work
+==========  ======  ==============================================================================
+1 to 2      2       status words of links 2j (cycle 1) and 2j+1 (cycle 2) on port j
+3 to 6      4       common-mode words, four a cycle
+7 to 8      2       packet headers, four a cycle
+9 to 304    296     channel words, link 0 channel 0 to link 7 channel 36, one a cycle
+305 to 313  9       stages 2 to 10 of the last channel word, which is written in cycle 313
+314 to 315  2       SP1 and SP0 of link 7, after its CRC has taken SP1
+==========  ======  ==============================================================================
+
+The total is 315 cycles against the goal of 330, which leaves 15 cycles of margin. Every register
+added to this path later is booked in the table below, with its reason, before it is merged.
+
+=========================  ======  ========
+added register             cycles  margin
+=========================  ======  ========
+(none)                     0       15
+=========================  ======  ========
+
+The common-mode words are read before the headers so that the means have time. The last of them
+is in the staging data register at the end of cycle 7, and the first channel word reaches the
+products in cycle 12, so ``cm_avg`` has cycles 8 to 11 for the sum and the division by 2, 4, 6 or 8.
+The status words are read first because they decide which links count in a mean.
+
+Memories
+--------
+
+=====================  ===================================  ================  ==================================  ==============================================
+instance               macro                                size (um)         ports and clocks                    placement
+=====================  ===================================  ================  ==================================  ==============================================
+``u_stage0..3``        RM_IHPSG13_2P_512x32_c2_bm_bist      685.49 x 219.77   A written on the link clock,        ``u_stage0``, ``u_stage1`` on the west edge
+                                                                              B read on the core clock            (R90, pins east), ``u_stage2``, ``u_stage3``
+                                                                                                                  on the north edge (R0, pins south)
+``u_coef``             RM_IHPSG13_1P_512x32_c2_bm_bist      416.64 x 191.34   core clock, pipeline reads,         centre, north of ``zs_pipe`` (R0, pins south)
+                                                                              SPI writes and fetches
+``u_bank0..3``         RM_IHPSG13_1P_1024x64_c2_bm_bist     784.48 x 336.46   core clock, packer writes,          east column, ``u_bank0`` and ``u_bank2`` MX
+                                                                              framer reads                        (pins up), ``u_bank1`` and ``u_bank3`` R0
+=====================  ===================================  ================  ==================================  ==============================================
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` high, tie the bit masks high and tie off the BIST ports.
+Every signal pin of these macros lies on one long edge, on Metal2, and their obstructions cover
+Metal1 to Metal4. Their supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 stripes across
+the short dimension.
+
+Macro timing
+~~~~~~~~~~~~
+
+The figures below are the kit's Liberty tables at the slow corner (1.08 V, 125 C) over their full
+slew and load range.
+
+==================  ================  ====================  ================  ================
+macro               clock to output   setup, ADDR and DIN   setup, MEN/WEN    hold, ADDR/DIN
+==================  ================  ====================  ================  ================
+2P 512x32           6.45 to 6.86 ns   at most -0.07 ns      at most 0.97 ns   1.38 / 1.20 ns
+1P 512x32           6.27 to 6.69 ns   at most -0.07 ns      at most 0.97 ns   1.38 / 1.08 ns
+1P 1024x64          7.17 to 7.58 ns   at most -0.07 ns      at most 0.97 ns   1.38 / 1.22 ns
+==================  ================  ====================  ================  ================
+
+A bank's output path at the slow corner takes 7.58 ns to the pin, 0.38 ns of late derate (5%), the
+0.30 ns setup uncertainty and about 0.2 ns of register setup, 8.5 ns of the 9.98 ns period. The
+remaining 1.5 ns cannot hold a four-way bank mux and a route across the 784 um macro, and the
+staging and coefficient macros leave 2.3 to 2.5 ns, too little for the link mux across the chip or
+a multiplier. Every macro output therefore goes straight into a register placed at its pins, and no
+logic follows a macro in the same cycle.
+
+The macro inputs are easy for setup but need about 1.0 ns of hold at the slow corner (1.4 ns at
+the extremes of the address tables). A register at the pins gives 0.5 ns of clock to output, so
+each data and address pin needs about 0.6 ns of added delay, one ``sg13g2_dlygate4sd3_1`` (0.82 ns
+slow). The design drives 576 such pins (56 on each staging macro, 44 on the coefficient macro, 77 on
+each bank), which makes about 9,400 um2 of hold buffers, about a sixth of the 8% budget (about
+55,000 um2 of the planned cell area). The hold buffers at the macro inputs are counted in that
+budget. The kit's fast macro views are characterized at -55 C and stand in for the -40 C fast
+corner, so fast-corner hold figures at the macros are estimates.
+
+Staging
+~~~~~~~
+
+Each staging macro holds six slots for each of its two links, 41 words a slot:
+
+============  ==================================================================================
+word          content
+============  ==================================================================================
+0             status word: [31:20] trigger number, [18:16] status code, [5:0] words received
+1             packet word 0, the header
+2, 3          packet words 1 and 2, the common-mode words
+4 to 40       packet words 3 to 39, channels 0 to 36
+============  ==================================================================================
+
+Link 2j uses words 0 to 255 and link 2j+1 words 256 to 511 of macro j. Slot s of a link starts at
+41 s from its base (words 0 to 245 used, 246 to 255 free). The status codes are those of the
+interface. The status word is written when the slot closes, and the filled-slot count steps after
+it. Words past the received count keep whatever they held, which never reaches the output, because
+the sequencer and the keep rule use the count.
+
+Port A alternates between the two links, link 2j writing in even and link 2j+1 in odd link
+cycles. A link delivers one word in eight link cycles, so either link has four write chances per
+word and the status write never delays packet data.
+
+The receiver compares the event number of each packet header with the trigger number of its oldest
+open slot, discards older packets, closes the slot as missing for a newer one and closes it as late
+when ``LINK_TIMEOUT`` expires (the rules are the interface's). Since every accepted trigger opens a
+slot on every link at once, slot k mod 6 holds trigger k on every link, and the sequencer starts
+event k once all eight filled counts have passed it. It frees the slot after the event's last
+staging read.
+
+Coefficient memory
+~~~~~~~~~~~~~~~~~~
+
+The coefficient address is the channel counter, ``37 * l + c``. The pipeline reads it in 296 of at
+least 500 core cycles between triggers, and an SPI write or fetch takes the first cycle the
+pipeline leaves free.
+
+Event buffer
+------------
+
+The event buffer is four 1024x64 banks, 4,096 words. Word address w lies in bank w[1:0] at row
+w[11:2], so the packer's consecutive writes visit each bank once in four words. The packer has
+priority. It writes at most one data word every two cycles to consecutive addresses, and SP0 and
+SP1, which lie in two different banks, in the spare cycles, so no bank is written in more than two
+cycles running, and the framer is built for a wait of at most three cycles. It needs one word in
+eight cycles, and a read takes three cycles after it is granted (address, macro output register, bank
+mux, which works on the registered outputs), so the framer issues each read eight cycles ahead.
+
+Event header and trailer words are not stored. The framer builds them from the descriptor (start,
+length, event number, flags), so the buffer holds only the bodies.
+
+Admission and truncation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest sub-packet has 37 channels of 32 bits, 1,184 bits or 19 data words, plus SP0 and SP1,
+so the largest body is 8 x 21 = 168 words. A truncated body is 8 x 2 = 16 words. These are the two
+free-space figures of the interface's admission rule. An event is checked when the packer starts
+its link 0 sub-packet, which happens in cycle 15 of the event at the earliest. The previous event
+wrote its last data word in its cycle 313 and reserved its SP0 and SP1 at the start, and the next
+event's cycle 1 is at the earliest that event's cycle 305, so the check comes at least six cycles
+after the previous event's last allocation. No words are then in flight, the free space is exact,
+and an event admitted whole or truncated always fits. The same six cycles meet the rule that an
+allocation which sets truncation truncates an event checked four cycles or more later. An RTL
+assertion checks that rule.
+
+Output rate and descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output carries 50.1 MHz x 16 bits, 12.5 M words of 64 bits a second, or 62.6 words an event at
+200 kHz. Every event spends 18 of them on its header, trailer and the eight SP0/SP1 pairs, so about
+45 words of channel data an event can be sustained. Larger events must be absorbed by the buffer,
+and a sustained run of them is truncated in part.
+
+Descriptors bound the number of stored events. Once truncation starts with n whole events queued,
+the output needs n x r event periods to send them, where r is an event's output words over 62.6
+(2.72 for a full event of 170 words). As many truncated events arrive in that time and n events
+leave, so the queue grows by n (r - 1). With n at most ``DESC_ENTRIES - DESC_MIN`` and one
+descriptor for the rounding, no event is dropped when::
+
+    DESC_MIN >= DESC_ENTRIES * (r - 1) / r + 1
+
+For full events this is 12 at 16 entries, 22 at 32 and 32 at 48, and for 72-word bodies 6 at 32.
+The reset value of ``DESC_MIN`` suits events up to about 60 body words, which the output sends as
+fast as they arrive. In a sustained run of full events about 29% are then stored whole, since
+f x 170 + (1 - f) x 18 = 62.6 words. The occupancy thresholds act only when events are large and
+descriptors are many, and whatever the settings, the admission rule keeps stored data intact.
+``DESC_ENTRIES`` is chosen between 16 and 48 by cell count as stated under Units, and the
+testbench's sustained run programs ``DESC_MIN`` by the bound above.
+
+Clocks, modes and resets
+------------------------
+
+===================  ===================================  ======================================  ==================
+SDC clock            source                               period                                  modes
+===================  ===================================  ======================================  ==================
+``clk_core``         port ``clk_core``                    9.98 ns (100.2 MHz)                     func
+``clk_link``         port ``lnk_clk``                     12.475 ns (80.16 MHz), asynchronous     func
+``clk_spi``          port ``spi_sclk``                    100 ns (10 MHz), asynchronous           func
+``clk_out``          generated on port ``out_clk``,       19.96 ns                                func (capture,
+                     clk_core divided by 2                                                        20 ns)
+``clk_test``         port ``clk_core``                    10 ns (100 MHz)                         shift, capture
+``clk_shift0..3``    generated at the scan-group gates    40 ns (25 MHz), rising edges            shift
+                                                          10 ns apart
+===================  ===================================  ======================================  ==================
+
+The modes are ``func`` (``test_mode`` low), ``shift`` (``test_mode`` and ``scan_en`` high) and
+``capture`` (``test_mode`` high, ``scan_en`` low).
+
+Test clocks and scan groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In test mode the clock muxes ``u_mux_link`` and ``u_mux_spi`` at the link and SPI roots select the
+clock on ``clk_core``, so every flop runs on the tester's clock. The flops are split into four scan
+groups of equal count, each a compact band of the placed core (group 0 along the south, group 3
+along the north). Each root feeds one ``clock_gate`` per group (``u_gate_core0..3``,
+``u_gate_link0..3``, ``u_gate_spi0..3``), and a group's flops hang below their root's gate for
+that group. In func and capture every group gate is open. In shift the tester drives a Gray-coded
+phase on ``lnk_d[3]`` and ``lnk_d[1]``, and the gate of group g passes the rising edge that ends the
+test-clock cycle whose phase is g. Each group then shifts at 25 MHz, and the groups' edges are
+10 ns apart, which spreads the shift current over the test period. The phase comes from pins so that
+no flop is left out of the chains. Functional clock gates are ``sg13g2_slgcp_1`` as well, with
+their test enable on ``scan_en``.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 16 chains, four in each group, balanced to within 5%. Chain c enters on ``lnk_d[2c]``
+and leaves on ``out_d[c]``, and chains 4g to 4g+3 form group g. A chain stays inside its group and
+ends on the ``out_d[c]`` output register, a core-domain flop in the east band beside its pad, so the
+scan-out path is a register and a pad. Where a chain passes from one root's subtree to another's,
+it goes through a lockup latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a
+synchronizer.
+
+Test-mode offset between roots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link mux sits at the north-west corner, where ``lnk_clk`` enters, about 3 mm of route from the
+``clk_core`` pad at the centre of the south edge. In test mode the link subtree is therefore clocked
+about 0.8 ns after the core subtree, more than the 300 ps window allowed around the mean arrival at
+port registers. Balancing it would add that insertion delay to every core flop in functional mode
+as well. The link port registers are therefore listed under ``[[timing.offset]]`` for shift and
+capture, with this reason, and the tester's ``lnk_d`` budget counts from their own arrival. Hold
+between the roots in capture is repaired like any other hold path and counts in the 8% budget, and
+the lockup latches absorb the offset in shift.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through two-stage synchronizers in the core and
+link domains. The SPI slave is reset by ``rst_n`` directly, since ``spi_sclk`` need not run, and
+holds its frame logic in reset while ``spi_cs_n`` is high. The request toggle and the held words
+that cross into the core stay outside the frame reset, so raising ``spi_cs_n`` never makes a second
+write.
+
+``CTRL.LINK_RST`` and ``CTRL.CORE_RST`` start the sequence in ``u_rstseq``. The core first holds the
+sequencer and the staging read side and closes the event in progress as aborted. It then resets the
+link domain, which clears the trigger number and every slot count together. Once every count and
+synchronizer stage reads zero and the link domain has been held for 16 link cycles, the link domain
+is released and then the core read side. The link side ignores ``lnk_frame`` until it is armed by a
+synchronized ready from the released core. The same arming follows ``rst_n``, so the sequencer has
+recorded every trigger the link side accepts. In test mode every reset, the two register bits and
+the frame reset included, comes from ``rst_n`` alone.
+
+Each step that crosses between clocks takes at most three cycles of the receiving clock (two
+synchronizer stages and the register behind them).
+
+=============================================  ====================
+step of the register-bit reset                 time, at most
+=============================================  ====================
+SPI write reaches the core                     3 core cycles
+read side held, event closed                   1 core cycle
+request reaches the link domain                3 link cycles
+link domain held, counts cleared               16 link cycles
+zero counts seen in both domains               3 link + 3 core cycles
+link released, then core read side             3 link + 3 core cycles
+link side armed                                3 link cycles
+total                                          28 link + 10 core cycles, 449 ns
+=============================================  ====================
+
+``STATUS.RESET_BUSY`` covers this sequence, so the register resets need no minimum length from the
+user. ``rst_n`` must be low for at least the time the interface gives (1 us) with ``clk_core`` and
+``lnk_clk`` running. The clocked part of a reset is the 16-cycle link hold and the synchronizers in
+both domains, at most 22 link and 6 core cycles or 335 ns, so the minimum leaves a factor of three.
+The frame reset has no minimum, because the frame logic is reset asynchronously.
+
+Output clock
+~~~~~~~~~~~~
+
+The ``out_clk`` divider is a core-domain register in ``u_clk_rst`` placed in the east band beside
+the ``out_clk`` pad, and drives the pad through a buffer wrapper. The ``out_d``, ``out_frame`` and
+``out_busy`` registers sit beside their pads in the same band and load only on the core edge at
+which the divider rises, so every output changes at the rising edge of ``out_clk`` and leaves the
+chip on a path matched to it.
+
+Ports and pad ring
+------------------
+
+The ports are listed in the interface. There are 61 signal pads and 16 supply pads (5 VDD, 5 VSS,
+3 IOVDD, 3 IOVSS): 22 on the west, 18 on the north, 23 on the east and 14 on the south. Inputs use
+``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and ``spi_miso`` ``sg13g2_IOPadTriOut16mA``. The
+order below runs from south to north on the west and east sides and from west to east on the north
+and south sides.
+
+=====  =============================================================================================
+side   pads in order
+=====  =============================================================================================
+west   ``lnk_d[0]`` to ``lnk_d[7]``, vdd_0, vss_0, ``lnk_d[8]`` to ``lnk_d[11]``, iovdd_0, iovss_0,
+       ``lnk_d[12]`` to ``lnk_d[15]``, ``lnk_frame``, ``lnk_clk``
+north  ``lnk_d[16]`` to ``lnk_d[23]``, vdd_1, vss_1, ``lnk_d[24]`` to ``lnk_d[31]``
+east   ``out_d[0]`` to ``out_d[7]``, ``out_frame``, vdd_2, iovdd_1, ``out_clk``, iovss_1, vss_2,
+       ``out_busy``, ``out_d[8]`` to ``out_d[15]``
+south  vdd_3, vss_3, ``test_mode``, ``scan_en``, ``rst_n``, iovdd_2, ``clk_core``, iovss_2,
+       ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, vdd_4, vss_4
+=====  =============================================================================================
+
+Links 0 to 3 are on the west with the link clock and strobe at the north-west end, and links 4 to 7
+on the north. ``out_clk`` is at the middle of the east side, between the IO supply pair, and
+``clk_core`` at the middle of the south side. Scan group g enters on link pads of links 2g and
+2g+1 and leaves on ``out_d[4g]`` to ``out_d[4g+3]``, so the groups lie as bands from the south-west
+(group 0) to the north-east (group 3). Pad instances are named ``u_pad_<port>`` and
+``u_pad_<port>_<bit>``, supply pads ``u_pad_vdd_0`` and so on.
+
+The board load is 5 pF on each output, above the output pads' Liberty limit of 2.1 pF but inside
+their tables, so each output pad pin is listed under ``[[timing.macro_pin]]``. The board driver is
+taken as ``sg13g2_buf_8``.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The core is square and sized so that standard cells and macros fill 56% of it on the placed design
+after scan insertion, before the clock tree and repair. Fill, decap and taps are excluded.
+
+================================  ==============================================  ===============
+item                              derivation                                      figure
+================================  ==============================================  ===============
+staging macros                    4 x 685.49 x 219.77 um                          0.603 mm2
+coefficient macro                 416.64 x 191.34 um                              0.080 mm2
+banks                             4 x 784.48 x 336.46 um                          1.056 mm2
+macros                                                                            1.738 mm2
+scan flops                        6,000 x 69 um2 (``sg13g2_sdfrbp_1`` is 68.9)    0.414 mm2
+other cells                       25,000 x 11 um2                                 0.275 mm2
+standard cells                                                                    0.689 mm2
+core                              (1.738 + 0.689) / 0.56                          4.33 mm2
+core side                                                                         2,082 um
+core ring space                   ring and clearance                              40 um a side
+pad ring                          pad cells                                       180 um a side
+bond pads and seal ring           70 um bond pad outside the pad cell, seal ring  140 um a side
+                                  37 um with its edge box, clearance
+die side                          2,082 + 2 x 360, on the site grid               about 2.81 mm
+pad room a side                   core side + 2 x 40 between the corner cells     2,162 um
+pads a side, at most              2,162 / 80 um                                   27
+busiest side                      east, 23 pads, 1,840 um                         85%
+================================  ==============================================  ===============
+
+The east side stays within its pad room as long as the core side is above 1,760 um. The clock
+tree and repair add 15 to 20% to the cell area, so the routed core will read about 59%, which is
+reported beside the 56%.
+
+The outline is fixed at RTL freeze from the measured area of the placed design, and then joins the
+limits as a goal on the die area. The measured figures are taken from the run recorded in runs/
+that fixes the outline:
+
+================================  ============  ================
+figure                            plan          measured
+================================  ============  ================
+flops after scan insertion        6,000         not measured yet
+standard-cell area, placed        0.689 mm2     not measured yet
+utilization, placed               56%           not measured yet
+core side                         2,082 um      not measured yet
+die side                          2.81 mm       not measured yet
+utilization, routed               about 59%     not measured yet
+hold-buffer share                 under 8%      not measured yet
+================================  ============  ================
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flow runs from the north-west to the east, and the macros follow it. The placement is a
+script that finds each macro by instance name and sets its orientation, halo and position from the
+core's dimensions.
+
+* ``u_stage2`` and ``u_stage3`` stand along the north edge, upright with their pins facing south,
+  60 um apart. ``u_stage1`` and ``u_stage0`` stand along the west edge below them, turned R90 so
+  that their pins face east, also 60 um apart. The link receivers and the staging read registers sit
+  in the band along these pin edges, and the link clock enters at the north-west corner between the
+  two groups. The 60 um gaps carry link inputs from the pads to the receivers.
+* The banks form a column on the east side with a 100 um band between it and the east pads for the
+  framer, the output registers and the ``out_clk`` divider. ``u_bank0`` (pins up) and ``u_bank1``
+  (pins down) face a 90 um channel, and ``u_bank2`` and ``u_bank3`` likewise, with the pairs back to
+  back. The packer and the buffer manager sit west of the column at the channels' mouths.
+* ``u_coef`` is placed at mid-height in the centre, upright with its pins facing the
+  zero-suppression pipeline to its south. The sequencer and the common mode share the centre.
+* SPI, registers and the clock, reset and test control sit along the south edge, near
+  ``clk_core``.
+
+Every macro has a 20 um halo. A 25 um soft blockage in front of every pin edge leaves room for the
+routes to the pins, because the macros block Metal1 to Metal4 and congestion builds at their pin
+edges.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is fed by the five VDD and five VSS pads. TopMetal1 straps
+run north to south and TopMetal2 straps east to west over the whole core, and via stacks join
+TopMetal1 to the Metal1 rails. Over each upright macro, horizontal Metal5 straps cross its Metal4
+supply pins and join TopMetal1. The two turned west staging macros have their Metal4 pins running
+east to west, parallel to Metal5, so a denser grid of their own drops via stacks from the vertical
+TopMetal1 straps straight onto those pins. ``VDDARRAY!`` joins ``VDD``. Signals stay on Metal1 to
+Metal5.
+
+Static IR drop must stay within 2% per rail at 1.25 times the power of each workload. Static drop
+scales with current, so the limit is held as 1.6% at the workload's own power (19 mV at 1.2 V). The
+chip is one flat level, so the whole budget belongs to it. The drop is judged with the pads as the
+only sources. Two workloads count: the sustained 200 kHz run with every channel above threshold
+(``test=workload``, which also gives the activity for power), and the scan shift simulation with
+its staggered groups.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation,
+early and late. Setup and hold are signed off at slow_1p08V_125C and hold also at
+fast_1p32V_m40C. Port budgets count from the mean clock arrival at the port registers.
+
+The pad figures are the kit's slow-corner tables: an input pad takes at most 0.8 ns with the
+``sg13g2_buf_8`` driver, an output pad about 3.4 ns into 5 pF (1.5 ns at the fast corner), and the
+tri-state pad about 3.4 ns from data and 2.9 ns from enable.
+
+========  ===========================  ==========================  ============================================
+mode      ports                        budget                      left for the path through the pad
+========  ===========================  ==========================  ============================================
+func      ``lnk_d``, ``lnk_frame``     5.6 ns input, lnk_clk       12.475 - 5.6 - 0.37 = 6.5 ns, of which the
+                                                                   pad takes 0.8 ns
+func      ``out_d``, ``out_frame``,    8.0 ns output, out_clk      19.96 - 8.0 - 0.60 = 11.4 ns for the data's
+          ``out_busy``                                             lag behind ``out_clk`` at the pins
+func      ``spi_mosi``, ``spi_cs_n``,  50 ns input and output,     100 - 50 - 3.0 = 47 ns, of which the pads
+          ``spi_miso``                 spi_sclk                    take up to 3.4 ns
+shift,    ``lnk_d``                    2 ns input (20% of 10 ns)   10 - 2 - 0.30 = 7.7 ns to the chain head or
+capture                                                            link port register, of which the pad takes
+                                                                   0.8 ns
+shift,    ``out_d``                    2 ns output (20% of 10 ns)  7.7 ns for clock to output (0.5 ns), pad
+capture                                                            (3.4 ns) and derate, 3.6 ns spare
+========  ===========================  ==========================  ============================================
+
+``out_d`` and ``out_clk`` leave through the same kind of register and pad, so the data's lag behind
+the clock at the pins is only the ``out_clk`` buffer and the register skew, a few hundred
+picoseconds. The timer also checks the launch at the core edge where ``out_clk`` falls, which
+leaves 1.4 ns, and the matched paths meet that as well. Hold at the output requires the data to
+reach its pin at least 50 ps after ``out_clk``. The ``out_clk`` buffer makes the clock later, so
+hold repair adds up to about 0.4 ns before each output pad, which the setup room pays for. Link
+inputs with no minimum delay likewise get up to 0.35 ns of hold delay, since a link port register
+may be clocked 300 ps after the mean.
+
+Core-domain skew is at most 0.6 ns in functional mode, including the capture-edge skew between the
+four group gates of the core root. Hold buffers stay under 8% of the standard-cell area. Every
+timing exception in the constraints carries its reason beside it.
+
+Sign-off plan
+-------------
+
+Sign-off is ``signoff run signoff/espanola_dcc.toml``, which includes the locked
+``signoff/espanola_dcc.limits.toml`` (cells, corners, IR drop, routing layers, density, clocks and
+port budgets by mode, and the goal ``bench_event_cycles``). Misses stand in ``signoff/pending`` with
+their figures until they are closed. The project's own checks cover what the command does not
+measure:
+
+===============================  ===============================================================  ==========================
+check                            what it runs                                                     limit
+===============================  ===============================================================  ==========================
+event cycles                     ``test=workload`` prints ``FIGURE event_cycles`` for the worst   at most 330
+                                 event it saw
+scan shift simulation            random patterns through every chain of the netlist, groups in    every bit out as shifted in
+                                 their phases
+four-state simulation            a short simulation from reset with unknown initial state         no control output unknown
+                                                                                                  after reset
+utilization                      cells and macros over the core, placed after scan insertion,     56% placed, routed
+                                 fill, decap and taps excluded                                    reported
+skew                             core-domain skew at the port and group-gate registers in func    0.6 ns
+hold share                       hold-buffer area over standard-cell area                         under 8%
+chain balance                    flops in each chain                                              within 5%
+shift-workload IR drop           static drop with the shift simulation's activity                 1.6% per rail
+floorplan check                  utilization, keep-outs, pin sides, macro orientation, chains     this document
+                                 and routing layers of the placed design (in CI)
+slot protocol model              ``make model``, outside CI                                       no error or deadlock
+===============================  ===============================================================  ==========================
+
+CI runs ``signoff run --only lock,design,bench``, the flow through global placement, the
+equivalence of its last netlist with the RTL, ``signoff run --early`` on the placed database and the
+floorplan check. ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the command
+and the project's checks. The design is signed off when one such run gives SIGNOFF PASS and every
+own check passes.
