@@ -1,0 +1,132 @@
+Espanola-DCC design review
+==========================
+
+The plan of Espanola-DCC was reviewed against the requirements by working concrete cases through
+it: area and pin counts, timing budgets across boundaries and corners, the clock and power plans
+and the design's own hazards. Every fault below was shown with a failing case, and the plan and
+the specification carry every fix. A second review of the fixed plan added the last three rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - A full event read 320 words one a cycle and passed ten registers, so link 7's last word
+       reached its bank in cycle 329 and its map and CRC in cycles 330 and 331, over the goal.
+     - high
+     - Status, header and common-mode words are read four a cycle on the four staging ports, the
+       coefficient is read beside the link mux, field select joins the compare stage and each
+       link's map and CRC go to reserved slots in spare write cycles. The cycle table gives 315.
+     - test=workload (``FIGURE event_cycles`` against the goal of 330)
+   * - At 200 kHz with 80-word events and 32 descriptors, all descriptors were in use with only
+       2,560 words stored, so truncation never started and 22% of the events were dropped whole.
+     - high
+     - Truncation is also held on while fewer than ``DESC_MIN`` descriptors are free, and the
+       specification derives the ``DESC_MIN`` that a sustained run needs.
+     - test=workload (no drops, at the chosen ``DESC_ENTRIES`` and at 16), test=full
+   * - With the threshold at 4,000 and 3,990 words stored, a full event of 168 words was admitted
+       whole and the occupancy reached 4,117 of the 4,096 words, over unsent data.
+     - high
+     - Each event is checked against the free space when the packer takes it: whole only if the
+       largest full event fits, truncated if its headers and maps fit, dropped otherwise. The
+       check comes after the previous event's last allocation, so nothing is in flight.
+     - test=truncation, test=mixed, RTL assertions (the 4-cycle truncation rule)
+   * - After a timeout with a masked link, or a 25-word packet, staging kept no event boundaries,
+       and the sequencer joined one link's words of trigger k with the other links' trigger k+9
+       under a valid CRC.
+     - high
+     - Each receiver writes exactly one slot per accepted trigger, with the trigger number and a
+       status, and the sequencer reads slot k of every link for event k.
+     - test=links, test=mixed
+   * - A core-datapath reset alone sent events 0 to 159 again, and a link-domain reset alone moved
+       a Gray pointer by five bits at once, so the core could see 360 words and start an event
+       that never arrived.
+     - high
+     - Either register reset clears both ends of every slot count in a fixed order, holding the
+       read side first and releasing in reverse once every count and synchronizer reads zero,
+       and closes the event in progress as aborted.
+     - test=resets, test=reset_min, Murphi models (``make model``)
+   * - Turned so that their pins face east, the two west staging macros have their Metal4 supply
+       pins parallel to the Metal5 straps, which then cross none of them.
+     - high
+     - The turned macros get a grid of their own: TopMetal1 straps drop via stacks straight onto
+       their Metal4 pins.
+     - power grid work, sign-off checks (macros, grid, ir)
+   * - The plan gave the tester 20% of the test period and the limits 25%, and at 25% a scan-out
+       path from a west chain through a 5 pF pad missed by up to 0.4 ns (1.5 ns from the link
+       root).
+     - high
+     - Both say 20% (2 ns), and every chain ends on a flop placed beside its ``out_d`` pad.
+     - floorplan and test-clock work, sign-off checks (timing in shift and capture), chain balance
+   * - In test mode the link subtree was clocked about 0.8 ns after the core subtree, so the
+       capture-mode port registers of ``lnk_d`` and ``out_d`` were 0.8 ns apart against a 300 ps
+       window, and core-to-link paths needed hold delay.
+     - medium
+     - The link port registers are listed under ``[[timing.offset]]`` for shift and capture with
+       that reason, hold between the roots is repaired like any other, and lockup latches take
+       the offset in shift.
+     - test-clock work, sign-off checks (timing in shift and capture)
+   * - A 1 shifted into the core-reset bit cleared the datapath in mid-shift, and ``spi_cs_n`` held
+       high kept the SPI frame flops in reset through the shift.
+     - medium
+     - In test mode every reset comes from ``rst_n`` alone, and ``test_mode`` changes only while
+       ``rst_n`` is low.
+     - test-clock work, scan shift simulation, test=shift
+   * - The core was sized at 56% from the netlist but measured after layout, where the clock tree
+       and repair add 15 to 20% of cell area and the figure reads about 59%.
+     - medium
+     - 56% is defined on the placed design after scan insertion, the routed figure is reported
+       beside it, and the outline is fixed at RTL freeze from the measured area.
+     - utilization work, utilization script (in CI on the placed design)
+   * - With the ``out_clk`` divider on the south edge, ``out_clk`` reached its east pad 1.2 to
+       1.5 ns after ``out_d``.
+     - low
+     - The divider and the output registers sit in the east band beside their pads.
+     - sign-off checks (timing in func)
+   * - ``spi_miso`` on an always-driven pad could not share an SPI bus.
+     - low
+     - A tri-state pad driven only while ``spi_cs_n`` is low, turnaround bits in the read frame,
+       and the hand-off toggle kept outside the frame reset.
+     - test=spi
+   * - SRAM data inputs need about 1.0 ns of hold at the slow corner.
+     - low
+     - The bit masks are tied high, and the hold buffers at the macro inputs, about a sixth of
+       the budget, are counted in the 8%.
+     - sign-off checks (timing), hold share script
+   * - The 5 pF board load exceeds the output pads' Liberty limit of 2.1 pF.
+     - low
+     - Each output pad pin is listed under ``[[timing.macro_pin]]`` and held to the pad's tables.
+     - sign-off checks (timing)
+   * - At 200 kHz the output sustains only about 45 words of channel data an event, which the plan
+       did not say.
+     - low
+     - None in the design. The figure is derived in the specification beside the thresholds and
+       the descriptor setting.
+     - test=workload, test=truncation
+   * - The locked cell limit is twice the 31,000-cell estimate.
+     - low
+     - None. The limit is a ceiling, and the planned 31,000 stays a target of its own, which also
+       sets ``DESC_ENTRIES``.
+     - sign-off checks (cells), utilization script
+   * - A late or missing link packet shifted that link's data by one event with a good status.
+     - high
+     - The packet's event number is checked against the oldest open slot's trigger number. Older
+       packets are discarded, a newer one closes the slot as missing, and a slot is closed as
+       late after ``LINK_TIMEOUT``.
+     - test=links (late packet after its slot closed), test=mixed
+   * - One missing link corrupted the common mode of the healthy links in its group.
+     - high
+     - The mean counts only the common-mode words of links whose slot is complete, or short with
+       at least three words, divided by 2, 4, 6 or 8. A group with no such link has a common mode
+       of 0 and keeps no channel.
+     - test=cm_missing
+   * - After a register-bit reset, the link side could accept a trigger that the sequencer never
+       recorded.
+     - high
+     - The trigger number and every slot count are cleared together, and ``lnk_frame`` is ignored
+       until the link side is armed by a synchronized ready from the released core, after
+       ``rst_n`` as well.
+     - test=resets, test=reset_min, Murphi models (``make model``)
