@@ -361,7 +361,7 @@ total                                          28 link + 10 core cycles, 449 ns
 ``STATUS.RESET_BUSY`` covers this sequence, so the register resets need no minimum length from the
 user. ``rst_n`` must be low for at least the time the interface gives (1 us) with ``clk_core`` and
 ``lnk_clk`` running. The clocked part of a reset is the 16-cycle link hold and the synchronizers in
-both domains, at most 22 link and 6 core cycles or 335 ns, so the minimum leaves a factor of three.
+both domains, at most 22 link and 6 core cycles or 334 ns, so the minimum leaves a factor of three.
 The frame reset has no minimum, because the frame logic is reset asynchronously.
 
 Output clock
