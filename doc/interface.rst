@@ -200,8 +200,10 @@ are free. An event checked 4 core cycles or more after the allocation that set t
 truncated. One checked earlier may be stored whole or truncated, so the order is free there. An
 allocation that sets truncation wins over the end condition in the same cycle. ``DESC_MIN`` of 0 is
 legal and turns off the descriptor condition. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
-of channel data per event beside the 17 words of headers and maps, so ``TRUNC_ON`` should leave
-room for bursts above that.
+of channel data per event beside the 18 words of header, trailer and maps, so ``TRUNC_ON`` should
+leave room for bursts above that. Truncation must start while enough descriptors are free for the
+whole events ahead of it to drain: with N descriptors (``DESC_ENTRIES``, 32 in this design) and full
+events, ``DESC_MIN`` must be at least about two thirds of N, so it resets to three quarters of N.
 
 SPI
 ---
@@ -238,7 +240,7 @@ address  name              type  reset         bits
 0x03     ``LINK_TIMEOUT``  RW    2048          [15:0] link cycles from a trigger to the start of its packet
 0x04     ``TRUNC_ON``      RW    3072          [12:0] occupancy threshold that sets truncation
 0x05     ``TRUNC_OFF``     RW    2048          [12:0] occupancy threshold below which truncation ends
-0x06     ``DESC_MIN``      RW    4             [5:0] free descriptors below which truncation is held on
+0x06     ``DESC_MIN``      RW    3/4 of N      [5:0] free descriptors below which truncation is held on
 0x07     ``COEF_ADDR``     RW    0             [8:0] coefficient address
 0x08     ``COEF_DATA``     RW                  write: stores the word at COEF_ADDR, then COEF_ADDR
                                                increments; read: the word fetched by COEF_CMD
