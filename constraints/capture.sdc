@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 0.30 [get_clocks clk_test]
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# capture mode
+# test clock on every root
 set_case_analysis 1 [get_ports test_mode]
+# scan flops capturing, group gates open
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

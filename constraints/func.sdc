@@ -16,8 +16,9 @@ set_clock_uncertainty -setup 0.5988 [get_clocks clk_out]
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# functional mode
+# functional clocks through the test muxes
 set_case_analysis 0 [get_ports test_mode]
+# scan enable held low outside test
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

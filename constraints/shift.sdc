@@ -20,8 +20,9 @@ foreach group {0 1 2 3} {
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# shift mode
+# test clock on every root
 set_case_analysis 1 [get_ports test_mode]
+# scan flops shifting, group gates phased
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
