@@ -1,7 +1,7 @@
 source $env(FLOW_DIR)/settings.tcl
 read_db $env(FLOW_IN)
 read_constraints $env(FLOW_SDC)
-source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

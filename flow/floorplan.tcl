@@ -4,7 +4,7 @@ source $env(FLOW_DIR)/pad_ring.tcl
 read_verilog $env(FLOW_NETLIST)
 link_design $top
 read_constraints $env(FLOW_SDC)
-source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform/setRC.tcl
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -92,8 +92,9 @@ dict for {side names} $pad_sides {
     }
 }
 
+make_fake_io_site -name io_corner -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-    -corner_site sg13g2_cornerSite -offset $seal_margin
+    -corner_site io_corner -offset $seal_margin
 
 place_pads -row IO_WEST [dict get $pad_sides west]
 place_pads -row IO_NORTH [dict get $pad_sides north]

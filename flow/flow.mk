@@ -108,7 +108,7 @@ flow-equivalence: $(B)/equivalence/report.json
 
 # constraints and taps of the placed design against the limits
 flow-early: $(B)/7_detail_place.odb
-	signoff run signoff/espanola_dcc.toml --early $(B)/7_detail_place.def --out build/signoff/espanola_dcc.early
+	signoff run signoff/espanola_dcc.toml -j 4 --early $(B)/7_detail_place.def --out build/signoff/espanola_dcc.early
 
 # the placed design against the floorplan and scan targets
 flow-check: $(B)/7_detail_place.odb

@@ -79,11 +79,14 @@ put_macro [dict get $stage 3] [expr {$north_x + $stage_length + $staging_gap}] $
 # the framer band between the column and the east pads
 set receiver_band [expr {2 * $halo + 4 * $pin_channel}]
 set column_top [expr {$north_y - $receiver_band}]
-set column_height [expr {4 * $bank_height + 2 * $bank_channel + 2 * $halo + $staging_gap}]
-set column_y [expr {$core_y + max($halo, ($column_top - $core_y - $column_height) / 2)}]
-set column_x [expr {$core_right - $framer_band - $bank_width}]
 set pair_height [expr {2 * $bank_height + $bank_channel}]
-set pair_gap [expr {2 * $halo + $staging_gap}]
+set room [expr {$column_top - $core_y - $halo - 2 * $pair_height}]
+if {$room < 2 * $halo} {
+    error "macros: the bank column needs [expr {2 * $halo - $room}] um more core height"
+}
+set pair_gap [expr {min($room, 2 * $halo + $staging_gap)}]
+set column_y [expr {$core_y + $halo}]
+set column_x [expr {$core_right - $framer_band - $bank_width}]
 foreach pair {0 1} {
     set y [expr {$column_y + $pair * ($pair_height + $pair_gap)}]
     put_macro [dict get $bank [expr {2 * $pair}]] $column_x $y MX

@@ -84,16 +84,24 @@ foreach inst [$block getInsts] {
     dict set item_pin $key $pin
 }
 
-# tail flops: the register behind each out_d pad
+# tail flops: the register behind each out_d pad, through buffers and
+# inverter pairs
 proc register_behind {pin} {
     set net [$pin getNet]
+    set inverted 0
     while 1 {
         set source [driver_of $net]
         if {$source eq ""} { return "" }
         set inst [$source getInst]
         set cell [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $cell]} { return $inst }
-        if {![regexp {_buf_} $cell]} { return "" }
+        if {[string match sg13g2_sdf* $cell]} {
+            return [expr {$inverted ? "" : $inst}]
+        }
+        if {[regexp {_inv_} $cell]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {_buf_} $cell]} {
+            return ""
+        }
         set net [[input_of $inst] getNet]
     }
 }

@@ -11,13 +11,14 @@ set macros {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
 }
 
-# physical views
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
+# physical views, the same that sign-off reads
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 # slow corner, at which placement is judged
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -61,17 +62,34 @@ proc read_constraints {sdc} {
     utl::teeStringBegin
     read_sdc $sdc
     set log [utl::teeStringEnd]
-    if {[regexp -line {^(Warning|Error).*$} $log line]} {
+    if {[regexp -nocase -line {^\[?(warning|error).*$} $log line]} {
         error "constraints $sdc: $line"
     }
 }
 
+# a forwarded clock's own port is no endpoint
 proc require_constrained {} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
     set log [utl::teeStringEnd]
-    if {[regexp -line {^Warning.*$} $log line]} {
-        error "constraints leave a gap: $line"
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set gaps {}
+    set listing 0
+    foreach line [split $log \n] {
+        if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
+            set listing 1
+        } elseif {[regexp {^Warning} $line]} {
+            lappend gaps $line
+            set listing 0
+        } elseif {$listing && [string trim $line] ne "" && [lsearch -exact $clock_ports [string trim $line]] < 0} {
+            lappend gaps "unconstrained endpoint [string trim $line]"
+        }
+    }
+    if {[llength $gaps]} {
+        error "constraints leave a gap: [lindex $gaps 0] ([llength $gaps] in all)"
     }
 }
 

@@ -6,12 +6,13 @@ import sys
 from collections import defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
 LEFS = [
-    "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-    "sg13g2_io/lef/sg13g2_io.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
-    "sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef",
+    os.path.join(PLATFORM, "sg13g2_stdcell.lef"),
+    os.path.join(PLATFORM, "sg13g2_io.lef"),
+    os.path.join(KIT, "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
+    os.path.join(KIT, "sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
+    os.path.join(PLATFORM, "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
 ]
 
 UTILIZATION = 56.0
@@ -411,15 +412,20 @@ def behind_gate(design, pins_of, clock, gate):
 
 
 def drives_pad(design, pins_of, inst, pad):
-    net = pins_of[inst].get("Q")
-    for _ in range(8):
-        loads = [(name, pin) for name, pin in design["nets"].get(net, []) if name != inst]
-        if (pad, "c2p") in loads:
-            return True
-        buffers = [name for name, pin in loads if "_buf_" in design["components"].get(name, ("",))[0]]
-        if not buffers:
-            return False
-        inst, net = buffers[0], pins_of[buffers[0]].get("X")
+    # through buffers and inverter pairs
+    frontier = [(pins_of[inst].get("Q"), False)]
+    for _ in range(16):
+        following = []
+        for net, inverted in frontier:
+            for name, pin in design["nets"].get(net, []):
+                master = design["components"].get(name, ("",))[0]
+                if (name, pin) == (pad, "c2p") and not inverted:
+                    return True
+                if "_buf_" in master and pin == "A":
+                    following.append((pins_of[name].get("X"), inverted))
+                elif "_inv_" in master and pin == "A":
+                    following.append((pins_of[name].get("Y"), not inverted))
+        frontier = following
     return False
 
 
@@ -431,7 +437,7 @@ def main():
     arguments = parser.parse_args()
 
     report = Report()
-    sizes, pin_edges = read_lef_sizes([os.path.join(KIT, path) for path in LEFS])
+    sizes, pin_edges = read_lef_sizes(LEFS)
     settings = read_settings(arguments.settings)
     design = read_def(arguments.layout)
     if not report.check(design["die"] is not None and design["rows"], "the layout has no die or rows"):
