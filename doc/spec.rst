@@ -186,7 +186,7 @@ Each staging macro holds six slots for each of its two links, 41 words a slot:
 ============  ==================================================================================
 word          content
 ============  ==================================================================================
-0             status word: [31:20] trigger number, [18:16] status code, [5:0] words received
+0             status word: [31:29] status code, [28:23] words received, [11:0] trigger number
 1             packet word 0, the header
 2, 3          packet words 1 and 2, the common-mode words
 4 to 40       packet words 3 to 39, channels 0 to 36

@@ -81,11 +81,12 @@ Common mode and zero suppression
 cycles after the next ``cm_load``.
 
 ``zs_pipe`` owns the coefficient macro port. The pipeline read (``coef_rd_en``) has priority. A
-request from the registers (``coef_req`` pulse with ``coef_write``, ``coef_addr`` and
-``coef_wdata``) is carried out in a cycle without a pipeline read, and ``coef_done`` pulses when it
-has ended, with ``coef_rdata`` valid for a fetch. It applies the keep rule with the channel's
-coefficient and the link's ``cm_mean`` and emits one result per channel, in the order received and
-with a fixed latency: ``zs_valid``, ``zs_link``, ``zs_channel``, ``zs_keep`` (never set for a channel
+request from the registers (``coef_req`` pulse, with ``coef_write``, ``coef_addr`` and
+``coef_wdata`` held from ``coef_req`` until ``coef_done``) is carried out in a cycle without a
+pipeline read, and ``coef_done`` pulses two cycles after that cycle, with ``coef_rdata`` valid in the
+``coef_done`` cycle only. It applies the keep rule with the channel's
+coefficient and the link's ``cm_mean`` and emits one result per channel, in the order received, three
+cycles after its ``ch_valid``: ``zs_valid``, ``zs_link``, ``zs_channel``, ``zs_keep`` (never set for a channel
 that is not usable), ``zs_bits`` (the packed channel, first bit at 31) and ``zs_length`` (12, 22 or
 32).
 
