@@ -483,7 +483,9 @@ module dcc_core
     .rdata(spi_rdata)
   );
 
-  regfile u_regs (
+  regfile #(
+    .DESC_ENTRIES(DESC_ENTRIES)
+  ) u_regs (
     .clk(clk_core_g[2]),
     .rst_n(core_rst_n),
     .spi_req_toggle(spi_req_toggle),
