@@ -24,6 +24,11 @@ package dcc_pkg;
   localparam int EVENT_MAX_WORDS = 168;
   localparam int EVENT_MIN_WORDS = 16;
 
+  // admission result
+  localparam logic [1:0] ADM_WHOLE = 2'd0;
+  localparam logic [1:0] ADM_TRUNCATED = 2'd1;
+  localparam logic [1:0] ADM_DROPPED = 2'd2;
+
   // output format
   localparam logic [15:0] OUT_IDLE = 16'hBCBC;
   localparam logic [7:0] HEADER_MARKER = 8'hEB;
