@@ -1,0 +1,84 @@
+source $env(FLOW_DIR)/settings.tcl
+source $env(FLOW_DIR)/backend.tcl
+read_db $env(FLOW_IN)
+define_repair_scenes
+read_built_constraints $env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set diode [$db findMaster $diode_cell]
+
+# The SRAM views carry no antenna figures, so the checker can't see a long
+# wire into a macro input or out to a gate behind a macro output. A diode
+# goes beside each such pin before routing.
+proc put_diode {net x y} {
+    global block diode diodes
+    set inst [odb::dbInst_create $block $diode sram_diode_$diodes]
+    incr diodes
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            put_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {$sink eq $iterm || ![$sink isInputSignal]} continue
+                set box [[$sink getInst] getBBox]
+                put_diode $net [$box xMin] [$box yMin]
+            }
+        }
+    }
+}
+puts "global route: $diodes diodes at SRAM pins"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Each port pin lies on its pad's pin, so the port nets are joined by that
+# overlap; as special nets they get no wires of their own, which the
+# router would land on the wide pad pin with a single cut.
+foreach bterm [$block getBTerms] {
+    [$bterm getNet] setSpecial
+}
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+
+# repair on global-route parasitics at both corners
+estimate_parasitics -global_routing
+report_scenes "global route"
+set repair_options [list -hold_margin $hold_margin]
+tool_hook repair_after_route
+repair_design
+repair_timing {*}$repair_options
+
+# the repair's cells get their routes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt
+
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_scenes "global route, repaired"
+report_clock_skew -clock clk_core -scenes slow
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} > $results/reports/groute_setup.rpt
+report_checks -path_delay min -scenes {slow fast} -group_path_count 10 > $results/reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/groute_limits.rpt
+
+save_stage 9_global_route
