@@ -16,27 +16,31 @@ and are reset by ``link_rst_n``.
 ``trig_ctl`` registers ``lnk_frame`` at the pad, synchronizes ``core_ready`` (``armed`` is the
 synchronized value) and, in each cycle in which the registered strobe is high and ``armed`` is set,
 pulses ``accept`` if every bit of ``can_accept`` is set, or toggles ``refused_toggle`` if not. In
-both cases the trigger number counts. ``trigger_number`` is valid with ``accept``. ``link_time`` is a
-free-running count of link cycles. ``can_accept`` of a link must already allow for an ``accept`` of
-the previous cycle.
+both cases the trigger number counts. ``can_accept`` of a link must already allow for an ``accept``
+of the previous cycle. Every link opens slot k mod 6 for accepted trigger k, so ``trig_ctl`` keeps
+the one slot queue for all of them. Entry k mod 6 of ``slot_numbers`` holds the trigger number of
+accepted trigger k from the cycle of its ``accept``. Bit k mod 6 of ``slot_expired`` is low from
+that cycle until ``LINK_TIMEOUT`` (``timeout_cfg``) link cycles later and high from then on, so a
+header word completed while it is high is late.
 
-``link_rx`` registers its nibble at the pad, aligns, matches packets against its open slots and
-writes the slots. A slot write is held on ``wr_req``, ``wr_addr`` (word within the link's half of
-the staging macro: ``41 * slot + word``), ``wr_data`` and ``wr_last`` until ``wr_ack``. The packet
-words go to words 1 to 40 of the slot and the status word to word 0, last, with ``wr_last`` set.
-The status word is [31:29] status, [28:23] words received (0 to 40), [11:0] trigger number.
-``occupied`` is the number of slots written and not yet freed by the core, from ``stage_ctl``.
-``aligned`` is a level. ``discard_toggle`` and ``align_loss_toggle`` toggle once for each discarded
-packet and each loss of alignment.
+``link_rx`` registers its nibble at the pad, aligns, matches packets against its open slots by
+``slot_numbers`` and ``slot_expired``, and writes the slots. A slot write is held on ``wr_req``,
+``wr_addr`` (word within the link's half of the staging macro: ``41 * slot + word``), ``wr_data``
+and ``wr_last`` until ``wr_ack``. The packet words go to words 1 to 40 of the slot and the status
+word to word 0, last, with ``wr_last`` set. The status word is [31:29] status, [28:23] words
+received (0 to 40), [11:0] trigger number. ``occupied`` is the number of slots written and not yet
+freed by the core, from ``stage_ctl``. ``aligned`` is a level. ``discard_toggle`` and
+``align_loss_toggle`` toggle once for each discarded packet and each loss of alignment.
 
 ``stage_ctl`` grants port A of its macro to its even link on even link cycles and to its odd link on
-odd link cycles, and counts written slots (``wr_last`` writes) and freed slots for each link. Each
-count crosses to the other clock in Gray code through two ``sync_bit`` stages a bit. In the core
-domain ``slot_ready`` is set while the synchronized written count of a link is ahead of its freed
-count, ``slot_free`` advances the freed count, and ``fill_zero`` is set while both links'
-synchronized written counts and the core's freed counts are zero. ``read_clear`` clears the core
-side. A read issued on ``rd_en`` and ``rd_addr`` in cycle t is presented on ``rd_data`` from the
-register at the macro output in cycle t + 2.
+odd link cycles (``wr_ack`` is high in the cycle in which a requested write is taken). It counts
+written slots (``wr_last`` writes) for each link and freed slots for the pair, since an event frees
+the same slot of both links with one pulse on both bits of ``slot_free``. Each count crosses to the
+other clock in Gray code through two ``sync_bit`` stages a bit. In the core domain ``slot_ready`` is
+set while the synchronized written count of a link is ahead of the freed count, and ``fill_zero`` is
+set while both links' synchronized written counts and the freed count are zero. ``read_clear``
+clears the core side. A read issued on ``rd_en`` and ``rd_addr`` in cycle t is presented on
+``rd_data`` from the register at the macro output in cycle t + 2.
 
 Event sequencer
 ---------------

@@ -55,8 +55,8 @@ module dcc_core
   // trigger and link side
   logic        armed;
   logic        trig_accept;
-  logic [11:0] trig_number;
-  logic [15:0] link_time;
+  logic [5:0][11:0] slot_numbers;
+  logic [5:0]  slot_expired;
   logic        refused_toggle;
   logic [7:0]  can_accept;
   logic [7:0]  aligned;
@@ -222,11 +222,12 @@ module dcc_core
     .rst_n(link_rst_n),
     .frame_pin(lnk_frame),
     .core_ready(core_ready),
+    .timeout_cfg(cfg_link_timeout),
     .can_accept(can_accept),
     .armed(armed),
     .accept(trig_accept),
-    .trigger_number(trig_number),
-    .link_time(link_time),
+    .slot_numbers(slot_numbers),
+    .slot_expired(slot_expired),
     .refused_toggle(refused_toggle)
   );
 
@@ -238,10 +239,9 @@ module dcc_core
       .rst_n(link_rst_n),
       .nibble_pin(lnk_d[4 * link + 3 -: 4]),
       .enable_cfg(cfg_link_en[link]),
-      .timeout_cfg(cfg_link_timeout),
       .accept(trig_accept),
-      .trigger_number(trig_number),
-      .link_time(link_time),
+      .slot_numbers(slot_numbers),
+      .slot_expired(slot_expired),
       .occupied(occupied[link]),
       .can_accept(can_accept[link]),
       .wr_req(wr_req[link]),

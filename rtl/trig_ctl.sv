@@ -1,0 +1,95 @@
+module trig_ctl
+  import dcc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             frame_pin,
+  input  logic             core_ready,
+  input  logic [15:0]      timeout_cfg,
+  input  logic [7:0]       can_accept,
+  output logic             armed,
+  output logic             accept,
+  output logic [5:0][11:0] slot_numbers,
+  output logic [5:0]       slot_expired,
+  output logic             refused_toggle
+);
+
+  logic             frame;
+  logic             trigger;
+  logic             taken;
+  logic [11:0]      trigger_number;
+  logic [2:0]       accept_slot;
+  logic [5:0][15:0] remaining;
+
+  // pad register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= 1'b0;
+    end else begin
+      frame <= frame_pin;
+    end
+  end
+
+  sync_bit u_sync_ready (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(core_ready),
+    .sync_out(armed)
+  );
+
+  assign trigger = frame & armed;
+  assign taken = trigger & (&can_accept);
+
+  // accept or refuse; every trigger counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+      refused_toggle <= 1'b0;
+      trigger_number <= 12'd0;
+    end else begin
+      accept <= taken;
+      refused_toggle <= refused_toggle ^ (trigger & !(&can_accept));
+      if (trigger) begin
+        trigger_number <= trigger_number + 12'd1;
+      end
+    end
+  end
+
+  // one queue for all links, since every link opens slot k mod 6 for the same trigger
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_slot <= 3'd0;
+      slot_numbers <= '0;
+    end else if (taken) begin
+      accept_slot <= (accept_slot == 3'd5) ? 3'd0 : accept_slot + 3'd1;
+      slot_numbers[accept_slot] <= trigger_number;
+    end
+  end
+
+  // timeout per slot
+  // the flag rises LINK_TIMEOUT + 1 cycles after the frame register held the
+  // trigger, so a header word completed in that cycle is late. timeout_cfg is
+  // taken from the core domain without a synchronizer: it is a static crossing,
+  // changed only while no triggers arrive
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      slot_expired <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (taken & accept_slot == 3'(slot)) begin
+          remaining[slot] <= timeout_cfg;
+          slot_expired[slot] <= timeout_cfg == 16'd0;
+        end else begin
+          if (remaining[slot] != 16'd0) begin
+            remaining[slot] <= remaining[slot] - 16'd1;
+          end
+          if (remaining[slot] == 16'd1) begin
+            slot_expired[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
