@@ -61,22 +61,31 @@ module packer
   end
 
   // event context
+  // a hold can announce the next event while the last channels of this one are still
+  // on their way, only so that it is aborted at once, so such a start keeps its number
+  // alone and leaves the context to the event in progress
   logic [7:0][31:0] link_header;
   logic [7:0][2:0]  link_status;
   logic [11:0]      event_number;
   logic [9:0]       event_time;
+  logic [11:0]      start_number;
+  logic             event_open;
 
   always_ff @(posedge clk) begin
-    if (ev_start) begin
+    if (ev_start && !event_open) begin
       link_header <= ev_link_header;
       link_status <= ev_link_status;
       event_number <= ev_number;
       event_time <= ev_time[9:0];
     end
+
+    if (ev_start) begin
+      start_number <= ev_number;
+    end
   end
 
   // event control
-  logic       event_open;
+  logic       start_pending;
   logic       event_admitted;
   logic       event_truncated;
   logic       event_dropped;
@@ -93,7 +102,8 @@ module packer
   logic       dropped_now;
   logic       truncated_now;
   logic       accept;
-  logic       abort_now;
+  logic       abort_start;
+  logic       abort_open;
   logic       abort_done;
   logic       kill;
   logic       event_end;
@@ -111,17 +121,19 @@ module packer
   assign admitted_now = event_admitted || start_admit;
   assign dropped_now = event_admitted ? event_dropped : adm_result == ADM_DROPPED;
   assign truncated_now = event_admitted ? event_truncated : adm_result == ADM_TRUNCATED;
-  assign accept = take && admitted_now && !dropped_now && !ev_abort;
-  assign event_end = accept && event_last;
-
-  // an abort in the cycle of ev_start applies to the event just started
-  assign abort_now = ev_abort && (event_open || ev_start);
-  assign kill = abort_now && admitted_now;
+  // an abort applies to the event announced last, in its own cycle too
+  assign abort_start = ev_abort && (ev_start || start_pending);
+  assign abort_open = ev_abort && !abort_start && event_open;
+  assign kill = abort_open && admitted_now;
   assign abort_done = (kill && !dropped_now) || (abort_admit && adm_result != ADM_DROPPED);
+
+  assign accept = take && admitted_now && !dropped_now && !abort_open;
+  assign event_end = accept && event_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_open <= 1'b0;
+      start_pending <= 1'b0;
       event_admitted <= 1'b0;
       event_truncated <= 1'b0;
       event_dropped <= 1'b0;
@@ -129,19 +141,26 @@ module packer
       event_busy <= 1'b0;
     end else if (clear) begin
       event_open <= 1'b0;
+      start_pending <= 1'b0;
       event_admitted <= 1'b0;
       event_truncated <= 1'b0;
       event_dropped <= 1'b0;
       abort_wait <= 1'b0;
       event_busy <= 1'b0;
     end else begin
-      if (abort_now || (take && event_last)) begin
+      if (abort_open || (take && event_last)) begin
         event_open <= 1'b0;
-      end else if (ev_start) begin
+      end else if (ev_start && !ev_abort) begin
         event_open <= 1'b1;
       end
 
-      if (abort_now || (take && event_last)) begin
+      if (ev_abort) begin
+        start_pending <= 1'b0;
+      end else if (ev_start && event_open) begin
+        start_pending <= 1'b1;
+      end
+
+      if (abort_open || (take && event_last)) begin
         event_admitted <= 1'b0;
       end else if (start_admit) begin
         event_admitted <= 1'b1;
@@ -152,7 +171,7 @@ module packer
         event_dropped <= adm_result == ADM_DROPPED;
       end
 
-      if (abort_now && !admitted_now) begin
+      if (abort_start || (abort_open && !admitted_now)) begin
         abort_wait <= 1'b1;
       end else if (abort_admit) begin
         abort_wait <= 1'b0;
@@ -402,7 +421,7 @@ module packer
     done_length <= abort_done ? 8'd0 : alloc_addr[7:0] - event_base;
 
     if (abort_done) begin
-      done_number <= event_number;
+      done_number <= abort_admit ? start_number : event_number;
       result_flags <= 3'b010;
     end else if (event_end) begin
       done_number <= event_number;
@@ -425,10 +444,11 @@ module packer
     end
   end
 
-  // the next event must not start or be admitted while this one is still in the packer
+  // the next event must not be admitted while this one is still in the packer, and a
+  // start that overlaps it must be aborted in the following cycle
   property no_overlap;
     @(posedge clk) disable iff (!rst_n || clear)
-      !(ev_start && (event_open || abort_wait)) && !(adm_req && event_busy);
+      !(ev_start && abort_wait) && !(adm_req && event_busy) && !(start_pending && !ev_abort);
   endproperty
 
   assert property (no_overlap)
