@@ -76,6 +76,8 @@ module evbuf
   assign admit = adm_req && !no_room;
 
   // an aborted event gives back the words it allocated
+  // events are counted as their descriptors are written, so the counts match the
+  // flags that are sent even for an event aborted after its check
   assign aborted = done && done_flags[1];
   assign returned = aborted ? write_ptr[7:0] - event_base[7:0] : 8'd0;
 
@@ -96,9 +98,9 @@ module evbuf
       end else begin
         write_ptr <= write_ptr + 12'(alloc_count);
       end
-      ev_stored <= admit;
+      ev_stored <= done;
       ev_dropped <= adm_req && no_room;
-      ev_truncated <= admit && short_room;
+      ev_truncated <= done && done_flags[0];
     end
   end
 
