@@ -112,6 +112,11 @@ global_connect
 connect_by_abutment
 remove_io_rows
 
+# the wire from a pad to its port is the pad's own, and no repair may buffer it
+foreach bterm [$block getBTerms] {
+    [$bterm getNet] setDoNotTouch 1
+}
+
 # each port's pin on the Metal5 shape of its pad's bond pin, since
 # signals stay on Metal1 to Metal5
 set pin_layer [$tech findLayer Metal5]
