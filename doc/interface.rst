@@ -97,7 +97,8 @@ unaligned (4)   the link was not aligned when the slot became the oldest, or los
 disabled (5)    the link is disabled in ``CTRL.LINK_EN``
 ==============  ================================================================================
 
-Event numbers are compared modulo 4096: the difference from the slot's trigger number is newer when
+Event numbers are compared modulo 4096, which is exact while every packet arrives within 2047
+triggers of its own: the difference from the slot's trigger number is newer when
 it lies in 1 to 2047 and older when it lies in 2048 to 4095. A packet whose event number is older
 than the oldest open slot's trigger, or that arrives while no slot is open, is discarded and counted
 in the link's ``LINK_ERRORS``. A newer packet that arrives while no further slot is open closes the
@@ -291,15 +292,19 @@ reset            minimum length  what it resets
 
 ``rst_n`` is asserted asynchronously and released through two-stage synchronizers in the core and
 link domains. Its 1 us covers the synchronizers of every clock and the reset sequence below with
-margin. The register resets run a fixed sequence: the core holds the sequencer and the staging read
-side, the link domain is reset, and once every slot count and synchronizer reads zero and at least
-16 link cycles have passed, the link domain is released and then the core read side. Configuration
+margin. The register resets run a fixed sequence: the link side is disarmed, the core holds
+the sequencer (the event in progress is sent as aborted, and staged events that had not started are
+dropped), the link domain is reset, the core clears its slot counts once it has seen the link domain
+in reset, and once every slot count and synchronizer reads zero and at least 16 link cycles have
+passed, the link domain is released, then the core read side, and the link side arms again. Configuration
 registers and counters are kept.
 
 No port accepts a transfer while the logic behind it is in reset. ``lnk_frame`` is ignored, and the
 trigger number does not count, until the link side is armed (``STATUS.ARMED``). The link side arms
-at most 64 link cycles after ``rst_n`` rises or ``STATUS.RESET_BUSY`` falls, so a trigger in the first
-cycle after a reset is ignored. Event numbers restart at 0 after each reset. SPI frames are ignored
+at most 64 link cycles after ``rst_n`` rises, and a register reset ends (``STATUS.RESET_BUSY``
+falls) only once the link side has armed again, so a trigger in the first cycle after a reset is
+ignored. A register reset written before the link side has armed waits until it has. The register
+resets need ``lnk_clk`` running. Event numbers restart at 0 after each reset. SPI frames are ignored
 while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. The output sends the idle
 word while the framer is in reset.
 

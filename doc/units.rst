@@ -131,10 +131,12 @@ through a synchronizer.
 toggles and levels, and pulses ``req_link_reset`` or ``req_core_reset`` on a write of the CTRL
 bits.
 
-``reset_seq`` runs the register-bit reset sequence. On a request it sets ``seq_hold`` (and
-``dp_clear`` for a core reset) and clears ``core_ready``, then sets ``link_hold`` and
-``read_clear``, waits until the link domain is in reset (``link_rst_n`` seen low through a
-synchronizer), every ``fill_zero`` is set and 32 cycles have passed, then releases ``link_hold``,
-waits until the link domain is out of reset, releases ``read_clear``, ``seq_hold`` and ``dp_clear``
-and sets ``core_ready``. ``reset_busy`` is high from the request to the end. Requests are ignored
-while busy and in test mode.
+``reset_seq`` runs the register-bit reset sequence, in the order that the slot-protocol model
+checks (``model/murphi/README.rst``). On a request it clears ``core_ready`` and waits until the link
+side is seen disarmed, then sets ``seq_hold`` (and ``dp_clear`` for a core reset), then sets
+``link_hold``, waits until the link domain is seen in reset (``link_rst_n`` low through a
+synchronizer), then sets ``read_clear``, waits until every ``fill_zero`` is set and 32 cycles have
+passed, releases ``link_hold``, waits until the link domain is seen out of reset, releases
+``read_clear``, ``seq_hold`` and ``dp_clear``, sets ``core_ready`` and waits until the link side is
+seen armed again. ``reset_busy`` is high from the request to the end. A request that arrives before
+the link side has armed waits for it. Requests are ignored in test mode.
