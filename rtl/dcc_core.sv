@@ -26,7 +26,6 @@ module dcc_core
   logic [3:0] clk_link_g;
   logic [3:0] clk_spi_g;
   logic [3:0] group_enable;
-  logic       shift;
   logic       core_rst_n;
   logic       link_rst_n;
   logic       spi_rst_n;
@@ -77,12 +76,10 @@ module dcc_core
   logic [3:0][31:0] stage_rd_data;
 
   // staging macros
-  logic [3:0]       stage_a_clk;
   logic [3:0]       stage_a_men;
   logic [3:0]       stage_a_wen;
   logic [3:0][8:0]  stage_a_addr;
   logic [3:0][31:0] stage_a_din;
-  logic [3:0]       stage_b_clk;
   logic [3:0]       stage_b_men;
   logic [3:0]       stage_b_ren;
   logic [3:0][8:0]  stage_b_addr;
@@ -176,7 +173,6 @@ module dcc_core
     .test_mode(test_mode),
     .scan_en(scan_en),
     .phase({lnk_d[3], lnk_d[1]}),
-    .shift(shift),
     .group_enable(group_enable)
   );
 

@@ -2,9 +2,10 @@ module test_ctrl (
   input  logic       test_mode,
   input  logic       scan_en,
   input  logic [1:0] phase,
-  output logic       shift,
   output logic [3:0] group_enable
 );
+
+  logic shift;
 
   assign shift = test_mode & scan_en;
 
