@@ -43,6 +43,13 @@ set outside [at_mean_arrival clk_out]
 set_output_delay {*}$outside -max 8.0 $output_port
 set_output_delay {*}$outside -min 0.0 $output_port
 
+# out_d, out_frame and out_busy load only on the clk_core edge at which
+# out_clk rises, as the framer asserts, and the board samples them on the
+# next rising edge of out_clk, so setup spans two core periods and hold
+# stays on the edge that launched them
+set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to [get_clocks clk_out]
+set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to [get_clocks clk_out]
+
 # spi
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set outside [at_mean_arrival clk_spi]
