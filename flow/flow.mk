@@ -28,7 +28,7 @@ endef
 
 # run one layout stage with its log
 define layout_stage
-	@mkdir -p $(B)/logs
+	@mkdir -p $(B)/logs $(B)/reports
 	cd $(B) && FLOW_IN=$(abspath $(2)) $(call run_stage,$(CURDIR)/flow/$(1).tcl) > logs/$(1).log 2>&1 \
 		|| { tail -40 logs/$(1).log; exit 1; }
 	@tail -4 $(B)/logs/$(1).log
@@ -100,7 +100,7 @@ $(B)/equivalence/report.json: $(B)/7_detail_place.odb
 	cp $(B)/synth/reference.v $(B)/synth/reference.v.boxes $(EQUIVALENCE)/in/
 	cp -r $(B)/synth/stages $(EQUIVALENCE)/in/stages
 	$(call write_equivalence_job,$(EQUIVALENCE),$(EQUIVALENCE_LIBS))
-	$(call prove_equivalent,$(EQUIVALENCE)) > $(B)/logs/equivalence.log 2>&1 \
+	$(call prove_equivalent,$(EQUIVALENCE)) > $(abspath $(B))/logs/equivalence.log 2>&1 \
 		|| { tail -30 $(B)/logs/equivalence.log; exit 1; }
 	@tail -3 $(B)/logs/equivalence.log
 

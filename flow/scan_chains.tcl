@@ -85,23 +85,17 @@ foreach inst [$block getInsts] {
 }
 
 # tail flops: the register behind each out_d pad, through buffers and
-# inverter pairs
+# inverters; a register reset to one stores the complement, since no flop
+# of the kit has a set pin alone, so its scan-out is inverted
 proc register_behind {pin} {
     set net [$pin getNet]
-    set inverted 0
     while 1 {
         set source [driver_of $net]
         if {$source eq ""} { return "" }
         set inst [$source getInst]
         set cell [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $cell]} {
-            return [expr {$inverted ? "" : $inst}]
-        }
-        if {[regexp {_inv_} $cell]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![regexp {_buf_} $cell]} {
-            return ""
-        }
+        if {[string match sg13g2_sdf* $cell]} { return $inst }
+        if {![regexp {_(buf|inv)_} $cell]} { return "" }
         set net [[input_of $inst] getNet]
     }
 }
@@ -170,8 +164,9 @@ dict for {key group} $item_group {
 puts "scan chains: $moved clock pins moved to their group's gate"
 
 # chains: each group split into bands of equal count from south to north,
-# each chain running west to east in a serpentine, link root first, then
-# spi, then core, ending on its tail
+# each chain running west to east in a serpentine and ending on its tail.
+# Link and spi flops come between two runs of core flops, so that every
+# change of root is a crossing with the core, which the constraints bound.
 proc serpentine {flops} {
     set ranked {}
     foreach inst $flops {
@@ -204,12 +199,15 @@ for {set group 0} {$group < $groups} {incr group} {
         foreach entry [lrange $flops $first $last] {
             dict lappend segments [lindex $entry 2] [lindex $entry 1]
         }
+        set core [serpentine [dict get $segments core]]
+        dict for {tail index} $tails { if {$index == $chain} { lappend core $tail } }
+        set half [expr {[llength [dict get $segments spi]] ? [llength $core] / 2 : 0}]
         set sequence {}
-        foreach root {link spi core} {
-            set members [serpentine [dict get $segments $root]]
-            if {$root eq "core"} {
-                dict for {tail index} $tails { if {$index == $chain} { lappend members $tail } }
-            }
+        foreach {root members} [list \
+                link [serpentine [dict get $segments link]] \
+                core [lrange $core 0 [expr {$half - 1}]] \
+                spi [serpentine [dict get $segments spi]] \
+                core [lrange $core $half end]] {
             if {[llength $members]} { lappend sequence $root $members }
         }
         dict set order $chain $sequence

@@ -412,14 +412,15 @@ def behind_gate(design, pins_of, clock, gate):
 
 
 def drives_pad(design, pins_of, inst, pad):
-    # through buffers and inverter pairs
+    # through buffers and inverters, since a register reset to one stores
+    # the complement
     frontier = [(pins_of[inst].get("Q"), False)]
     for _ in range(16):
         following = []
         for net, inverted in frontier:
             for name, pin in design["nets"].get(net, []):
                 master = design["components"].get(name, ("",))[0]
-                if (name, pin) == (pad, "c2p") and not inverted:
+                if (name, pin) == (pad, "c2p"):
                     return True
                 if "_buf_" in master and pin == "A":
                     following.append((pins_of[name].get("X"), inverted))
