@@ -1,7 +1,7 @@
 module dcc_core
   import dcc_pkg::*;
 #(
-  parameter int DESC_ENTRIES = 32
+  parameter int DESC_ENTRIES = 48
 ) (
   input  logic        clk_core,
   input  logic        lnk_clk,

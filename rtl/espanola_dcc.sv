@@ -1,5 +1,5 @@
 module espanola_dcc #(
-  parameter int DESC_ENTRIES = 32
+  parameter int DESC_ENTRIES = 48
 ) (
   input  wire [31:0] lnk_d,
   input  wire lnk_frame,
