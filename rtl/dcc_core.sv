@@ -203,6 +203,7 @@ module dcc_core
     .req_link_reset(req_link_reset),
     .req_core_reset(req_core_reset),
     .link_rst_n(link_rst_n),
+    .armed(armed),
     .fill_zero(fill_zero),
     .link_hold(link_hold),
     .seq_hold(seq_hold),
