@@ -8,6 +8,7 @@ from collections import defaultdict
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
 LEFS = [
+    os.path.join(PLATFORM, "sg13g2_tech.lef"),
     os.path.join(PLATFORM, "sg13g2_stdcell.lef"),
     os.path.join(PLATFORM, "sg13g2_io.lef"),
     os.path.join(KIT, "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
@@ -76,7 +77,9 @@ def read_lef_sizes(paths):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "SITE" and macro is None and len(words) == 2:
+                    macro, pin_boxes = "site " + words[1], defaultdict(list)
+                elif words[0] == "MACRO" and len(words) == 2:
                     macro, pin_boxes = words[1], defaultdict(list)
                 elif words[0] == "SIZE" and macro and pin is None:
                     sizes[macro] = (float(words[1]), float(words[3]))
@@ -89,6 +92,8 @@ def read_lef_sizes(paths):
                 elif words[0] == "END" and len(words) > 1:
                     if pin and words[1] == pin:
                         pin = None
+                    elif macro == "site " + words[1]:
+                        macro = None
                     elif macro and words[1] == macro:
                         if macro.startswith("RM_IHPSG13") and pin_boxes:
                             pin_edges[macro] = native_edge(sizes[macro], pin_boxes)
@@ -191,13 +196,12 @@ def box_of(design, sizes, name):
     return (x, y, x + width, y + height)
 
 
-def core_box(design):
+def core_box(design, sizes):
     rows = design["rows"]
     x1 = min(row[0] for row in rows)
     y1 = min(row[1] for row in rows)
     x2 = max(row[0] + row[2] * row[3] for row in rows)
-    row_height = min(b[1] - a[1] for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:]) if b[1] > a[1])
-    y2 = max(row[1] for row in rows) + row_height
+    y2 = max(row[1] for row in rows) + sizes["site CoreSite"][1]
     return (x1, y1, x2, y2)
 
 
@@ -208,7 +212,7 @@ def side_of(box, die):
 
 
 def check_floorplan(report, design, sizes, pin_edges, settings):
-    core = core_box(design)
+    core = core_box(design, sizes)
     width, height = core[2] - core[0], core[3] - core[1]
     report.check(abs(width - height) <= 1.0, f"core is {width:.2f} x {height:.2f} um, not square")
 
