@@ -49,6 +49,7 @@ module event_seq
   logic [15:0] time_count;
   logic        forced_start;
   logic        announced;
+  logic        last_valid;
 
   // slot status
   logic [7:0][5:0] received;
@@ -66,6 +67,10 @@ module event_seq
   // common-mode words pass through four stages, so all sixteen sit in place
   // in the cycle of cm_load
   logic [3:0][3:0][9:0] cm_shift;
+
+  // packet headers, zero for a link without data
+  logic [3:0]           header_kept;
+  logic [1:0][3:0][31:0] header_shift;
 
   // slot_ready counts slot_free one cycle late, so no event starts while
   // the last read of the previous one or its slot_free is out
@@ -158,20 +163,21 @@ module event_seq
         announced <= 1'b0;
       end else if (ev_start) begin
         announced <= 1'b1;
-      end else if (ch_valid && ch_link == 3'd7 && ch_channel == 6'd36) begin
+      end else if (last_valid) begin
         announced <= 1'b0;
       end
     end
   end
 
-  // read_clear may follow hold by one cycle, so the abort is not cleared by it
+  // An event whose last ch_valid is out is complete and not aborted. The
+  // abort is not cleared by read_clear, which may follow hold closely.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forced_start <= 1'b0;
       ev_abort <= 1'b0;
     end else begin
       forced_start <= hold & (|event_cycle[9:2]);
-      ev_abort <= hold & (announced | ev_start);
+      ev_abort <= hold & (ev_start | (announced & ~last_valid));
     end
   end
 
@@ -179,6 +185,7 @@ module event_seq
   // announces the event at once, so that the following ev_abort closes an
   // event whose number is known.
   assign ev_start = event_cycle[10] | forced_start;
+  assign last_valid = ch_valid & (ch_link == 3'd7) & (ch_channel == 6'd36);
   assign cm_load = event_cycle[8];
 
   // the time count runs from rst_n alone and is never cleared
@@ -236,16 +243,19 @@ module event_seq
     assign cm_values[2 * pair + 1][1] = cm_shift[0][pair];
   end
 
-  // packet headers in cycles 8 and 9, zero for a link without data
+  // Packet headers arrive in cycles 8 and 9 and pass through two stages, so
+  // they sit in place in the cycle of ev_start, where the packer takes them.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_header
+    assign header_kept[pair] = event_cycle[8] ? carries_data[2 * pair] : carries_data[2 * pair + 1];
+    assign ev_link_header[2 * pair] = header_shift[1][pair];
+    assign ev_link_header[2 * pair + 1] = header_shift[0][pair];
+  end
+
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      if (event_cycle[8]) begin
-        ev_link_header[2 * pair] <= carries_data[2 * pair] ? rd_data[pair] : 32'd0;
-      end
-      if (event_cycle[9]) begin
-        ev_link_header[2 * pair + 1] <= carries_data[2 * pair + 1] ? rd_data[pair] : 32'd0;
-      end
+      header_shift[0][pair] <= header_kept[pair] ? rd_data[pair] : 32'd0;
     end
+    header_shift[1] <= header_shift[0];
   end
 
   // channel valid, two cycles after the coefficient read
