@@ -77,6 +77,7 @@ module zs_pipe (
   assign mem_addr = coef_rd_en ? coef_rd_addr : coef_addr;
   assign mem_din = coef_wdata;
 
+  // register accesses go on through a datapath clear, so rst_n alone resets them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
