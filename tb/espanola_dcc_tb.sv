@@ -46,10 +46,16 @@ module espanola_dcc_tb;
   prng random;
   int errors;
   int notes;
+  int wild_low;
+  int wild_high;
+  int wild_seen;
+  int wild_first;
+  realtime quiet_time = -1;
+  bit verbose;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 30) $display("ERROR %0t ns: %s", $realtime, message);
+    if (errors <= 30) $display("ERROR at %0.3f us: %s", $realtime / 1000.0, message);
   endfunction
 
   initial begin
@@ -60,6 +66,7 @@ module espanola_dcc_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
     random = new(seed * 7919 + test_name.len() * 131 + test_name.getc(0) * 17 + test_name.getc(1));
   end
 
@@ -308,20 +315,52 @@ module espanola_dcc_tb;
     return !(i < busy_change_time.size() && busy_change_time[i] <= to_time);
   endfunction
 
+  // link, status and D of each sub-packet, for the failure message
+  function automatic string describe(logic [63:0] words [$]);
+    string text;
+    int position;
+    text = $sformatf("%h:", words[0]);
+    position = 1;
+    for (int l = 0; l < LINKS && position + 1 < words.size(); l++) begin
+      text = {text, $sformatf(" %0d/%0d/%0d", words[position + 1][63:61], words[position + 1][60:58],
+                              words[position + 1][57:53])};
+      position += 2 + int'(words[position + 1][57:53]);
+    end
+    return text;
+  endfunction
+
   function automatic void compare_words(logic [63:0] words [$], logic [63:0] reference [$], dcc_event ev,
                                         string form);
     if (words.size() != reference.size()) begin
       fail($sformatf("event %0d (%s): %0d words, expected %0d; header %h, expected %h", ev.number, form,
                      words.size(), reference.size(), words[0], reference[0]));
+      $display("  seen     %s\n  expected %s", describe(words), describe(reference));
       return;
     end
     foreach (words[i]) begin
       if (words[i] !== reference[i]) begin
         fail($sformatf("event %0d (%s) word %0d: %h, expected %h", ev.number, form, i, words[i],
                        reference[i]));
+        $display("  seen     %s\n  expected %s", describe(words), describe(reference));
         return;
       end
     end
+  endfunction
+
+  // an event of triggers without packets: every link late or unaligned (or disabled), no data
+  function automatic bit probe_consistent(logic [63:0] words [$]);
+    logic [31:0] crc;
+    logic [63:0] sp1;
+    if (words.size() != 2 * LINKS + 2 || words[0][43:32] != 2 * LINKS || words[0][29]) return 0;
+    for (int l = 0; l < LINKS; l++) begin
+      sp1 = words[2 + 2 * l];
+      if (sp1[63:61] != l || sp1[57:37] != 0) return 0;
+      if (!(sp1[60:58] == ST_LATE || sp1[60:58] == ST_UNALIGNED || (sp1[60:58] == ST_DISABLED && !ctrl_shadow[l])))
+        return 0;
+      crc = crc_update(32'hFFFFFFFF, sp1);
+      if (words[1 + 2 * l] !== {32'b0, crc}) return 0;
+    end
+    return 1;
   endfunction
 
   function automatic int expected_position(int number);
@@ -338,12 +377,21 @@ module espanola_dcc_tb;
     number = int'(words[0][55:44]);
     flags = words[0][31:28];
     received_count++;
+    if (verbose) $display("%0.3f us: event %s", $realtime / 1000.0, describe(words));
     if (words[words.size() - 1] !== {8'hED, words[0][55:32], 32'b0})
       fail($sformatf("event %0d trailer %h does not match its header %h", number,
                      words[words.size() - 1], words[0]));
     if (words[0][27:0] !== 0 || flags[3]) fail($sformatf("event %0d header %h has bits set in [31] or [27:0]",
                                                           number, words[0]));
     position = expected_position(number);
+    if (position < 0 && number >= wild_low && number < wild_high && probe_consistent(words)) begin
+      if (wild_seen == 0) wild_first = number;
+      wild_seen++;
+      wild_low = number + 1;
+      stored_low++;
+      stored_high++;
+      return;
+    end
     if (position < 0) begin
       fail($sformatf("event %0d was not expected (header %h)", number, words[0]));
       return;
@@ -373,6 +421,19 @@ module espanola_dcc_tb;
       return;
     end
     if (ev.must_abort) fail($sformatf("event %0d was not aborted", number));
+    if (ev.probe) begin
+      if (!probe_consistent(words)) begin
+        fail($sformatf("event %0d of a trigger without packets is not all late or unaligned", number));
+        $display("  seen     %s", describe(words));
+      end
+      stored_low++;
+      stored_high++;
+      if (flags[0]) begin
+        truncated_low++;
+        truncated_high++;
+      end
+      return;
+    end
     if (!ev.built) ev.build(coef_shadow);
     if (flags[0]) begin
       if (!(ev.may_truncate || ev.must_truncate)) fail($sformatf("event %0d truncated unexpectedly", number));
@@ -408,6 +469,8 @@ module espanola_dcc_tb;
       return;
     end
     void'(expected.pop_front());
+    stored_high++;
+    truncated_high++;
     if (!ev.built) ev.build(coef_shadow);
     foreach (event_words[i]) begin
       if (event_words[0][28] ? (i < ev.truncated.size() && event_words[i] !== ev.truncated[i])
@@ -574,8 +637,13 @@ module espanola_dcc_tb;
     spi_write(REG_COEF_ADDR, address);
     spi_write(REG_COEF_CMD, 1);
     spi_read(REG_COEF_DATA, data);
-    if (data !== coef_shadow[address])
-      fail($sformatf("coefficient %0d reads %h, expected %h", address, data, coef_shadow[address]));
+    if (data !== coef_shadow[address]) begin
+      int found;
+      found = -1;
+      foreach (coef_shadow[i]) if (coef_shadow[i] === data) found = i;
+      fail($sformatf("coefficient %0d reads %h, expected %h (the word of address %0d)", address, data,
+                     coef_shadow[address], found));
+    end
   endtask
 
   function automatic dcc_event new_event(int number);
@@ -639,6 +707,7 @@ module espanola_dcc_tb;
     for (int l = 0; l < LINKS; l++) ev.slots[l].status = ctrl_shadow[l] ? ST_LATE : ST_DISABLED;
     ev.build(coef_shadow);
     ev.optional = 1;
+    ev.probe = 1;
     ev.may_truncate = 1;
     expected.push_back(ev);
     link_cycles(wait_cycles);
@@ -678,7 +747,7 @@ module espanola_dcc_tb;
     link_timeout_shadow = 2048;
     trunc_on_shadow = 3072;
     trunc_off_shadow = 2048;
-    desc_min_shadow = 4;
+    desc_min_shadow = (3 * desc_entries) / 4;
     start_chain_valid = 0;
   endfunction
 
@@ -710,7 +779,7 @@ module espanola_dcc_tb;
     bench_armed = 1;
   endtask
 
-  task automatic start_run(int coef_mode);
+  task automatic start_run(int coef_mode, bit load = 1);
     logic [31:0] data;
     rst_n = 0;
     test_mode = 0;
@@ -728,11 +797,13 @@ module espanola_dcc_tb;
     rst_n = 1;
     spi_read(REG_ID, data);
     if (data !== CHIP_ID) fail($sformatf("ID reads %h", data));
-    load_coefficients(coef_mode);
+    if (load) load_coefficients(coef_mode);
     spi_read(REG_OCCUPANCY, data);
     desc_entries = int'(data[21:16]);
     if (data[12:0] != 0 || desc_entries < 16 || desc_entries > 48)
       fail($sformatf("OCCUPANCY reads %h after reset", data));
+    desc_min_shadow = (3 * desc_entries) / 4;
+    expect_register(REG_DESC_MIN, desc_min_shadow, "DESC_MIN after reset");
     if ($value$plusargs("desc_entries=%d", expected_descriptors) && expected_descriptors != desc_entries)
       fail($sformatf("%0d free descriptors, expected %0d", desc_entries, expected_descriptors));
     wait_armed();
@@ -745,7 +816,8 @@ module espanola_dcc_tb;
     while (expected.size() > 0 && $realtime - start < limit) #1000;
 
     // a trigger counted by mistake shows up as an extra all-late event
-    #(link_timeout_shadow * 12.5 + 8000.0);
+    if (quiet_time >= 0) #(quiet_time);
+    else #(link_timeout_shadow * 12.5 + 8000.0);
     while (expected.size() > 0 && (expected[0].optional || expected[0].may_drop)) begin
       if (expected[0].may_drop && !expected[0].optional) dropped_count++;
       else if (expected[0].may_abort) begin
@@ -888,7 +960,7 @@ module espanola_dcc_tb;
       fail("mixed vectors are missing or short");
       finish_run();
     end
-    start_run(COEF_ZERO);
+    start_run(COEF_ZERO, 0);
     coef_shadow = coef_file;
     write_coefficients();
     write_ctrl(config_words[0]);
@@ -1069,12 +1141,51 @@ module espanola_dcc_tb;
     drain(1.0e6);
     check_counters();
 
+    // slots stay taken until the core has read them
+    begin
+      logic [31:0] refused_before;
+      logic [31:0] data;
+      int first;
+      spi_read(REG_TRIG_REFUSED, refused_before);
+      first = trig_count;
+      for (int k = 0; k < 6; k++) begin
+        @(negedge lnk_clk);
+        lnk_frame = 1;
+        ev = new_event(trig_count);
+        trig_count++;
+        fill_event(ev, status, words, traffic(30, 5, 30, 30), coef_shadow, random);
+        ev.build(coef_shadow);
+        for (int l = 0; l < LINKS; l++) push_packet(l, ev, PACKET_WORDS, 0);
+        expected.push_back(ev);
+      end
+      @(negedge lnk_clk);
+      lnk_frame = 0;
+      link_cycles(PACKET_WORDS * 8 + 10);
+      lnk_frame = 1;
+      link_cycles(400);
+      lnk_frame = 0;
+      wild_low = first + 6;
+      wild_high = first + 6 + 400;
+      wild_seen = 0;
+      wild_first = 0;
+      link_cycles(queue_cycles() + 2600);
+      drain(1.0e6);
+      spi_read(REG_TRIG_REFUSED, data);
+      if (wild_seen < 1 || wild_seen > 2 || int'(data - refused_before) + wild_seen != 400)
+        fail($sformatf("a flood of 400 triggers while six slots were taken: %0d accepted, %0d refused",
+                       wild_seen, data - refused_before));
+      refused_count += int'(data - refused_before);
+      for (int l = 0; l < LINKS; l++) link_bad_slots[l] += wild_seen;
+      trig_count = first + 6 + 400;
+      wild_high = 0;
+      check_counters();
+    end
+
     // buffer, then descriptors, run out
     configure(2048, 4095, 4094, 0);
-    rounds = 44 + desc_entries / 2;
+    rounds = 40 + desc_entries;
     for (int k = 0; k < rounds; k++) begin
-      if (k < 36) plain_event(ev, traffic(100, 0, 100, 100, 1));
-      else plain_event(ev, traffic(100, 0, 50, 50, 1));
+      plain_event(ev, traffic(100, 0, 100, 100, 1));
       ev.may_drop = 1;
       link_cycles(328);
     end
@@ -1200,6 +1311,7 @@ module espanola_dcc_tb;
     fill_event(ev, status, words, traffic(50, 10, 30, 30), coef_shadow, random);
     ev.build(coef_shadow);
     ev.pending_links = 7;
+    link_bad_slots[6]++;
     for (int l = 0; l < LINKS; l++) if (l != 3 && l != 6) push_packet(l, ev, PACKET_WORDS, 1);
     expected.push_back(ev);
     link_cycles(304);
@@ -1346,7 +1458,9 @@ module espanola_dcc_tb;
     expect_register(REG_LINK_TIMEOUT, 2048, "LINK_TIMEOUT");
     expect_register(REG_TRUNC_ON, 3072, "TRUNC_ON");
     expect_register(REG_TRUNC_OFF, 2048, "TRUNC_OFF");
-    expect_register(REG_DESC_MIN, 4, "DESC_MIN");
+    spi_read(REG_OCCUPANCY, data);
+    desc_entries = int'(data[21:16]);
+    expect_register(REG_DESC_MIN, (3 * desc_entries) / 4, "DESC_MIN");
     expect_register(REG_COEF_ADDR, 0, "COEF_ADDR");
     for (int a = REG_EVENTS; a <= REG_TRIG_REFUSED; a++) expect_register(a, 0, $sformatf("register %h", a));
     expect_register(REG_CYCLES_MAX, 0, "CYCLES_MAX");
@@ -1494,6 +1608,92 @@ module espanola_dcc_tb;
     $display("probe %0d link cycles after the reset: %s", second_offset, counted ? "counted" : "ignored");
   endtask
 
+  // Triggers of a flood that find a free slot leave as events without packets. Their number is free
+  // because slots come free while the flood lasts, so a last trigger shows where the count stands.
+  task automatic open_flood(int span);
+    wild_low = 0;
+    wild_high = span;
+    wild_seen = 0;
+  endtask
+
+  task automatic close_flood();
+    logic [31:0] data;
+
+    // the flood's slots must have drained, or the last trigger is refused too
+    link_cycles(link_timeout_shadow + 2000);
+    pulse_trigger();
+    link_cycles(link_timeout_shadow + 800);
+    if (wild_seen < 7 || wild_first != 0)
+      fail($sformatf("%0d events without packets after a flood, the first numbered %0d", wild_seen, wild_first));
+    trig_count = wild_low;
+    wild_high = 0;
+    for (int l = 0; l < LINKS; l++) if (ctrl_shadow[l]) link_bad_slots[l] += wild_seen;
+    spi_read(REG_TRIG_REFUSED, data);
+    if (int'(data) < refused_count) fail($sformatf("TRIG_REFUSED went back to %0d", data));
+    refused_count = int'(data);
+  endtask
+
+  task automatic flood_after_rst_n(int cycles_high);
+    int first_armed;
+    rst_n = 0;
+    bench_armed = 0;
+    #1000;
+    expected.delete();
+    reset_model();
+    open_flood(cycles_high + 8);
+    @(negedge lnk_clk);
+    rst_n = 1;
+    lnk_frame = 1;
+    link_cycles(cycles_high);
+    lnk_frame = 0;
+    bench_armed = 1;
+    close_flood();
+    first_armed = cycles_high - (trig_count - 1) + 1;
+    $display("link side armed in link cycle %0d after rst_n rose", first_armed);
+    if (first_armed < 2 || first_armed > 64)
+      fail($sformatf("link side armed in link cycle %0d after rst_n rose, expected 2 to 64", first_armed));
+  endtask
+
+  // a register reset with lnk_frame high from 8 link cycles before the write until RESET_BUSY falls
+  task automatic flooded_register_reset(int bit_number);
+    logic [31:0] data;
+    logic [31:0] refused_before;
+    int polls;
+    int high_cycles;
+    realtime start;
+    spi_read(REG_TRIG_REFUSED, refused_before);
+    start = $realtime;
+    open_flood(4000);
+    fork
+      spi_write(REG_CTRL, ctrl_shadow | (32'h1 << bit_number));
+      begin
+        #(4000.0 - 8 * 2.0 * link_half_period);
+        @(negedge lnk_clk);
+        lnk_frame = 1;
+      end
+    join
+    bench_armed = 0;
+    high_cycles = 0;
+    polls = 0;
+    fork
+      begin
+        do begin
+          spi_read(REG_STATUS, data);
+          polls++;
+        end while (data[STATUS_RESET_BUSY] && polls < 10);
+      end
+      while (polls == 0 || data[STATUS_RESET_BUSY]) begin
+        @(negedge lnk_clk);
+        high_cycles++;
+      end
+    join
+    lnk_frame = 0;
+    if (data[STATUS_RESET_BUSY]) fail("RESET_BUSY stays high after a register reset");
+    if (!data[STATUS_ARMED]) fail("link side not armed when RESET_BUSY fell");
+    bench_armed = 1;
+    close_flood();
+  endtask
+
   task automatic test_resets();
     dcc_event ev;
     dcc_event doomed;
@@ -1535,35 +1735,39 @@ module espanola_dcc_tb;
     drain(1.0e6);
     check_counters();
 
-    // rst_n released while the link side arms
-    rst_n = 0;
-    bench_armed = 0;
-    #1000;
-    reset_model();
-    rst_n = 1;
-    bench_armed = 1;
-    reset_probes(12, 0);
+    // triggers in every link cycle from the first one after rst_n rises
+    flood_after_rst_n(80);
     configure(400, 3072, 2048, 4);
+    drain(1.0e6);
+    check_counters();
     run_traffic(2, 401, traffic(60, 5, 30, 30));
     drain(1.0e6);
 
-    // LINK_RST while an event is in the pipeline
+    // LINK_RST while the first of six staged events is in the pipeline
     run_traffic(3, 401, traffic(60, 5, 30, 30));
-    pulse_trigger();
-    doomed = new_event(trig_count);
-    begin
+    drain(1.0e6);
+    for (int k = 0; k < 6; k++) begin
       int status [LINKS];
       int words [LINKS];
+      dcc_event staged;
+      @(negedge lnk_clk);
+      lnk_frame = 1;
+      staged = new_event(trig_count);
+      trig_count++;
       all_status(status, words);
-      fill_event(doomed, status, words, traffic(60, 5, 30, 30), coef_shadow, random);
+      fill_event(staged, status, words, traffic(60, 5, 30, 30), coef_shadow, random);
+      for (int l = 0; l < LINKS; l++) push_packet(l, staged, PACKET_WORDS, 0);
+      if (k == 0) doomed = staged;
     end
+    @(negedge lnk_clk);
+    lnk_frame = 0;
     doomed.build(coef_shadow);
     doomed.must_abort = 1;
-    for (int l = 0; l < LINKS; l++) push_packet(l, doomed, PACKET_WORDS, 0);
     expected.push_back(doomed);
-    #((queue_cycles() + 1) * 2.0 * link_half_period + 1600.0 - 4000.0);
+    #((PACKET_WORDS * 8 + 10) * 2.0 * link_half_period + 1600.0 - 4000.0);
     bench_armed = 0;
     spi_write(REG_CTRL, ctrl_shadow | (32'h1 << CTRL_LINK_RST));
+    flush_links();
     spi_read(REG_ID, data);
     if (data !== CHIP_ID) fail($sformatf("ID reads %h during LINK_RST", data));
     trig_count = 0;
@@ -1575,6 +1779,26 @@ module espanola_dcc_tb;
     drain(1.0e6);
     check_counters();
     if (aborted_count != 1) fail($sformatf("%0d aborted events seen, expected 1", aborted_count));
+
+    // a trigger left with a packet on link 1 only, then LINK_RST with triggers around the write
+    configure(3000, 3072, 2048, 4);
+    begin
+      int status [LINKS];
+      int words [LINKS];
+      dcc_event standing;
+      pulse_trigger();
+      standing = new_event(trig_count);
+      trig_count++;
+      all_status(status, words);
+      fill_event(standing, status, words, traffic(60, 5, 30, 30), coef_shadow, random);
+      push_packet(1, standing, PACKET_WORDS, 0);
+      link_cycles(PACKET_WORDS * 8 + 20);
+    end
+    flooded_register_reset(CTRL_LINK_RST);
+    drain(1.0e6);
+    run_traffic(2, 401, traffic(60, 5, 30, 30));
+    drain(1.0e6);
+    check_counters();
 
     // CORE_RST while the output sends
     run_traffic(4, 401, traffic(100, 0, 100, 100, 1));
@@ -1603,12 +1827,15 @@ module espanola_dcc_tb;
     expect_register(REG_TRUNC_ON, 3072, "TRUNC_ON after CORE_RST");
     run_traffic(3, 401, traffic(60, 5, 30, 30));
     drain(1.0e6);
-    #20000;
+    flooded_register_reset(CTRL_CORE_RST);
+    drain(1.0e6);
+    run_traffic(2, 401, traffic(60, 5, 30, 30));
+    drain(1.0e6);
     check_counters();
   endtask
 
   // minimum rst_n, alone and with a register reset, stepped across the clock crossings
-  task automatic reset_step(int kind, realtime target);
+  task automatic reset_step(int kind, realtime target, realtime rst_n_delay = 200.0);
     realtime frame_start;
     logic [127:0] bits_in;
     if (kind == 1 || kind == 2) begin
@@ -1618,7 +1845,7 @@ module espanola_dcc_tb;
         spi_write(REG_CTRL, ctrl_shadow | (32'h1 << (kind == 1 ? CTRL_LINK_RST : CTRL_CORE_RST)) |
                             (kind == 2 ? 32'h1 << CTRL_LINK_RST : 0));
         begin
-          #(target - $realtime + 200.0);
+          #(target - $realtime + rst_n_delay);
           if (kind == 2) apply_rst_n(1000.0);
         end
       join
@@ -1653,9 +1880,9 @@ module espanola_dcc_tb;
       expect_register(REG_LINK_TIMEOUT, 2048, "LINK_TIMEOUT after rst_n");
     end
     cut_allowed = 0;
-    run_traffic(2, 401, traffic(20, 5, 30, 30));
+    run_traffic(1, 401, traffic(20, 5, 30, 30));
     drain(1.0e6);
-    if (kind == 0) check_counters();
+    if (kind != 1) check_counters();
   endtask
 
   task automatic test_reset_min();
@@ -1665,10 +1892,11 @@ module espanola_dcc_tb;
     logic [127:0] bits_in;
     start_run(COEF_RANDOM);
     link_errors_exact = 0;
+    quiet_time = 3000.0;
 
     // across the link-to-core slot handoff
     for (int i = 0; i < 12; i++) begin
-      kind = i % 3;
+      kind = i % 2;
       plain_event(ev, traffic(20, 5, 30, 30));
       edge_time = $realtime + (queue_cycles() + 0.5) * 2.0 * link_half_period;
       cut_allowed = 1;
@@ -1695,6 +1923,30 @@ module espanola_dcc_tb;
       join
       after_step(0);
       expect_register(REG_TRUNC_OFF, 2048, "TRUNC_OFF after rst_n");
+    end
+
+    // rst_n in each step of the register reset sequence
+    for (int m = 0; m < 8; m++) begin
+      plain_event(ev, traffic(20, 5, 30, 30));
+      link_cycles(40);
+      cut_allowed = 1;
+      expect_reset_losses();
+      bench_armed = 0;
+      reset_step(2, $realtime + 4000.0, (1 + 5 * m) * core_period);
+      flush_links();
+      after_step(2);
+    end
+
+    // LINK_RST across the return of a freed slot to the link side
+    for (int n = 0; n < 8; n++) begin
+      plain_event(ev, traffic(20, 5, 30, 30));
+      edge_time = $realtime + (queue_cycles() + 0.5) * 2.0 * link_half_period;
+      cut_allowed = 1;
+      expect_reset_losses();
+      bench_armed = 0;
+      reset_step(1, edge_time + (300 + 4 * n) * core_period);
+      flush_links();
+      after_step(1);
     end
 
     // both register resets in one write
@@ -1763,6 +2015,9 @@ module espanola_dcc_tb;
     links = new();
     bench_started = 0;
     next_id = 1;
+    wild_low = 0;
+    wild_high = 0;
+    wild_seen = 0;
     bench_armed = 0;
     in_shift = 0;
     cut_allowed = 0;
