@@ -203,7 +203,7 @@ allocation that sets truncation wins over the end condition in the same cycle. `
 legal and turns off the descriptor condition. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
 of channel data per event beside the 18 words of header, trailer and maps, so ``TRUNC_ON`` should
 leave room for bursts above that. Truncation must start while enough descriptors are free for the
-whole events ahead of it to drain: with N descriptors (``DESC_ENTRIES``, 32 in this design) and full
+whole events ahead of it to drain: with N descriptors (``DESC_ENTRIES``, 48 in this design) and full
 events, ``DESC_MIN`` must be at least about two thirds of N, so it resets to three quarters of N.
 
 SPI

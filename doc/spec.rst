@@ -61,9 +61,10 @@ SRAM interface registers   in ``evbuf``,                            core        
 =========================  =================  ====================  ===========  =======================================================  =======
 
 (1) ``trig_ctl`` and ``reset_seq`` share the remaining 800 cells of the 31,000 planned. The
-descriptor count ``DESC_ENTRIES`` (16 to 48) moves about 155 cells an entry. It is set after the
-first synthesis to the value that brings the total nearest 31,000, and the ``evbuf`` figure assumes
-32 entries.
+descriptor count ``DESC_ENTRIES`` (16 to 48) moves about 100 cells an entry, and it is set after
+the first synthesis to the value that brings the total nearest 31,000. The first synthesis of the
+whole chip gave about 25,400 standard cells at 32 entries, so the count is 48, the end of the range,
+and the chip stays below the estimate (``runs/`` has the counts by unit).
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_2p_512x32``, ``sram_1p_512x32``,
 ``sram_1p_1024x64`` (macro instance ``u_macro``), ``clock_gate``, ``clock_mux`` (cell instance
