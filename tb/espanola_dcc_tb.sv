@@ -43,6 +43,7 @@ module espanola_dcc_tb;
   int unsigned seed;
   real core_period;
   real link_half_period;
+  real link_phase_step = 0;
   prng random;
   int errors;
   int notes;
@@ -83,7 +84,11 @@ module espanola_dcc_tb;
     lnk_clk = 0;
     link_half_period = 6.238;
     #(1.0 + (seed % 97) * 0.061);
-    forever #(link_half_period) lnk_clk = ~lnk_clk;
+    forever begin
+      #(link_half_period + link_phase_step);
+      link_phase_step = 0;
+      lnk_clk = ~lnk_clk;
+    end
   end
 
   // register shadows
@@ -1353,6 +1358,22 @@ module espanola_dcc_tb;
       status[6] = ST_UNALIGNED;
       issue_event(ev, status, words, traffic(50, 10, 30, 30));
       link_cycles(399);
+    end
+
+    // pairs of triggers whose slots fill close together, stepping the link clock's phase
+    for (int k = 0; k < 10; k++) begin
+      link_phase_step = 1.25;
+      for (int pair = 0; pair < 2; pair++) begin
+        all_status(status, words);
+        status[6] = ST_UNALIGNED;
+        for (int l = 0; l < LINKS; l++) begin
+          if (l == 6) continue;
+          status[l] = ST_SHORT;
+          words[l] = 4;
+        end
+        issue_event(ev, status, words, traffic(50, 10, 30, 30));
+      end
+      link_cycles(700);
     end
     drain(1.0e6);
     #20000;
