@@ -1,0 +1,2 @@
+# simulator for the project's own benches outside sign-off: $(1) file list, $(2) top, $(3) plusargs
+simulate = poppy sim -DFUNCTIONAL +incdir+$(CURDIR)/tb -f $(1) --top $(2) $(3)
