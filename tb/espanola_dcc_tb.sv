@@ -918,7 +918,7 @@ module espanola_dcc_tb;
   task automatic test_workload();
     int count;
     logic [31:0] data;
-    count = 48;
+    count = 60;
     void'($value$plusargs("events=%d", count));
     start_run(COEF_LOW);
     allow_truncation = 1;
@@ -926,7 +926,11 @@ module espanola_dcc_tb;
     fork
       poll_registers(1000);
     join_none
+
+    // the window of sustained traffic, for the activity of the power analysis
+    $display("FIGURE traffic_start_ns %0d", longint'($realtime));
     run_traffic(count, 401, traffic(100, 0, 30, 50, 1));
+    $display("FIGURE traffic_end_ns %0d", longint'($realtime));
     poll_running = 0;
     drain(2.0e6);
     #20000;
