@@ -1058,6 +1058,42 @@ module espanola_dcc_tb;
     drain(1.0e6);
     check_counters();
 
+    // an event's last allocation at TRUNC_ON leaves truncation off, one word above sets it
+    for (int k = 0; k < 2; k++) begin
+      int status [LINKS];
+      int words [LINKS];
+      dcc_event first;
+      all_status(status, words);
+      first = new_event(trig_count);
+      fill_event(first, status, words, traffic(60, 5, 40, 40), coef_shadow, random);
+      first.build(coef_shadow);
+      configure(2048, first.whole_words() - 1 + k, 1, 0);
+      pulse_trigger();
+      trig_count++;
+      first.pending_links = LINKS;
+      for (int l = 0; l < LINKS; l++) push_packet(l, first, PACKET_WORDS, 1);
+      expected.push_back(first);
+      link_cycles(399);
+      plain_event(ev, traffic(60, 5, 40, 40));
+      if (k == 0) ev.must_truncate = 1;
+      else ev.may_truncate = 0;
+      drain(1.0e6);
+    end
+
+    // Truncation is held while fewer than DESC_MIN descriptors are free, not at DESC_MIN itself. A
+    // long event ahead keeps the framer busy, so the middle one still holds its descriptor when the
+    // last is checked, whether a descriptor comes free at the start or at the end of its sending.
+    configure(2048, 3072, 2048, desc_entries);
+    plain_event(ev, traffic(100, 0, 100, 100, 1));
+    ev.may_truncate = 0;
+    link_cycles(399);
+    plain_event(ev, traffic(60, 5, 40, 40));
+    link_cycles(399);
+    plain_event(ev, traffic(60, 5, 40, 40));
+    ev.must_truncate = 1;
+    drain(1.0e6);
+    if (out_busy !== 1'b0) fail("out_busy high at idle with DESC_MIN equal to the descriptor count");
+
     // every allocation sets truncation, which then ends only below TRUNC_OFF
     configure(2048, 0, 0, 0);
     plain_event(ev, traffic(60, 5, 40, 40));
