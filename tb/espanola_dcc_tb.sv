@@ -1400,6 +1400,41 @@ module espanola_dcc_tb;
       link_cycles(399);
     end
 
+    // link 2's header word completes exactly LINK_TIMEOUT link cycles after the trigger, then one later
+    for (int k = 0; k < 2; k++) begin
+      longint load_cycle;
+      longint trigger_cycle;
+      longint header_cycle;
+      link_cycles(400);
+      do @(negedge lnk_clk); while (link_nibble[2] != 1 || links.words[2].size() != 0);
+      load_cycle = link_cycle;
+      header_cycle = load_cycle + 8 * ((link_timeout_shadow + 40) / 8);
+      trigger_cycle = header_cycle + 7 - link_timeout_shadow - k;
+      while (link_cycle < trigger_cycle) @(negedge lnk_clk);
+      lnk_frame = 1;
+      ev = new_event(trig_count);
+      trig_count++;
+      all_status(status, words);
+      status[6] = ST_UNALIGNED;
+      if (k == 1) status[2] = ST_LATE;
+      fill_event(ev, status, words, traffic(50, 10, 30, 30), coef_shadow, random);
+      ev.build(coef_shadow);
+      ev.pending_links = -1000;
+      if (k == 1) begin
+        link_bad_slots[2]++;
+        link_discarded[2]++;
+      end
+      link_bad_slots[6]++;
+      for (int l = 0; l < LINKS; l++) if (l != 2 && l != 6) push_packet(l, ev, PACKET_WORDS, 0);
+      expected.push_back(ev);
+      @(negedge lnk_clk);
+      lnk_frame = 0;
+      while (link_cycle < header_cycle - 4) @(negedge lnk_clk);
+      ev.slots[2].words = PACKET_WORDS;
+      push_packet(2, ev, PACKET_WORDS, 0);
+      link_cycles(400);
+    end
+
     // pairs of triggers whose slots fill close together, stepping the link clock's phase
     for (int k = 0; k < 10; k++) begin
       link_phase_step = 1.25;
