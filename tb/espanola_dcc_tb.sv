@@ -1309,13 +1309,13 @@ module espanola_dcc_tb;
     status[6] = ST_UNALIGNED;
     status[4] = ST_UNALIGNED;
     issue_event(ev, status, words, traffic(50, 10, 30, 30));
-    for (int w = 0; w < 5; w++) begin
-      data = garbage_word();
-      if (data[31:24] == 8'hA5) data[31:24] = 8'h5A;
-      push_word(4, data, 0);
-    end
+    for (int w = 0; w < 4; w++) push_word(4, garbage_word(), 0);
     link_losses[4]++;
     link_cycles(399);
+
+    // three misses in a row keep the alignment
+    for (int w = 0; w < 3; w++) push_word(5, garbage_word(), 0);
+    link_cycles(100);
 
     // link 4 unaligned across a trigger, relocked at another nibble, then its packet is discarded
     link_cycles(200);
