@@ -1839,9 +1839,11 @@ module espanola_dcc_tb;
     run_traffic(2, 401, traffic(60, 5, 30, 30));
     drain(1.0e6);
 
-    // LINK_RST while the first of six staged events is in the pipeline
+    // LINK_RST while the first of six staged events is in the pipeline, with two full events stored
     run_traffic(3, 401, traffic(60, 5, 30, 30));
     drain(1.0e6);
+    run_traffic(2, 401, traffic(100, 0, 100, 100, 1));
+    link_cycles(250);
     for (int k = 0; k < 6; k++) begin
       int status [LINKS];
       int words [LINKS];
