@@ -2125,6 +2125,15 @@ module espanola_dcc_tb;
     received_count = 0;
     allow_truncation = 0;
     link_cycle = 0;
+    core_cycles_up = 0;
+    core_cycles_down = 0;
+    out_clk_last = 0;
+    high_valid = 0;
+    spi_frames = 0;
+    poll_running = 0;
+    strict_idle = 1;
+    trig_count = 0;
+    desc_entries = 0;
     for (int l = 0; l < LINKS; l++) begin
       link_nibble[l] = 0;
       link_slip[l] = 0;
