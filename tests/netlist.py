@@ -121,6 +121,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+\s|[A-Za-z_][A-Za-
 CONNECTION = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\{.*?\}|\\\S+\s|[^()\s]*)\s*\)", re.S)
 NET = re.compile(r"\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-FxXzZ]+")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][A-Za-z0-9_]*)\s*;", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)\s*=\s*(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)\s*;", re.M)
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
@@ -130,8 +131,6 @@ def read_netlist(path, cells):
     start = re.search(r"^\s*module\s+(\S+)", text, re.M)
     if not start:
         raise ValueError(f"{path}: no module")
-    if re.search(r"^\s*assign\s", text, re.M):
-        raise ValueError(f"{path}: assign statements are not read")
     netlist = Netlist(start.group(1))
     for direction, high, low, name in PORT.findall(text):
         if high:
@@ -140,6 +139,15 @@ def read_netlist(path, cells):
         else:
             netlist.ports[name] = direction
     body = text[start.end():]
+
+    # an assign joins two nets like a buffer
+    cells.setdefault("assign", Cell("assign"))
+    cells["assign"].directions = {"A": "input", "X": "output"}
+    cells["assign"].functions = {"X": "A"}
+    for number, (left, right) in enumerate(ASSIGN.findall(body)):
+        netlist.instances[f"assign.{number}"] = ("assign", {"A": [unescape(right)], "X": [unescape(left)]})
+        netlist.drivers[unescape(left)] = (f"assign.{number}", "X")
+        netlist.loads[unescape(right)].append((f"assign.{number}", "A"))
     for cell_name, instance, connections in INSTANCE.findall(body):
         if cell_name in KEYWORDS:
             continue
