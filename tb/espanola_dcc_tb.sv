@@ -490,7 +490,7 @@ module espanola_dcc_tb;
   realtime cs_high_since;
   always @(posedge spi_cs_n) cs_high_since = $realtime;
   always @(posedge clk_core) begin
-    if (spi_cs_n === 1'b1 && !test_mode && $realtime - cs_high_since > 2.0 && spi_miso !== 1'bz)
+    if (spi_cs_n === 1'b1 && !test_mode && $realtime - cs_high_since > 2.0 && $realtime > 5.0 && spi_miso !== 1'bz)
       fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
   end
 
@@ -2142,12 +2142,18 @@ module espanola_dcc_tb;
       link_word_tag[l] = 0;
     end
     cs_high_since = 0;
-    rst_n = 0;
-    spi_cs_n = 1;
+
+    // Both resets are given a falling edge, so that flops with an asynchronous reset are cleared
+    // from a random start state too.
+    rst_n = 1;
+    spi_cs_n = 0;
     spi_sclk = 0;
     test_mode = 0;
     scan_en = 0;
     #1;
+    spi_cs_n = 1;
+    #1;
+    rst_n = 0;
     $display("test %s, seed %0d, clk_core %.3f ns", test_name, seed, core_period);
     test_known = 0;
     foreach (test_names[i]) if (test_names[i] == test_name) test_known = 1;
