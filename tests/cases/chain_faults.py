@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-import netlist as reader  # noqa: E402
+import netlist as reader
 
 
 def statement(text, instance):
