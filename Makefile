@@ -2,6 +2,7 @@ SIGNOFF_CONFIG := signoff/espanola_dcc.toml
 
 include flow/flow.mk
 include model/murphi/model.mk
+include tests/checks.mk
 include flow/backend.mk
 
 .PHONY: all ci test-model check-bench check-mutants signoff clean

@@ -63,9 +63,11 @@ module clk_rst (
     .sync_rst_n(core_sync_n)
   );
 
+  // link_hold is a register, so test mode keeps it off the synchronizer to
+  // avoid a shifted one resetting the link domain in mid-shift
   reset_sync u_sync_link (
     .clk(clk_link_g[0]),
-    .async_rst_n(rst_n_pin & !link_hold),
+    .async_rst_n(rst_n_pin & (test_mode | !link_hold)),
     .sync_rst_n(link_sync_n)
   );
 
