@@ -238,7 +238,6 @@ package dcc_ref_pkg;
     realtime trigger_time;
     realtime ready_time;
     int pending_links;
-    int kept_channels;
 
     function new(int id, int number);
       this.id = id;
@@ -257,7 +256,6 @@ package dcc_ref_pkg;
       trigger_time = 0;
       ready_time = 0;
       pending_links = 0;
-      kept_channels = 0;
     endfunction
 
     function void build(logic [31:0] coef [COEF_WORDS]);
@@ -270,7 +268,6 @@ package dcc_ref_pkg;
       incomplete = 0;
       length = 0;
       short_length = 0;
-      kept_channels = 0;
       for (int l = 0; l < LINKS; l++) begin
         cm = common_mode(slots, l, group4);
         packets[l] = pack_link(l, slots[l], coef, cm, 0);
@@ -278,7 +275,6 @@ package dcc_ref_pkg;
         length += 2 + packets[l].data.size();
         short_length += 2;
         if (slots[l].status != ST_COMPLETE) incomplete = 1;
-        kept_channels += $countones(packets[l].map);
       end
       whole.delete();
       truncated.delete();

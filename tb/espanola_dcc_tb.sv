@@ -46,7 +46,6 @@ module espanola_dcc_tb;
   real link_phase_step = 0;
   prng random;
   int errors;
-  int notes;
   int wild_low;
   int wild_high;
   int wild_seen;
@@ -61,7 +60,6 @@ module espanola_dcc_tb;
 
   initial begin
     errors = 0;
-    notes = 0;
     core_period = 9.98;
     void'($value$plusargs("period_ns=%f", core_period));
     seed = 1;
@@ -219,7 +217,6 @@ module espanola_dcc_tb;
   bit busy_change_value [$];
   bit busy_level;
   int received_count;
-  bit strict_idle;
 
   always @(negedge rst_n) begin
     core_cycles_up = 0;
@@ -495,7 +492,6 @@ module espanola_dcc_tb;
   end
 
   // spi master, mode 0
-  int spi_frames;
 
   // One process drives every frame, so that the frame code exists once in the compiled bench.
   logic [127:0] spi_request_bits;
@@ -533,7 +529,6 @@ module espanola_dcc_tb;
       count = spi_request_count;
       is_read = spi_request_read;
       bits_in = 0;
-      spi_frames++;
       spi_cs_n = 0;
       spi_mosi = bits_out[count - 1];
       #50;
@@ -767,14 +762,6 @@ module espanola_dcc_tb;
     start_chain_valid = 0;
   endfunction
 
-  function automatic void settle_reset_losses();
-    while (expected.size() > 0 && expected[0].optional) begin
-      stored_high++;
-      truncated_high++;
-      void'(expected.pop_front());
-    end
-  endfunction
-
   task automatic wait_armed();
     logic [31:0] status;
     link_cycles(80);
@@ -795,7 +782,6 @@ module espanola_dcc_tb;
     lnk_frame = 0;
     lnk_d = 0;
     link_errors_exact = 1;
-    strict_idle = 1;
     for (int l = 0; l < LINKS; l++) link_slip[l] = random.below(8);
     reset_model();
     #(1200 + random.below(300));
@@ -2129,9 +2115,7 @@ module espanola_dcc_tb;
     core_cycles_down = 0;
     out_clk_last = 0;
     high_valid = 0;
-    spi_frames = 0;
     poll_running = 0;
-    strict_idle = 1;
     trig_count = 0;
     desc_entries = 0;
     for (int l = 0; l < LINKS; l++) begin
