@@ -1460,6 +1460,18 @@ module espanola_dcc_tb;
     link_cycles(399);
   endtask
 
+  task automatic change_link_enable(logic [31:0] value, int kinds [LINKS]);
+    fork
+      spi_write(REG_CTRL, value);
+      begin
+        #4000;
+        link_cycles(9);
+        ctrl_shadow = value & CTRL_RESET;
+        cm_event(kinds);
+      end
+    join
+  endtask
+
   task automatic test_cm_missing();
     int kinds [LINKS];
     start_run(COEF_STEP);
@@ -1475,11 +1487,9 @@ module espanola_dcc_tb;
     kinds = '{0, 0, 0, 0, 0, 0, 0, 0};
     cm_event(kinds);
 
-    // a disabled link in a group
-    write_ctrl(ctrl_shadow & ~32'h20);
-    link_cycles(50);
+    // a disabled link in a group, with LINK_EN taken within 8 link cycles of the write
     kinds = '{3, 0, 1, 0, 0, 0, 0, 0};
-    cm_event(kinds);
+    change_link_enable(ctrl_shadow & ~32'h20, kinds);
     kinds = '{0, 0, 0, 0, 1, 0, 0, 2};
     cm_event(kinds);
 
@@ -1488,10 +1498,8 @@ module espanola_dcc_tb;
     link_cycles(50);
     kinds = '{0, 0, 1, 0, 0, 0, 3, 1};
     cm_event(kinds);
-    write_ctrl(ctrl_shadow | 32'h20);
-    link_cycles(50);
     kinds = '{4, 1, 0, 0, 1, 1, 0, 0};
-    cm_event(kinds);
+    change_link_enable(ctrl_shadow | 32'h20, kinds);
     for (int k = 0; k < 6; k++) begin
       foreach (kinds[l]) kinds[l] = random.chance(60) ? 0 : (random.chance(40) ? 1 : random.range(2, 30));
       cm_event(kinds);
