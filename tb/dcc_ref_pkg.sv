@@ -395,8 +395,6 @@ package dcc_ref_pkg;
           if (style.all_kept && adc < threshold) tot = 1;
           ev.slots[l].data[3 + c] = channel_word(tot, toa, adc, field_b, random.below(1024));
         end
-        if (ev.slots[l].words < PACKET_WORDS)
-          for (int w = ev.slots[l].words; w < PACKET_WORDS; w++) ev.slots[l].data[w] = 0;
       end
       endfunction
   endclass

@@ -155,8 +155,20 @@ module espanola_dcc_tb;
     end
   endfunction
 
+  // A trigger placed to the link cycle is raised by the driver itself, which counts the cycles, so
+  // that no other process at the same edge can shift it by one.
+  longint frame_at_cycle = -1;
+  longint link_load_cycle [LINKS];
+
   always @(negedge lnk_clk) begin
     link_cycle++;
+    if (frame_at_cycle >= 0) begin
+      if (link_cycle == frame_at_cycle) lnk_frame = 1;
+      else if (link_cycle == frame_at_cycle + 1) begin
+        lnk_frame = 0;
+        frame_at_cycle = -1;
+      end
+    end
     if (!in_shift) begin
       for (int l = 0; l < LINKS; l++) begin
         logic [3:0] nibble;
@@ -166,6 +178,7 @@ module espanola_dcc_tb;
         end else begin
           if (link_nibble[l] == 0) begin
             link_word_tag[l] = 0;
+            link_load_cycle[l] = link_cycle;
             if (links.words[l].size() > 0) begin
               link_word[l] = links.words[l].pop_front();
               link_word_tag[l] = links.tags[l].pop_front();
@@ -632,10 +645,18 @@ module espanola_dcc_tb;
     for (int i = 0; i < COEF_WORDS; i++) spi_write(REG_COEF_DATA, coef_shadow[i]);
   endtask
 
+  // A fetch waits up to 310 core cycles for the pipeline, so COEF_DATA is read once COEF_BUSY is low.
   task automatic check_coefficient(int address);
     logic [31:0] data;
+    int polls;
     spi_write(REG_COEF_ADDR, address);
     spi_write(REG_COEF_CMD, 1);
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, data);
+      polls++;
+    end while (data[STATUS_COEF_BUSY] && polls < 4);
+    if (data[STATUS_COEF_BUSY]) fail("STATUS.COEF_BUSY stays high after a fetch");
     spi_read(REG_COEF_DATA, data);
     if (data !== coef_shadow[address]) begin
       int found;
@@ -1388,16 +1409,13 @@ module espanola_dcc_tb;
 
     // link 2's header word completes exactly LINK_TIMEOUT link cycles after the trigger, then one later
     for (int k = 0; k < 2; k++) begin
-      longint load_cycle;
-      longint trigger_cycle;
-      longint header_cycle;
+      longint header_load;
       link_cycles(400);
-      do @(negedge lnk_clk); while (link_nibble[2] != 1 || links.words[2].size() != 0);
-      load_cycle = link_cycle;
-      header_cycle = load_cycle + 8 * ((link_timeout_shadow + 40) / 8);
-      trigger_cycle = header_cycle + 7 - link_timeout_shadow - k;
-      while (link_cycle < trigger_cycle) @(negedge lnk_clk);
-      lnk_frame = 1;
+
+      // the driver's state is read at the rising edge, half a cycle away from its updates
+      do @(posedge lnk_clk); while (links.words[2].size() != 0);
+      header_load = link_load_cycle[2] + 8 * ((link_timeout_shadow + 40) / 8);
+      frame_at_cycle = header_load + 7 - link_timeout_shadow - k;
       ev = new_event(trig_count);
       trig_count++;
       all_status(status, words);
@@ -1411,12 +1429,10 @@ module espanola_dcc_tb;
         link_discarded[2]++;
       end
       link_bad_slots[6]++;
-      for (int l = 0; l < LINKS; l++) if (l != 2 && l != 6) push_packet(l, ev, PACKET_WORDS, 0);
       expected.push_back(ev);
-      @(negedge lnk_clk);
-      lnk_frame = 0;
-      while (link_cycle < header_cycle - 4) @(negedge lnk_clk);
-      ev.slots[2].words = PACKET_WORDS;
+      do @(posedge lnk_clk); while (link_cycle <= frame_at_cycle);
+      for (int l = 0; l < LINKS; l++) if (l != 2 && l != 6) push_packet(l, ev, PACKET_WORDS, 0);
+      do @(posedge lnk_clk); while (link_cycle < header_load - 4);
       push_packet(2, ev, PACKET_WORDS, 0);
       link_cycles(400);
     end
