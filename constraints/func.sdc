@@ -59,8 +59,10 @@ set_output_delay {*}$outside -max 50.0 [get_ports spi_miso]
 set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 
 # rst_n is asserted asynchronously and released through the reset
-# synchronizers, so it is bounded to one core period without a hold check
-set_max_delay 9.98 -from [get_ports rst_n]
+# synchronizers, whose release paths are timed on their clocks; the
+# assertion tree, through the synchronizers' clear arcs, is bounded to two
+# core periods, far inside the minimum reset length, without a hold check
+set_max_delay 19.96 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # link and core crossings
