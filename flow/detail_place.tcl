@@ -51,3 +51,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 save_stage 7_detail_place
 write_def $results/7_detail_place.def
 write_verilog $results/7_detail_place.v
+

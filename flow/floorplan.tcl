@@ -43,7 +43,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set side [expr {sqrt(($cell_area * $placement_growth + $macro_area) / $utilization)}]
 set rows [expr {round($side / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_height / $site_width) * $site_width}]
@@ -58,7 +58,7 @@ set die_height $die_side
 puts [format "floorplan: %d flops, cells %.0f um2 after scan, macros %.0f um2" $flops $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
     $core_width $core_height $die_width $die_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area * $placement_growth + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

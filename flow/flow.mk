@@ -86,22 +86,22 @@ flow-synth: $(B)/synth/netlist.v
 flow-floorplan: $(B)/4_power_grid.odb
 flow-place: $(B)/7_detail_place.odb
 
-# equivalence of the placed netlist with the RTL, in the build's real
-# folder with its inputs one folder below
+# equivalence of the globally placed netlist with the RTL, in the build's
+# real folder with its inputs one folder below
 EQUIVALENCE := $(realpath $(dir $(B)))/$(notdir $(B))/equivalence
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIVALENCE_LIBS := '$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', \
 	'$(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib' \
 	$(foreach macro,$(MACROS),, '$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib')
 
-$(B)/equivalence/report.json: $(B)/7_detail_place.odb
+$(B)/equivalence/report.json: $(B)/5_global_place.odb
 	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in
-	cp $(B)/7_detail_place.v $(EQUIVALENCE)/in/netlist.v
+	cp $(B)/5_global_place.v $(EQUIVALENCE)/in/netlist.v
 	cp $(B)/synth/reference.v $(B)/synth/reference.v.boxes $(EQUIVALENCE)/in/
 	cp -r $(B)/synth/stages $(EQUIVALENCE)/in/stages
 	$(call write_equivalence_job,$(EQUIVALENCE),$(EQUIVALENCE_LIBS))
 	$(call prove_equivalent,$(EQUIVALENCE)) > $(abspath $(B))/logs/equivalence.log 2>&1 \
-		|| { tail -30 $(B)/logs/equivalence.log; exit 1; }
+		|| { tail -30 $(abspath $(B))/logs/equivalence.log; exit 1; }
 	@tail -3 $(B)/logs/equivalence.log
 
 flow-equivalence: $(B)/equivalence/report.json

@@ -27,8 +27,11 @@ foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# floorplan targets
+# floorplan targets; timing-driven placement and its repair add about 7%
+# to the cell area after the scan swap, and utilization is held on the
+# placed design
 set utilization 0.56
+set placement_growth 1.07
 set seal_margin 140.0
 set pad_depth 180.0
 set ring_space 40.0
