@@ -16,4 +16,5 @@ place-02   detail place     +0.45      0.00       -0.45       0.099      n/a   5
 early-01   early sign-off   n/a        n/a        n/a         n/a        n/a   562,399
 equiv-01   equivalence      n/a        n/a        n/a         n/a        n/a   562,399
 place-03   detail place     +0.30      0.00       -0.46       0.099      n/a   589,727
+place-04   detail place     +0.30      0.00       -0.46       0.099      n/a   589,900
 =========  ===============  =========  =========  ==========  =========  ====  ===========
