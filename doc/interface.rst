@@ -268,7 +268,8 @@ Coefficient access
 
 The coefficient memory is not reset, so the board loads all 296 words after power-up. The pipeline
 has priority on the memory: an SPI write or fetch waits for a cycle that the pipeline does not use,
-and completes within 310 core cycles. ``STATUS.COEF_BUSY`` is high while one is pending. An SPI frame
+and completes within 310 core cycles. ``STATUS.COEF_BUSY`` is high while one is pending, and ``COEF_DATA`` keeps the previously
+fetched word until a fetch has completed, so poll ``COEF_BUSY`` before reading it. An SPI frame
 takes at least 4 us, so a write completes before the next one can arrive. A fetch written while a
 write is pending is carried out after it. A coefficient written while an event is in the pipeline
 applies to that event if its channel has not yet been read, so the order is free: load the
