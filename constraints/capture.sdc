@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # scan flops capturing, group gates open
 set_case_analysis 0 [get_ports scan_en]
+# the same values on the pads' core side, so that they hold past the pad cells
+set_case_analysis 1 [get_pins u_pad_test_mode/p2c]
+set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -78,10 +78,33 @@ module clk_rst (
   );
 
   // test mode takes every reset from the pin alone
-  assign core_rst_n = test_mode ? rst_n_pin : core_sync_n;
-  assign link_rst_n = test_mode ? rst_n_pin : link_sync_n;
-  assign spi_rst_n = test_mode ? rst_n_pin : spi_sync_n;
-  assign spi_frame_rst_n = test_mode ? rst_n_pin : (rst_n_pin & !spi_cs_n);
+  reset_mux u_rst_mux_core (
+    .rst_func_n(core_sync_n),
+    .rst_test_n(rst_n_pin),
+    .select_test(test_mode),
+    .rst_n(core_rst_n)
+  );
+
+  reset_mux u_rst_mux_link (
+    .rst_func_n(link_sync_n),
+    .rst_test_n(rst_n_pin),
+    .select_test(test_mode),
+    .rst_n(link_rst_n)
+  );
+
+  reset_mux u_rst_mux_spi (
+    .rst_func_n(spi_sync_n),
+    .rst_test_n(rst_n_pin),
+    .select_test(test_mode),
+    .rst_n(spi_rst_n)
+  );
+
+  reset_mux u_rst_mux_frame (
+    .rst_func_n(rst_n_pin & !spi_cs_n),
+    .rst_test_n(rst_n_pin),
+    .select_test(test_mode),
+    .rst_n(spi_frame_rst_n)
+  );
 
   // out_clk divider, placed beside the output pads
   always_ff @(posedge clk_core_g[3] or negedge core_rst_n) begin

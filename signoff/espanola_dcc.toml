@@ -2,6 +2,16 @@ include = "signoff/espanola_dcc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the kit's technology and cell views, with the pads and bond pads that the
+# ring places; a whole run reads no pad view unless it is listed here
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
 [files]
 synth = "build/flow/synth/netlist.v"
 def = "build/flow/final/espanola_dcc.def"
@@ -48,3 +58,127 @@ workload = "test=workload"
 [[timing.macro_pin]]
 name = ["u_pad_out_d_*/pad", "u_pad_out_frame/pad", "u_pad_out_busy/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
 reason = "the board's 5 pF load lies above the output pads' 2.1 pF Liberty limit and inside their tables"
+
+# board drivers of the clock, reset and mode pins
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "lnk_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_sclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_8"
+
+# the forwarded clock carries the board load
+[[timing.port]]
+name = "out_clk"
+modes = ["func"]
+load_ff = 5000
+
+# tester budgets on the other pins in both test modes
+[[timing.port]]
+name = "lnk_frame"
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+[[timing.port]]
+name = "out_frame"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+[[timing.port]]
+name = "out_busy"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+[[timing.port]]
+name = "out_clk"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+# the main and density decks; the extra rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false
+
+# lockup latches that the chain stitching puts where a chain changes clock root
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the last bit of a root's segment for half a test-clock period where a chain passes to another root"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_link[*].u_link.align_loss_toggle", "u_core.g_link[*].u_link.aligned", "u_core.g_link[*].u_link.discard_toggle", "u_core.g_stage[*].u_stage_ctl.freed_gray", "u_core.g_stage[*].u_stage_ctl.written_gray", "u_core.u_regs.spi_ack_toggle", "u_core.u_rstseq.core_ready", "u_core.u_spi.req_toggle", "u_core.u_trig.refused_toggle", "u_core.u_trig.u_sync_ready.stage2", "u_core.u_regs.cfg_link_en"]
+reason = "toggles, levels and Gray slot counts, each bit through a two-stage sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_addr", "u_core.u_spi.req_read", "u_core.u_spi.req_wdata"]
+reason = "held words of an SPI request, read by the register file only once the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.spi_rdata"]
+reason = "held read word, loaded into the SPI shift register at bit 15 only once the answer toggle has passed u_spi.u_sync_ack"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_regs.cfg_link_timeout"]
+reason = "LINK_TIMEOUT is written only while no triggers arrive, and each accept takes a copy"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "the SPI frame logic is also held by spi_cs_n, which the board keeps high while rst_n is low, so the release never meets an spi_sclk edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_rstseq.link_hold", "u_core.u_clk_rst.u_sync_link.stage2"]
+reason = "asserted at once and released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "test mode takes every reset from rst_n alone, and the tester holds it steady through capture"
