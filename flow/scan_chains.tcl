@@ -177,6 +177,22 @@ proc serpentine {flops} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] { lindex $entry 2 }
 }
 
+# a segment that ends before a lockup latch must not end on a synchronizer's
+# first stage, or the latch becomes a second load of that stage
+proc away_from_first_stage {members} {
+    set last [expr {[llength $members] - 1}]
+    if {$last < 1 || ![string match {*u_sync*stage1*} [[lindex $members $last] getName]]} {
+        return $members
+    }
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match {*u_sync*stage1*} [[lindex $members $index] getName]]} {
+            set moved [lindex $members $index]
+            return [concat [lreplace $members $index $index] [list $moved]]
+        }
+    }
+    error "scan chains: a segment holds only first stages of synchronizers"
+}
+
 set lockup [$db findMaster $lockup_latch]
 set tie [$db findMaster sg13g2_tiehi]
 set order [dict create]
@@ -204,9 +220,9 @@ for {set group 0} {$group < $groups} {incr group} {
         set half [expr {[llength [dict get $segments spi]] ? [llength $core] / 2 : 0}]
         set sequence {}
         foreach {root members} [list \
-                link [serpentine [dict get $segments link]] \
-                core [lrange $core 0 [expr {$half - 1}]] \
-                spi [serpentine [dict get $segments spi]] \
+                link [away_from_first_stage [serpentine [dict get $segments link]]] \
+                core [away_from_first_stage [lrange $core 0 [expr {$half - 1}]]] \
+                spi [away_from_first_stage [serpentine [dict get $segments spi]]] \
                 core [lrange $core $half end]] {
             if {[llength $members]} { lappend sequence $root $members }
         }
