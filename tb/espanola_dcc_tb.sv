@@ -113,6 +113,7 @@ module espanola_dcc_tb;
   int link_losses [LINKS];
   int link_bad_slots [LINKS];
   bit link_errors_exact;
+  bit check_cycles = 1;
 
   bit bench_armed;
   bit in_shift;
@@ -533,6 +534,7 @@ module espanola_dcc_tb;
     logic [127:0] bits_in;
     int count;
     bit is_read;
+    logic early_miso;
     spi_requests = 0;
     spi_completed = 0;
     spi_lock = 0;
@@ -549,13 +551,19 @@ module espanola_dcc_tb;
         spi_mosi = bits_out[count - 1 - i];
         #49;
         bits_in[count - 1 - i] = spi_miso;
+
+        // the 50 ns output budget against spi_sclk puts each bit out before the falling edge
+        if (is_read && i >= 2 && rst_n === 1'b1 && spi_miso !== early_miso)
+          fail($sformatf("spi_miso changed after the falling edge before rising edge %0d", i));
         if (i >= 1 && rst_n === 1'b1 && spi_miso !== 1'b0 && spi_miso !== 1'b1)
           fail($sformatf("spi_miso is %b before rising edge %0d of a frame", spi_miso, i));
         if (is_read && i >= 8 && i <= 15 && rst_n === 1'b1 && spi_miso !== 1'b0)
           fail($sformatf("spi_miso is %b in turnaround bit %0d", spi_miso, i));
         #1;
         spi_sclk = 1;
-        #50;
+        #49;
+        early_miso = spi_miso;
+        #1;
         spi_sclk = 0;
       end
       #50;
@@ -854,6 +862,11 @@ module espanola_dcc_tb;
     if (int'(data) < truncated_low || int'(data) > truncated_high)
       fail($sformatf("TRUNCATED reads %0d, expected %0d to %0d", data, truncated_low, truncated_high));
     expect_register(REG_TRIG_REFUSED, refused_count, "TRIG_REFUSED");
+    if (check_cycles && stored_low > 0) begin
+      spi_read(REG_CYCLES_MAX, data);
+      if (data[31:10] != 0 || data[9:0] < 302 || data[9:0] > 330)
+        fail($sformatf("CYCLES_MAX reads %0d, expected 302 to 330", data));
+    end
     if (link_errors_exact)
       for (int l = 0; l < LINKS; l++)
         expect_register(REG_LINK_ERRORS + l, {8'b0, 8'(link_bad_slots[l]), 8'(link_losses[l]), 8'(link_discarded[l])},
@@ -945,7 +958,7 @@ module espanola_dcc_tb;
     if (dropped_count != 0) fail($sformatf("%0d events dropped", dropped_count));
     spi_read(REG_CYCLES_MAX, data);
     $display("FIGURE event_cycles %0d", data[9:0]);
-    if (data[31:10] != 0 || data[9:0] < 302) fail($sformatf("CYCLES_MAX reads %h", data));
+    if (data[31:10] != 0 || data[9:0] < 302 || data[9:0] > 330) fail($sformatf("CYCLES_MAX reads %h", data));
     $display("workload: %0d events, %0d truncated", stored_low, truncated_low);
   endtask
 
@@ -1320,9 +1333,20 @@ module espanola_dcc_tb;
     link_losses[4]++;
     link_cycles(399);
 
-    // three misses in a row keep the alignment
-    for (int w = 0; w < 3; w++) push_word(5, garbage_word(), 0);
+    // on every aligned link, three misses in a row keep the alignment and four lose it
     link_cycles(100);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l == 6) continue;
+      for (int w = 0; w < 3; w++) push_word(l, garbage_word(), 0);
+      push_word(l, LINK_IDLE, 0);
+    end
+    link_cycles(100);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l == 6) continue;
+      for (int w = 0; w < 4; w++) push_word(l, garbage_word(), 0);
+      link_losses[l]++;
+    end
+    link_cycles(200);
 
     // link 4 unaligned across a trigger, relocked at another nibble, then its packet is discarded
     link_cycles(200);
@@ -1437,16 +1461,17 @@ module espanola_dcc_tb;
       link_cycles(400);
     end
 
-    // pairs of triggers whose slots fill close together, stepping the link clock's phase
+    // link 6 aligns at last, and pairs of short events on every link fill their slots close together
+    // while the link clock's phase steps
+    link_garbage[6] = 0;
+    link_cycles(200);
     for (int k = 0; k < 10; k++) begin
       link_phase_step = 1.25;
       for (int pair = 0; pair < 2; pair++) begin
         all_status(status, words);
-        status[6] = ST_UNALIGNED;
         for (int l = 0; l < LINKS; l++) begin
-          if (l == 6) continue;
           status[l] = ST_SHORT;
-          words[l] = 4;
+          words[l] = 4 + random.below(30);
         end
         issue_event(ev, status, words, traffic(50, 10, 30, 30));
       end
@@ -1807,10 +1832,13 @@ module espanola_dcc_tb;
     logic [127:0] bits_in;
     bit counted;
     start_run(COEF_RANDOM);
-    configure(400, 3072, 2048, 4);
     link_errors_exact = 0;
+    check_cycles = 0;
 
-    // rst_n in mid-traffic
+    // rst_n in mid-traffic, with every configuration register away from its reset value
+    configure(400, 3000, 1000, 5);
+    write_ctrl(CTRL_RESET & ~32'h100);
+    spi_write(REG_COEF_ADDR, 77);
     run_traffic(4, 401, traffic(60, 5, 30, 30));
     plain_event(ev, traffic(60, 5, 30, 30));
     wait_ready(ev);
@@ -1833,7 +1861,12 @@ module espanola_dcc_tb;
     spi_read(REG_ID, data);
     if (data !== CHIP_ID) fail($sformatf("ID reads %h in the first frame after rst_n", data));
     cut_allowed = 0;
+    expect_register(REG_CTRL, CTRL_RESET, "CTRL after rst_n");
     expect_register(REG_LINK_TIMEOUT, 2048, "LINK_TIMEOUT after rst_n");
+    expect_register(REG_TRUNC_ON, 3072, "TRUNC_ON after rst_n");
+    expect_register(REG_TRUNC_OFF, 2048, "TRUNC_OFF after rst_n");
+    expect_register(REG_DESC_MIN, (3 * desc_entries) / 4, "DESC_MIN after rst_n");
+    expect_register(REG_COEF_ADDR, 0, "COEF_ADDR after rst_n");
     expect_register(REG_EVENTS, 0, "EVENTS after rst_n");
     bench_armed = 1;
     configure(400, 3072, 2048, 4);
@@ -2000,6 +2033,7 @@ module espanola_dcc_tb;
     logic [127:0] bits_in;
     start_run(COEF_RANDOM);
     link_errors_exact = 0;
+    check_cycles = 0;
     quiet_time = 3000.0;
 
     // across the link-to-core slot handoff
@@ -2045,10 +2079,18 @@ module espanola_dcc_tb;
       after_step(2);
     end
 
-    // LINK_RST across the return of a freed slot to the link side
+    // LINK_RST across the return of a freed slot to the link side, with a short event queued behind
     for (int n = 0; n < 8; n++) begin
+      int status [LINKS];
+      int words [LINKS];
       plain_event(ev, traffic(20, 5, 30, 30));
       edge_time = $realtime + (queue_cycles() + 0.5) * 2.0 * link_half_period;
+      all_status(status, words);
+      foreach (status[l]) begin
+        status[l] = ST_SHORT;
+        words[l] = 3;
+      end
+      issue_event(ev, status, words, traffic(20, 5, 30, 30));
       cut_allowed = 1;
       expect_reset_losses();
       bench_armed = 0;
