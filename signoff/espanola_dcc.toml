@@ -51,9 +51,12 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# the sustained 200 kHz run, over the window in which every channel is above threshold
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 [[timing.macro_pin]]
 name = ["u_pad_out_d_*/pad", "u_pad_out_frame/pad", "u_pad_out_busy/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
