@@ -1,31 +1,39 @@
 SIGNOFF_CONFIG := signoff/espanola_dcc.toml
+FINAL_NETLIST := build/flow/final/espanola_dcc.v
 
 include flow/flow.mk
 include model/murphi/model.mk
 include tests/checks.mk
 include flow/backend.mk
+include tests/desc16/desc16.mk
 
-.PHONY: all ci test-model check-bench check-mutants signoff clean
+.PHONY: all ci test-model check-function check-placed own-checks signoff clean
 
-all: flow-place
+all: flow-final
 
 # model unit tests
 test-model:
 	python3 -m pytest -q model
 
-# lock, design.json and every bench run on the RTL
-check-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+# lock, design.json, every bench run on the RTL, coverage and mutants
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-check-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants
+# the project's own checks on the placed design, each also seen to fail on its bad input
+check-placed: flow-place
+	$(MAKE) check-chains check-chains-case check-scan check-scan-case check-xprop check-xprop-case
 
 # what every landing must pass
-ci: test-model check-bench flow-ci
+ci: test-model check-function check-desc16 flow-ci check-placed
 
-# the whole sign-off of the routed chip
+# the project's own checks on the routed design
+own-checks: flow-final
+	$(MAKE) check-chains check-scan SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) check-xprop flow-final-check flow-final-check-case
+
+# the whole sign-off of the routed chip, then the project's own checks
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/checks
