@@ -4,7 +4,7 @@ BACKEND_COMMON := flow/settings.tcl flow/backend.tcl tools/tools.mk $(wildcard t
 
 define backend_stage
 	@mkdir -p $(E)/logs $(E)/reports
-	cd $(E) && FLOW_RESULTS=$(abspath $(E)) FLOW_IN=$(abspath $(2)) FLOW_HOOKS=$(CURDIR)/tools/hooks \
+	cd $(E) && FLOW_RESULTS=$(abspath $(E)) FLOW_IN=$(abspath $(2)) FLOW_HOOKS=$(CURDIR)/tools/hooks $(3) \
 		$(call run_stage,$(CURDIR)/flow/$(1).tcl) > logs/$(1).log 2>&1 \
 		|| { tail -40 logs/$(1).log; exit 1; }
 	@tail -4 $(E)/logs/$(1).log
@@ -32,15 +32,39 @@ $(E)/keys/detail_route: $(E)/9_global_route.odb flow/detail_route.tcl $(BACKEND_
 $(E)/10_detail_route.odb: $(E)/keys/detail_route
 	$(call backend_stage,detail_route,$(E)/9_global_route.odb)
 
-flow-route: $(E)/10_detail_route.odb
+$(E)/10_detail_route.def: $(E)/10_detail_route.odb
 
-$(E)/keys/finish: $(E)/10_detail_route.odb flow/finish.tcl constraints/func.sdc $(BACKEND_COMMON) FORCE
+# the routed wires as the open extractor of sign-off reads them
+$(E)/reports/routed.spef: $(E)/10_detail_route.def flow/extract.tcl
+	cd $(E) && EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF=$(abspath $@) \
+		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/extract.tcl > logs/extract.log 2>&1 \
+		|| { tail -20 logs/extract.log; exit 1; }
+
+$(E)/keys/route_repair: $(E)/10_detail_route.odb $(E)/reports/routed.spef flow/route_repair.tcl constraints/func.sdc $(BACKEND_COMMON) FORCE
 	$(content_key)
 
-$(E)/11_finish.odb: $(E)/keys/finish
-	$(call backend_stage,finish,$(E)/10_detail_route.odb)
+$(E)/11_route_repair.odb: $(E)/keys/route_repair
+	$(call backend_stage,route_repair,$(E)/10_detail_route.odb,FLOW_SPEF=$(abspath $(E))/reports/routed.spef)
 
-$(E)/final/espanola_dcc.def: $(E)/11_finish.odb
+flow-route: $(E)/11_route_repair.odb
+
+$(E)/keys/finish: $(E)/11_route_repair.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
+	$(content_key)
+
+$(E)/12_finish.odb: $(E)/keys/finish
+	$(call backend_stage,finish,$(E)/11_route_repair.odb)
+
+$(E)/final/espanola_dcc.def: $(E)/12_finish.odb
+
+# timing of the final layout in the open timer, one corner a session
+$(E)/reports/final_arrivals_%.tsv: $(E)/final/espanola_dcc.def flow/final_timing.tcl constraints/func.sdc
+	cd $(E) && FLOW_RESULTS=$(abspath $(E)) FINAL_DEF=$(abspath $<) FLOW_SDC=$(CURDIR)/constraints/func.sdc TIMING_CORNER=$* \
+		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/final_timing.tcl > logs/final_timing_$*.log 2>&1 \
+		|| { tail -20 logs/final_timing_$*.log; exit 1; }
+	@grep -A12 '^routed:' $(E)/logs/final_timing_$*.log
+
+$(E)/reports/final_arrivals.tsv: $(E)/reports/final_arrivals_slow.tsv $(E)/reports/final_arrivals_fast.tsv
+	{ cat $(E)/reports/final_arrivals_slow.tsv; tail -n +2 $(E)/reports/final_arrivals_fast.tsv; } > $@
 
 # seal ring from the kit's generator, for the die of the final layout
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -56,7 +80,7 @@ $(E)/final/espanola_dcc.gds: $(E)/final/espanola_dcc.def $(E)/final/sealring.gds
 		|| { tail -20 $(E)/logs/merge_gds.log; exit 1; }
 	@tail -12 $(E)/logs/merge_gds.log
 
-flow-final: $(E)/final/espanola_dcc.def $(E)/final/espanola_dcc.gds
+flow-final: $(E)/final/espanola_dcc.def $(E)/final/espanola_dcc.gds $(E)/reports/final_arrivals.tsv
 
 # own checks of the routed design: skew, hold buffers, utilization
 # The routed core may reach the plan's 56% with 20% more cell area from
@@ -65,8 +89,10 @@ ROUTED_UTILIZATION_MAX := 60
 
 .PHONY: flow-final-check flow-final-check-case
 
-flow-final-check: $(E)/final/espanola_dcc.def
-	python3 scripts/clock_skew.py --arrivals $(E)/reports/final_arrivals.tsv --clock clk_core --limit 0.6
+# The lockup latches are left out of the skew: they open on the falling
+# edge and carry scan data alone.
+flow-final-check: $(E)/final/espanola_dcc.def $(E)/reports/final_arrivals.tsv
+	python3 scripts/clock_skew.py --arrivals $(E)/reports/final_arrivals.tsv --clock clk_core --limit 0.6 --skip-cells dllrq
 	python3 scripts/hold_share.py --def $< --limit 8
 	python3 scripts/utilization.py --def $< --max $(ROUTED_UTILIZATION_MAX)
 
@@ -75,3 +101,52 @@ flow-final-check-case:
 	! python3 scripts/clock_skew.py --arrivals tests/cases/clock_arrivals_skewed.tsv --clock clk_core --limit 0.6
 	! python3 scripts/hold_share.py --def tests/cases/hold_heavy.def --limit 8
 	! python3 scripts/utilization.py --def tests/cases/crowded_core.def --max $(ROUTED_UTILIZATION_MAX)
+
+# hand-off views
+# The timing models and parasitics are written one corner a session, from
+# the functional constraints without the board's driver and load, which
+# the model's own tables stand in for.
+V := $(E)/views
+VIEW_CORNERS := slow typ fast
+
+$(V)/espanola_dcc_views.sdc: constraints/func.sdc
+	@mkdir -p $(V)
+	grep -v '^set_driving_cell\|^set_load' $< > $@
+
+$(V)/espanola_dcc_%.lib: $(E)/12_finish.odb $(V)/espanola_dcc_views.sdc flow/views.tcl
+	cd $(E) && FLOW_RESULTS=$(abspath $(E)) FLOW_IN=$(abspath $<) VIEW_CORNER=$* VIEW_SDC=$(abspath $(V))/espanola_dcc_views.sdc \
+		$(call run_stage,$(CURDIR)/flow/views.tcl) > logs/views_$*.log 2>&1 \
+		|| { tail -40 logs/views_$*.log; exit 1; }
+
+$(V)/espanola_dcc.lef: $(V)/espanola_dcc_slow.lib
+
+$(V)/pinout.tsv: $(E)/final/espanola_dcc.def scripts/pinout.py
+	python3 scripts/pinout.py --def $< --out $@
+
+$(V)/espanola_dcc.png: $(E)/final/espanola_dcc.gds scripts/gds_picture.py
+	python3 scripts/gds_picture.py --gds $< --out $@ --size 600
+
+$(V)/copied: $(E)/final/espanola_dcc.gds $(E)/final/espanola_dcc.v constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+	cp $(E)/final/espanola_dcc.gds $(E)/final/espanola_dcc.v $(V)/
+	cp constraints/func.sdc $(V)/espanola_dcc_func.sdc
+	cp constraints/shift.sdc $(V)/espanola_dcc_shift.sdc
+	cp constraints/capture.sdc $(V)/espanola_dcc_capture.sdc
+	touch $@
+
+flow-views: $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib) $(V)/espanola_dcc.lef \
+	$(V)/pinout.tsv $(V)/espanola_dcc.png $(V)/copied
+
+# port registers against their clock's mean arrival, in each mode
+OFFSET_MODES := func shift capture
+
+$(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def flow/port_offsets.tcl
+	cd $(E) && for corner in slow fast; do \
+		FLOW_RESULTS=$(abspath $(E)) FINAL_DEF=$(abspath $<) OFFSET_MODE=$* OFFSET_SDC=$(CURDIR)/constraints/$*.sdc \
+		TIMING_CORNER=$$corner openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/port_offsets.tcl \
+		> logs/port_offsets_$*_$$corner.log 2>&1 || { tail -20 logs/port_offsets_$*_$$corner.log; exit 1; }; \
+		grep 'port offsets:' logs/port_offsets_$*_$$corner.log; done
+	cat $(E)/reports/port_offsets_$*_slow.tsv > $@
+	tail -n +2 $(E)/reports/port_offsets_$*_fast.tsv >> $@
+
+.PHONY: flow-offsets
+flow-offsets: $(foreach mode,$(OFFSET_MODES),$(E)/reports/port_offsets_$(mode).tsv)

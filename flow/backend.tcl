@@ -67,17 +67,17 @@ proc report_scenes {label} {
 }
 
 # clock arrival at every register clock pin of the functional clocks,
-# read by the skew script
+# midway between early and late, read by the skew script
 proc write_clock_arrivals {file} {
     set out [open $file w]
-    puts $out "clock\tscene\tpin\tcell\tearly\tlate"
+    puts $out "clock\tscene\tpin\tcell\tarrival_ns"
     foreach clock {clk_core clk_link clk_spi} {
         foreach pin [all_registers -clock $clock -clock_pins] {
             set cell [get_property [get_cells -of_objects $pin] ref_name]
             foreach scene {slow fast} {
                 with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
                 if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-                    puts $out "$clock\t$scene\t[get_full_name $pin]\t$cell\t$early\t$late"
+                    puts $out "$clock\t$scene\t[get_full_name $pin]\t$cell\t[expr {($early + $late) / 2}]"
                 }
             }
         }

@@ -4,6 +4,7 @@ read_db $env(FLOW_IN)
 define_repair_scenes
 read_constraints $env(FLOW_SDC)
 source $platform/setRC.tcl
+tool_hook estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

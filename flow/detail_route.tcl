@@ -4,6 +4,7 @@ read_db $env(FLOW_IN)
 define_repair_scenes
 read_built_constraints $env(FLOW_SDC)
 source $platform/setRC.tcl
+tool_hook estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -24,5 +25,7 @@ if {[check_antennas -report_file $results/reports/route_antennas_first.rpt] > 0}
     check_placement -verbose
     detailed_route {*}$route_options
 }
+
 check_antennas -report_file $results/reports/route_antennas.rpt
 save_stage 10_detail_route
+write_def $results/10_detail_route.def

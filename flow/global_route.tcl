@@ -4,51 +4,15 @@ read_db $env(FLOW_IN)
 define_repair_scenes
 read_built_constraints $env(FLOW_SDC)
 source $platform/setRC.tcl
+tool_hook estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set diode [$db findMaster $diode_cell]
-
-# The SRAM views carry no antenna figures, so the checker can't see a long
-# wire into a macro input or out to a gate behind a macro output. A diode
-# goes beside each such pin before routing.
-proc put_diode {net x y} {
-    global block diode diodes
-    set inst [odb::dbInst_create $block $diode sram_diode_$diodes]
-    incr diodes
-    [$inst findITerm A] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-
-set diodes 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            put_diode $net $x $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach sink [$net getITerms] {
-                if {$sink eq $iterm || ![$sink isInputSignal]} continue
-                set box [[$sink getInst] getBBox]
-                put_diode $net [$box xMin] [$box yMin]
-            }
-        }
-    }
-}
-puts "global route: $diodes diodes at SRAM pins"
-global_connect
-detailed_placement
-check_placement -verbose
 
 # Each port pin lies on its pad's pin, so the port nets are joined by that
-# overlap; as special nets they get no wires of their own, which the
-# router would land on the wide pad pin with a single cut.
+# overlap. As special nets they get no wires from the routers, which would
+# land on the wide pad pin with a single cut.
 foreach bterm [$block getBTerms] {
     [$bterm getNet] setSpecial
 }

@@ -1,0 +1,57 @@
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set results $env(FLOW_RESULTS)
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# The open timer and extractor that sign-off runs, one corner a session,
+# since a forwarded clock's latency mixes corners in one session.
+set corner $env(TIMING_CORNER)
+set corner_names {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corner_names $corner] cells pads memories
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_def $env(FINAL_DEF)
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+puts "routed: $corner"
+report_checks -path_delay min_max -format slack_only
+report_tns
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_count 20 -fields {slew capacitance fanout} > $results/reports/final_setup_$corner.rpt
+report_checks -path_delay min -group_count 20 > $results/reports/final_hold_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits_$corner.rpt
+
+# clock arrival of every register, midway between early and late, as the
+# port budgets count it, for the skew script
+set out [open $results/reports/final_arrivals_$corner.tsv w]
+puts $out "clock\tscene\tpin\tcell\tarrival_ns"
+dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+        set cell [[[$pin instance] cell] name]
+        dict for {scene seconds} $corners {
+            puts $out "$clock\t$corner\t[get_full_name $pin]\t$cell\t[format %.4f [expr {$seconds * 1e9}]]"
+        }
+    }
+}
+close $out

@@ -1,0 +1,71 @@
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set results $env(FLOW_RESULTS)
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# The open timer and extractor that sign-off runs, one corner a session,
+# since a forwarded clock's latency mixes corners in one session.
+set corner $env(TIMING_CORNER)
+set corner_names {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corner_names $corner] cells pads memories
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_def $env(FINAL_DEF)
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $env(OFFSET_SDC)
+set_propagated_clock [all_clocks]
+
+set mode $env(OFFSET_MODE)
+
+# registers next to each port against the mean arrival of their clock,
+# midway between early and late as the port budgets count it
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set means [dict create]
+dict for {clock pins} $latencies {
+    set times {}
+    dict for {pin corners} $pins { lappend times [lindex [dict values $corners] 0] }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set out [open $results/reports/port_offsets_${mode}_$corner.tsv w]
+puts $out "mode\tcorner\tport\tregister\tclock\toffset_ns"
+set worst 0.0
+foreach port [get_ports {lnk_d[*] lnk_frame out_d[*] out_frame out_busy}] {
+    if {[get_property $port direction] eq "input"} {
+        set ends [all_fanout -from $port -endpoints_only -flat]
+    } else {
+        set ends [all_fanin -to $port -startpoints_only -flat]
+    }
+    foreach end $ends {
+        set cell [get_cells -quiet -of_objects $end]
+        if {$cell eq ""} continue
+        foreach clock_pin [get_pins -quiet -of_objects $cell] {
+            dict for {clock pins} $latencies {
+                if {![dict exists $pins $clock_pin]} continue
+                set at [lindex [dict values [dict get $pins $clock_pin]] 0]
+                set offset [expr {($at - [dict get $means $clock]) * 1e9}]
+                set worst [expr {max($worst, abs($offset))}]
+                puts $out "$mode\t$corner\t[get_full_name $port]\t[get_full_name $clock_pin]\t$clock\t[format %.4f $offset]"
+            }
+        }
+    }
+}
+close $out
+puts [format "port offsets: %s at %s, largest %.3f ns from the mean" $mode $corner $worst]
