@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 
 
@@ -9,12 +10,13 @@ def main():
     parser.add_argument("--arrivals", required=True, help="table written by the layout stage")
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--limit", type=float, default=0.6, help="largest spread in ns")
+    parser.add_argument("--skip-cells", default="", help="cells left out, a regular expression")
     args = parser.parse_args()
 
     sinks = {}
     with open(args.arrivals, newline="") as table:
         for row in csv.DictReader(table, delimiter="\t"):
-            if row["clock"] != args.clock:
+            if row["clock"] != args.clock or (args.skip_cells and re.search(args.skip_cells, row["cell"])):
                 continue
             sinks.setdefault(row["scene"], []).append((float(row["arrival_ns"]), row["pin"]))
 

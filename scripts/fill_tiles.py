@@ -25,6 +25,10 @@ RULES = {
 # own shapes need not be read; upper metal fill stays out of the macros
 # and pads and keeps its distance from the wires and vias.
 IN_CELLS = ("Activ", "GatPoly", "Metal1")
+
+# Poly fill also covers each Activ fill square with this end cap, as far as
+# its keep-outs allow; the drawn layers alone count for the spacing rules.
+END_CAP = 0.18
 CELL_DISTANCE = 1.5
 HARD = ("RM_IHPSG13_", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
 
@@ -97,9 +101,23 @@ def fill_layout(layout, top):
                     else:
                         shapes = db.Region(wiring(top, index, reach))
                     region -= shapes.sized(round(distance / dbu)) if distance else shapes
+                if name == "GatPoly":
+                    caps = db.Region()
+                    for index, own, distance in sources:
+                        if layout.get_info(index).datatype == FILLER:
+                            continue
+                        shapes = own & db.Region(reach)
+                        caps += shapes.sized(round(distance / dbu)) if distance else shapes
+                    allowed = db.Region(tile_dbu) - (cells & db.Region(reach)).sized(round(CELL_DISTANCE / dbu)) - caps
+                    covers = activ_fill.inside(db.Region(tile_dbu)).sized(round(END_CAP / dbu)).inside(allowed)
+                    top.shapes(target_index).insert(covers)
+                    added += covers.count()
+                    region -= covers.sized(round(0.8 / dbu))
                 squares = grid(tile, size, gap, dbu).inside(region)
                 top.shapes(target_index).insert(squares)
                 added += squares.count()
                 y += TILE
             x += TILE
-        print(f"fill: {name}, {added} squares of {size} um")
+        print(f"fill: {name}, {added} squares")
+        if name == "Activ":
+            activ_fill = db.Region(top.shapes(target_index))
