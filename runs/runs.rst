@@ -1,20 +1,23 @@
 Runs
 ====
 
-Timing is at slow_1p08V_125C with 5% derates and the specification's
-uncertainties, in mode func, on placement estimates with ideal clocks.
-Overflow is the global placer's density overflow, since no run here is
-routed. Area is the standard-cell area of the placed design; the macros add
-1,738,105 um2.
+Each run that decided something has a record beside this table. Setup and
+hold are the worst slacks in ns in functional mode, setup at the slow corner
+and hold at the slow and the fast corner. Overflow counts gcell edges after
+the last global route, markers the detailed router's last report, and area
+is the standard-cell area in um2 without fill and decap. The layout of B1 to
+B3 is an early placement of a stub netlist, the later runs are the design's
+own placement.
 
-=========  ===============  =========  =========  ==========  =========  ====  ===========
-Run        Stage reached    WNS (ns)   TNS (ns)   Hold (ns)   Overflow   DRC   Area (um2)
-=========  ===============  =========  =========  ==========  =========  ====  ===========
-synth-01   synthesis        -2.67      -125.8     n/a         n/a        n/a   444,679
-place-01   detail place     -10.13     -13.98     -0.48       0.099      n/a   562,221
-place-02   detail place     +0.45      0.00       -0.45       0.099      n/a   562,399
-early-01   early sign-off   n/a        n/a        n/a         n/a        n/a   562,399
-equiv-01   equivalence      n/a        n/a        n/a         n/a        n/a   562,399
-place-03   detail place     +0.30      0.00       -0.46       0.099      n/a   589,727
-place-04   detail place     +0.30      0.00       -0.46       0.099      n/a   589,900
-=========  ===============  =========  =========  ==========  =========  ====  ===========
+=====  ================  =========  =====  ===============  ========  =======  =========  ============================
+run    stage reached     setup      TNS    hold slow/fast   overflow  markers  area       record
+=====  ================  =========  =====  ===============  ========  =======  =========  ============================
+B1     global route      (stub)     (stub) (stub)           950       not run  807,194    backend_port_nets.rst
+B2     detailed route    (stub)     (stub) (stub)           0         44       not taken  backend_port_nets.rst
+B3     detailed route    (stub)     (stub) (stub)           0         1        880,601    backend_port_nets.rst
+B4     finish            +1.28      0      -0.69 / -0.31    1         0        not taken  backend_hold_sram.rst
+B5     finish            +1.46      0      -0.59 / -0.24    0         2        611,335    backend_hold_sram.rst
+B6     finish            +1.57      0      -0.58 / -0.21    0         0        not taken  backend_hold_sram.rst
+B8     finish            +1.49      0      +0.19 / +0.03    0         1        636,031    backend_hold_sram.rst
+B9     GDS and views     +1.49      0      +0.19 / +0.03    0         1        636,031    backend_hold_sram.rst
+=====  ================  =========  =====  ===============  ========  =======  =========  ============================
