@@ -61,7 +61,7 @@ $(E)/reports/final_arrivals_%.tsv: $(E)/final/espanola_dcc.def flow/final_timing
 	cd $(E) && FLOW_RESULTS=$(abspath $(E)) FINAL_DEF=$(abspath $<) FLOW_SDC=$(CURDIR)/constraints/func.sdc TIMING_CORNER=$* \
 		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/final_timing.tcl > logs/final_timing_$*.log 2>&1 \
 		|| { tail -20 logs/final_timing_$*.log; exit 1; }
-	@grep -A12 '^routed:' $(E)/logs/final_timing_$*.log
+	@grep -A12 '^routed:\|^clock pin slew' $(E)/logs/final_timing_$*.log
 
 $(E)/reports/final_arrivals.tsv: $(E)/reports/final_arrivals_slow.tsv $(E)/reports/final_arrivals_fast.tsv
 	{ cat $(E)/reports/final_arrivals_slow.tsv; tail -n +2 $(E)/reports/final_arrivals_fast.tsv; } > $@
@@ -91,7 +91,7 @@ ROUTED_UTILIZATION_MAX := 60
 
 # The lockup latches are left out of the skew: they open on the falling
 # edge and carry scan data alone.
-flow-final-check: $(E)/final/espanola_dcc.def $(E)/reports/final_arrivals.tsv
+flow-final-check: $(E)/final/espanola_dcc.def $(E)/reports/final_arrivals.tsv $(E)/reports/final_arrivals_typ.tsv
 	python3 scripts/clock_skew.py --arrivals $(E)/reports/final_arrivals.tsv --clock clk_core --limit 0.6 --skip-cells dllrq
 	python3 scripts/hold_share.py --def $< --limit 8
 	python3 scripts/utilization.py --def $< --max $(ROUTED_UTILIZATION_MAX)

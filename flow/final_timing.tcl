@@ -8,6 +8,7 @@ set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_I
 set corner $env(TIMING_CORNER)
 set corner_names {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corner_names $corner] cells pads memories
@@ -41,6 +42,17 @@ report_worst_slack -min
 report_checks -path_delay max -group_count 20 -fields {slew capacitance fanout} > $results/reports/final_setup_$corner.rpt
 report_checks -path_delay min -group_count 20 > $results/reports/final_hold_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits_$corner.rpt
+
+# slowest edge at a register clock pin
+set slowest 0.0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slowest} {
+        set slowest $slew
+        set where [get_full_name $pin]
+    }
+}
+puts [format "clock pin slew: %.3f ns at %s" $slowest $where]
 
 # clock arrival of every register, midway between early and late, as the
 # port budgets count it, for the skew script

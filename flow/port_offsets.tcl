@@ -8,6 +8,7 @@ set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_I
 set corner $env(TIMING_CORNER)
 set corner_names {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corner_names $corner] cells pads memories
