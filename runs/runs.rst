@@ -9,15 +9,16 @@ is the standard-cell area in um2 without fill and decap. The layout of B1 to
 B3 is an early placement of a stub netlist, the later runs are the design's
 own placement.
 
-=====  ================  =========  =====  ===============  ========  =======  =========  ============================
-run    stage reached     setup      TNS    hold slow/fast   overflow  markers  area       record
-=====  ================  =========  =====  ===============  ========  =======  =========  ============================
-B1     global route      (stub)     (stub) (stub)           950       not run  807,194    backend_port_nets.rst
-B2     detailed route    (stub)     (stub) (stub)           0         44       not taken  backend_port_nets.rst
-B3     detailed route    (stub)     (stub) (stub)           0         1        880,601    backend_port_nets.rst
-B4     finish            +1.28      0      -0.69 / -0.31    1         0        not taken  backend_hold_sram.rst
-B5     finish            +1.46      0      -0.59 / -0.24    0         2        611,335    backend_hold_sram.rst
-B6     finish            +1.57      0      -0.58 / -0.21    0         0        not taken  backend_hold_sram.rst
-B8     finish            +1.49      0      +0.19 / +0.03    0         1        636,031    backend_hold_sram.rst
-B9     GDS and views     +1.49      0      +0.19 / +0.03    0         1        636,031    backend_hold_sram.rst
-=====  ================  =========  =====  ===============  ========  =======  =========  ============================
+===  ==============  =========  =========  ================  ========  =========  =========  =====================
+run  stage reached   setup      TNS        hold slow / fast  overflow  markers    area       record
+===  ==============  =========  =========  ================  ========  =========  =========  =====================
+B1   global route    stub       stub       stub              950       not run    807,194    backend_port_nets.rst
+B2   detailed route  stub       stub       stub              0         44         not taken  backend_port_nets.rst
+B3   detailed route  stub       stub       stub              0         1          880,601    backend_port_nets.rst
+B4   finish          +1.28      0          -0.69 / -0.31     1         0          not taken  backend_hold_sram.rst
+B5   finish          +1.46      0          -0.59 / -0.24     0         2          611,335    backend_hold_sram.rst
+B6   finish          +1.57      0          -0.58 / -0.21     0         not taken  not taken  backend_hold_sram.rst
+B7   finish          not taken  not taken  not taken         0         28         not taken  backend_hold_sram.rst
+B8   finish          +1.49      0          +0.19 / +0.03     0         1          636,031    backend_hold_sram.rst
+B9   GDS and views   +1.49      0          +0.19 / +0.03     0         1          636,031    backend_hold_sram.rst
+===  ==============  =========  =========  ================  ========  =========  =========  =====================
