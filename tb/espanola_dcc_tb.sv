@@ -1545,6 +1545,13 @@ module espanola_dcc_tb;
       foreach (kinds[l]) kinds[l] = random.chance(60) ? 0 : (random.chance(40) ? 1 : random.range(2, 30));
       cm_event(kinds);
     end
+    // each link in turn short of its second common-mode word beside complete partners, so that an
+    // idle word taken as packet data would move its group's common mode
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (kinds[m]) kinds[m] = 0;
+      kinds[l] = 3;
+      cm_event(kinds);
+    end
     write_ctrl(ctrl_shadow | 32'h100);
     link_cycles(50);
     for (int k = 0; k < 6; k++) begin
