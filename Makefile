@@ -7,7 +7,7 @@ include tests/checks.mk
 include flow/backend.mk
 include tests/desc16/desc16.mk
 
-.PHONY: all ci test-model check-function check-placed own-checks signoff clean
+.PHONY: all ci test-model check-function check-placed own-checks signoff views scan-description clean
 
 all: flow-final
 
@@ -30,6 +30,13 @@ ci: test-model check-function check-desc16 flow-ci check-placed
 own-checks: flow-final
 	$(MAKE) check-chains check-scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-xprop flow-final-check flow-final-check-case
+
+# hand-off views with the scan description
+scan-description: flow-final
+	mkdir -p build/flow/views
+	python3 scripts/scan_description.py --netlist $(FINAL_NETLIST) --liberty $(CHECK_LIBERTY) --out build/flow/views/scan_description.tsv
+
+views: flow-views scan-description
 
 # the whole sign-off of the routed chip, then the project's own checks
 signoff: flow-final
