@@ -2,6 +2,12 @@ include = "signoff/espanola_dcc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+power_mode = "func"
+power_run = "test=workload"
+power_from = "traffic_start_ns"
+power_to = "traffic_end_ns"
+
 # the kit's technology and cell views, with the pads and bond pads that the
 # ring places; a whole run reads no pad view unless it is listed here
 [platform]
@@ -51,12 +57,14 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# the sustained 200 kHz run, over the window in which every channel is above threshold
+# the sustained 200 kHz run, over the window in which every channel is above threshold;
+# the shift workload's drop comes from the same file with -D power_mode=shift
+# -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 [power]
-mode = "func"
-workload = "test=workload"
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[timing.macro_pin]]
 name = ["u_pad_out_d_*/pad", "u_pad_out_frame/pad", "u_pad_out_busy/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
