@@ -50,11 +50,14 @@ puts $out "mode\tcorner\tport\tregister\tclock\toffset_ns"
 set worst 0.0
 foreach port [get_ports {lnk_d[*] lnk_frame out_d[*] out_frame out_busy}] {
     if {[get_property $port direction] eq "input"} {
-        set ends [all_fanout -from $port -endpoints_only -flat]
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 64 -endpoint_path_count 1]
+        set side endpoint
     } else {
-        set ends [all_fanin -to $port -startpoints_only -flat]
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 64 -endpoint_path_count 4]
+        set side startpoint
     }
-    foreach end $ends {
+    foreach path $paths {
+        set end [get_property $path $side]
         set cell [get_cells -quiet -of_objects $end]
         if {$cell eq ""} continue
         foreach clock_pin [get_pins -quiet -of_objects $cell] {

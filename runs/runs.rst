@@ -21,4 +21,5 @@ B6   finish          +1.57      0          -0.58 / -0.21     0         not taken
 B7   finish          not taken  not taken  not taken         0         28         not taken  backend_hold_sram.rst
 B8   finish          +1.49      0          +0.19 / +0.03     0         1          636,031    backend_hold_sram.rst
 B9   GDS and views   +1.49      0          +0.19 / +0.03     0         1          636,031    backend_hold_sram.rst
+B10  GDS and views   +1.53      0          +0.22 / +0.05     0         0          629,913    backend_clock_tree.rst
 ===  ==============  =========  =========  ================  ========  =========  =========  =====================
