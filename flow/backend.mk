@@ -54,7 +54,9 @@ $(E)/keys/finish: $(E)/11_route_repair.odb flow/finish.tcl $(BACKEND_COMMON) FOR
 $(E)/12_finish.odb: $(E)/keys/finish
 	$(call backend_stage,finish,$(E)/11_route_repair.odb)
 
-$(E)/final/espanola_dcc.def: $(E)/12_finish.odb
+# the finishing stage writes the DEF and netlist beside its database
+$(E)/final/espanola_dcc.def $(E)/final/espanola_dcc.v: $(E)/12_finish.odb
+	@test -f $@ && touch $@
 
 # timing of the final layout in the open timer, one corner a session
 $(E)/reports/final_arrivals_%.tsv: $(E)/final/espanola_dcc.def flow/final_timing.tcl constraints/func.sdc

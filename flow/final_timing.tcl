@@ -27,8 +27,21 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $env(FINAL_DEF)
 
+# The rules hold one model; sign-off scales its capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one, so the SPEF is read back scaled.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $results/reports/final_$corner.spef
+write_spef $spef
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set file [open $spef]
+set text [read $file]
+close $file
+regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
+set file [open $spef w]
+puts -nonewline $file $text
+close $file
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]

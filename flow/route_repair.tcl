@@ -8,19 +8,12 @@ tool_hook estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The estimates before routing miss hold at the SRAM inputs by up to
-# 0.6 ns, so hold is repaired again on the routed wires, as the open
-# extractor of sign-off reads them, and the repair's cells are routed in
-# place.
+# Hold is repaired again on the routed wires, as the open extractor of
+# sign-off reads them, and the repair's cells are routed in place.
 global_route -start_incremental
 read_spef $env(FLOW_SPEF)
 report_scenes "routed"
 
-# On the same parasitics this tool's delays read hold at the SRAM pins
-# up to 0.75 ns better than the open timer of sign-off, so this repair
-# asks that much more hold there; the committed constraints are unchanged.
-set sram_hold_gap 0.75
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_gap}] [get_pins {u_core.*.u_macro/*_CLK}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
