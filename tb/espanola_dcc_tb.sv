@@ -2121,6 +2121,7 @@ module espanola_dcc_tb;
   task automatic test_shift();
     dcc_event ev;
     int phase;
+    logic [31:0] test_spi_read;
     rst_n = 0;
     test_mode = 0;
     scan_en = 0;
@@ -2132,9 +2133,34 @@ module espanola_dcc_tb;
     in_shift = 1;
     #200;
     test_mode = 1;
+
+    // rst_n alone holds the core in test mode
+    repeat (4) @(negedge clk_core);
+    for (int c = 0; c < 16; c++) begin
+      @(negedge clk_core);
+      if (out_clk !== 1'b0 || out_frame !== 1'b0 || out_d !== OUT_IDLE)
+        fail($sformatf("core not held by rst_n in test mode: out_clk %b out_frame %b out_d %h", out_clk, out_frame, out_d));
+    end
+
+    // capture mode: a register read with the spi root on the test clock; the
+    // frame starts at the first test-clock edge after rst_n, as cs_n resets nothing here
+    spi_cs_n = 0;
+    spi_mosi = 1;
+    rst_n = 1;
+    test_spi_read = 0;
+    for (int bit_number = 0; bit_number < 48; bit_number++) begin
+      @(negedge clk_core);
+      if (bit_number >= 15 && bit_number < 47) test_spi_read = {test_spi_read[30:0], spi_miso};
+      spi_mosi = bit_number < 7 ? REG_ID[6 - bit_number] : 1'b0;
+    end
+    if (test_spi_read !== CHIP_ID) fail($sformatf("ID reads %h over spi in capture mode", test_spi_read));
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    rst_n = 0;
     #200;
     rst_n = 1;
     #100;
+    $display("FIGURE shift_start_ns %0d", longint'($realtime));
     for (int round = 0; round < 3; round++) begin
       @(negedge clk_core);
       scan_en = 1;
@@ -2151,6 +2177,7 @@ module espanola_dcc_tb;
       scan_en = 0;
       repeat (2) @(negedge clk_core);
     end
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
     rst_n = 0;
     #200;
     test_mode = 0;
