@@ -20,18 +20,17 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# port budgets at the pads count from the clock's edge at its pin
 
 # tester inputs, 20% of the test period
 set tester_inputs [get_ports {lnk_d[*] lnk_frame spi_mosi spi_cs_n}]
-set outside [at_mean_arrival clk_test]
-set_input_delay {*}$outside -max 2.0 $tester_inputs
-set_input_delay {*}$outside -min 0.0 $tester_inputs
+set_input_delay -clock clk_test -max 2.0 $tester_inputs
+set_input_delay -clock clk_test -min 0.0 $tester_inputs
 
 # tester outputs, 20% of the test period
 set tester_outputs [get_ports {out_d[*] out_frame out_busy out_clk spi_miso}]
-set_output_delay {*}$outside -max 2.0 $tester_outputs
-set_output_delay {*}$outside -min 0.0 $tester_outputs
+set_output_delay -clock clk_test -max 2.0 $tester_outputs
+set_output_delay -clock clk_test -min 0.0 $tester_outputs
 
 # rst_n is asserted asynchronously and released through the reset
 # synchronizers, so it is bounded to one test period without a hold check

@@ -32,19 +32,17 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# port budgets at the pads count from the clock's edge at its pin
 
 # link inputs
 set link_inputs [get_ports {lnk_d[*] lnk_frame}]
-set outside [at_mean_arrival clk_link]
-set_input_delay {*}$outside -max 5.6 $link_inputs
-set_input_delay {*}$outside -min 0.0 $link_inputs
+set_input_delay -clock clk_link -max 5.6 $link_inputs
+set_input_delay -clock clk_link -min 0.0 $link_inputs
 
 # output port
 set output_port [get_ports {out_d[*] out_frame out_busy}]
-set outside [at_mean_arrival clk_out]
-set_output_delay {*}$outside -max 8.0 $output_port
-set_output_delay {*}$outside -min 0.0 $output_port
+set_output_delay -clock clk_out -max 8.0 $output_port
+set_output_delay -clock clk_out -min 0.0 $output_port
 
 # out_d, out_frame and out_busy load only on the clk_core edge at which
 # out_clk rises, as the framer asserts, and the board samples them on the
@@ -55,11 +53,10 @@ set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to [get_clocks c
 
 # spi
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set outside [at_mean_arrival clk_spi]
-set_input_delay {*}$outside -max 50.0 $spi_inputs
-set_input_delay {*}$outside -min 0.0 $spi_inputs
-set_output_delay {*}$outside -max 50.0 [get_ports spi_miso]
-set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock clk_spi -max 50.0 $spi_inputs
+set_input_delay -clock clk_spi -min 0.0 $spi_inputs
+set_output_delay -clock clk_spi -max 50.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # rst_n is asserted asynchronously and released through the reset
 # synchronizers, whose release paths are timed on their clocks; the
