@@ -141,7 +141,7 @@ flow-views: $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib) $(
 # port registers against their clock's mean arrival, in each mode
 OFFSET_MODES := func shift capture
 
-$(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def flow/port_offsets.tcl
+$(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def $(E)/reports/final_arrivals.tsv flow/port_offsets.tcl
 	cd $(E) && for corner in slow fast; do \
 		FLOW_RESULTS=$(abspath $(E)) FINAL_DEF=$(abspath $<) OFFSET_MODE=$* OFFSET_SDC=$(CURDIR)/constraints/$*.sdc \
 		TIMING_CORNER=$$corner openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/port_offsets.tcl \

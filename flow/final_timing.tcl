@@ -44,6 +44,9 @@ close $file
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
+
+# arrival of every register's active edge, from sign-off's own helper
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
 puts "routed: $corner"

@@ -27,10 +27,13 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $env(FINAL_DEF)
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# the scaled extraction that the final timing wrote for this corner
+read_spef $results/reports/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $env(OFFSET_SDC)
+
+# arrival of every register's active edge, from sign-off's own helper
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
 set mode $env(OFFSET_MODE)
