@@ -1,11 +1,11 @@
 Clock tree, skew and test-mode offsets
 ======================================
 
-Run B10 is the back end on the placement of the full design that
+Runs B10 and B11 are the back end on the placement of the full design that
 build/flow held last (589,900 um2 of cells placed at 56.1% in a 2,037.6 um
-core), built by ``make flow-final`` with the stages as committed. Its
-figures come from the open timer and extractor on the final DEF, one corner
-a session.
+core). Both have the same tree, and B11's figures below come from the open
+timer and extractor on the final DEF, one corner a session, with the
+extraction scaled as sign-off scales it.
 
 Tree
 ----
@@ -14,8 +14,8 @@ The tree is built once from the ``clk_core`` pad. The tree builder follows
 the test-mode inputs of ``u_mux_link`` and ``u_mux_spi``, so the core, link
 and SPI subtrees below the twelve group gates form one tree of 5,704 sinks
 with leaves of eight at most. The SRAM clock pins hang on the register tree
-(the earliest bank clock pin arrives 0.13 ns before the earliest flop at
-the slow corner, within the skew below). The skew bound given to the builder is
+(at the slow corner they arrive between 1.80 and 1.94 ns, within the
+1.75 to 1.95 ns of the flops). The skew bound given to the builder is
 0.3 ns, which it reports it cannot keep while leaving room for routing
 (CTS-0911), and which it exceeds by its own count::
 
@@ -28,12 +28,12 @@ tighter:
 ===========================================  ========  =========  ========
 figure                                       slow      typical    fast
 ===========================================  ========  =========  ========
-core-domain skew, flops and SRAM clock pins  0.391 ns  0.255 ns   0.174 ns
-slowest clock-pin edge                       74 ps     50 ps      35 ps
+core-domain skew, flops and SRAM clock pins  0.203 ns  0.112 ns   0.087 ns
+slowest clock-pin edge                       145 ps    90 ps      56 ps
 ===========================================  ========  =========  ========
 
 The lockup latches are left out of the skew, because their arrival is that
-of the falling edge (1.87 to 1.99 ns at the slow corner against 1.05 to 1.44 ns
+of the falling edge (2.33 to 2.41 ns at the slow corner against 1.75 to 1.95 ns
 for the rising edge at the flops and SRAMs), and they carry scan data alone.
 
 Test-mode offset between the roots

@@ -1,73 +1,67 @@
 Hold at the SRAM inputs after routing
 =====================================
 
-Runs B4 to B8 took the full design's placed database (build/flow, placed
-at 56.1% with 589,900 um2 of cells in B7 and B8) through the clock tree,
-repair, routing and finishing. Setup met with room in every run, so these
-runs are about hold, which the SRAM inputs need most: the macros' Liberty
-asks 0.78 to 0.84 ns of hold at the slow corner.
+Runs B4 to B11 took the full design's placed database (build/flow) through
+the clock tree, repair, routing and finishing. Setup met with room in every
+run, so these runs are about hold, which the SRAM inputs need most: the
+macros' Liberty asks 0.78 to 0.84 ns of hold at the slow corner.
 
-Estimates against the routed wires (B4, B5)
--------------------------------------------
+Figures on the wrong parasitics (B4 to B6)
+------------------------------------------
 
 After repair on global-route estimates, hold met at both corners (+0.10 ns
-at fast). On the routed wires it failed at the staging and bank inputs::
+at fast). The finishing stage then reported misses at the staging and bank
+inputs (-0.69 ns slow, -0.31 ns fast in B4), and a session of the open timer
+on the final DEF agreed (-0.58 ns in B6)::
 
     Startpoint: u_core.u_seq.rd_addr[7]$_DFF_P_
     Endpoint: u_core.u_stage0.u_macro
+       0.10    1.66 v rebuffer3053/Y (sg13g2_inv_1)
        1.48 ^ u_core.u_stage0.u_macro/B_CLK
        0.78    2.21   library hold time
-              -1.98   data arrival time
               -0.23   slack (VIOLATED)
 
-The launching flop hangs below ``u_gate_core2`` and the macro below
-``u_gate_core0``, whose branch is one buffer deeper above the gate. B5 had
-the estimates follow the extraction rules (a layout-tool hook), which took
-the last gcell overflow away but moved hold little (-0.59 ns slow, -0.24 ns
-fast).
+Both readings timed the design without its wires. The layout tool hands an
+extraction to its timer only with ``-for_timing`` or through a SPEF file,
+and the open timer only through ``read_spef``; neither session did that.
+Read with the extracted wires, the same inverter takes 0.45 ns and the path
+meets hold with 0.68 ns to spare.
 
-Two timers (B6, B7)
--------------------
+Padding on that reading (B7 to B10)
+-----------------------------------
 
-A hold repair on the layout tool's own extraction found only 8 endpoints
-under the 0.1 ns margin, and the open timer, which sign-off runs, still read
--0.58 ns on the same layout. Read from the same SPEF, the layout tool's delay
-calculation gives much slower wires than the open timer (0.45 ns against
-0.10 ns for the first inverter behind ``rd_addr[7]``), so its hold looks
-better by up to 0.75 ns. From B7 on the routed wires are extracted by the
-open extractor (flow/extract.tcl), the repair reads that SPEF, and the final
-timing is taken in the open timer, one corner a session (flow/final_timing.tcl).
-In B7 the port nets were plain signal nets again when the repaired design was
-routed, and the router put 27 single cuts on the pad pins (Minimum Cut on
-Via4), as in B2; the port nets now stay special until the finishing stage.
+Taking the gap between the layout tool's annotated hold and the unannotated
+open timer for a difference between the timers, B8 to B10 asked 0.75 ns more
+hold at the SRAM clock pins in the route-repair stage. The repair added
+about 1,500 hold buffers (4.5% of the cell area in B10), which read
+correctly gave +0.34 ns of hold at the slow corner and +0.11 ns at the fast
+one, far more than the margin asks. B7 also
+routed the port nets in the repair stage, which put 27 single cuts on the
+pad pins again, and B8 left 16 antenna nets on the rerouted wires; the port
+nets now stay special until finishing, and the route-repair stage mends
+antennas as the first route does.
 
-Repair with the gap (B8)
-------------------------
+Correct reading (B11)
+---------------------
 
-The route-repair stage asks 0.75 ns more hold at the SRAM clock pins
-(``set_clock_uncertainty -hold`` in that session alone), so that its repair
-reaches the margin that the open timer will see. It added 1,544 hold
-buffers, 2,111 in all with those of the earlier repairs (28,840 um2, 4.53%
-of the cell area). The core-domain skew over the flops and SRAM clock pins
-is 0.276 ns at the slow corner and 0.117 ns at the fast one, and the routed
-utilization is 57.19%.
+The final timing now extracts with the open extractor, writes the SPEF,
+scales its capacitance as sign-off does (1.12 at the slow corner, 0.88 at
+the fast one) and reads it back, one corner a session. The route-repair stage
+reads the same extraction through a SPEF file, and the SRAM padding is gone.
+Its repair found 22 endpoints under the 0.1 ns margin and added 416 hold
+buffers, and the design holds 1,058 in all (11,828 um2, 1.93% of the cell
+area, against 4.55% in B10). The worst hold paths now end at SPI and link
+registers rather than at SRAM inputs, and setup did not move.
 
-=====  ===========================  ===========  ===========  ===========  ==========
-run    change                       setup slow   hold slow    hold fast    hold cells
-=====  ===========================  ===========  ===========  ===========  ==========
-B4     first full run               +1.28        -0.69        -0.31        not taken
-B5     estimates from the rules     +1.46        -0.59        -0.24        1.11%
-B6     repair on own extraction     +1.57        -0.58        -0.21        not taken
-B8     open SPEF, 0.75 ns at SRAMs  +1.49        +0.19        +0.03        4.53%
-=====  ===========================  ===========  ===========  ===========  ==========
+=====  ====================================  ==========  ==========  ==========  ==========
+run    change                                setup slow  hold slow   hold fast   hold cells
+=====  ====================================  ==========  ==========  ==========  ==========
+B4     first full run, no wires in timing    +1.28       -0.69       -0.31       not taken
+B5     estimates from the rules              +1.46       -0.59       -0.24       1.11%
+B10    0.75 ns at the SRAMs, wires read      +0.72       +0.34       +0.11       4.55%
+B11    padding removed                       +0.72       +0.34       +0.11       1.93%
+=====  ====================================  ==========  ==========  ==========  ==========
 
-B4 and B5 are the layout tool's figures, B6 and B8 the open timer's. TNS is 0
-in every run.
-
-B8 left 16 antenna nets on the rerouted wires. B9 mends them in the
-route-repair stage as after the first route, which left none, with the same
-timing. Both left one Metal2 short at the pin edge of
-``u_stage1`` (583.1, 1791.6), where the turned staging macros' pins run
-across the Metal2 direction; the same marker stands in every run at that
-edge. The fast corner's hold of +0.03 ns rests on SRAM views characterized
-at -55 C, so it is an estimate.
+TNS is 0 in every run. The fast corner's hold rests on SRAM views
+characterized at -55 C, so it is an estimate. The via resistances that
+sign-off sets on the database before its extraction are not set here.

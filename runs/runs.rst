@@ -7,19 +7,23 @@ and hold at the slow and the fast corner. Overflow counts gcell edges after
 the last global route, markers the detailed router's last report, and area
 is the standard-cell area in um2 without fill and decap. The layout of B1 to
 B3 is an early placement of a stub netlist, the later runs are the design's
-own placement.
+own placement. Figures marked * were taken with the timer unaware of the
+extracted wires and are not the design's timing (backend_hold_sram.rst).
+From B10 on they come from the open timer on the final DEF, with the
+extraction scaled as sign-off scales it.
 
-===  ==============  =========  =========  ================  ========  =========  =========  =====================
+===  ==============  =========  =========  ================  ========  =========  =========  ======================
 run  stage reached   setup      TNS        hold slow / fast  overflow  markers    area       record
-===  ==============  =========  =========  ================  ========  =========  =========  =====================
+===  ==============  =========  =========  ================  ========  =========  =========  ======================
 B1   global route    stub       stub       stub              950       not run    807,194    backend_port_nets.rst
 B2   detailed route  stub       stub       stub              0         44         not taken  backend_port_nets.rst
 B3   detailed route  stub       stub       stub              0         1          880,601    backend_port_nets.rst
-B4   finish          +1.28      0          -0.69 / -0.31     1         0          not taken  backend_hold_sram.rst
-B5   finish          +1.46      0          -0.59 / -0.24     0         2          611,335    backend_hold_sram.rst
-B6   finish          +1.57      0          -0.58 / -0.21     0         not taken  not taken  backend_hold_sram.rst
+B4   finish          +1.28 *    0          -0.69 / -0.31 *   1         0          not taken  backend_hold_sram.rst
+B5   finish          +1.46 *    0          -0.59 / -0.24 *   0         2          611,335    backend_hold_sram.rst
+B6   finish          +1.57 *    0          -0.58 / -0.21 *   0         not taken  not taken  backend_hold_sram.rst
 B7   finish          not taken  not taken  not taken         0         28         not taken  backend_hold_sram.rst
-B8   finish          +1.49      0          +0.19 / +0.03     0         1          636,031    backend_hold_sram.rst
-B9   GDS and views   +1.49      0          +0.19 / +0.03     0         1          636,031    backend_hold_sram.rst
-B10  GDS and views   +1.53      0          +0.22 / +0.05     0         0          629,913    backend_clock_tree.rst
-===  ==============  =========  =========  ================  ========  =========  =========  =====================
+B8   finish          +1.49 *    0          +0.19 / +0.03 *   0         1          636,031    backend_hold_sram.rst
+B9   GDS and views   +1.49 *    0          +0.19 / +0.03 *   0         1          636,031    backend_hold_sram.rst
+B10  GDS and views   +0.72      0          +0.34 / +0.11     0         0          629,913    backend_clock_tree.rst
+B11  GDS and views   +0.72      0          +0.34 / +0.11     0         0          613,113    backend_hold_sram.rst
+===  ==============  =========  =========  ================  ========  =========  =========  ======================
