@@ -79,10 +79,21 @@ def main():
         print(f"bypassed {latch.name} in chain {arguments.chain}")
 
     elif arguments.fault == "sync_tail":
-        # ... P S N ... T becomes ... P N ... T S
-        position = next(i for i, e in enumerate(elements[1:-1], 1)
-                        if reader.SYNC_FIRST_STAGE.search(e.name) and e.root == "core"
-                        and elements[i - 1].kind == elements[i + 1].kind == "flop")
+        # ... P S N ... T becomes ... P N ... T S, in the first chain from --chain on that has such an S
+        def first_stage(chain_elements):
+            return next((i for i, e in enumerate(chain_elements[1:-1], 1)
+                         if reader.SYNC_FIRST_STAGE.search(e.name) and e.root == "core"
+                         and chain_elements[i - 1].kind == chain_elements[i + 1].kind == "flop"), None)
+
+        position = first_stage(elements)
+        for step in range(1, 16):
+            if position is not None:
+                break
+            arguments.chain = (arguments.chain + 1) % 16
+            elements, pad, _ = reader.trace_chain(tracer, arguments.chain, problems)
+            position = first_stage(elements) if not problems and pad is not None else None
+        if position is None:
+            raise SystemExit("no chain holds a synchronizer first stage of the core root between two flops")
         previous, stage, following = elements[position - 1:position + 2]
         tail = elements[-1]
         if tail.root != "core":
