@@ -34,11 +34,13 @@ $(E)/10_detail_route.odb: $(E)/keys/detail_route
 
 $(E)/10_detail_route.def: $(E)/10_detail_route.odb
 
-# the routed wires as the open extractor of sign-off reads them
+# the routed wires as the open extractor of sign-off reads them; the
+# date comes out of the file, so that its content key stays the same
 $(E)/reports/routed.spef: $(E)/10_detail_route.def flow/extract.tcl
 	cd $(E) && EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF=$(abspath $@) \
 		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/extract.tcl > logs/extract.log 2>&1 \
 		|| { tail -20 logs/extract.log; exit 1; }
+	sed -i '/^\*DATE/d' $@
 
 $(E)/keys/route_repair: $(E)/10_detail_route.odb $(E)/reports/routed.spef flow/route_repair.tcl constraints/func.sdc $(BACKEND_COMMON) FORCE
 	$(content_key)
