@@ -441,21 +441,23 @@ The east side stays within its pad room as long as the core side is above 1,760 
 tree and repair add 15 to 20% to the cell area, so the routed core will read about 59%, which is
 reported beside the 56%.
 
-The outline is fixed at RTL freeze from the measured area of the placed design, and then joins the
-limits as a goal on the die area. The measured figures are taken from the run recorded in runs/
-that fixes the outline:
+The outline was fixed at RTL freeze from the measured area of the placed design. The figures
+below come from the flow at commit 6050e2f (placement in ``runs/place-04.rst``, routing in the
+whole sign-off run recorded in ``runs/signoff-01.rst``). The core is square at 2,037.6 um and the
+die at 2,763.36 um, which is 7,636,159 um2 of die area, held as a goal on ``die_area_um2`` in the
+sign-off configuration.
 
-================================  ============  ================
+================================  ============  ==============
 figure                            plan          measured
-================================  ============  ================
-flops after scan insertion        6,000         not measured yet
-standard-cell area, placed        0.689 mm2     not measured yet
-utilization, placed               56%           not measured yet
-core side                         2,082 um      not measured yet
-die side                          2.81 mm       not measured yet
-utilization, routed               about 59%     not measured yet
-hold-buffer share                 under 8%      not measured yet
-================================  ============  ================
+================================  ============  ==============
+flops after scan insertion        6,000         5,667
+standard-cell area, placed        0.689 mm2     0.590 mm2
+utilization, placed               56%           56.08%
+core side                         2,082 um      2,037.6 um
+die side                          2.81 mm       2.763 mm
+utilization, routed               about 59%     57.04%
+hold-buffer share                 under 8%      4.55%
+================================  ============  ==============
 
 Macro placement
 ~~~~~~~~~~~~~~~
