@@ -19,15 +19,39 @@ extraction, one corner a session:
 ======  ==========  ==========  ======  ====================
 corner  setup WNS   hold WNS    TNS     slowest clock edge
 ======  ==========  ==========  ======  ====================
-slow    +0.99 ns    +0.27 ns    0       149 ps
-typ     +3.47 ns    +0.16 ns    0       91 ps
-fast    +3.81 ns    +0.06 ns    0       57 ps
+slow    +0.99 ns    +0.34 ns    0       144 ps
+typ     +3.47 ns    +0.19 ns    0       89 ps
+fast    +3.81 ns    +0.08 ns    0       56 ps
 ======  ==========  ==========  ======  ====================
 
 It routed with no overflow and no marker left after the route repair, and
-no antenna fault. It holds 1,120 hold buffers (13,864 um2, 2.24% of the
-cell area of 619,897 um2), the core-domain skew is 0.205 ns at the slow
-corner, and the routed utilization is 56.80%.
+no antenna fault. It holds 1,157 hold buffers (13,989 um2, 2.26% of the
+cell area of 620,020 um2), the core-domain skew is 0.205 ns at the slow
+corner, and the routed utilization is 56.80%. The route repair of B12 was
+run twice on the same detailed route (the second time because the routed
+SPEF carried its date into the content key); the figures are the second's.
+
+Density of B12
+--------------
+
+The kit's density deck (10.5 minutes) on the GDS of B12's first route
+repair, with the metal fill in 1.5 um squares 0.6 um apart and 0.5 um from
+the wires::
+
+    Metal1     Density % = 37.59%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 28.22%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 44.94%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 42.37%  [Min = 35.00%,  Max = 60.00%]
+    Violated rules are : {'M5Fil.h', 'M2Fil.h', 'M2.j'}
+
+The 800 um windows now pass on Metal1, Metal3 and Metal4, and every layer
+but Metal2 meets its global density (Activ 38.4%, GatPoly 21.3%, Metal4
+47.6%, TopMetal1 37.8%, TopMetal2 32.3%). Metal2 stays under 35% globally
+and in some windows, and Metal5 in windows over the SRAMs, because the fill
+keeps out of every macro outline, while the SRAMs obstruct only Metal1 to
+Metal4. The next step is Metal5 fill over the SRAMs and a Metal2 fill that
+reaches the macro halos and channels. The final GDS was merged again after
+the second route repair and has not been through the deck.
 
 Density of B10
 --------------

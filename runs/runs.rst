@@ -26,5 +26,5 @@ B8   finish          +1.49 *    0          +0.19 / +0.03 *   0         1        
 B9   GDS and views   +1.49 *    0          +0.19 / +0.03 *   0         1          636,031    backend_hold_sram.rst
 B10  GDS and views   +0.72      0          +0.34 / +0.11     0         0          629,913    backend_clock_tree.rst
 B11  GDS and views   +0.72      0          +0.34 / +0.11     0         0          613,113    backend_hold_sram.rst
-B12  GDS and views   +0.99      0          +0.27 / +0.06     0         0          619,897    backend_gds.rst
+B12  GDS and views   +0.99      0          +0.34 / +0.08     0         0          620,020    backend_gds.rst
 ===  ==============  =========  =========  ================  ========  =========  =========  ======================
