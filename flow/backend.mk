@@ -154,3 +154,21 @@ $(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def $(E)/reports/final_
 
 .PHONY: flow-offsets
 flow-offsets: $(foreach mode,$(OFFSET_MODES),$(E)/reports/port_offsets_$(mode).tsv)
+
+# ECO on the routed database: output-port delay chains shortened, a strong
+# out_clk driver, delay on the scan and phase inputs; written beside the
+# final layout, which it does not replace until its decks have run
+ECO := $(E)/eco
+
+$(ECO)/11_route_repair.odb: $(E)/11_route_repair.odb flow/eco.tcl
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	cd $(ECO) && FLOW_RESULTS=$(abspath $(ECO)) FLOW_IN=$(abspath $<) FLOW_HOOKS=$(CURDIR)/tools/hooks \
+		$(call run_stage,$(CURDIR)/flow/eco.tcl) > logs/eco.log 2>&1 || { tail -40 logs/eco.log; exit 1; }
+	@grep 'eco:' $(ECO)/logs/eco.log
+
+$(ECO)/final/espanola_dcc.def: $(ECO)/11_route_repair.odb flow/finish.tcl
+	cd $(ECO) && FLOW_RESULTS=$(abspath $(ECO)) FLOW_IN=$(abspath $<) FLOW_HOOKS=$(CURDIR)/tools/hooks \
+		$(call run_stage,$(CURDIR)/flow/finish.tcl) > logs/finish.log 2>&1 || { tail -40 logs/finish.log; exit 1; }
+
+.PHONY: flow-eco
+flow-eco: $(ECO)/final/espanola_dcc.def

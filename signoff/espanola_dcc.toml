@@ -3,6 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
+layout = "build/flow/final"
 power_mode = "func"
 power_run = "test=workload"
 power_from = "traffic_start_ns"
@@ -20,8 +21,8 @@ lef = [
 
 [files]
 synth = "build/flow/synth/netlist.v"
-def = "build/flow/final/espanola_dcc.def"
-gds = "build/flow/final/espanola_dcc.gds"
+def = "$layout/espanola_dcc.def"
+gds = "$layout/espanola_dcc.gds"
 
 # pads' timing views beside the cells
 [[corner]]
