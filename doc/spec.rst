@@ -317,13 +317,14 @@ Test-mode offset between roots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The link mux sits at the north-west corner, where ``lnk_clk`` enters, about 3 mm of route from the
-``clk_core`` pad at the centre of the south edge. In test mode the link subtree is therefore clocked
-about 0.8 ns after the core subtree, more than the 300 ps window allowed around the mean arrival at
-port registers. Balancing it would add that insertion delay to every core flop in functional mode
-as well. The link port registers are therefore listed under ``[[timing.offset]]`` for shift and
-capture, with this reason, and the tester's ``lnk_d`` budget counts from their own arrival. Hold
-between the roots in capture is repaired like any other hold path and counts in the 8% budget, and
-the lockup latches absorb the offset in shift.
+``clk_core`` pad at the centre of the south edge, so in test mode the link subtree would be clocked
+about 0.8 ns after the core subtree if it were built apart. The clock tree is built instead from
+``clk_core`` through the link and SPI muxes as one tree, which balances the link and SPI subtrees
+against the core subtree in shift and capture. Every ``lnk_d`` and ``out_d`` port register then lies
+within 0.093 ns of its clock's mean arrival in func, shift and capture (``runs/backend_clock_tree.rst``),
+so no register is listed under ``[[timing.offset]]``. Hold between the roots in capture is repaired
+like any other hold path and counts in the 8% budget, and the lockup latches absorb what is left in
+shift.
 
 Resets
 ~~~~~~
@@ -442,8 +443,8 @@ tree and repair add 15 to 20% to the cell area, so the routed core will read abo
 reported beside the 56%.
 
 The outline was fixed at RTL freeze from the measured area of the placed design. The figures
-below come from the flow at commit 6050e2f (placement in ``runs/place-04.rst``, routing in the
-whole sign-off run recorded in ``runs/signoff-01.rst``). The core is square at 2,037.6 um and the
+below come from the flow at commit 51b27c6 (placement in ``runs/place-04.rst``, routing in the
+whole sign-off run recorded in ``runs/signoff-02.rst``). The core is square at 2,037.6 um and the
 die at 2,763.36 um, which is 7,636,159 um2 of die area, held as a goal on ``die_area_um2`` in the
 sign-off configuration.
 
@@ -455,8 +456,8 @@ standard-cell area, placed        0.689 mm2     0.590 mm2
 utilization, placed               56%           56.08%
 core side                         2,082 um      2,037.6 um
 die side                          2.81 mm       2.763 mm
-utilization, routed               about 59%     57.04%
-hold-buffer share                 under 8%      4.55%
+utilization, routed               about 59%     56.80%
+hold-buffer share                 under 8%      2.26%
 ================================  ============  ==============
 
 Macro placement

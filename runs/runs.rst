@@ -1,6 +1,32 @@
 Runs
 ====
 
+Each run that decided something has a record beside this table.
+
+Front end
+---------
+
+Timing is at slow_1p08V_125C with 5% derates and the specification's uncertainties, in mode func,
+on placement estimates with ideal clocks. Overflow is the global placer's density overflow. Area
+is the standard-cell area of the placed design; the macros add 1,738,105 um2. ``synth-02`` records
+the cell count by unit and the descriptor count.
+
+=========  ===============  =========  =========  ==========  =========  ====  ===========
+Run        Stage reached    WNS (ns)   TNS (ns)   Hold (ns)   Overflow   DRC   Area (um2)
+=========  ===============  =========  =========  ==========  =========  ====  ===========
+synth-01   synthesis        -2.67      -125.8     n/a         n/a        n/a   444,679
+place-01   detail place     -10.13     -13.98     -0.48       0.099      n/a   562,221
+place-02   detail place     +0.45      0.00       -0.45       0.099      n/a   562,399
+early-01   early sign-off   n/a        n/a        n/a         n/a        n/a   562,399
+equiv-01   equivalence      n/a        n/a        n/a         n/a        n/a   562,399
+place-03   detail place     +0.30      0.00       -0.46       0.099      n/a   589,727
+place-04   detail place     +0.30      0.00       -0.46       0.099      n/a   589,900
+synth-02   synthesis        n/a        n/a        n/a         n/a        n/a   n/a
+=========  ===============  =========  =========  ==========  =========  ====  ===========
+
+Back end
+--------
+
 Each run that decided something has a record beside this table. Setup and
 hold are the worst slacks in ns in functional mode, setup at the slow corner
 and hold at the slow and the fast corner. Overflow counts gcell edges after
@@ -28,3 +54,17 @@ B10  GDS and views   +0.72      0          +0.34 / +0.11     0         0        
 B11  GDS and views   +0.72      0          +0.34 / +0.11     0         0          613,113    backend_hold_sram.rst
 B12  GDS and views   +0.99      0          +0.34 / +0.08     0         0          620,020    backend_gds.rst
 ===  ==============  =========  =========  ================  ========  =========  =========  ======================
+
+Sign-off
+--------
+
+Whole runs of ``signoff run signoff/espanola_dcc.toml`` and the ECO. Setup and hold are the worst
+slacks in ns over every mode and corner, markers the DRC deck's count.
+
+===========  ==================  =========  ========  ========  =========  ======================
+run          layout              setup      hold      overflow  markers    record
+===========  ==================  =========  ========  ========  =========  ======================
+signoff-01   41e0314             -4.12      -1.43     0         not read   signoff-01.rst
+signoff-02   51b27c6 (B12)       -4.19      -1.42     0         12,642     signoff-02.rst
+eco-01       B12 and flow/eco    -0.59      -0.048    0         not run    eco-01.rst
+===========  ==================  =========  ========  ========  =========  ======================
