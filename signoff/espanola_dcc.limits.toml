@@ -142,3 +142,9 @@ load_ff = 5000
 [[goal]]
 figure = "bench_event_cycles"
 max = 330
+
+# the outline fixed at RTL freeze: a square die of 2,763.36 um, from the core of 2,037.6 um
+# that holds the placed design at 56%
+[[goal]]
+figure = "die_area_um2"
+max = 7636159

@@ -208,7 +208,3 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin, stitches the chains by location and moves each flop to its group's gate after global placement"
 
-# the outline fixed at RTL freeze: a square die of 2,763.36 um
-[[goal]]
-figure = "die_area_um2"
-max = 7636159
