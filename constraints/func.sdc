@@ -45,10 +45,10 @@ set_output_delay -clock clk_out -max 8.0 $output_port
 set_output_delay -clock clk_out -min 0.0 $output_port
 
 # out_d, out_frame and out_busy load only on the clk_core edge at which
-# out_clk rises, as the framer asserts, and the board samples them on the
-# next rising edge of out_clk, so setup spans two core periods and hold
-# stays on the edge that launched them
-set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to [get_clocks clk_out]
+# out_clk falls, as the framer asserts, and the board samples them on the
+# next rising edge of out_clk. Setup keeps the default of one core period
+# from that edge; hold is checked against the rising edge one core period
+# before it, since the edge at which out_clk rises launches nothing.
 set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to [get_clocks clk_out]
 
 # spi

@@ -370,10 +370,11 @@ Output clock
 ~~~~~~~~~~~~
 
 The ``out_clk`` divider is a core-domain register in ``u_clk_rst`` placed in the east band beside
-the ``out_clk`` pad, and drives the pad through a buffer wrapper. The ``out_d``, ``out_frame`` and
-``out_busy`` registers sit beside their pads in the same band and load only on the core edge at
-which the divider rises, so every output changes at the rising edge of ``out_clk`` and leaves the
-chip on a path matched to it.
+the ``out_clk`` pad, and drives the pad alone through a buffer wrapper that the layout keeps. A copy
+of the divider gives the framer its phase. The ``out_d``, ``out_frame`` and ``out_busy`` registers
+sit beside their pads in the same band and load only on the core edge at which the divider falls.
+Every output therefore changes half an ``out_clk`` period before the rising edge at which the board
+samples it, and leaves the chip on a path matched to the clock.
 
 Ports and pad ring
 ------------------
@@ -519,8 +520,8 @@ mode      ports                        budget                      left for the 
 ========  ===========================  ==========================  ============================================
 func      ``lnk_d``, ``lnk_frame``     5.6 ns input, lnk_clk       12.475 - 5.6 - 0.37 = 6.5 ns, of which the
                                                                    pad takes 0.8 ns
-func      ``out_d``, ``out_frame``,    8.0 ns output, out_clk      19.96 - 8.0 - 0.60 = 11.4 ns for the data's
-          ``out_busy``                                             lag behind ``out_clk`` at the pins
+func      ``out_d``, ``out_frame``,    8.0 ns output, out_clk      9.98 - 8.0 - 0.60 = 1.38 ns for the data's
+          ``out_busy``                                             lag behind the falling ``out_clk`` at the pins
 func      ``spi_mosi``, ``spi_cs_n``,  50 ns input and output,     100 - 50 - 3.0 = 47 ns, of which the pads
           ``spi_miso``                 spi_sclk                    take up to 3.4 ns
 shift,    ``lnk_d``                    2 ns input (20% of 10 ns)   10 - 2 - 0.30 = 7.7 ns to the chain head or
@@ -530,14 +531,16 @@ shift,    ``out_d``                    2 ns output (20% of 10 ns)  7.7 ns for cl
 capture                                                            (3.4 ns) and derate, 3.6 ns spare
 ========  ===========================  ==========================  ============================================
 
-``out_d`` and ``out_clk`` leave through the same kind of register and pad, so the data's lag behind
-the clock at the pins is only the ``out_clk`` buffer and the register skew, a few hundred
-picoseconds. The timer also checks the launch at the core edge where ``out_clk`` falls, which
-leaves 1.4 ns, and the matched paths meet that as well. Hold at the output requires the data to
-reach its pin at least 50 ps after ``out_clk``. The ``out_clk`` buffer makes the clock later, so
-hold repair adds up to about 0.4 ns before each output pad, which the setup room pays for. Link
-inputs with no minimum delay likewise get up to 0.35 ns of hold delay, since a link port register
-may be clocked 300 ps after the mean.
+``out_d`` and ``out_clk`` leave through the same kind of register, clock root and pad, from
+neighbouring sites, so the data's lag behind the falling ``out_clk`` at the pins is the
+``out_clk`` buffer's delay with the opposite sign, the difference between a pad's rising and
+falling edge (3.8 and 3.1 ns into 5 pF at the slow corner) and 5% of the shared clock tree.
+At the slow corner that leaves about 1 ns of the 1.38 ns. The edge at which ``out_clk`` rises
+launches no output, as the framer asserts, so hold is checked against the rising edge a core
+period before the launch. The board's 0 ns hold then has about 9 ns at the slow corner and about
+9.5 ns at the fast one, and the output paths need no hold delay. Link inputs with no minimum
+delay get up to 0.35 ns of hold delay, since a link port register may be clocked 300 ps after the
+mean.
 
 Core-domain skew is at most 0.6 ns in functional mode, including the capture-edge skew between the
 four group gates of the core root. Hold buffers stay under 8% of the standard-cell area. Every

@@ -106,7 +106,7 @@ module clk_rst (
     .rst_n(spi_frame_rst_n)
   );
 
-  // out_clk divider, placed beside the output pads
+  // out_clk divider, placed beside the out_clk pad
   always_ff @(posedge clk_core_g[3] or negedge core_rst_n) begin
     if (!core_rst_n) begin
       out_div <= 1'b0;
@@ -115,7 +115,15 @@ module clk_rst (
     end
   end
 
-  assign out_phase = out_div;
+  // the framer's phase is a copy of the divider, so that the divider
+  // drives the out_clk pad alone and the clock leaves beside the data
+  always_ff @(posedge clk_core_g[3] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_phase <= 1'b0;
+    end else begin
+      out_phase <= !out_phase;
+    end
+  end
 
   clock_buf u_out_clk_buf (
     .clk_in(out_div),

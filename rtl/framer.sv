@@ -135,14 +135,15 @@ module framer
     end
   end
 
-  // port registers beside the pads, loaded only on the edge at which out_clk rises,
-  // which the multicycle exception between clk_core and clk_out relies on
+  // port registers beside the pads, loaded only on the edge at which out_clk falls,
+  // half an out_clk period ahead of the board's sampling edge; the hold exception
+  // between clk_core and clk_out relies on it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_d <= OUT_IDLE;
       out_frame <= 1'b0;
       out_busy <= 1'b0;
-    end else if (slot) begin
+    end else if (out_phase) begin
       out_d <= send_word[63:48];
       out_frame <= send_frame;
       out_busy <= truncating;
@@ -151,11 +152,11 @@ module framer
 
   property outputs_on_out_clk;
     @(posedge clk) disable iff (!rst_n)
-      out_phase |=> $stable(out_d) && $stable(out_frame) && $stable(out_busy);
+      !out_phase |=> $stable(out_d) && $stable(out_frame) && $stable(out_busy);
   endproperty
 
   assert property (outputs_on_out_clk)
-    else $error("framer: output changed on an edge where out_phase was high");
+    else $error("framer: output changed on an edge where out_phase was low");
 
   property no_stall;
     @(posedge clk) disable iff (!rst_n || clear)

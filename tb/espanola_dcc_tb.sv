@@ -215,8 +215,8 @@ module espanola_dcc_tb;
   endfunction
 
   // output monitor
-  logic [17:0] high_sample;
-  bit high_valid;
+  logic [17:0] low_sample;
+  bit low_valid;
   bit out_clk_last;
   int core_cycles_up;
   int core_cycles_down;
@@ -240,7 +240,7 @@ module espanola_dcc_tb;
     if (rst_n !== 1'b1) begin
       core_cycles_down++;
       core_cycles_up = 0;
-      high_valid = 0;
+      low_valid = 0;
       if (!test_mode && core_cycles_down > 4) begin
         if (out_frame !== 1'b0) fail("out_frame is not low during rst_n");
         if (out_d !== OUT_IDLE) fail($sformatf("out_d is %h during rst_n, not the idle word", out_d));
@@ -259,18 +259,18 @@ module espanola_dcc_tb;
         if (out_clk === out_clk_last) fail("out_clk is not clk_core divided by 2");
       end
       out_clk_last = out_clk;
-      if (out_clk === 1'b1) begin
-        high_sample = {out_d, out_frame, out_busy};
-        high_valid = 1;
-      end else if (high_valid) begin
-        high_valid = 0;
-        if ({out_d, out_frame, out_busy} !== high_sample)
-          fail("output changed at the falling edge of out_clk");
-        if (core_cycles_up > 8) output_word(high_sample[17:2], high_sample[1], high_sample[0]);
+      if (out_clk === 1'b0) begin
+        low_sample = {out_d, out_frame, out_busy};
+        low_valid = 1;
+      end else if (low_valid) begin
+        low_valid = 0;
+        if ({out_d, out_frame, out_busy} !== low_sample)
+          fail("output changed at the rising edge of out_clk");
+        if (core_cycles_up > 8) output_word(low_sample[17:2], low_sample[1], low_sample[0]);
       end
     end else begin
       core_cycles_up = 0;
-      high_valid = 0;
+      low_valid = 0;
     end
   end
 
@@ -2214,7 +2214,7 @@ module espanola_dcc_tb;
     core_cycles_up = 0;
     core_cycles_down = 0;
     out_clk_last = 0;
-    high_valid = 0;
+    low_valid = 0;
     poll_running = 0;
     trig_count = 0;
     desc_entries = 0;
