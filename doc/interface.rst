@@ -34,8 +34,8 @@ port                dir    clock       function
 ==================  =====  ==========  =============================================================
 
 Port timing is given against the port's clock: link inputs have 5.6 ns of input delay against the
-rising edge of ``lnk_clk``, the output port 8.0 ns of output delay against the rising edge of
-``out_clk``, and SPI 50 ns against ``spi_sclk``. The board loads each output with 5 pF.
+rising edge of ``lnk_clk`` and SPI 50 ns against ``spi_sclk``. The output port's windows are given
+under Output. The board loads each output with 5 pF.
 
 Link input
 ----------
@@ -117,9 +117,27 @@ a reset is not counted as a loss. The receiver of a disabled link keeps aligning
 Output
 ------
 
+``out_clk`` is ``clk_core`` divided by 2. It is low while ``rst_n`` is low and starts to toggle
+within four ``clk_core`` cycles after ``rst_n`` rises, on rising edges of ``clk_core`` only.
 ``out_d``, ``out_frame`` and ``out_busy`` change only on the ``clk_core`` edge at which ``out_clk``
-rises. The board samples them on the next rising edge of ``out_clk``. Each 64-bit word is sent as
-four 16-bit words, bits [63:48] first. Between events ``out_frame`` is low and ``out_d`` carries the
+falls, never on one at which it rises. The board samples them on the next rising edge of
+``out_clk``, half an ``out_clk`` period after the change. At the pins the outputs keep these
+windows around every rising edge of ``out_clk``:
+
+=====================================  ==========  ===================================================
+window                                 figure      meaning
+=====================================  ==========  ===================================================
+setup (output delay, maximum)          8.0 ns      outputs are stable at least 8.0 ns before the edge
+hold (output delay, minimum)           0.0 ns      outputs keep their value up to the edge
+lag behind the falling ``out_clk``     1.38 ns     ``9.98 - 8.0 - 0.60`` (3% setup uncertainty on the
+                                                   19.96 ns period), the most by which an output may
+                                                   change after the falling edge at the pins
+=====================================  ==========  ===================================================
+
+Because the rising edge of ``out_clk`` launches nothing, the next change after a sampling edge comes
+only at the following falling edge.
+
+Each 64-bit word is sent as four 16-bit words, bits [63:48] first. Between events ``out_frame`` is low and ``out_d`` carries the
 idle word ``0xBCBC``. An event is a header word, its body and a trailer word, with ``out_frame``
 high for all of them:
 

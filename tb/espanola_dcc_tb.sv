@@ -215,9 +215,14 @@ module espanola_dcc_tb;
   endfunction
 
   // output monitor
-  logic [17:0] low_sample;
-  bit low_valid;
-  bit out_clk_last;
+  bit out_clk_running;
+  int out_clk_changes;
+  int out_clk_changes_seen;
+  realtime out_clk_change_time;
+  int output_changes;
+  int output_changes_seen;
+  realtime output_change_time;
+  realtime core_rise_time;
   int core_cycles_up;
   int core_cycles_down;
   bit receiving;
@@ -236,14 +241,34 @@ module espanola_dcc_tb;
     core_cycles_up = 0;
   end
 
+  always @(posedge clk_core) core_rise_time = $realtime;
+
+  always @(out_clk) begin
+    out_clk_changes++;
+    out_clk_change_time = $realtime;
+  end
+
+  always @(out_d or out_frame or out_busy) begin
+    output_changes++;
+    output_change_time = $realtime;
+  end
+
+  // the board's receiver
+  always @(posedge out_clk) begin
+    if (rst_n === 1'b1 && !test_mode) output_word(out_d, out_frame, out_busy);
+  end
+
+  // Edges are judged half a core cycle after they happen, by their times, so that the order of
+  // processes within a time step does not matter.
   always @(negedge clk_core) begin
     if (rst_n !== 1'b1) begin
       core_cycles_down++;
       core_cycles_up = 0;
-      low_valid = 0;
+      out_clk_running = 0;
       if (!test_mode && core_cycles_down > 4) begin
         if (out_frame !== 1'b0) fail("out_frame is not low during rst_n");
         if (out_d !== OUT_IDLE) fail($sformatf("out_d is %h during rst_n, not the idle word", out_d));
+        if (out_clk !== 1'b0) fail("out_clk is not low during rst_n");
       end
       if (receiving) begin
         if (!cut_allowed) fail("output event cut by rst_n without a reset expected");
@@ -252,26 +277,36 @@ module espanola_dcc_tb;
     end else if (!test_mode) begin
       core_cycles_down = 0;
       core_cycles_up++;
-      if (core_cycles_up > 8) begin
-        if ($isunknown({out_d, out_frame, out_busy, out_clk}))
-          fail($sformatf("unknown output: out_d %h out_frame %b out_busy %b out_clk %b", out_d, out_frame,
-                         out_busy, out_clk));
-        if (out_clk === out_clk_last) fail("out_clk is not clk_core divided by 2");
+
+      // out_clk: low until its first edge, then clk_core divided by 2
+      if (out_clk_changes != out_clk_changes_seen) begin
+        if (out_clk_change_time != core_rise_time)
+          fail("out_clk changed away from a rising edge of clk_core");
+        if (out_clk_changes - out_clk_changes_seen > 1) fail("out_clk glitched");
+        out_clk_running = 1;
+      end else if (out_clk_running) begin
+        fail("out_clk is not clk_core divided by 2");
       end
-      out_clk_last = out_clk;
-      if (out_clk === 1'b0) begin
-        low_sample = {out_d, out_frame, out_busy};
-        low_valid = 1;
-      end else if (low_valid) begin
-        low_valid = 0;
-        if ({out_d, out_frame, out_busy} !== low_sample)
-          fail("output changed at the rising edge of out_clk");
-        if (core_cycles_up > 8) output_word(low_sample[17:2], low_sample[1], low_sample[0]);
+      if (!out_clk_running && core_cycles_up >= 4)
+        fail($sformatf("out_clk not started %0d core cycles after rst_n", core_cycles_up));
+
+      // outputs change only at a rising clk_core edge at which out_clk falls
+      if (output_changes != output_changes_seen) begin
+        if (output_change_time != core_rise_time)
+          fail("output changed away from a rising edge of clk_core");
+        else if (out_clk !== 1'b0)
+          fail("output changed at a rising edge of out_clk");
       end
+
+      if (core_cycles_up > 8 && $isunknown({out_d, out_frame, out_busy, out_clk}))
+        fail($sformatf("unknown output: out_d %h out_frame %b out_busy %b out_clk %b", out_d, out_frame,
+                       out_busy, out_clk));
     end else begin
       core_cycles_up = 0;
-      low_valid = 0;
+      out_clk_running = 0;
     end
+    out_clk_changes_seen = out_clk_changes;
+    output_changes_seen = output_changes;
   end
 
   function automatic void output_word(logic [15:0] data, bit frame, bit busy);
@@ -2213,8 +2248,11 @@ module espanola_dcc_tb;
     link_cycle = 0;
     core_cycles_up = 0;
     core_cycles_down = 0;
-    out_clk_last = 0;
-    low_valid = 0;
+    out_clk_running = 0;
+    out_clk_changes = 0;
+    out_clk_changes_seen = 0;
+    output_changes = 0;
+    output_changes_seen = 0;
     poll_running = 0;
     trig_count = 0;
     desc_entries = 0;
