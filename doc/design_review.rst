@@ -4,7 +4,9 @@ Espanola-DCC design review
 The plan of Espanola-DCC was reviewed against the requirements by working concrete cases through
 it: area and pin counts, timing budgets across boundaries and corners, the clock and power plans
 and the design's own hazards. Every fault below was shown with a failing case, and the plan and
-the specification carry every fix. A second review of the fixed plan added the last three rows.
+the specification carry every fix. A second review of the fixed plan added the three rows that
+follow the descriptor rows, and a review of the change at the output port, where the data moved to
+the edge at which ``out_clk`` falls, added the last six.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +132,36 @@ the specification carry every fix. A second review of the fixed plan added the l
        until the link side is armed by a synchronized ready from the released core, after
        ``rst_n`` as well.
      - test=resets, test=reset_min, Murphi models (``make model``)
+   * - The output paths are not matched: the port registers hang on the four group gates of the
+       core root and the divider on one of them, ten data bits leave through an inverter, and at
+       the core domain's 0.6 ns skew out_d[15] had 0.04 ns of setup against out_clk at slow.
+     - medium
+     - The divider and the port registers are placed at their pads and the paths are timed as
+       built after the tree, with the unshared tree and the inverters counted in the
+       specification's budget.
+     - sign-off checks (timing, output_setup/func)
+   * - The tester budget on out_d claimed 3.6 ns spare without the clock insertion, and at 3 ns of
+       insertion the margin falls under 0.3 ns.
+     - medium
+     - The budget table counts the insertion and gives about 1.4 ns spare. The layout's repair sees
+       the shift and capture modes, so a longer tree shows at once.
+     - sign-off checks (timing, output_setup/shift and /capture)
+   * - The interface still said that the outputs change on the edge at which out_clk rises.
+     - low
+     - The output section gives the falling edge and the windows at the pins.
+     - test=workload (output monitor)
+   * - The budget text took 7 pF pad delays for 5 pF and left out the 5% derate.
+     - low
+     - The text gives the 5 pF rising and falling figures with the derate.
+     - none (document)
+   * - The framer's phase is a copy of the divider, and scan loads the two apart, so in a test mode
+       an output could change at the edge at which out_clk rises; the clock table listed clk_out in
+       capture.
+     - low
+     - The hold exception is in func only, capture defines no clk_out, and an assertion holds the
+       copy equal to the divider while ``test_mode`` is low.
+     - bench (assertion in ``u_clk_rst``), sign-off checks (timing)
+   * - The ECO stage still replaced the out_clk driver and kept delay cells before every output pad.
+     - low
+     - The ECO stage repairs only what the routed database still misses in any mode.
+     - flow (ECO stage record)

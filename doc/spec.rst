@@ -278,8 +278,8 @@ SDC clock            source                               period                
 ``clk_core``         port ``clk_core``                    9.98 ns (100.2 MHz)                     func
 ``clk_link``         port ``lnk_clk``                     12.475 ns (80.16 MHz), asynchronous     func
 ``clk_spi``          port ``spi_sclk``                    100 ns (10 MHz), asynchronous           func
-``clk_out``          generated on port ``out_clk``,       19.96 ns                                func (capture,
-                     clk_core divided by 2                                                        20 ns)
+``clk_out``          generated on port ``out_clk``,       19.96 ns                                func
+                     clk_core divided by 2
 ``clk_test``         port ``clk_core``                    10 ns (100 MHz)                         shift, capture
 ``clk_shift0..3``    generated at the scan-group gates    40 ns (25 MHz), rising edges            shift
                                                           10 ns apart
@@ -509,7 +509,7 @@ Timing budgets
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation,
 early and late. Setup and hold are signed off at slow_1p08V_125C and hold also at
-fast_1p32V_m40C. Port budgets count from the mean clock arrival at the port registers.
+fast_1p32V_m40C. Port budgets count from the clock's edge at its pin, as the board and the tester see it.
 
 The pad figures are the kit's slow-corner tables: an input pad takes at most 0.8 ns with the
 ``sg13g2_buf_8`` driver, an output pad about 3.4 ns into 5 pF (1.5 ns at the fast corner), and the
@@ -527,20 +527,29 @@ func      ``spi_mosi``, ``spi_cs_n``,  50 ns input and output,     100 - 50 - 3.
 shift,    ``lnk_d``                    2 ns input (20% of 10 ns)   10 - 2 - 0.30 = 7.7 ns to the chain head or
 capture                                                            link port register, of which the pad takes
                                                                    0.8 ns
-shift,    ``out_d``                    2 ns output (20% of 10 ns)  7.7 ns for clock to output (0.5 ns), pad
-capture                                                            (3.4 ns) and derate, 3.6 ns spare
+shift,    ``out_d``, ``out_clk``       2 ns output (20% of 10 ns)  7.7 ns for the clock tree (about 2 ns),
+capture                                                            clock to output (0.6 ns), pad (3.5 ns) and
+                                                                   derate, about 1.4 ns spare
 ========  ===========================  ==========================  ============================================
 
-``out_d`` and ``out_clk`` leave through the same kind of register, clock root and pad, from
-neighbouring sites, so the data's lag behind the falling ``out_clk`` at the pins is the
-``out_clk`` buffer's delay with the opposite sign, the difference between a pad's rising and
-falling edge (3.8 and 3.1 ns into 5 pF at the slow corner) and 5% of the shared clock tree.
-At the slow corner that leaves about 1 ns of the 1.38 ns. The edge at which ``out_clk`` rises
-launches no output, as the framer asserts, so hold is checked against the rising edge a core
-period before the launch. The board's 0 ns hold then has about 9 ns at the slow corner and about
-9.5 ns at the fast one, and the output paths need no hold delay. Link inputs with no minimum
-delay get up to 0.35 ns of hold delay, since a link port register may be clocked 300 ps after the
-mean.
+The data's lag behind ``out_clk`` at the pins is the difference of two paths from the core root:
+a port register and its 16 mA pad rising into 5 pF, late, against the divider, its buffer and the
+``out_clk`` pad, early. At the slow corner with 5% derate that is 1.05 x (0.58 + 3.50) against
+0.95 x (0.39 + 0.22 + 3.41) ns, or 0.47 ns. Ten of the 16 data bits reset to one and may leave
+through an inverter, which adds about 0.11 ns. The port registers hang on the four group gates of
+the core root, one for each scan group, and the divider on one of them, so the skew between them
+and 5% of the unshared part of the tree come on top: of the 1.38 ns, about 0.8 ns remains at zero
+skew and none is left at the core domain's 0.6 ns. The flow therefore places the divider and the
+port registers at their pads and the timer checks the paths as built. At the fast corner about
+1.0 ns remains.
+
+The edge at which ``out_clk`` rises launches no output, as the framer asserts, so hold is checked
+against the rising edge a core period before the launch, which leaves about 9 ns at both corners,
+and the output paths need no hold delay. The exception holds in func only. In test mode the
+divider and its copy are scan flops loaded apart, capture mode defines no ``clk_out``, and an
+assertion in ``u_clk_rst`` holds the copy equal to the divider whenever ``test_mode`` is low. Link inputs with no
+minimum delay get up to 0.35 ns of hold delay, since a link port register may be clocked 300 ps
+after the mean.
 
 Core-domain skew is at most 0.6 ns in functional mode, including the capture-edge skew between the
 four group gates of the core root. Hold buffers stay under 8% of the standard-cell area. Every

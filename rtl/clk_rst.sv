@@ -125,6 +125,16 @@ module clk_rst (
     end
   end
 
+  // the framer loads the port registers by out_phase, and the hold
+  // exception at the output port needs it to follow the divider
+  property phase_follows_divider;
+    @(posedge clk_core_g[3]) disable iff (!core_rst_n || test_mode)
+      out_phase == out_div;
+  endproperty
+
+  assert property (phase_follows_divider)
+    else $error("clk_rst: out_phase differs from the out_clk divider");
+
   clock_buf u_out_clk_buf (
     .clk_in(out_div),
     .clk_out(out_clk_pin)
