@@ -77,13 +77,13 @@ Output receiver timing
 ----------------------
 
 The receiver samples ``out_d``, ``out_frame`` and ``out_busy`` on the rising edge of ``out_clk``.
-At the pins the chip changes them only after a rising edge of ``out_clk`` and has them valid at
-least 8.0 ns before the next one, so the board's skew and the receiver's setup share those 8.0 ns.
-The receiver's hold and any lag of ``out_clk`` behind the data on the board must fit in the time
-from the edge to the change, which is guaranteed only to be positive. Route ``out_clk`` and the data
-lines as one matched group, with ``out_clk`` no longer than the data. Between events
-``out_frame`` is low and the idle word is sent, and ``out_busy`` is high while truncation is on.
-The trigger system can use ``out_busy`` to throttle triggers.
+The chip changes them on the core edge at which ``out_clk`` falls, half an ``out_clk`` period
+before the sampling edge. At the pins they are valid at least 8.0 ns before each rising edge of
+``out_clk``, so the board's skew and the receiver's setup share those 8.0 ns, and they hold for
+about 9 ns after it at either corner, which leaves the receiver's hold and the board's skew almost
+the whole low phase. Route ``out_clk`` and the data lines as one group of similar length. Between
+events ``out_frame`` is low and the idle word is sent, and ``out_busy`` is high while truncation is
+on. The trigger system can use ``out_busy`` to throttle triggers.
 
 SPI bus sharing
 ---------------

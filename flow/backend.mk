@@ -1,6 +1,7 @@
 E := $(or $(BACKEND_BUILD),$(B))
 BACKEND_PLACED ?= $(B)/7_detail_place.odb
 BACKEND_COMMON := flow/settings.tcl flow/backend.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+BACKEND_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 
 define backend_stage
 	@mkdir -p $(E)/logs $(E)/reports
@@ -12,7 +13,7 @@ endef
 
 .PHONY: flow-cts flow-route flow-final flow-views
 
-$(E)/keys/clock_tree: $(BACKEND_PLACED) flow/clock_tree.tcl constraints/func.sdc $(BACKEND_COMMON) FORCE
+$(E)/keys/clock_tree: $(BACKEND_PLACED) flow/clock_tree.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(content_key)
 
 $(E)/8_clock_tree.odb: $(E)/keys/clock_tree
@@ -20,13 +21,13 @@ $(E)/8_clock_tree.odb: $(E)/keys/clock_tree
 
 flow-cts: $(E)/8_clock_tree.odb
 
-$(E)/keys/global_route: $(E)/8_clock_tree.odb flow/global_route.tcl constraints/func.sdc $(BACKEND_COMMON) FORCE
+$(E)/keys/global_route: $(E)/8_clock_tree.odb flow/global_route.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(content_key)
 
 $(E)/9_global_route.odb: $(E)/keys/global_route
 	$(call backend_stage,global_route,$(E)/8_clock_tree.odb)
 
-$(E)/keys/detail_route: $(E)/9_global_route.odb flow/detail_route.tcl $(BACKEND_COMMON) FORCE
+$(E)/keys/detail_route: $(E)/9_global_route.odb flow/detail_route.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(content_key)
 
 $(E)/10_detail_route.odb: $(E)/keys/detail_route
@@ -42,7 +43,7 @@ $(E)/reports/routed.spef: $(E)/10_detail_route.def flow/extract.tcl
 		|| { tail -20 logs/extract.log; exit 1; }
 	sed -i '/^\*DATE/d' $@
 
-$(E)/keys/route_repair: $(E)/10_detail_route.odb $(E)/reports/routed.spef flow/route_repair.tcl constraints/func.sdc $(BACKEND_COMMON) FORCE
+$(E)/keys/route_repair: $(E)/10_detail_route.odb $(E)/reports/routed.spef flow/route_repair.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(content_key)
 
 $(E)/11_route_repair.odb: $(E)/keys/route_repair
@@ -50,11 +51,31 @@ $(E)/11_route_repair.odb: $(E)/keys/route_repair
 
 flow-route: $(E)/11_route_repair.odb
 
-$(E)/keys/finish: $(E)/11_route_repair.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
+$(E)/11_route_repair.def: $(E)/11_route_repair.odb
+
+# ECO on the routed database: what the repaired route leaves in any mode,
+# timed on its own extraction
+$(E)/reports/route_repaired.spef: $(E)/11_route_repair.def flow/extract.tcl
+	cd $(E) && EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF=$(abspath $@) \
+		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/extract.tcl > logs/extract_repaired.log 2>&1 \
+		|| { tail -20 logs/extract_repaired.log; exit 1; }
+	sed -i '/^\*DATE/d' $@
+
+$(E)/keys/eco: $(E)/11_route_repair.odb $(E)/reports/route_repaired.spef flow/eco.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
+	$(content_key)
+
+$(E)/11_eco.odb: $(E)/keys/eco
+	$(call backend_stage,eco,$(E)/11_route_repair.odb,FLOW_SPEF=$(abspath $(E))/reports/route_repaired.spef)
+	@grep 'eco:' $(E)/logs/eco.log
+
+.PHONY: flow-eco
+flow-eco: $(E)/11_eco.odb
+
+$(E)/keys/finish: $(E)/11_eco.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(content_key)
 
 $(E)/12_finish.odb: $(E)/keys/finish
-	$(call backend_stage,finish,$(E)/11_route_repair.odb)
+	$(call backend_stage,finish,$(E)/11_eco.odb)
 
 # the finishing stage writes the DEF and netlist beside its database
 $(E)/final/espanola_dcc.def $(E)/final/espanola_dcc.v: $(E)/12_finish.odb
@@ -154,21 +175,3 @@ $(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def $(E)/reports/final_
 
 .PHONY: flow-offsets
 flow-offsets: $(foreach mode,$(OFFSET_MODES),$(E)/reports/port_offsets_$(mode).tsv)
-
-# ECO on the routed database: output-port delay chains shortened, a strong
-# out_clk driver, delay on the scan and phase inputs; written beside the
-# final layout, which it does not replace until its decks have run
-ECO := $(E)/eco
-
-$(ECO)/11_route_repair.odb: $(E)/11_route_repair.odb flow/eco.tcl
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	cd $(ECO) && FLOW_RESULTS=$(abspath $(ECO)) FLOW_IN=$(abspath $<) FLOW_HOOKS=$(CURDIR)/tools/hooks \
-		$(call run_stage,$(CURDIR)/flow/eco.tcl) > logs/eco.log 2>&1 || { tail -40 logs/eco.log; exit 1; }
-	@grep 'eco:' $(ECO)/logs/eco.log
-
-$(ECO)/final/espanola_dcc.def: $(ECO)/11_route_repair.odb flow/finish.tcl
-	cd $(ECO) && FLOW_RESULTS=$(abspath $(ECO)) FLOW_IN=$(abspath $<) FLOW_HOOKS=$(CURDIR)/tools/hooks \
-		$(call run_stage,$(CURDIR)/flow/finish.tcl) > logs/finish.log 2>&1 || { tail -40 logs/finish.log; exit 1; }
-
-.PHONY: flow-eco
-flow-eco: $(ECO)/final/espanola_dcc.def

@@ -1,5 +1,6 @@
 # repair
 set hold_margin 0.1
+set eco_hold_margin 0.05
 
 # routing: capacity kept back on each layer, the lower ones crowded by
 # pin access
@@ -34,10 +35,27 @@ proc library_names {pattern} {
     return $names
 }
 
-proc define_repair_scenes {} {
-    foreach file $::fast_files { read_liberty $file }
-    define_scene slow -liberty [library_names *_slow_*]
-    define_scene fast -liberty [library_names *_fast_*]
+# Each mode is timed at both corners. The scan-in and phase pins reach
+# their first flops ahead of the test clock's tree, which only the test
+# modes show, so repair after the tree sees all three modes.
+set repair_modes {func shift capture}
+set repair_scenes {}
+set constraints_dir [file dirname $env(FLOW_SDC)]
+
+proc define_repair_scenes {{modes func}} {
+    if {[llength $::repair_scenes] == 0} {
+        foreach file $::fast_files { read_liberty $file }
+    }
+    foreach mode $modes {
+        read_constraints $::constraints_dir/$mode.sdc -mode $mode
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            if {$scene in $::repair_scenes} continue
+            define_scene $scene -mode $mode -liberty [library_names *_${corner}_*]
+            lappend ::repair_scenes $scene
+        }
+    }
+    set_mode func
 }
 
 # tool-specific settings live beside the tool's other files
@@ -50,14 +68,18 @@ proc tool_hook {name} {
 
 # constraints once the tree stands, so port budgets count from the
 # mean arrival at the port registers
-proc read_built_constraints {sdc} {
+proc read_built_constraints {} {
     set ::clock_tree_built 1
-    read_constraints $sdc
-    set_propagated_clock [all_clocks]
+    define_repair_scenes $::repair_modes
+    foreach mode $::repair_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
 }
 
 proc report_scenes {label} {
-    foreach scene {slow fast} {
+    foreach scene $::repair_scenes {
         puts "$label: $scene"
         report_checks -path_delay min_max -scenes $scene -format slack_only
     }
@@ -74,7 +96,7 @@ proc write_clock_arrivals {file} {
     foreach clock {clk_core clk_link clk_spi} {
         foreach pin [all_registers -clock $clock -clock_pins] {
             set cell [get_property [get_cells -of_objects $pin] ref_name]
-            foreach scene {slow fast} {
+            foreach scene {func_slow func_fast} {
                 with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
                 if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
                     puts $out "$clock\t$scene\t[get_full_name $pin]\t$cell\t[expr {($early + $late) / 2}]"

@@ -2,7 +2,6 @@ source $env(FLOW_DIR)/settings.tcl
 source $env(FLOW_DIR)/backend.tcl
 read_db $env(FLOW_IN)
 define_repair_scenes
-read_constraints $env(FLOW_SDC)
 source $platform/setRC.tcl
 tool_hook estimates
 set_dont_use $dont_use
@@ -72,7 +71,7 @@ clock_tree_synthesis {*}$cts_options
 report_cts -out_file $results/reports/cts.rpt
 
 # port budgets and propagated clocks from here on
-read_built_constraints $env(FLOW_SDC)
+read_built_constraints
 estimate_parasitics -placement
 report_scenes "after the tree"
 report_clock_skew -clock clk_core
@@ -88,8 +87,8 @@ estimate_parasitics -placement
 report_scenes "after repair"
 report_clock_skew -clock clk_core
 
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} > $results/reports/cts_setup.rpt
-report_checks -path_delay min -scenes {slow fast} -group_path_count 10 > $results/reports/cts_hold.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {slew capacitance fanout} > $results/reports/cts_setup.rpt
+report_checks -path_delay min -scenes $repair_scenes -group_path_count 10 > $results/reports/cts_hold.rpt
 write_clock_arrivals $results/reports/cts_arrivals.tsv
 
 save_stage 8_clock_tree

@@ -24,7 +24,7 @@ set cells 0.0
 set macros 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isPad] || [$master isFiller]} continue
+    if {[$master isPad] || [$master isCover] || [$master isFiller]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macros [expr {$macros + $area}]
@@ -50,5 +50,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 
 save_stage 7_detail_place
 write_def $results/7_detail_place.def
-write_verilog $results/7_detail_place.v
+write_verilog -remove_cells $bond_pad $results/7_detail_place.v
 

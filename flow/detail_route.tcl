@@ -1,8 +1,7 @@
 source $env(FLOW_DIR)/settings.tcl
 source $env(FLOW_DIR)/backend.tcl
 read_db $env(FLOW_IN)
-define_repair_scenes
-read_built_constraints $env(FLOW_SDC)
+read_built_constraints
 source $platform/setRC.tcl
 tool_hook estimates
 set_dont_use $dont_use

@@ -17,4 +17,4 @@ check_antennas -report_file $results/reports/final_antennas.rpt
 save_stage 12_finish
 file mkdir $results/final
 write_def $results/final/$top.def
-write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $results/final/$top.v
+write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells] $bond_pad] $results/final/$top.v

@@ -110,12 +110,37 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 global_connect
 connect_by_abutment
+
+# the kit's bond pad on every pad, outside its outer edge, between the
+# ring and the seal ring
+place_bondpad -bond $bond_pad -offset [list [expr {(80.0 - $bond_pad_size) / 2}] [expr {-$bond_pad_size}]] u_pad_*
+
+# Placing the bond pads also makes them pins of their nets, and ports of
+# the supplies. Signals stay on Metal1 to Metal5 and the netlist has no
+# supply ports, so those pins and ports come off; the ports get their pins
+# on the pads below.
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
 remove_io_rows
 
 # the wire from a pad to its port is the pad's own, and no repair may buffer it
 foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
 }
+
+# out_clk leaves through a buffer of its own, which buffer removal would
+# otherwise merge into the divider's net
+set clock_driver [$block findInst u_core.u_clk_rst.u_out_clk_buf.u_cell]
+if {$clock_driver eq "NULL"} {
+    error "floorplan: no out_clk driver"
+}
+$clock_driver setDoNotTouch 1
 
 # each port's pin on the Metal5 shape of its pad's bond pin, since
 # signals stay on Metal1 to Metal5

@@ -47,4 +47,4 @@ foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SCD]
     if {$scan_input ne "NULL"} { $scan_input connect $low }
 }
-write_verilog $results/5_global_place.v
+write_verilog -remove_cells $bond_pad $results/5_global_place.v

@@ -1,8 +1,7 @@
 source $env(FLOW_DIR)/settings.tcl
 source $env(FLOW_DIR)/backend.tcl
 read_db $env(FLOW_IN)
-define_repair_scenes
-read_built_constraints $env(FLOW_SDC)
+read_built_constraints
 source $platform/setRC.tcl
 tool_hook estimates
 set_dont_use $dont_use
@@ -40,9 +39,9 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_scenes "global route, repaired"
-report_clock_skew -clock clk_core -scenes slow
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} > $results/reports/groute_setup.rpt
-report_checks -path_delay min -scenes {slow fast} -group_path_count 10 > $results/reports/groute_hold.rpt
+report_clock_skew -clock clk_core -scenes func_slow
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {slew capacitance fanout} > $results/reports/groute_setup.rpt
+report_checks -path_delay min -scenes $repair_scenes -group_path_count 10 > $results/reports/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/groute_limits.rpt
 
 save_stage 9_global_route

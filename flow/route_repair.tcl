@@ -1,8 +1,7 @@
 source $env(FLOW_DIR)/settings.tcl
 source $env(FLOW_DIR)/backend.tcl
 read_db $env(FLOW_IN)
-define_repair_scenes
-read_built_constraints $env(FLOW_SDC)
+read_built_constraints
 source $platform/setRC.tcl
 tool_hook estimates
 set_dont_use $dont_use
@@ -33,3 +32,4 @@ if {[check_antennas -report_file $results/reports/route_repair_antennas_first.rp
 check_antennas -report_file $results/reports/route_repair_antennas.rpt
 
 save_stage 11_route_repair
+write_def $results/11_route_repair.def

@@ -16,6 +16,7 @@ set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
@@ -34,6 +35,8 @@ set utilization 0.56
 set placement_growth 1.07
 set seal_margin 140.0
 set pad_depth 180.0
+set bond_pad bondpad_70x70
+set bond_pad_size 70.0
 set ring_space 40.0
 set halo 20.0
 set pin_channel 25.0
@@ -60,13 +63,18 @@ set lockup_latch sg13g2_dllrq_1
 set chains_per_group 4
 set groups 4
 
-# a stage fails on any warning while the constraints are read
-proc read_constraints {sdc} {
+# A stage fails on any warning while the constraints are read. The note
+# that a mode has several scenes (STA-1556) comes from going back to the
+# mode of commands, not from the file.
+proc read_constraints {sdc args} {
     utl::teeStringBegin
-    read_sdc $sdc
+    read_sdc {*}$args $sdc
     set log [utl::teeStringEnd]
-    if {[regexp -nocase -line {^\[?(warning|error).*$} $log line]} {
-        error "constraints $sdc: $line"
+    foreach line [split $log "\n"] {
+        if {[string match {*STA-1556*} $line]} continue
+        if {[regexp -nocase {^\[?(warning|error)} $line]} {
+            error "constraints $sdc: $line"
+        }
     }
 }
 
