@@ -3,19 +3,28 @@ create_clock -name clk_test -period 10.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_test]
 
 # clk_shift0 to clk_shift3
-# Each group's three clock gates open in one test-clock cycle out of four,
-# so the group's flops see a 40 ns clock whose rising edge follows the
-# previous group's by one test period. The clocks are defined on the gate
-# outputs because the phase that opens them comes from pins.
+# Each group's three gates pass one test-clock pulse in four, so the
+# group's flops see a 40 ns clock whose rising edge follows the previous
+# group's by one test period. The group clocks are stated on clk_core beside
+# clk_test, so that their edges count from the pin as the tester's do.
+set test_clocks {clk_test clk_shift0 clk_shift1 clk_shift2 clk_shift3}
 foreach group {0 1 2 3} {
-    set first [expr {1 + 2 * $group}]
+    set rise [expr {10.0 * $group}]
+    create_clock -name clk_shift$group -period 40.0 -waveform [list $rise [expr {$rise + 5.0}]] -add [get_ports clk_core]
+    set_clock_uncertainty -setup 1.2 [get_clocks clk_shift$group]
+}
+
+# group gates
+foreach group {0 1 2 3} {
     set gates {}
     foreach root {core link spi} {
         lappend gates u_core.u_clk_rst.u_gate_$root$group.u_cell/GCLK
     }
-    create_generated_clock -name clk_shift$group -source [get_ports clk_core] -master_clock clk_test \
-        -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [get_pins $gates]
-    set_clock_uncertainty -setup 1.2 [get_clocks clk_shift$group]
+    set others [lsearch -all -inline -exact -not $test_clocks clk_shift$group]
+    # A group's gates pass only that group's pulses, so clk_test and the
+    # other groups' clocks stop at their outputs. Every clock still reaches
+    # the gates' inputs, where the phase pins are checked each test period.
+    set_sense -type clock -stop_propagation -clocks [get_clocks $others] [get_pins $gates]
 }
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
