@@ -281,8 +281,8 @@ SDC clock            source                               period                
 ``clk_out``          generated on port ``out_clk``,       19.96 ns                                func
                      clk_core divided by 2
 ``clk_test``         port ``clk_core``                    10 ns (100 MHz)                         shift, capture
-``clk_shift0..3``    generated at the scan-group gates    40 ns (25 MHz), rising edges            shift
-                                                          10 ns apart
+``clk_shift0..3``    port ``clk_core``, each stopped at   40 ns (25 MHz), rising edges            shift
+                     the other groups' gates              10 ns apart
 ===================  ===================================  ======================================  ==================
 
 The modes are ``func`` (``test_mode`` low), ``shift`` (``test_mode`` and ``scan_en`` high) and

@@ -7,6 +7,7 @@ LEFS = [
     os.path.join(PLATFORM, "sg13g2_tech.lef"),
     os.path.join(PLATFORM, "sg13g2_stdcell.lef"),
     os.path.join(PLATFORM, "sg13g2_io.lef"),
+    os.path.join(PLATFORM, "bondpad_70x70.lef"),
     os.path.join(KIT, "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
     os.path.join(KIT, "sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
     os.path.join(PLATFORM, "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
