@@ -21,7 +21,8 @@ check-function:
 
 # the project's own checks on the placed design, each also seen to fail on its bad input
 check-placed: flow-place
-	$(MAKE) check-chains check-chains-case check-scan check-scan-case check-xprop check-xprop-case
+	$(MAKE) check-chains check-chains-case check-scan check-scan-case check-scan-description-case \
+		check-xprop check-xprop-case
 
 # what every landing must pass
 ci: test-model check-function check-desc16 flow-ci check-placed
@@ -31,12 +32,12 @@ own-checks: flow-final
 	$(MAKE) check-chains check-scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-xprop flow-final-check flow-final-check-case
 
-# hand-off views with the scan description
-scan-description: flow-final
-	mkdir -p build/flow/views
-	python3 scripts/scan_description.py --netlist $(FINAL_NETLIST) --liberty $(CHECK_LIBERTY) --out build/flow/views/scan_description.tsv
+# scan description of the final netlist, with the views
+scan-description: $(V)/scan_description.tsv
 
-views: flow-views scan-description
+# hand-off views of the final layout, then their checks
+views: flow-views
+	$(MAKE) check-views check-views-case
 
 # the whole sign-off of the routed chip, then the project's own checks
 signoff: flow-final

@@ -127,39 +127,91 @@ flow-final-check-case:
 	! python3 scripts/hold_share.py --def tests/cases/hold_heavy.def --limit 8
 	! python3 scripts/utilization.py --def tests/cases/crowded_core.def --max $(ROUTED_UTILIZATION_MAX)
 
-# hand-off views
+# hand-off views, from the final layout into a folder of their own
 # The timing models and parasitics are written one corner a session, from
 # the functional constraints without the board's driver and load, which
 # the model's own tables stand in for.
 V := $(E)/views
+VIEW_LAYOUT := $(E)/final
+VIEW_WORK := $(V)/work
 VIEW_CORNERS := slow typ fast
+PAD_COUNT := 77
 
-$(V)/espanola_dcc_views.sdc: constraints/func.sdc
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/espanola_dcc_$(corner).lib $(VIEW_WORK)/espanola_dcc_$(corner).spef) \
+	$(foreach mode,func shift capture,$(VIEW_WORK)/espanola_dcc_$(mode).sdc)
+
+$(V)/origin.txt: $(VIEW_LAYOUT)/espanola_dcc.def scripts/view_origin.py FORCE
 	@mkdir -p $(V)
+	python3 scripts/view_origin.py origin --layout $(VIEW_LAYOUT) --out $@
+
+# each view with the origin line on top, where its format allows
+$(V)/%: $(VIEW_WORK)/% $(V)/origin.txt
+	python3 scripts/view_origin.py stamp --origin $(V)/origin.txt --source $< --out $@
+
+$(VIEW_WORK)/espanola_dcc_models.sdc: constraints/func.sdc
+	@mkdir -p $(VIEW_WORK)/logs
 	grep -v '^set_driving_cell\|^set_load' $< > $@
 
-$(V)/espanola_dcc_%.lib: $(E)/12_finish.odb $(V)/espanola_dcc_views.sdc flow/views.tcl
-	cd $(E) && FLOW_RESULTS=$(abspath $(E)) FLOW_IN=$(abspath $<) VIEW_CORNER=$* VIEW_SDC=$(abspath $(V))/espanola_dcc_views.sdc \
+# wires extracted once by the open extractor that sign-off runs; the
+# rules hold one model, and sign-off scales its capacitance by corner
+VIEW_CAPACITANCE_slow := 1.12
+VIEW_CAPACITANCE_typ := 1.0
+VIEW_CAPACITANCE_fast := 0.88
+
+$(VIEW_WORK)/extracted.spef: $(VIEW_LAYOUT)/espanola_dcc.def flow/extract.tcl
+	@mkdir -p $(VIEW_WORK)/logs
+	cd $(VIEW_WORK) && EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF=$(abspath $@) \
+		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/extract.tcl > logs/extract.log 2>&1 \
+		|| { tail -20 logs/extract.log; exit 1; }
+
+$(VIEW_WORK)/espanola_dcc_%.spef: $(VIEW_WORK)/extracted.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' $@
+
+$(VIEW_WORK)/espanola_dcc_%.lib: $(VIEW_LAYOUT)/espanola_dcc.def $(VIEW_WORK)/espanola_dcc_%.spef \
+		$(VIEW_WORK)/espanola_dcc_models.sdc flow/views.tcl
+	cd $(VIEW_WORK) && VIEW_DEF=$(abspath $<) VIEW_DIR=$(abspath $(VIEW_WORK)) VIEW_CORNER=$* \
+		VIEW_SPEF=$(abspath $(VIEW_WORK))/espanola_dcc_$*.spef VIEW_SDC=$(abspath $(VIEW_WORK))/espanola_dcc_models.sdc \
 		$(call run_stage,$(CURDIR)/flow/views.tcl) > logs/views_$*.log 2>&1 \
 		|| { tail -40 logs/views_$*.log; exit 1; }
 
-$(V)/espanola_dcc.lef: $(V)/espanola_dcc_slow.lib
+$(VIEW_WORK)/espanola_dcc.lef: $(VIEW_WORK)/espanola_dcc_slow.lib
+	@test -f $@
 
-$(V)/pinout.tsv: $(E)/final/espanola_dcc.def scripts/pinout.py
-	python3 scripts/pinout.py --def $< --out $@
+$(VIEW_WORK)/espanola_dcc.v: $(VIEW_LAYOUT)/espanola_dcc.v
+	@mkdir -p $(VIEW_WORK)
+	cp $< $@
 
-$(V)/espanola_dcc.png: $(E)/final/espanola_dcc.gds scripts/gds_picture.py
+$(VIEW_WORK)/espanola_dcc_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_WORK)
+	cp $< $@
+
+$(VIEW_WORK)/scan_description.tsv: $(VIEW_LAYOUT)/espanola_dcc.v scripts/scan_description.py constraints/shift.sdc
+	@mkdir -p $(VIEW_WORK)
+	$(DESCRIBE_SCAN) --netlist $< --out $@
+
+# The pinout fails on a layout whose pads have no bond pads.
+$(VIEW_WORK)/pinout.tsv: $(VIEW_LAYOUT)/espanola_dcc.def scripts/pinout.py
+	@mkdir -p $(VIEW_WORK)
+	python3 scripts/pinout.py --def $< --pads $(PAD_COUNT) --out $@
+
+# the GDS and its picture have no room for the origin, which the README
+# gives for them
+$(V)/espanola_dcc.gds: $(VIEW_LAYOUT)/espanola_dcc.gds
+	@mkdir -p $(V)
+	cp $< $@
+
+$(V)/espanola_dcc.png: $(V)/espanola_dcc.gds scripts/gds_picture.py
 	python3 scripts/gds_picture.py --gds $< --out $@ --size 600
 
-$(V)/copied: $(E)/final/espanola_dcc.gds $(E)/final/espanola_dcc.v constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-	cp $(E)/final/espanola_dcc.gds $(E)/final/espanola_dcc.v $(V)/
-	cp constraints/func.sdc $(V)/espanola_dcc_func.sdc
-	cp constraints/shift.sdc $(V)/espanola_dcc_shift.sdc
-	cp constraints/capture.sdc $(V)/espanola_dcc_capture.sdc
-	touch $@
+$(V)/README: $(V)/origin.txt scripts/view_origin.py
+	python3 scripts/view_origin.py readme --origin $< --out $@
 
-flow-views: $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib) $(V)/espanola_dcc.lef \
-	$(V)/pinout.tsv $(V)/espanola_dcc.png $(V)/copied
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib $(V)/espanola_dcc_$(corner).spef) \
+	$(V)/espanola_dcc.lef $(V)/espanola_dcc.v $(foreach mode,func shift capture,$(V)/espanola_dcc_$(mode).sdc) \
+	$(V)/espanola_dcc.gds $(V)/espanola_dcc.png $(V)/scan_description.tsv $(V)/README $(V)/pinout.tsv
+
+flow-views: $(VIEWS)
 
 # port registers against their clock's mean arrival, in each mode
 OFFSET_MODES := func shift capture

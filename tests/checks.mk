@@ -18,11 +18,14 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 CHAIN_CHECK = python3 tests/chain_check.py --liberty $(CHECK_LIBERTY)
 CHAIN_FAULT = python3 tests/cases/chain_faults.py --netlist $(SCAN_NETLIST) --liberty $(CHECK_LIBERTY)
+DESCRIBE_SCAN = python3 scripts/scan_description.py --liberty $(CHECK_LIBERTY) --sdc constraints/shift.sdc
 SCAN_SHIFT = python3 tests/scan_shift.py --liberty $(CHECK_LIBERTY) --models $(CHECK_MODELS) \
-	--simulate '$(simulate_gates)' --chains $(SCAN_CHAINS)
+	--simulate '$(simulate_gates)'
+SCAN_DESCRIPTION := $(CHECKS)/scan/scan_description.tsv
 XPROP = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_four_state)'
 
-.PHONY: check-chains check-chains-case check-scan check-scan-case check-xprop check-xprop-case
+.PHONY: check-chains check-chains-case check-scan check-scan-case check-scan-description-case check-xprop check-xprop-case \
+	check-views check-views-case
 
 # chains traced in the stitched netlist, against the chain table
 check-chains:
@@ -42,16 +45,32 @@ check-chains-case:
 	$(call chain_case,lockup,no lockup latch between)
 	$(call chain_case,sync_tail,ends on the synchronizer first stage)
 
-# shift simulation of every chain in the stitched or final netlist
-check-scan:
-	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
+# the scan description of the stitched or final netlist, and the shift
+# simulation of every chain as that description gives it
+$(SCAN_DESCRIPTION): FORCE
+	@mkdir -p $(dir $@)
+	$(DESCRIBE_SCAN) --netlist $(SCAN_NETLIST) --out $@
 
-# two neighbours of chain 9 swapped: the first must be reported at its position
-check-scan-case:
+check-scan: $(SCAN_DESCRIPTION)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --description $< --out $(CHECKS)/scan
+
+# two neighbours of chain 9 swapped in the netlist: the first must be
+# reported at its position
+check-scan-case: $(SCAN_DESCRIPTION)
 	@mkdir -p $(CHECKS)/cases
 	$(CHAIN_FAULT) --fault swap --chain 9 --out $(CHECKS)/cases/swap.v > $(CHECKS)/cases/swap.txt
-	$(SCAN_SHIFT) --netlist $(CHECKS)/cases/swap.v --out $(CHECKS)/scan_case > $(CHECKS)/cases/swap.log; test $$? -eq 1
+	$(SCAN_SHIFT) --netlist $(CHECKS)/cases/swap.v --description $< --out $(CHECKS)/scan_case > $(CHECKS)/cases/swap.log; test $$? -eq 1
 	grep -F "$$(awk '{print $$2}' $(CHECKS)/cases/swap.txt) (position" $(CHECKS)/cases/swap.log
+
+# two flops of chain 9 swapped in the description alone: the one moved
+# ahead must be reported at its new position
+check-scan-description-case: $(SCAN_DESCRIPTION)
+	@mkdir -p $(CHECKS)/cases
+	python3 tests/cases/scan_description_swap.py --description $< --chain 9 \
+		--out $(CHECKS)/cases/description_swap.tsv > $(CHECKS)/cases/description_swap.txt
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --description $(CHECKS)/cases/description_swap.tsv \
+		--out $(CHECKS)/scan_description_case > $(CHECKS)/cases/description_swap.log; test $$? -eq 1
+	grep -F "$$(awk '{print $$2}' $(CHECKS)/cases/description_swap.txt) (position" $(CHECKS)/cases/description_swap.log
 
 # four-state RTL from reset
 check-xprop:
@@ -61,3 +80,30 @@ check-xprop:
 check-xprop-case:
 	$(XPROP) --out $(CHECKS)/xprop_case --drop-reset spi_slave.miso_oe > $(CHECKS)/xprop_case.log; test $$? -eq 1
 	grep "spi_miso_enable unknown" $(CHECKS)/xprop_case.log
+
+# the hand-off views against their own netlist: ports of the Liberty and
+# LEF, and the shift of every chain as the scan description gives it
+VIEW_CHECKS := $(CHECKS)/views
+
+check-views:
+	python3 scripts/view_ports.py --netlist $(V)/espanola_dcc.v --lef $(V)/espanola_dcc.lef \
+		--liberty $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib)
+	$(SCAN_SHIFT) --netlist $(V)/espanola_dcc.v --description $(V)/scan_description.tsv --out $(VIEW_CHECKS)/scan
+
+# Liberty with an output turned to an input and LEF short of a bus bit;
+# the pinout of the final pad ring with the kit's bond pads placed on it,
+# and of the same ring without them
+check-views-case:
+	@mkdir -p $(VIEW_CHECKS)/logs
+	python3 scripts/view_ports.py --netlist tests/cases/ports_mismatch.v --liberty tests/cases/ports_mismatch.lib \
+		--lef tests/cases/ports_mismatch.lef > $(VIEW_CHECKS)/ports_mismatch.log; test $$? -eq 1
+	grep -q "spi_miso is input, the netlist has it output" $(VIEW_CHECKS)/ports_mismatch.log
+	grep -q "ports of the netlist missing: out_d\[1\]" $(VIEW_CHECKS)/ports_mismatch.log
+	python3 tests/cases/pad_ring.py --def $(VIEW_LAYOUT)/espanola_dcc.def --out $(VIEW_CHECKS)/pad_ring.def
+	cd $(VIEW_CHECKS) && RING_DEF=pad_ring.def BONDED_DEF=pad_ring_bonded.def \
+		$(call run_stage,$(CURDIR)/tests/cases/bond_pads.tcl) > logs/bond_pads.log 2>&1 \
+		|| { tail -20 logs/bond_pads.log; exit 1; }
+	python3 scripts/pinout.py --def $(VIEW_CHECKS)/pad_ring_bonded.def --pads $(PAD_COUNT) --out $(VIEW_CHECKS)/pinout_bonded.tsv
+	python3 scripts/pinout.py --def $(VIEW_CHECKS)/pad_ring.def --pads $(PAD_COUNT) \
+		--out $(VIEW_CHECKS)/pinout_unbonded.tsv > $(VIEW_CHECKS)/pinout_unbonded.log; test $$? -eq 1
+	grep -q "$(PAD_COUNT) of $(PAD_COUNT) pads have no bondpad_70x70" $(VIEW_CHECKS)/pinout_unbonded.log

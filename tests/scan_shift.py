@@ -10,7 +10,6 @@ from pathlib import Path
 import netlist as reader
 
 CHAINS = 16
-CHAINS_PER_GROUP = 4
 RESET_PINS = ("RESET_B", "SET_B")
 SOFT_RESET = re.compile(r"^u_core\.(u_rstseq\.|u_regs\.req_(link|core)_reset\$)")
 
@@ -32,13 +31,13 @@ module scan_tb;
   wire out_clk;
   wire spi_miso;
   bit shifting = 0;
-  int group;
+  int slot;
   int shift;
   logic [15:0] scan_in [0:{shifts}];
 
   espanola_dcc dut (.*);
 
-  always #5 clk_core = !clk_core;
+  always #{half_period} clk_core = !clk_core;
 
   // reset pins of every flop and latch
   wire [{reset_high}:0] resets = {{{resets}}};
@@ -65,21 +64,15 @@ module scan_tb;
     $display("RESETS %b", resets);
     shifting = 1;
 
-    // one group a test-clock cycle, in Gray order
-    for (int cycle = 0; cycle < 4 * ({shifts} + 1); cycle++) begin
-      group = cycle % 4;
-      shift = cycle / 4;
-      lnk_d[1] = group == 1 || group == 2;
-      lnk_d[3] = group >= 2;
-      $display("OUT %0d %0d %b", shift, group, out_d[4 * group +: 4]);
-      peek(shift, group);
-      if (shift < {shifts}) begin
-        for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
-          lnk_d[2 * chain] = scan_in[shift][chain];
-        end
-      end
+    // one group a test-clock cycle, each with its phase code
+    for (int cycle = 0; cycle < {slots} * ({shifts} + 1); cycle++) begin
+      slot = cycle % {slots};
+      shift = cycle / {slots};
+      case (slot)
+{slot_cases}
+      endcase
       @(posedge clk_core);
-      #3;
+      #{settle};
     end
     shifting = 0;
     $display("DONE %0.2f", $realtime);
@@ -89,35 +82,93 @@ endmodule
 """
 
 
+def read_description(path):
+    # tables of the scan description, each headed by its column names
+    tables = {}
+    header = None
+    with open(path) as text:
+        for line in text:
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                continue
+            if not line.strip():
+                header = None
+                continue
+            fields = line.split("\t")
+            if header is None:
+                header = fields
+                name = "cells" if "instance" in header else header[0]
+                tables[name] = []
+                continue
+            if len(fields) != len(header):
+                raise ValueError(f"{path}: {line!r} does not match the columns {', '.join(header)}")
+            tables[name].append(dict(zip(header, fields)))
+    missing = [name for name in ("setting", "group", "chain", "cells") if name not in tables]
+    if missing:
+        raise ValueError(f"{path}: no table of {', '.join(missing)}")
+    return tables
+
+
 def load_design(arguments):
     cells = reader.read_liberty(arguments.liberty)
     design = reader.read_netlist(arguments.netlist, cells)
     return cells, design, reader.Tracer(design, cells)
 
 
-def chain_plan(table, design, tracer, problems):
-    # flops of each chain in table order, the parity of the scan path to
-    # each of them, and the polarity of the scan-out pad
+def scan_plan(tables, design, tracer, problems):
+    # test clock, phase codes in edge order, and each chain's cells as
+    # the description gives them
+    settings = {row["setting"]: row["value"] for row in tables["setting"]}
+    period = float(settings.get("test_period_ns", "0"))
+    if period <= 0:
+        problems.append("the description gives no test period")
+    phase_pins = settings.get("phase_pins", "").split(",")
+    slots = []
+    for row in sorted(tables["group"], key=lambda row: float(row["edge_ns"])):
+        code = {pin: row.get(pin) for pin in phase_pins}
+        if not phase_pins or None in code.values():
+            problems.append(f"group {row['group']}: no phase code on {', '.join(phase_pins)}")
+        slots.append({"group": int(row["group"]), "code": code, "chains": []})
+    edges = [float(row["edge_ns"]) for row in tables["group"]]
+    if edges and sorted(edges) != [period * slot for slot in range(len(edges))]:
+        problems.append(f"group edges at {edges} ns are not one test period apart")
+
+    rows = {}
+    for row in tables["cells"]:
+        rows.setdefault(int(row["chain"]), []).append(row)
     plan = {}
-    for chain in range(CHAINS):
-        entries = [e for e in table.get(chain, []) if e["root"] != "lockup"]
-        if not entries:
-            problems.append(f"chain {chain}: not in the chain table")
-            continue
-        parities, parity = [], 0
-        for entry in entries:
-            name = entry["instance"]
+    for row in tables["chain"]:
+        chain = int(row["chain"])
+        entry = {"group": int(row["group"]), "in": row["scan_in"], "out": row["scan_out"],
+                 "out_parity": int(row["scan_out_polarity"] == "inverted"), "cells": []}
+        # a latch follows the flop ahead of it, or the scan-in pin, as the
+        # first flop does
+        flops = 0
+        for cell in rows.get(chain, []):
+            name, kind = cell["instance"], cell["kind"]
             if name not in design.instances:
                 problems.append(f"chain {chain}: {name} is not in the netlist")
-                parities.append(parity)
-                continue
-            _, _, step = tracer.backward(design.pin(name, "SCD"))
-            parity ^= step
-            parities.append(parity)
-        tail, _, out_parity = tracer.backward(design.pin(f"u_pad_out_d_{chain}", "c2p"))
-        plan[chain] = {"flops": [e["instance"] for e in entries], "parity": parities,
-                       "out": parities[-1] ^ out_parity, "tail": tail}
-    return plan
+            elif kind == "flop" and not tracer.is_flop(name) or kind == "latch" and not tracer.is_latch(name):
+                problems.append(f"chain {chain}: {name} is no {kind} in the netlist")
+            stage = flops if kind == "flop" else max(flops - 1, 0)
+            flops += kind == "flop"
+            entry["cells"].append({"name": name, "kind": kind, "parity": int(cell["polarity"] == "inverted"),
+                                   "stage": stage})
+        entry["flops"] = [cell["name"] for cell in entry["cells"] if cell["kind"] == "flop"]
+        latches = len(entry["cells"]) - len(entry["flops"])
+        if len(entry["flops"]) != int(row["flops"]) or latches != int(row["lockup_latches"]):
+            problems.append(f"chain {chain}: {row['flops']} flops and {row['lockup_latches']} latches listed, "
+                            f"{len(entry['flops'])} and {latches} in its cell order")
+        if not entry["flops"]:
+            problems.append(f"chain {chain}: no flops")
+            continue
+        plan[chain] = entry
+        for slot in slots:
+            if slot["group"] == entry["group"]:
+                slot["chains"].append(chain)
+    if len(plan) != CHAINS:
+        problems.append(f"{len(plan)} chains described, the design has {CHAINS}")
+    return period, slots, plan
 
 
 def reset_flops(design, tracer):
@@ -152,7 +203,7 @@ def patterns(plan, count, seed):
     total = 0
     for kind, length in segments:
         total += length
-        if kind in ("ones", "random"):
+        if kind in ("ones", "flush", "random"):
             peeks.append((kind, total))
     return streams, peeks, total
 
@@ -162,27 +213,39 @@ def expected(stream, shifts, position, parity):
     return (stream[source] if source >= 0 else 0) ^ parity
 
 
-def write_bench(out, plan, streams, shifts, peek_points, reset_nets):
+def write_bench(out, period, slots, plan, streams, shifts, peek_points, reset_nets):
     lines = []
     for index, (_, at) in enumerate(peek_points):
-        for group in range(CHAINS // CHAINS_PER_GROUP):
-            chains = range(CHAINS_PER_GROUP * group, CHAINS_PER_GROUP * (group + 1))
-            lines.append(f"    if (shift == {at} && group == {group}) begin")
-            for chain in chains:
-                bits = ", ".join(f"dut.{reader.reference(name)}.Q" for name in plan[chain]["flops"])
+        for slot in slots:
+            lines.append(f"    if (shift == {at} && group == {slot['group']}) begin")
+            for chain in slot["chains"]:
+                bits = ", ".join(f"dut.{reader.reference(cell['name'])}.Q" for cell in plan[chain]["cells"])
                 lines.append(f'      $display("PEEK {index} {chain} %b", {{{bits}}});')
             lines.append("    end")
+    cases = []
+    for number, slot in enumerate(slots):
+        chains = slot["chains"]
+        cases.append(f"        {number}: begin")
+        cases += [f"          {pin} = {value};" for pin, value in slot["code"].items()]
+        outs = ", ".join(plan[chain]["out"] for chain in chains)
+        cases.append(f'          $display("OUT %0d {slot["group"]} {"%b" * len(chains)}", shift, {outs});')
+        cases.append(f"          peek(shift, {slot['group']});")
+        cases.append(f"          if (shift < {shifts}) begin")
+        cases += [f"            {plan[chain]['in']} = scan_in[shift][{chain}];" for chain in chains]
+        cases += ["          end", "        end"]
     resets = ", ".join(f"dut.{reader.reference(net)}" for net in reset_nets)
     with open(out / "patterns.hex", "w") as stream:
         for shift in range(shifts):
             word = sum(streams[c][shift] << c for c in streams)
             stream.write(f"{word:04x}\n")
-    text = BENCH.format(shifts=shifts, reset_high=len(reset_nets) - 1, resets=resets,
-                        peeks="\n".join(lines), patterns=(out / "patterns.hex").resolve())
+    text = BENCH.format(shifts=shifts, reset_high=len(reset_nets) - 1, resets=resets, peeks="\n".join(lines),
+                        patterns=(out / "patterns.hex").resolve(), half_period=f"{period / 2:g}",
+                        settle=f"{0.3 * period:g}", slots=len(slots), slot_cases="\n".join(cases))
     (out / "scan_tb.sv").write_text(text)
 
 
-def judge(log, plan, streams, shifts, peek_points, reset_nets, reset_drivers, problems):
+def judge(log, slots, plan, streams, shifts, peek_points, reset_nets, reset_drivers, problems):
+    members = {slot["group"]: slot["chains"] for slot in slots}
     outputs = {}
     peeks = {}
     moved = []
@@ -194,8 +257,8 @@ def judge(log, plan, streams, shifts, peek_points, reset_nets, reset_drivers, pr
             continue
         if fields[0] == "OUT" and len(fields) == 4:
             shift, group, bits = int(fields[1]), int(fields[2]), fields[3]
-            for offset in range(CHAINS_PER_GROUP):
-                outputs[(CHAINS_PER_GROUP * group + offset, shift)] = bits[CHAINS_PER_GROUP - 1 - offset]
+            for chain, bit in zip(members.get(group, []), bits):
+                outputs[(chain, shift)] = bit
         elif fields[0] == "PEEK" and len(fields) == 4:
             peeks[(int(fields[1]), int(fields[2]))] = fields[3]
         elif fields[0] == "RESETS" and len(fields) == 2:
@@ -217,7 +280,7 @@ def judge(log, plan, streams, shifts, peek_points, reset_nets, reset_drivers, pr
             source = shift - length
             if source < 0:
                 continue
-            want = streams[chain][source] ^ entry["out"]
+            want = streams[chain][source] ^ entry["out_parity"]
             compared += 1
             if seen != str(want):
                 wrong.append((shift, seen, want))
@@ -228,18 +291,19 @@ def judge(log, plan, streams, shifts, peek_points, reset_nets, reset_drivers, pr
         peek_errors = 0
         for index, (kind, at) in enumerate(peek_points):
             bits = peeks.get((index, chain))
-            if bits is None or len(bits) != length:
+            if bits is None or len(bits) != len(entry["cells"]):
                 problems.append(f"chain {chain}: no contents after the {kind} load at {at} shifts")
                 peek_errors += 1
                 continue
-            for position, name in enumerate(entry["flops"]):
-                want = expected(streams[chain], at, position, entry["parity"][position])
-                if bits[position] != str(want):
+            for element, (bit, cell) in enumerate(zip(bits, entry["cells"])):
+                want = expected(streams[chain], at, cell["stage"], cell["parity"])
+                if bit != str(want):
                     if peek_errors < 3:
-                        problems.append(f"chain {chain}: {name} (position {position}) holds {bits[position]} "
+                        where = f"stage {cell['stage']}" if cell["kind"] == "flop" else f"latch after stage {cell['stage']}"
+                        problems.append(f"chain {chain}: {cell['name']} (position {element}, {where}) holds {bit} "
                                         f"after the {kind} load at {at} shifts, expected {want}")
                     peek_errors += 1
-        rows.append((chain, chain // CHAINS_PER_GROUP, length, "inv" if entry["out"] else "true",
+        rows.append((chain, entry["group"], length, "inv" if entry["out_parity"] else "true",
                      len(wrong), peek_errors))
 
     if start is None or set(start) != {"1"}:
@@ -255,8 +319,8 @@ def judge(log, plan, streams, shifts, peek_points, reset_nets, reset_drivers, pr
     held = 0
     for chain, entry in plan.items():
         bits = peeks.get((0, chain), "")
-        for position, name in enumerate(entry["flops"]):
-            if name in reset_drivers and position < len(bits) and bits[position] == str(1 ^ entry["parity"][position]):
+        for position, cell in enumerate(entry["cells"]):
+            if cell["name"] in reset_drivers and position < len(bits) and bits[position] == str(1 ^ cell["parity"]):
                 held += 1
     chained = {name for entry in plan.values() for name in entry["flops"]}
     for name in sorted(reset_drivers - chained):
@@ -269,7 +333,7 @@ def judge(log, plan, streams, shifts, peek_points, reset_nets, reset_drivers, pr
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain table written by the scan stitching")
+    parser.add_argument("--description", required=True, help="scan description of the netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models for the simulator")
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
@@ -284,19 +348,19 @@ def main():
     problems = []
     try:
         cells, design, tracer = load_design(arguments)
-        table = reader.read_chain_table(arguments.chains)
-    except (OSError, ValueError) as error:
+        tables = read_description(arguments.description)
+    except (OSError, ValueError, KeyError) as error:
         print(f"SCAN ERROR: {error}")
         return 2
-    plan = chain_plan(table, design, tracer, problems)
-    if len(plan) != CHAINS:
+    period, slots, plan = scan_plan(tables, design, tracer, problems)
+    if problems:
         for problem in problems:
             print(f"error: {problem}")
         print("SCAN FAIL")
         return 1
     reset_nets, reset_drivers = reset_flops(design, tracer)
     streams, peek_points, shifts = patterns(plan, arguments.patterns, arguments.seed)
-    write_bench(out, plan, streams, shifts, peek_points, reset_nets)
+    write_bench(out, period, slots, plan, streams, shifts, peek_points, reset_nets)
 
     files = [str(Path(path).resolve()) for path in arguments.models]
     files += [str(Path(arguments.netlist).resolve()), str((out / "scan_tb.sv").resolve())]
@@ -316,7 +380,7 @@ def main():
     if run.returncode != 0:
         problems.append(f"the simulator exited with {run.returncode}")
 
-    rows, compared, held, moved = judge(run.stdout, plan, streams, shifts, peek_points, reset_nets,
+    rows, compared, held, moved = judge(run.stdout, slots, plan, streams, shifts, peek_points, reset_nets,
                                         reset_drivers, problems)
     notes = []
     for problem in [p for p in problems if p.startswith("reset net ")]:
