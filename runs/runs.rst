@@ -53,6 +53,7 @@ B9   GDS and views   +1.49 *    0          +0.19 / +0.03 *   0         1        
 B10  GDS and views   +0.72      0          +0.34 / +0.11     0         0          629,913    backend_clock_tree.rst
 B11  GDS and views   +0.72      0          +0.34 / +0.11     0         0          613,113    backend_hold_sram.rst
 B12  GDS and views   +0.99      0          +0.34 / +0.08     0         0          620,020    backend_gds.rst
+C1   finish          +0.17      0          +0.40 / +0.14     0         0          622,782    output-01.rst
 ===  ==============  =========  =========  ================  ========  =========  =========  ======================
 
 Sign-off
@@ -67,4 +68,5 @@ run          layout              setup      hold      overflow  markers    recor
 signoff-01   41e0314             -4.12      -1.43     0         not read   signoff-01.rst
 signoff-02   51b27c6 (B12)       -4.19      -1.42     0         12,642     signoff-02.rst
 eco-01       B12 and flow/eco    -0.59      -0.048    0         not run    eco-01.rst
+c1-timing2   C1 (5bdbbea)        +0.166     +0.137    0         not run    output-01.rst, hold-01.rst
 ===========  ==================  =========  ========  ========  =========  ======================
