@@ -92,7 +92,7 @@ check-views:
 
 # Liberty with an output turned to an input and LEF short of a bus bit;
 # the pinout of the final pad ring with the kit's bond pads placed on it,
-# and of the same ring without them
+# of the same ring without them, and with two bond pads exchanged
 check-views-case:
 	@mkdir -p $(VIEW_CHECKS)/logs
 	python3 scripts/view_ports.py --netlist tests/cases/ports_mismatch.v --liberty tests/cases/ports_mismatch.lib \
@@ -107,3 +107,8 @@ check-views-case:
 	python3 scripts/pinout.py --def $(VIEW_CHECKS)/pad_ring.def --pads $(PAD_COUNT) \
 		--out $(VIEW_CHECKS)/pinout_unbonded.tsv > $(VIEW_CHECKS)/pinout_unbonded.log; test $$? -eq 1
 	grep -q "$(PAD_COUNT) of $(PAD_COUNT) pads have no bondpad_70x70" $(VIEW_CHECKS)/pinout_unbonded.log
+	python3 tests/cases/bond_swap.py --def $(VIEW_CHECKS)/pad_ring_bonded.def \
+		--bond-pads IO_BOND_u_pad_lnk_d_0 IO_BOND_u_pad_lnk_d_1 --out $(VIEW_CHECKS)/pad_ring_swapped.def
+	python3 scripts/pinout.py --def $(VIEW_CHECKS)/pad_ring_swapped.def --pads $(PAD_COUNT) \
+		--out $(VIEW_CHECKS)/pinout_swapped.tsv > $(VIEW_CHECKS)/pinout_swapped.log; test $$? -eq 1
+	grep -qF "u_pad_lnk_d_0 is on lnk_d[0], its bond pad IO_BOND_u_pad_lnk_d_1 on lnk_d[1]" $(VIEW_CHECKS)/pinout_swapped.log
