@@ -39,9 +39,14 @@ scan-description: $(V)/scan_description.tsv
 views: flow-views
 	$(MAKE) check-views check-views-case
 
-# the whole sign-off of the routed chip, then the project's own checks
+# the whole sign-off of the routed chip, the static drop of the shift
+# workload at its own power, then the project's own checks
+SHIFT_POWER := -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only grid,power,ir --out build/signoff/shift_power || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/checks
