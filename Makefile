@@ -22,7 +22,7 @@ check-function:
 # the project's own checks on the placed design, each also seen to fail on its bad input
 check-placed: flow-place
 	$(MAKE) check-chains check-chains-case check-scan check-scan-case check-scan-description-case \
-		check-xprop check-xprop-case
+		check-scan-phase-case check-xprop check-xprop-case
 
 # what every landing must pass
 ci: test-model check-function check-desc16 flow-ci check-placed

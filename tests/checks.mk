@@ -24,7 +24,7 @@ SCAN_SHIFT = python3 tests/scan_shift.py --liberty $(CHECK_LIBERTY) --models $(C
 SCAN_DESCRIPTION := $(CHECKS)/scan/scan_description.tsv
 XPROP = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_four_state)'
 
-.PHONY: check-chains check-chains-case check-scan check-scan-case check-scan-description-case check-xprop check-xprop-case \
+.PHONY: check-chains check-chains-case check-scan check-scan-case check-scan-description-case check-scan-phase-case check-xprop check-xprop-case \
 	check-views check-views-case
 
 # chains traced in the stitched netlist, against the chain table
@@ -71,6 +71,17 @@ check-scan-description-case: $(SCAN_DESCRIPTION)
 	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --description $(CHECKS)/cases/description_swap.tsv \
 		--out $(CHECKS)/scan_description_case > $(CHECKS)/cases/description_swap.log; test $$? -eq 1
 	grep -F "$$(awk '{print $$2}' $(CHECKS)/cases/description_swap.txt) (position" $(CHECKS)/cases/description_swap.log
+
+# the phase codes of groups 2 and 3 exchanged in the description: both
+# groups then shift in each other's cycle, which their scan-out shows
+check-scan-phase-case: $(SCAN_DESCRIPTION)
+	@mkdir -p $(CHECKS)/cases
+	python3 tests/cases/scan_description_swap.py --description $< --groups 2 3 \
+		--out $(CHECKS)/cases/phase_swap.tsv > $(CHECKS)/cases/phase_swap.txt
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --description $(CHECKS)/cases/phase_swap.tsv \
+		--out $(CHECKS)/scan_phase_case > $(CHECKS)/cases/phase_swap.log; test $$? -eq 1
+	grep -q "chain 8: .* scan-out samples wrong" $(CHECKS)/cases/phase_swap.log
+	grep -q "chain 12: .* scan-out samples wrong" $(CHECKS)/cases/phase_swap.log
 
 # four-state RTL from reset
 check-xprop:

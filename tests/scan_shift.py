@@ -68,6 +68,7 @@ module scan_tb;
     for (int cycle = 0; cycle < {slots} * ({shifts} + 1); cycle++) begin
       slot = cycle % {slots};
       shift = cycle / {slots};
+      $display("OUT %0d {out_format}", cycle, {outs});
       case (slot)
 {slot_cases}
       endcase
@@ -227,8 +228,6 @@ def write_bench(out, period, slots, plan, streams, shifts, peek_points, reset_ne
         chains = slot["chains"]
         cases.append(f"        {number}: begin")
         cases += [f"          {pin} = {value};" for pin, value in slot["code"].items()]
-        outs = ", ".join(plan[chain]["out"] for chain in chains)
-        cases.append(f'          $display("OUT %0d {slot["group"]} {"%b" * len(chains)}", shift, {outs});')
         cases.append(f"          peek(shift, {slot['group']});")
         cases.append(f"          if (shift < {shifts}) begin")
         cases += [f"            {plan[chain]['in']} = scan_in[shift][{chain}];" for chain in chains]
@@ -240,12 +239,13 @@ def write_bench(out, period, slots, plan, streams, shifts, peek_points, reset_ne
             stream.write(f"{word:04x}\n")
     text = BENCH.format(shifts=shifts, reset_high=len(reset_nets) - 1, resets=resets, peeks="\n".join(lines),
                         patterns=(out / "patterns.hex").resolve(), half_period=f"{period / 2:g}",
-                        settle=f"{0.3 * period:g}", slots=len(slots), slot_cases="\n".join(cases))
+                        settle=f"{0.3 * period:g}", slots=len(slots), slot_cases="\n".join(cases),
+                        out_format="%b" * len(plan), outs=", ".join(plan[chain]["out"] for chain in sorted(plan)))
     (out / "scan_tb.sv").write_text(text)
 
 
 def judge(log, slots, plan, streams, shifts, peek_points, reset_nets, reset_drivers, problems):
-    members = {slot["group"]: slot["chains"] for slot in slots}
+    place = {chain: number for number, slot in enumerate(slots) for chain in slot["chains"]}
     outputs = {}
     peeks = {}
     moved = []
@@ -255,10 +255,10 @@ def judge(log, slots, plan, streams, shifts, peek_points, reset_nets, reset_driv
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "OUT" and len(fields) == 4:
-            shift, group, bits = int(fields[1]), int(fields[2]), fields[3]
-            for chain, bit in zip(members.get(group, []), bits):
-                outputs[(chain, shift)] = bit
+        if fields[0] == "OUT" and len(fields) == 3:
+            cycle, bits = int(fields[1]), fields[2]
+            for chain, bit in zip(sorted(plan), bits):
+                outputs[(chain, cycle)] = bit
         elif fields[0] == "PEEK" and len(fields) == 4:
             peeks[(int(fields[1]), int(fields[2]))] = fields[3]
         elif fields[0] == "RESETS" and len(fields) == 2:
@@ -275,19 +275,22 @@ def judge(log, slots, plan, streams, shifts, peek_points, reset_nets, reset_driv
     for chain, entry in sorted(plan.items()):
         length = len(entry["flops"])
         wrong = []
-        for shift in range(shifts + 1):
-            seen = outputs.get((chain, shift))
-            source = shift - length
+        # Every cycle is compared, so that a chain whose group shifts in
+        # another group's slot is seen as well.
+        for cycle in range(len(slots) * (shifts + 1)):
+            seen = outputs.get((chain, cycle))
+            edges = (cycle - place[chain] + len(slots) - 1) // len(slots)
+            source = edges - length
             if source < 0:
                 continue
             want = streams[chain][source] ^ entry["out_parity"]
             compared += 1
             if seen != str(want):
-                wrong.append((shift, seen, want))
+                wrong.append((cycle, edges, seen, want))
         if wrong:
-            shift, seen, want = wrong[0]
-            problems.append(f"chain {chain}: {len(wrong)} of {shifts + 1 - length} scan-out bits wrong, "
-                            f"first after {shift} shifts ({seen}, expected {want})")
+            cycle, edges, seen, want = wrong[0]
+            problems.append(f"chain {chain}: {len(wrong)} scan-out samples wrong, first in test-clock cycle {cycle} "
+                            f"after {edges} shifts ({seen}, expected {want})")
         peek_errors = 0
         for index, (kind, at) in enumerate(peek_points):
             bits = peeks.get((index, chain))
@@ -394,7 +397,7 @@ def main():
         print(f"{row[0]:>5}  {row[1]:>5}  {row[2]:>6}  {row[3]:>4}  {row[4]:>9}  {row[5]:>10}")
     lengths = [row[2] for row in rows]
     print(f"lengths {min(lengths)} to {max(lengths)} ({max(lengths) / min(lengths) - 1:.1%} apart), "
-          f"{shifts} shifts a chain, {compared} scan-out bits and {len(peek_points)} loads compared")
+          f"{shifts} shifts a chain, {compared} scan-out samples and {len(peek_points)} loads compared")
     print(f"reset pins: {len(reset_nets)} nets; {len(reset_drivers)} flops drive a reset, "
           f"{held} held a 1 after the ones load; {moved} changes of a reset pin during shift")
     print(f"reset-driving flops: {', '.join(sorted(n.split('$')[0] for n in reset_drivers))}")
