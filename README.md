@@ -10,54 +10,55 @@ core clock, nine SRAMs and a 77-pad ring.
 
 ![layout](doc/layout.png)
 
-The final GDS of layout B12, drawn by `scripts/gds_picture.py`.
+The final GDS of layout B12, drawn by `scripts/gds_picture.py`; it has no bond pads yet.
 
 ## Targets and results
 
-Figures come from the runs that `runs/` records: the second whole sign-off run
-(`runs/signoff-02.rst`, on the RTL, bench and configuration of commit 1b9c550 and the layout B12 that
-the flow built from them), its shift-workload variant, the project's own checks on the same layout,
-and the ECO's timing (`runs/eco-01.rst`, commit 6554175).
+Figures come from the runs that `runs/` records. The last whole sign-off run is signoff-02
+(`runs/signoff-02.rst`, commit 1b9c550, layout B12). Since then the output port launches on the
+edge at which `out_clk` falls, the layout repairs every mode, the shift constraints state the
+tester's budgets at the pin and the ring carries bond pads; layout C1 (flow of commit 5bdbbea,
+constraints of cfbaea4) has been through the timing checks of sign-off (run c1-timing2,
+`runs/output-01.rst`, `runs/hold-01.rst`, `runs/sdc-01.rst`) but not yet through a whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | standard cells | about 31,000 (estimate) | 24,491 logic cells, 26,147 with buffers and ties, at `DESC_ENTRIES` = 48 | signoff-02 size |
 | event, first staging read to last buffer write | at most 330 core cycles | 316 | bench, test=workload |
 | no event dropped at 200 kHz, every channel kept | none dropped | none dropped at 48 and at 16 descriptors | test=workload, check-desc16 |
-| setup and hold, func, slow and fast | no negative slack | met | signoff-02 slack |
-| setup and hold, shift and capture | no negative slack | missed: out_d output setup -4.19 ns, scan-in hold -1.42 ns (ECO: -0.59 ns setup, -0.048 ns func output hold) | signoff-02, eco-01 |
-| port budgets at the pins, shift | sdc check | missed on lnk_d and out_d in shift | signoff-02 sdc |
+| setup and hold, func, slow and fast | no negative slack | met: setup +0.166 ns, hold +0.137 ns | c1-timing2 |
+| setup and hold, shift and capture | no negative slack | met: setup +0.187 ns, hold +0.137 ns, output setup +0.94 ns | c1-timing2 |
+| port budgets at the pins, every mode | sdc check | met | c1-timing2 sdc |
 | static IR drop, sustained 200 kHz run | at most 1.6% at its own power | 0.28% VDD, 0.27% VSS (53.5 mW) | signoff-02 ir |
-| static IR drop, shift workload | at most 1.6% at its own power | 0.146% (19.7 mW) | shift-workload variant |
-| DRC and LVS of the GDS with seal ring and fill | clean | LVS clean; DRC 12,642 markers of the metal fill and Metal2 density | signoff-02 drc, lvs |
-| core-domain skew, func | at most 0.6 ns | 0.205 ns (slow) | flow-final-check |
-| hold buffers | under 8% of cell area | 2.26% | flow-final-check |
-| utilization, placed after scan | 56% | 56.08% (56.8% routed) | place-04, flow-final-check |
+| static IR drop, shift workload | at most 1.6% at its own power | 0.146% (19.7 mW) | signoff-02 shift-workload variant |
+| DRC and LVS of the GDS with seal ring, fill and bond pads | clean | LVS clean and DRC 12,642 fill markers on B12, which had no bond pads | signoff-02 drc, lvs |
+| core-domain skew, func | at most 0.6 ns | 0.221 ns (slow) | C1 flow-final-check |
+| hold buffers | under 8% of cell area | 2.41% | C1 flow-final-check |
+| utilization, placed after scan | 56% | 56.08% (56.87% routed on C1) | place-04, C1 flow-final-check |
 | scan chains | 16, balanced within 5% | 16 chains of 354 to 355 flops (0.3%), 4 groups of 1,416 to 1,417 | check-chains |
-| scan shift simulation | every chain, no reset moving | 16 chains pass, no reset pin changes | check-scan |
+| scan shift simulation | every chain, no reset moving | 16 chains pass from the scan description | check-scan |
 | no control output unknown after reset | none | none | check-xprop |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | signoff-02 coverage |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% | signoff-02 mutants |
 
 ## Status
 
-The design is **not signed off**: the second whole run ended SIGNOFF FAIL (26 checks passed; drc,
-slack and sdc failed), and every miss stands in `signoff/pending` with its figure. The RTL is frozen
-at commit 1b9c550, with the outline of
-a square 2,763.36 um die and a 2,037.6 um core (`doc/spec.rst`); later RTL changes need a reason
-from a report. Closed: the function and its testbench, the model comparison, coverage and mutants,
-equivalence and the RTL check, crossings, structure, placement, routing, antennas, the grid and the
-static drop of both workloads, the clock tree, skew, hold share, utilization and the scan checks.
-Open:
+The design is **not signed off**: the last whole run, signoff-02, ended SIGNOFF FAIL, and layout C1,
+which closes its timing and sdc misses, has not yet had a whole run. The RTL is frozen at commit
+1b9c550 with the outline of a square 2,763.36 um die and a 2,037.6 um core (a locked goal); the
+output port change of commit 9033aed and its assertion (58405fb) follow `runs/eco-01.rst` and the
+design review (`doc/design_review.rst`). Closed: the function and its testbench, the model
+comparison, coverage and mutants, equivalence and the RTL check, crossings, structure, placement,
+routing, antennas, the grid and the static drop of both workloads on B12, the timing of every mode
+and corner and the sdc check on C1, the clock tree, skew, hold share, utilization and the scan
+checks. Open:
 
-- Shift and capture timing at the ports. The func hold of out_d against the forwarded out_clk and
-  the 2 ns tester budget on out_d pull against each other (`runs/eco-01.rst`); the ECO takes the
-  misses to -0.59 ns and -0.048 ns but its layout has not been through the decks yet.
-- The sdc check's port budgets in shift, taken against the pin edge of the test clock.
-- DRC of the metal fill: the tiled fill stands too close to the wires and the pad ring (M2Fil.c to
-  TM2Fil.c) and leaves Metal2 under its global density of 35%.
+- DRC of the fill (`signoff/pending`): the tiled fill of B12 stood too close to wires and the pad
+  ring and left Metal2 under its global density; it is being replaced by the kit's fill generator.
+- The ECO stage is part of the flow and found nothing to mend on C1.
 - The descriptor count is at the end of its range and the chip stays about 15% below the 31,000-cell
   estimate (`runs/synth-02.rst`).
+- `make signoff` has not yet run from a clean checkout.
 
 ## Building
 
@@ -72,8 +73,8 @@ they run. `build/` holds every result and is never committed.
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
 | `make flow-final` | clock trees, repair, routing, finishing and the GDS with seal ring and fill |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture and the scan description (chain order, groups, stagger) |
-| `make flow-eco` | the ECO on the routed database (`runs/eco-01.rst`), written beside the final layout |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and then the project's own checks |
+| `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI; needs the Debian package rumur) |
 
 ## Repository
