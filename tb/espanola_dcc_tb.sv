@@ -70,10 +70,17 @@ module espanola_dcc_tb;
   end
 
   // clocks
+  // the tester may hold clk_core low, as between patterns
+  bit core_clock_stopped;
+
   initial begin
     clk_core = 0;
+    core_clock_stopped = 0;
     #(core_period / 4);
-    forever #(core_period / 2) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2);
+      if (!core_clock_stopped || clk_core) clk_core = ~clk_core;
+    end
   end
 
   // The link clock runs 1 ps slow against 12.475 ns so that its phase to clk_core, which is
@@ -198,6 +205,9 @@ module espanola_dcc_tb;
     end
   end
 
+  int frame_edges;
+  always @(posedge lnk_clk) if (lnk_frame === 1'b1) frame_edges++;
+
   task automatic link_cycles(int count);
     repeat (count) @(negedge lnk_clk);
   endtask
@@ -236,6 +246,7 @@ module espanola_dcc_tb;
   bit busy_change_value [$];
   bit busy_level;
   int received_count;
+  int long_headers;
 
   always @(negedge rst_n) begin
     core_cycles_up = 0;
@@ -340,6 +351,7 @@ module espanola_dcc_tb;
       part_words.delete();
       if (event_words.size() == 1) begin
         event_length = int'(event_words[0][43:32]);
+        if (event_length >= 160) long_headers++;
         if (event_words[0][63:56] !== 8'hEB) begin
           fail($sformatf("event header %h has no 0xEB marker", event_words[0]));
           event_length = 0;
@@ -1289,11 +1301,60 @@ module espanola_dcc_tb;
       ev.may_drop = 1;
       link_cycles(328);
     end
+    reset_on_dropped();
     drain(3.0e6);
     #5000;
     check_counters();
     if (dropped_count == 0) fail("no event was dropped with the buffer and descriptors full");
     $display("full: %0d stored, %0d truncated, %0d dropped", stored_low, truncated_low, dropped_count);
+  endtask
+
+  // LINK_RST in the channels of an event that was dropped for want of a descriptor
+  task automatic reset_on_dropped();
+    dcc_event ev;
+    dcc_event doomed;
+    logic [31:0] data;
+    int seen;
+    bit met;
+    realtime ready_at;
+    met = 0;
+    for (int attempt = 0; attempt < 8 && !met; attempt++) begin
+
+      // full events until a whole one starts to leave, which holds off the next descriptor
+      // return for 160 output words (12.8 us)
+      seen = long_headers;
+      while (long_headers == seen) begin
+        plain_event(ev, traffic(100, 0, 100, 100, 1));
+        ev.may_drop = 1;
+        for (int k = 0; k < 326 && long_headers == seen; k++) @(negedge lnk_clk);
+      end
+
+      // No descriptor free when OCCUPANCY is read means that every event checked until that
+      // return is dropped. The next event is sent to be ready about 7.5 us after the header,
+      // behind the packets still queued, and the reset lands about 1.5 us into its channels.
+      fork
+        begin
+          realtime delay;
+          delay = 3500.0 - queue_cycles() * 2.0 * link_half_period;
+          if (delay > 0) #(delay);
+          plain_event(doomed, traffic(100, 0, 100, 100, 1));
+          doomed.may_drop = 1;
+          ready_at = $realtime + queue_cycles() * 2.0 * link_half_period;
+        end
+        spi_read(REG_OCCUPANCY, data);
+      join
+      if (data[21:16] != 0) continue;
+      doomed.may_abort = 0;
+      if (ready_at + 1500.0 - 4150.0 > $realtime) #(ready_at + 1500.0 - 4150.0 - $realtime);
+      bench_armed = 0;
+      spi_write(REG_CTRL, ctrl_shadow | (32'h1 << CTRL_LINK_RST));
+      $display("full: LINK_RST in the channels of event %0d, dropped with no descriptor free", doomed.number);
+      flush_links();
+      trig_count = 0;
+      wait_armed();
+      met = 1;
+    end
+    if (!met) fail("no OCCUPANCY read found every descriptor taken");
   endtask
 
   // link faults, each closing one slot, and matching by event number afterwards
@@ -1833,9 +1894,13 @@ module espanola_dcc_tb;
     logic [31:0] refused_before;
     int polls;
     int high_cycles;
+    int edges_before;
+    int flood_edges;
+    int disarmed;
     realtime start;
     spi_read(REG_TRIG_REFUSED, refused_before);
     start = $realtime;
+    edges_before = frame_edges;
     open_flood(4000);
     fork
       spi_write(REG_CTRL, ctrl_shadow | (32'h1 << bit_number));
@@ -1861,10 +1926,20 @@ module espanola_dcc_tb;
       end
     join
     lnk_frame = 0;
+    flood_edges = frame_edges - edges_before;
     if (data[STATUS_RESET_BUSY]) fail("RESET_BUSY stays high after a register reset");
     if (!data[STATUS_ARMED]) fail("link side not armed when RESET_BUSY fell");
     bench_armed = 1;
     close_flood();
+
+    // The link side is disarmed before the link domain is reset and arms only after its release,
+    // at least 16 link cycles later. Every flood cycle while armed is a trigger, accepted (at most
+    // six before the write, the flood's events after it) or refused.
+    disarmed = flood_edges - int'(refused_count - refused_before) - 6 - (wild_seen - 1);
+    $display("register reset: link side disarmed for at least %0d of %0d flood cycles", disarmed, flood_edges);
+    if (disarmed < 16)
+      fail($sformatf("link side disarmed for at most %0d link cycles in a register reset, expected 16 or more",
+                     disarmed));
   endtask
 
   task automatic test_resets();
@@ -2191,6 +2266,27 @@ module espanola_dcc_tb;
     if (test_spi_read !== CHIP_ID) fail($sformatf("ID reads %h over spi in capture mode", test_spi_read));
     spi_cs_n = 1;
     spi_mosi = 0;
+
+    // A trigger accepted in the last test-clock cycle before rst_n, with the clock held low through
+    // the reset, must leave no event behind, because rst_n reaches the link domain directly here.
+    @(negedge clk_core);
+    lnk_frame = 1;
+    @(negedge clk_core);
+    lnk_frame = 0;
+    @(negedge clk_core);
+    core_clock_stopped = 1;
+    rst_n = 0;
+    #1000;
+    rst_n = 1;
+    #100;
+    core_clock_stopped = 0;
+    for (int c = 0; c < 1500; c++) begin
+      @(negedge clk_core);
+      if (out_frame !== 1'b0) begin
+        fail("an event left after a trigger that preceded rst_n in test mode");
+        break;
+      end
+    end
     rst_n = 0;
     #200;
     rst_n = 1;
@@ -2246,6 +2342,8 @@ module espanola_dcc_tb;
     received_count = 0;
     allow_truncation = 0;
     link_cycle = 0;
+    frame_edges = 0;
+    long_headers = 0;
     core_cycles_up = 0;
     core_cycles_down = 0;
     out_clk_running = 0;
