@@ -11,6 +11,7 @@ LEFS = [
     os.path.join(PLATFORM, "sg13g2_tech.lef"),
     os.path.join(PLATFORM, "sg13g2_stdcell.lef"),
     os.path.join(PLATFORM, "sg13g2_io.lef"),
+    os.path.join(PLATFORM, "bondpad_70x70.lef"),
     os.path.join(KIT, "sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
     os.path.join(KIT, "sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
     os.path.join(PLATFORM, "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
@@ -225,10 +226,13 @@ def check_floorplan(report, design, sizes, pin_edges, settings):
         if master.startswith("RM_IHPSG13"):
             macros += area
         elif not master.startswith("sg13g2_IOPad") and not master.startswith("sg13g2_Filler") \
-                and master != "sg13g2_Corner" and not master.startswith("sg13g2_fill") \
+                and master != "sg13g2_Corner" and master != "bondpad_70x70" and not master.startswith("sg13g2_fill") \
                 and not master.startswith("sg13g2_decap"):
             cells += area
     utilization = 100.0 * (cells + macros) / (width * height)
+    pads = sum(1 for master, *_ in design["components"].values() if master.startswith("sg13g2_IOPad"))
+    bond_pads = sum(1 for master, *_ in design["components"].values() if master == "bondpad_70x70")
+    report.check(bond_pads == pads, f"{bond_pads} bond pads for {pads} pads")
     print(f"utilization {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {width:.2f} x {height:.2f} um)")
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE}% of {UTILIZATION}%")
