@@ -115,7 +115,8 @@ counters. The framer pops a descriptor with ``desc_pop`` while ``desc_valid``, r
 bank-mux register. A word is counted as sent when it is read.
 
 ``framer`` loads ``out_d``, ``out_frame`` and ``out_busy`` only in cycles in which ``out_phase`` is
-low, so that they change on the edge at which ``out_clk`` rises.
+high, so that they change on the edge at which ``out_clk`` falls. ``out_phase`` is a copy of the
+``out_clk`` divider in ``u_clk_rst``, which asserts the two equal while ``test_mode`` is low.
 
 Control
 -------
