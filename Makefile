@@ -43,8 +43,12 @@ views: flow-views
 # workload at its own power, then the project's own checks
 SHIFT_POWER := -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
+# after a change that moves them
+SIGNOFF_RECORD ?=
+
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD); status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only grid,power,ir --out build/signoff/shift_power || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
