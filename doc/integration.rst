@@ -2,46 +2,105 @@ Espanola-DCC integration notes
 ==============================
 
 Espanola-DCC sits on the calorimeter front-end board, one per four readout chips, between the
-readout chips' links and the board's optical serializer. It is a bare die of about 2.8 mm a side
-with 77 pads. These notes give what the board and the chip integration must provide. The ports,
-formats, registers and reset rules are in the interface specification, and the pad order, timing
-budgets and floorplan in the specification.
+readout chips' links and the board's optical serializer. It is a bare die of 2,763.36 um a side
+with 77 pads and their bond pads. These notes give what the board and the tester must provide.
+The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
+order, timing budgets and floorplan in the Espanola-DCC specification. Figures name the run that
+measured them. The current layout is C1 (``runs/runs.rst``).
 
-Supplies and pads
------------------
+Supplies and bonding
+--------------------
 
 =========  =====  ============  ==========================================================
 supply     pads   voltage       notes
 =========  =====  ============  ==========================================================
-VDD, VSS   5, 5   1.2 V         core and SRAMs, signed off from 1.08 to 1.32 V, one pair on
+VDD, VSS   5, 5   1.2 V         core and SRAMs, timed from 1.08 to 1.32 V, one pair on
                                 the west, north and east sides and two on the south
 IOVDD,     3, 3   3.3 V         pad drivers and receivers, pad timing from 3.0 to 3.6 V, one
 IOVSS                           pair on the west, east and south sides
 =========  =====  ============  ==========================================================
 
-Every supply pad must be bonded. The IR-drop budget is met with the pads as the only sources, so
-leaving one out breaks it. Signal levels at the pads are those of the IOVDD supply. Each output is
-signed off for a board load of 5 pF, and each input for a strong CMOS driver (modelled as
-``sg13g2_buf_8``). ``test_mode`` and ``scan_en`` are tied low on a board that does not test the
-chip.
+Every supply pad must be bonded. The IR-drop limit is met with the ten core supply pads as the
+only sources, so a missing bond breaks it. Signal levels at the pads are those of IOVDD.
+
+Each of the 77 pads carries the kit's 70 um bond pad (``bondpad_70x70``) outside its outer edge,
+so the bond pads fill a 70 um band between the pad cells and the seal ring. The pinout view
+(``pinout.tsv``) gives the side, order, cell, signal and bond-pad centre of every pad, in um from
+the die's lower-left corner. Bond pads have the pitch of their pads. For layout C1:
+
+=====  ====  =======================  ======================  =========
+side   pads  bond-pad centres on      first to last centre    pitch
+=====  ====  =======================  ======================  =========
+west   22    x = 105                  y = 375 to 2,370        95 um
+north  18    y = 2,658                x = 395 to 2,350        115 um
+east   23    x = 2,658                y = 371 to 2,373        91 um
+south  14    y = 105                  x = 426 to 2,324        146 um
+=====  ====  =======================  ======================  =========
+
+Each output is timed into a board load of 5 pF. That is above the output pads' Liberty limit of
+2.1 pF but inside their tables, and a heavier load is not covered. Each input is timed from a
+strong CMOS driver (modelled as ``sg13g2_buf_8``). ``test_mode`` and ``scan_en`` are tied low on a
+board that does not test the chip.
+
+Power
+-----
+
+Power and static drop are the whole sign-off run ``signoff-02`` (``runs/signoff-02.rst``) on layout
+B12, and a run on the current layout will replace them. The command computes power at the typical
+corner (1.20 V, 25 C) on the final netlist with extracted wires, pad cells included, from activity
+of a simulation without cell delays, so glitches are left out. The SRAM power comes from the kit's
+Liberty. These are typical figures, and no slow or fast power was run.
+
+=========================================  ========  ==============  ====================
+workload                                   power     static drop     limit at that power
+=========================================  ========  ==============  ====================
+sustained 200 kHz run, every channel       53.7 mW   VDD 0.28%,      1.6% per rail
+above threshold (``test=workload``)                  VSS 0.27%
+scan shift, 18 us of shifting at the       19.7 mW   0.146% on the   1.6% per rail
+9.98 ns test clock (``test=shift``)                  worst rail
+                                                     (1.75 mV)
+=========================================  ========  ==============  ====================
+
+The 1.6% is the specification's form (Power grid) of the limit of 2% at 1.25 times the
+workload's power. IOVDD and IOVSS feed no logic cell and were not analysed, and the pads' own
+current is left out of the drop.
 
 Power-up and reset
 ------------------
 
 Hold ``rst_n`` low until both supplies are within range and ``clk_core`` and ``lnk_clk`` are
-running, and then for at least the minimum length that the interface gives (1 us). The clocks must
-run during that time because the reset of the link domain and the synchronizers in both domains
-are clocked. ``spi_sclk`` need not run. ``test_mode`` may change only while ``rst_n`` is low, so a
-board that tests the chip in place must assert ``rst_n`` around every change of mode.
+running, and then for at least 1 us. The clocks must run during that time because the link
+domain's hold and the reset synchronizers of both domains are clocked. ``spi_sclk`` need not run.
+``test_mode`` may change only while ``rst_n`` is low, so a board that tests the chip in place must
+assert ``rst_n`` around every change of mode.
 
-After ``rst_n`` rises the link side arms by itself (``STATUS.ARMED``), and ``lnk_frame`` is ignored
-until then. Event numbers restart at 0 after every reset of the chip, and the readout chips number
-their packets by counting triggers in the same way. The board must therefore reset the readout
-chips' event counters at the same time as it resets this chip, and send no trigger between the
-two resets and ``STATUS.ARMED``. This holds for ``rst_n`` and for the register resets
-``CTRL.LINK_RST`` and ``CTRL.CORE_RST`` alike (wait for ``STATUS.RESET_BUSY`` to fall, then for
-``STATUS.ARMED``). A trigger that the chip ignores but the readout chips count puts every later
-packet one event ahead, and the chip then closes every slot as missing.
+===================  ================  ===========================  ==================================
+reset                minimum length    end seen by the board        time from release or write
+===================  ================  ===========================  ==================================
+``rst_n`` low        1 us, with both   ``STATUS.ARMED``             at most 64 link cycles (0.8 us)
+                     clocks running
+``CTRL.LINK_RST``    none              ``STATUS.RESET_BUSY`` low,   at most 28 link and 10 core
+                                       with the link side armed     cycles (449 ns)
+``CTRL.CORE_RST``    none              as ``LINK_RST``              as ``LINK_RST``
+``spi_cs_n`` high    none              none                         none
+===================  ================  ===========================  ==================================
+
+The lengths and times are the specification's (Clocks, modes and resets), and the 0.8 us is 64
+periods of ``lnk_clk`` at 12.475 ns. ``rst_n`` is asserted asynchronously and released through
+two-stage synchronizers in the core and link domains. Its clocked part takes at most 22 link and
+6 core cycles (334 ns), which the 1 us covers three times. A register reset runs a fixed sequence
+that the board only starts and waits for. The link side is disarmed, the event in progress is
+sent as aborted, the link domain is held for 16 link cycles while the slot counts clear, and then
+the link domain, the core read side and the arming are released in turn. It needs ``lnk_clk``
+running, and one written before the link side has armed waits until it has. What each reset
+clears is given in the interface (Resets).
+
+Event numbers restart at 0 after every reset, and the readout chips number their packets by
+counting triggers in the same way. The board must therefore reset the readout chips' event
+counters together with this chip, and send no trigger between the two resets and
+``STATUS.ARMED``. This holds for ``rst_n`` and both register resets. A trigger that the chip
+ignores but the readout chips count puts every later packet one event ahead, and the chip then
+closes every slot as missing.
 
 Coefficient loading
 -------------------
@@ -49,8 +108,8 @@ Coefficient loading
 The coefficient memory is not reset, so all 296 coefficients are loaded after every power-up,
 while no triggers arrive. Write ``COEF_ADDR`` once with 0, then write ``COEF_DATA`` 296 times in
 channel order (link 0 channel 0 to link 7 channel 36), since the address steps after each write. A
-coefficient can be read back by writing its address to ``COEF_ADDR``, writing ``COEF_CMD``,
-waiting until ``STATUS.COEF_BUSY`` is low and reading ``COEF_DATA``.
+coefficient is read back by writing its address to ``COEF_ADDR``, writing ``COEF_CMD``, waiting
+until ``STATUS.COEF_BUSY`` is low and reading ``COEF_DATA``.
 
 Register programming order
 --------------------------
@@ -70,28 +129,45 @@ step   action                                                    note
 =====  ========================================================  ==========================================
 
 ``CM_GROUP4`` and the thresholds are read at each event start and may be changed while running.
-``LINK_EN`` and ``LINK_TIMEOUT`` take effect within a few link cycles. Counters are cleared only by
+``LINK_EN`` and ``LINK_TIMEOUT`` take effect within 8 link cycles. Counters are cleared only by
 ``rst_n``.
 
-Output receiver timing
-----------------------
+Output timing
+-------------
 
-The receiver samples ``out_d``, ``out_frame`` and ``out_busy`` on the rising edge of ``out_clk``.
-The chip changes them on the core edge at which ``out_clk`` falls, half an ``out_clk`` period
-before the sampling edge. At the pins they are valid at least 8.0 ns before each rising edge of
-``out_clk``, so the board's skew and the receiver's setup share those 8.0 ns, and they hold for
-about 9 ns after it at either corner, which leaves the receiver's hold and the board's skew almost
-the whole low phase. Route ``out_clk`` and the data lines as one group of similar length. Between
-events ``out_frame`` is low and the idle word is sent, and ``out_busy`` is high while truncation is
-on. The trigger system can use ``out_busy`` to throttle triggers.
+The chip changes ``out_d``, ``out_frame`` and ``out_busy`` on the core edge at which ``out_clk``
+falls, and the board samples them on the rising edge of ``out_clk``, half an ``out_clk`` period
+(9.98 ns) later. The rising edge launches nothing, so each value holds until the next falling
+edge. At the pins the outputs keep these windows around every rising edge of ``out_clk``, as timed
+on layout C1 (``runs/output-01.rst``):
 
-SPI bus sharing
----------------
+=================================  ========  ===========================  ===========================
+window at the pins                 budget    slow, 1.08 V, 125 C          fast, 1.32 V, -40 C
+=================================  ========  ===========================  ===========================
+stable before the rising edge      8.0 ns    9.04 ns (slack +1.04 ns)     9.18 ns (slack +1.18 ns)
+stable after the rising edge       0.0 ns    8.97 ns (slack +8.97 ns)     9.33 ns (slack +9.33 ns)
+=================================  ========  ===========================  ===========================
 
-The SPI slave uses mode 0 up to 10 MHz. ``spi_miso`` is driven only while ``spi_cs_n`` is low and is
-high impedance otherwise, so several slaves can share the bus with one chip select each. A weak
-pull resistor on the board keeps the shared MISO line defined while no slave drives it. A read
-frame has turnaround bits between its address and its data (see the frame format).
+Each window is the budget plus the slack, after the 0.60 ns setup or 0.05 ns hold uncertainty and
+the 5% derate. The hold figures are the flow's own final timing of the ``out_clk`` paths, since
+the sign-off report gives the worst output hold of the mode, which is ``spi_miso``. The
+receiver's setup and the board's skew between ``out_clk`` and the data must fit in the first
+window, and the receiver's hold and the skew in the second. Route ``out_clk`` and the data lines
+as one group of similar length. Between events ``out_frame`` is low and the idle word is sent, and
+``out_busy`` is high while truncation is on, so the trigger system can use it to throttle
+triggers.
+
+SPI
+---
+
+The SPI slave uses mode 0 up to 10 MHz. The budgets are 50 ns against the rising edge of
+``spi_sclk`` at its pin: ``spi_mosi`` and ``spi_cs_n`` must settle within 50 ns after it, and
+``spi_miso`` is valid 50 ns before the next rising edge. In func the worst output hold of layout C1
+is ``spi_miso`` with +4.10 ns at slow and +1.64 ns at fast (``runs/output-01.rst``). ``spi_miso``
+is driven only while ``spi_cs_n`` is low and is high impedance otherwise, so several slaves can
+share the bus with one chip select each. A weak pull resistor on the board keeps the shared line
+defined while no slave drives it. A read frame has turnaround bits between its address and its
+data (see the interface, SPI).
 
 Trigger rate and truncation thresholds
 --------------------------------------
@@ -101,39 +177,115 @@ trigger that finds a link without a free slot is refused and counted. With a lin
 nothing, every slot waits for its timeout and the core frees it about 260 link cycles later. At the
 full rate the slot of trigger k must be free again when trigger k + 6 arrives, 2,400 link cycles
 after it, so ``LINK_TIMEOUT`` must be at most about 2,140 link cycles, and at least the readout
-chips' longest latency from a trigger to the end of their packet header. The reset value meets both
-for readout chips that answer within it.
+chips' longest latency from a trigger to the end of their packet header. The reset value of 2048
+meets both for readout chips that answer within it.
 
 At 200 kHz the output sustains about 45 words of channel data an event. Larger events are
 absorbed by the event buffer, and truncation starts when the occupancy passes ``TRUNC_ON`` or the
 free descriptors fall below ``DESC_MIN``. For sustained bursts of large events ``DESC_MIN`` must be
-raised to the bound that the specification derives (about two thirds of the descriptors for full
-events), or events are dropped. ``TRUNC_OFF`` below ``TRUNC_ON`` gives hysteresis. No setting can
-overwrite unsent data, so the highest threshold only trades truncated events against buffered
-ones.
+raised to the bound that the specification derives (32 of the 48 descriptors for full events), or
+events are dropped. ``TRUNC_OFF`` below ``TRUNC_ON`` gives hysteresis. No setting can overwrite
+unsent data, so the highest threshold only trades truncated events against buffered ones.
 
 Test mode
 ---------
 
-Test mode runs the chip on the tester's clock on ``clk_core``, up to 100 MHz. The tester's inputs
-must settle within 20% of the test-clock period after its rising edge, and the outputs are valid
-from 20% of the period before the next rising edge.
-
-There are 16 scan chains in four groups. Chain c enters on ``lnk_d[2c]`` and leaves on
-``out_d[c]``, and chains 4g to 4g+3 form group g. A test runs as follows:
+In test mode every flop runs on the tester's clock on ``clk_core``, since the link and SPI clock
+roots take that clock, and ``lnk_clk`` and ``spi_sclk`` are not used. Every reset comes from
+``rst_n`` alone, so the register resets and ``spi_cs_n`` cannot reset a flop while a pattern is
+shifted. A test runs as follows:
 
 #. With ``rst_n`` low, set ``test_mode`` high, then release ``rst_n``.
-#. Shift with ``scan_en`` high. In every test-clock cycle drive the next phase on ``lnk_d[3]`` and
-   ``lnk_d[1]`` in Gray order (00, 01, 11, 10). Group g shifts at the rising edge that ends the
-   cycle whose phase is g, taking the scan-in bits of its chains and presenting the next scan-out
-   bits, which stay for four cycles. Each group therefore shifts at 25 MHz, and the groups' edges
-   are a quarter of that period apart, which keeps the tester supply's peak current low.
-#. Capture with ``scan_en`` low. Every group is clocked by each test-clock pulse.
+#. Shift with ``scan_en`` high, driving the phase code in every test-clock cycle.
+#. Capture with ``scan_en`` low, at up to 100 MHz.
 #. Return to shift to unload, and set ``test_mode`` low only with ``rst_n`` low.
 
-In test mode every reset comes from ``rst_n``, so the register resets and ``spi_cs_n`` cannot reset
-a flop during shift. The chain order, the groups and the stagger are given in the scan
-description.
+The constraints hold ``test_mode`` and ``scan_en`` constant in each mode, so no timing check covers
+a change of ``scan_en`` between shift and capture. The testbench and the scan shift simulation
+change it away from the rising edge of the test clock, and the tester must do the same.
+
+Shift
+~~~~~
+
+There are 16 chains in four groups. Chain c enters on ``lnk_d[2c]`` and leaves on ``out_d[c]``,
+and chains 4g to 4g+3 form group g. The tester drives a phase code on ``lnk_d[3]`` and
+``lnk_d[1]`` in every test-clock cycle, in Gray order. Group g shifts at the rising edge that ends
+the cycle whose code is g, so each group shifts at 25 MHz with the 100 MHz test clock, and the
+groups' edges are 10 ns apart, which limits the tester supply's peak current. The scan description
+of layout C1 gives:
+
+=====  ==========================  ==========  ========  =========================  ================  ==================
+group  ``lnk_d[3]``, ``lnk_d[1]``  shift edge  chains    scan in                    scan out          flops a chain
+=====  ==========================  ==========  ========  =========================  ================  ==================
+0      0, 0                        0 ns        0 to 3    ``lnk_d[0, 2, 4, 6]``      ``out_d[3:0]``    354, 354, 354, 355
+1      0, 1                        10 ns       4 to 7    ``lnk_d[8, 10, 12, 14]``   ``out_d[7:4]``    354, 354, 354, 355
+2      1, 1                        20 ns       8 to 11   ``lnk_d[16, 18, 20, 22]``  ``out_d[11:8]``   354, 354, 354, 355
+3      1, 0                        30 ns       12 to 15  ``lnk_d[24, 26, 28, 30]``  ``out_d[15:12]``  354, 354, 354, 355
+=====  ==========================  ==========  ========  =========================  ================  ==================
+
+Shift edges are given from the edge of group 0. The description (``scan_description.tsv``)
+is the reference for the tester. It lists every cell of every chain in shift order, the lockup
+latches where a chain passes between clock roots, and the polarity of each chain's scan-out,
+which is inverted on ten of the 16 chains of C1. The chains hold 5,668 flops, 0.3% apart in
+length. The order changes with every layout, so only the description delivered with the GDS
+applies. The scan shift simulation passed every chain of C1's netlist with this description, at
+the 10 ns test period, with no reset pin moving during shift.
+
+In the cycle that carries group g's code, the tester also drives the next scan-in bit of each of
+group g's chains. After the group's edge, its scan-out bits on ``out_d[4g+3:4g]`` hold for four
+cycles, until the group's next edge. From the budgets below they are valid from 2 ns before the
+following test-clock edge. A full load takes 355 shifts of each group, or 1,420 test-clock cycles
+(14.2 us at 100 MHz), and the unload of one pattern overlaps the load of the next.
+
+Capture
+~~~~~~~
+
+With ``scan_en`` low every group gate is open, and each test-clock pulse on ``clk_core`` clocks
+every flop. Capture is timed at 10 ns (100 MHz), with the same tester budgets as shift.
+
+Tester budgets
+~~~~~~~~~~~~~~
+
+Every budget counts from the rising edge of the port's clock at its pin. In shift and capture that
+is ``clk_core`` for every signal pin, with 20% of the 10 ns test period. An input budget is the
+latest time after the edge at which the tester may settle a pin, and an output budget how long
+before the next edge the output is valid. Every minimum is 0 ns, so inputs may change at the edge
+and outputs hold up to it.
+
+=============  =================================================  =================  ==================
+mode           pins                                               budget             clock at its pin
+=============  =================================================  =================  ==================
+func           ``lnk_d[31:0]``, ``lnk_frame``                     5.6 ns input       ``lnk_clk``
+func           ``out_d[15:0]``, ``out_frame``, ``out_busy``       8.0 ns output      ``out_clk``
+func           ``spi_mosi``, ``spi_cs_n``                         50 ns input        ``spi_sclk``
+func           ``spi_miso``                                       50 ns output       ``spi_sclk``
+shift,         ``lnk_d[31:0]``, ``lnk_frame``, ``spi_mosi``,      2 ns input         ``clk_core``
+capture        ``spi_cs_n``
+shift,         ``out_d[15:0]``, ``out_frame``, ``out_busy``,      2 ns output        ``clk_core``
+capture        ``out_clk``, ``spi_miso``
+every mode     ``test_mode``, ``scan_en``                         constant           none
+every mode     ``rst_n``                                          asynchronous       none
+=============  =================================================  =================  ==================
+
+The sign-off margins of layout C1 (run ``c1-timing2``, ``runs/output-01.rst``) are the worst slack
+over every endpoint of each mode, in ns:
+
+=======  =======  ======  ======  ============  ===========
+mode     corner   setup   hold    output setup  output hold
+=======  =======  ======  ======  ============  ===========
+func     slow     0.166   0.404   1.040         4.100
+func     fast     2.666   0.137   1.182         1.644
+shift    slow     0.187   0.404   0.939         4.264
+shift    fast     3.751   0.137   4.881         1.716
+capture  slow     0.818   0.404   0.939         4.264
+capture  fast     3.961   0.137   4.881         1.716
+=======  =======  ======  ======  ============  ===========
+
+The worst output hold in every mode, and the worst output setup in shift and capture, is
+``spi_miso``, so the ``out_d`` pins meet at least these figures. The
+fast corner is timed with the kit's SRAM views characterized at -55 C in place of -40 C, so the
+fast-corner figures of paths at the macros are estimates. That run did not cover DRC, LVS, power
+or the function, which the next whole run records.
 
 Hand-off views
 --------------
@@ -141,20 +293,19 @@ Hand-off views
 =====================  ==========================================================  ==================
 view                   content                                                     available
 =====================  ==========================================================  ==================
-GDS                    the whole die with pad ring, seal ring and fill             after layout
-LEF                    abstract of the die with its pads                           after layout
-Liberty                timing model of the chip at the three corners, from the     after layout
-                       routed and extracted design
+GDS                    the whole die with pad ring, bond pads, seal ring and fill  after layout
+LEF                    abstract of the die with its pins                           after layout
+Liberty                timing model of the chip at slow, typical and fast, from    after layout
+                       the routed and extracted design
 netlist                gate-level netlist of ``espanola_dcc`` with pads and        after layout (the
                        macros                                                      synthesized one
                                                                                    before)
-SPEF                   extracted parasitics of the routed design                   after layout
+SPEF                   extracted parasitics of the routed design at each corner    after layout
 SDC                    constraints for func, shift and capture                     now
-pinout                 pad order and side of every pad, with its coordinates       order now,
-                                                                                   coordinates after
-                                                                                   layout
-scan description       chain order, groups and stagger                             after layout
+pinout                 side, order, cell, signal, direction and bond-pad centre    after layout
+                       of every pad
+scan description       chain order, groups, stagger, phase codes and polarity      after layout
 =====================  ==========================================================  ==================
 
-The views marked after layout are built by make from the finished, routed database and are valid
-only with the GDS of the same run.
+``make views`` builds them from the finished, routed database into one folder, whose README names
+the layout and commit they came from. They are valid only with the GDS of the same run.
