@@ -71,7 +71,7 @@ $(E)/11_eco.odb: $(E)/keys/eco
 .PHONY: flow-eco
 flow-eco: $(E)/11_eco.odb
 
-$(E)/keys/finish: $(E)/11_eco.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
+$(E)/keys/finish: $(E)/11_eco.odb flow/finish.tcl flow/metal_fill.json $(BACKEND_COMMON) FORCE
 	$(content_key)
 
 $(E)/12_finish.odb: $(E)/keys/finish
@@ -99,11 +99,39 @@ $(E)/final/sealring.gds: $(E)/final/espanola_dcc.def
 		-rd width=$$side -rd height=$$side -rd output=$(abspath $@) > $(E)/logs/sealring.log 2>&1 \
 		|| { tail -20 $(E)/logs/sealring.log; exit 1; }
 
-# cells, seal ring and fill merged into the final GDS
-$(E)/final/espanola_dcc.gds: $(E)/final/espanola_dcc.def $(E)/final/sealring.gds scripts/merge_gds.py scripts/fill_tiles.py
+# cells, macros, pads, bond pads and seal ring merged into one GDS
+FILL := $(E)/fill
+$(FILL)/merged.gds: $(E)/final/espanola_dcc.def $(E)/final/sealring.gds scripts/merge_gds.py
+	@mkdir -p $(FILL)
 	python3 scripts/merge_gds.py --def $< --seal $(E)/final/sealring.gds --out $@ > $(E)/logs/merge_gds.log 2>&1 \
 		|| { tail -20 $(E)/logs/merge_gds.log; exit 1; }
-	@tail -12 $(E)/logs/merge_gds.log
+	@tail -4 $(E)/logs/merge_gds.log
+
+# The kit's fill generator runs twice. The metal run reads the whole GDS,
+# with the router's fill of the core, and fills what is left: around and over
+# the macros, the pad ring, the bond pads and TopMetal1 and 2. The Activ and
+# GatPoly run reads only the cell outlines as nofill, with the device shapes
+# along their edges and the seal ring, so that no front-end fill lands in a
+# cell and the run takes a minute.
+KIT_FILLER = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/filler.py
+
+$(FILL)/front_input.gds: $(FILL)/merged.gds scripts/fill_gds.py
+	python3 scripts/fill_gds.py front-input --gds $< --out $@ > $(E)/logs/fill_front_input.log 2>&1 \
+		|| { tail -20 $(E)/logs/fill_front_input.log; exit 1; }
+
+$(FILL)/front.gds: $(FILL)/front_input.gds
+	$(KIT_FILLER) -rd output_file=$(abspath $@) -rd no_metal -rd no_topmetal $(abspath $<) > $(E)/logs/fill_front.log 2>&1 \
+		|| { tail -20 $(E)/logs/fill_front.log; exit 1; }
+
+$(FILL)/metal.gds: $(FILL)/merged.gds
+	$(KIT_FILLER) -rd output_file=$(abspath $@) -rd no_activ $(abspath $<) > $(E)/logs/fill_metal.log 2>&1 \
+		|| { tail -20 $(E)/logs/fill_metal.log; exit 1; }
+
+# the fill of both runs added flat in the top cell
+$(E)/final/espanola_dcc.gds: $(FILL)/merged.gds $(FILL)/front.gds $(FILL)/metal.gds scripts/fill_gds.py
+	python3 scripts/fill_gds.py merge --gds $< --fill $(FILL)/front.gds $(FILL)/metal.gds --out $@ > $(E)/logs/fill.log 2>&1 \
+		|| { tail -20 $(E)/logs/fill.log; exit 1; }
+	@tail -12 $(E)/logs/fill.log
 
 flow-final: $(E)/final/espanola_dcc.def $(E)/final/espanola_dcc.gds $(E)/reports/final_arrivals.tsv
 

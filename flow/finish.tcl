@@ -14,6 +14,12 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $results/reports/final_antennas.rpt
 
+# Metal1 to Metal5 fill over the core, in narrow strips along each layer's
+# direction: the routed core leaves gaps too narrow for the kit's fill
+# squares to reach the window density. The kit's generator fills the rest
+# of the die later, on the GDS.
+density_fill -rules $env(FLOW_DIR)/metal_fill.json
+
 save_stage 12_finish
 file mkdir $results/final
 write_def $results/final/$top.def

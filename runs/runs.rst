@@ -69,4 +69,6 @@ signoff-01   41e0314             -4.12      -1.43     0         not read   signo
 signoff-02   51b27c6 (B12)       -4.19      -1.42     0         12,642     signoff-02.rst
 eco-01       B12 and flow/eco    -0.59      -0.048    0         not run    eco-01.rst
 c1-timing2   C1 (5bdbbea)        +0.166     +0.137    0         not run    output-01.rst, hold-01.rst
+fill-1       B12, bond pads      not run    not run   n/a       23         fill-01.rst
+fill-2       B12, bond pads      not run    not run   n/a       0          fill-01.rst
 ===========  ==================  =========  ========  ========  =========  ======================

@@ -6,8 +6,6 @@ import sys
 
 import klayout.db as db
 
-from fill_tiles import fill_layout
-
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"]
@@ -35,14 +33,14 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "
 PIN_DATATYPE = 2
 DRAWING = 0
 PR_BOUNDARY = (189, 0)
+DEF_FILL_SUFFIX = "_DEF_FILL"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="the routed layout with its cells, seal ring and fill as one GDS")
+    parser = argparse.ArgumentParser(description="the routed layout with its cells and seal ring as one GDS")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--seal", required=True, help="seal ring GDS, drawn for the die at the origin")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--no-fill", action="store_true")
     args = parser.parse_args()
 
     for path in LEFS + GDS + [args.layout, args.seal]:
@@ -61,6 +59,14 @@ def main():
     layout.read(args.layout, options)
     top = layout.top_cell()
     print(f"merge gds: {args.layout} read, top cell {top.name}")
+
+    # the router's fill, flat in the top cell
+    for instance in list(top.each_inst()):
+        if instance.cell.name == top.name + DEF_FILL_SUFFIX:
+            fill = instance.cell_index
+            instance.flatten()
+            layout.delete_cell(fill)
+            print("merge gds: the router's fill drawn in the top cell")
 
     # cell views from their own GDS; the abstracts from LEF are cleared first
     for cell in layout.each_cell():
@@ -107,9 +113,6 @@ def main():
         target = layout.layer(info.layer, info.datatype)
         top.shapes(target).insert(seal_top.shapes(index))
     print(f"merge gds: seal ring from {args.seal}")
-
-    if not args.no_fill:
-        fill_layout(layout, top)
 
     layout.write(args.out)
     print(f"merge gds: wrote {args.out}")
