@@ -447,7 +447,7 @@ The outline was fixed at RTL freeze from the measured area of the placed design.
 below come from the flow at commit 51b27c6 (placement in ``runs/place-04.rst``, routing in the
 whole sign-off run recorded in ``runs/signoff-02.rst``). The core is square at 2,037.6 um and the
 die at 2,763.36 um, which is 7,636,159 um2 of die area, held as a goal on ``die_area_um2`` in the
-sign-off configuration.
+locked limits.
 
 ================================  ============  ==============
 figure                            plan          measured
@@ -555,6 +555,19 @@ Core-domain skew is at most 0.6 ns in functional mode, including the capture-edg
 four group gates of the core root. Hold buffers stay under 8% of the standard-cell area. Every
 timing exception in the constraints carries its reason beside it.
 
+Closure
+-------
+
+From the clock tree on, every repair of the layout times the three modes at the slow and the fast
+corner together, so that the scan-in and phase pins, which reach their first flops ahead of the
+test clock's tree, get their hold delay before routing and again on the routed wires. The ECO stage
+then extracts the repaired route once more and mends only what still misses in any mode. The
+finishing stage fills Metal1 to Metal5 over the core with narrow strips, since the routed core
+leaves gaps too small for the kit's fill squares, and the kit's fill generator fills the rest of the
+die on the GDS: the metals between the core and the pads, over the SRAMs, the ring and the bond
+pads, the top metals, and Activ and GatPoly outside the cells. Each pad carries the kit's 70 um bond
+pad in the band between the pad cell and the seal ring.
+
 Sign-off plan
 -------------
 
@@ -584,7 +597,7 @@ floorplan check                  utilization, keep-outs, pin sides, macro orient
 slot protocol model              ``make model``, outside CI                                       no error or deadlock
 ===============================  ===============================================================  ==========================
 
-CI runs ``signoff run --only lock,design,bench``, the flow through global placement, the
+CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through global placement, the
 equivalence of its last netlist with the RTL, ``signoff run --early`` on the placed database and the
 floorplan check. ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the command
 and the project's checks. The design is signed off when one such run gives SIGNOFF PASS and every
