@@ -248,8 +248,18 @@ module espanola_dcc_tb;
   int received_count;
   int long_headers;
 
+  // the outputs are judged only once the chip has been through rst_n, since a
+  // netlist starts from any state
+  bit reset_low_seen;
+  bit reset_seen;
+
   always @(negedge rst_n) begin
     core_cycles_up = 0;
+    reset_low_seen = 1;
+  end
+
+  always @(posedge rst_n) begin
+    if (reset_low_seen) reset_seen = 1;
   end
 
   always @(posedge clk_core) core_rise_time = $realtime;
@@ -266,7 +276,7 @@ module espanola_dcc_tb;
 
   // the board's receiver
   always @(posedge out_clk) begin
-    if (rst_n === 1'b1 && !test_mode) output_word(out_d, out_frame, out_busy);
+    if (reset_seen && rst_n === 1'b1 && !test_mode) output_word(out_d, out_frame, out_busy);
   end
 
   // Edges are judged half a core cycle after they happen, by their times, so that the order of
@@ -285,7 +295,7 @@ module espanola_dcc_tb;
         if (!cut_allowed) fail("output event cut by rst_n without a reset expected");
         output_cut();
       end
-    end else if (!test_mode) begin
+    end else if (!test_mode && reset_seen) begin
       core_cycles_down = 0;
       core_cycles_up++;
 
