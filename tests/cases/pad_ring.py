@@ -1,9 +1,18 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 # the ring's own cells, by master name
 RING = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
+BOND = "bondpad_"
+
+
+def without(text, components):
+    """a net statement without its connections to the given components"""
+    for term in set(re.findall(r"\(\s*(\S+)\s+\S+\s*\)", text)) & components:
+        text = re.sub(r"\(\s*" + re.escape(term) + r"\s+\S+\s*\)\s*", "", text)
+    return text
 
 
 def main():
@@ -13,6 +22,9 @@ def main():
     args = parser.parse_args()
 
     header, kept = [], {"COMPONENTS": [], "PINS": [], "SPECIALNETS": [], "NETS": []}
+    # bond pads that the layout already holds are left out, with their
+    # connections, so that the ring can be bonded again
+    bond_pads = set()
     current = None
     statement = []
     with open(args.layout) as layout:
@@ -32,7 +44,9 @@ def main():
                 continue
             text = "".join(statement)
             statement = []
-            if current == "COMPONENTS" and text.split()[2].startswith(RING):
+            if current == "COMPONENTS" and text.split()[2].startswith(BOND):
+                bond_pads.add(text.split()[1])
+            elif current == "COMPONENTS" and text.split()[2].startswith(RING):
                 kept[current].append(text)
             elif current == "PINS":
                 kept[current].append(text)
@@ -42,6 +56,9 @@ def main():
                 kept[current].append(head + " ;\n")
             elif current == "NETS" and " pad )" in text:
                 kept[current].append(text)
+    # connections to the bond pads left out (components come first in a DEF)
+    for section in ("SPECIALNETS", "NETS"):
+        kept[section] = [without(text, bond_pads) for text in kept[section]]
     if not header or not kept["COMPONENTS"]:
         print(f"pad ring: {args.layout} has no header or no ring cells")
         return 1
@@ -54,7 +71,7 @@ def main():
             ring.write(f"END {section}\n")
         ring.write("END DESIGN\n")
     counts = ", ".join(f"{len(statements)} {section.lower()}" for section, statements in kept.items())
-    print(f"pad ring: {counts}, written to {args.out}")
+    print(f"pad ring: {counts}, {len(bond_pads)} bond pads left out, written to {args.out}")
     return 0
 
 
