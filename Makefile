@@ -46,9 +46,11 @@ SHIFT_POWER := -D power_mode=shift -D power_run=test=shift -D power_from=shift_s
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
 # after a change that moves them
 SIGNOFF_RECORD ?=
+# SIGNOFF_BARS=--release applies the release bars: nothing may be open
+SIGNOFF_BARS ?=
 
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_BARS); status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only grid,power,ir --out build/signoff/shift_power || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
