@@ -38,7 +38,7 @@ Units
 -----
 
 =========================  =================  ====================  ===========  =======================================================  =======
-unit                       module             instance              clock        function                                                 cells
+unit                       module             instance              clock        function                                                 planned
 =========================  =================  ====================  ===========  =======================================================  =======
 link receiver (x8)         ``link_rx``        ``u_link0..7``        link         nibble deserializer, word alignment, event-number        4,800
                                                                                  check, slot timeout, staging write
@@ -61,14 +61,16 @@ SRAM interface registers   in ``evbuf``,                            core        
 =========================  =================  ====================  ===========  =======================================================  =======
 
 (1) ``trig_ctl`` and ``reset_seq`` share the remaining 800 cells of the 31,000 planned. The
-descriptor count ``DESC_ENTRIES`` (16 to 48) moves about 100 cells an entry, and it is set after
-the first synthesis to the value that brings the total nearest 31,000. The first synthesis of the
-whole chip gave about 25,400 standard cells at 32 entries, so the count is 48, the end of the range,
-and the chip stays below the estimate (``runs/`` has the counts by unit).
+planned counts are estimates. The descriptor count ``DESC_ENTRIES`` (16 to 48) moves about 100
+cells an entry, and it is set after the first synthesis to the value that brings the total nearest
+31,000. The first synthesis of the whole chip gave 25,446 standard cells at 32 entries
+(``runs/synth-02.rst``, which also has the counts by unit), so the count is 48, the end of the
+range. At 48 entries the whole sign-off run of commit bb06248 (``runs/signoff.csv``) counts 24,601
+logic cells, 26,237 with buffers and ties, so the chip stays below the estimate of about 31,000.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_2p_512x32``, ``sram_1p_512x32``,
-``sram_1p_1024x64`` (macro instance ``u_macro``), ``clock_gate``, ``clock_mux`` (cell instance
-``u_cell``) and the two-stage synchronizer wrapper.
+``sram_1p_1024x64`` (macro instance ``u_macro``), ``clock_gate``, ``clock_mux``, ``reset_mux``,
+``clock_buf`` (cell instance ``u_cell``) and the two-stage synchronizer wrapper.
 
 Pipeline
 --------
@@ -115,13 +117,17 @@ cycles      count   work
 314 to 315  2       SP1 and SP0 of link 7, after its CRC has taken SP1
 ==========  ======  ==============================================================================
 
-The total is 315 cycles against the goal of 330, which leaves 15 cycles of margin. Every register
-added to this path later is booked in the table below, with its reason, before it is merged.
+The total is 315 cycles against the goal of 330. When the last channel of link 7 overflows the
+data word being filled, the bits left over take one more bank write before SP1 and SP0, and the
+event takes 316 cycles. That is the worst event of the testbench's sustained run in the whole
+sign-off run of commit bb06248 (``bench_event_cycles`` in ``runs/signoff.csv``), and it leaves 14
+cycles of margin. Every register added to this path later is booked in the table below, with its
+reason, before it is merged.
 
 =========================  ======  ========
 added register             cycles  margin
 =========================  ======  ========
-(none)                     0       15
+(none)                     0       14
 =========================  ======  ========
 
 The common-mode words are read before the headers so that the means have time. The last of them
@@ -300,8 +306,9 @@ that group. In func and capture every group gate is open. In shift the tester dr
 phase on ``lnk_d[3]`` and ``lnk_d[1]``, and the gate of group g passes the rising edge that ends the
 test-clock cycle whose phase is g. Each group then shifts at 25 MHz, and the groups' edges are
 10 ns apart, which spreads the shift current over the test period. The phase comes from pins so that
-no flop is left out of the chains. Functional clock gates are ``sg13g2_slgcp_1`` as well, with
-their test enable on ``scan_en``.
+no flop is left out of the chains. The twelve group gates are the design's only clock gates. They
+are ``sg13g2_slgcp_1`` cells with the test enable tied low, since outside shift their enables are
+already high.
 
 Scan chains
 ~~~~~~~~~~~
@@ -320,11 +327,11 @@ The link mux sits at the north-west corner, where ``lnk_clk`` enters, about 3 mm
 ``clk_core`` pad at the centre of the south edge, so in test mode the link subtree would be clocked
 about 0.8 ns after the core subtree if it were built apart. The clock tree is built instead from
 ``clk_core`` through the link and SPI muxes as one tree, which balances the link and SPI subtrees
-against the core subtree in shift and capture. Every ``lnk_d`` and ``out_d`` port register then lies
-within 0.093 ns of its clock's mean arrival in func, shift and capture (``runs/backend_clock_tree.rst``),
-so no register is listed under ``[[timing.offset]]``. Hold between the roots in capture is repaired
-like any other hold path and counts in the 8% budget, and the lockup latches absorb what is left in
-shift.
+against the core subtree in shift and capture. On layout B12 every ``lnk_d`` and ``out_d`` port
+register lies within 0.093 ns of its clock's mean arrival in func, shift and capture
+(``runs/backend_clock_tree.rst``), so no register is listed under ``[[timing.offset]]``. Hold
+between the roots in capture is repaired like any other hold path and counts in the 8% budget, and
+the lockup latches absorb what is left in shift.
 
 Resets
 ~~~~~~
@@ -335,46 +342,51 @@ holds its frame logic in reset while ``spi_cs_n`` is high. The request toggle an
 that cross into the core stay outside the frame reset, so raising ``spi_cs_n`` never makes a second
 write.
 
-``CTRL.LINK_RST`` and ``CTRL.CORE_RST`` start the sequence in ``u_rstseq``. The core first holds the
-sequencer and the staging read side and closes the event in progress as aborted. It then resets the
-link domain, which clears the trigger number and every slot count together. Once every count and
-synchronizer stage reads zero and the link domain has been held for 16 link cycles, the link domain
-is released and then the core read side. The link side ignores ``lnk_frame`` until it is armed by a
-synchronized ready from the released core. The same arming follows ``rst_n``, so the sequencer has
-recorded every trigger the link side accepts. In test mode every reset, the two register bits and
-the frame reset included, comes from ``rst_n`` alone.
+``CTRL.LINK_RST`` and ``CTRL.CORE_RST`` start the sequence in ``u_rstseq``. The core first disarms
+the link side and waits until it sees it disarmed. It then holds the sequencer and the staging read
+side, which closes the event in progress as aborted, and resets the link domain, which clears the
+trigger number and every link-side slot count together. When it sees the link domain in reset, the
+core clears its own side of the counts. Once every count and synchronizer stage reads zero and the
+link domain has been held for 32 core cycles, the link domain is released and then the core read
+side. The link side ignores ``lnk_frame`` until it is armed by a synchronized ready from the
+released core. The same arming follows ``rst_n``, so the sequencer has recorded every trigger the
+link side accepts. In test mode every reset, the two register bits and the frame reset included,
+comes from ``rst_n`` alone.
 
 Each step that crosses between clocks takes at most three cycles of the receiving clock (two
 synchronizer stages and the register behind them).
 
-=============================================  ====================
+=============================================  ====================================
 step of the register-bit reset                 time, at most
-=============================================  ====================
+=============================================  ====================================
 SPI write reaches the core                     3 core cycles
-read side held, event closed                   1 core cycle
-request reaches the link domain                3 link cycles
-link domain held, counts cleared               16 link cycles
-zero counts seen in both domains               3 link + 3 core cycles
+request taken, ready withdrawn                 2 core cycles
+disarm seen, read side and link domain held    3 link + 3 core cycles
+link domain held, counts cleared               32 core cycles
 link released, then core read side             3 link + 3 core cycles
-link side armed                                3 link cycles
-total                                          28 link + 10 core cycles, 449 ns
-=============================================  ====================
+link side armed, seen by the core              3 link + 3 core cycles
+total                                          9 link + 46 core cycles, 572 ns
+=============================================  ====================================
 
 ``STATUS.RESET_BUSY`` covers this sequence, so the register resets need no minimum length from the
 user. ``rst_n`` must be low for at least the time the interface gives (1 us) with ``clk_core`` and
-``lnk_clk`` running. The clocked part of a reset is the 16-cycle link hold and the synchronizers in
-both domains, at most 22 link and 6 core cycles or 334 ns, so the minimum leaves a factor of three.
-The frame reset has no minimum, because the frame logic is reset asynchronously.
+``lnk_clk`` running. While it is low, every flop with a reset is cleared at once, through the
+synchronizers where a domain has them, and the register-bit sequence does not run. The clocked part
+comes after ``rst_n`` rises: the synchronizers release both domains, ``u_rstseq`` sees the link
+domain out of reset and the link side arms, at most 6 link and 6 core cycles or 135 ns, well inside
+the 64 link cycles that the interface allows for arming. The frame reset has no minimum, because the
+frame logic is reset asynchronously.
 
 Output clock
 ~~~~~~~~~~~~
 
 The ``out_clk`` divider is a core-domain register in ``u_clk_rst`` placed in the east band beside
-the ``out_clk`` pad, and drives the pad alone through a buffer wrapper that the layout keeps. A copy
-of the divider gives the framer its phase. The ``out_d``, ``out_frame`` and ``out_busy`` registers
-sit beside their pads in the same band and load only on the core edge at which the divider falls.
-Every output therefore changes half an ``out_clk`` period before the rising edge at which the board
-samples it, and leaves the chip on a path matched to the clock.
+the ``out_clk`` pad. It drives the pad alone through a cell of its own (``u_out_clk_buf``, one
+``sg13g2_buf_4``), which synthesis and the layout keep so that buffer removal cannot merge it into
+the divider's net. A copy of the divider gives the framer its phase. The ``out_d``, ``out_frame``
+and ``out_busy`` registers sit beside their pads in the same band and load only on the core edge at
+which the divider falls. Every output therefore changes half an ``out_clk`` period before the rising
+edge at which the board samples it, and leaves the chip on a path matched to the clock.
 
 Ports and pad ring
 ------------------
@@ -443,23 +455,22 @@ The east side stays within its pad room as long as the core side is above 1,760 
 tree and repair add 15 to 20% to the cell area, so the routed core will read about 59%, which is
 reported beside the 56%.
 
-The outline was fixed at RTL freeze from the measured area of the placed design. The figures
-below come from the flow at commit 51b27c6 (placement in ``runs/place-04.rst``, routing in the
-whole sign-off run recorded in ``runs/signoff-02.rst``). The core is square at 2,037.6 um and the
-die at 2,763.36 um, which is 7,636,159 um2 of die area, held as a goal on ``die_area_um2`` in the
-locked limits.
+The outline was fixed at RTL freeze from the measured area of the placed design, with the flow at
+commit 51b27c6. The core is square at 2,037.6 um and the die at 2,763.36 um, which is 7,636,159 um2
+of die area, held as a goal on ``die_area_um2`` in the locked limits. The routed figures are those
+of layout C1, whose cell area (622,782 um2) the whole sign-off run of commit bb06248 read again.
 
-================================  ============  ==============
-figure                            plan          measured
-================================  ============  ==============
-flops after scan insertion        6,000         5,667
-standard-cell area, placed        0.689 mm2     0.590 mm2
-utilization, placed               56%           56.08%
-core side                         2,082 um      2,037.6 um
-die side                          2.81 mm       2.763 mm
-utilization, routed               about 59%     56.80%
-hold-buffer share                 under 8%      2.26%
-================================  ============  ==============
+================================  ============  ==============  ================================
+figure                            plan          measured        run
+================================  ============  ==============  ================================
+flops after scan insertion        6,000         5,667           place-03 (``runs/place-03.rst``)
+standard-cell area, placed        0.689 mm2     0.590 mm2       place-04 (``runs/place-04.rst``)
+utilization, placed               56%           56.08%          place-04
+core side                         2,082 um      2,037.6 um      place-03
+die side                          2.81 mm       2.763 mm        place-03
+utilization, routed               about 59%     56.87%          C1 (``runs/hold-01.rst``)
+hold-buffer share                 under 8%      2.41%           C1
+================================  ============  ==============  ================================
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -508,29 +519,30 @@ Timing budgets
 --------------
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation,
-early and late. Setup and hold are signed off at slow_1p08V_125C and hold also at
-fast_1p32V_m40C. Port budgets count from the clock's edge at its pin, as the board and the tester see it.
+early and late. Setup and hold are signed off in every mode at slow_1p08V_125C and at
+fast_1p32V_m40C. Port budgets count from the clock's edge at its pin, as the board and the tester
+see it.
 
 The pad figures are the kit's slow-corner tables: an input pad takes at most 0.8 ns with the
 ``sg13g2_buf_8`` driver, an output pad about 3.4 ns into 5 pF (1.5 ns at the fast corner), and the
 tri-state pad about 3.4 ns from data and 2.9 ns from enable.
 
-========  ===========================  ==========================  ============================================
-mode      ports                        budget                      left for the path through the pad
-========  ===========================  ==========================  ============================================
-func      ``lnk_d``, ``lnk_frame``     5.6 ns input, lnk_clk       12.475 - 5.6 - 0.37 = 6.5 ns, of which the
-                                                                   pad takes 0.8 ns
-func      ``out_d``, ``out_frame``,    8.0 ns output, out_clk      9.98 - 8.0 - 0.60 = 1.38 ns for the data's
-          ``out_busy``                                             lag behind the falling ``out_clk`` at the pins
-func      ``spi_mosi``, ``spi_cs_n``,  50 ns input and output,     100 - 50 - 3.0 = 47 ns, of which the pads
-          ``spi_miso``                 spi_sclk                    take up to 3.4 ns
-shift,    ``lnk_d``                    2 ns input (20% of 10 ns)   10 - 2 - 0.30 = 7.7 ns to the chain head or
-capture                                                            link port register, of which the pad takes
-                                                                   0.8 ns
-shift,    ``out_d``, ``out_clk``       2 ns output (20% of 10 ns)  7.7 ns for the clock tree (about 2 ns),
-capture                                                            clock to output (0.6 ns), pad (3.5 ns) and
-                                                                   derate, about 1.4 ns spare
-========  ===========================  ==========================  ============================================
+=================  ===========================  ==========================  ============================================
+mode               ports                        budget                      left for the path through the pad
+=================  ===========================  ==========================  ============================================
+func               ``lnk_d``, ``lnk_frame``     5.6 ns input, lnk_clk       12.475 - 5.6 - 0.37 = 6.5 ns, of which the
+                                                                            pad takes 0.8 ns
+func               ``out_d``, ``out_frame``,    8.0 ns output, out_clk      9.98 - 8.0 - 0.60 = 1.38 ns for the data's
+                   ``out_busy``                                             lag behind the falling ``out_clk`` at the pins
+func               ``spi_mosi``, ``spi_cs_n``,  50 ns input and output,     100 - 50 - 3.0 = 47 ns, of which the pads
+                   ``spi_miso``                 spi_sclk                    take up to 3.4 ns
+shift and capture  ``lnk_d``, ``lnk_frame``,    2 ns input (20% of 10 ns)   10 - 2 - 0.30 = 7.7 ns to the chain head or
+                   ``spi_mosi``, ``spi_cs_n``                               port register, of which the pad takes
+                                                                            0.8 ns
+shift and capture  ``out_d``, ``out_frame``,    2 ns output (20% of 10 ns)  7.7 ns for the clock tree (about 2 ns),
+                   ``out_busy``, ``out_clk``,                               clock to output (0.6 ns), pad (3.5 ns) and
+                   ``spi_miso``                                             derate, about 1.4 ns spare
+=================  ===========================  ==========================  ============================================
 
 The data's lag behind ``out_clk`` at the pins is the difference of two paths from the core root:
 a port register and its 16 mA pad rising into 5 pF, late, against the divider, its buffer and the
@@ -541,41 +553,50 @@ the core root, one for each scan group, and the divider on one of them, so the s
 and 5% of the unshared part of the tree come on top: of the 1.38 ns, about 0.8 ns remains at zero
 skew and none is left at the core domain's 0.6 ns. The flow therefore places the divider and the
 port registers at their pads and the timer checks the paths as built. At the fast corner about
-1.0 ns remains.
+1.0 ns remains. On layout C1 the output setup slack in func is +1.04 ns at slow and +1.18 ns at
+fast, and in shift and capture it is +0.94 ns at slow on ``spi_miso``, the worst output, against
+the 1.4 ns estimated above for ``out_d`` (run c1-timing2, ``runs/output-01.rst``).
 
 The edge at which ``out_clk`` rises launches no output, as the framer asserts, so hold is checked
-against the rising edge a core period before the launch, which leaves about 9 ns at both corners,
-and the output paths need no hold delay. The exception holds in func only. In test mode the
-divider and its copy are scan flops loaded apart, capture mode defines no ``clk_out``, and an
-assertion in ``u_clk_rst`` holds the copy equal to the divider whenever ``test_mode`` is low. Link inputs with no
-minimum delay get up to 0.35 ns of hold delay, since a link port register may be clocked 300 ps
-after the mean.
+against the rising edge a core period before the launch, which leaves about 9 ns at both corners
+(+8.97 ns at slow and +9.33 ns at fast on layout C1, from the flow's final timing in
+``runs/output-01.rst``), and the output paths need no hold delay. The exception holds in func
+only. In test mode the divider and its copy are scan flops loaded apart, neither test mode defines
+``clk_out``, and an assertion in ``u_clk_rst`` holds the copy equal to the divider whenever
+``test_mode`` is low. Link inputs with no minimum delay get up to 0.35 ns of hold delay, since a
+link port register may be clocked 300 ps after the mean.
 
 Core-domain skew is at most 0.6 ns in functional mode, including the capture-edge skew between the
-four group gates of the core root. Hold buffers stay under 8% of the standard-cell area. Every
-timing exception in the constraints carries its reason beside it.
+four group gates of the core root. Layout C1 reads 0.221 ns at the slow corner
+(``runs/hold-01.rst``). Hold buffers stay under 8% of the standard-cell area. Every timing
+exception in the constraints carries its reason beside it.
 
 Closure
 -------
 
-From the clock tree on, every repair of the layout times the three modes at the slow and the fast
-corner together, so that the scan-in and phase pins, which reach their first flops ahead of the
-test clock's tree, get their hold delay before routing and again on the routed wires. The ECO stage
-then extracts the repaired route once more and mends only what still misses in any mode. The
-finishing stage fills Metal1 to Metal5 over the core with narrow strips, since the routed core
-leaves gaps too small for the kit's fill squares, and the kit's fill generator fills the rest of the
-die on the GDS: the metals between the core and the pads, over the SRAMs, the ring and the bond
-pads, the top metals, and Activ and GatPoly outside the cells. Each pad carries the kit's 70 um bond
-pad in the band between the pad cell and the seal ring.
+From the clock tree on, every repair of the layout times the modes func, shift and capture at the
+slow and the fast corner together, and repairs setup and hold in all six: after the tree, on
+global-route parasitics, and for hold again on the routed wires as the open extractor of sign-off
+reads them. The test modes matter to hold because the scan-in and phase pins reach their first
+flops ahead of the test clock's tree. The ECO stage works on the routed database. It extracts the
+repaired route once more, mends only what still misses in any mode (setup below 0 ns, hold below
+0.05 ns) and routes the changed nets again.
+
+The floorplan places the kit's 70 um bond pad (``bondpad_70x70``) on each of the 77 pads, in the
+band between the pad cell and the seal ring. The finishing stage fills Metal1 to Metal5 over the
+core with the router's density fill in narrow strips, since the routed core leaves gaps too small
+for the kit's fill squares. The kit's fill generator then fills the rest of the die on the merged
+GDS: the metals between the core and the pads, over the SRAMs, the ring and the bond pads, the top
+metals, and Activ and GatPoly outside the cells (``runs/fill-01.rst``).
 
 Sign-off plan
 -------------
 
 Sign-off is ``signoff run signoff/espanola_dcc.toml``, which includes the locked
 ``signoff/espanola_dcc.limits.toml`` (cells, corners, IR drop, routing layers, density, clocks and
-port budgets by mode, and the goal ``bench_event_cycles``). Misses stand in ``signoff/pending`` with
-their figures until they are closed. The project's own checks cover what the command does not
-measure:
+port budgets by mode, and the goals ``bench_event_cycles`` and ``die_area_um2``). Misses stand in
+``signoff/pending`` with their figures until they are closed. The project's own checks cover what
+the command does not measure:
 
 ===============================  ===============================================================  ==========================
 check                            what it runs                                                     limit
@@ -586,19 +607,32 @@ scan shift simulation            random patterns through every chain of the netl
                                  their phases
 four-state simulation            a short simulation from reset with unknown initial state         no control output unknown
                                                                                                   after reset
-utilization                      cells and macros over the core, placed after scan insertion,     56% placed, routed
-                                 fill, decap and taps excluded                                    reported
-skew                             core-domain skew at the port and group-gate registers in func    0.6 ns
+utilization                      cells and macros over the core, placed after scan insertion      56% placed, at most 60%
+                                 and routed, fill, decap and taps excluded                        routed
+skew                             spread of the ``clk_core`` arrival over its register clock pins  0.6 ns
+                                 in func at slow and fast, lockup latches excluded
 hold share                       hold-buffer area over standard-cell area                         under 8%
 chain balance                    flops in each chain                                              within 5%
-shift-workload IR drop           static drop with the shift simulation's activity                 1.6% per rail
+shift-workload IR drop           the command's grid, power and ir checks once more, with the      1.6% per rail
+                                 shift simulation's activity
+hand-off views                   ports of the Liberty and LEF against the netlist, and the scan   every port and chain
+                                 shift simulation of the views' netlist by its scan description
+pinout                           side, order and bond pad of every pad                            77 pads, each bonded
 floorplan check                  utilization, keep-outs, pin sides, macro orientation, chains     this document
                                  and routing layers of the placed design (in CI)
 slot protocol model              ``make model``, outside CI                                       no error or deadlock
 ===============================  ===============================================================  ==========================
 
-CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through global placement, the
-equivalence of its last netlist with the RTL, ``signoff run --early`` on the placed database and the
-floorplan check. ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the command
-and the project's checks. The design is signed off when one such run gives SIGNOFF PASS and every
+CI (``make ci``) runs the model's unit tests,
+``signoff run --only lock,design,bench,coverage,mutants``, the sustained workload at 16
+descriptors, the flow through detailed placement, the equivalence of the global-placement netlist
+with the RTL, ``signoff run --early`` on the placed DEF, the floorplan check, and the chain, scan
+shift and four-state checks of the placed design with their failing cases. ``make views`` builds
+the hand-off views and runs their checks.
+
+``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the whole sign-off, then
+the grid, power and ir checks at the shift workload's power, then the project's own checks on the
+routed design (chains, scan shift and four-state simulation, skew, hold share and routed
+utilization). With ``SIGNOFF_BARS=--release`` the whole sign-off applies the release bars, under
+which nothing may be open. The design is signed off when one such run gives SIGNOFF PASS and every
 own check passes.

@@ -141,3 +141,18 @@ passed, releases ``link_hold``, waits until the link domain is seen out of reset
 ``read_clear``, ``seq_hold`` and ``dp_clear``, sets ``core_ready`` and waits until the link side is
 seen armed again. ``reset_busy`` is high from the request to the end. A request that arrives before
 the link side has armed waits for it. Requests are ignored in test mode.
+
+Clocks, resets and test
+-----------------------
+
+``test_ctrl`` opens the scan-group gates. Every bit of ``group_enable`` is set outside shift. In
+shift (``test_mode`` and ``scan_en`` high) bit g is set only while the phase on ``lnk_d[3]`` and
+``lnk_d[1]`` reads the Gray code of group g (00, 01, 11 and 10 for groups 0 to 3).
+
+``clk_rst`` holds the test-mode clock muxes of the link and SPI roots, one group gate per root and
+group (``clk_core_g``, ``clk_link_g`` and ``clk_spi_g``), the reset synchronizers of the three
+domains and the reset muxes, which take every reset from ``rst_n`` in test mode. ``link_hold``
+resets the link domain through its synchronizer outside test mode. The ``out_clk`` divider and its copy
+``out_phase`` are core-domain flops on ``clk_core_g[3]``, reset by ``core_rst_n``. The divider
+drives ``out_clk_pin`` alone through ``u_out_clk_buf``, a ``clock_buf`` wrapper around one
+``sg13g2_buf_4``, and ``out_phase`` goes to the framer.
