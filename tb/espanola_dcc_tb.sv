@@ -1898,6 +1898,8 @@ module espanola_dcc_tb;
       fail($sformatf("link side armed in link cycle %0d after rst_n rose, expected 2 to 64", first_armed));
   endtask
 
+  localparam int MIN_DISARMED = 19;
+
   // a register reset with lnk_frame high from 8 link cycles before the write until RESET_BUSY falls
   task automatic flooded_register_reset(int bit_number);
     logic [31:0] data;
@@ -1945,11 +1947,14 @@ module espanola_dcc_tb;
     // The link side is disarmed before the link domain is reset and arms only after its release,
     // at least 16 link cycles later. Every flood cycle while armed is a trigger, accepted (at most
     // six before the write, the flood's events after it) or refused.
+    // Around the 16-cycle hold lie four synchronized steps, each at least one cycle of its
+    // receiving clock: the core sees the disarm, the link domain leaves reset, the core sees it,
+    // and the link side sees the core ready. That is 18 link and 2 core cycles, over 19 link cycles.
     disarmed = flood_edges - int'(refused_count - refused_before) - 6 - (wild_seen - 1);
     $display("register reset: link side disarmed for at least %0d of %0d flood cycles", disarmed, flood_edges);
-    if (disarmed < 16)
-      fail($sformatf("link side disarmed for at most %0d link cycles in a register reset, expected 16 or more",
-                     disarmed));
+    if (disarmed < MIN_DISARMED)
+      fail($sformatf("link side disarmed for at most %0d link cycles in a register reset, expected %0d or more",
+                     disarmed, MIN_DISARMED));
   endtask
 
   task automatic test_resets();
