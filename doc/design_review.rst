@@ -21,7 +21,8 @@ the edge at which ``out_clk`` falls, added the last six.
      - high
      - Status, header and common-mode words are read four a cycle on the four staging ports, the
        coefficient is read beside the link mux, field select joins the compare stage and each
-       link's map and CRC go to reserved slots in spare write cycles. The cycle table gives 315.
+       link's map and CRC go to reserved slots in spare write cycles. The cycle table gives 316 at
+       worst.
      - test=workload (``FIGURE event_cycles`` against the goal of 330)
    * - At 200 kHz with 80-word events and 32 descriptors, all descriptors were in use with only
        2,560 words stored, so truncation never started and 22% of the events were dropped whole.
@@ -67,9 +68,9 @@ the edge at which ``out_clk`` falls, added the last six.
        capture-mode port registers of ``lnk_d`` and ``out_d`` were 0.8 ns apart against a 300 ps
        window, and core-to-link paths needed hold delay.
      - medium
-     - The link port registers are listed under ``[[timing.offset]]`` for shift and capture with
-       that reason, hold between the roots is repaired like any other, and lockup latches take
-       the offset in shift.
+     - One tree is built through the test muxes, so the port registers of every mode lie within
+       0.093 ns of the mean and need no ``[[timing.offset]]``. Hold between the roots is repaired
+       like any other, and lockup latches take the offset in shift.
      - test-clock work, sign-off checks (timing in shift and capture)
    * - A 1 shifted into the core-reset bit cleared the datapath in mid-shift, and ``spi_cs_n`` held
        high kept the SPI frame flops in reset through the shift.
@@ -82,7 +83,7 @@ the edge at which ``out_clk`` falls, added the last six.
      - medium
      - 56% is defined on the placed design after scan insertion, the routed figure is reported
        beside it, and the outline is fixed at RTL freeze from the measured area.
-     - utilization work, utilization script (in CI on the placed design)
+     - utilization work, layout check (in CI on the placed design), utilization script (routed)
    * - With the ``out_clk`` divider on the south edge, ``out_clk`` reached its east pad 1.2 to
        1.5 ns after ``out_d``.
      - low

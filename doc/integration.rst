@@ -11,14 +11,14 @@ measured them. The current layout is C1 (``runs/runs.rst``).
 Supplies and bonding
 --------------------
 
-=========  =====  ============  ==========================================================
-supply     pads   voltage       notes
-=========  =====  ============  ==========================================================
-VDD, VSS   5, 5   1.2 V         core and SRAMs, timed from 1.08 to 1.32 V, one pair on
-                                the west, north and east sides and two on the south
-IOVDD,     3, 3   3.3 V         pad drivers and receivers, pad timing from 3.0 to 3.6 V, one
-IOVSS                           pair on the west, east and south sides
-=========  =====  ============  ==========================================================
+=============  =====  ============  ==========================================================
+supply         pads   voltage       notes
+=============  =====  ============  ==========================================================
+VDD, VSS       5, 5   1.2 V         core and SRAMs, timed from 1.08 to 1.32 V, one pair on
+                                    the west, north and east sides and two on the south
+IOVDD, IOVSS   3, 3   3.3 V         pad drivers and receivers, pad timing from 3.0 to 3.6 V, one
+                                    pair on the west, east and south sides
+=============  =====  ============  ==========================================================
 
 Every supply pad must be bonded. The IR-drop limit is met with the ten core supply pads as the
 only sources, so a missing bond breaks it. Signal levels at the pads are those of IOVDD.
@@ -79,19 +79,19 @@ reset                minimum length    end seen by the board        time from re
 ===================  ================  ===========================  ==================================
 ``rst_n`` low        1 us, with both   ``STATUS.ARMED``             at most 64 link cycles (0.8 us)
                      clocks running
-``CTRL.LINK_RST``    none              ``STATUS.RESET_BUSY`` low,   at most 28 link and 10 core
-                                       with the link side armed     cycles (449 ns)
+``CTRL.LINK_RST``    none              ``STATUS.RESET_BUSY`` low,   at most 9 link and 46 core
+                                       with the link side armed     cycles (572 ns)
 ``CTRL.CORE_RST``    none              as ``LINK_RST``              as ``LINK_RST``
 ``spi_cs_n`` high    none              none                         none
 ===================  ================  ===========================  ==================================
 
 The lengths and times are the specification's (Clocks, modes and resets), and the 0.8 us is 64
 periods of ``lnk_clk`` at 12.475 ns. ``rst_n`` is asserted asynchronously and released through
-two-stage synchronizers in the core and link domains. Its clocked part takes at most 22 link and
-6 core cycles (334 ns), which the 1 us covers three times. A register reset runs a fixed sequence
-that the board only starts and waits for. The link side is disarmed, the event in progress is
-sent as aborted, the link domain is held for 16 link cycles while the slot counts clear, and then
-the link domain, the core read side and the arming are released in turn. It needs ``lnk_clk``
+two-stage synchronizers in the core and link domains. Its clocked part follows the release and
+takes at most 6 link and 6 core cycles (135 ns) until the link side is armed. A register reset runs
+a fixed sequence that the board only starts and waits for. The link side is disarmed, the event in
+progress is sent as aborted, the link domain is held for at least 32 core cycles while the slot
+counts clear, and then the link domain, the core read side and the arming are released in turn. It needs ``lnk_clk``
 running, and one written before the link side has armed waits until it has. What each reset
 clears is given in the interface (Resets).
 
@@ -252,20 +252,20 @@ latest time after the edge at which the tester may settle a pin, and an output b
 before the next edge the output is valid. Every minimum is 0 ns, so inputs may change at the edge
 and outputs hold up to it.
 
-=============  =================================================  =================  ==================
-mode           pins                                               budget             clock at its pin
-=============  =================================================  =================  ==================
-func           ``lnk_d[31:0]``, ``lnk_frame``                     5.6 ns input       ``lnk_clk``
-func           ``out_d[15:0]``, ``out_frame``, ``out_busy``       8.0 ns output      ``out_clk``
-func           ``spi_mosi``, ``spi_cs_n``                         50 ns input        ``spi_sclk``
-func           ``spi_miso``                                       50 ns output       ``spi_sclk``
-shift,         ``lnk_d[31:0]``, ``lnk_frame``, ``spi_mosi``,      2 ns input         ``clk_core``
-capture        ``spi_cs_n``
-shift,         ``out_d[15:0]``, ``out_frame``, ``out_busy``,      2 ns output        ``clk_core``
-capture        ``out_clk``, ``spi_miso``
-every mode     ``test_mode``, ``scan_en``                         constant           none
-every mode     ``rst_n``                                          asynchronous       none
-=============  =================================================  =================  ==================
+================  =================================================  =================  ==================
+mode              pins                                               budget             clock at its pin
+================  =================================================  =================  ==================
+func              ``lnk_d[31:0]``, ``lnk_frame``                     5.6 ns input       ``lnk_clk``
+func              ``out_d[15:0]``, ``out_frame``, ``out_busy``       8.0 ns output      ``out_clk``
+func              ``spi_mosi``, ``spi_cs_n``                         50 ns input        ``spi_sclk``
+func              ``spi_miso``                                       50 ns output       ``spi_sclk``
+shift, capture    ``lnk_d[31:0]``, ``lnk_frame``, ``spi_mosi``,      2 ns input         ``clk_core``
+                  ``spi_cs_n``
+shift, capture    ``out_d[15:0]``, ``out_frame``, ``out_busy``,      2 ns output        ``clk_core``
+                  ``out_clk``, ``spi_miso``
+every mode        ``test_mode``, ``scan_en``                         constant           none
+every mode        ``rst_n``                                          asynchronous       none
+================  =================================================  =================  ==================
 
 The sign-off margins of layout C1 (run ``c1-timing2``, ``runs/output-01.rst``) are the worst slack
 over every endpoint of each mode, in ns:
