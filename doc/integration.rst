@@ -6,7 +6,8 @@ readout chips' links and the board's optical serializer. It is a bare die of 2,7
 with 77 pads and their bond pads. These notes give what the board and the tester must provide.
 The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
 order, timing budgets and floorplan in the Espanola-DCC specification. Figures name the run that
-measured them. The current layout is C1 (``runs/runs.rst``).
+measured them. The layout is that of release 1.0, built and signed off in run ``rc3``
+(``runs/release-1.0.rst``).
 
 Supplies and bonding
 --------------------
@@ -26,7 +27,7 @@ only sources, so a missing bond breaks it. Signal levels at the pads are those o
 Each of the 77 pads carries the kit's 70 um bond pad (``bondpad_70x70``) outside its outer edge,
 so the bond pads fill a 70 um band between the pad cells and the seal ring. The pinout view
 (``pinout.tsv``) gives the side, order, cell, signal and bond-pad centre of every pad, in um from
-the die's lower-left corner. Bond pads have the pitch of their pads. For layout C1:
+the die's lower-left corner. Bond pads have the pitch of their pads. In release 1.0:
 
 =====  ====  =======================  ======================  =========
 side   pads  bond-pad centres on      first to last centre    pitch
@@ -45,21 +46,22 @@ board that does not test the chip.
 Power
 -----
 
-Power and static drop are the whole sign-off run ``signoff-02`` (``runs/signoff-02.rst``) on layout
-B12, and a run on the current layout will replace them. The command computes power at the typical
-corner (1.20 V, 25 C) on the final netlist with extracted wires, pad cells included, from activity
-of a simulation without cell delays, so glitches are left out. The SRAM power comes from the kit's
-Liberty. These are typical figures, and no slow or fast power was run.
+Power and static drop come from the sign-off of release 1.0 (run ``rc3``, ``runs/release-1.0.rst``).
+The command computes power at the typical corner (1.20 V, 25 C) on the final netlist with extracted
+wires, pad cells included, from activity of a simulation without cell delays, so glitches are left
+out. The SRAM power comes from the kit's Liberty. These are typical figures and estimates, and no
+slow or fast power was run.
 
-=========================================  ========  ==============  ====================
-workload                                   power     static drop     limit at that power
-=========================================  ========  ==============  ====================
-sustained 200 kHz run, every channel       53.7 mW   VDD 0.28%,      1.6% per rail
-above threshold (``test=workload``)                  VSS 0.27%
-scan shift, 18 us of shifting at the       19.7 mW   0.146% on the   1.6% per rail
-9.98 ns test clock (``test=shift``)                  worst rail
-                                                     (1.75 mV)
-=========================================  ========  ==============  ====================
+==============================================  =============  ==================  ===================
+workload                                        power          static drop         limit at that power
+==============================================  =============  ==================  ===================
+sustained 200 kHz run (``test=workload``)       54.5 mW        VDD 0.29%           1.6% per rail
+                                                (estimate)     (3.48 mV),
+                                                               VSS 0.26%
+scan shift at the 9.98 ns test clock            20.0 mW        0.157% on the       1.6% per rail
+(``test=shift``, 18 us)                         (estimate)     worst rail
+                                                               (1.89 mV)
+==============================================  =============  ==================  ===================
 
 The 1.6% is the specification's form (Power grid) of the limit of 2% at 1.25 times the
 workload's power. IOVDD and IOVSS feed no logic cell and were not analysed, and the pads' own
@@ -139,7 +141,7 @@ The chip changes ``out_d``, ``out_frame`` and ``out_busy`` on the core edge at w
 falls, and the board samples them on the rising edge of ``out_clk``, half an ``out_clk`` period
 (9.98 ns) later. The rising edge launches nothing, so each value holds until the next falling
 edge. At the pins the outputs keep these windows around every rising edge of ``out_clk``, as timed
-on layout C1 (``runs/output-01.rst``):
+in release 1.0 (run ``rc3``, ``runs/release-1.0.rst``):
 
 =================================  ========  ===========================  ===========================
 window at the pins                 budget    slow, 1.08 V, 125 C          fast, 1.32 V, -40 C
@@ -162,8 +164,8 @@ SPI
 
 The SPI slave uses mode 0 up to 10 MHz. The budgets are 50 ns against the rising edge of
 ``spi_sclk`` at its pin: ``spi_mosi`` and ``spi_cs_n`` must settle within 50 ns after it, and
-``spi_miso`` is valid 50 ns before the next rising edge. In func the worst output hold of layout C1
-is ``spi_miso`` with +4.10 ns at slow and +1.64 ns at fast (``runs/output-01.rst``). ``spi_miso``
+``spi_miso`` is valid 50 ns before the next rising edge. In func the worst output hold of release
+1.0 is ``spi_miso`` with +4.10 ns at slow and +1.64 ns at fast (run ``rc3``). ``spi_miso``
 is driven only while ``spi_cs_n`` is low and is high impedance otherwise, so several slaves can
 share the bus with one chip select each. A weak pull resistor on the board keeps the shared line
 defined while no slave drives it. A read frame has turnaround bits between its address and its
@@ -212,7 +214,7 @@ and chains 4g to 4g+3 form group g. The tester drives a phase code on ``lnk_d[3]
 ``lnk_d[1]`` in every test-clock cycle, in Gray order. Group g shifts at the rising edge that ends
 the cycle whose code is g, so each group shifts at 25 MHz with the 100 MHz test clock, and the
 groups' edges are 10 ns apart, which limits the tester supply's peak current. The scan description
-of layout C1 gives:
+of release 1.0 gives:
 
 =====  ==========================  ==========  ========  =========================  ================  ==================
 group  ``lnk_d[3]``, ``lnk_d[1]``  shift edge  chains    scan in                    scan out          flops a chain
@@ -226,9 +228,9 @@ group  ``lnk_d[3]``, ``lnk_d[1]``  shift edge  chains    scan in                
 Shift edges are given from the edge of group 0. The description (``scan_description.tsv``)
 is the reference for the tester. It lists every cell of every chain in shift order, the lockup
 latches where a chain passes between clock roots, and the polarity of each chain's scan-out,
-which is inverted on ten of the 16 chains of C1. The chains hold 5,668 flops, 0.3% apart in
+which is inverted on ten of the 16 chains of release 1.0. The chains hold 5,668 flops, 0.3% apart in
 length. The order changes with every layout, so only the description delivered with the GDS
-applies. The scan shift simulation passed every chain of C1's netlist with this description, at
+applies. The scan shift simulation passed every chain of the release netlist with this description, at
 the 10 ns test period, with no reset pin moving during shift.
 
 In the cycle that carries group g's code, the tester also drives the next scan-in bit of each of
@@ -267,7 +269,7 @@ every mode        ``test_mode``, ``scan_en``                         constant   
 every mode        ``rst_n``                                          asynchronous       none
 ================  =================================================  =================  ==================
 
-The sign-off margins of layout C1 (run ``c1-timing2``, ``runs/output-01.rst``) are the worst slack
+The sign-off margins of release 1.0 (run ``rc3``, ``runs/release-1.0.rst``) are the worst slack
 over every endpoint of each mode, in ns:
 
 =======  =======  ======  ======  ============  ===========
@@ -284,8 +286,7 @@ capture  fast     3.961   0.137   4.881         1.716
 The worst output hold in every mode, and the worst output setup in shift and capture, is
 ``spi_miso``, so the ``out_d`` pins meet at least these figures. The
 fast corner is timed with the kit's SRAM views characterized at -55 C in place of -40 C, so the
-fast-corner figures of paths at the macros are estimates. That run did not cover DRC, LVS, power
-or the function, which the next whole run records.
+fast-corner figures of paths at the macros are estimates.
 
 Hand-off views
 --------------

@@ -1,0 +1,186 @@
+release-1.0: the clean runs of the release
+==========================================
+
+Release 1.0 is commit 8bee953. Its run, ``rc3``, started from a clean clone with an empty
+``HOME`` and an empty ``build/``, and ran in turn:
+
+1. ``.ci/run``, which is ``make ci``,
+2. ``make signoff SIGNOFF_BARS=--release``: the flow from synthesis through the ECO stage, fill and
+   GDS, the whole ``signoff run signoff/espanola_dcc.toml --release``, the shift workload's
+   ``--only grid,power,ir`` run at its own power, and the project's own checks,
+3. ``make views``, the hand-off views with their checks.
+
+Every step ended with exit status 0. The whole sign-off printed
+``SIGNOFF PASS espanola_dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with
+``--release``, so nothing was open, and ``signoff/pending`` is empty. The steps took 44 minutes
+on 15 cores with the flow pinned at 8 threads. Two earlier candidates ran the same steps, rc1 with
+``SIGNOFF_RECORD=--record`` in place of the release bars, which wrote ``runs/signoff.csv``.
+
+====  =======  ========================================  ======================================
+run   commit   result                                    cause and fix
+====  =======  ========================================  ======================================
+rc1   bb06248  ci passed, SIGNOFF FAIL on gatesim only,  the bench judged outputs before the
+               every other check passed                  first ``rst_n``, which a netlist
+                                                         started from random or all-ones state
+                                                         fails; fixed in cb9e937. The views
+                                                         case stopped on the bond pads that the
+                                                         final DEF now holds; fixed in b8f36c4
+rc2   6f27a96  ci passed, SIGNOFF PASS with              the ``reset_seq`` drain mutant survived
+               ``--release``, own checks and views       (mutants 90.0%, still above the bar);
+               passed                                    the bench's disarm bound was raised
+                                                         from 16 to 19 link cycles in 4fb4e08
+rc3   8bee953  ci passed, SIGNOFF PASS with              release 1.0
+               ``--release``, shift drop, own checks
+               and views passed, mutants 93.3% and
+               95.0%
+====  =======  ========================================  ======================================
+
+rc1's gatesim lines were::
+
+    output event cut by rst_n without a reset expected   (0.012 us, synthesized netlist)
+    output changed at a rising edge of out_clk            (0 us, final netlist)
+
+Both come from the start state before the bench's first reset. The receiver and the output timing
+checks now start once ``rst_n`` has been low and has risen, and rc2 and rc3 pass every gatesim run
+on both netlists. rc2 and rc3 built the same final DEF and GDS (equal sha256), and the
+figures that rc1 wrote to ``runs/signoff.csv`` are those of rc3, which the record check compared.
+
+rc2's mutant line was::
+
+    survivor 10 (all): rtl/reset_seq.sv:87: 'link_hold && read_clear && hold_done' stuck at 1 in
+    'link_hold && read_clear && hold_done && (&fill_zero)', in the logic of u_core.u_rstseq.drained
+
+The bench measured 16 and 17 disarmed link cycles with this mutant, against a bound of 16, and 37
+and 38 on the design. The bound now counts the four synchronized steps around the interface's
+16-cycle link hold (``tb/README.rst``). Run ``bench-m10``, ``signoff run --only
+bench,coverage,mutants`` on the bench of 4fb4e08, caught the mutant in ``test=resets`` and gave 28
+of 30 and 19 of 20.
+
+Excerpt of the sign-off report
+------------------------------
+
+From ``build/signoff/espanola_dcc`` of rc3::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 28 s
+    PASS  antenna      1 of 1 items passed, 34 s
+    PASS  bench        15 of 15 items passed, 70 s
+    PASS  crossings    11 of 11 items passed, 76 s
+    PASS  grid         11 of 11 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  parasitics   3 of 3 items passed, 88 s
+    PASS  electrical   28 of 28 items passed, 91 s
+    PASS  corners      15 of 15 items passed, 95 s
+    PASS  slack        57 of 57 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 132 s
+    PASS  clocks       30 of 30 items passed, 143 s
+    PASS  constrained  26 of 26 items passed, 143 s
+    PASS  exceptions   3 of 3 items passed, 143 s
+    PASS  sdc          31 of 31 items passed, 143 s
+    PASS  macros       15 of 15 items passed, 232 s
+    PASS  gatesim      20 of 20 items passed, 372 s
+    PASS  power        5 of 5 items passed, 570 s
+    PASS  mutants      2 of 2 items passed, 657 s
+    PASS  ir           2 of 2 items passed, 696 s
+    PASS  routing      6 of 6 items passed, 707 s
+    PASS  rtl          7 of 7 items passed, 713 s
+    PASS  lvs          27 of 27 items passed, 1181 s
+    PASS  drc          3 of 3 items passed, 1217 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    figures: bench_traffic_start_ns=1.2756e+06 bench_traffic_end_ns=1.5758e+06
+       bench_event_cycles=316 bench_shift_start_ns=17268 bench_shift_end_ns=35352 synth_cells=26237
+       die_area_um2=7.6362e+06 core_area_um2=4.1514e+06 cell_area_um2=6.2278e+05
+       wire_length_um=2.4859e+06 power_mw=54.457 period_ns=9.98 setup_slack_ns=0.16614
+       hold_slack_ns=0.13701 timed_endpoints=43184 exceptions=28 excepted_endpoints=10690
+       max_delays_ns=39.94 multicycles=1
+    SIGNOFF PASS espanola_dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+From the items and notes of the same report::
+
+    drc:   drc_violations 0; not counted: 876 markers inside black boxes, where a bond pad meets
+           its I/O cell (Pad.fR_M2 to Pad.fR_TM2); the kit's extra rules were not run
+    ir:    VDD worst 3.48 mV (0.29 %), VSS worst 3.17 mV (0.26 %)
+    mutants_percent 93.3, control_mutants_percent 95.0; survivors 16, 26 (all), 99 (control)
+
+The shift workload (``build/signoff/shift_power``)::
+
+    PASS  grid         11 of 11 items passed, 39 s
+    PASS  power        5 of 5 items passed, 141 s
+    PASS  ir           2 of 2 items passed, 194 s
+    figures: power_mw=20.001
+    ir:    worst rail 1.89 mV (0.157 %)
+
+Margins
+-------
+
+Worst slack in ns over every endpoint of each mode, from the slack check. The out_d output hold is
+the flow's own final timing of the clk_out group (``logs/final_timing_*.log``), since the check
+reports the worst output hold of the mode, which is ``spi_miso``.
+
+=======  =======  ======  ======  ============  ===========  ==================
+mode     corner   setup   hold    output setup  output hold  out_d output hold
+=======  =======  ======  ======  ============  ===========  ==================
+func     slow     0.166   0.404   1.040         4.100        8.97
+func     fast     2.666   0.137   1.182         1.644        9.33
+shift    slow     0.187   0.404   0.939         4.264        not timed
+shift    fast     3.751   0.137   4.881         1.716        not timed
+capture  slow     0.818   0.404   0.939         4.264        not timed
+capture  fast     3.961   0.137   4.881         1.716        not timed
+=======  =======  ======  ======  ============  ===========  ==================
+
+In shift and capture the out_d pins are timed against the tester's 2 ns budget at the clk_core
+pin, and ``spi_miso`` is the worst output there too.
+
+The flow repaired setup and hold in func, shift and capture at slow and fast before routing and
+again on the routed wires, where it added 530 hold buffers (``logs/route_repair.log``). The ECO
+stage then read worst setup +0.190 ns and worst hold +0.132 ns over every mode and corner and added
+no cell (``logs/eco.log``).
+
+Project checks
+--------------
+
+==========================================  ==========================  ==============================
+check                                       limit                       rc3
+==========================================  ==========================  ==============================
+core-domain skew, func, slow                at most 0.6 ns              0.221 ns (0.149 ns fast)
+hold buffers                                under 8% of cell area       1,361 cells, 2.41%
+utilization, placed after scan (make ci)    56%, within 1 point         56.13%
+utilization, routed                         at most 60%                 56.87%
+scan chains                                 16, within 5%               354 to 355 flops (0.3%)
+scan shift simulation                       every chain                 16 chains, 91,144 samples
+no control output unknown after reset       none                        none
+views: ports, scan description, pinout      agree with the netlist      pass
+==========================================  ==========================  ==============================
+
+Each own check's failing case failed as designed in the same run.
+
+What was not run or not counted
+-------------------------------
+
+- The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells.
+- 876 ``Pad.fR`` markers inside the kit's pad and bond-pad cells, where a bond pad meets its I/O
+  cell, which the drc check does not count. LVS and DRC take the kit's pads, corners, fillers,
+  bond pads and SRAMs as black boxes.
+- Antennas on the inputs of the output pads and bond pads, whose LEF has no gate area. The stricter
+  copy of the kit's antenna deck was not run.
+- Power is computed at the typical corner from a simulation without cell delays, so glitch power is
+  left out, and is an estimate. The static drop covers VDD and VSS, with the pads' own current left
+  out; IOVDD and IOVSS feed no logic cell and were not analysed.
+- The fast corner uses the kit's SRAM views characterized at -55 C, so fast figures of paths at the
+  macros are estimates.
+- Equivalence is proved with ``scan_en`` at 0. The scan paths are checked by the scan shift
+  simulation.
+- The mutants' three survivors are listed in ``tb/README.rst`` as equivalent or not distinguishable.
+- The sign-off report carries a figure ``clock_skew_ns`` of 0.646 ns, which no check judges and
+  whose span its help does not give. The specification's core-domain skew is measured by
+  ``scripts/clock_skew.py`` over the 4,281 ``clk_core`` sinks at 0.221 ns at slow, with the three
+  lockup latches on ``clk_core`` left out, and at 0.577 ns with them (read on rc3's
+  ``final_arrivals.tsv``). Over every clock of the func mode the spread is 0.926 ns at slow.

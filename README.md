@@ -10,55 +10,65 @@ core clock, nine SRAMs and a 77-pad ring.
 
 ![layout](doc/layout.png)
 
-The final GDS of layout B12, drawn by `scripts/gds_picture.py`; it has no bond pads yet.
+The final GDS of release 1.0 with its pad ring, 77 bond pads, seal ring and fill, drawn by
+`scripts/gds_picture.py` in run rc3.
+
+## Release 1.0
+
+Release 1.0 is commit 8bee953. Run rc3 (`runs/release-1.0.rst`) took a clean clone with an empty
+`build/` through `make ci`, `make signoff SIGNOFF_BARS=--release` and `make views`. It ended
+**SIGNOFF PASS** (30 checks passed, 4 not applicable, nothing open), and the shift workload's drop,
+every own check and the views' checks passed. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the runs that `runs/` records. The last whole sign-off run is signoff-02
-(`runs/signoff-02.rst`, commit 1b9c550, layout B12). Since then the output port launches on the
-edge at which `out_clk` falls, the layout repairs every mode, the shift constraints state the
-tester's budgets at the pin and the ring carries bond pads; layout C1 (flow of commit 5bdbbea,
-constraints of cfbaea4) has been through the timing checks of sign-off (run c1-timing2,
-`runs/output-01.rst`, `runs/hold-01.rst`, `runs/sdc-01.rst`) but not yet through a whole run.
+Every figure below comes from run rc3 on commit 8bee953, unless the run column names another.
+Power is computed at the typical corner only and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells | about 31,000 (estimate) | 24,491 logic cells, 26,147 with buffers and ties, at `DESC_ENTRIES` = 48 | signoff-02 size |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | bench, test=workload |
-| no event dropped at 200 kHz, every channel kept | none dropped | none dropped at 48 and at 16 descriptors | test=workload, check-desc16 |
-| setup and hold, func, slow and fast | no negative slack | met: setup +0.166 ns, hold +0.137 ns | c1-timing2 |
-| setup and hold, shift and capture | no negative slack | met: setup +0.187 ns, hold +0.137 ns, output setup +0.94 ns | c1-timing2 |
-| port budgets at the pins, every mode | sdc check | met | c1-timing2 sdc |
-| static IR drop, sustained 200 kHz run | at most 1.6% at its own power | 0.28% VDD, 0.27% VSS (53.5 mW) | signoff-02 ir |
-| static IR drop, shift workload | at most 1.6% at its own power | 0.146% (19.7 mW) | signoff-02 shift-workload variant |
-| DRC and LVS of the GDS with seal ring, fill and bond pads | clean | LVS clean and DRC 12,642 fill markers on B12, which had no bond pads | signoff-02 drc, lvs |
-| core-domain skew, func | at most 0.6 ns | 0.221 ns (slow) | C1 flow-final-check |
-| hold buffers | under 8% of cell area | 2.41% | C1 flow-final-check |
-| utilization, placed after scan | 56% | 56.08% (56.87% routed on C1) | place-04, C1 flow-final-check |
-| scan chains | 16, balanced within 5% | 16 chains of 354 to 355 flops (0.3%), 4 groups of 1,416 to 1,417 | check-chains |
-| scan shift simulation | every chain, no reset moving | 16 chains pass from the scan description | check-scan |
-| no control output unknown after reset | none | none | check-xprop |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | signoff-02 coverage |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% | signoff-02 mutants |
+| standard cells | about 31,000 (estimate) | 24,601 logic cells, 26,237 with buffers and ties, at `DESC_ENTRIES` = 48 | rc3 size |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | rc3 bench, test=workload |
+| no event dropped at 200 kHz, every channel kept | none dropped | none dropped at 48 and at 16 descriptors | rc3 bench and check-desc16 |
+| setup and hold, func, slow and fast, 5% OCV | no negative slack | setup +0.166 ns, hold +0.137 ns | rc3 slack |
+| setup and hold, shift and capture | no negative slack | setup +0.187 ns, hold +0.137 ns | rc3 slack |
+| output port against out_clk, func | 8.0 ns setup, 0 ns hold | setup +1.040 ns, out_d hold +8.97 ns (slow) | rc3 slack, flow final timing |
+| tester budgets at the clk_core pin, shift and capture | 2 ns | met (output setup +0.939 ns) | rc3 slack, sdc |
+| static IR drop, sustained 200 kHz run | at most 1.6% at its own power | 0.29% (3.48 mV) at 54.5 mW (estimate) | rc3 ir, power |
+| static IR drop, shift workload | at most 1.6% at its own power | 0.157% at 20.0 mW (estimate) | rc3 shift_power |
+| DRC and LVS of the GDS with seal ring, fill and bond pads | clean, no waiver | DRC 0 markers, LVS clean | rc3 drc, lvs |
+| die area | at most 7,636,159 um2 | 7,636,158 um2 (2,763.36 um square) | rc3 goals |
+| core-domain skew, func | at most 0.6 ns | 0.221 ns (slow) | rc3 own checks |
+| hold buffers | under 8% of cell area | 2.41% | rc3 own checks |
+| utilization, placed after scan | 56% | 56.13% (56.87% routed) | rc3 make ci, own checks |
+| scan chains | 16, balanced within 5% | 16 chains of 354 to 355 flops (0.3%), 4 groups of 1,417 | rc3 check-chains |
+| scan shift simulation | every chain, no reset moving | 16 chains pass from the scan description | rc3 check-scan |
+| no control output unknown after reset | none | none | rc3 check-xprop |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | rc3 coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | rc3 mutants |
 
 ## Status
 
-The design is **not signed off**: the last whole run, signoff-02, ended SIGNOFF FAIL, and layout C1,
-which closes its timing and sdc misses, has not yet had a whole run. The RTL is frozen at commit
-1b9c550 with the outline of a square 2,763.36 um die and a 2,037.6 um core (a locked goal); the
-output port change of commit 9033aed and its assertion (58405fb) follow `runs/eco-01.rst` and the
-design review (`doc/design_review.rst`). Closed: the function and its testbench, the model
-comparison, coverage and mutants, equivalence and the RTL check, crossings, structure, placement,
-routing, antennas, the grid and the static drop of both workloads on B12, the timing of every mode
-and corner and the sdc check on C1, the clock tree, skew, hold share, utilization and the scan
-checks. Open:
+Release 1.0 is signed off: run rc3 gave SIGNOFF PASS with the release bars, and every own check
+passed. The RTL is frozen at commit 1b9c550 apart from the output port change of commit 9033aed
+and its assertion (58405fb), which the design review (`doc/design_review.rst`) covers. Closed: the
+function and its testbench, coverage and mutants, equivalence, crossings, the timing of every mode
+and corner, the port budgets, the clock tree, the power grid and static drop of both workloads,
+DRC and LVS of the filled GDS with bond pads, and the hand-off views.
 
-- DRC of the fill (`signoff/pending`): the tiled fill of B12 stood too close to wires and the pad
-  ring and left Metal2 under its global density; it is being replaced by the kit's fill generator.
-- The ECO stage is part of the flow and found nothing to mend on C1.
-- The descriptor count is at the end of its range and the chip stays about 15% below the 31,000-cell
-  estimate (`runs/synth-02.rst`).
-- `make signoff` has not yet run from a clean checkout.
+Known limits, none of them a sign-off miss:
+
+- The descriptor count is at the end of its range, and the chip stays 21% below the 31,000-cell
+  estimate in logic cells and 15% below it with buffers and ties (`runs/synth-02.rst`). Nothing is
+  padded or cut.
+- Power figures are typical-corner estimates without glitch power, and fast-corner paths at the
+  SRAMs use the kit's -55 C views. `runs/release-1.0.rst` lists what sign-off did not run or count,
+  such as the kit's extra DRC rules and antennas on the pads' inputs.
+- Three mutants survive and are argued equivalent or not distinguishable in `tb/README.rst`.
+- The sign-off report prints an unjudged `clock_skew_ns` of 0.646 ns whose span its help does not
+  give. The core-domain skew of the specification is the project's measure, 0.221 ns over the
+  `clk_core` flops and macros (0.577 ns with the three lockup latches), as `runs/release-1.0.rst`
+  records.
 
 ## Building
 
@@ -71,10 +81,10 @@ they run. `build/` holds every result and is never committed.
 |---|---|
 | `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
-| `make flow-final` | clock trees, repair, routing, finishing and the GDS with seal ring and fill |
+| `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture and the scan description (chain order, groups, stagger) |
 | `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks; `SIGNOFF_BARS=--release` applies the release bars |
 | `make model` | the Murphi models of the slot protocol (outside CI; needs the Debian package rumur) |
 
 ## Repository
