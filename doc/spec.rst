@@ -65,7 +65,7 @@ planned counts are estimates. The descriptor count ``DESC_ENTRIES`` (16 to 48) m
 cells an entry, and it is set after the first synthesis to the value that brings the total nearest
 31,000. The first synthesis of the whole chip gave 25,446 standard cells at 32 entries
 (``runs/synth-02.rst``, which also has the counts by unit), so the count is 48, the end of the
-range. At 48 entries the whole sign-off run of commit bb06248 (``runs/signoff.csv``) counts 24,601
+range. At 48 entries the release run rc3 (``runs/release-1.0.rst``) counts 24,601
 logic cells, 26,237 with buffers and ties, so the chip stays below the estimate of about 31,000.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_2p_512x32``, ``sram_1p_512x32``,
@@ -119,8 +119,8 @@ cycles      count   work
 
 The total is 315 cycles against the goal of 330. When the last channel of link 7 overflows the
 data word being filled, the bits left over take one more bank write before SP1 and SP0, and the
-event takes 316 cycles. That is the worst event of the testbench's sustained run in the whole
-sign-off run of commit bb06248 (``bench_event_cycles`` in ``runs/signoff.csv``), and it leaves 14
+event takes 316 cycles. That is the worst event of the testbench's sustained run in the release
+run rc3 (``bench_event_cycles``, ``runs/release-1.0.rst``), and it leaves 14
 cycles of margin. Every register added to this path later is booked in the table below, with its
 reason, before it is merged.
 
@@ -458,18 +458,19 @@ reported beside the 56%.
 The outline was fixed at RTL freeze from the measured area of the placed design, with the flow at
 commit 51b27c6. The core is square at 2,037.6 um and the die at 2,763.36 um, which is 7,636,159 um2
 of die area, held as a goal on ``die_area_um2`` in the locked limits. The routed figures are those
-of layout C1, whose cell area (622,782 um2) the whole sign-off run of commit bb06248 read again.
+of release 1.0 (layout R1, run rc3, ``runs/release-1.0.rst``), whose cell area is 622,782 um2, the
+same as layout C1's.
 
 ================================  ============  ==============  ================================
 figure                            plan          measured        run
 ================================  ============  ==============  ================================
-flops after scan insertion        6,000         5,667           place-03 (``runs/place-03.rst``)
+flops after scan insertion        6,000         5,668           rc3
 standard-cell area, placed        0.689 mm2     0.590 mm2       place-04 (``runs/place-04.rst``)
-utilization, placed               56%           56.08%          place-04
+utilization, placed               56%           56.13%          rc3 (``runs/release-1.0.rst``)
 core side                         2,082 um      2,037.6 um      place-03
 die side                          2.81 mm       2.763 mm        place-03
-utilization, routed               about 59%     56.87%          C1 (``runs/hold-01.rst``)
-hold-buffer share                 under 8%      2.41%           C1
+utilization, routed               about 59%     56.87%          rc3
+hold-buffer share                 under 8%      2.41%           rc3
 ================================  ============  ==============  ================================
 
 Macro placement
@@ -553,14 +554,15 @@ the core root, one for each scan group, and the divider on one of them, so the s
 and 5% of the unshared part of the tree come on top: of the 1.38 ns, about 0.8 ns remains at zero
 skew and none is left at the core domain's 0.6 ns. The flow therefore places the divider and the
 port registers at their pads and the timer checks the paths as built. At the fast corner about
-1.0 ns remains. On layout C1 the output setup slack in func is +1.04 ns at slow and +1.18 ns at
+1.0 ns remains. In release 1.0 the output setup slack in func is +1.04 ns at slow and +1.18 ns at
 fast, and in shift and capture it is +0.94 ns at slow on ``spi_miso``, the worst output, against
-the 1.4 ns estimated above for ``out_d`` (run c1-timing2, ``runs/output-01.rst``).
+the 1.4 ns estimated above for ``out_d`` (run rc3, ``runs/release-1.0.rst``, as on layout C1 in
+``runs/output-01.rst``).
 
 The edge at which ``out_clk`` rises launches no output, as the framer asserts, so hold is checked
 against the rising edge a core period before the launch, which leaves about 9 ns at both corners
-(+8.97 ns at slow and +9.33 ns at fast on layout C1, from the flow's final timing in
-``runs/output-01.rst``), and the output paths need no hold delay. The exception holds in func
+(+8.97 ns at slow and +9.33 ns at fast in release 1.0, from the flow's final timing of run rc3),
+and the output paths need no hold delay. The exception holds in func
 only. In test mode the divider and its copy are scan flops loaded apart, neither test mode defines
 ``clk_out``, and an assertion in ``u_clk_rst`` holds the copy equal to the divider whenever
 ``test_mode`` is low. Link inputs with no minimum delay get up to 0.35 ns of hold delay, since a
