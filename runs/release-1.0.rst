@@ -5,15 +5,15 @@ Release 1.0 is commit 8bee953. Its run, ``rc3``, started from a clean clone with
 ``HOME`` and an empty ``build/``, and ran in turn:
 
 1. ``.ci/run``, which is ``make ci``,
-2. ``make signoff SIGNOFF_BARS=--release``: the flow from synthesis through the ECO stage, fill and
-   GDS, the whole ``signoff run signoff/espanola_dcc.toml --release``, the shift workload's
+2. ``make signoff SIGNOFF_BARS=--release``: the flow from the clock tree through the ECO stage, fill
+   and GDS, on the placement that ``make ci`` had built, the whole ``signoff run signoff/espanola_dcc.toml --release``, the shift workload's
    ``--only grid,power,ir`` run at its own power, and the project's own checks,
 3. ``make views``, the hand-off views with their checks.
 
 Every step ended with exit status 0. The whole sign-off printed
 ``SIGNOFF PASS espanola_dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with
-``--release``, so nothing was open, and ``signoff/pending`` is empty. The steps took 44 minutes
-on 15 cores with the flow pinned at 8 threads. Two earlier candidates ran the same steps, rc1 with
+``--release``, so nothing was open, and ``signoff/pending`` is empty. The steps took 38 minutes
+(16:00 to 16:39) on 15 cores with the flow pinned at 8 threads. Two earlier candidates ran the same steps, rc1 with
 ``SIGNOFF_RECORD=--record`` in place of the release bars, which wrote ``runs/signoff.csv``.
 
 ====  =======  ========================================  ======================================
@@ -165,22 +165,50 @@ Each own check's failing case failed as designed in the same run.
 What was not run or not counted
 -------------------------------
 
-- The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells.
-- 876 ``Pad.fR`` markers inside the kit's pad and bond-pad cells, where a bond pad meets its I/O
-  cell, which the drc check does not count. LVS and DRC take the kit's pads, corners, fillers,
-  bond pads and SRAMs as black boxes.
-- Antennas on the inputs of the output pads and bond pads, whose LEF has no gate area. The stricter
-  copy of the kit's antenna deck was not run.
-- Power is computed at the typical corner from a simulation without cell delays, so glitch power is
-  left out, and is an estimate. The static drop covers VDD and VSS, with the pads' own current left
-  out; IOVDD and IOVSS feed no logic cell and were not analysed.
-- The fast corner uses the kit's SRAM views characterized at -55 C, so fast figures of paths at the
-  macros are estimates.
-- Equivalence is proved with ``scan_en`` at 0. The scan paths are checked by the scan shift
-  simulation.
-- The mutants' three survivors are listed in ``tb/README.rst`` as equivalent or not distinguishable.
+The report's notes, all of which rc3 passed with:
+
+- drc: the kit's extra rules are left out of a release of over 10,000 cells. 876 ``Pad.fR``
+  markers inside the kit's cells, where a bond pad meets its I/O cell, are not counted. DRC and LVS
+  take the kit's pads, corners, pad fillers, bond pads and SRAMs as black boxes.
+- antenna: the inputs of the output pads and the bond pads are not checked, since their LEF has no
+  gate area.
+- routing: the router's checker skips some ``LEF58_ENCLOSURE`` rules, and nets with a non-default
+  rule are held to the LEF's spacing.
+- corners: the extraction rules are nominal only, so the slow and fast wires are the nominal
+  capacitance times 1.12 and 0.88. The fast corner uses the kit's SRAM views characterized at
+  -55 C, so fast figures of paths at the macros are estimates.
+- electrical: the 20 output pad pins that face the board are held to their tables' load range,
+  and their slew is not judged.
+- power: typical corner, activity from a simulation without cell delays, so glitch power is left
+  out. The power and the drops that follow from it are estimates.
+- ir: static, with ideal supplies at the five pads of each rail. The pads' own current is left
+  out, and IOVDD and IOVSS, which feed no logic cell, are not analysed.
+- equiv and rtl: compared with ``scan_en`` at 0; the scan paths are checked by the scan shift
+  simulation. In the rtl check 21 of 19,580 compare points (bits of ``u_zs.frac_product``) rest on
+  20,000 random cycles and not on a proof.
+- crossings: structure only. Gray coding, pulse widths and data stability are left to the bench,
+  crossings inside the two-port SRAM are not seen, shift mode is not searched, and the three
+  listed crossings (``cfg_link_timeout`` and ``rst_n``) stand on their written reasons.
+- exceptions: the hold multicycle at ``constraints/func.sdc`` line 52 is not proved by the command;
+  the assertion ``phase_follows_divider`` in ``clk_rst`` and the bench's output timing checks
+  stand for it.
+- constrained: ``rst_n`` is timed by ``set_max_delay`` alone.
+- coverage: 10 points in constant functions are not counted. mutants: three drawn mutants were set
+  aside by rule, without proof, and redrawn, and the three survivors are listed in
+  ``tb/README.rst`` as equivalent or not distinguishable.
+
+Besides the report:
+
+- The kit's antenna deck, in a stricter copy that gives a diode no credit where only a higher metal
+  joins it to the gate, was run once on rc3's GDS outside the flow, with KLayout (11 minutes). None of its
+  31 rules reported a marker. It is not part of ``make signoff``.
+- Overflow: the first global route of R1 ended with no overflow in its final congestion report.
+  The incremental route after the antenna repair reported 96 overflowing tracks that it rerouted
+  without printing a final count, and detailed routing then ended with no marker.
 - The sign-off report carries a figure ``clock_skew_ns`` of 0.646 ns, which no check judges and
   whose span its help does not give. The specification's core-domain skew is measured by
   ``scripts/clock_skew.py`` over the 4,281 ``clk_core`` sinks at 0.221 ns at slow, with the three
   lockup latches on ``clk_core`` left out, and at 0.577 ns with them (read on rc3's
   ``final_arrivals.tsv``). Over every clock of the func mode the spread is 0.926 ns at slow.
+- rc1's build and log were lost with the machine that ran it, and its lines above were copied
+  from that log before. rc2's disarm counts come from reruns of its mutant bench.

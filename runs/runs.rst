@@ -38,7 +38,9 @@ extracted wires and are not the design's timing (backend_hold_sram.rst).
 From B10 on they come from the open timer on the final DEF, with the
 extraction scaled as sign-off scales it. R1 is the layout of C1's flow with the
 kit's bond pads, the router's and the kit's fill, and the ECO stage, as
-release 1.0 builds it.
+release 1.0 builds it. Its overflow (*) is the final congestion
+report of the first global route; the incremental route after the antenna
+repair prints no final count (``runs/release-1.0.rst``).
 
 ===  ==============  =========  =========  ================  ========  =========  =========  ======================
 run  stage reached   setup      TNS        hold slow / fast  overflow  markers    area       record
@@ -56,7 +58,7 @@ B10  GDS and views   +0.72      0          +0.34 / +0.11     0         0        
 B11  GDS and views   +0.72      0          +0.34 / +0.11     0         0          613,113    backend_hold_sram.rst
 B12  GDS and views   +0.99      0          +0.34 / +0.08     0         0          620,020    backend_gds.rst
 C1   finish          +0.17      0          +0.40 / +0.14     0         0          622,782    output-01.rst
-R1   GDS and views   +0.17      0          +0.40 / +0.14     0         0          622,782    release-1.0.rst
+R1   GDS and views   +0.16      0          +0.38 / +0.13     0 *       0          622,782    release-1.0.rst
 ===  ==============  =========  =========  ================  ========  =========  =========  ======================
 
 Sign-off
@@ -76,8 +78,8 @@ eco-01       B12 and flow/eco    -0.59      -0.048    0         not run    eco-0
 c1-timing2   C1 (5bdbbea)        +0.166     +0.137    0         not run    output-01.rst, hold-01.rst
 fill-1       B12, bond pads      not run    not run   n/a       23         fill-01.rst
 fill-2       B12, bond pads      not run    not run   n/a       0          fill-01.rst
-rc1          R1 (bb06248)        +0.166     +0.137    0         0          release-1.0.rst
-rc2          R1 (6f27a96)        +0.166     +0.137    0         0          release-1.0.rst
+rc1          R1 (bb06248)        +0.166     +0.137    0 *       0          release-1.0.rst
+rc2          R1 (6f27a96)        +0.166     +0.137    0 *       0          release-1.0.rst
 bench-m10    RTL and bench only  not run    not run   n/a       not run    release-1.0.rst
-rc3          R1 (8bee953)        +0.166     +0.137    0         0          release-1.0.rst
+rc3          R1 (8bee953)        +0.166     +0.137    0 *       0          release-1.0.rst
 ===========  ==================  =========  ========  ========  =========  ======================

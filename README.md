@@ -10,8 +10,8 @@ core clock, nine SRAMs and a 77-pad ring.
 
 ![layout](doc/layout.png)
 
-The final GDS of release 1.0 with its pad ring, 77 bond pads, seal ring and fill, drawn by
-`scripts/gds_picture.py` in run rc3.
+The final GDS of release 1.0 with its pad ring, 77 bond pads and seal ring, drawn with the fill
+hidden by `scripts/gds_picture.py` in run rc3.
 
 ## Release 1.0
 
@@ -29,19 +29,25 @@ Power is computed at the typical corner only and is an estimate.
 |---|---|---|---|
 | standard cells | about 31,000 (estimate) | 24,601 logic cells, 26,237 with buffers and ties, at `DESC_ENTRIES` = 48 | rc3 size |
 | event, first staging read to last buffer write | at most 330 core cycles | 316 | rc3 bench, test=workload |
-| no event dropped at 200 kHz, every channel kept | none dropped | none dropped at 48 and at 16 descriptors | rc3 bench and check-desc16 |
+| 200 kHz sustained run, every channel above threshold | no event dropped; events past the occupancy threshold sent as headers and maps | none dropped: 30 of 60 events truncated at 48 descriptors, 29 of 60 at 16 | rc3 bench and check-desc16 |
+| header change after the occupancy threshold is passed | within 4 core cycles | held by the assertion `truncation_in_time` in `evbuf` and test=truncation | rc3 bench |
 | setup and hold, func, slow and fast, 5% OCV | no negative slack | setup +0.166 ns, hold +0.137 ns | rc3 slack |
 | setup and hold, shift and capture | no negative slack | setup +0.187 ns, hold +0.137 ns | rc3 slack |
+| link inputs, func | 5.6 ns against the forwarded clock | met; the worst func setup path (+0.166 ns) starts at `lnk_d[4]` | rc3 slack, sdc |
 | output port against out_clk, func | 8.0 ns setup, 0 ns hold | setup +1.040 ns, out_d hold +8.97 ns (slow) | rc3 slack, flow final timing |
+| SPI, func | 50 ns | met (spi_miso output hold +4.10 ns slow, +1.64 ns fast) | rc3 slack, sdc |
 | tester budgets at the clk_core pin, shift and capture | 2 ns | met (output setup +0.939 ns) | rc3 slack, sdc |
-| static IR drop, sustained 200 kHz run | at most 1.6% at its own power | 0.29% (3.48 mV) at 54.5 mW (estimate) | rc3 ir, power |
-| static IR drop, shift workload | at most 1.6% at its own power | 0.157% at 20.0 mW (estimate) | rc3 shift_power |
-| DRC and LVS of the GDS with seal ring, fill and bond pads | clean, no waiver | DRC 0 markers, LVS clean | rc3 drc, lvs |
+| static IR drop, sustained 200 kHz run | at most 1.6% at its own power | 0.29% (3.48 mV) at 54.5 mW, both estimates | rc3 ir, power |
+| static IR drop, shift workload | at most 1.6% at its own power | 0.157% at 20.0 mW, both estimates | rc3 shift_power |
+| DRC and LVS of the GDS with seal ring, fill and bond pads | clean, no waiver | DRC 0 markers on the main and density rules, LVS clean, the kit's cells as black boxes | rc3 drc, lvs |
+| memories | nine SRAMs | 4 two-port 512x32, one 512x32, 4 1024x64 | rc3 macros |
+| floorplan | pin sides, 5 + 5 core and 3 IO supply pairs, signals on Metal1 to Metal5 | as specified (no signal wire on TopMetal1 or TopMetal2) | rc3 routing, pinout view |
 | die area | at most 7,636,159 um2 | 7,636,158 um2 (2,763.36 um square) | rc3 goals |
 | core-domain skew, func | at most 0.6 ns | 0.221 ns (slow) | rc3 own checks |
 | hold buffers | under 8% of cell area | 2.41% | rc3 own checks |
 | utilization, placed after scan | 56% | 56.13% (56.87% routed) | rc3 make ci, own checks |
-| scan chains | 16, balanced within 5% | 16 chains of 354 to 355 flops (0.3%), 4 groups of 1,417 | rc3 check-chains |
+| scan chains | every flop, 16 chains within 5%, link pins in, output pins out | 5,668 of 5,668 flops in 16 chains of 354 to 355 (0.3%), 4 groups of 1,417 | rc3 check-chains |
+| shift stagger and capture | groups a quarter of the 25 MHz period apart, capture at 100 MHz | 0, 10, 20 and 30 ns; capture timed at 10 ns and met | rc3 scan description, slack |
 | scan shift simulation | every chain, no reset moving | 16 chains pass from the scan description | rc3 check-scan |
 | no control output unknown after reset | none | none | rc3 check-xprop |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | rc3 coverage |
