@@ -200,8 +200,8 @@ The report's notes, all of which rc3 passed with:
 Besides the report:
 
 - The kit's antenna deck, in a stricter copy that gives a diode no credit where only a higher metal
-  joins it to the gate, was run once on rc3's GDS outside the flow, with KLayout (11 minutes). None of its
-  31 rules reported a marker. It is not part of ``make signoff``.
+  joins it to the gate, was run once on rc3's GDS outside the flow, with KLayout (11 minutes).
+  None of its 31 rules reported a marker. It is not part of ``make signoff``.
 - Overflow: the first global route of R1 ended with no overflow in its final congestion report.
   The incremental route after the antenna repair reported 96 overflowing tracks that it rerouted
   without printing a final count, and detailed routing then ended with no marker.
