@@ -5,9 +5,11 @@ Espanola-DCC sits on the calorimeter front-end board, one per four readout chips
 readout chips' links and the board's optical serializer. It is a bare die of 2,763.36 um a side
 with 77 pads and their bond pads. These notes give what the board and the tester must provide.
 The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
-order, timing budgets and floorplan in the Espanola-DCC specification. Figures name the run that
-measured them. The layout is that of release 1.0, built and signed off in run ``rc3``
-(``runs/release-1.0.rst``).
+order, timing budgets and floorplan in the Espanola-DCC specification. These notes cover release
+1.1, which adds a statistics clear to release 1.0 as a functional ECO on 1.0's layout (see Release
+1.1). Figures name the run that measured them. Those given here are of release 1.0, built and
+signed off in run ``rc3`` (``runs/release-1.0.rst``), and the figures of release 1.1 are in its
+own record (``runs/release-1.1.rst``).
 
 Supplies and bonding
 --------------------
@@ -27,7 +29,8 @@ only sources, so a missing bond breaks it. Signal levels at the pads are those o
 Each of the 77 pads carries the kit's 70 um bond pad (``bondpad_70x70``) outside its outer edge,
 so the bond pads fill a 70 um band between the pad cells and the seal ring. The pinout view
 (``pinout.tsv``) gives the side, order, cell, signal and bond-pad centre of every pad, in um from
-the die's lower-left corner. Bond pads have the pitch of their pads. In release 1.0:
+the die's lower-left corner. Bond pads have the pitch of their pads. Release 1.1 keeps the pad
+ring of release 1.0:
 
 =====  ====  =======================  ======================  =========
 side   pads  bond-pad centres on      first to last centre    pitch
@@ -119,10 +122,12 @@ Register programming order
 =====  ========================================================  ==========================================
 step   action                                                    note
 =====  ========================================================  ==========================================
-1      read ``ID``                                               confirms the SPI connection
+1      read ``ID``                                               confirms the SPI connection and gives the
+                                                                 release (see Release 1.1)
 2      write ``LINK_TIMEOUT``                                    see the trigger rate below
 3      write ``TRUNC_ON``, ``TRUNC_OFF`` and ``DESC_MIN``        see the thresholds below
-4      write ``CTRL`` with ``LINK_EN`` and ``CM_GROUP4``         ``LINK_RST`` and ``CORE_RST`` stay 0
+4      write ``CTRL`` with ``LINK_EN`` and ``CM_GROUP4``         ``LINK_RST``, ``CORE_RST`` and ``CNT_CLR``
+                                                                 stay 0
 5      load the coefficients                                     as above
 6      wait for ``STATUS.ALIGNED`` of every enabled link         the readout chips send idle words
        and for ``STATUS.ARMED``
@@ -131,8 +136,24 @@ step   action                                                    note
 =====  ========================================================  ==========================================
 
 ``CM_GROUP4`` and the thresholds are read at each event start and may be changed while running.
-``LINK_EN`` and ``LINK_TIMEOUT`` take effect within 8 link cycles. Counters are cleared only by
-``rst_n``.
+``LINK_EN`` and ``LINK_TIMEOUT`` take effect within 8 link cycles.
+
+Run control
+~~~~~~~~~~~
+
+``rst_n`` clears every counter, and in release 1.0 it is the only way to do so. From release 1.1 a
+run can start without a reset, by a write of ``CTRL`` with ``CNT_CLR`` set. It clears ``EVENTS``,
+``DROPPED``, ``TRUNCATED``, ``TRIG_REFUSED``, ``CYCLES_MAX`` and ``LINK_ERRORS`` and nothing else.
+The link side stays armed, the coefficients and thresholds are kept and event numbers run on, so
+the readout chips' event counters must not be reset with it. The write also loads ``LINK_EN`` and
+``CM_GROUP4`` like any ``CTRL`` write, so it must carry their current values, with ``LINK_RST`` and
+``CORE_RST`` at 0 unless a reset is meant.
+
+A count that comes within a few core cycles of the write may be lost or kept (see the interface,
+Statistics clear). For exact counts the clear is written between runs, with triggers stopped and
+the last event sent. ``CNT_CLR`` may share a write with ``LINK_RST`` or ``CORE_RST``. The counters
+are then cleared as the reset starts, and the event that a ``LINK_RST`` aborts is counted after
+the clear.
 
 Output timing
 -------------
@@ -309,4 +330,23 @@ scan description       chain order, groups, stagger, phase codes and polarity   
 =====================  ==========================================================  ==================
 
 ``make views`` builds them from the finished, routed database into one folder, whose README names
-the layout and commit they came from. They are valid only with the GDS of the same run.
+the layout and commit they came from, and ``make eco-views`` builds those of release 1.1 from the
+ECO's layout. They are valid only with the GDS of the same run.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a statistics clear. It is carried as a functional ECO on 1.0's
+routed layout, so the die, the pads and their order, the bond pads and the clock tree are those of
+1.0. Nothing changes at the ports. At the registers, ``CTRL`` gains bit 18 (``CNT_CLR``), which
+reads 0 and clears the counters as given under Run control, and ``ID`` gives the release:
+
+=======  ==============  ==============================================
+release  ``ID``          ``CTRL`` bit 18
+=======  ==============  ==============================================
+1.0      ``0xDCC00001``  no effect, reads 0
+1.1      ``0xDCC00002``  ``CNT_CLR``
+=======  ==============  ==============================================
+
+Every other register, format and rule is as in release 1.0. Software that must run on both reads
+``ID`` and clears the counters with ``rst_n`` on a chip of release 1.0.

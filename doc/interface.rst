@@ -252,8 +252,9 @@ Registers
 =======  ================  ====  ============  =============================================================
 address  name              type  reset         bits
 =======  ================  ====  ============  =============================================================
-0x00     ``ID``            RO    0xDCC00001
-0x01     ``CTRL``          RW    0x000001FF    [7:0] LINK_EN, [8] CM_GROUP4, [16] LINK_RST, [17] CORE_RST
+0x00     ``ID``            RO    0xDCC00002    0xDCC00001 in release 1.0
+0x01     ``CTRL``          RW    0x000001FF    [7:0] LINK_EN, [8] CM_GROUP4, [16] LINK_RST, [17] CORE_RST,
+                                               [18] CNT_CLR (from release 1.1)
 0x02     ``STATUS``        RO                  [0] RESET_BUSY, [1] ARMED, [2] TRUNCATING, [3] COEF_BUSY,
                                                [15:8] ALIGNED (link i on bit 8+i)
 0x03     ``LINK_TIMEOUT``  RW    2048          [15:0] link cycles from a trigger to the start of its packet
@@ -264,7 +265,7 @@ address  name              type  reset         bits
 0x08     ``COEF_DATA``     RW                  write: stores the word at COEF_ADDR, then COEF_ADDR
                                                increments; read: the word fetched by COEF_CMD
 0x09     ``COEF_CMD``      WO                  [0] fetch the word at COEF_ADDR into COEF_DATA
-0x0A     ``EVENTS``        RO    0             events stored, whole or truncated
+0x0A     ``EVENTS``        RO    0             events stored, whole, truncated or aborted
 0x0B     ``DROPPED``       RO    0             events dropped
 0x0C     ``TRUNCATED``     RO    0             events truncated
 0x0D     ``TRIG_REFUSED``  RO    0             triggers refused for want of a slot
@@ -276,10 +277,79 @@ address  name              type  reset         bits
 =======  ================  ====  ============  =============================================================
 
 Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest value. They are
-cleared by ``rst_n`` alone. ``LINK_RST`` and ``CORE_RST`` read 0: writing 1 starts a reset of that
-part, and ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
+cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``. ``LINK_RST``, ``CORE_RST`` and
+``CNT_CLR`` read 0. Writing 1 to ``LINK_RST`` or ``CORE_RST`` starts a reset of that part, and
+``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
 ``LINK_EN`` and ``LINK_TIMEOUT`` are used in the link clock domain and take effect within 8 link
 cycles. ``CM_GROUP4`` and the truncation thresholds are read at each event start.
+
+Statistics clear
+~~~~~~~~~~~~~~~~
+
+Writing 1 to ``CTRL.CNT_CLR`` sets ``EVENTS``, ``DROPPED``, ``TRUNCATED``, ``TRIG_REFUSED``,
+``CYCLES_MAX`` and every field of every ``LINK_ERRORS`` register to 0, so that a run can start
+without a reset. Nothing else is reset, and the link side stays armed. The write also loads
+``LINK_EN`` and ``CM_GROUP4`` from its bits [8:0] and starts the resets of bits 16 and 17 as any
+``CTRL`` write does, so software writes the current ``LINK_EN`` and ``CM_GROUP4`` with it.
+
+The register file takes a write in one core cycle, the write cycle. The clear is applied at the end
+of that cycle, and the counters count again from the next one. A count that reaches a counter in the
+write cycle itself is lost, one that reaches it later is counted. A saturated counter is cleared like
+any other and counts again from 0. A count reaches its counter at these times:
+
+=================================  ===============================================================
+count                              reaches the counter
+=================================  ===============================================================
+``EVENTS``, ``TRUNCATED``          one core cycle after the packer has finished the event: its last
+                                   event-buffer write, or for an aborted event the abort
+``DROPPED``                        one core cycle after the event is refused a place in the buffer
+``CYCLES_MAX``                     when the event's last channel enters the packer, 5 or 6 core
+                                   cycles before its last event-buffer write, with the event's
+                                   whole length, also when the event began before the clear
+``LINK_ERRORS`` [23:16]            when the sequencer starts the event, 10 core cycles after its
+                                   first staging read
+``TRIG_REFUSED``,                  when the link domain's toggle leaves the two-stage synchronizer,
+``LINK_ERRORS`` [7:0] and [15:8]   two to four core cycles after it changes, and never while
+                                   ``RESET_BUSY`` is high
+=================================  ===============================================================
+
+Note that a clear that falls between an event's last channel and its last write leaves the event
+counted in ``EVENTS`` but not in ``CYCLES_MAX``. A toggle that has reached only the synchronizer's
+first stage when the clear is applied is counted after it. One that is at the synchronizer's output
+in the write cycle is lost, like any other count in that cycle.
+
+Software does not see the write cycle. It lies between the rising ``spi_sclk`` edge of bit 39 of the
+frame and five core cycles after it, so the order of the clear and a count that reaches a counter in
+that window is free: the count is lost, or it is read after the clear.
+
+The clear meets the other requests of the same write, or of a reset, as follows:
+
+=========================================  ======================================================
+request                                    outcome
+=========================================  ======================================================
+``CNT_CLR`` and ``LINK_RST`` in one write  The counters are cleared in the write cycle and the
+                                           reset starts after it. The event in progress is sent as
+                                           aborted and adds 1 to ``EVENTS`` (or to ``DROPPED`` if
+                                           the buffer has no room for it).
+``CNT_CLR`` and ``CORE_RST`` in one write  The counters are cleared in the write cycle and the
+(or with both reset bits)                  reset starts after it. The event in progress is
+                                           discarded and not counted. An event that the packer
+                                           finishes after the write cycle but before the datapath
+                                           is cleared is counted in ``EVENTS`` and then discarded
+                                           unsent, and the order is free there.
+``CNT_CLR`` while a register reset runs    The counters are cleared at once and the reset goes on
+                                           unchanged. The order of the clear and the count of the
+                                           event that a ``LINK_RST`` aborts is free.
+``CNT_CLR`` in the first write after       Cleared as at any other time. After ``rst_n`` the
+``rst_n``, ``LINK_RST`` or ``CORE_RST``    counters are already 0. After a register reset the link
+                                           toggles count from the first cycle in which
+                                           ``RESET_BUSY`` is low.
+=========================================  ======================================================
+
+In every register reset, the events that the reset drops from the staging slots and the sequencer,
+and the link errors of their slots, are not counted. Only an event that the packer aborts, or that the
+event buffer refuses, is counted. ``CNT_CLR`` acts in test mode too, where it is a synchronous clear
+of the counters and not a reset.
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~
@@ -304,8 +374,9 @@ reset            minimum length  what it resets
                                  event sequencer. The event in progress is closed as aborted. The
                                  event buffer and the output keep sending the stored events.
 ``CORE_RST``     (internal)      as ``LINK_RST``, and also common mode, zero suppression, packer,
-                                 event buffer and framer. Stored events are discarded, and an
-                                 output event in progress ends at once (``out_frame`` falls).
+                                 event buffer and framer. The event in progress and the stored
+                                 events are discarded, and an output event in progress ends at
+                                 once (``out_frame`` falls).
 ``spi_cs_n`` hi  none            the SPI frame logic only
 ===============  ==============  ==================================================================
 

@@ -14,6 +14,10 @@ and fill. The top module holds the pads and ``dcc_core u_core``. Everything seen
 registers (formats, rules, registers, reset behaviour) is specified in ``interface.rst`` and is not
 repeated here.
 
+This is the specification of release 1.1. It adds a statistics clear (``CTRL.CNT_CLR``) and a new
+``ID`` value to release 1.0 and changes nothing else, and it is built as a functional ECO on 1.0's
+layout (Release 1.1 ECO).
+
 Data flow
 ---------
 
@@ -48,11 +52,12 @@ event sequencer            ``event_seq``      ``u_seq``             core        
 common mode                ``cm_avg``         ``u_cm``              core         group means over 2 or 4 links                            800
 zero suppression           ``zs_pipe``        ``u_zs``              core         coefficient read, products, compare, field select        3,500
 packer                     ``packer``         ``u_pack``            core         bit packing into 64-bit words, channel map, CRC-32       5,000
+                                                                                 longest event, zeroed by ``CNT_CLR`` from release 1.1
 event-buffer manager       ``evbuf``          ``u_evbuf``           core         bank interleave, occupancy, admission, truncation,       6,500
                                                                                  descriptors
 output framer              ``framer``         ``u_framer``          core         64 to 16-bit framing, idle words, out_clk phase          2,000
-SPI slave, registers       ``spi_slave``,     ``u_spi``,            SPI, core    mode 0 frames, register file, coefficient access         3,500
-                           ``regfile``        ``u_regs``
+SPI slave, registers       ``spi_slave``,     ``u_spi``,            SPI, core    mode 0 frames, register file, coefficient access,        3,500
+                           ``regfile``        ``u_regs``                         statistics clear (from release 1.1)
 reset sequencer            ``reset_seq``      ``u_rstseq``          core, link   register-bit reset sequence and arming                   (1)
 clocks, resets, test       ``clk_rst``,       ``u_clk_rst``,        all          test clock muxes, scan-group gates, reset                300
                            ``test_ctrl``      ``u_test``                         synchronizers, out_clk divider
@@ -353,6 +358,10 @@ released core. The same arming follows ``rst_n``, so the sequencer has recorded 
 link side accepts. In test mode every reset, the two register bits and the frame reset included,
 comes from ``rst_n`` alone.
 
+``CTRL.CNT_CLR`` (from release 1.1) is not a reset and starts no sequence. The register file
+decodes it as ``stats_clear`` in the cycle of the write, and the counters and the packer's
+``cycles_max`` take it ahead of their counts at the end of that cycle. It acts in every mode.
+
 Each step that crosses between clocks takes at most three cycles of the receiving clock (two
 synchronizer stages and the register behind them).
 
@@ -629,8 +638,9 @@ CI (``make ci``) runs the model's unit tests,
 ``signoff run --only lock,design,bench,coverage,mutants``, the sustained workload at 16
 descriptors, the flow through detailed placement, the equivalence of the global-placement netlist
 with the RTL, ``signoff run --early`` on the placed DEF, the floorplan check, and the chain, scan
-shift and four-state checks of the placed design with their failing cases. ``make views`` builds
-the hand-off views and runs their checks.
+shift and four-state checks of the placed design with their failing cases. From release 1.1 it
+also runs the ECO configuration's lock, design and bench checks on the patched copy (``make
+eco-bench``). ``make views`` builds the hand-off views and runs their checks.
 
 ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the whole sign-off, then
 the grid, power and ir checks at the shift workload's power, then the project's own checks on the
@@ -638,3 +648,62 @@ routed design (chains, scan shift and four-state simulation, skew, hold share an
 utilization). With ``SIGNOFF_BARS=--release`` the whole sign-off applies the release bars, under
 which nothing may be open. The design is signed off when one such run gives SIGNOFF PASS and every
 own check passes.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the statistics clear that the interface gives under Statistics clear, and a new
+``ID`` value. Release 1.0 is frozen: its RTL, testbench and flow scripts stay as they are, so that
+make still rebuilds its database, and release 1.1 is carried as a functional ECO on that
+database.
+
+The change is combinational. The register file decodes ``stats_clear`` from a ``CTRL`` write with
+bit 18 set, without a register, and the counters and the packer's ``cycles_max`` take it as a
+synchronous clear ahead of their counts. No flop is added and no port changes. The event path
+gains no register, so the event cycle table and its margin stand. The logic that changes lies in
+the fan-in cones of the cleared registers and of the register read data, which carries the new
+``ID``.
+
+The ECO keeps 1.0's layout. The outline, the pad ring, the pins and the clock tree are unchanged.
+Every cell of 1.0 that the patch keeps is held in place, and only the gates that the patch leaves
+without loads are removed. The new cells go into free sites, and only the nets whose pins change
+are routed again. The steps are:
+
+================  ====================================================================================
+step              work
+================  ====================================================================================
+patched copy      ``eco/rtl.patch`` and the testbench change ``eco/bench.patch`` are applied to a copy
+                  of the project in ``build/eco/project``, which keeps its own build folder
+synthesis         the patched RTL is synthesized in the copy as the flow synthesizes 1.0
+cone patch        ``eco/cone_patch.py`` simulates 1.0's final netlist and the new netlist on the same
+                  random values of their sources, copies the cone of every endpoint that differs from
+                  the new netlist down to nets that 1.0 already computes, moves the endpoint to the
+                  copy and lists the 1.0 gates then left without loads
+functional ECO    ``eco/functional_eco.tcl`` on 1.0's finished database: fill removed, copies created
+                  and connected, dead gates removed, new cells placed at the middle of their nets and
+                  legalized with every 1.0 cell locked, new nets repaired on placement estimates,
+                  touched nets routed again, antennas repaired
+timing repair     ``eco/eco_repair.tcl`` extracts the patched route and repairs setup and hold on the
+                  patch's own cells alone, with 1.0's cells and untouched nets held, then routes the
+                  changed nets again
+finishing         fill, seal ring, bond pads and GDS, as for release 1.0
+================  ====================================================================================
+
+The ECO has its own sign-off configuration, ``signoff/espanola_dcc_eco.toml``, with the same
+locked limits and a ``[frozen]`` table. The frozen check compares the ECO's layout with 1.0's final
+DEF and holds the ports, pins, pin order, outline, placement and clock tree. The 1.0 cells that the
+patch removes are listed in ``signoff/espanola_dcc_eco.removed.toml``, which ``make eco-except``
+writes from the cone patch and which must be written again whenever the patch changes. The cone
+patch matches nets by simulation, and the equivalence check of sign-off then proves the patched
+netlist against the patched RTL.
+
+``make signoff-eco`` rebuilds release 1.0 to its finished database, makes the patched copy,
+applies the ECO and finishes the layout. It then runs the ECO configuration's whole sign-off in the
+copy, the grid, power and ir checks at the shift workload's power, and the same own checks as
+release 1.0 on the ECO's layout and the patched RTL. It also writes the checksums of the rebuilt
+1.0 DEF and GDS (``build/eco/start_sha256.txt``), so that the start can be compared with the
+release's. ``make eco-views`` builds the hand-off views of release 1.1.
+
+The figures of the ECO (cells added and removed, nets routed again, timing, power and the
+sign-off result) are those of its run record, ``runs/release-1.1.rst``. Every figure measured on a
+layout elsewhere in this document is of release 1.0 or of a layout before it.

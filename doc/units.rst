@@ -106,7 +106,12 @@ of 12 bits, ``wr_data``) always win their bank. At the end of the event ``done``
 ``done_number``, in the cycle of the event's last write. An aborted event is done with length 0, and
 ``evbuf`` returns its allocated words. A dropped event writes nothing and is not done.
 ``cycles_max`` holds the longest event seen, counted from ``ev_time`` to the cycle of its last
-write, both included.
+write, both included. It is updated when the event's last channel is taken, with the cycles still
+to come to that write added, and it is kept over ``clear``.
+
+From release 1.1 the packer has a ``stats_clear`` input from ``regfile``. It zeroes ``cycles_max``
+ahead of the update, so an event whose last channel is taken in the clear cycle is not recorded.
+An event that is still being packed when the clear comes is recorded with its whole length.
 
 ``evbuf`` keeps the occupancy, the truncation state, the admission rule and the descriptor FIFO of
 ``DESC_ENTRIES`` entries, and pulses ``ev_stored``, ``ev_dropped`` and ``ev_truncated`` for the
@@ -131,6 +136,14 @@ through a synchronizer.
 ``ack_toggle``. It holds the configuration registers and the counters, synchronizes the link-domain
 toggles and levels, and pulses ``req_link_reset`` or ``req_core_reset`` on a write of the CTRL
 bits.
+
+From release 1.1 ``regfile`` also drives ``stats_clear``, which is high in the cycle of a CTRL
+write with bit 18 (CNT_CLR) set. It is decoded from the write without a register and goes to the
+packer as well. Every counter takes it after ``rst_n`` and ahead of its count, so the counter is
+zero after the write cycle and a count in that cycle is lost. The registers that hold the last
+value seen of each link-domain toggle keep following their synchronizers through the clear, so a
+toggle that reaches the synchronizer output in the write cycle is not counted later. The reset
+requests are ignored in test mode by ``reset_seq``, but ``stats_clear`` acts in every mode.
 
 ``reset_seq`` runs the register-bit reset sequence, in the order that the slot-protocol model
 checks (``model/murphi/README.rst``). On a request it clears ``core_ready`` and waits until the link
