@@ -166,3 +166,73 @@ the edge at which ``out_clk`` falls, added the last six.
      - low
      - The ECO stage repairs only what the routed database still misses in any mode.
      - flow (ECO stage record)
+
+Release 1.1: statistics clear
+-----------------------------
+
+The change of release 1.1 (``CTRL.CNT_CLR`` and ``ID`` 0xDCC00002) was reviewed from the
+requirements, the specification and the RTL patch alone, by working each case in which the clear
+meets another request on a counter through the patched RTL, cycle by cycle. The review found no fault
+in the four event counters, in saturation, in the reads of ``CTRL`` and ``ID``, in a clear with
+``LINK_RST`` or after ``rst_n``, in test mode, scan or the new crossings. The faults it showed are
+below. Every fix is in the interface specification, since the RTL does what the fixed text says and
+needs no flop for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - A clear landed between an event's last channel and its last event-buffer write left
+       ``CYCLES_MAX`` at 0 with the event counted in ``EVENTS``, where the text timed
+       ``CYCLES_MAX`` at the last write.
+     - high
+     - The text gives the time at which the packer takes the length (the last channel, 5 or 6
+       cycles before the last write) and the outcome of a clear in between. Committing the length
+       with ``EVENTS`` would have needed 10 more flops.
+     - test=clear (``CYCLES_MAX`` sweep)
+   * - A refused trigger whose toggle was in the synchronizer's second stage in the write cycle was
+       lost, where the text said every toggle inside the synchronizer is counted after the clear.
+     - high
+     - The text separates the first stage (counted after the clear) from the output (lost with the
+       write cycle) and gives two to four core cycles through the synchronizer.
+     - test=clear (``TRIG_REFUSED`` and ``LINK_ERRORS`` sweeps)
+   * - A clear written with ``CORE_RST`` added nothing to ``EVENTS``, where the text said the event
+       that the reset aborts adds 1, because the packer is cleared before the abort reaches it.
+     - high
+     - The text gives ``LINK_RST`` and ``CORE_RST`` apart: the core reset discards the event in
+       progress uncounted, and an event finished before the datapath clear is counted and never
+       sent, in a free order. The resets table says the same.
+     - test=clear_resets
+   * - Accepted events that a register reset drops from the slots were said to be counted, and no
+       register counts them.
+     - medium
+     - The text says that only an event that the packer aborts or the buffer refuses is counted.
+     - test=clear_resets
+   * - The table timed the late-slot count at the closing of the slot and gave no time for an
+       aborted event's count.
+     - medium
+     - The text times it at the event's start, 10 core cycles after its first staging read, and the
+       aborted event's count at the abort, with a free order against a clear during the reset.
+     - test=clear (late-slot sweep), test=clear_resets
+   * - The bound of four core cycles on the write cycle after bit 39 did not hold with a metastable
+       first stage and the SPI clock's insertion.
+     - medium
+     - The bound is five core cycles.
+     - test=clear (every sweep reads its outcome against that window)
+   * - The 1.0 bench read ``ID`` as 0xDCC00001 and no run wrote ``CNT_CLR``.
+     - medium
+     - The bench patch of the ECO checks 0xDCC00002 and adds the clear runs.
+     - test=clear, test=clear_resets, every run (``ID``)
+   * - The integration notes still said counters are cleared only by ``rst_n``, the unit notes did
+       not name ``stats_clear``, ``EVENTS`` left out aborted events, and the comment on the SPI
+       crossing in ``constraints/func.sdc`` calls the held words stable long before the toggle,
+       where they change on the same edge and the toggle's two synchronizer stages give the margin.
+     - low
+     - The documents are fixed. The constraint comment is kept, because the constraints are frozen
+       with release 1.0; the crossing itself is correct and sign-off's crossings check passes on
+       1.1.
+     - none (document)
