@@ -45,7 +45,9 @@ eco-a3. With the repair aimed at 0 ns, the repair read +0.025 ns and sign-off -0
 ``dropped_count[31]``, after the resized cells' nets were routed again. The repair now aims at a
 margin of 0.3 ns. 1.0's own paths under that margin are held and stay as they are.
 
-eco-a4. Sign-off's equivalence checks failed on one register::
+eco-a4. With the repair margin, timing (setup +0.151 ns), frozen, DRC, LVS and the other layout
+checks passed, and power and IR waited for the bench patch, but sign-off's equivalence checks
+failed on one register::
 
     fail registers: 1 of 5676 registers' next states differ from the synthesised netlist: u_core.u_regs.refused_count[26]
     fail registers: 1 of 5676 registers' next states differ from the RTL: u_core.u_regs.refused_count[26]

@@ -83,3 +83,27 @@ rc2          R1 (6f27a96)        +0.166     +0.137    0 *       0          relea
 bench-m10    RTL and bench only  not run    not run   n/a       not run    release-1.0.rst
 rc3          R1 (8bee953)        +0.166     +0.137    0 *       0          release-1.0.rst
 ===========  ==================  =========  ========  ========  =========  ======================
+
+Release 1.1 ECO
+---------------
+
+Runs of the ECO on the rebuilt 1.0 database (``runs/eco-1.1.rst``) and of
+``signoff/espanola_dcc_eco.toml``. Setup and hold are sign-off's worst slacks in ns over every mode
+and corner; added, removed and rerouted are the frozen check's figures; markers the DRC deck's
+count.
+
+==========  =======  ============================  =========  ========  =====================  =======  ==================
+run         commit   stage reached                 setup      hold      added / removed / nets markers  record
+==========  =======  ============================  =========  ========  =====================  =======  ==================
+eco-a1      tree     ECO, frozen, slack            error      error     1,427 / 642 / 2,948    not run  eco-1.1.rst
+eco-a2      tree     ECO, slack                    -0.493     +0.137    not run                not run  eco-1.1.rst
+eco-a3      tree     ECO with repair, slack        -0.110     +0.137    not run                not run  eco-1.1.rst
+eco-a4      tree     ECO, whole but function       +0.151 *   +0.137    1,427 / 642 / 2,889    0        eco-1.1.rst
+eco-a5      tree     ECO, whole but function       +0.139     +0.137    1,688 / 937 / 3,396    0        eco-1.1.rst
+eco-r1      e9ca274  whole sign-off, --record      +0.139     +0.137    1,688 / 937 / 3,396    0        eco-1.1.rst
+rel11       7474ac3  whole sign-off, --release    +0.139     +0.137    1,688 / 937 / 3,396    0        release-1.1.rst
+==========  =======  ============================  =========  ========  =====================  =======  ==================
+
+eco-a1 to eco-a5 ran on the working tree before f496880, which holds the scripts of eco-a5.
+eco-a4's setup (*) is that of a layout whose equivalence checks failed.
+

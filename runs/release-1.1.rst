@@ -1,0 +1,110 @@
+release-1.1: the clean run of the release
+=========================================
+
+Release 1.1 is commit 7474ac3: release 1.0 with the statistics clear (``CTRL.CNT_CLR``) and ``ID``
+0xDCC00002, carried as a functional ECO on 1.0's final database (``runs/eco-1.1.rst``). Its run,
+``rel11``, started from a clean clone with an empty ``HOME`` and an empty ``build/``, and ran in
+turn:
+
+1. ``make ci``, which now also runs the ECO configuration's lock, design and bench checks on the
+   patched copy,
+2. ``make signoff-eco SIGNOFF_BARS=--release``: 1.0's flow to GDS, the patched copy and its
+   synthesis, the cone patch, the ECO's two layout stages, fill and GDS, the whole
+   ``signoff run signoff/espanola_dcc_eco.toml --release`` in the copy, the shift workload's
+   ``--only grid,power,ir`` run at its own power, and the project's own checks on the ECO layout,
+3. ``make eco-views``, the 1.1 hand-off views with their checks.
+
+Every step ended with exit status 0 (make ci 22:18 to 22:27, make signoff-eco to 23:15, make eco-views
+to 23:16). The whole sign-off printed ``SIGNOFF PASS espanola_dcc_eco`` with ``--release``: 29 passed;
+lock, rebuilt, levels and faults not applicable. The shift workload's grid, power and ir passed
+(20.2 mW, 0.158%), and every own check passed: skew 0.209 ns, hold buffers 2.39%, utilization
+57.01%, 16 chains of 354 to 355, scan shift and four-state checks. The ECO's final DEF and GDS have
+the same sha256 as those of run eco-r1.
+
+The figures of ``runs/signoff.csv`` for ``espanola_dcc_eco`` were written by run ``eco-r1`` (commit
+e9ca274, the same RTL, patches and scripts) with ``SIGNOFF_RECORD=--record``, and the record check of
+rel11 compared against them.
+
+Excerpt of the sign-off report
+------------------------------
+
+::
+
+    SIGNOFF PASS espanola_dcc_eco: 29 passed (release bars)
+
+The frozen check's lines::
+
+    PASS  frozen       7 of 7 items passed
+    note: placement: frozen.except allows 937 changes
+    cells_added=1688 cells_removed=937 cells_resized=0 cells_moved=0 nets_rerouted=3396
+
+1.0 rebuilt inside the run
+--------------------------
+
+The 1.0 final DEF (sha256 f6921569a8e6...) and GDS (76d8f740c687...) rebuilt in rel11 equal the
+other rebuilds of the same commits. Release 1.0's run rc3 recorded no sha256, so the comparison
+with it rests on its timing figures, which are equal.
+
+What the ECO changed
+--------------------
+
+========================================  ==============================================================
+item                                      rel11
+========================================  ==============================================================
+cones changed                             332 register inputs: the 320 counter bits of ``u_regs``, the 10
+                                          bits of ``u_pack.cycles_max`` and ``u_regs.spi_rdata[1:0]``
+                                          (the ``ID`` bits)
+cells copied from the new netlist         1,664 (``cone_patch.json``), 25 kinds
+gates of 1.0 removed                      937, listed in ``signoff/espanola_dcc_eco.removed.toml``
+cells added by the repairs                24 buffers on placement estimates; 18 copied cells resized on
+                                          the extracted wires
+1.0 cells moved or resized                0 and 0
+nets rerouted                             3,396, of which 2,264 had their pins changed
+flops added                               none; the chains, their order and the scan description are
+                                          1.0's
+========================================  ==============================================================
+
+The worst setup paths through the new logic at slow, in func: ``u_evbuf.occupancy[2]`` to
+``u_pack.cycles_max[7]`` +0.181 ns, to ``cycles_max[8]`` +0.194 ns, and ``u_regs.truncated_count[0]``
+to ``truncated_count[31]`` +0.212 ns. No path through a new cell is among the reported worst hold
+paths, and the worst hold stays +0.137 ns on a lockup latch's scan input, as in 1.0.
+
+Margins of both releases
+------------------------
+
+Worst slack in ns from sign-off's path reports (``scripts/margin_table.py``), the scan-data paths
+(ending on SCD, SCE or a lockup latch) apart from the functional ones. 1.0 is ``signoff run
+signoff/espanola_dcc.toml --only slack`` on the 1.0 layout rebuilt from the same commit, whose
+worst setup and hold (+0.16614 and +0.13701 ns) equal release 1.0's run rc3. The reports hold the
+five worst paths of each path group, so a class that none of them reaches is marked as not
+reported. In 1.0 the worst func setup, +0.166 ns, is the scan-in path from ``lnk_d[4]`` to the SCD
+pin of ``g_stage[0].u_stage_ctl.rd_data[1]``, which func timing also times; the link receivers'
+functional inputs start at +3.34 ns in both releases.
+
+See the README's margin table (func, shift and capture, slow setup and fast hold).
+
+Own checks on the ECO layout
+----------------------------
+
+All passed; figures as in the steps above.
+
+Open, weak or not run
+---------------------
+
+- The worst functional setup path at slow is the new ``CYCLES_MAX`` compare at +0.181 ns (1.0:
+  +0.798 ns on ``u_pack.word_parity`` to ``crc_state[43]``). The copy takes the new netlist's
+  structure, which the repair only resized.
+- The worst scan-in path is +0.139 ns (``lnk_d[2]`` to ``u_evbuf.desc_store[252]``) against 1.0's
+  +0.166 ns. Its net was not touched by the patch; the router rerouted about 1,100 nets beside the
+  touched ones.
+- The lock check is not applicable in the patched copy, which has no lock folder beside it. The
+  project's own lock check (``make check-function``) passed in ``make ci``.
+- The drawn mutants held none of the clear logic. The 45 single-bit mutants of it were applied by
+  hand outside the project, and ``test=clear`` killed all of them (``tb/README.rst`` as ``eco/bench.patch`` changes it).
+- ``CNT_CLR`` in test mode is not checked: only one SPI access follows each ``rst_n`` there.
+- The kit's extra DRC rules are not run, as in 1.0, and the stricter antenna deck was not run on
+  the 1.1 GDS.
+- Power and drop are typical-corner estimates without glitch power, as in 1.0.
+- Sign-off prints an unjudged ``clock_skew_ns`` of 0.642 ns; the project's core-domain skew is
+  0.209 ns.
+- ``make signoff`` signs off 1.0 alone; ``make signoff-eco`` is the run that includes the ECO.

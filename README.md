@@ -13,6 +13,62 @@ core clock, nine SRAMs and a 77-pad ring.
 The final GDS of release 1.0 with its pad ring, 77 bond pads and seal ring, drawn with the fill
 hidden by `scripts/gds_picture.py` in run rc3.
 
+## Release 1.1
+
+Release 1.1 adds `CTRL.CNT_CLR` (bit 18), which zeroes `EVENTS`, `DROPPED`, `TRUNCATED`,
+`TRIG_REFUSED`, `CYCLES_MAX` and every `LINK_ERRORS` field so that a run can start without a reset,
+and reads `ID` as 0xDCC00002. Nothing else changes at the ports or registers
+(`doc/interface.rst`, Statistics clear). The change is a functional ECO on release 1.0's final
+database, since 1.0 stays frozen: `eco/rtl.patch` and `eco/bench.patch` are applied to a copy of
+the project, the patched RTL is synthesized there, the changed registers' fan-in cones are copied
+into 1.0's routed database, the gates left dead are removed, only the new cells are placed and only
+the touched nets are routed again (`runs/eco-1.1.rst`). `make signoff-eco` rebuilds 1.0, applies
+the ECO and runs the sign-off of `signoff/espanola_dcc_eco.toml`, whose `[frozen]` table holds 1.0's
+ports, pins, pin order, outline, placement and clock tree.
+
+Release 1.1 is commit 7474ac3. Run rel11 (`runs/release-1.1.rst`) took a clean clone with an empty
+`build/` through `make ci`, `make signoff-eco SIGNOFF_BARS=--release` and `make eco-views`. It ended
+**SIGNOFF PASS** for `espanola_dcc_eco` (29 checks passed; lock, rebuilt, levels, faults and
+record not applicable, the lock because the patched copy has no lock folder beside it), and the
+shift workload's drop, every own check and the views' checks passed.
+
+### Release 1.1 targets and results
+
+Every figure comes from run rel11 on commit 7474ac3. Power is computed at the typical corner only
+and is an estimate.
+
+| target | limit | measured |
+|---|---|---|
+| SIGNOFF PASS with the release bars | every check | 29 passed, nothing open |
+| no 1.0 cell moved or resized | 0 and 0 | 0 and 0 (frozen check) |
+| ports, pins, pin order, outline, placement, clock tree kept | unchanged | unchanged; 937 removed gates listed in `signoff/espanola_dcc_eco.removed.toml` |
+| cells added | at most 1,830 (1,664 copied and a tenth) | 1,688 |
+| cells removed | at most 937 (the sweep) | 937 |
+| nets rerouted | at most 3,971 (3,177 touched and a quarter) | 3,396 |
+| equivalence with the patched RTL and the resynthesized netlist | proved | rtl and equiv pass |
+| setup, func, slow | no negative slack | +0.181 ns functional, +0.139 ns scan data |
+| hold, every mode, fast | no negative slack | +0.137 ns |
+| setup, shift and capture, slow | no negative slack | +0.187 ns and +0.200 ns |
+| core-domain skew, func | at most 0.6 ns | 0.209 ns |
+| hold buffers | under 8% of cell area | 2.39% (1,361 buffers, none added) |
+| scan chains | 16 chains within 5% | 5,668 flops in 16 chains of 354 to 355 |
+| scan shift simulation, four-state check | pass | pass |
+| static IR drop, both workloads | at most 1.6% at their power | 0.29% at 54.5 mW, 0.158% at 20.2 mW (estimates) |
+| DRC and LVS, no waiver | clean | DRC 0 markers, LVS clean |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 |
+| 1.0 rebuilt inside the run | same final DEF and GDS as 1.0 | same DEF and GDS sha256 as the rebuild of the ECO's record run; rc3 of 1.0 recorded none, and the timing figures equal rc3's |
+
+The margins of both releases, with the scan-data paths apart (`runs/release-1.1.rst`):
+
+| mode, corner, check | 1.0 functional | 1.0 scan data | 1.1 functional | 1.1 scan data |
+|---|---|---|---|---|
+| func, slow, setup | +0.798 | +0.166 | +0.181 | +0.139 |
+| func, fast, hold | +0.152 | +0.137 | +0.152 | +0.137 |
+| shift, slow, setup | +0.187 | not reported | +0.187 | not reported |
+| shift, fast, hold | +0.152 | +0.137 | +0.152 | +0.137 |
+| capture, slow, setup | +0.818 | not reported | +0.200 | not reported |
+| capture, fast, hold | not reported | +0.137 | not reported | +0.137 |
+
 ## Release 1.0
 
 Release 1.0 is commit 8bee953. Run rc3 (`runs/release-1.0.rst`) took a clean clone with an empty
@@ -33,7 +89,7 @@ Power is computed at the typical corner only and is an estimate.
 | header change after the occupancy threshold is passed | within 4 core cycles | held by the assertion `truncation_in_time` in `evbuf` and test=truncation | rc3 bench |
 | setup and hold, func, slow and fast, 5% OCV | no negative slack | setup +0.166 ns, hold +0.137 ns | rc3 slack |
 | setup and hold, shift and capture | no negative slack | setup +0.187 ns, hold +0.137 ns | rc3 slack |
-| link inputs, func | 5.6 ns against the forwarded clock | met; the worst func setup path (+0.166 ns) starts at `lnk_d[4]` | rc3 slack, sdc |
+| link inputs, func | 5.6 ns against the forwarded clock | met; the link receivers' functional inputs from +3.34 ns; the worst func setup path (+0.166 ns) is the scan-in path from `lnk_d[4]` to the SCD pin of `g_stage[0].u_stage_ctl.rd_data[1]`, which func timing also times | rc3 slack, sdc |
 | output port against out_clk, func | 8.0 ns setup, 0 ns hold | setup +1.040 ns, out_d hold +8.97 ns (slow) | rc3 slack, flow final timing |
 | SPI, func | 50 ns | met (spi_miso output hold +4.10 ns slow, +1.64 ns fast) | rc3 slack, sdc |
 | tester budgets at the clk_core pin, shift and capture | 2 ns | met (output setup +0.939 ns) | rc3 slack, sdc |
@@ -54,6 +110,23 @@ Power is computed at the typical corner only and is an estimate.
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | rc3 mutants |
 
 ## Status
+
+Release 1.1 is signed off on its own configuration: run rel11 gave SIGNOFF PASS with the release
+bars for `espanola_dcc_eco`, and every own check passed on the ECO layout. Open or weak in 1.1,
+none of them a sign-off miss (`runs/release-1.1.rst` lists each with its figure):
+
+- The worst functional setup path at slow is now the new `CYCLES_MAX` compare, +0.181 ns against
+  1.0's +0.798 ns, and the worst scan-in path (from `lnk_d[2]`) is +0.139 ns against 1.0's +0.166 ns, after the
+  router rerouted nets beside the patch.
+- `CNT_CLR` in test mode cannot be reached from the ports, since only one SPI access follows each
+  `rst_n` there, and the 45 hand-made mutants of the clear logic were run outside the project
+  (the drawn mutants held none of it).
+- `make signoff` still signs off 1.0 alone, and `make signoff-eco` is the run that includes the
+  ECO; the lock check is not applicable in the patched copy.
+- The 1.0 bench's `links` run never applies its 1.25 ns link-clock phase step, which the bench
+  patch leaves as it is.
+
+The 1.0 status follows.
 
 Release 1.0 is signed off: run rc3 gave SIGNOFF PASS with the release bars, and every own check
 passed. The RTL is frozen at commit 1b9c550 apart from the output port change of commit 9033aed
@@ -85,12 +158,15 @@ they run. `build/` holds every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
+| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 1.1 bench on the patched copy, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
 | `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture and the scan description (chain order, groups, stagger) |
 | `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks; `SIGNOFF_BARS=--release` applies the release bars |
+| `make signoff-eco` | release 1.1: rebuilds 1.0, applies the ECO in the patched copy `build/eco/project`, runs the ECO configuration's whole sign-off, the shift workload's drop and the own checks on the ECO layout; `SIGNOFF_BARS=--release` applies the release bars |
+| `make eco-views` | the 1.1 hand-off views in `build/eco/project/build/layout/views` |
+| `make eco-bench` | the ECO configuration's lock, design and bench checks on the patched copy (part of `make ci`) |
 | `make model` | the Murphi models of the slot protocol (outside CI; needs the Debian package rumur) |
 
 ## Repository
@@ -106,4 +182,5 @@ they run. `build/` holds every result and is never committed.
 | `scripts/`, `tests/` | the project's own checks and their failing cases (`tests/cases/`) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | release 1.1: the RTL and bench patches, the cone copy, the ECO's layout stages and make rules |
 | `tools/` | everything that names the implementation tools |
