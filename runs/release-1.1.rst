@@ -15,7 +15,7 @@ turn:
 3. ``make eco-views``, the 1.1 hand-off views with their checks.
 
 Every step ended with exit status 0 (make ci 22:18 to 22:27, make signoff-eco to 23:15, make eco-views
-to 23:16). The whole sign-off printed ``SIGNOFF PASS espanola_dcc_eco`` with ``--release``: 29 passed;
+to 23:16). The whole sign-off printed ``SIGNOFF PASS espanola_dcc_eco`` with ``--release``: 30 passed;
 lock, rebuilt, levels and faults not applicable. The shift workload's grid, power and ir passed
 (20.2 mW, 0.158%), and every own check passed: skew 0.209 ns, hold buffers 2.39%, utilization
 57.01%, 16 chains of 354 to 355, scan shift and four-state checks. The ECO's final DEF and GDS have
@@ -30,7 +30,7 @@ Excerpt of the sign-off report
 
 ::
 
-    SIGNOFF PASS espanola_dcc_eco: 29 passed (release bars)
+    SIGNOFF PASS espanola_dcc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The frozen check's lines::
 

@@ -28,8 +28,8 @@ ports, pins, pin order, outline, placement and clock tree.
 
 Release 1.1 is commit 7474ac3. Run rel11 (`runs/release-1.1.rst`) took a clean clone with an empty
 `build/` through `make ci`, `make signoff-eco SIGNOFF_BARS=--release` and `make eco-views`. It ended
-**SIGNOFF PASS** for `espanola_dcc_eco` (29 checks passed; lock, rebuilt, levels, faults and
-record not applicable, the lock because the patched copy has no lock folder beside it), and the
+**SIGNOFF PASS** for `espanola_dcc_eco` (30 checks passed; lock, rebuilt, levels and faults
+not applicable, the lock because the patched copy has no lock folder beside it), and the
 shift workload's drop, every own check and the views' checks passed.
 
 ### Release 1.1 targets and results
@@ -39,7 +39,7 @@ and is an estimate.
 
 | target | limit | measured |
 |---|---|---|
-| SIGNOFF PASS with the release bars | every check | 29 passed, nothing open |
+| SIGNOFF PASS with the release bars | every check | 30 passed, nothing open |
 | no 1.0 cell moved or resized | 0 and 0 | 0 and 0 (frozen check) |
 | ports, pins, pin order, outline, placement, clock tree kept | unchanged | unchanged; 937 removed gates listed in `signoff/espanola_dcc_eco.removed.toml` |
 | cells added | at most 1,830 (1,664 copied and a tenth) | 1,688 |
