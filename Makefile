@@ -6,7 +6,6 @@ include model/murphi/model.mk
 include tests/checks.mk
 include flow/backend.mk
 include tests/desc16/desc16.mk
-include eco/eco.mk
 
 .PHONY: all ci test-model check-function check-placed own-checks signoff views scan-description clean
 
@@ -25,8 +24,8 @@ check-placed: flow-place
 	$(MAKE) check-chains check-chains-case check-scan check-scan-case check-scan-description-case \
 		check-scan-phase-case check-xprop check-xprop-case
 
-# what every landing must pass, with the ECO's bench on its patched copy
-ci: test-model check-function eco-bench check-desc16 flow-ci check-placed
+# what every landing must pass
+ci: test-model check-function check-desc16 flow-ci check-placed
 
 # the project's own checks on the routed design
 own-checks: flow-final

@@ -73,7 +73,9 @@
       "+test=spi",
       "+test=resets",
       "+test=reset_min",
-      "+test=shift"
+      "+test=shift",
+      "+test=clear",
+      "+test=clear_resets"
     ]
   },
   "spec": "doc/spec.rst",

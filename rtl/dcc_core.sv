@@ -143,6 +143,7 @@ module dcc_core
   logic [7:0]  pk_length;
   logic [3:0]  pk_flags;
   logic [11:0] pk_number;
+  logic        stats_clear;
   logic [9:0]  cycles_max;
   logic        desc_valid;
   logic [11:0] desc_base;
@@ -367,6 +368,7 @@ module dcc_core
     .clk(clk_core_g[3]),
     .rst_n(core_rst_n),
     .clear(dp_clear),
+    .stats_clear(stats_clear),
     .ev_start(ev_start),
     .ev_number(ev_number),
     .ev_time(ev_time),
@@ -499,6 +501,7 @@ module dcc_core
     .cfg_desc_min(cfg_desc_min),
     .req_link_reset(req_link_reset),
     .req_core_reset(req_core_reset),
+    .stats_clear(stats_clear),
     .coef_req(coef_req),
     .coef_write(coef_write),
     .coef_addr(coef_addr),

@@ -4,6 +4,7 @@ module packer
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
+  input  logic             stats_clear,
   input  logic             ev_start,
   input  logic [11:0]      ev_number,
   input  logic [15:0]      ev_time,
@@ -431,13 +432,16 @@ module packer
 
   assign done_flags = {1'b0, result_flags};
 
-  // longest event, kept over a datapath clear like the counters
+  // longest event, kept over a datapath clear like the counters and
+  // zeroed with them by a statistics clear
   logic [9:0] event_cycles;
 
   assign event_cycles = cycle_count - event_time + TAIL_CYCLES + 10'(link_spill);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cycles_max <= '0;
+    end else if (stats_clear) begin
       cycles_max <= '0;
     end else if (event_end && event_cycles > cycles_max) begin
       cycles_max <= event_cycles;

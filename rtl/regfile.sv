@@ -19,6 +19,7 @@ module regfile
   output logic [5:0]  cfg_desc_min,
   output logic        req_link_reset,
   output logic        req_core_reset,
+  output logic        stats_clear,
   output logic        coef_req,
   output logic        coef_write,
   output logic [8:0]  coef_addr,
@@ -90,6 +91,9 @@ module regfile
   assign write_ctrl = write && (spi_req_addr == REG_CTRL);
   assign write_coef_data = write && (spi_req_addr == REG_COEF_DATA);
   assign write_coef_fetch = write && (spi_req_addr == REG_COEF_CMD) && spi_req_wdata[0];
+
+  // statistics clear, in the cycle of the CTRL write
+  assign stats_clear = write_ctrl && spi_req_wdata[18];
 
   // answer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -292,6 +296,8 @@ module regfile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       events_count <= '0;
+    end else if (stats_clear) begin
+      events_count <= '0;
     end else if (ev_stored && !(&events_count)) begin
       events_count <= events_count + 32'd1;
     end
@@ -299,6 +305,8 @@ module regfile
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      dropped_count <= '0;
+    end else if (stats_clear) begin
       dropped_count <= '0;
     end else if (ev_dropped && !(&dropped_count)) begin
       dropped_count <= dropped_count + 32'd1;
@@ -308,6 +316,8 @@ module regfile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       truncated_count <= '0;
+    end else if (stats_clear) begin
+      truncated_count <= '0;
     end else if (ev_truncated && !(&truncated_count)) begin
       truncated_count <= truncated_count + 32'd1;
     end
@@ -315,6 +325,8 @@ module regfile
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      refused_count <= '0;
+    end else if (stats_clear) begin
       refused_count <= '0;
     end else if (count_link && (refused_sync != refused_seen) && !(&refused_count)) begin
       refused_count <= refused_count + 32'd1;
@@ -324,6 +336,10 @@ module regfile
   // link error counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      discard_count <= '0;
+      loss_count <= '0;
+      bad_count <= '0;
+    end else if (stats_clear) begin
       discard_count <= '0;
       loss_count <= '0;
       bad_count <= '0;

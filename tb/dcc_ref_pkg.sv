@@ -8,7 +8,7 @@ package dcc_ref_pkg;
   localparam int FULL_EVENT_WORDS = 168;
   localparam logic [31:0] LINK_IDLE = 32'h1ACFFC1D;
   localparam logic [15:0] OUT_IDLE = 16'hBCBC;
-  localparam logic [31:0] CHIP_ID = 32'hDCC00001;
+  localparam logic [31:0] CHIP_ID = 32'hDCC00002;
 
   localparam int ST_COMPLETE = 0;
   localparam int ST_SHORT = 1;
@@ -39,6 +39,7 @@ package dcc_ref_pkg;
   localparam logic [31:0] CTRL_RESET = 32'h000001FF;
   localparam int CTRL_LINK_RST = 16;
   localparam int CTRL_CORE_RST = 17;
+  localparam int CTRL_CNT_CLR = 18;
 
   localparam int STATUS_RESET_BUSY = 0;
   localparam int STATUS_ARMED = 1;

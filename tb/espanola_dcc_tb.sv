@@ -44,12 +44,14 @@ module espanola_dcc_tb;
   real core_period;
   real link_half_period;
   real link_phase_step = 0;
+  real link_hold = 0;
   prng random;
   int errors;
   int wild_low;
   int wild_high;
   int wild_seen;
   int wild_first;
+  realtime wild_earliest = 0;
   realtime quiet_time = -1;
   bit verbose;
 
@@ -92,6 +94,10 @@ module espanola_dcc_tb;
     forever begin
       #(link_half_period + link_phase_step);
       link_phase_step = 0;
+      if (link_hold > 0) begin
+        #(link_hold);
+        link_hold = 0;
+      end
       lnk_clk = ~lnk_clk;
     end
   end
@@ -121,6 +127,11 @@ module espanola_dcc_tb;
   int link_bad_slots [LINKS];
   bit link_errors_exact;
   bit check_cycles = 1;
+  int dropped_maybe;
+
+  // window of the last statistics clear, from bit 39 of its frame to the end of its write cycle
+  realtime clear_from = -1;
+  realtime clear_to = -1;
 
   bit bench_armed;
   bit in_shift;
@@ -247,6 +258,7 @@ module espanola_dcc_tb;
   bit busy_level;
   int received_count;
   int long_headers;
+  realtime header_time;
 
   // the outputs are judged only once the chip has been through rst_n, since a
   // netlist starts from any state
@@ -351,6 +363,7 @@ module espanola_dcc_tb;
     end
     if (!receiving) begin
       receiving = 1;
+      header_time = $realtime;
       part_words.delete();
       event_words.delete();
       event_length = -1;
@@ -441,6 +454,47 @@ module espanola_dcc_tb;
     return -1;
   endfunction
 
+  // A count reaches its counter between the earliest and the latest time given. Before the window of
+  // the last clear it is lost, after it counted, and inside it either.
+  function automatic int clear_share(realtime earliest, realtime latest);
+    if (clear_from < 0) return 0;
+    if (latest < clear_from) return 1;
+    if (earliest > clear_to) return 0;
+    return 2;
+  endfunction
+
+  function automatic realtime earliest_count(dcc_event ev);
+    if (ev == null) return 0;
+    return ev.ready_time > 0 ? ev.ready_time : ev.trigger_time;
+  endfunction
+
+  // an event is stored after its data arrived and before its header leaves
+  function automatic void count_stored(dcc_event ev, bit truncated);
+    int share;
+    share = clear_share(earliest_count(ev), header_time);
+    if (share == 1) return;
+    stored_high++;
+    if (truncated) truncated_high++;
+    if (share == 2) return;
+    stored_low++;
+    if (truncated) truncated_low++;
+  endfunction
+
+  function automatic void count_wild();
+    int share;
+    share = clear_share(wild_earliest, header_time);
+    if (share == 1) return;
+    stored_high++;
+    if (share == 0) stored_low++;
+  endfunction
+
+  function automatic void count_dropped(dcc_event ev, realtime latest);
+    int share;
+    share = clear_share(earliest_count(ev), latest);
+    if (share == 0) dropped_count++;
+    else if (share == 2) dropped_maybe++;
+  endfunction
+
   function automatic void receive_event(logic [63:0] words [$]);
     dcc_event ev;
     int number;
@@ -461,8 +515,7 @@ module espanola_dcc_tb;
       if (wild_seen == 0) wild_first = number;
       wild_seen++;
       wild_low = number + 1;
-      stored_low++;
-      stored_high++;
+      count_wild();
       return;
     end
     if (position < 0) begin
@@ -473,7 +526,7 @@ module espanola_dcc_tb;
       ev = expected.pop_front();
       if (ev.optional) continue;
       if (ev.may_drop) begin
-        dropped_count++;
+        count_dropped(ev, header_time);
         continue;
       end
       if (ev.may_abort || ev.must_abort) begin
@@ -487,7 +540,7 @@ module espanola_dcc_tb;
     if (ev.optional) ev.optional = 0;
     if (flags[1]) begin
       aborted_count++;
-      stored_high++;
+      count_stored(ev, 0);
       if (!(ev.may_abort || ev.must_abort)) fail($sformatf("event %0d aborted unexpectedly", number));
       if (words.size() != 2 || flags != 4'b0010)
         fail($sformatf("aborted event %0d: header %h, expected L 0 and flag [29] alone", number, words[0]));
@@ -499,26 +552,18 @@ module espanola_dcc_tb;
         fail($sformatf("event %0d of a trigger without packets is not all late or unaligned", number));
         $display("  seen     %s", describe(words));
       end
-      stored_low++;
-      stored_high++;
-      if (flags[0]) begin
-        truncated_low++;
-        truncated_high++;
-      end
+      count_stored(ev, flags[0]);
       return;
     end
     if (!ev.built) ev.build(coef_shadow);
     if (flags[0]) begin
       if (!(ev.may_truncate || ev.must_truncate)) fail($sformatf("event %0d truncated unexpectedly", number));
       compare_words(words, ev.truncated, ev, "truncated");
-      truncated_low++;
-      truncated_high++;
     end else begin
       if (ev.must_truncate) fail($sformatf("event %0d stored whole, expected truncated", number));
       compare_words(words, ev.whole, ev, "whole");
     end
-    stored_low++;
-    stored_high++;
+    count_stored(ev, flags[0]);
 
     // truncation state around the event's check against out_busy
     if (ev.ready_time > 0 && ev.may_truncate && !ev.may_cut) begin
@@ -536,6 +581,8 @@ module espanola_dcc_tb;
     receiving = 0;
     if (event_words.size() == 0) return;
     ev = null;
+    while (expected.size() > 1 && expected[0].optional && expected_position(int'(event_words[0][55:44])) > 0)
+      void'(expected.pop_front());
     if (expected.size() > 0 && (expected[0].number & 12'hFFF) == int'(event_words[0][55:44])) ev = expected[0];
     if (ev == null || !ev.may_cut) begin
       fail($sformatf("output event %h cut off unexpectedly", event_words[0]));
@@ -624,6 +671,9 @@ module espanola_dcc_tb;
         spi_sclk = 0;
       end
       #50;
+
+      // taken here as well, so that a clk_core edge in the same step never sees the time of the last rise
+      cs_high_since = $realtime;
       spi_cs_n = 1;
       spi_mosi = random.next() & 1;
       #(100 + random.below(40));
@@ -821,9 +871,12 @@ module espanola_dcc_tb;
     stored_low = 0;
     stored_high = 0;
     dropped_count = 0;
+    dropped_maybe = 0;
     truncated_low = 0;
     truncated_high = 0;
     aborted_count = 0;
+    clear_from = -1;
+    clear_to = -1;
     foreach (link_discarded[l]) begin
       link_discarded[l] = 0;
       link_losses[l] = 0;
@@ -896,7 +949,7 @@ module espanola_dcc_tb;
     if (quiet_time >= 0) #(quiet_time);
     else #(link_timeout_shadow * 12.5 + 8000.0);
     while (expected.size() > 0 && (expected[0].optional || expected[0].may_drop)) begin
-      if (expected[0].may_drop && !expected[0].optional) dropped_count++;
+      if (expected[0].may_drop && !expected[0].optional) count_dropped(expected[0], $realtime);
       else if (expected[0].may_abort) begin
         stored_high++;
         truncated_high++;
@@ -914,7 +967,9 @@ module espanola_dcc_tb;
     spi_read(REG_EVENTS, data);
     if (int'(data) < stored_low || int'(data) > stored_high)
       fail($sformatf("EVENTS reads %0d, expected %0d to %0d", data, stored_low, stored_high));
-    expect_register(REG_DROPPED, dropped_count, "DROPPED");
+    spi_read(REG_DROPPED, data);
+    if (int'(data) < dropped_count || int'(data) > dropped_count + dropped_maybe)
+      fail($sformatf("DROPPED reads %0d, expected %0d to %0d", data, dropped_count, dropped_count + dropped_maybe));
     spi_read(REG_TRUNCATED, data);
     if (int'(data) < truncated_low || int'(data) > truncated_high)
       fail($sformatf("TRUNCATED reads %0d, expected %0d to %0d", data, truncated_low, truncated_high));
@@ -2337,9 +2392,981 @@ module espanola_dcc_tb;
     check_counters();
   endtask
 
+  // statistics clear
+
+  // The model counts from bit 39 of the clearing frame, and sorts the counts of events in flight by
+  // their times against the window in which the write cycle lies.
+  function automatic void model_clear(realtime bit39);
+    clear_from = bit39;
+    clear_to = bit39 + 6 * core_period;
+    refused_count = 0;
+    stored_low = 0;
+    stored_high = 0;
+    dropped_count = 0;
+    dropped_maybe = 0;
+    truncated_low = 0;
+    truncated_high = 0;
+    foreach (link_discarded[l]) begin
+      link_discarded[l] = 0;
+      link_losses[l] = 0;
+      link_bad_slots[l] = 0;
+    end
+  endfunction
+
+  function automatic logic [31:0] clear_value(logic [31:0] extra = 0);
+    return ctrl_shadow | (32'h1 << CTRL_CNT_CLR) | extra;
+  endfunction
+
+  // a CTRL write with CNT_CLR whose bit 39 lands at the given time
+  task automatic clear_at(realtime bit39, logic [31:0] value);
+    if (bit39 - 4000.0 < $realtime - 0.01 || spi_lock) begin
+      fail($sformatf("a clear for %0.3f us cannot start in time", bit39 / 1000.0));
+      wait (!spi_lock);
+      bit39 = $realtime + 4000.0;
+    end
+    #(bit39 - 4000.0 - $realtime);
+    model_clear(bit39);
+    spi_write(REG_CTRL, value);
+    ctrl_shadow = value & CTRL_RESET;
+  endtask
+
+  task automatic clear_now(logic [31:0] value);
+    wait (!spi_lock);
+    clear_at($realtime + 4000.0, value);
+  endtask
+
+  // Holds the link clock once, before its next falling edge, so that the rising edge after link cycle
+  // `cycle` comes 1.25 ns after a rising clk_core edge. The link edges of the next thousand cycles then
+  // keep at least 1 ns from every core edge, so each crossing takes the same number of core cycles in
+  // every step of a sweep. Called at a rising lnk_clk edge.
+  task automatic place_link_edge(longint cycle, output realtime placed);
+    real phase;
+    placed = $realtime + (cycle - link_cycle) * 2.0 * link_half_period;
+    phase = placed - core_rise_time;
+    phase = phase - core_period * $floor(phase / core_period);
+    link_hold = 1.25 - phase;
+    if (link_hold <= 0.0) link_hold += core_period;
+    placed += link_hold;
+  endtask
+
+  // bit 39 of a clear, mid-cycle and a whole number of core cycles from a placed link edge
+  function automatic realtime clear_time(realtime placed, int offset);
+    return placed + 3.75 + offset * core_period;
+  endfunction
+
+  task automatic wait_seen(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (expected.size() > 0 && $realtime - start < limit) #200;
+    if (expected.size() > 0) fail($sformatf("event %0d not seen", expected[0].number));
+  endtask
+
+  task automatic read_register(logic [6:0] address, output int value);
+    logic [31:0] data;
+    spi_read(address, data);
+    value = int'(data);
+  endtask
+
+  // sweep shapes: few channels, and for the primer one more bank write at the end of link 7
+  function automatic void sparse_event(dcc_event ev, bit spill);
+    int status [LINKS];
+    int words [LINKS];
+    all_status(status, words);
+    fill_event(ev, status, words, traffic(0, 0, 0, 0), coef_shadow, random);
+    if (spill) begin
+      ev.slots[7].data[3][31:30] = 2'b10;
+      ev.slots[7].data[4][31:30] = 2'b10;
+      ev.slots[7].data[3 + CHANNELS - 1][31:30] = 2'b11;
+    end
+    ev.build(coef_shadow);
+    ev.may_truncate = allow_truncation;
+    ev.pending_links = LINKS;
+  endfunction
+
+  localparam int SWEEP_EVENT = 0;
+  localparam int SWEEP_LATE = 1;
+  localparam int SWEEP_REFUSED = 2;
+  localparam int SWEEP_DISCARD = 3;
+  localparam int SWEEP_LOSS = 4;
+  localparam int SWEEP_DROPPED = 5;
+  localparam int LATE_LINK = 5;
+  localparam int DISCARD_LINK = 2;
+  localparam int LOSS_LINK = 3;
+  localparam int LATE_TIMEOUT = 600;
+
+  string sweep_names [6] = '{"EVENTS", "LINK_ERRORS[23:16]", "TRIG_REFUSED", "LINK_ERRORS[7:0]", "LINK_ERRORS[15:8]",
+                             "DROPPED"};
+  int sweep_length;
+  bit filler_paused;
+  bit filler_running;
+  dcc_event last_filler;
+
+  // A primer event, then the swept one `spacing` link cycles later, with every link complete or with one
+  // link late. The clear is placed from the swept event's ready edge, or from its trigger.
+  task automatic event_pair(int spacing, bit late, output realtime placed, output dcc_event primer,
+                            output dcc_event ev);
+    longint first;
+    @(posedge lnk_clk);
+    first = link_cycle + 1;
+    frame_at_cycle = first;
+    @(posedge lnk_clk);
+    primer = new_event(trig_count);
+    ev = new_event(trig_count + 1);
+    trig_count += 2;
+    sparse_event(primer, 1);
+    sparse_event(ev, 0);
+    if (late) begin
+      primer.slots[LATE_LINK].status = ST_LATE;
+      primer.slots[LATE_LINK].words = 0;
+      ev.slots[LATE_LINK].status = ST_LATE;
+      ev.slots[LATE_LINK].words = 0;
+      primer.build(coef_shadow);
+      ev.build(coef_shadow);
+      primer.pending_links = -1000;
+      ev.pending_links = -1000;
+      link_bad_slots[LATE_LINK] += 2;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      if (late && l == LATE_LINK) continue;
+      push_packet(l, primer, PACKET_WORDS, 1);
+      repeat ((spacing - 300) / 8) push_word(l, LINK_IDLE, 0);
+      push_packet(l, ev, PACKET_WORDS, 1);
+    end
+    expected.push_back(primer);
+    expected.push_back(ev);
+    @(posedge lnk_clk);
+    frame_at_cycle = first + spacing;
+    place_link_edge(late ? first + spacing : link_cycle + queue_cycles(), placed);
+  endtask
+
+  // two refused triggers, with every slot held by triggers whose packets never come
+  task automatic refused_pair(output realtime placed);
+    longint first;
+    @(posedge lnk_clk);
+    first = link_cycle + 1;
+    frame_at_cycle = first;
+    trig_count += 2;
+    refused_count += 2;
+    @(posedge lnk_clk);
+    @(posedge lnk_clk);
+    frame_at_cycle = first + 400;
+    place_link_edge(first + 400, placed);
+  endtask
+
+  // two one-word packets with no slot open, or two runs of four misses, on one link
+  task automatic link_pair(int kind, output realtime placed);
+    int link;
+    @(posedge lnk_clk);
+    link = kind == SWEEP_DISCARD ? DISCARD_LINK : LOSS_LINK;
+    for (int k = 0; k < 2; k++) begin
+      if (kind == SWEEP_DISCARD) begin
+        push_word(link, packet_header(trig_count + 2000, random.below(4096)), 0);
+        push_word(link, LINK_IDLE, 0);
+        link_discarded[link]++;
+      end else begin
+        repeat (4) push_word(link, garbage_word(), 0);
+        link_losses[link]++;
+      end
+      if (k == 0) repeat (40) push_word(link, LINK_IDLE, 0);
+    end
+    place_link_edge(link_cycle + queue_cycles() - (kind == SWEEP_DISCARD ? 8 : 0), placed);
+  endtask
+
+  // An event that must be dropped. DROPPED is read away from zero first. At the header of a long output
+  // event OCCUPANCY shows no free descriptor, or one that the filler still in flight takes, and none comes
+  // free before that event has been sent. The swept event is made ready 9.5 us after the header, which
+  // leaves room for the OCCUPANCY frame and the clear's frame, and it is checked well before the end. The
+  // fillers behind it are checked only after DROPPED has been read again. Returns 0 when these do not hold.
+  task automatic dropped_one(output realtime placed, output dcc_event ev, output bit valid);
+    logic [31:0] data;
+    logic [31:0] dropped;
+    int seen;
+    realtime read_start;
+    dcc_event filler;
+    link_cycles(1000);
+    spi_read(REG_DROPPED, dropped);
+    do begin
+      seen = long_headers;
+      wait (long_headers > seen);
+    end while (event_length < 166);
+    filler_paused = 1;
+    read_start = $realtime;
+    fork
+      spi_read(REG_OCCUPANCY, data);
+      begin
+        link_cycles(3);
+        filler = last_filler;
+        @(posedge lnk_clk);
+        frame_at_cycle = link_cycle + 1;
+        @(posedge lnk_clk);
+        ev = new_event(trig_count);
+        trig_count++;
+        sparse_event(ev, 0);
+        ev.may_drop = 1;
+        repeat ((761 - queue_cycles() - PACKET_WORDS * 8) / 8) for (int l = 0; l < LINKS; l++) push_word(l, LINK_IDLE, 0);
+        for (int l = 0; l < LINKS; l++) push_packet(l, ev, PACKET_WORDS, 1);
+        expected.push_back(ev);
+        @(posedge lnk_clk);
+        place_link_edge(link_cycle + queue_cycles(), placed);
+        filler_paused = 0;
+      end
+    join
+    valid = dropped != 0 && (data[21:16] == 0 ||
+                             (data[21:16] == 1 && (filler.ready_time == 0 || filler.ready_time > read_start + 1000.0)));
+    if (verbose) $display("%0.3f us: drop step at the header of a %0d-word event from %0.3f us, DROPPED %0d, OCCUPANCY %h, filler ready %0.3f us, ready edge %0.3f us",
+                          $realtime / 1000.0, event_length, header_time / 1000.0, dropped, data, filler.ready_time / 1000.0,
+                          placed / 1000.0);
+  endtask
+
+  int sweep_seen [int];
+  int late_events_seen [int];
+  int late_length;
+  int sweep_tries;
+
+  // One step of a sweep: a count of the given kind with a primer before it, and a clear placed offset core
+  // cycles from the count's reference edge. The outcome is the count read after the clear, for EVENTS 0
+  // when the event's counts were lost, 1 when EVENTS kept it and CYCLES_MAX did not, 2 when both kept it.
+  task automatic clear_step(int kind, int offset, output int outcome);
+    dcc_event primer;
+    dcc_event ev;
+    realtime placed;
+    realtime bit39;
+    bit valid;
+    int value;
+    int truncated;
+    int cycles;
+    string name;
+    name = $sformatf("clear %0d core cycles from the %s count", offset, sweep_names[kind]);
+    valid = 1;
+    case (kind)
+      SWEEP_EVENT, SWEEP_LATE: event_pair(401, kind == SWEEP_LATE, placed, primer, ev);
+      SWEEP_DROPPED: dropped_one(placed, ev, valid);
+      SWEEP_REFUSED: refused_pair(placed);
+      default: link_pair(kind, placed);
+    endcase
+    bit39 = clear_time(placed, offset);
+    clear_at(bit39, clear_value());
+    outcome = -1;
+    case (kind)
+      SWEEP_EVENT: begin
+        wait_seen(100000.0);
+        read_register(REG_EVENTS, value);
+        read_register(REG_TRUNCATED, truncated);
+        read_register(REG_CYCLES_MAX, cycles);
+        if (value < stored_low || value > stored_high || value > 1)
+          fail($sformatf("%s: EVENTS reads %0d, expected %0d to %0d", name, value, stored_low, stored_high));
+        if (truncated != 0) fail($sformatf("%s: TRUNCATED reads %0d", name, truncated));
+        if (cycles != 0 && cycles != sweep_length)
+          fail($sformatf("%s: CYCLES_MAX reads %0d, expected 0 or the event's %0d", name, cycles, sweep_length));
+        if (value == 0 && cycles != 0)
+          fail($sformatf("%s: CYCLES_MAX kept the event that EVENTS lost", name));
+        outcome = value == 0 ? 0 : (cycles == 0 ? 1 : 2);
+        stored_low = value;
+        stored_high = value;
+      end
+      SWEEP_LATE: begin
+        wait_seen(100000.0);
+        read_register(REG_LINK_ERRORS + LATE_LINK, value);
+        if (value[31:16] > 1 || value[15:0] != 0)
+          fail($sformatf("%s: LINK_ERRORS[%0d] reads %h, expected 00000000 or 00010000", name, LATE_LINK, value));
+        outcome = value[23:16];
+        link_bad_slots[LATE_LINK] = outcome;
+        read_register(REG_EVENTS, value);
+        read_register(REG_CYCLES_MAX, cycles);
+        if (value < stored_low || value > stored_high || value > 1)
+          fail($sformatf("%s: EVENTS reads %0d, expected %0d to %0d", name, value, stored_low, stored_high));
+        if (value == 0 && outcome == 1) fail($sformatf("%s: EVENTS lost the event whose late slot was kept", name));
+        if (value == 1 && cycles != 0) late_length = cycles;
+        late_events_seen[offset] = value;
+        stored_low = value;
+        stored_high = value;
+      end
+      SWEEP_DROPPED: begin
+        link_cycles(200);
+        read_register(REG_DROPPED, value);
+        if (value > 1) fail($sformatf("%s: DROPPED reads %0d, expected 0 or 1", name, value));
+        if (valid) begin
+          outcome = value;
+          dropped_count = value;
+          dropped_maybe = 0;
+          ev.optional = 1;
+        end
+      end
+      SWEEP_REFUSED: begin
+        link_cycles(100);
+        read_register(REG_TRIG_REFUSED, value);
+        if (value > 1) fail($sformatf("%s: TRIG_REFUSED reads %0d, expected 0 or 1", name, value));
+        outcome = value;
+        refused_count = value;
+      end
+      default: begin
+        int link;
+        int shift;
+        link = kind == SWEEP_DISCARD ? DISCARD_LINK : LOSS_LINK;
+        shift = kind == SWEEP_DISCARD ? 0 : 8;
+        link_cycles(100);
+        read_register(REG_LINK_ERRORS + link, value);
+        if ((value >> shift) > 1 || (value & ~(32'hFF << shift)) != 0)
+          fail($sformatf("%s: LINK_ERRORS[%0d] reads %h", name, link, value));
+        outcome = value >> shift;
+        if (kind == SWEEP_DISCARD) link_discarded[link] = outcome;
+        else link_losses[link] = outcome;
+      end
+    endcase
+    if (verbose) $display("%s: outcome %0d", name, outcome);
+    if (outcome >= 0) sweep_seen[offset] = outcome;
+  endtask
+
+  // a step that must give an outcome, repeated while the drop regime does not allow one
+  task automatic sweep_point(int kind, int offset, output int outcome);
+    int tries;
+    tries = 0;
+    do begin
+      clear_step(kind, offset, outcome);
+      tries++;
+      sweep_tries++;
+    end while (outcome < 0 && tries < 6);
+    if (outcome < 0) fail($sformatf("no step of the %s sweep found every descriptor taken", sweep_names[kind]));
+  endtask
+
+  // Bisects the clear's offset for the last one at which the count is read after the clear. The first and
+  // last offsets lie before any time at which the count can reach its counter and after it.
+  task automatic clear_sweep(int kind, int early, int late, int top, output int last);
+    int outcome;
+    int low;
+    int high;
+    int middle;
+    sweep_seen.delete();
+    sweep_point(kind, early, outcome);
+    if (outcome != top) fail($sformatf("%s: a clear before the count lost it (outcome %0d)", sweep_names[kind], outcome));
+    sweep_point(kind, late, outcome);
+    if (outcome != 0) fail($sformatf("%s: a clear after the count kept it (outcome %0d)", sweep_names[kind], outcome));
+    low = early;
+    high = late;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      sweep_point(kind, middle, outcome);
+      if (outcome > 0) low = middle;
+      else high = middle;
+    end
+    last = low;
+  endtask
+
+  // The write cycle lies in the five core cycles after bit 39, so clears more than five cycles apart
+  // keep their order against a count.
+  function automatic void check_sweep_order(int kind);
+    foreach (sweep_seen[first])
+      foreach (sweep_seen[second])
+        if (second > first + 5 && sweep_seen[second] > sweep_seen[first])
+          fail($sformatf("%s: the clear at %0d kept more of the count than the one at %0d", sweep_names[kind],
+                         second, first));
+  endfunction
+
+  task automatic sweep_kind(int kind, int early, int late, output int last);
+    clear_sweep(kind, early, late, 1, last);
+    check_sweep_order(kind);
+    $display("clear sweep %s: counted after clears up to %0d core cycles from the reference edge, %0d steps",
+             sweep_names[kind], last, sweep_seen.size());
+  endtask
+
+  // A late slot counts when the sequencer starts the event, 10 cycles after its first staging read, and
+  // EVENTS one cycle after the last write, which comes CYCLES_MAX cycles after that read.
+  task automatic sweep_late();
+    int last_late;
+    int low;
+    int high;
+    int middle;
+    int outcome;
+    late_events_seen.delete();
+    late_length = 0;
+    sweep_kind(SWEEP_LATE, 700, 1200, last_late);
+    low = last_late;
+    high = 1200;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      sweep_point(SWEEP_LATE, middle, outcome);
+      if (late_events_seen[middle] > 0) low = middle;
+      else high = middle;
+    end
+    $display("clear sweep LINK_ERRORS[23:16] against EVENTS: %0d core cycles apart, event length %0d",
+             low - last_late, late_length);
+    if (late_length < 302 || late_length > 330) fail($sformatf("CYCLES_MAX reads %0d for the late event", late_length));
+    if (low - last_late - (late_length - 10) > 5 || low - last_late - (late_length - 10) < -5)
+      fail($sformatf("the late slot counted %0d core cycles before EVENTS, expected %0d within 5", low - last_late,
+                     late_length - 10));
+  endtask
+
+  // EVENTS against CYCLES_MAX
+  task automatic sweep_events();
+    int last_events;
+    int last_cycles;
+    int outcome;
+    int low;
+    int high;
+    int middle;
+    clear_sweep(SWEEP_EVENT, -100, 600, 2, last_events);
+    low = -100;
+    high = last_events;
+    if (sweep_seen[high] == 2) fail("EVENTS and CYCLES_MAX lost the event to the same clear");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      sweep_point(SWEEP_EVENT, middle, outcome);
+      if (outcome == 2) low = middle;
+      else high = middle;
+    end
+    last_cycles = low;
+    if (verbose) foreach (sweep_seen[offset]) $display("EVENTS sweep: offset %0d outcome %0d", offset, sweep_seen[offset]);
+    check_sweep_order(SWEEP_EVENT);
+    $display("clear sweep EVENTS: counted after clears up to %0d core cycles from the ready edge, CYCLES_MAX up to %0d (%0d apart)",
+             last_events, last_cycles, last_events - last_cycles);
+    // CYCLES_MAX counts 5 or 6 cycles before the last write and EVENTS one after it, 6 or 7 cycles
+    // apart, and the write cycle may lie anywhere in its window of five
+    if (last_events - last_cycles > 12 || last_events - last_cycles < 1)
+      fail($sformatf("EVENTS kept an event that CYCLES_MAX lost over %0d clear offsets, expected 1 to 12",
+                     last_events - last_cycles));
+
+    // clear while the event is in the packer: its whole length afterwards
+    sweep_point(SWEEP_EVENT, last_cycles - 150, outcome);
+    if (outcome != 2) fail("a clear while the event was in the packer lost its length");
+  endtask
+
+  // full events every 328 link cycles, or as soon as the links are free, which use up the descriptors
+  task automatic run_fillers();
+    dcc_event ev;
+    while (filler_running) begin
+      if (filler_paused || queue_cycles() > 200) begin
+        @(negedge lnk_clk);
+      end else begin
+        plain_event(ev, traffic(100, 0, 100, 100, 1));
+        ev.may_drop = 1;
+        last_filler = ev;
+        link_cycles(326);
+      end
+    end
+  endtask
+
+  task automatic use_up_descriptors();
+    logic [31:0] data;
+    int polls;
+    configure(2048, 4095, 4094, 0);
+    filler_running = 1;
+    filler_paused = 0;
+    fork
+      run_fillers();
+    join_none
+    polls = 0;
+    do begin
+      link_cycles(2000);
+      spi_read(REG_OCCUPANCY, data);
+      polls++;
+    end while (data[21:16] != 0 && polls < 40);
+    if (data[21:16] != 0) fail("the descriptors never ran out");
+  endtask
+
+  // stored events discarded, counters kept
+  task automatic core_reset();
+    logic [31:0] data;
+    int polls;
+    cut_allowed = 1;
+    expect_reset_losses();
+    bench_armed = 0;
+    spi_write(REG_CTRL, ctrl_shadow | (32'h1 << CTRL_CORE_RST));
+    flush_links();
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, data);
+      polls++;
+    end while (data[STATUS_RESET_BUSY] && polls < 10);
+    while (expected.size() > 0) begin
+      if (expected[0].may_abort) begin
+        stored_high++;
+        truncated_high++;
+      end
+      void'(expected.pop_front());
+    end
+    cut_allowed = 0;
+    trig_count = 0;
+    link_cycles(80);
+    bench_armed = 1;
+  endtask
+
+  // seven triggers in consecutive link cycles (the seventh refused, its packets discarded), four misses in
+  // a row and a trigger without packets, on every link
+  task automatic counts_on_every_link();
+    dcc_event ev;
+    int status [LINKS];
+    int words [LINKS];
+    link_cycles(queue_cycles() + 1000);
+    all_status(status, words);
+    for (int k = 0; k < 7; k++) begin
+      @(negedge lnk_clk);
+      lnk_frame = 1;
+      ev = new_event(trig_count);
+      trig_count++;
+      fill_event(ev, status, words, traffic(30, 5, 30, 30), coef_shadow, random);
+      if (k < 6) begin
+        ev.build(coef_shadow);
+        ev.may_truncate = allow_truncation;
+        ev.pending_links = LINKS;
+        for (int l = 0; l < LINKS; l++) push_packet(l, ev, PACKET_WORDS, 1);
+        expected.push_back(ev);
+      end else begin
+        refused_count++;
+        for (int l = 0; l < LINKS; l++) begin
+          push_packet(l, ev, PACKET_WORDS, 0);
+          link_discarded[l]++;
+        end
+      end
+    end
+    @(negedge lnk_clk);
+    lnk_frame = 0;
+    link_cycles(queue_cycles() + 100);
+    for (int l = 0; l < LINKS; l++) begin
+      repeat (4) push_word(l, garbage_word(), 0);
+      link_losses[l]++;
+    end
+    link_cycles(queue_cycles() + 100);
+    for (int l = 0; l < LINKS; l++) status[l] = ST_LATE;
+    issue_event(ev, status, words, traffic(30, 5, 30, 30));
+    link_cycles(link_timeout_shadow + 400);
+  endtask
+
+  // every counter away from zero, then a clear in 200 kHz traffic; afterwards every kind counts from 0
+  task automatic clear_in_traffic();
+    dcc_event ev;
+    int value;
+    bit cleared;
+    configure(2400, 3072, 2048, 4);
+    counts_on_every_link();
+    spi_write(REG_DESC_MIN, 63);
+    plain_event(ev, traffic(30, 5, 30, 30));
+    ev.must_truncate = 1;
+    link_cycles(399);
+    spi_write(REG_DESC_MIN, 4);
+    cleared = 0;
+    fork
+      begin
+        for (int address = REG_EVENTS; address <= REG_TRIG_REFUSED; address++) begin
+          read_register(address, value);
+          if (value == 0) fail($sformatf("register %h reads 0 before the clear", address));
+        end
+        read_register(REG_CYCLES_MAX, value);
+        if (value == 0) fail("CYCLES_MAX reads 0 before the clear");
+        for (int l = 0; l < LINKS; l++) begin
+          read_register(REG_LINK_ERRORS + l, value);
+          if (value[7:0] == 0 || value[15:8] == 0 || value[23:16] == 0)
+            fail($sformatf("LINK_ERRORS[%0d] reads %h before the clear", l, value));
+        end
+        #(random.below(5000));
+        clear_now(clear_value());
+        $display("clear in traffic at %0.3f us", clear_from / 1000.0);
+        cleared = 1;
+      end
+      begin
+        while (!cleared) begin
+          plain_event(ev, traffic(30, 5, 30, 30));
+          link_cycles(399);
+        end
+        run_traffic(4, 401, traffic(30, 5, 30, 30));
+      end
+    join
+    counts_on_every_link();
+
+    // truncated events, held on by DESC_MIN
+    spi_write(REG_DESC_MIN, 63);
+    desc_min_shadow = 63;
+    for (int k = 0; k < 3; k++) begin
+      plain_event(ev, traffic(30, 5, 30, 30));
+      ev.must_truncate = 1;
+      link_cycles(399);
+    end
+    spi_write(REG_DESC_MIN, 4);
+    desc_min_shadow = 4;
+    run_traffic(4, 401, traffic(30, 5, 30, 30));
+    drain(1.0e6);
+    check_counters();
+    read_register(REG_CYCLES_MAX, value);
+    if (value < 302 || value > 330) fail($sformatf("CYCLES_MAX reads %0d after the clear, expected 302 to 330", value));
+  endtask
+
+  // 8-bit fields stop at 255, and count again from 0 after a clear
+  task automatic saturate_link_errors();
+    int value;
+    link_errors_exact = 1;
+    for (int round = 0; round < 260; round++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        push_word(l, packet_header(trig_count + 2000, 0), 0);
+        push_word(l, LINK_IDLE, 0);
+        repeat (4) push_word(l, garbage_word(), 0);
+        repeat (5) push_word(l, LINK_IDLE, 0);
+      end
+    end
+    link_cycles(queue_cycles() + 100);
+    for (int l = 0; l < LINKS; l++) begin
+      read_register(REG_LINK_ERRORS + l, value);
+      if (value[15:0] !== 16'hFFFF) fail($sformatf("LINK_ERRORS[%0d] reads %h after 260 discards and losses", l, value));
+    end
+    clear_now(clear_value());
+    for (int l = 0; l < LINKS; l++) expect_register(REG_LINK_ERRORS + l, 0, $sformatf("LINK_ERRORS[%0d] after a clear", l));
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        push_word(l, packet_header(trig_count + 2000, 0), 0);
+        push_word(l, LINK_IDLE, 0);
+        repeat (4) push_word(l, garbage_word(), 0);
+        repeat (5) push_word(l, LINK_IDLE, 0);
+        link_discarded[l]++;
+        link_losses[l]++;
+      end
+    end
+    link_cycles(queue_cycles() + 100);
+    check_counters();
+  endtask
+
+  // the other CTRL fields of a clearing write take effect, and bit 18 of any other write clears nothing
+  task automatic clear_fields();
+    dcc_event ev;
+    clear_now(clear_value() & ~32'h104);
+    expect_register(REG_CTRL, 32'h000000FB, "CTRL after a clear that turned off link 2 and CM_GROUP4");
+    link_cycles(20);
+    run_traffic(2, 401, traffic(50, 10, 30, 30));
+    drain(1.0e6);
+    spi_write(REG_CTRL, 32'hFFF8FFFF);
+    ctrl_shadow = CTRL_RESET;
+    spi_write(REG_LINK_TIMEOUT, 32'h00040000 | link_timeout_shadow);
+    spi_write(REG_TRUNC_ON, 32'h00040000 | trunc_on_shadow);
+    spi_write(REG_TRUNC_OFF, 32'h00040000 | trunc_off_shadow);
+    spi_write(REG_DESC_MIN, 32'h00040000 | desc_min_shadow);
+    spi_write(REG_COEF_ADDR, 32'h00040000);
+    spi_write(REG_COEF_CMD, 32'h00040000);
+    spi_write(REG_EVENTS, 32'hFFFFFFFF);
+    spi_write(REG_STATUS, 32'hFFFFFFFF);
+    spi_write(7'h20, 32'h00040000);
+    expect_register(REG_CTRL, CTRL_RESET, "CTRL");
+    link_cycles(20);
+    run_traffic(1, 401, traffic(50, 10, 30, 30));
+    drain(1.0e6);
+    check_counters();
+  endtask
+
+  task automatic test_clear();
+    dcc_event ev;
+    int value;
+    start_run(COEF_RANDOM);
+    check_cycles = 0;
+    allow_truncation = 1;
+    quiet_time = 5000.0;
+
+    // length of a sweep event alone
+    clear_now(clear_value());
+    pulse_trigger();
+    ev = new_event(trig_count);
+    trig_count++;
+    sparse_event(ev, 0);
+    for (int l = 0; l < LINKS; l++) push_packet(l, ev, PACKET_WORDS, 1);
+    expected.push_back(ev);
+    wait_seen(100000.0);
+    read_register(REG_CYCLES_MAX, sweep_length);
+    if (sweep_length < 302 || sweep_length > 330) fail($sformatf("CYCLES_MAX reads %0d", sweep_length));
+
+    // a drop in the cycle of the clear, with the descriptors used up
+    use_up_descriptors();
+    sweep_kind(SWEEP_DROPPED, -20, 100, value);
+    filler_running = 0;
+    link_cycles(400);
+    core_reset();
+
+    clear_in_traffic();
+
+    // each kind of count in the cycle of the clear
+    configure(2048, 3072, 2048, 4);
+    sweep_events();
+    configure(LATE_TIMEOUT, 3072, 2048, 4);
+    sweep_late();
+    sweep_kind(SWEEP_DISCARD, -20, 100, value);
+    sweep_kind(SWEEP_LOSS, -20, 100, value);
+    configure(12000, 3072, 2048, 4);
+    begin
+      int status [LINKS];
+      int words [LINKS];
+      for (int l = 0; l < LINKS; l++) status[l] = ST_LATE;
+      for (int k = 0; k < 6; k++) issue_event(ev, status, words, traffic(0, 0, 0, 0));
+    end
+    sweep_kind(SWEEP_REFUSED, -20, 100, value);
+    for (int l = 0; l < LINKS; l++) link_bad_slots[l] += 6;
+    wait_seen(200000.0);
+    configure(LATE_TIMEOUT, 3072, 2048, 4);
+
+    saturate_link_errors();
+    quiet_time = -1;
+    clear_fields();
+  endtask
+
+  // rst_n, then a clear in the first frame and lnk_frame high from 100 link cycles on, once the links
+  // have aligned; the refusals counted are those that reach the counter after the write cycle
+  bit record_frames;
+  realtime frame_times [$];
+  always @(posedge lnk_clk) if (record_frames && lnk_frame === 1'b1) frame_times.push_back($realtime);
+
+  localparam real REFUSAL_LATENCY = 200.0;
+
+  task automatic clear_after_rst_n();
+    int value;
+    int later;
+    int around;
+    rst_n = 0;
+    bench_armed = 0;
+    #1200;
+    expected.delete();
+    reset_model();
+    open_flood(2000);
+    frame_times.delete();
+    @(negedge lnk_clk);
+    rst_n = 1;
+    fork
+      begin
+        clear_now(clear_value());
+        for (int address = REG_EVENTS; address <= REG_TRUNCATED; address++)
+          expect_register(address, 0, $sformatf("register %h after the clear", address));
+      end
+      begin
+        link_cycles(100);
+        wild_earliest = $realtime + 2048 * 2.0 * link_half_period;
+        lnk_frame = 1;
+        record_frames = 1;
+        link_cycles(700);
+        lnk_frame = 0;
+        record_frames = 0;
+      end
+    join
+    bench_armed = 1;
+
+    // the first six triggers hold every slot for LINK_TIMEOUT, so the rest are refused
+    later = 0;
+    around = 0;
+    foreach (frame_times[i]) begin
+      if (i < 6) continue;
+      if (frame_times[i] > clear_to) later++;
+      else if (frame_times[i] + REFUSAL_LATENCY >= clear_from) around++;
+    end
+    read_register(REG_TRIG_REFUSED, value);
+    $display("first frame after rst_n clears: TRIG_REFUSED %0d of %0d flood cycles, %0d after the clear and %0d around it",
+             value, frame_times.size(), later, around);
+    if (value < later || value > later + around)
+      fail($sformatf("TRIG_REFUSED reads %0d after a clear in a flood, expected %0d to %0d", value, later, later + around));
+    refused_count = value;
+    close_flood();
+    wild_earliest = 0;
+    check_counters();
+  endtask
+
+  // after a register reset, the events that it may have discarded are given up
+  task automatic settle_reset();
+    #40000;
+    while (receiving) #200;
+    while (expected.size() > 0 && expected[0].optional) begin
+      if (expected[0].may_abort) begin
+        stored_high++;
+        truncated_high++;
+      end
+      void'(expected.pop_front());
+    end
+    if (expected.size() > 0) fail($sformatf("event %0d not seen after a register reset", expected[0].number));
+    cut_allowed = 0;
+  endtask
+
+  // LINK_RST or CORE_RST alone keeps the counters
+  task automatic register_reset(int bit_number);
+    logic [31:0] data;
+    int polls;
+    bench_armed = 0;
+    spi_write(REG_CTRL, ctrl_shadow | (32'h1 << bit_number));
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, data);
+      polls++;
+    end while (data[STATUS_RESET_BUSY] && polls < 10);
+    if (data[STATUS_RESET_BUSY]) fail("RESET_BUSY stays high after a register reset");
+    trig_count = 0;
+    link_cycles(80);
+    bench_armed = 1;
+  endtask
+
+  task automatic expect_all_counters(int events, string name);
+    expect_register(REG_EVENTS, events, {"EVENTS ", name});
+    for (int address = REG_DROPPED; address <= REG_TRIG_REFUSED; address++)
+      expect_register(address, 0, $sformatf("register %h %s", address, name));
+    for (int l = 0; l < LINKS; l++) expect_register(REG_LINK_ERRORS + l, 0, $sformatf("LINK_ERRORS[%0d] %s", l, name));
+  endtask
+
+  // a clear and a register reset in one write, with every link toggle at 1 before it; the first of six
+  // staged events is in the pipeline, or stored events are being sent
+  task automatic clear_with_reset(logic [31:0] bits, bit staged);
+    dcc_event ev;
+    dcc_event doomed;
+    logic [31:0] data;
+    int value;
+    int polls;
+    realtime bit39;
+    string name;
+    name = $sformatf("after CNT_CLR with CTRL bits %h", bits);
+    register_reset(CTRL_LINK_RST);
+    counts_on_every_link();
+    if (staged) begin
+      run_traffic(2, 401, traffic(60, 5, 30, 30));
+      configure(100, 3072, 2048, 4);
+      link_cycles(250);
+      for (int k = 0; k < 6; k++) begin
+        int status [LINKS];
+        int words [LINKS];
+        @(negedge lnk_clk);
+        lnk_frame = 1;
+        ev = new_event(trig_count);
+        trig_count++;
+        all_status(status, words);
+        fill_event(ev, status, words, traffic(60, 5, 30, 30), coef_shadow, random);
+        if (k == 0) begin
+          for (int l = 0; l < LINKS; l++) push_packet(l, ev, PACKET_WORDS, 0);
+          doomed = ev;
+        end
+      end
+      @(negedge lnk_clk);
+      lnk_frame = 0;
+      doomed.build(coef_shadow);
+      doomed.may_abort = 1;
+      expected.push_back(doomed);
+      bit39 = $realtime + (PACKET_WORDS * 8 + 10) * 2.0 * link_half_period + 1600.0;
+    end else begin
+      run_traffic(4, 401, traffic(100, 0, 100, 100, 1));
+      link_cycles(600);
+      wait (receiving === 1'b1);
+      bit39 = $realtime + 7000.0;
+    end
+    cut_allowed = 1;
+    expect_reset_losses();
+    if (staged && !bits[CTRL_CORE_RST]) doomed.optional = 0;
+    bench_armed = 0;
+    clear_at(bit39, clear_value(bits));
+    flush_links();
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, data);
+      polls++;
+    end while (data[STATUS_RESET_BUSY] && polls < 10);
+    if (data[STATUS_RESET_BUSY]) fail("RESET_BUSY stays high after a register reset");
+    trig_count = 0;
+    link_cycles(80);
+    bench_armed = 1;
+    settle_reset();
+    // LINK_RST sends the event in progress as aborted and a core reset discards it. The staged events
+    // behind it closed late and are dropped uncounted, with their link errors.
+    read_register(REG_EVENTS, value);
+    $display("clear with CTRL bits %h: EVENTS %0d", bits, value);
+    if (value != int'(staged && !bits[CTRL_CORE_RST]))
+      fail($sformatf("EVENTS %s reads %0d, expected %0d", name, value, staged && !bits[CTRL_CORE_RST]));
+    stored_low = value;
+    stored_high = value;
+    for (int address = REG_DROPPED; address <= REG_TRIG_REFUSED; address++)
+      expect_register(address, 0, $sformatf("register %h %s", address, name));
+    for (int l = 0; l < LINKS; l++) expect_register(REG_LINK_ERRORS + l, 0, $sformatf("LINK_ERRORS[%0d] %s", l, name));
+    expect_register(REG_CYCLES_MAX, 0, {"CYCLES_MAX ", name});
+    configure(2400, 3072, 2048, 4);
+    truncated_low = 0;
+    truncated_high = 0;
+    counts_on_every_link();
+    run_traffic(2, 401, traffic(60, 5, 30, 30));
+    drain(1.0e6);
+    check_counters();
+  endtask
+
+  // a clear while LINK_RST runs, with the link clock held so that the sequence outlasts two frames
+  task automatic clear_in_reset(int hold_cycles);
+    logic [31:0] data;
+    int value;
+    realtime bit39;
+    register_reset(CTRL_LINK_RST);
+    counts_on_every_link();
+    drain(1.0e6);
+    bench_armed = 0;
+    fork
+      spi_write(REG_CTRL, ctrl_shadow | (32'h1 << CTRL_LINK_RST));
+      begin
+        #(4000.0 + hold_cycles * 2.0 * link_half_period);
+        link_hold = 40000.0;
+        if (verbose) $display("%0.3f us: link clock held", $realtime / 1000.0);
+      end
+    join
+    spi_read(REG_STATUS, data);
+    if (verbose) $display("%0.3f us: STATUS %h in the held LINK_RST", $realtime / 1000.0, data);
+    if (!data[STATUS_RESET_BUSY]) fail($sformatf("STATUS %h: the held LINK_RST has ended", data));
+    clear_now(clear_value());
+    expect_register(REG_EVENTS, 0, "EVENTS after a clear in LINK_RST");
+    expect_register(REG_TRIG_REFUSED, 0, "TRIG_REFUSED after a clear in LINK_RST");
+    expect_register(REG_LINK_ERRORS, 0, "LINK_ERRORS[0] after a clear in LINK_RST");
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_RESET_BUSY]) fail($sformatf("STATUS %h: the held LINK_RST has ended", data));
+    #5000;
+    do spi_read(REG_STATUS, data); while (data[STATUS_RESET_BUSY]);
+    trig_count = 0;
+    link_cycles(80);
+    bench_armed = 1;
+    expect_all_counters(0, "after a clear in LINK_RST, once it has ended");
+    counts_on_every_link();
+    run_traffic(2, 401, traffic(60, 5, 30, 30));
+    drain(1.0e6);
+    check_counters();
+  endtask
+
+  // the first frame after a register reset clears
+  task automatic clear_after_reset(int bit_number);
+    logic [31:0] data;
+    register_reset(CTRL_LINK_RST);
+    counts_on_every_link();
+    run_traffic(2, 401, traffic(100, 0, 100, 100, 1));
+    link_cycles(200);
+    cut_allowed = bit_number == CTRL_CORE_RST;
+    expect_reset_losses();
+    bench_armed = 0;
+    spi_write(REG_CTRL, ctrl_shadow | (32'h1 << bit_number));
+    flush_links();
+    clear_now(clear_value());
+    spi_read(REG_STATUS, data);
+    if (data[STATUS_RESET_BUSY]) fail("RESET_BUSY stays high after a register reset");
+    trig_count = 0;
+    bench_armed = 1;
+    expect_all_counters(0, "after a clear in the first frame after a register reset");
+    settle_reset();
+    stored_low = 0;
+    stored_high = 0;
+    truncated_low = 0;
+    truncated_high = 0;
+    counts_on_every_link();
+    run_traffic(2, 401, traffic(60, 5, 30, 30));
+    drain(1.0e6);
+    check_counters();
+  endtask
+
+  task automatic test_clear_resets();
+    start_run(COEF_RANDOM);
+    check_cycles = 0;
+    allow_truncation = 1;
+    quiet_time = 5000.0;
+    clear_after_rst_n();
+    configure(2400, 3072, 2048, 4);
+    clear_with_reset(32'h1 << CTRL_LINK_RST, 1);
+    clear_with_reset(32'h1 << CTRL_CORE_RST, 0);
+    clear_with_reset(32'h1 << CTRL_CORE_RST, 1);
+    clear_with_reset(32'h3 << CTRL_LINK_RST, 1);
+    clear_in_reset(1);
+    clear_in_reset(24);
+    clear_after_reset(CTRL_LINK_RST);
+    quiet_time = -1;
+    clear_after_reset(CTRL_CORE_RST);
+  endtask
+
   bit bench_started;
   bit test_known;
-  string test_names [10] = '{"workload", "mixed", "truncation", "full", "links", "cm_missing", "spi", "resets", "reset_min", "shift"};
+  string test_names [12] = '{"workload", "mixed", "truncation", "full", "links", "cm_missing", "spi", "resets", "reset_min", "shift",
+                              "clear", "clear_resets"};
 
   initial begin
     links = new();
@@ -2476,6 +3503,22 @@ module espanola_dcc_tb;
     wait (bench_started);
     if (test_name == "shift") begin
       test_shift();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "clear") begin
+      test_clear();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "clear_resets") begin
+      test_clear_resets();
       finish_run();
     end
   end
