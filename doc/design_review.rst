@@ -236,3 +236,72 @@ needs no flop for it.
        with release 1.0; the crossing itself is correct and sign-off's crossings check passes on
        1.1.
      - none (document)
+
+Release 1.2: functional clock gates
+-----------------------------------
+
+The clock gates of release 1.2 (``Functional clock gates`` in the specification) were reviewed from
+the requirements, the specification and the planned change alone, before the RTL changed. The
+cases worked were a gated register in the first cycle after each reset, an SPI write and read
+through the synchronizer, a coefficient write and fetch, the header change within 4 core cycles
+after the threshold, the truncation release, shift and capture with the new gates, each domain's
+reset alone and together in mid-traffic, the statistics clear, an event forced early by a hold and
+an aborted event. The review found the four-cycle header change, the SPI and coefficient paths, the
+scan modes, the stagger, shift hold across group boundaries, the enables' timing and the event
+cycle budget sound. The faults it showed, and one that the first testbench run of the RTL showed,
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - A ``CORE_RST`` in mid-event left the framer's fetch registers with a stale read address
+       if their gate had no ``clear`` term, and the next event went out with words of the
+       discarded one.
+     - high
+     - None needed in the RTL: those registers have no clear branch in 1.1 either, and
+       ``desc_pop`` reloads the read address before the next read. The specification says so
+       beside the table, and every other gate's enable includes ``clear`` where its registers
+       have one.
+     - test=resets, test=clear_resets
+   * - The bank output gate opening on a read that was issued but not granted would load the
+       bank's previous word one cycle early.
+     - medium
+     - None needed in the RTL: ``read_issued`` is the registered copy of the bank read strobe
+       after the write priority, so it follows the macro's own access. The table names it so.
+     - test=workload, test=full, test=truncation
+   * - ``stats_clear`` in the counters' gate enables is decoded from held SPI words, so an
+       enable took data from the SPI domain, against the plan's rule and the crossings check.
+     - medium
+     - The counter gates take ``access`` (core domain, through the request synchronizer), which
+       covers ``stats_clear``; the counters keep ``stats_clear`` in their own load logic.
+     - test=clear, test=clear_resets, sign-off crossings
+   * - The plan named no build route, and an ECO on 1.1's layout would fail the frozen clock tree
+       and chains by construction.
+     - medium
+     - Release 1.2 is a new layout through the main flow with its own whole sign-off, and every
+       layout figure is measured again.
+     - release run of 1.2
+   * - Gated flops with an asynchronous reset never took it in a simulation that starts with
+       ``rst_n`` already low, since they saw neither a reset edge nor a clock edge, and the
+       configuration read back 0 (found by the first testbench run of the RTL).
+     - high
+     - Each gate whose registers have a reset is also open while that reset is asserted, and
+       passes the first edge after the release, at which every register keeps its load
+       condition.
+     - every run (register reads after ``rst_n``), gate-level simulation from random starts
+   * - The table's enable column did not list every load condition, the event cycle numbering
+       was not given, the claim on the five banks rested on an unstated macro behaviour, a
+       descriptor entry's 22 bits disagreed with its four named fields, two gates shared the name
+       ``u_gate_slots``, the need for ``scan_en`` low in func, the new flop's reset and the
+       skew figure's treatment of gate pins were not stated.
+     - low
+     - The specification gives every enable in full, the numbering against the event cycle table,
+       the macro's output behaviour, the stored descriptor fields, ``scan_en`` low in func, the
+       reset of ``rd_pending`` and the skew figure's registers. The trigger unit's gate is
+       ``u_gate_numbers``.
+     - none (document)

@@ -240,7 +240,10 @@ eight cycles, and a read takes three cycles after it is granted (address, macro 
 mux, which works on the registered outputs), so the framer issues each read eight cycles ahead.
 
 Event header and trailer words are not stored. The framer builds them from the descriptor (start,
-length, event number, flags), so the buffer holds only the bodies.
+length, event number, flags), so the buffer holds only the bodies. A descriptor entry stores 22 bits:
+the event number (12), the length in words (8) and the incomplete and truncated flags. The start
+follows from the previous event's start and length, and an aborted event is the only one of length
+0, so neither is stored.
 
 Admission and truncation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,9 +314,168 @@ that group. In func and capture every group gate is open. In shift the tester dr
 phase on ``lnk_d[3]`` and ``lnk_d[1]``, and the gate of group g passes the rising edge that ends the
 test-clock cycle whose phase is g. Each group then shifts at 25 MHz, and the groups' edges are
 10 ns apart, which spreads the shift current over the test period. The phase comes from pins so that
-no flop is left out of the chains. The twelve group gates are the design's only clock gates. They
-are ``sg13g2_slgcp_1`` cells with the test enable tied low, since outside shift their enables are
-already high.
+no flop is left out of the chains. The twelve group gates are ``sg13g2_slgcp_1`` cells with the
+test enable tied low, since outside shift their enables are already high.
+
+Functional clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, register banks that hold on most cycles are clocked through functional clock
+gates, so that their flops and the clock tree below them see no edge while they hold. Each gate is a
+``clock_gate`` wrapper around ``sg13g2_slgcp_1`` in the unit that owns the registers. Its enable is
+computed in the unit's own clock domain from that domain's registers, so no enable crosses a clock
+domain, and no held SPI word reaches one. Its test enable is ``scan_en``, so every functional gate
+is open in shift and takes its functional enable in func and capture. ``scan_en`` must be low in
+func, as it was in 1.1, since it also selects every flop's scan input.
+
+A gate's enable is the OR of every condition under which one of its registers loads, the
+``clear`` branches included, and each register keeps its own load condition behind the gate. A
+gated register therefore holds exactly the value that it held in release 1.1 in every cycle. Where
+the enable is exactly the load condition (the descriptor entries, the link words and the packer's
+event context), the registers have no load enable of their own, which saves about 1,600 enable
+gates. Each
+enable also includes the unit's reset where the registers have one. A simulation that starts with
+the reset already low sees no reset edge and applies an asynchronous reset only at a clock edge, so
+the gate stays open while the reset is asserted, and the first edge after the release is passed
+too, at which every register keeps its load condition. Five banks loaded on every cycle in 1.1
+(the staging and bank output registers, the event buffer's read register and the sequencer's two
+shift registers) are gated with the cycles in which their value is used, as the paragraph below the
+table shows for each. The out_clk divider, the framer's phase and the output port registers stay on
+the group gates alone, ungated in func.
+
+Event cycle k below is the cycle in which bit k of the sequencer's ``event_cycle`` register is set,
+which is cycle k + 1 of the event cycle table: the first staging read is in event cycle 0 and
+``ev_start`` in event cycle 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 34 8 30
+
+   * - gate
+     - unit
+     - registers
+     - flops a gate
+     - enable
+   * - ``u_gate_desc``
+     - ``evbuf``
+     - one descriptor entry each, 48 gates
+     - 22
+     - ``done`` with ``desc_write`` at the entry
+   * - ``u_gate_bank``
+     - ``evbuf``
+     - ``bank_q`` of one bank, 4 gates
+     - 64
+     - ``read_issued`` with ``issued_bank`` at the bank, the registered copy of that bank's read
+       strobe at the macro
+   * - ``u_gate_read``
+     - ``evbuf``
+     - ``rd_data``
+     - 64
+     - ``read_loaded``, the cycle before ``rd_valid``
+   * - ``u_gate_status``
+     - ``event_seq``
+     - ``ev_time``, ``ev_number``, ``ev_link_status``, ``received``
+     - 100
+     - event cycles 0, 2 and 3
+   * - ``u_gate_cm``
+     - ``event_seq``
+     - ``cm_shift``
+     - 160
+     - event cycles 4 to 7
+   * - ``u_gate_header``
+     - ``event_seq``
+     - ``header_shift``
+     - 256
+     - event cycles 1 to 9
+   * - ``u_gate_context``
+     - ``packer``
+     - ``link_header``, ``link_status``, ``event_number``, ``event_time``
+     - 302
+     - ``ev_start`` while no event is open
+   * - ``u_gate_start``
+     - ``packer``
+     - ``start_number``
+     - 12
+     - ``ev_start``
+   * - ``u_gate_rd``
+     - ``stage_ctl``
+     - ``rd_data``, 4 gates
+     - 32
+     - ``rd_pending``, a new flop that holds the read strobe of the cycle before and is reset with
+       the core read side (``core_rst_n``), or that reset
+   * - ``u_gate_word``
+     - ``link_rx``
+     - ``word``, 8 gates
+     - 32
+     - ``header_start``, ``packet_word`` or the link reset
+   * - ``u_gate_slots``
+     - ``link_rx``
+     - ``slot_status``, 8 gates
+     - 18
+     - a slot decision, a packet end while receiving, or the link reset
+   * - ``u_gate_numbers``
+     - ``trig_ctl``
+     - ``slot_numbers``, ``accept_slot``
+     - 75
+     - ``taken`` or the link reset
+   * - ``u_gate_config``
+     - ``regfile``
+     - configuration (``CTRL``, ``LINK_TIMEOUT``, ``TRUNC_ON``, ``TRUNC_OFF``, ``DESC_MIN``),
+       coefficient address, request and data, fetched coefficient, SPI answer
+     - 172
+     - an SPI request seen (``access``, which covers every write), a fetch issued, ``coef_done``
+       or the reset
+   * - ``u_gate_counts``
+     - ``regfile``
+     - ``EVENTS``, ``DROPPED``, ``TRUNCATED``, ``TRIG_REFUSED``
+     - 128
+     - ``access`` (which covers ``stats_clear``), a stored, dropped or truncated event, a refused
+       trigger seen, or the reset
+   * - ``u_gate_errors``
+     - ``regfile``
+     - every ``LINK_ERRORS`` field
+     - 192
+     - ``access``, a discard or alignment loss seen, a bad slot, or the reset
+   * - ``u_gate_fetch``
+     - ``framer``
+     - ``next_word``, ``event_number``, ``event_length``, ``fetch_left``, ``rd_addr``
+     - 104
+     - ``desc_pop``, ``rd_valid`` or ``trailer_go``
+   * - ``u_gate_send``
+     - ``framer``
+     - ``send_word``, ``send_frame``, ``send_part``
+     - 67
+     - an output slot (``out_phase`` low), ``clear`` or the reset
+
+The request registers of the register resets, the coefficient handshake flags, the synchronizers
+and the toggle-edge registers stay ungated, as do the pipelines that load on most cycles of an
+event. The framer's fetch registers have no clear branch in 1.1: after a datapath clear they are
+next loaded by ``desc_pop`` before any read, so their enable needs none.
+
+The five banks that 1.1 loaded on every cycle are gated as follows. A macro's output changes only
+at a read (the kit's model loads ``DOUT`` only when ``MEN`` and ``REN`` are high, and a write with
+``REN`` low leaves it), so the staging output registers (``stage_ctl.rd_data``) and the bank output
+registers (``evbuf.bank_q``), which load in the cycle after each read of their macro, hold the value
+that 1.1 held in every cycle after the first read. ``evbuf.rd_data`` is used by the framer only
+with ``rd_valid``, and loads in the cycle before it. The sequencer's ``cm_shift`` is used only at
+``cm_load`` (event cycle 8), four shifts after the first common-mode word, and ``header_shift`` only
+at ``ev_start``, two shifts after the first header. A hold that forces ``ev_start`` early comes one
+cycle after a cycle in which one of event cycles 2 to 9 was set, and event cycles 1 to 9 cover both
+shifts before it, so the packer takes the same headers as in 1.1 in that case too. The testbench
+compares every port with the reference in every run, which covers the claims of this paragraph at
+the ports.
+
+In the layout each functional gate moves with its flops into one scan group: the scan stitching
+treats a gate and its flops as one item, hangs the gate below its group's gate on its own root, and
+places a whole item in one group, so no gate needs a clone. The largest item is the packer's
+event context, 302 flops. Bands are first filled south to north
+in item order, and then gates or single flops along each boundary move to the neighbouring band
+until every band holds its share within 4 flops. About 2,200 flops are ungated, which leaves enough
+small items at every boundary.
+
+The clock-gating checks of the timer cover each gate's enable at every mode and corner. The
+project's skew figure counts registers and macros only, as in 1.1, so a gate's clock pin, which sits
+ahead of its flops, is not part of it.
 
 Scan chains
 ~~~~~~~~~~~
