@@ -217,6 +217,7 @@ module dcc_core
   // link side
   trig_ctl u_trig (
     .clk(clk_link_g[0]),
+    .scan_en(scan_en),
     .rst_n(link_rst_n),
     .frame_pin(lnk_frame),
     .core_ready(core_ready),
@@ -234,6 +235,7 @@ module dcc_core
       .LINK(link)
     ) u_link (
       .clk(clk_link_g[link / 2]),
+      .scan_en(scan_en),
       .rst_n(link_rst_n),
       .nibble_pin(lnk_d[4 * link + 3 -: 4]),
       .enable_cfg(cfg_link_en[link]),
@@ -264,6 +266,7 @@ module dcc_core
       .wr_ack(wr_ack[2 * pair + 1 -: 2]),
       .occupied(occupied[2 * pair + 1 -: 2]),
       .core_clk(clk_core_g[pair]),
+      .scan_en(scan_en),
       .core_rst_n(core_rst_n),
       .read_clear(read_clear),
       .rd_en(stage_rd_en[pair]),
@@ -292,6 +295,7 @@ module dcc_core
   // core pipeline
   event_seq u_seq (
     .clk(clk_core_g[2]),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .hold(seq_hold),
     .read_clear(read_clear),
@@ -366,6 +370,7 @@ module dcc_core
 
   packer u_pack (
     .clk(clk_core_g[3]),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .clear(dp_clear),
     .stats_clear(stats_clear),
@@ -399,6 +404,7 @@ module dcc_core
     .DESC_ENTRIES(DESC_ENTRIES)
   ) u_evbuf (
     .clk(clk_core_g[3]),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .clear(dp_clear),
     .trunc_on(cfg_trunc_on),
@@ -447,6 +453,7 @@ module dcc_core
 
   framer u_framer (
     .clk(clk_core_g[3]),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .clear(dp_clear),
     .out_phase(out_phase),
@@ -486,6 +493,7 @@ module dcc_core
     .DESC_ENTRIES(DESC_ENTRIES)
   ) u_regs (
     .clk(clk_core_g[2]),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .spi_req_toggle(spi_req_toggle),
     .spi_req_read(spi_req_read),

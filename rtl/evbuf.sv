@@ -4,6 +4,7 @@ module evbuf
   parameter int DESC_ENTRIES = 32
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             clear,
   input  logic [12:0]      trunc_on,
@@ -158,11 +159,23 @@ module evbuf
 
   assign pop = desc_pop && desc_valid;
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DESC_ENTRIES; entry++) begin
-      if (done && desc_write == INDEX_BITS'(entry)) begin
-        desc_store[entry] <= {done_number, done_length, done_flags[2], done_flags[0]};
-      end
+  // each entry behind its own gate, which opens only in the cycle that
+  // writes it, so the entry needs no load enable of its own
+  for (genvar entry = 0; entry < DESC_ENTRIES; entry++) begin : g_desc
+    logic write_entry;
+    logic entry_clk;
+
+    assign write_entry = done && desc_write == INDEX_BITS'(entry);
+
+    clock_gate u_gate_desc (
+      .clk(clk),
+      .enable(write_entry),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      desc_store[entry] <= {done_number, done_length, done_flags[2], done_flags[0]};
     end
   end
 
@@ -228,12 +241,43 @@ module evbuf
 
   // the macro's clock to output takes most of the cycle, so its data goes straight into
   // a register at the pins and the bank mux works one cycle later
+  // The output registers load only in the cycle after a read of their bank, and the
+  // read register only in the cycle before rd_valid, which are the only cycles whose
+  // data is used; a macro's output holds between its reads.
   logic [3:0][63:0] bank_q;
+  logic             read_clk;
 
   always_ff @(posedge clk) begin
-    bank_q <= bank_dout;
     issued_bank <= rd_addr[1:0];
     loaded_bank <= issued_bank;
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic bank_loaded;
+    logic bank_clk;
+
+    assign bank_loaded = read_issued && issued_bank == 2'(bank);
+
+    clock_gate u_gate_bank (
+      .clk(clk),
+      .enable(bank_loaded),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q[bank] <= bank_dout[bank];
+    end
+  end
+
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_loaded),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_data <= bank_q[loaded_bank];
   end
 

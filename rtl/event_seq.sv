@@ -2,6 +2,7 @@ module event_seq
   import dcc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  hold,
   input  logic                  read_clear,
@@ -197,14 +198,27 @@ module event_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // event registers, clocked in event cycles 0, 2 and 3 alone
+  logic status_load;
+  logic status_clk;
+
+  assign status_load = event_cycle[0] | event_cycle[2] | event_cycle[3];
+
+  clock_gate u_gate_status (
+    .clk(clk),
+    .enable(status_load),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (event_cycle[0]) begin
       ev_time <= time_count;
     end
   end
 
   // status words of the even links in cycle 2, of the odd links in cycle 3
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (event_cycle[2]) begin
       ev_number <= rd_data[0][11:0];
     end
@@ -227,7 +241,18 @@ module event_seq
   end
 
   // common-mode words in cycles 4 to 7
-  always_ff @(posedge clk) begin
+  // The shift runs only in those cycles: cm_load in cycle 8 is the only use
+  // of cm_values, and the four shifts before it fill every stage.
+  logic cm_clk;
+
+  clock_gate u_gate_cm (
+    .clk(clk),
+    .enable(|event_cycle[7:4]),
+    .test_enable(scan_en),
+    .gated_clk(cm_clk)
+  );
+
+  always_ff @(posedge cm_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
       cm_shift[0][pair] <= rd_data[pair][29:20];
     end
@@ -251,7 +276,19 @@ module event_seq
     assign ev_link_header[2 * pair + 1] = header_shift[0][pair];
   end
 
-  always_ff @(posedge clk) begin
+  // The header stages shift in event cycles 1 to 9. ev_start is their only
+  // use; a start that a hold forces comes one cycle after one of cycles 2 to 9,
+  // so both shifts before any start run as they would on every cycle.
+  logic header_clk;
+
+  clock_gate u_gate_header (
+    .clk(clk),
+    .enable(|event_cycle[9:1]),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
       header_shift[0][pair] <= header_kept[pair] ? rd_data[pair] : 32'd0;
     end

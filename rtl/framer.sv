@@ -2,6 +2,7 @@ module framer
   import dcc_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        out_phase,
@@ -92,7 +93,20 @@ module framer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // fetch registers, clocked by a descriptor, a read word or a trailer
+  logic fetch_load;
+  logic fetch_clk;
+
+  assign fetch_load = desc_pop || rd_valid || trailer_go;
+
+  clock_gate u_gate_fetch (
+    .clk(clk),
+    .enable(fetch_load),
+    .test_enable(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (desc_pop) begin
       next_word <= {HEADER_MARKER, desc_number, 4'd0, desc_length, desc_flags, 28'd0};
     end else if (rd_valid) begin
@@ -112,8 +126,18 @@ module framer
     end
   end
 
-  // word being sent, its top 16 bits next on the output
-  always_ff @(posedge clk or negedge rst_n) begin
+  // word being sent, its top 16 bits next on the output, clocked in output
+  // slots, by the datapath clear and in reset
+  logic send_clk;
+
+  clock_gate u_gate_send (
+    .clk(clk),
+    .enable(slot || clear || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       send_part <= '0;
       send_word <= IDLE_WORD;

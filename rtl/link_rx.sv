@@ -4,6 +4,7 @@ module link_rx
   parameter int LINK = 0
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic [3:0]       nibble_pin,
   input  logic             enable_cfg,
@@ -162,19 +163,38 @@ module link_rx
     if (!rst_n) begin
       in_packet <= 1'b0;
       word_count <= 6'd0;
-      word <= 32'd0;
     end else if (header_start) begin
       in_packet <= 1'b1;
       word_count <= 6'd1;
-      word <= link_word;
     end else begin
       if (packet_end) begin
         in_packet <= 1'b0;
       end
       if (packet_word) begin
         word_count <= word_count + 6'd1;
-        word <= link_word;
       end
+    end
+  end
+
+  // packet word, clocked once a word and in reset, with no load enable of
+  // its own
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = header_start | packet_word | !rst_n;
+
+  clock_gate u_gate_word (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 32'd0;
+    end else begin
+      word <= link_word;
     end
   end
 
@@ -243,7 +263,20 @@ module link_rx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // slot status, clocked by a decision, a packet end or the reset
+  logic status_load;
+  logic status_clk;
+
+  assign status_load = decide | (packet_end & receiving) | !rst_n;
+
+  clock_gate u_gate_slots (
+    .clk(clk),
+    .enable(status_load),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_status <= '0;
     end else begin

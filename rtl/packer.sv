@@ -2,6 +2,7 @@ module packer
   import dcc_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             clear,
   input  logic             stats_clear,
@@ -71,18 +72,37 @@ module packer
   logic [9:0]       event_time;
   logic [11:0]      start_number;
   logic             event_open;
+  logic             context_load;
+  logic             context_clk;
+  logic             start_clk;
 
-  always_ff @(posedge clk) begin
-    if (ev_start && !event_open) begin
-      link_header <= ev_link_header;
-      link_status <= ev_link_status;
-      event_number <= ev_number;
-      event_time <= ev_time[9:0];
-    end
+  // each gate opens exactly when its registers load, so they need no load
+  // enable of their own
+  assign context_load = ev_start && !event_open;
 
-    if (ev_start) begin
-      start_number <= ev_number;
-    end
+  clock_gate u_gate_context (
+    .clk(clk),
+    .enable(context_load),
+    .test_enable(scan_en),
+    .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    link_header <= ev_link_header;
+    link_status <= ev_link_status;
+    event_number <= ev_number;
+    event_time <= ev_time[9:0];
+  end
+
+  clock_gate u_gate_start (
+    .clk(clk),
+    .enable(ev_start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_number <= ev_number;
   end
 
   // event control

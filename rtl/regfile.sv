@@ -4,6 +4,7 @@ module regfile
   parameter int DESC_ENTRIES = 32
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        spi_req_toggle,
   input  logic        spi_req_read,
@@ -95,6 +96,44 @@ module regfile
   // statistics clear, in the cycle of the CTRL write
   assign stats_clear = write_ctrl && spi_req_wdata[18];
 
+  // register gates
+  // Each enable covers every load of the registers behind it, and the reset
+  // too: a simulation that starts with rst_n already low sees no reset edge,
+  // and gated flops then take their reset only on a clock edge. The counters
+  // take access in place of stats_clear, which it covers, so that no held SPI
+  // word reaches a gate enable.
+  logic config_load;
+  logic config_clk;
+  logic counts_load;
+  logic counts_clk;
+  logic errors_load;
+  logic errors_clk;
+
+  assign config_load = access || issue_fetch || coef_done || !rst_n;
+  assign counts_load = !rst_n || access || ev_stored || ev_dropped || ev_truncated || (count_link && (refused_sync != refused_seen));
+  assign errors_load = !rst_n || access || (count_link && (discard_sync != discard_seen || loss_sync != loss_seen)) || (|bad_slot);
+
+  clock_gate u_gate_config (
+    .clk(clk),
+    .enable(config_load),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  clock_gate u_gate_counts (
+    .clk(clk),
+    .enable(counts_load),
+    .test_enable(scan_en),
+    .gated_clk(counts_clk)
+  );
+
+  clock_gate u_gate_errors (
+    .clk(clk),
+    .enable(errors_load),
+    .test_enable(scan_en),
+    .gated_clk(errors_clk)
+  );
+
   // answer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,7 +143,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_rdata <= '0;
     end else if (access) begin
@@ -113,7 +152,7 @@ module regfile
   end
 
   // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_link_en <= 8'hFF;
       cfg_cm_group4 <= 1'b1;
@@ -123,7 +162,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_link_timeout <= 16'd2048;
     end else if (write && (spi_req_addr == REG_LINK_TIMEOUT)) begin
@@ -131,7 +170,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_trunc_on <= 13'd3072;
     end else if (write && (spi_req_addr == REG_TRUNC_ON)) begin
@@ -139,7 +178,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_trunc_off <= 13'd2048;
     end else if (write && (spi_req_addr == REG_TRUNC_OFF)) begin
@@ -147,7 +186,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_desc_min <= DESC_MIN_RESET;
     end else if (write && (spi_req_addr == REG_DESC_MIN)) begin
@@ -168,7 +207,7 @@ module regfile
   end
 
   // coefficient address
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_address <= '0;
     end else if (write && (spi_req_addr == REG_COEF_ADDR)) begin
@@ -201,7 +240,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_write <= 1'b0;
       coef_addr <= '0;
@@ -211,7 +250,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_wdata <= '0;
     end else if (write_coef_data) begin
@@ -229,7 +268,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_fetched <= '0;
     end else if (coef_done && !coef_write) begin
@@ -293,7 +332,7 @@ module regfile
   end
 
   // event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       events_count <= '0;
     end else if (stats_clear) begin
@@ -303,7 +342,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= '0;
     end else if (stats_clear) begin
@@ -313,7 +352,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       truncated_count <= '0;
     end else if (stats_clear) begin
@@ -323,7 +362,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_count <= '0;
     end else if (stats_clear) begin
@@ -334,7 +373,7 @@ module regfile
   end
 
   // link error counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge errors_clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_count <= '0;
       loss_count <= '0;

@@ -8,6 +8,7 @@ module stage_ctl (
   output logic [1:0]       wr_ack,
   output logic [1:0][2:0]  occupied,
   input  logic             core_clk,
+  input  logic             scan_en,
   input  logic             core_rst_n,
   input  logic             read_clear,
   input  logic             rd_en,
@@ -121,7 +122,28 @@ module stage_ctl (
   assign b_addr = rd_addr;
 
   // register at the macro output, nothing in front of it
+  // It loads only in the cycle after a read, since the macro's output holds
+  // between reads, and while in reset, so that a simulation that starts in
+  // reset clears it on a clock edge.
+  logic rd_pending;
+  logic rd_clk;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rd_pending <= 1'b0;
+    end else begin
+      rd_pending <= rd_en;
+    end
+  end
+
+  clock_gate u_gate_rd (
+    .clk(core_clk),
+    .enable(rd_pending || !core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(rd_clk)
+  );
+
+  always_ff @(posedge rd_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rd_data <= 32'd0;
     end else begin

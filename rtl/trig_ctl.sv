@@ -2,6 +2,7 @@ module trig_ctl
   import dcc_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             frame_pin,
   input  logic             core_ready,
@@ -55,8 +56,18 @@ module trig_ctl
     end
   end
 
-  // one queue for all links, since every link opens slot k mod 6 for the same trigger
-  always_ff @(posedge clk or negedge rst_n) begin
+  // one queue for all links, since every link opens slot k mod 6 for the same trigger;
+  // the gate is open in reset too, so a simulation that starts in reset clears it
+  logic numbers_clk;
+
+  clock_gate u_gate_numbers (
+    .clk(clk),
+    .enable(taken | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(numbers_clk)
+  );
+
+  always_ff @(posedge numbers_clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_slot <= 3'd0;
       slot_numbers <= '0;
