@@ -148,6 +148,53 @@ foreach entry [lsort -integer -index 0 $ranked] {
     dict set item_group $key $group
     lset filled $group [expr {[lindex $filled $group] + [llength [dict get $items $key]]}]
 }
+
+# A gated item can carry a band past its share by up to its own size, so
+# items along each boundary move to the neighbouring band until every band
+# holds its share within a few flops: the northernmost items of a full band
+# go north, the southernmost of the next band come south, each only if it
+# fits in what is left to move.
+set balance_slack 4
+puts "scan chains: group flops before balancing $filled"
+
+proc movers_of {group order amount} {
+    global item_group items pinned
+    set found {}
+    foreach entry $order {
+        if {$amount <= 0} break
+        set key [lindex $entry 1]
+        set size [llength [dict get $items $key]]
+        if {[dict get $item_group $key] == $group && $size <= $amount && ![dict exists $pinned $key]} {
+            lappend found $key
+            incr amount -$size
+        }
+    }
+    return $found
+}
+
+set south_first [lsort -integer -index 0 $ranked]
+set north_first [lsort -integer -decreasing -index 0 $ranked]
+for {set group 0} {$group < $groups - 1} {incr group} {
+    set share [expr {round(($group + 1) * $target) - round($group * $target)}]
+    set excess [expr {[lindex $filled $group] - $share}]
+    if {$excess > 0} {
+        set movers [movers_of $group $north_first $excess]
+        set destination [expr {$group + 1}]
+    } else {
+        set movers [movers_of [expr {$group + 1}] $south_first [expr {-$excess}]]
+        set destination $group
+    }
+    foreach key $movers {
+        set source [dict get $item_group $key]
+        set size [llength [dict get $items $key]]
+        dict set item_group $key $destination
+        lset filled $source [expr {[lindex $filled $source] - $size}]
+        lset filled $destination [expr {[lindex $filled $destination] + $size}]
+    }
+    if {abs([lindex $filled $group] - $share) > $balance_slack} {
+        error "scan chains: group $group holds [lindex $filled $group] flops against its share of $share"
+    }
+}
 puts "scan chains: group flops $filled"
 
 # hang each item below its group's gate on its own root
