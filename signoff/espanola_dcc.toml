@@ -2,6 +2,11 @@ include = "signoff/espanola_dcc.limits.toml"
 design = "design.json"
 patience = 4
 
+# release 1.2: the sustained workload's power 15% below release 1.1's 54.5 mW
+[[goal]]
+figure = "power_mw"
+max = 46.3
+
 [vars]
 layout = "build/flow/final"
 power_mode = "func"
