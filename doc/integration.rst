@@ -6,10 +6,11 @@ readout chips' links and the board's optical serializer. It is a bare die of 2,7
 with 77 pads and their bond pads. These notes give what the board and the tester must provide.
 The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
 order, timing budgets and floorplan in the Espanola-DCC specification. These notes cover release
-1.1, which adds a statistics clear to release 1.0 as a functional ECO on 1.0's layout (see Release
+1.2, which keeps the function of release 1.1 and clock-gates register banks inside the core to
+lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
 1.1). Figures name the run that measured them. Those given here are of release 1.0, built and
-signed off in run ``rc3`` (``runs/release-1.0.rst``), and the figures of release 1.1 are in its
-own record (``runs/release-1.1.rst``).
+signed off in run ``rc3`` (``runs/release-1.0.rst``). The figures of release 1.1 are in its own
+record (``runs/release-1.1.rst``), and those of release 1.2 are in the README.
 
 Supplies and bonding
 --------------------
@@ -29,8 +30,8 @@ only sources, so a missing bond breaks it. Signal levels at the pads are those o
 Each of the 77 pads carries the kit's 70 um bond pad (``bondpad_70x70``) outside its outer edge,
 so the bond pads fill a 70 um band between the pad cells and the seal ring. The pinout view
 (``pinout.tsv``) gives the side, order, cell, signal and bond-pad centre of every pad, in um from
-the die's lower-left corner. Bond pads have the pitch of their pads. Release 1.1 keeps the pad
-ring of release 1.0:
+the die's lower-left corner. Bond pads have the pitch of their pads. Releases 1.1 and 1.2 keep the
+pad ring of release 1.0:
 
 =====  ====  =======================  ======================  =========
 side   pads  bond-pad centres on      first to last centre    pitch
@@ -49,11 +50,13 @@ board that does not test the chip.
 Power
 -----
 
-Power and static drop come from the sign-off of release 1.0 (run ``rc3``, ``runs/release-1.0.rst``).
-The command computes power at the typical corner (1.20 V, 25 C) on the final netlist with extracted
-wires, pad cells included, from activity of a simulation without cell delays, so glitches are left
-out. The SRAM power comes from the kit's Liberty. These are typical figures and estimates, and no
-slow or fast power was run.
+Power and static drop below are release 1.0's, from its sign-off (run ``rc3``,
+``runs/release-1.0.rst``). Release 1.2 is a new layout whose clock gates lower the power of the
+sustained run, while in shift its gates are open. These figures do not apply to it (release 1.2
+figures: see the README). The command computes power at the typical corner (1.20 V, 25 C) on the
+final netlist with extracted wires, pad cells included, from activity of a simulation without cell
+delays, so glitches are left out. The SRAM power comes from the kit's Liberty. These are typical
+figures and estimates, and no slow or fast power was run.
 
 ==============================================  =============  ==================  ===================
 workload                                        power          static drop         limit at that power
@@ -123,7 +126,7 @@ Register programming order
 step   action                                                    note
 =====  ========================================================  ==========================================
 1      read ``ID``                                               confirms the SPI connection and gives the
-                                                                 release (see Release 1.1)
+                                                                 register map's revision (see Release 1.2)
 2      write ``LINK_TIMEOUT``                                    see the trigger rate below
 3      write ``TRUNC_ON``, ``TRUNC_OFF`` and ``DESC_MIN``        see the thresholds below
 4      write ``CTRL`` with ``LINK_EN`` and ``CM_GROUP4``         ``LINK_RST``, ``CORE_RST`` and ``CNT_CLR``
@@ -162,7 +165,8 @@ The chip changes ``out_d``, ``out_frame`` and ``out_busy`` on the core edge at w
 falls, and the board samples them on the rising edge of ``out_clk``, half an ``out_clk`` period
 (9.98 ns) later. The rising edge launches nothing, so each value holds until the next falling
 edge. At the pins the outputs keep these windows around every rising edge of ``out_clk``, as timed
-in release 1.0 (run ``rc3``, ``runs/release-1.0.rst``):
+in release 1.0 (run ``rc3``, ``runs/release-1.0.rst``). The budgets hold for every release, and the
+slacks are release 1.0's (release 1.2 figures: see the README):
 
 =================================  ========  ===========================  ===========================
 window at the pins                 budget    slow, 1.08 V, 125 C          fast, 1.32 V, -40 C
@@ -186,7 +190,8 @@ SPI
 The SPI slave uses mode 0 up to 10 MHz. The budgets are 50 ns against the rising edge of
 ``spi_sclk`` at its pin: ``spi_mosi`` and ``spi_cs_n`` must settle within 50 ns after it, and
 ``spi_miso`` is valid 50 ns before the next rising edge. In func the worst output hold of release
-1.0 is ``spi_miso`` with +4.10 ns at slow and +1.64 ns at fast (run ``rc3``). ``spi_miso``
+1.0 is ``spi_miso`` with +4.10 ns at slow and +1.64 ns at fast in run ``rc3`` (release 1.2
+figures: see the README). ``spi_miso``
 is driven only while ``spi_cs_n`` is low and is high impedance otherwise, so several slaves can
 share the bus with one chip select each. A weak pull resistor on the board keeps the shared line
 defined while no slave drives it. A read frame has turnaround bits between its address and its
@@ -223,6 +228,8 @@ shifted. A test runs as follows:
 #. Capture with ``scan_en`` low, at up to 100 MHz.
 #. Return to shift to unload, and set ``test_mode`` low only with ``rst_n`` low.
 
+``scan_en`` must be low whenever ``test_mode`` is low (see the interface, Test mode).
+
 The constraints hold ``test_mode`` and ``scan_en`` constant in each mode, so no timing check covers
 a change of ``scan_en`` between shift and capture. The testbench and the scan shift simulation
 change it away from the rising edge of the test clock, and the tester must do the same.
@@ -234,8 +241,9 @@ There are 16 chains in four groups. Chain c enters on ``lnk_d[2c]`` and leaves o
 and chains 4g to 4g+3 form group g. The tester drives a phase code on ``lnk_d[3]`` and
 ``lnk_d[1]`` in every test-clock cycle, in Gray order. Group g shifts at the rising edge that ends
 the cycle whose code is g, so each group shifts at 25 MHz with the 100 MHz test clock, and the
-groups' edges are 10 ns apart, which limits the tester supply's peak current. The scan description
-of release 1.0 gives:
+groups' edges are 10 ns apart, which limits the tester supply's peak current. In shift ``scan_en``
+also holds every functional clock gate open, so every flop of group g shifts at the group's edge,
+whether it sits behind a functional gate or not. The scan description of release 1.0 gives:
 
 =====  ==========================  ==========  ========  =========================  ================  ==================
 group  ``lnk_d[3]``, ``lnk_d[1]``  shift edge  chains    scan in                    scan out          flops a chain
@@ -246,13 +254,14 @@ group  ``lnk_d[3]``, ``lnk_d[1]``  shift edge  chains    scan in                
 3      1, 0                        30 ns       12 to 15  ``lnk_d[24, 26, 28, 30]``  ``out_d[15:12]``  354, 354, 354, 355
 =====  ==========================  ==========  ========  =========================  ================  ==================
 
-Shift edges are given from the edge of group 0. The description (``scan_description.tsv``)
-is the reference for the tester. It lists every cell of every chain in shift order, the lockup
-latches where a chain passes between clock roots, and the polarity of each chain's scan-out,
-which is inverted on ten of the 16 chains of release 1.0. The chains hold 5,668 flops, 0.3% apart in
-length. The order changes with every layout, so only the description delivered with the GDS
-applies. The scan shift simulation passed every chain of the release netlist with this description, at
-the 10 ns test period, with no reset pin moving during shift.
+Shift edges are given from the edge of group 0. The description (``scan_description.tsv``) is the
+reference for the tester. It lists every cell of every chain in shift order, the lockup latches
+where a chain passes between clock roots, and the polarity of each chain's scan-out, which is
+inverted on ten of the 16 chains of release 1.0. In releases 1.0 and 1.1 the chains hold 5,668
+flops, 0.3% apart in length (release 1.2 figures: see the README). The order changes with every
+layout, so only the description delivered with the GDS applies. The scan shift simulation passed
+every chain of the release 1.0 netlist with this description, at the 10 ns test period, with no
+reset pin moving during shift.
 
 In the cycle that carries group g's code, the tester also drives the next scan-in bit of each of
 group g's chains. After the group's edge, its scan-out bits on ``out_d[4g+3:4g]`` hold for four
@@ -264,7 +273,9 @@ Capture
 ~~~~~~~
 
 With ``scan_en`` low every group gate is open, and each test-clock pulse on ``clk_core`` clocks
-every flop. Capture is timed at 10 ns (100 MHz), with the same tester budgets as shift.
+every flop that is not behind a functional clock gate. From release 1.2 a flop behind a functional
+gate is clocked in capture only when the gate's enable, computed from the state shifted in, is
+high, as in func. Capture is timed at 10 ns (100 MHz), with the same tester budgets as shift.
 
 Tester budgets
 ~~~~~~~~~~~~~~
@@ -291,7 +302,7 @@ every mode        ``rst_n``                                          asynchronou
 ================  =================================================  =================  ==================
 
 The sign-off margins of release 1.0 (run ``rc3``, ``runs/release-1.0.rst``) are the worst slack
-over every endpoint of each mode, in ns:
+over every endpoint of each mode, in ns (release 1.2 figures: see the README):
 
 =======  =======  ======  ======  ============  ===========
 mode     corner   setup   hold    output setup  output hold
@@ -330,8 +341,40 @@ scan description       chain order, groups, stagger, phase codes and polarity   
 =====================  ==========================================================  ==================
 
 ``make views`` builds them from the finished, routed database into one folder, whose README names
-the layout and commit they came from, and ``make eco-views`` builds those of release 1.1 from the
-ECO's layout. They are valid only with the GDS of the same run.
+the layout and commit they came from. From release 1.2 that database is the release's own layout.
+The views of release 1.1 were built from its ECO layout at its own commit. Views are valid only with
+the GDS of the same run.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of release 1.1 exactly. Nothing changes at the pins, and the
+registers, the register map and ``ID`` are those of release 1.1. ``ID`` names the revision of the
+register map, not the release, so it reads ``0xDCC00002`` in release 1.2 as in 1.1, and software
+written for 1.1 runs unchanged.
+
+The change lies inside the core. Register banks that hold on most cycles are clocked through
+functional clock gates (``sg13g2_slgcp_1``), among them the event-buffer descriptors, the SRAM
+output registers, the sequencer's shift registers, the packer's event context, the link words and
+slot status, the trigger slot numbers and the register file's configuration and counters. Each
+gate's enable is computed in the clock domain of its registers, and a gated register holds the value
+of release 1.1 in every cycle in which that value is used. Every value seen at the pins is therefore
+that of release 1.1. The specification lists the gates (Functional clock gates), and the unit notes
+give each gate's registers and enable.
+
+Release 1.2 is built as a new layout through the main flow, with its own whole sign-off, and not
+as an ECO on 1.1's layout. The floorplan is unchanged, so the die, the pads and their order and the
+bond pads are those of release 1.0. Placement, the clock tree and routing are new, and every
+measured figure of the layout is given in the release record (release 1.2 figures: see the README).
+
+Each functional gate and its flops lie in one scan group. The scan stitching treats a gate and the
+flops behind it as one item, places the whole item in one group and hangs the gate below that
+group's gate on its own root (core, link or SPI), so no gate is duplicated. The functional gates
+take ``scan_en`` as their test enable. They are open in shift and take their functional enable in
+capture (see Shift and Capture). For the tester the scan interface is unchanged: 16 chains of 354
+to 355 flops in four groups, entering on the same link pins and leaving on the same output pins,
+with the same phase codes and stagger. The scan description lists the chain order, the lockup
+latches and the polarity as before.
 
 Release 1.1
 -----------
@@ -339,13 +382,15 @@ Release 1.1
 Release 1.1 is release 1.0 with a statistics clear. It is carried as a functional ECO on 1.0's
 routed layout, so the die, the pads and their order, the bond pads and the clock tree are those of
 1.0. Nothing changes at the ports. At the registers, ``CTRL`` gains bit 18 (``CNT_CLR``), which
-reads 0 and clears the counters as given under Run control, and ``ID`` gives the release:
+reads 0 and clears the counters as given under Run control, and ``ID`` gives the new revision of
+the register map:
 
 =======  ==============  ==============================================
 release  ``ID``          ``CTRL`` bit 18
 =======  ==============  ==============================================
 1.0      ``0xDCC00001``  no effect, reads 0
 1.1      ``0xDCC00002``  ``CNT_CLR``
+1.2      ``0xDCC00002``  ``CNT_CLR``
 =======  ==============  ==============================================
 
 Every other register, format and rule is as in release 1.0. Software that must run on both reads

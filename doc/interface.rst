@@ -7,6 +7,10 @@ events on a 16-bit output with a forwarded clock. This document gives everything
 ports and registers. The unit structure, the floorplan and the clocking are in the specification
 (``spec.rst``).
 
+This document describes release 1.2. Release 1.2 changes nothing at the ports or in the
+registers. It adds clock gates inside the chip, and every port and register behaves exactly as in
+release 1.1. Where release 1.0 differs, the text says so.
+
 Ports
 -----
 
@@ -30,7 +34,7 @@ port                dir    clock       function
 ``spi_mosi``        in     spi_sclk    SPI data in
 ``spi_miso``        out    spi_sclk    SPI data out, high impedance while ``spi_cs_n`` is high
 ``test_mode``       in     static      test mode; may change only while ``rst_n`` is low
-``scan_en``         in     clk_core    scan shift enable (test mode only)
+``scan_en``         in     clk_core    scan shift enable (see Test mode)
 ==================  =====  ==========  =============================================================
 
 Port timing is given against the port's clock: link inputs have 5.6 ns of input delay against the
@@ -252,7 +256,7 @@ Registers
 =======  ================  ====  ============  =============================================================
 address  name              type  reset         bits
 =======  ================  ====  ============  =============================================================
-0x00     ``ID``            RO    0xDCC00002    0xDCC00001 in release 1.0
+0x00     ``ID``            RO    0xDCC00002    revision of the register map, 0xDCC00001 in release 1.0
 0x01     ``CTRL``          RW    0x000001FF    [7:0] LINK_EN, [8] CM_GROUP4, [16] LINK_RST, [17] CORE_RST,
                                                [18] CNT_CLR (from release 1.1)
 0x02     ``STATUS``        RO                  [0] RESET_BUSY, [1] ARMED, [2] TRUNCATING, [3] COEF_BUSY,
@@ -275,6 +279,10 @@ address  name              type  reset         bits
 0x10+i   ``LINK_ERRORS``   RO    0             link i: [7:0] discarded packets, [15:8] alignment losses,
                                                [23:16] slots closed late, missing or unaligned
 =======  ================  ====  ============  =============================================================
+
+``ID`` names the revision of the register map, not the release. Release 1.1 added ``CNT_CLR`` to
+the map and set ``ID`` to 0xDCC00002. Release 1.2 keeps that map, so ``ID`` reads 0xDCC00002 in
+releases 1.1 and 1.2.
 
 Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest value. They are
 cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``. ``LINK_RST``, ``CORE_RST`` and
@@ -405,9 +413,11 @@ Test mode
 ---------
 
 In test mode the link and SPI clock roots take the clock on ``clk_core``. ``scan_en`` high selects
-shift. There are 16 scan chains: chain c enters on ``lnk_d[2c]`` and leaves on ``out_d[c]``. Chains
-4g to 4g+3 form scan group g. In shift the tester drives a Gray-coded phase on ``lnk_d[3]`` and
-``lnk_d[1]`` (00, 01, 11, 10 for groups 0 to 3), and the flops of group g shift only in the test-clock
-cycle whose phase is g, so each group shifts at a quarter of the test clock and the groups' edges
-are a quarter of the shift period apart. The chain order, the groups and the stagger are listed in
-the scan description delivered with the layout.
+shift. ``scan_en`` must be low in functional mode (``test_mode`` low), because it selects the scan
+input of every flop and holds open the clock gates of the register banks, whatever the level of
+``test_mode``. There are 16 scan chains: chain c enters on ``lnk_d[2c]`` and leaves on ``out_d[c]``.
+Chains 4g to 4g+3 form scan group g. In shift the tester drives a Gray-coded phase on ``lnk_d[3]``
+and ``lnk_d[1]`` (00, 01, 11, 10 for groups 0 to 3), and the flops of group g shift only in the
+test-clock cycle whose phase is g, so each group shifts at a quarter of the test clock and the
+groups' edges are a quarter of the shift period apart. The chain order, the groups and the stagger
+are listed in the scan description delivered with the layout.

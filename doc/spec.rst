@@ -14,9 +14,10 @@ and fill. The top module holds the pads and ``dcc_core u_core``. Everything seen
 registers (formats, rules, registers, reset behaviour) is specified in ``interface.rst`` and is not
 repeated here.
 
-This is the specification of release 1.1. It adds a statistics clear (``CTRL.CNT_CLR``) and a new
-``ID`` value to release 1.0 and changes nothing else, and it is built as a functional ECO on 1.0's
-layout (Release 1.1 ECO).
+This is the specification of release 1.2. It has the function of release 1.1, which added a
+statistics clear (``CTRL.CNT_CLR``) and a new ``ID`` value to release 1.0, and it clocks the
+register banks that hold on most cycles through functional clock gates to save power (Functional
+clock gates). It is a new layout through the main flow (Release 1.2).
 
 Data flow
 ---------
@@ -626,9 +627,14 @@ The east side stays within its pad room as long as the core side is above 1,760 
 tree and repair add 15 to 20% to the cell area, so the routed core will read about 59%, which is
 reported beside the 56%.
 
-The outline was fixed at RTL freeze from the measured area of the placed design, with the flow at
-commit 51b27c6. The core is square at 2,037.6 um and the die at 2,763.36 um, which is 7,636,159 um2
-of die area, held as a goal on ``die_area_um2`` in the locked limits. The routed figures are those
+The outline of releases 1.0 and 1.1 was fixed at RTL freeze from the measured area of the placed
+design, with the flow at commit 51b27c6. The core is square at 2,037.6 um and the die at 2,763.36
+um, which is 7,636,159 um2 of die area, held as a ceiling on ``die_area_um2`` in the locked limits.
+Release 1.2 derives its outline in the same way at its own RTL freeze: 5,672 flops and 524,632 um2
+of cells after scan insertion give a square core of 2,026.08 um and a die of 2,751.84 um, 7,572,624
+um2, inside the ceiling. A first layout of the gated RTL that kept every register's own load enable
+had 557,759 um2 of cells and a die of 2,767.20 um, over the ceiling, and the enables that equal
+their gate's were then taken out (``runs/gating-01.rst``). The routed figures are those
 of release 1.0 (layout R1, run rc3, ``runs/release-1.0.rst``), whose cell area is 622,782 um2, the
 same as layout C1's.
 
@@ -800,9 +806,8 @@ CI (``make ci``) runs the model's unit tests,
 ``signoff run --only lock,design,bench,coverage,mutants``, the sustained workload at 16
 descriptors, the flow through detailed placement, the equivalence of the global-placement netlist
 with the RTL, ``signoff run --early`` on the placed DEF, the floorplan check, and the chain, scan
-shift and four-state checks of the placed design with their failing cases. From release 1.1 it
-also runs the ECO configuration's lock, design and bench checks on the patched copy (``make
-eco-bench``). ``make views`` builds the hand-off views and runs their checks.
+shift and four-state checks of the placed design with their failing cases. ``make views`` builds
+the hand-off views and runs their checks.
 
 ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the whole sign-off, then
 the grid, power and ir checks at the shift workload's power, then the project's own checks on the
@@ -814,58 +819,22 @@ own check passes.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds the statistics clear that the interface gives under Statistics clear, and a new
-``ID`` value. Release 1.0 is frozen: its RTL, testbench and flow scripts stay as they are, so that
-make still rebuilds its database, and release 1.1 is carried as a functional ECO on that
-database.
+Release 1.1 added the statistics clear as a functional ECO on release 1.0's routed database, with
+1.0's layout held by a frozen check. The ECO's patches, scripts and configuration stay at the
+release's commit, where ``make signoff-eco`` rebuilds and signs it off, and its steps and figures
+are in ``runs/eco-1.1.rst`` and ``runs/release-1.1.rst``. From release 1.2 the main line carries
+the 1.1 RTL and testbench itself.
 
-The change is combinational. The register file decodes ``stats_clear`` from a ``CTRL`` write with
-bit 18 set, without a register, and the counters and the packer's ``cycles_max`` take it as a
-synchronous clear ahead of their counts. No flop is added and no port changes. The event path
-gains no register, so the event cycle table and its margin stand. The logic that changes lies in
-the fan-in cones of the cleared registers and of the register read data, which carries the new
-``ID``.
+Release 1.2
+-----------
 
-The ECO keeps 1.0's layout. The outline, the pad ring, the pins and the clock tree are unchanged.
-Every cell of 1.0 that the patch keeps is held in place, and only the gates that the patch leaves
-without loads are removed. The new cells go into free sites, and only the nets whose pins change
-are routed again. The steps are:
+Release 1.2 keeps the function, ports, registers and ``ID`` of release 1.1 and adds the functional
+clock gates. Since the gates change the clock tree, the scan groups and the chains of every gated
+flop, it is a new layout of every layer through the main flow, not an ECO, and every layout figure
+is measured again. The outline follows 56% utilization at the release's RTL freeze as the flow
+derives it (Size), and stays inside the die-area goal of the locked limits. The pad order of each
+side, the pinout and the pad ring's supply pads are those of 1.1, and ``DESC_ENTRIES`` stays 48.
 
-================  ====================================================================================
-step              work
-================  ====================================================================================
-patched copy      ``eco/rtl.patch`` and the testbench change ``eco/bench.patch`` are applied to a copy
-                  of the project in ``build/eco/project``, which keeps its own build folder
-synthesis         the patched RTL is synthesized in the copy as the flow synthesizes 1.0
-cone patch        ``eco/cone_patch.py`` simulates 1.0's final netlist and the new netlist on the same
-                  random values of their sources, copies the cone of every endpoint that differs from
-                  the new netlist down to nets that 1.0 already computes, moves the endpoint to the
-                  copy and lists the 1.0 gates then left without loads
-functional ECO    ``eco/functional_eco.tcl`` on 1.0's finished database: fill removed, copies created
-                  and connected, dead gates removed, new cells placed at the middle of their nets and
-                  legalized with every 1.0 cell locked, new nets repaired on placement estimates,
-                  touched nets routed again, antennas repaired
-timing repair     ``eco/eco_repair.tcl`` extracts the patched route and repairs setup and hold on the
-                  patch's own cells alone, with 1.0's cells and untouched nets held, then routes the
-                  changed nets again
-finishing         fill, seal ring, bond pads and GDS, as for release 1.0
-================  ====================================================================================
-
-The ECO has its own sign-off configuration, ``signoff/espanola_dcc_eco.toml``, with the same
-locked limits and a ``[frozen]`` table. The frozen check compares the ECO's layout with 1.0's final
-DEF and holds the ports, pins, pin order, outline, placement and clock tree. The 1.0 cells that the
-patch removes are listed in ``signoff/espanola_dcc_eco.removed.toml``, which ``make eco-except``
-writes from the cone patch and which must be written again whenever the patch changes. The cone
-patch matches nets by simulation, and the equivalence check of sign-off then proves the patched
-netlist against the patched RTL.
-
-``make signoff-eco`` rebuilds release 1.0 to its finished database, makes the patched copy,
-applies the ECO and finishes the layout. It then runs the ECO configuration's whole sign-off in the
-copy, the grid, power and ir checks at the shift workload's power, and the same own checks as
-release 1.0 on the ECO's layout and the patched RTL. It also writes the checksums of the rebuilt
-1.0 DEF and GDS (``build/eco/start_sha256.txt``), so that the start can be compared with the
-release's. ``make eco-views`` builds the hand-off views of release 1.1.
-
-The figures of the ECO (cells added and removed, nets routed again, timing, power and the
-sign-off result) are those of its run record, ``runs/release-1.1.rst``. Every figure measured on a
-layout elsewhere in this document is of release 1.0 or of a layout before it.
+The power goal is 46.3 mW on the sustained workload, 15% below release 1.1's 54.5 mW, held as a
+goal on ``power_mw`` in the sign-off configuration. ``runs/power-01.rst`` gives the breakdown of
+the baseline and the plan, and the release record gives the figures of 1.2.

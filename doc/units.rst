@@ -5,7 +5,10 @@ The core (``dcc_core``) is built from the units below, connected as in ``rtl/dcc
 signals are active high unless their name ends in ``_n``. Every unit has an asynchronous reset
 ``rst_n`` from its domain's reset synchronizer. Core units also have a synchronous ``clear`` (or
 ``hold`` and ``read_clear``) from the register-bit reset sequence, which acts like a reset but keeps
-configuration. A cycle number t refers to the core clock unless stated otherwise.
+configuration. A cycle number t refers to the core clock unless stated otherwise. From release 1.2
+the units with functional clock gates (Functional clock gates, below) also take ``scan_en``, which
+``dcc_core`` connects from its own input to ``trig_ctl``, every ``link_rx`` and ``stage_ctl``,
+``event_seq``, ``packer``, ``evbuf``, ``framer`` and ``regfile``.
 
 Link side
 ---------
@@ -40,7 +43,10 @@ other clock in Gray code through two ``sync_bit`` stages a bit. In the core doma
 set while the synchronized written count of a link is ahead of the freed count, and ``fill_zero`` is
 set while both links' synchronized written counts and the freed count are zero. ``read_clear``
 clears the core side. A read issued on ``rd_en`` and ``rd_addr`` in cycle t is presented on
-``rd_data`` from the register at the macro output in cycle t + 2.
+``rd_data`` from the register at the macro output in cycle t + 2. From release 1.2 that register
+loads only at the end of cycle t + 1 and then holds until the next read. Because the macro's
+output also holds between reads, ``rd_data`` is the same as in release 1.1 from the first read
+after reset on.
 
 Event sequencer
 ---------------
@@ -117,7 +123,8 @@ An event that is still being packed when the clear comes is recorded with its wh
 ``DESC_ENTRIES`` entries, and pulses ``ev_stored``, ``ev_dropped`` and ``ev_truncated`` for the
 counters. The framer pops a descriptor with ``desc_pop`` while ``desc_valid``, reads words with
 ``rd_req`` and ``rd_addr`` (one request held until ``rd_valid``) and receives ``rd_data`` from the
-bank-mux register. A word is counted as sent when it is read.
+bank-mux register. ``rd_data`` is valid in the ``rd_valid`` cycle, and from release 1.2 it holds
+until the next ``rd_valid``. A word is counted as sent when it is read.
 
 ``framer`` loads ``out_d``, ``out_frame`` and ``out_busy`` only in cycles in which ``out_phase`` is
 high, so that they change on the edge at which ``out_clk`` falls. ``out_phase`` is a copy of the
@@ -169,3 +176,131 @@ resets the link domain through its synchronizer outside test mode. The ``out_clk
 ``out_phase`` are core-domain flops on ``clk_core_g[3]``, reset by ``core_rst_n``. The divider
 drives ``out_clk_pin`` alone through ``u_out_clk_buf``, a ``clock_buf`` wrapper around one
 ``sg13g2_buf_4``, and ``out_phase`` goes to the framer.
+
+Functional clock gates
+----------------------
+
+From release 1.2 the register banks that hold on most cycles are clocked through ``clock_gate``
+wrappers in the unit that owns them. A gate takes its unit's clock, its enable is computed from
+registers of the same clock domain, and its test enable is ``scan_en``. The gate is therefore open
+in shift and follows its enable in func and capture.
+
+An enable is high in every cycle in which one of the registers behind the gate loads, and each
+register keeps its own load condition behind the gate, so it holds the same value as in release 1.1
+in every cycle. The five register banks that 1.1 loaded on every cycle are the exception given
+below. Where the registers have an asynchronous reset, the enable also includes that reset. A
+simulation that starts with the reset already low gives the flops no reset edge, and they then take
+the reset at the first clock edge that the open gate passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 34 30
+
+   * - unit
+     - gate
+     - registers
+     - enable
+   * - ``evbuf``
+     - ``g_desc[e].u_gate_desc``, one for each entry
+     - ``desc_store[e]``
+     - ``done`` while ``desc_write`` is e
+   * - ``evbuf``
+     - ``g_bank[b].u_gate_bank``, one for each bank
+     - ``bank_q[b]``
+     - ``read_issued`` while ``issued_bank`` is b
+   * - ``evbuf``
+     - ``u_gate_read``
+     - ``rd_data``
+     - ``read_loaded``
+   * - ``event_seq``
+     - ``u_gate_status``
+     - ``ev_time``, ``ev_number``, ``ev_link_status``, ``received``
+     - ``event_cycle`` bit 0, 2 or 3
+   * - ``event_seq``
+     - ``u_gate_cm``
+     - ``cm_shift``
+     - ``event_cycle`` bits 4 to 7
+   * - ``event_seq``
+     - ``u_gate_header``
+     - ``header_shift``
+     - ``event_cycle`` bits 1 to 9
+   * - ``packer``
+     - ``u_gate_context``
+     - ``link_header``, ``link_status``, ``event_number``, ``event_time``
+     - ``ev_start`` while ``event_open`` is low
+   * - ``packer``
+     - ``u_gate_start``
+     - ``start_number``
+     - ``ev_start``
+   * - ``stage_ctl``
+     - ``u_gate_rd``
+     - ``rd_data``
+     - ``rd_pending``, or ``core_rst_n`` low
+   * - ``link_rx``
+     - ``u_gate_word``
+     - ``word``
+     - ``header_start`` or ``packet_word``, or ``rst_n`` low
+   * - ``link_rx``
+     - ``u_gate_slots``
+     - ``slot_status``
+     - ``decide``, ``packet_end`` while ``receiving``, or ``rst_n`` low
+   * - ``trig_ctl``
+     - ``u_gate_numbers``
+     - ``slot_numbers``, ``accept_slot``
+     - ``taken``, or ``rst_n`` low
+   * - ``regfile``
+     - ``u_gate_config``
+     - ``cfg_link_en``, ``cfg_cm_group4``, ``cfg_link_timeout``, ``cfg_trunc_on``,
+       ``cfg_trunc_off``, ``cfg_desc_min``, ``coef_address``, ``coef_write``, ``coef_addr``,
+       ``coef_wdata``, ``coef_fetched``, ``spi_rdata``
+     - ``access``, ``issue_fetch`` or ``coef_done``, or ``rst_n`` low
+   * - ``regfile``
+     - ``u_gate_counts``
+     - ``events_count``, ``dropped_count``, ``truncated_count``, ``refused_count``
+     - ``access``, ``ev_stored``, ``ev_dropped``, ``ev_truncated``, or a refused trigger seen
+       (``refused_sync`` differs from ``refused_seen``) while ``count_link``, or ``rst_n`` low
+   * - ``regfile``
+     - ``u_gate_errors``
+     - ``discard_count``, ``loss_count``, ``bad_count``
+     - ``access``, a discard or alignment loss of any link seen while ``count_link``, any
+       ``bad_slot`` bit, or ``rst_n`` low
+   * - ``framer``
+     - ``u_gate_fetch``
+     - ``next_word``, ``event_number``, ``event_length``, ``fetch_left``, ``rd_addr``
+     - ``desc_pop``, ``rd_valid`` or ``trailer_go``
+   * - ``framer``
+     - ``u_gate_send``
+     - ``send_part``, ``send_word``, ``send_frame``
+     - ``slot`` (``out_phase`` low) or ``clear``, or ``rst_n`` low
+
+Each ``link_rx`` has its own ``u_gate_word`` and ``u_gate_slots``, and each ``stage_ctl`` its own
+``u_gate_rd``. The ``regfile`` counter gates take ``access`` in place of ``stats_clear``, which it
+covers, because ``stats_clear`` is decoded from the held SPI words and no word of the SPI domain may
+reach a gate enable. The counters still clear on ``stats_clear`` behind the gate.
+
+Where the enable equals the load condition exactly, the registers have no load enable of their own
+and load at every edge that the gate passes. These are the descriptor entries (``desc_store[e]``
+takes ``done_number``, ``done_length`` and ``done_flags`` bits 2 and 0), the link word of each
+receiver (``word`` takes ``link_word``, and ``rst_n`` clears it), and the packer's event context
+(``link_header``, ``link_status``, ``event_number`` and ``event_time``) with ``start_number``.
+
+The five register banks that release 1.1 loaded on every cycle now load only in the cycles whose
+data is used. The staging output register (``stage_ctl.rd_data``) and the bank output registers
+(``evbuf.bank_q``) load in the cycle after a read of their macro. The bank-mux register
+(``evbuf.rd_data``) loads in the cycle before ``rd_valid``. ``cm_shift`` shifts in event cycles 4
+to 7, so ``cm_values`` is valid at ``cm_load`` and holds until the next event's cycle 4.
+``header_shift`` shifts in event cycles 1 to 9, so ``ev_link_header`` at every ``ev_start``, a
+start that a hold forces included, is the same as in release 1.1, and it holds after event cycle 9.
+Event cycle k is the cycle in which ``event_cycle`` bit k is set, which is cycle k of the
+sequencer's read table.
+
+Each ``stage_ctl`` has one new flop for its gate, ``rd_pending``, on the core clock. It takes
+``rd_en`` at every edge, so it is high in the cycle in which the macro's B port presents the data of
+a read. ``core_rst_n`` clears it, and ``read_clear`` does not. ``u_gate_rd`` opens while
+``rd_pending`` is high or ``core_rst_n`` is low.
+
+The framer's fetch registers have no ``clear`` branch, and their enable has no ``clear`` term.
+After a datapath clear, ``desc_pop`` loads them again before the next read. Every other register of
+these units runs on the ungated clock as in release 1.1, among them the register file's reset
+requests, coefficient handshake flags, synchronizers and toggle-edge registers, and the framer's
+port registers.

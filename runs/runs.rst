@@ -93,7 +93,7 @@ and corner; added, removed and rerouted are the frozen check's figures; markers 
 count.
 
 ==========  =======  ============================  =========  ========  =====================  =======  ==================
-run         commit   stage reached                 setup      hold      added / removed / nets markers  record
+run         commit   stage reached                 setup      hold      added/removed/nets     markers  record
 ==========  =======  ============================  =========  ========  =====================  =======  ==================
 eco-a1      tree     ECO, frozen, slack            error      error     1,427 / 642 / 2,948    not run  eco-1.1.rst
 eco-a2      tree     ECO, slack                    -0.493     +0.137    not run                not run  eco-1.1.rst
@@ -101,9 +101,29 @@ eco-a3      tree     ECO with repair, slack        -0.110     +0.137    not run 
 eco-a4      tree     ECO, whole but function       +0.151 *   +0.137    1,427 / 642 / 2,889    0        eco-1.1.rst
 eco-a5      tree     ECO, whole but function       +0.139     +0.137    1,688 / 937 / 3,396    0        eco-1.1.rst
 eco-r1      e9ca274  whole sign-off, --record      +0.139     +0.137    1,688 / 937 / 3,396    0        eco-1.1.rst
-rel11       7474ac3  whole sign-off, --release    +0.139     +0.137    1,688 / 937 / 3,396    0        release-1.1.rst
+rel11       7474ac3  whole sign-off, --release     +0.139     +0.137    1,688 / 937 / 3,396    0        release-1.1.rst
 ==========  =======  ============================  =========  ========  =====================  =======  ==================
 
 eco-a1 to eco-a5 ran on the working tree before f496880, which holds the scripts of eco-a5.
 eco-a4's setup (*) is that of a layout whose equivalence checks failed.
 
+
+Release 1.2
+-----------
+
+Layouts of the main flow with 8 threads, and their sign-off runs. Power is the sustained workload's
+``power_mw`` at the typical corner (an estimate). Setup and hold are sign-off's worst slacks in ns
+over every mode and corner, or the flow's own final figures where marked with an asterisk. Area is the routed
+standard-cell area in um2.
+
+============  =======  ======================  =========  ========  =========  =======  ========  ==================
+run           commit   stage reached           setup      hold      power mW   markers  area      record
+============  =======  ======================  =========  ========  =========  =======  ========  ==================
+r11-power     7474ac3  1.1 rebuilt, power      +0.139     +0.137    54.504     0        628,537   gating-01.rst
+base          a4e03d7  GDS, power              +0.373 *   +0.117 *  53.758     not run  not kept  power-01.rst
+G1            tree     GDS, power              +0.069 *   +0.133 *  37.505     not run  637,426   gating-01.rst
+G2 (s1)       736c84f  whole sign-off          +0.097     +0.115    37.709     0        611,081   gating-01.rst
+============  =======  ======================  =========  ========  =========  =======  ========  ==================
+
+G1 ran on the working tree between 44c7b5f's parent and 44c7b5f, with every gated register's own
+load enable kept. r11-power's timing and markers are those of run rel11 on the same layout.
