@@ -2,15 +2,16 @@ Espanola-DCC integration notes
 ==============================
 
 Espanola-DCC sits on the calorimeter front-end board, one per four readout chips, between the
-readout chips' links and the board's optical serializer. It is a bare die of 2,763.36 um a side
-with 77 pads and their bond pads. These notes give what the board and the tester must provide.
+readout chips' links and the board's optical serializer. It is a bare die of 2,751.84 um a side
+(2,763.36 um in releases 1.0 and 1.1) with 77 pads and their bond pads. These notes give what the board and the tester must provide.
 The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
 order, timing budgets and floorplan in the Espanola-DCC specification. These notes cover release
 1.2, which keeps the function of release 1.1 and clock-gates register banks inside the core to
 lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
-1.1). Figures name the run that measured them. Those given here are of release 1.0, built and
-signed off in run ``rc3`` (``runs/release-1.0.rst``). The figures of release 1.1 are in its own
-record (``runs/release-1.1.rst``), and those of release 1.2 are in the README.
+1.1). Figures name the run that measured them. The power, timing and drop figures given here are
+release 1.2's, from the release run that the README names, and the others are of release 1.0,
+built and signed off in run ``rc3`` (``runs/release-1.0.rst``), where the text says so. The figures
+of release 1.1 are in its own record (``runs/release-1.1.rst``).
 
 Supplies and bonding
 --------------------
@@ -31,14 +32,15 @@ Each of the 77 pads carries the kit's 70 um bond pad (``bondpad_70x70``) outside
 so the bond pads fill a 70 um band between the pad cells and the seal ring. The pinout view
 (``pinout.tsv``) gives the side, order, cell, signal and bond-pad centre of every pad, in um from
 the die's lower-left corner. Bond pads have the pitch of their pads. Releases 1.1 and 1.2 keep the
-pad ring of release 1.0:
+pads, their order and their pitch of release 1.0. The 1.2 die is 11.52 um smaller, so its north and
+east bond pads lie 12 um further in than in 1.0 (at 2,658 um there):
 
 =====  ====  =======================  ======================  =========
 side   pads  bond-pad centres on      first to last centre    pitch
 =====  ====  =======================  ======================  =========
 west   22    x = 105                  y = 375 to 2,370        95 um
-north  18    y = 2,658                x = 395 to 2,350        115 um
-east   23    x = 2,658                y = 371 to 2,373        91 um
+north  18    y = 2,646                x = 395 to 2,350        115 um
+east   23    x = 2,646                y = 371 to 2,373        91 um
 south  14    y = 105                  x = 426 to 2,324        146 um
 =====  ====  =======================  ======================  =========
 
@@ -50,24 +52,23 @@ board that does not test the chip.
 Power
 -----
 
-Power and static drop below are release 1.0's, from its sign-off (run ``rc3``,
-``runs/release-1.0.rst``). Release 1.2 is a new layout whose clock gates lower the power of the
-sustained run, while in shift its gates are open. These figures do not apply to it (release 1.2
-figures: see the README). The command computes power at the typical corner (1.20 V, 25 C) on the
-final netlist with extracted wires, pad cells included, from activity of a simulation without cell
-delays, so glitches are left out. The SRAM power comes from the kit's Liberty. These are typical
-figures and estimates, and no slow or fast power was run.
+Power and static drop below are release 1.2's, from its sign-off run (README, Release 1.2), with
+release 1.0's (run ``rc3``, ``runs/release-1.0.rst``) beside them. The command computes power at
+the typical corner (1.20 V, 25 C) on the final netlist with extracted wires, pad cells included,
+from activity of a simulation without cell delays, so glitches are left out. The SRAM power comes
+from the kit's Liberty. These are typical figures and estimates, and no slow or fast power was run.
+In shift every functional clock gate is open, so the shift workload gains nothing from them.
 
-==============================================  =============  ==================  ===================
-workload                                        power          static drop         limit at that power
-==============================================  =============  ==================  ===================
-sustained 200 kHz run (``test=workload``)       54.5 mW        VDD 0.29%           1.6% per rail
-                                                (estimate)     (3.48 mV),
-                                                               VSS 0.26%
-scan shift at the 9.98 ns test clock            20.0 mW        0.157% on the       1.6% per rail
-(``test=shift``, 18 us)                         (estimate)     worst rail
-                                                               (1.89 mV)
-==============================================  =============  ==================  ===================
+==============================================  =============  ==================  ==================  ===================
+workload                                        power, 1.2     static drop, 1.2    1.0                 limit at that power
+==============================================  =============  ==================  ==================  ===================
+sustained 200 kHz run (``test=workload``)       37.7 mW        VDD 0.191%,         54.5 mW, VDD 0.29%  1.6% per rail
+                                                (estimate)     VSS 0.206%          (3.48 mV)
+                                                               (2.47 mV)
+scan shift at the 9.98 ns test clock            20.4 mW        VDD 0.150%          20.0 mW, 0.157%     1.6% per rail
+(``test=shift``, 18 us)                         (estimate)     (1.81 mV),          on the worst rail
+                                                               VSS 0.136%
+==============================================  =============  ==================  ==================  ===================
 
 The 1.6% is the specification's form (Power grid) of the limit of 2% at 1.25 times the
 workload's power. IOVDD and IOVSS feed no logic cell and were not analysed, and the pads' own
@@ -165,14 +166,14 @@ The chip changes ``out_d``, ``out_frame`` and ``out_busy`` on the core edge at w
 falls, and the board samples them on the rising edge of ``out_clk``, half an ``out_clk`` period
 (9.98 ns) later. The rising edge launches nothing, so each value holds until the next falling
 edge. At the pins the outputs keep these windows around every rising edge of ``out_clk``, as timed
-in release 1.0 (run ``rc3``, ``runs/release-1.0.rst``). The budgets hold for every release, and the
-slacks are release 1.0's (release 1.2 figures: see the README):
+in release 1.2 (README, Release 1.2). The budgets hold for every release; release 1.0 kept 9.04
+and 8.97 ns at slow (run ``rc3``).
 
 =================================  ========  ===========================  ===========================
 window at the pins                 budget    slow, 1.08 V, 125 C          fast, 1.32 V, -40 C
 =================================  ========  ===========================  ===========================
-stable before the rising edge      8.0 ns    9.04 ns (slack +1.04 ns)     9.18 ns (slack +1.18 ns)
-stable after the rising edge       0.0 ns    8.97 ns (slack +8.97 ns)     9.33 ns (slack +9.33 ns)
+stable before the rising edge      8.0 ns    9.01 ns (slack +1.01 ns)     9.25 ns (slack +1.25 ns)
+stable after the rising edge       0.0 ns    8.59 ns (slack +8.59 ns)     9.15 ns (slack +9.15 ns)
 =================================  ========  ===========================  ===========================
 
 Each window is the budget plus the slack, after the 0.60 ns setup or 0.05 ns hold uncertainty and
@@ -190,8 +191,8 @@ SPI
 The SPI slave uses mode 0 up to 10 MHz. The budgets are 50 ns against the rising edge of
 ``spi_sclk`` at its pin: ``spi_mosi`` and ``spi_cs_n`` must settle within 50 ns after it, and
 ``spi_miso`` is valid 50 ns before the next rising edge. In func the worst output hold of release
-1.0 is ``spi_miso`` with +4.10 ns at slow and +1.64 ns at fast in run ``rc3`` (release 1.2
-figures: see the README). ``spi_miso``
+1.2 is ``spi_miso`` with +4.43 ns at slow and +1.76 ns at fast (+4.10 and +1.64 ns in release 1.0,
+run ``rc3``). ``spi_miso``
 is driven only while ``spi_cs_n`` is low and is high impedance otherwise, so several slaves can
 share the bus with one chip select each. A weak pull resistor on the board keeps the shared line
 defined while no slave drives it. A read frame has turnaround bits between its address and its
@@ -257,11 +258,11 @@ group  ``lnk_d[3]``, ``lnk_d[1]``  shift edge  chains    scan in                
 Shift edges are given from the edge of group 0. The description (``scan_description.tsv``) is the
 reference for the tester. It lists every cell of every chain in shift order, the lockup latches
 where a chain passes between clock roots, and the polarity of each chain's scan-out, which is
-inverted on ten of the 16 chains of release 1.0. In releases 1.0 and 1.1 the chains hold 5,668
-flops, 0.3% apart in length (release 1.2 figures: see the README). The order changes with every
-layout, so only the description delivered with the GDS applies. The scan shift simulation passed
-every chain of the release 1.0 netlist with this description, at the 10 ns test period, with no
-reset pin moving during shift.
+inverted on ten of the 16 chains of release 1.0. In release 1.2 the chains hold 5,672 flops, 354
+or 355 a chain, 0.3% apart (5,668 in releases 1.0 and 1.1). The order and the polarities change
+with every layout, so only the description delivered with the GDS applies. The scan shift
+simulation passed every chain of the release netlist with its description, at the 10 ns test
+period, with no reset pin moving during shift, in release 1.0 and again in release 1.2.
 
 In the cycle that carries group g's code, the tester also drives the next scan-in bit of each of
 group g's chains. After the group's edge, its scan-out bits on ``out_d[4g+3:4g]`` hold for four
@@ -301,18 +302,18 @@ every mode        ``test_mode``, ``scan_en``                         constant   
 every mode        ``rst_n``                                          asynchronous       none
 ================  =================================================  =================  ==================
 
-The sign-off margins of release 1.0 (run ``rc3``, ``runs/release-1.0.rst``) are the worst slack
-over every endpoint of each mode, in ns (release 1.2 figures: see the README):
+The sign-off margins of release 1.2 are the worst slack over every endpoint of each mode, in ns
+(README, Release 1.2; release 1.0's are in ``runs/release-1.0.rst``):
 
 =======  =======  ======  ======  ============  ===========
 mode     corner   setup   hold    output setup  output hold
 =======  =======  ======  ======  ============  ===========
-func     slow     0.166   0.404   1.040         4.100
-func     fast     2.666   0.137   1.182         1.644
-shift    slow     0.187   0.404   0.939         4.264
-shift    fast     3.751   0.137   4.881         1.716
-capture  slow     0.818   0.404   0.939         4.264
-capture  fast     3.961   0.137   4.881         1.716
+func     slow     0.097   0.365   1.010         4.430
+func     fast     2.647   0.115   1.249         1.759
+shift    slow     0.479   0.365   0.670         4.575
+shift    fast     3.775   0.115   4.752         1.858
+capture  slow     1.006   0.365   0.670         4.575
+capture  fast     3.916   0.115   4.752         1.859
 =======  =======  ======  ======  ============  ===========
 
 The worst output hold in every mode, and the worst output setup in shift and capture, is
@@ -363,9 +364,9 @@ that of release 1.1. The specification lists the gates (Functional clock gates),
 give each gate's registers and enable.
 
 Release 1.2 is built as a new layout through the main flow, with its own whole sign-off, and not
-as an ECO on 1.1's layout. The floorplan is unchanged, so the die, the pads and their order and the
-bond pads are those of release 1.0. Placement, the clock tree and routing are new, and every
-measured figure of the layout is given in the release record (release 1.2 figures: see the README).
+as an ECO on 1.1's layout. The floorplan follows the same rules at 1.2's RTL freeze, which give a
+die of 2,751.84 um with the pads of release 1.0 in the same order. Placement, the clock tree and
+routing are new, and every measured figure of the layout is in the release record and the README.
 
 Each functional gate and its flops lie in one scan group. The scan stitching treats a gate and the
 flops behind it as one item, places the whole item in one group and hangs the gate below that

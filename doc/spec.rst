@@ -638,17 +638,17 @@ their gate's were then taken out (``runs/gating-01.rst``). The routed figures ar
 of release 1.0 (layout R1, run rc3, ``runs/release-1.0.rst``), whose cell area is 622,782 um2, the
 same as layout C1's.
 
-================================  ============  ==============  ================================
-figure                            plan          measured        run
-================================  ============  ==============  ================================
-flops after scan insertion        6,000         5,668           rc3
-standard-cell area, placed        0.689 mm2     0.590 mm2       place-04 (``runs/place-04.rst``)
-utilization, placed               56%           56.13%          rc3 (``runs/release-1.0.rst``)
-core side                         2,082 um      2,037.6 um      place-03
-die side                          2.81 mm       2.763 mm        place-03
-utilization, routed               about 59%     56.87%          rc3
-hold-buffer share                 under 8%      2.41%           rc3
-================================  ============  ==============  ================================
+================================  ============  ==============  ==============  ==============================
+figure                            plan          1.0 measured    1.2 measured    run
+================================  ============  ==============  ==============  ==============================
+flops after scan insertion        6,000         5,668           5,672           rc3, 1.2 release run
+standard-cell area, placed        0.689 mm2     0.590 mm2       0.568 mm2       place-04, 1.2 release run
+utilization, placed               56%           56.13%          56.19%          rc3, 1.2 release run
+core side                         2,082 um      2,037.6 um      2,026.08 um     place-03, 1.2 release run
+die side                          2.81 mm       2.763 mm        2.752 mm        place-03, 1.2 release run
+utilization, routed               about 59%     56.87%          57.23%          rc3, 1.2 release run
+hold-buffer share                 under 8%      2.41%           4.20%           rc3, 1.2 release run
+================================  ============  ==============  ==============  ==============================
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -10,8 +10,114 @@ core clock, nine SRAMs and a 77-pad ring.
 
 ![layout](doc/layout.png)
 
-The final GDS of release 1.0 with its pad ring, 77 bond pads and seal ring, drawn with the fill
-hidden by `scripts/gds_picture.py` in run rc3.
+The final GDS of release 1.2 with its pad ring, 77 bond pads and seal ring, drawn with the fill
+hidden by `scripts/gds_picture.py` from the layout of run sig12.
+
+## Releases
+
+| release | commit | change | rebuild and sign off at that commit |
+|---|---|---|---|
+| 1.0 | 8bee953 | first release | `make signoff SIGNOFF_BARS=--release` |
+| 1.1 | 7474ac3 | statistics clear (`CTRL.CNT_CLR`), as a functional ECO on 1.0's layout | `make signoff-eco SIGNOFF_BARS=--release` |
+| 1.2 | the release run's commit | functional clock gates for power, the 1.1 function, a new layout | `make signoff SIGNOFF_BARS=--release` |
+
+Each release's record is in `runs/` (`release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`).
+The main line builds release 1.2; the ECO rules of 1.1 stay at its own commit.
+
+## Release 1.2
+
+Release 1.2 keeps the function, ports, registers and `ID` (0xDCC00002, the register map's revision)
+of release 1.1 and lowers the power of the sustained 200 kHz workload from 54.5 to 37.7 mW. The
+register banks that hold on most cycles (descriptor entries, bank, staging and read output
+registers, the sequencer's status and shift registers, the packer's event context, link words and
+slot status, trigger slot numbers, and the register file's configuration, counters and error
+fields) are clocked through 84 functional clock gates, which leave 3,472 of the 5,672 flops and
+the clock tree below them without an edge while they hold (`doc/spec.rst`, Functional clock gates).
+Since the clock tree, the scan groups and the chains change, 1.2 is a new layout through the main
+flow, on a square outline that the flow derives at 56% utilization and that stays inside the
+locked die-area ceiling. The change was reviewed before the RTL changed (`doc/design_review.rst`,
+Release 1.2), and `runs/power-01.rst` and `runs/gating-01.rst` record the breakdown, the plan and
+the layouts.
+
+The figures below come from run sig12, `make signoff SIGNOFF_RECORD=--record` on the design of
+commit 7de04f9, which ended **SIGNOFF PASS** (29 passed; frozen, rebuilt, levels, faults and, in a
+recording run, record not applicable), and the shift workload's drop and every own check passed.
+The release run from a clean clone is recorded in `runs/release-1.2.rst` once made.
+
+### Release 1.2 targets and results
+
+Every figure comes from run sig12 on commit 7de04f9 unless the run column names another. Power
+is computed at the typical corner only and is an estimate.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| SIGNOFF PASS | every check | 29 passed, nothing open | sig12 |
+| sustained workload's power | at most 46.3 mW (15% below 1.1's 54.5 mW), a goal of the project's configuration | 37.709 mW | sig12 |
+| function unchanged | the locked testbench, the model, rtl and equiv | 17 of 17 runs, rtl and equiv pass | sig12 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | sig12 |
+| setup and hold, func, shift and capture, slow and fast, 5% OCV, clock-gating checks included | no negative slack | setup +0.097 ns, hold +0.115 ns | sig12 |
+| port budgets | as the limits | met (output setup +1.010 ns slow, SPI output hold +1.759 ns fast) | sig12 |
+| core-domain skew, func | at most 0.6 ns | 0.360 ns | sig12 own checks |
+| hold buffers | under 8% of cell area | 4.20% | sig12 own checks |
+| utilization | 56% placed after scan | 56.19% (57.23% routed) | sig12 |
+| outline | square, at most 7,636,159 um2 | 2,751.84 um, 7,572,624 um2 | sig12 |
+| scan | every flop and gate scanned, 16 chains within 5%, four groups 10 ns apart | 5,672 flops in 16 chains of 354 to 355, groups of 1,418; 84 gates each in one group | sig12 own checks |
+| scan shift simulation, four-state check | pass | pass | sig12 own checks |
+| static IR drop, sustained run | at most 1.6% at its power | 0.206% (2.47 mV) at 37.7 mW | sig12 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.150% (1.81 mV) at 20.4 mW | sig12 |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0 markers, LVS clean | sig12 |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.8% and 99.8%; 28 of 30, 19 of 20 | sig12 |
+| standard cells | about 31,000 (estimate) | 21,924 logic cells, 23,018 with buffers and ties, at `DESC_ENTRIES` = 48 | sig12 |
+
+Power by kind, in mW, from the sign-off's figures (`runs/gating-01.rst`):
+
+| kind | 1.1 (rel11 layout, run r11-power) | 1.2 baseline (run base) | 1.2 (sig12) |
+|---|---|---|---|
+| total | 54.504 | 53.758 | 37.709 |
+| clock tree | 9.316 | 8.709 | 4.702 |
+| sequential | 22.475 | 22.370 | 10.342 |
+| combinational | 2.381 | 2.360 | 2.341 |
+| SRAMs | 3.192 | 3.190 | 3.189 |
+| pads | 17.141 | 17.129 | 17.134 |
+| internal, switching, leakage | 33.116, 21.376, 0.012 | 33.286, 20.455, 0.017 | 19.811, 17.880, 0.017 |
+
+The shift workload reads 20.437 mW against 1.1's 20.2 mW (run rel11), with a drop of 0.150%
+against 0.158%. In shift every functional gate is open, so the flops see the same edges as in 1.1,
+and the 0.2 mW rise is the 84 gates themselves and the deeper tree below them.
+
+The margins of 1.1 and 1.2, with the scan-data paths (ending on SCD, SCE or a lockup latch) apart:
+
+| mode, corner, check | 1.1 functional | 1.1 scan data | 1.2 functional | 1.2 scan data |
+|---|---|---|---|---|
+| func, slow, setup | +0.181 | +0.139 | +0.987 | +0.097 |
+| func, fast, hold | +0.152 | +0.137 | +0.115 | +0.124 |
+| shift, slow, setup | +0.187 | not reported | +0.479 | not reported |
+| shift, fast, hold | +0.152 | +0.137 | +0.115 | +0.124 |
+| capture, slow, setup | +0.200 | not reported | +0.670 | not reported |
+| capture, fast, hold | not reported | +0.137 | +0.115 | +0.124 |
+
+### Release 1.2 status
+
+Met: every target above, with the power goal of 46.3 mW beaten by 8.6 mW. Open or weak, none of
+them a sign-off miss:
+
+- The release run from a clean clone with the release bars is still to be recorded.
+- The worst setup is the scan-in path from `lnk_d[4]` to the SCD pin of `u_regs.bad_count[5]`,
+  +0.097 ns, which func timing times against the 5.6 ns link budget (1.1: +0.139 ns from
+  `lnk_d[2]`); the worst functional setup is +0.987 ns. The worst hold, +0.115 ns at fast, is a
+  link word's data input.
+- The core-domain skew rose from 0.209 to 0.360 ns and the hold-buffer share from 2.39% to 4.20%,
+  since the tree balances 84 gated subtrees against the free ones.
+- The shift workload rose by 0.2 mW (20.437 against 20.2 mW), the gates' own power in shift.
+- The gates' enables are seen only through the ports: the locked testbench covers them with the
+  same runs as 1.1, three mutants survive as in 1.0 and 1.1 (`tb/README.rst`), and the draw
+  held no mutant of a gate enable that survived.
+- The testbench's `links` run never applies its 1.25 ns link-clock phase step, a weakness found in
+  1.1 that stays while the testbench is locked (`tb/README.rst`).
+- Power is a typical-corner estimate without glitch power, the SRAMs at the fast corner use the
+  kit's -55 C views, and the kit's extra DRC rules and the stricter antenna deck were not run.
+- The chip has 21,924 logic cells against the 31,000 estimate, at `DESC_ENTRIES` = 48, the end of
+  its range; the enable logic that the gates made redundant is gone, and nothing is padded.
 
 ## Release 1.1
 
@@ -22,7 +128,7 @@ and reads `ID` as 0xDCC00002. Nothing else changes at the ports or registers
 database, since 1.0 stays frozen: `eco/rtl.patch` and `eco/bench.patch` are applied to a copy of
 the project, the patched RTL is synthesized there, the changed registers' fan-in cones are copied
 into 1.0's routed database, the gates left dead are removed, only the new cells are placed and only
-the touched nets are routed again (`runs/eco-1.1.rst`). `make signoff-eco` rebuilds 1.0, applies
+the touched nets are routed again (`runs/eco-1.1.rst`). At commit 7474ac3, `make signoff-eco` rebuilds 1.0, applies
 the ECO and runs the sign-off of `signoff/espanola_dcc_eco.toml`, whose `[frozen]` table holds 1.0's
 ports, pins, pin order, outline, placement and clock tree.
 
@@ -76,7 +182,7 @@ Release 1.0 is commit 8bee953. Run rc3 (`runs/release-1.0.rst`) took a clean clo
 **SIGNOFF PASS** (30 checks passed, 4 not applicable, nothing open), and the shift workload's drop,
 every own check and the views' checks passed. `signoff/pending` is empty.
 
-## Targets and results
+### Release 1.0 targets and results
 
 Every figure below comes from run rc3 on commit 8bee953, unless the run column names another.
 Power is computed at the typical corner only and is an estimate.
@@ -109,7 +215,7 @@ Power is computed at the typical corner only and is an estimate.
 | coverage | 90% of lines and branches | 99.8% and 99.8% | rc3 coverage |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | rc3 mutants |
 
-## Status
+## Status of releases 1.1 and 1.0
 
 Release 1.1 is signed off on its own configuration: run rel11 gave SIGNOFF PASS with the release
 bars for `espanola_dcc_eco`, and every own check passed on the ECO layout. Open or weak in 1.1,
@@ -121,8 +227,8 @@ none of them a sign-off miss (`runs/release-1.1.rst` lists each with its figure)
 - `CNT_CLR` in test mode cannot be reached from the ports, since only one SPI access follows each
   `rst_n` there, and the 45 hand-made mutants of the clear logic were run outside the project
   (the drawn mutants held none of it).
-- `make signoff` still signs off 1.0 alone, and `make signoff-eco` is the run that includes the
-  ECO; the lock check is not applicable in the patched copy.
+- At commit 7474ac3, `make signoff` signs off 1.0 alone, and `make signoff-eco` is the run that
+  includes the ECO; the lock check is not applicable in the patched copy.
 - The 1.0 bench's `links` run never applies its 1.25 ns link-clock phase step, which the bench
   patch leaves as it is.
 
@@ -158,16 +264,16 @@ they run. `build/` holds every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 1.1 bench on the patched copy, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
+| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
 | `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture and the scan description (chain order, groups, stagger) |
 | `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks; `SIGNOFF_BARS=--release` applies the release bars |
-| `make signoff-eco` | release 1.1: rebuilds 1.0, applies the ECO in the patched copy `build/eco/project`, runs the ECO configuration's whole sign-off, the shift workload's drop and the own checks on the ECO layout; `SIGNOFF_BARS=--release` applies the release bars |
-| `make eco-views` | the 1.1 hand-off views in `build/eco/project/build/layout/views` |
-| `make eco-bench` | the ECO configuration's lock, design and bench checks on the patched copy (part of `make ci`) |
 | `make model` | the Murphi models of the slot protocol (outside CI; needs the Debian package rumur) |
+
+`scripts/power_table.py` splits a power run of the sign-off by kind, unit, register, SRAM port and
+pad.
 
 ## Repository
 
@@ -179,8 +285,7 @@ they run. `build/` holds every result and is never committed.
 | `model/` | Python reference model and its tests, Murphi models |
 | `constraints/` | SDC of the modes func, shift and capture |
 | `flow/` | layout stages and settings |
-| `scripts/`, `tests/` | the project's own checks and their failing cases (`tests/cases/`) |
+| `scripts/`, `tests/` | the project's own checks and their failing cases (`tests/cases/`), and analysis scripts |
 | `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
 | `runs/` | table of runs and a record of each run that decided something |
-| `eco/` | release 1.1: the RTL and bench patches, the cone copy, the ECO's layout stages and make rules |
 | `tools/` | everything that names the implementation tools |
