@@ -109,9 +109,11 @@ them a sign-off miss:
 - The core-domain skew rose from 0.209 to 0.360 ns and the hold-buffer share from 2.39% to 4.20%,
   since the tree balances 84 gated subtrees against the free ones.
 - The shift workload rose by 0.2 mW (20.437 against 20.2 mW), the gates' own power in shift.
-- The gates' enables are seen only through the ports: the locked testbench covers them with the
-  same runs as 1.1, three mutants survive as in 1.0 and 1.1 (`tb/README.rst`), and the draw
-  held no mutant of a gate enable that survived.
+- The gates' enables are seen only through the ports, by the same locked runs as 1.1. Of the
+  drawn mutants, one in a gate enable (a descriptor entry's, stuck at 0) was caught by
+  `test=links` and one (the reset term of a link's slot-status gate, inverted) was replaced by the
+  command's proof that it changes no output; the three survivors are those of 1.0 and 1.1
+  (`tb/README.rst`).
 - The testbench's `links` run never applies its 1.25 ns link-clock phase step, a weakness found in
   1.1 that stays while the testbench is locked (`tb/README.rst`).
 - Power is a typical-corner estimate without glitch power, the SRAMs at the fast corner use the
