@@ -773,7 +773,8 @@ Sign-off plan
 
 Sign-off is ``signoff run signoff/espanola_dcc.toml``, which includes the locked
 ``signoff/espanola_dcc.limits.toml`` (cells, corners, IR drop, routing layers, density, clocks and
-port budgets by mode, and the goals ``bench_event_cycles`` and ``die_area_um2``). Misses stand in
+port budgets by mode, and the goals ``bench_event_cycles`` and ``die_area_um2``), and adds the
+project's own goal of release 1.2 on ``power_mw`` (at most 46.3 mW). Misses stand in
 ``signoff/pending`` with their figures until they are closed. The project's own checks cover what
 the command does not measure:
 
