@@ -285,7 +285,7 @@ are below.
      - medium
      - Release 1.2 is a new layout through the main flow with its own whole sign-off, and every
        layout figure is measured again.
-     - release run of 1.2
+     - release run rel12 (``runs/release-1.2.rst``)
    * - Gated flops with an asynchronous reset never took it in a simulation that starts with
        ``rst_n`` already low, since they saw neither a reset edge nor a clock edge, and the
        configuration read back 0 (found by the first testbench run of the RTL).

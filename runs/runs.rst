@@ -123,7 +123,12 @@ r11-power     7474ac3  1.1 rebuilt, power      +0.139     +0.137    54.504     0
 base          a4e03d7  GDS, power              +0.373 *   +0.117 *  53.758     not run  not kept  power-01.rst
 G1            tree     GDS, power              +0.069 *   +0.133 *  37.505     not run  637,426   gating-01.rst
 G2 (s1)       736c84f  whole sign-off          +0.097     +0.115    37.709     0        611,081   gating-01.rst
+sig12         7de04f9  whole, --record         +0.097     +0.115    37.709     0        611,081   release-1.2.rst
+rel12         6f159b7  whole, --release        +0.097     +0.115    37.709     0        611,081   release-1.2.rst
 ============  =======  ======================  =========  ========  =========  =======  ========  ==================
 
 G1 ran on the working tree between 44c7b5f's parent and 44c7b5f, with every gated register's own
-load enable kept. r11-power's timing and markers are those of run rel11 on the same layout.
+load enable kept. r11-power's timing and markers are those of run rel11 on the same layout. sig12
+and rel12 are ``make signoff`` on the same design, sig12 on the working build with
+``SIGNOFF_RECORD=--record`` and rel12 from a clean clone with the release bars; both gave SIGNOFF
+PASS and the same final DEF and GDS.

@@ -1,0 +1,112 @@
+release-1.2: the clean run of the release
+=========================================
+
+Release 1.2 is commit 6f159b7: the release 1.1 function with functional clock gates on the
+register banks that hold on most cycles, as a new layout through the main flow
+(``runs/power-01.rst``, ``runs/gating-01.rst``). Its run, ``rel12``, started from a clean clone of
+that commit with an empty ``HOME`` and an empty ``build/``, with the locked folder beside the clone
+as CI has it, and ran in turn:
+
+1. ``bash .ci/run``, which runs ``make ci``,
+2. ``make signoff SIGNOFF_BARS=--release``: the flow to GDS with 8 threads, the whole ``signoff run
+   signoff/espanola_dcc.toml --release``, the shift workload's ``--only grid,power,ir`` run at its
+   own power, and the project's own checks on the routed design,
+3. ``make views``, the hand-off views with their checks.
+
+Every step ended with exit status 0 (``.ci/run`` 04:17 to 04:24, ``make signoff`` to 04:53,
+``make views`` to 04:54, 37 minutes in all). The whole sign-off printed ``SIGNOFF PASS`` with
+``--release``: 30 passed; frozen, rebuilt, levels and faults not applicable. The record check
+compared the run with the figures that run sig12 wrote with ``SIGNOFF_RECORD=--record`` on the
+same design, and all 21 agree. The shift workload's grid, power and ir passed, and every own
+check and the views' checks passed.
+
+The final DEF and GDS have the same sha256 as those of the working build of run sig12::
+
+    b936a57b796992be82326171167357a2c8ae39c74413812486018ecc4ad69f4b  build/flow/final/espanola_dcc.def
+    0632ad84fcd7c573a864d8b8f5f957d998ac8d053190f45a49d4d00145142dae  build/flow/final/espanola_dcc.gds
+
+Excerpt of the sign-off report
+------------------------------
+
+::
+
+    PASS  slack        57 of 57 items passed, 330 s
+    PASS  power        5 of 5 items passed, 604 s
+    PASS  ir           2 of 2 items passed, 669 s
+    PASS  lvs          27 of 27 items passed, 1075 s
+    PASS  drc          3 of 3 items passed, 1098 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: not counted: 876 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=23018 die_area_um2=7.5726e+06 core_area_um2=4.105e+06
+      cell_area_um2=6.1108e+05 power_mw=37.709 setup_slack_ns=0.097429 hold_slack_ns=0.11525 ...
+    SIGNOFF PASS espanola_dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The shift workload and the own checks::
+
+    figures: power_mw=20.437            (shift, ir 0.150% VDD, 0.136% VSS)
+    CHAINS PASS                         5,672 flops, 16 chains of 354 to 355, groups of 1,418
+    SCAN PASS
+    XPROP PASS
+    FIGURE clock_skew_clk_core_ns 0.360
+    FIGURE hold_buffer_share_pct 4.20
+    FIGURE utilization_pct 57.23
+
+Power by kind
+-------------
+
+Sign-off figures in mW at the typical corner, estimates. 1.1 is the ECO layout of commit 7474ac3
+rebuilt and run again for its kinds (run r11-power, the same 54.504 mW as rel11).
+
+==============  ========  ========  ======
+kind            1.1       1.2       change
+==============  ========  ========  ======
+clock tree      9.316     4.702     -4.614
+sequential      22.475    10.342    -12.133
+combinational   2.381     2.341     -0.040
+SRAMs           3.192     3.189     -0.003
+pads            17.141    17.134    -0.007
+total           54.504    37.709    -16.795
+==============  ========  ========  ======
+
+The goal of 46.3 mW is met by 8.6 mW. The shift workload reads 20.437 mW against 1.1's 20.2 mW: in
+shift every functional gate is open, so the flops and the tree below the gates see the same edges
+as in 1.1, and the rise is the 84 gates themselves and the deeper tree.
+
+Margins
+-------
+
+Worst slack in ns from sign-off's path reports (``scripts/margin_table.py``), the scan-data paths
+(ending on SCD, SCE or a lockup latch) apart from the functional ones. The reports hold the five
+worst paths of each path group, so a class that none of them reaches is marked as not reported.
+The clock-gating checks of the 96 gates are timed in every mode and corner, since sign-off turns on
+the timer's gated-clock checks, and none is among the worst paths in func or capture.
+
+======================  ==============  ==============  ==============  ==============
+mode, corner, check     1.1 func        1.1 scan data   1.2 func        1.2 scan data
+======================  ==============  ==============  ==============  ==============
+func, slow, setup       +0.181          +0.139          +0.987          +0.097
+func, fast, hold        +0.152          +0.137          +0.115          +0.124
+shift, slow, setup      +0.187          not reported    +0.479          not reported
+shift, fast, hold       +0.152          +0.137          +0.115          +0.124
+capture, slow, setup    +0.200          not reported    +0.670          not reported
+capture, fast, hold     not reported    +0.137          +0.115          +0.124
+======================  ==============  ==============  ==============  ==============
+
+The worst setup, +0.097 ns, is the scan-in path from ``lnk_d[4]`` to the SCD pin of
+``u_regs.bad_count[5]``, which func timing times against the 5.6 ns link budget. The worst hold,
++0.115 ns at fast in every mode, is the data input of a link word from the nibble history.
+
+Open, weak or not run
+---------------------
+
+- The kit's extra DRC rules and the stricter antenna deck were not run, and sign-off does not see
+  antennas on the pads' inputs, for want of gate areas in their LEF.
+- Power is a typical-corner estimate without glitch power. The fast corner of the SRAMs uses the
+  kit's -55 C views.
+- The testbench's ``links`` run never applies its 1.25 ns link-clock phase step (found in 1.1; the
+  testbench is locked).
+- Three mutants survive, the same as in 1.0 and 1.1, with their reasons in ``tb/README.rst``.
+- The core-domain skew (0.360 ns) and the hold-buffer share (4.20%) are higher than 1.1's (0.209 ns
+  and 2.39%) and inside their limits.

@@ -11,7 +11,7 @@ core clock, nine SRAMs and a 77-pad ring.
 ![layout](doc/layout.png)
 
 The final GDS of release 1.2 with its pad ring, 77 bond pads and seal ring, drawn with the fill
-hidden by `scripts/gds_picture.py` from the layout of run sig12.
+hidden by `scripts/gds_picture.py` from the layout of run rel12.
 
 ## Releases
 
@@ -19,7 +19,7 @@ hidden by `scripts/gds_picture.py` from the layout of run sig12.
 |---|---|---|---|
 | 1.0 | 8bee953 | first release | `make signoff SIGNOFF_BARS=--release` |
 | 1.1 | 7474ac3 | statistics clear (`CTRL.CNT_CLR`), as a functional ECO on 1.0's layout | `make signoff-eco SIGNOFF_BARS=--release` |
-| 1.2 | the release run's commit | functional clock gates for power, the 1.1 function, a new layout | `make signoff SIGNOFF_BARS=--release` |
+| 1.2 | 6f159b7 | functional clock gates for power, the 1.1 function, a new layout | `make signoff SIGNOFF_BARS=--release` |
 
 Each release's record is in `runs/` (`release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`).
 The main line builds release 1.2; the ECO rules of 1.1 stay at its own commit.
@@ -39,39 +39,41 @@ locked die-area ceiling. The change was reviewed before the RTL changed (`doc/de
 Release 1.2), and `runs/power-01.rst` and `runs/gating-01.rst` record the breakdown, the plan and
 the layouts.
 
-The figures below come from run sig12, `make signoff SIGNOFF_RECORD=--record` on the design of
-commit 7de04f9, which ended **SIGNOFF PASS** (29 passed; frozen, rebuilt, levels, faults and, in a
-recording run, record not applicable), and the shift workload's drop and every own check passed.
-The release run from a clean clone is recorded in `runs/release-1.2.rst` once made.
+Release 1.2 is commit 6f159b7. Run rel12 (`runs/release-1.2.rst`) took a clean clone with an
+empty `build/` and HOME through `.ci/run` (`make ci`), `make signoff SIGNOFF_BARS=--release` and
+`make views` in 37 minutes. It ended **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels
+and faults not applicable), and the shift workload's drop, every own check and the views' checks
+passed. Its final DEF and GDS have the sha256 of the working build (b936a57b... and 0632ad84...).
+Later commits change only documents and records.
 
 ### Release 1.2 targets and results
 
-Every figure comes from run sig12 on commit 7de04f9 unless the run column names another. Power
+Every figure comes from run rel12 on commit 6f159b7 unless the run column names another. Power
 is computed at the typical corner only and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| SIGNOFF PASS | every check | 29 passed, nothing open | sig12 |
-| sustained workload's power | at most 46.3 mW (15% below 1.1's 54.5 mW), a goal of the project's configuration | 37.709 mW | sig12 |
-| function unchanged | the locked testbench, the model, rtl and equiv | 17 of 17 runs, rtl and equiv pass | sig12 |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | sig12 |
-| setup and hold, func, shift and capture, slow and fast, 5% OCV, clock-gating checks included | no negative slack | setup +0.097 ns, hold +0.115 ns | sig12 |
-| port budgets | as the limits | met (output setup +1.010 ns slow, SPI output hold +1.759 ns fast) | sig12 |
-| core-domain skew, func | at most 0.6 ns | 0.360 ns | sig12 own checks |
-| hold buffers | under 8% of cell area | 4.20% | sig12 own checks |
-| utilization | 56% placed after scan | 56.19% (57.23% routed) | sig12 |
-| outline | square, at most 7,636,159 um2 | 2,751.84 um, 7,572,624 um2 | sig12 |
-| scan | every flop and gate scanned, 16 chains within 5%, four groups 10 ns apart | 5,672 flops in 16 chains of 354 to 355, groups of 1,418; 84 gates each in one group | sig12 own checks |
-| scan shift simulation, four-state check | pass | pass | sig12 own checks |
-| static IR drop, sustained run | at most 1.6% at its power | 0.206% (2.47 mV) at 37.7 mW | sig12 |
-| static IR drop, shift workload | at most 1.6% at its power | 0.150% (1.81 mV) at 20.4 mW | sig12 |
-| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0 markers, LVS clean | sig12 |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.8% and 99.8%; 28 of 30, 19 of 20 | sig12 |
-| standard cells | about 31,000 (estimate) | 21,924 logic cells, 23,018 with buffers and ties, at `DESC_ENTRIES` = 48 | sig12 |
+| SIGNOFF PASS with the release bars | every check | 30 passed, nothing open | rel12 |
+| sustained workload's power | at most 46.3 mW (15% below 1.1's 54.5 mW), a goal of the project's configuration | 37.709 mW | rel12 |
+| function unchanged | the locked testbench, the model, rtl and equiv | 17 of 17 runs, rtl and equiv pass | rel12 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | rel12 |
+| setup and hold, func, shift and capture, slow and fast, 5% OCV, clock-gating checks included | no negative slack | setup +0.097 ns, hold +0.115 ns | rel12 |
+| port budgets | as the limits | met (output setup +1.010 ns slow, SPI output hold +1.759 ns fast) | rel12 |
+| core-domain skew, func | at most 0.6 ns | 0.360 ns | rel12 own checks |
+| hold buffers | under 8% of cell area | 4.20% | rel12 own checks |
+| utilization | 56% placed after scan | 56.19% (57.23% routed) | rel12 |
+| outline | square, at most 7,636,159 um2 | 2,751.84 um, 7,572,624 um2 | rel12 |
+| scan | every flop and gate scanned, 16 chains within 5%, four groups 10 ns apart | 5,672 flops in 16 chains of 354 to 355, groups of 1,418; 84 gates each in one group | rel12 own checks |
+| scan shift simulation, four-state check | pass | pass | rel12 own checks |
+| static IR drop, sustained run | at most 1.6% at its power | 0.206% (2.47 mV) at 37.7 mW | rel12 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.150% (1.81 mV) at 20.4 mW | rel12 |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0 markers, LVS clean | rel12 |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.8% and 99.8%; 28 of 30, 19 of 20 | rel12 |
+| standard cells | about 31,000 (estimate) | 21,924 logic cells, 23,018 with buffers and ties, at `DESC_ENTRIES` = 48 | rel12 |
 
 Power by kind, in mW, from the sign-off's figures (`runs/gating-01.rst`):
 
-| kind | 1.1 (rel11 layout, run r11-power) | 1.2 baseline (run base) | 1.2 (sig12) |
+| kind | 1.1 (rel11 layout, run r11-power) | 1.2 baseline (run base) | 1.2 (rel12) |
 |---|---|---|---|
 | total | 54.504 | 53.758 | 37.709 |
 | clock tree | 9.316 | 8.709 | 4.702 |
@@ -98,10 +100,9 @@ The margins of 1.1 and 1.2, with the scan-data paths (ending on SCD, SCE or a lo
 
 ### Release 1.2 status
 
-Met: every target above, with the power goal of 46.3 mW beaten by 8.6 mW. Open or weak, none of
-them a sign-off miss:
+Release 1.2 is signed off: every target above is met, with the power goal of 46.3 mW beaten by
+8.6 mW, and `signoff/pending` is empty. Open or weak, none of them a sign-off miss:
 
-- The release run from a clean clone with the release bars is still to be recorded.
 - The worst setup is the scan-in path from `lnk_d[4]` to the SCD pin of `u_regs.bad_count[5]`,
   +0.097 ns, which func timing times against the 5.6 ns link budget (1.1: +0.139 ns from
   `lnk_d[2]`); the worst functional setup is +0.987 ns. The worst hold, +0.115 ns at fast, is a
