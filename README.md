@@ -124,6 +124,9 @@ Release 1.2 is signed off: every target above is met, with the power goal of 46.
 
 ## Release 1.1
 
+The files and make targets named in this section are those of commit 7474ac3; the main line no
+longer holds them.
+
 Release 1.1 adds `CTRL.CNT_CLR` (bit 18), which zeroes `EVENTS`, `DROPPED`, `TRUNCATED`,
 `TRIG_REFUSED`, `CYCLES_MAX` and every `LINK_ERRORS` field so that a run can start without a reset,
 and reads `ID` as 0xDCC00002. Nothing else changes at the ports or registers
