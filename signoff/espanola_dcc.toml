@@ -1,4 +1,4 @@
-include = "signoff/espanola_dcc.limits.toml"
+include = ["signoff/espanola_dcc.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 patience = 4
 
@@ -8,6 +8,8 @@ figure = "power_mw"
 max = 46.3
 
 [vars]
+# decks=extra runs the kit's extra DRC rules as well, into its own --out
+decks = "main"
 layout = "build/flow/final"
 power_mode = "func"
 power_run = "test=workload"
@@ -158,10 +160,6 @@ name = "out_clk"
 modes = ["shift", "capture"]
 output_pct = [0.0, 20.0]
 load_ff = 5000
-
-# the main and density decks; the extra rules are left out over 10,000 cells, as at a release
-[decks]
-extra_rules = false
 
 # lockup latches that the chain stitching puts where a chain changes clock root
 [[allow]]
