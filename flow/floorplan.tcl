@@ -44,7 +44,9 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set side [expr {sqrt(($cell_area * $placement_growth + $macro_area) / $utilization)}]
-set rows [expr {round($side / $row_height)}]
+puts [format "floorplan: derived core side %.2f um, %d rows, against the fixed %d" \
+    $side [expr {round($side / $row_height)}] $core_rows]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_height / $site_width) * $site_width}]
 

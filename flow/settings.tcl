@@ -33,6 +33,12 @@ foreach macro $macros {
 # placed design
 set utilization 0.56
 set placement_growth 1.07
+
+# The outline is fixed at the RTL freeze of release 1.2 (536 rows, a core
+# of 2,026.08 um a side), so that a later change of the logic keeps the
+# die, the pad ring and the pinout. The floorplan still derives the side
+# from the netlist and prints it beside the fixed one.
+set core_rows 536
 set seal_margin 140.0
 set pad_depth 180.0
 set bond_pad bondpad_70x70
