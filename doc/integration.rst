@@ -346,6 +346,33 @@ the layout and commit they came from. From release 1.2 that database is the rele
 The views of release 1.1 were built from its ECO layout at its own commit. Views are valid only with
 the GDS of the same run.
 
+Metal-only fixes
+----------------
+
+From release 1.3 the layout carries spare cells in clusters over the standard-cell area, listed with
+their places in the hand-off view ``espanola_dcc_spares.tsv`` (the specification gives the mix and
+the pitch). A late fix can then be made by a change of the metal and via layers alone:
+
+1. The fix is written as an RTL change and a netlist edit. The clusters nearest the changed logic are
+   found in the spare list, four clusters giving 52 gates and 8 flops.
+2. Each spare input that the fix uses is taken off its tie net and joined to its new driver. The
+   tie cells stay on the inputs that remain unused. The spare outputs are joined to their loads.
+3. A spare flop keeps its place in its scan chain, with its scan input, output and enable as they
+   are. Its data input leaves the tie net, and its reset joins the reset net of its domain where the
+   register has one. For a register of the core domain the flop stays on its cluster's clock gate,
+   whose enable becomes the register's load enable (or a tie high for a plain register). The
+   spare flops hang on the core root, so a register of the link or SPI domain needs its clock from a
+   leaf net of that root in the same scan group, and the chain check must then find a lockup latch at
+   each change of root. Where it cannot, the fix is a new layout.
+4. The edit runs on the routed database as an ECO stage: incremental global routing, the touched
+   nets' wires removed and routed again, then fill, GDS and the whole sign-off with a frozen
+   check whose ``base_layers`` holds every cell in its place. The equivalence with the changed RTL,
+   the chain check and the scan shift simulation run on the edited netlist.
+
+The spare cells add no function. They are in the netlist, the LEF, the GDS and the scan
+description, and they are included in the equivalence, LVS, DRC, scan and four-state checks of
+every release that carries them.
+
 Release 1.2
 -----------
 

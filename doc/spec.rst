@@ -675,6 +675,62 @@ Every macro has a 20 um halo. A 25 um soft blockage in front of every pin edge l
 routes to the pins, because the macros block Metal1 to Metal4 and congestion builds at their pin
 edges.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the standard-cell area carries spare cells, so that a late fix can be made by a
+change of the metal and via layers alone. A fix is planned at about 50 gates and 8 flops anywhere
+in the standard-cell area. The spares stand in clusters, and one cluster holds the mix below, which
+covers the logic of a typical control fix: inversion, two-input decoding, an AND-OR or OR-AND term
+of a next-state equation, a compare bit, a select and a buffered long wire.
+
+=====================  ======================================  ======  =============
+cell                   use                                     count   area (um2)
+=====================  ======================================  ======  =============
+``sg13g2_nand2_1``     NAND                                    2       14.52
+``sg13g2_nand3_1``     three-input NAND                        1       9.07
+``sg13g2_nor2_1``      NOR                                     2       14.52
+``sg13g2_a21oi_1``     AND-OR, inverted                        1       9.07
+``sg13g2_o21ai_1``     OR-AND, inverted                        1       9.07
+``sg13g2_inv_1``       inverter                                2       10.89
+``sg13g2_buf_2``       buffer                                  1       9.07
+``sg13g2_buf_4``       buffer for a long or loaded net         1       14.52
+``sg13g2_xor2_1``      XOR                                     1       14.52
+``sg13g2_mux2_1``      2-input mux                             1       18.14
+``sg13g2_sdfrbp_1``    scan flop with reset                    1       68.95
+``sg13g2_sdfrbpq_1``   scan flop, used without reset           1       63.50
+``sg13g2_slgcp_1``     clock gate with test enable             1       30.84
+``sg13g2_tielo``       ties the unused inputs low              4       29.03
+``sg13g2_tiehi``       ties the flops' resets high             1       7.26
+cluster                13 gates, 2 flops, 1 clock gate, 5 ties 20      322.97
+=====================  ======================================  ======  =============
+
+Four clusters give 52 gates and 8 flops, which is one fix. The clusters lie on a square grid of
+250 um pitch over the standard-cell area, so any point of that area lies in a grid square whose
+four corners hold clusters, at most 354 um away in a straight line and 500 um along the routes. A
+500 um route on Metal2 to Metal5 adds about 0.1 pF, which the ``sg13g2_buf_4`` of a cluster drives
+in about 0.3 ns at the slow corner. A fix on a path with less slack than that uses the nearest
+cluster for its last stage. The register file, the sequencer, the packer, the framer and the link
+receivers hold the logic most likely to change, so each grid square in which they hold most of the
+placed cells gets one more cluster at its centre. A grid point that falls on a macro, its halo, a
+pin-edge blockage or a channel between macros moves to the nearest free rows, or is dropped where
+the square has none. The count follows from the placed design, and the release record gives it.
+
+The cell inputs are tied through tie cells of at most eight loads, the outputs are left open, and
+every spare gate is marked don't-touch, so no repair removes or resizes it. The spare flops are
+scan flops in the chains like every other flop. Their data inputs are tied low and their resets
+high, and they are clocked through their cluster's clock gate, whose enable is tied low and whose
+test enable is ``scan_en``, as for the functional gates. In func and capture the spare flops see no
+clock edge, and in shift they shift with their group. The spare gate's clock input hangs on the
+core root's gate of the cluster's scan group, which the stitching chooses by place as for a
+functional gate. The clock power of the spares in func is that of the spare gates' clock pins.
+
+At about 50 clusters the spares take some 16,000 um2, which raises the placed utilization by about
+0.4 points, inside the 56 +/- 1% of the floorplan. They are counted apart from the logic: the
+logic cells are held against the 31,000 estimate as before, and the spares, their ties and their
+area are reported in a line of their own. The integration notes (Metal-only fixes) tell how a fix
+uses them.
+
 Power grid
 ----------
 

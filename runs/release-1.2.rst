@@ -107,6 +107,19 @@ Open, weak or not run
   kit's -55 C views.
 - The testbench's ``links`` run never applies its 1.25 ns link-clock phase step (found in 1.1; the
   testbench is locked).
-- Three mutants survive, the same as in 1.0 and 1.1, with their reasons in ``tb/README.rst``.
+- Three mutants survive. The report printed them as::
+
+      survivor 7 (all): rtl/regfile.sv:341: u_core.u_regs.events_count[9] stuck at 0 in
+      'events_count <= events_count + 32'd1;'
+      survivor 26 (all): rtl/link_rx.sv:159: '!idle_word' stuck at 1 in
+      'boundary & in_packet & !idle_word', in the logic of u_core.g_link[6].u_link.packet_word
+      survivor 102 (control): rtl/packer.sv:184: u_core.u_pack.take inverted in
+      'take && event_last', in the logic of u_core.u_pack.event_admitted
+
+  with one more (the reset term of link 1's slot-status gate, inverted) proved equivalent and two
+  set aside by rule. An earlier version of this record called them the same three as in 1.0 and
+  1.1. They are not: the first, a bit of the ``EVENTS`` count that no run carries past 511, takes
+  the place of 1.0's and 1.1's ``u_gate_spi2`` survivor, which this draw does not hold.
+  ``tb/README.rst`` gives the answer to each.
 - The core-domain skew (0.360 ns) and the hold-buffer share (4.20%) are higher than 1.1's (0.209 ns
   and 2.39%) and inside their limits.
