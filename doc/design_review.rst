@@ -305,3 +305,68 @@ are below.
        reset of ``rd_pending`` and the skew figure's registers. The trigger unit's gate is
        ``u_gate_numbers``.
      - none (document)
+
+Release 1.3: spare cells
+------------------------
+
+The spare cells of release 1.3 (``Spare cells`` in the specification, ``Metal-only fixes`` in the
+integration notes) were reviewed from the requirements, the specification and the integration
+notes alone, while the flow stage was being written. The cases worked were the cluster's area and
+tie loads against the kit's views, the utilization and the die against the floorplan limits, the
+spare flops and gate in func, shift and capture with the staggered groups, reset and the four-state
+check, and one fix of each kind: a core register with and without an enable, with a reset, a link
+register and a gate-only change. The cell figures, tie loads, pin names, output loads, the
+utilization, the modes, the chain balance and the clocking of unused spares were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - A new 4-bit register in a link receiver needs a link-domain flop, but every spare flop hung
+       on the core root among core flops, so moving its clock made a change of root with no lockup
+       latch, and the fix needed a new layout.
+     - high
+     - Each cluster's gate hangs on the group gate of the root whose flops are most numerous in its
+       grid square, so clusters among the link receivers are on the link root and the stitching
+       gives them their latches when the chains are built.
+     - floorplan check (spare roots), chain check
+   * - A register with a reset built on a spare flop behind its cluster's gate, with the load
+       condition alone as the enable, saw no edge during a reset that starts before the first clock
+       edge and stayed unknown, which the four-state check fails.
+     - medium
+     - The integration notes make the enable high while the reset is asserted, as for the
+       functional gates.
+     - none (document); the four-state check of the fixed netlist
+   * - The delay estimate counted only the cluster's buffer. The wire into the cluster slows the
+       existing driver by 0.35 to 0.7 ns, so a fix costs 0.8 to 1.2 ns, not 0.3 ns.
+     - medium
+     - The specification gives the round trip and sends a fix with less slack to a nearer cluster
+       or a new layout.
+     - none (document)
+   * - Inputs of a used gate that the fix leaves unused stayed tied low, so a three-input NAND used
+       with two inputs gave a constant output.
+     - low
+     - Such inputs move to their non-controlling level on the cluster's tie-high cell.
+     - none (document); the equivalence of the fixed netlist
+   * - The plan did not fix the outline, and a core derived again at 56% with the spares would grow
+       to about 2,037 um and move every bond pad, past the die-area ceiling above 57 clusters.
+     - low
+     - The floorplan keeps 1.2's 536 rows whatever the netlist, and the count of clusters is capped
+       at 90.
+     - floorplan check, pinout check, release run
+   * - The plan named neither the step that adds the spares nor the netlist of the CI equivalence,
+       which was copied before the spares existed.
+     - low
+     - The spares are placed between global placement and stitching, and the CI equivalence runs on
+       the netlist after that step.
+     - CI equivalence
+   * - The cell count of a cluster read 20 instead of 21, the integration notes still named release
+       1.2, the spare list was missing from the views, the clock power of the spares left out the
+       tree that reaches them, and the fill of the base layers was not held by a metal-only fix.
+     - low
+     - Corrected. A fix keeps the base-layer fill, which the frozen ``base_layers`` check holds.
+     - none (document)

@@ -6,8 +6,9 @@ readout chips' links and the board's optical serializer. It is a bare die of 2,7
 (2,763.36 um in releases 1.0 and 1.1) with 77 pads and their bond pads. These notes give what the board and the tester must provide.
 The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
 order, timing budgets and floorplan in the Espanola-DCC specification. These notes cover release
-1.2, which keeps the function of release 1.1 and clock-gates register banks inside the core to
-lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
+1.3, which adds spare cells for metal-only fixes (see Metal-only fixes) to release 1.2 on the same
+die, pads and pinout. Release 1.2 keeps the function of release 1.1 and clock-gates register banks
+inside the core to lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
 1.1). Figures name the run that measured them. The power, timing and drop figures given here are
 release 1.2's, from the release run that the README names, and the others are of release 1.0,
 built and signed off in run ``rc3`` (``runs/release-1.0.rst``), where the text says so. The figures
@@ -339,6 +340,8 @@ SDC                    constraints for func, shift and capture                  
 pinout                 side, order, cell, signal, direction and bond-pad centre    after layout
                        of every pad
 scan description       chain order, groups, stagger, phase codes and polarity      after layout
+spare cells            cluster, cell, instance, place and orientation of every     after layout
+                       spare cell, from release 1.3
 =====================  ==========================================================  ==================
 
 ``make views`` builds them from the finished, routed database into one folder, whose README names
@@ -355,18 +358,25 @@ the pitch). A late fix can then be made by a change of the metal and via layers 
 
 1. The fix is written as an RTL change and a netlist edit. The clusters nearest the changed logic are
    found in the spare list, four clusters giving 52 gates and 8 flops.
-2. Each spare input that the fix uses is taken off its tie net and joined to its new driver. The
-   tie cells stay on the inputs that remain unused. The spare outputs are joined to their loads.
+2. Each spare input that the fix uses is taken off its tie net and joined to its new driver. An
+   input of a used gate that the fix leaves unused moves to the level that does not control the
+   gate (a ``sg13g2_nand3_1`` used as a two-input NAND takes its third input from the cluster's
+   ``sg13g2_tiehi``, for instance), and the inputs of unused gates stay on their tie cells. The
+   spare outputs are joined to their loads.
 3. A spare flop keeps its place in its scan chain, with its scan input, output and enable as they
    are. Its data input leaves the tie net, and its reset joins the reset net of its domain where the
-   register has one. For a register of the core domain the flop stays on its cluster's clock gate,
-   whose enable becomes the register's load enable (or a tie high for a plain register). The
-   spare flops hang on the core root, so a register of the link or SPI domain needs its clock from a
-   leaf net of that root in the same scan group, and the chain check must then find a lockup latch at
-   each change of root. Where it cannot, the fix is a new layout.
+   register has one. The flop stays on its cluster's clock gate, whose enable becomes the
+   register's load enable (a tie high for a plain register). Where the register has a reset, the
+   enable must also be high while that reset is asserted, as for the functional gates, or the flop
+   keeps an unknown value through a reset that starts before the first clock edge. The two flops
+   of a cluster share its gate, so a second register with another enable takes its load through
+   the cluster's ``sg13g2_mux2_1``. A cluster's gate is on the root of the domain that holds most
+   of the flops around it, so a fix of a link register uses a cluster among the link receivers.
+   A register whose domain differs from its cluster's root needs another cluster, or a new layout.
 4. The edit runs on the routed database as an ECO stage: incremental global routing, the touched
-   nets' wires removed and routed again, then fill, GDS and the whole sign-off with a frozen
-   check whose ``base_layers`` holds every cell in its place. The equivalence with the changed RTL,
+   nets' wires removed and routed again, the metal fill redone around the new wires, then GDS and
+   the whole sign-off with a frozen check whose ``base_layers`` holds every cell and the fill of
+   the base layers in their places, since new fill there would change those masks. The equivalence with the changed RTL,
    the chain check and the scan shift simulation run on the edited netlist.
 
 The spare cells add no function. They are in the netlist, the LEF, the GDS and the scan

@@ -14,10 +14,11 @@ and fill. The top module holds the pads and ``dcc_core u_core``. Everything seen
 registers (formats, rules, registers, reset behaviour) is specified in ``interface.rst`` and is not
 repeated here.
 
-This is the specification of release 1.2. It has the function of release 1.1, which added a
-statistics clear (``CTRL.CNT_CLR``) and a new ``ID`` value to release 1.0, and it clocks the
-register banks that hold on most cycles through functional clock gates to save power (Functional
-clock gates). It is a new layout through the main flow (Release 1.2).
+This is the specification of release 1.3. It has the function of release 1.1, which added a
+statistics clear (``CTRL.CNT_CLR``) and a new ``ID`` value to release 1.0, and the functional clock
+gates of release 1.2, which clock the register banks that hold on most cycles only when they load
+(Functional clock gates). Release 1.3 adds spare cells for metal-only fixes (Spare cells) on 1.2's
+outline and pinout, as a new layout through the main flow (Release 1.3).
 
 Data flow
 ---------
@@ -702,19 +703,29 @@ cell                   use                                     count   area (um2
 ``sg13g2_slgcp_1``     clock gate with test enable             1       30.84
 ``sg13g2_tielo``       ties the unused inputs low              4       29.03
 ``sg13g2_tiehi``       ties the flops' resets high             1       7.26
-cluster                13 gates, 2 flops, 1 clock gate, 5 ties 20      322.97
+cluster                13 gates, 2 flops, 1 clock gate, 5 ties 21      322.96
 =====================  ======================================  ======  =============
 
 Four clusters give 52 gates and 8 flops, which is one fix. The clusters lie on a square grid of
-250 um pitch over the standard-cell area, so any point of that area lies in a grid square whose
-four corners hold clusters, at most 354 um away in a straight line and 500 um along the routes. A
-500 um route on Metal2 to Metal5 adds about 0.1 pF, which the ``sg13g2_buf_4`` of a cluster drives
-in about 0.3 ns at the slow corner. A fix on a path with less slack than that uses the nearest
-cluster for its last stage. The register file, the sequencer, the packer, the framer and the link
-receivers hold the logic most likely to change, so each grid square in which they hold most of the
-placed cells gets one more cluster at its centre. A grid point that falls on a macro, its halo, a
-pin-edge blockage or a channel between macros moves to the nearest free rows, or is dropped where
-the square has none. The count follows from the placed design, and the release record gives it.
+250 um pitch over the standard-cell area, with its first point 125 um inside the core's south-west
+corner, so any point of that area lies in a grid square whose four corners hold clusters, at most
+354 um away in a straight line and 500 um along the routes. The register file, the sequencer, the
+packer, the framer and the link receivers hold the logic most likely to change, so each grid square
+in which they hold most of the placed cells gets one more cluster at its centre. A grid point that
+falls on a macro, its halo, a pin-edge blockage or a channel between macros moves to the nearest
+free rows, or is dropped where the square has none. The count follows from the placed design and
+is at most 90. The release record gives it.
+
+A fix through spares pays for the wires to and from its cluster. At the slow corner a
+``sg13g2_nand2_1`` that gains 250 um of route to the cluster slows by about 0.35 ns, the spare gate
+adds about 0.2 ns and the cluster's ``sg13g2_buf_4`` drives the way back in about 0.27 ns, so the
+nearest cluster costs about 0.8 ns and the farthest corner of the square about 1.2 ns. A fix on a
+path with less slack than that needs a cluster within about 100 um, which the extra clusters in
+the named units give in part, or a new layout.
+
+The spares are placed by a flow stage between global placement and scan stitching, so the
+stitching puts the spare flops into the chains and the groups like every other flop, and the
+equivalence of the flow in CI runs on the netlist after that stage.
 
 The cell inputs are tied through tie cells of at most eight loads, the outputs are left open, and
 every spare gate is marked don't-touch, so no repair removes or resizes it. The spare flops are
@@ -722,11 +733,15 @@ scan flops in the chains like every other flop. Their data inputs are tied low a
 high, and they are clocked through their cluster's clock gate, whose enable is tied low and whose
 test enable is ``scan_en``, as for the functional gates. In func and capture the spare flops see no
 clock edge, and in shift they shift with their group. The spare gate's clock input hangs on the
-core root's gate of the cluster's scan group, which the stitching chooses by place as for a
-functional gate. The clock power of the spares in func is that of the spare gates' clock pins.
+group gate of the root whose flops are most numerous in the cluster's grid square (core, link or
+SPI), and the stitching chooses the group by place as for a functional gate. A cluster among the
+link receivers is therefore on the link root, its flops lie in a link segment of their chain, and
+a fix of a link register uses it without a new lockup latch. In func the spares draw clock power
+only at the spare gates' clock pins and on the tree wires and buffers that reach them.
 
 At about 50 clusters the spares take some 16,000 um2, which raises the placed utilization by about
-0.4 points, inside the 56 +/- 1% of the floorplan. They are counted apart from the logic: the
+0.4 points from 1.2's 56.19%, inside the 56 +/- 1% of the floorplan. The 90 clusters of the cap
+would take 29,000 um2 and 0.7 points. They are counted apart from the logic: the
 logic cells are held against the 31,000 estimate as before, and the spares, their ties and their
 area are reported in a line of their own. The integration notes (Metal-only fixes) tell how a fix
 uses them.
@@ -895,3 +910,16 @@ side, the pinout and the pad ring's supply pads are those of 1.1, and ``DESC_ENT
 The power goal is 46.3 mW on the sustained workload, 15% below release 1.1's 54.5 mW, held as a
 goal on ``power_mw`` in the sign-off configuration. ``runs/power-01.rst`` gives the breakdown of
 the baseline and the plan, and the release record gives the figures of 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 prepares the layout of release 1.2 for a full-mask tapeout and keeps its function,
+ports, registers and ``ID``. It adds the spare cells (Spare cells) and is again a new layout through
+the main flow. The outline is no longer derived at each build: the floorplan keeps 1.2's core of
+536 rows (2,026.08 um a side) and die of 2,751.84 um, whatever the netlist, and prints the side
+that the netlist would give beside it. The pad order of each side, the pinout, the bond pads and
+the supply pads are those of 1.2, and the spares only raise the utilization. The functional clock
+gates are proved equal to 1.1's load enables register by register, and the kit's extra DRC rules
+are run on the release GDS. Every target of 1.2 holds at its 1.2 level, the power goal of 46.3 mW
+included.
