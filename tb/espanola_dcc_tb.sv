@@ -87,13 +87,22 @@ module espanola_dcc_tb;
 
   // The link clock runs 1 ps slow against 12.475 ns so that its phase to clk_core, which is
   // exactly 4:5 at the nominal periods, sweeps through every position during a run.
+  // A phase step is taken at the end of the phase in which it is asked for, so that it lengthens
+  // that phase and never shortens one.
+  int link_steps_taken;
+
   initial begin
     lnk_clk = 0;
     link_half_period = 6.238;
+    link_steps_taken = 0;
     #(1.0 + (seed % 97) * 0.061);
     forever begin
-      #(link_half_period + link_phase_step);
-      link_phase_step = 0;
+      #(link_half_period);
+      if (link_phase_step > 0) begin
+        #(link_phase_step);
+        link_phase_step = 0;
+        link_steps_taken++;
+      end
       if (link_hold > 0) begin
         #(link_hold);
         link_hold = 0;
@@ -962,6 +971,11 @@ module espanola_dcc_tb;
     end
   endtask
 
+  // LINK_ERRORS fields stop at 255
+  function automatic logic [7:0] error_field(int count);
+    return count > 255 ? 8'hFF : 8'(count);
+  endfunction
+
   task automatic check_counters(bit idle = 1);
     logic [31:0] data;
     spi_read(REG_EVENTS, data);
@@ -981,8 +995,8 @@ module espanola_dcc_tb;
     end
     if (link_errors_exact)
       for (int l = 0; l < LINKS; l++)
-        expect_register(REG_LINK_ERRORS + l, {8'b0, 8'(link_bad_slots[l]), 8'(link_losses[l]), 8'(link_discarded[l])},
-                        $sformatf("LINK_ERRORS[%0d]", l));
+        expect_register(REG_LINK_ERRORS + l, {8'b0, error_field(link_bad_slots[l]), error_field(link_losses[l]),
+                                              error_field(link_discarded[l])}, $sformatf("LINK_ERRORS[%0d]", l));
     if (idle) begin
       expect_register(REG_OCCUPANCY, {10'b0, 6'(desc_entries), 16'b0}, "OCCUPANCY at idle");
       spi_read(REG_STATUS, data);
@@ -1148,6 +1162,47 @@ module espanola_dcc_tb;
     check_counters();
   endtask
 
+  // Short events at 200 kHz, each held truncated by DESC_MIN, carry EVENTS and TRUNCATED past 511
+  // and the unaligned links' LINK_ERRORS [23:16] to its limit. The coefficients load beside the
+  // first 250 of them, to save that time, which is safe because no event holds a channel word.
+  localparam int LONG_RUN_EVENTS = 520;
+
+  task automatic long_count_run();
+    dcc_event ev;
+    logic [31:0] data;
+    int status [LINKS];
+    int words [LINKS];
+    for (int l = 4; l < LINKS; l++) link_garbage[l] = 1;
+    start_run(COEF_LOW, 0);
+    configure(2048, 3072, 2048, 63);
+    fork
+      load_coefficients(COEF_LOW);
+      for (int k = 0; k < LONG_RUN_EVENTS; k++) begin
+        for (int l = 0; l < LINKS; l++) begin
+          status[l] = l < 4 ? ST_SHORT : ST_UNALIGNED;
+          words[l] = 1 + random.below(2);
+        end
+        issue_event(ev, status, words, traffic(50, 10, 30, 30));
+        ev.must_truncate = 1;
+        link_cycles(399);
+      end
+    join
+    drain(1.0e6);
+    spi_read(REG_EVENTS, data);
+    $display("truncation: EVENTS reads %0d after %0d short events", data, LONG_RUN_EVENTS);
+    if (data != LONG_RUN_EVENTS) fail($sformatf("EVENTS reads %0d after %0d events", data, LONG_RUN_EVENTS));
+    expect_register(REG_TRUNCATED, LONG_RUN_EVENTS, "TRUNCATED after the long run");
+    for (int l = 0; l < LINKS; l++)
+      expect_register(REG_LINK_ERRORS + l, l < 4 ? 0 : 32'h00FF0000, $sformatf("LINK_ERRORS[%0d] after the long run", l));
+
+    // links 4 to 7 align for the first time, which is no loss
+    for (int l = 4; l < LINKS; l++) link_garbage[l] = 0;
+    link_cycles(200);
+    spi_read(REG_STATUS, data);
+    if (data[15:8] !== 8'hFF) fail($sformatf("STATUS.ALIGNED reads %h after the long run", data[15:8]));
+    check_counters();
+  endtask
+
   // truncation entry and exit, fixed settings, and the highest threshold
   task automatic test_truncation();
     dcc_event ev;
@@ -1156,7 +1211,7 @@ module espanola_dcc_tb;
     bit fell;
     int truncated_before;
     realtime phase_start;
-    start_run(COEF_LOW);
+    long_count_run();
     allow_truncation = 1;
 
     // entry and exit on occupancy
@@ -1638,6 +1693,7 @@ module espanola_dcc_tb;
       end
       link_cycles(700);
     end
+    if (link_steps_taken != 10) fail($sformatf("%0d of 10 link clock phase steps taken", link_steps_taken));
     drain(1.0e6);
     #20000;
     check_counters();
