@@ -6,3 +6,5 @@ simulate_gates := poppy sim -nospecify --threads 4 -f {files} --top {top}
 
 # four-state RTL with the macros' functional models
 simulate_four_state := poppy sim -DFUNCTIONAL --threads 4 -f {files} --top {top}
+
+include tools/gates.mk

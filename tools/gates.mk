@@ -1,0 +1,49 @@
+# functional clock gates of release 1.2 against the ungated RTL of 1.1,
+# unit by unit, each gate taken as the load enable of its registers
+
+GATES_BASE := a4e03d7
+GATES_BUILD := build/gates
+GATES_THREADS ?= 4
+GATES_UNITS = $(shell awk -F'\t' '!/^#/ && NF == 4 {print $$1}' tests/gates/units.tsv)
+
+# GATES_RTL is the gated RTL, GATES_OUT the run's folder, GATES_CUTS the
+# registers that are left out
+GATES_RTL ?= rtl
+GATES_OUT ?= $(GATES_BUILD)/proof
+export GATES_CUTS ?= tests/gates/cuts.tsv
+
+.PHONY: check-gates check-gates-case gates-proof
+
+gates-proof:
+	rm -rf $(GATES_OUT) && mkdir -p $(GATES_OUT)/ungated
+	@git cat-file -e $(GATES_BASE)^{commit} || { echo "release 1.1 ($(GATES_BASE)) is missing from the history"; exit 1; }
+	git archive $(GATES_BASE) rtl | tar -x -C $(GATES_OUT)/ungated
+	python3 tests/gates/changed_units.py --ungated $(GATES_OUT)/ungated/rtl --gated $(GATES_RTL) --units tests/gates/units.tsv
+	@start=$$(date +%s); real=$$(realpath $(GATES_OUT)); \
+	printf '%s\n' $(GATES_UNITS) | xargs -P $(GATES_THREADS) -I{} tools/gates_unit.sh {} $(GATES_OUT)/ungated/rtl $(GATES_RTL) $$real/units \
+		> $(GATES_OUT)/units.log 2>&1; \
+	cat $(GATES_OUT)/units/*/result.tsv > $(GATES_OUT)/summary.tsv; \
+	echo "$$(( $$(date +%s) - start )) s for $(words $(GATES_UNITS)) units" | tee $(GATES_OUT)/time.txt
+	@awk -F'\t' '{printf "%-10s %-12s exit %s %4s s  %s\n", $$1, $$2, $$3, $$4, $$5} $$3 != 0 {failed++} \
+		END {if (failed || NR != 4 * $(words $(GATES_UNITS))) {print "gate proof FAILED"; exit 1} print "gate proof PASSED"}' \
+		$(GATES_OUT)/summary.tsv
+
+check-gates:
+	$(MAKE) --no-print-directory gates-proof
+
+# a gate that misses one load condition: the DROPPED counter's gate
+# without ev_dropped, which the proof must find at dropped_count alone;
+# then the unit list without regfile, which the change check must refuse
+GATES_CASE := $(GATES_BUILD)/case
+
+check-gates-case:
+	rm -rf $(GATES_CASE) && mkdir -p $(GATES_CASE)
+	cp -r rtl $(GATES_CASE)/rtl
+	patch -s -d $(GATES_CASE) -p1 < tests/cases/gate_enable_missed.patch
+	! $(MAKE) --no-print-directory gates-proof GATES_RTL=$(GATES_CASE)/rtl GATES_OUT=$(GATES_CASE)/proof
+	awk -F'\t' '$$1 == "regfile" && $$2 == "registers" && $$3 == 1' $(GATES_CASE)/proof/summary.tsv | grep -q "dropped_count"
+	awk -F'\t' '$$3 != 0 && $$1 != "regfile"' $(GATES_CASE)/proof/summary.tsv | { ! grep .; }
+	grep -v '^regfile' tests/gates/units.tsv > $(GATES_CASE)/units_short.tsv
+	python3 tests/gates/changed_units.py --ungated $(GATES_CASE)/proof/ungated/rtl --gated rtl \
+		--units $(GATES_CASE)/units_short.tsv > $(GATES_CASE)/units_short.log; test $$? -eq 1
+	grep -q "regfile changed and is no unit of the proof" $(GATES_CASE)/units_short.log
