@@ -27,10 +27,13 @@ check-placed: flow-place
 # what every landing must pass
 ci: test-model check-function check-desc16 flow-ci check-placed
 
-# the project's own checks on the routed design
+# the project's own checks on the routed design, and the proof of the
+# functional clock gates against release 1.1, which reads that release from
+# the history and so runs here rather than in CI
 own-checks: flow-final
 	$(MAKE) check-chains check-scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-xprop flow-final-check flow-final-check-case
+	$(MAKE) check-gates check-gates-case
 
 # scan description of the final netlist, with the views
 scan-description: $(V)/scan_description.tsv
@@ -55,4 +58,4 @@ signoff: flow-final
 	$(MAKE) own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/checks
+	rm -rf build/flow build/signoff build/checks build/gates
