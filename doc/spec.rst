@@ -479,6 +479,18 @@ The clock-gating checks of the timer cover each gate's enable at every mode and 
 project's skew figure counts registers and macros only, as in 1.1, so a gate's clock pin, which sits
 ahead of its flops, is not part of it.
 
+From release 1.3, ``make check-gates`` proves every changed unit equal to its release 1.1 RTL
+(commit a4e03d7, read from the history) with each functional gate read as the load enable of its
+flops, so that a gate whose enable misses a load condition fails the proof. The units' netlists
+of both releases are compared register by register with the resets held inactive, 1.2's netlist
+is compared with 1.1's RTL from reset, and each netlist with its own RTL. That proves 73 of the 84
+gates register by register. The five banks gated with the cycles of their use (``cm_shift``,
+``header_shift``, ``bank_q``, the event buffer's ``rd_data`` and the staging ``rd_data``, 11 gates)
+and ``rd_pending`` differ from 1.1 register by register by design, are left out of the proof as
+free inputs of both designs, and are covered at the ports by the testbench alone
+(``runs/gates-equiv-01.rst``). The reset terms of the enables matter only to a simulation that
+starts in reset and are covered by the testbench and the four-state check.
+
 Scan chains
 ~~~~~~~~~~~
 
