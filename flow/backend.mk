@@ -218,6 +218,11 @@ $(VIEW_WORK)/scan_description.tsv: $(VIEW_LAYOUT)/espanola_dcc.v scripts/scan_de
 	@mkdir -p $(VIEW_WORK)
 	$(DESCRIBE_SCAN) --netlist $< --out $@
 
+# every spare cell with its cluster and place, for metal-only changes
+$(VIEW_WORK)/espanola_dcc_spares.tsv: $(VIEW_LAYOUT)/espanola_dcc.def scripts/spare_cells.py
+	@mkdir -p $(VIEW_WORK)
+	python3 scripts/spare_cells.py list --def $< --out $@
+
 # The pinout fails on a layout whose pads have no bond pads.
 $(VIEW_WORK)/pinout.tsv: $(VIEW_LAYOUT)/espanola_dcc.def scripts/pinout.py
 	@mkdir -p $(VIEW_WORK)
@@ -237,7 +242,8 @@ $(V)/README: $(V)/origin.txt scripts/view_origin.py
 
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib $(V)/espanola_dcc_$(corner).spef) \
 	$(V)/espanola_dcc.lef $(V)/espanola_dcc.v $(foreach mode,func shift capture,$(V)/espanola_dcc_$(mode).sdc) \
-	$(V)/espanola_dcc.gds $(V)/espanola_dcc.png $(V)/scan_description.tsv $(V)/README $(V)/pinout.tsv
+	$(V)/espanola_dcc.gds $(V)/espanola_dcc.png $(V)/scan_description.tsv $(V)/README $(V)/pinout.tsv \
+	$(V)/espanola_dcc_spares.tsv
 
 flow-views: $(VIEWS)
 

@@ -22,6 +22,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0.0
 set macros 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isPad] || [$master isCover] || [$master isFiller]} continue
@@ -31,11 +33,17 @@ foreach inst [$block getInsts] {
     } else {
         set cells [expr {$cells + $area}]
     }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 puts [format "placed: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%%" \
     $cells $macros $core_area [expr {100 * ($cells + $macros) / $core_area}]]
+puts [format "placed: %d spare cells, %.0f um2 of the cells, %.2f%% of the core" \
+    $spares $spare_area [expr {100 * $spare_area / $core_area}]]
 
 # timing at the slow corner on placement estimates, clocks ideal
 estimate_parasitics -placement

@@ -36,15 +36,3 @@ foreach pad [$block getInsts] {
 }
 
 save_stage 5_global_place
-
-# copy for the equivalence check, scan inputs tied low until the chains
-# are stitched
-set block [ord::get_db_block]
-set low [odb::dbNet_create $block scan_input_low]
-set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_input_tie]
-[$tie findITerm L_LO] connect $low
-foreach inst [$block getInsts] {
-    set scan_input [$inst findITerm SCD]
-    if {$scan_input ne "NULL"} { $scan_input connect $low }
-}
-write_verilog -remove_cells $bond_pad $results/5_global_place.v

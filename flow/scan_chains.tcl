@@ -83,6 +83,11 @@ foreach inst [$block getInsts] {
     dict set item_root $key $root
     dict set item_pin $key $pin
 }
+set spare_flops 0
+dict for {key members} $items {
+    if {[string match spare_* [$key getName]]} { incr spare_flops [llength $members] }
+}
+puts "scan chains: [dict size $items] items, $spare_flops spare flops behind their clusters' gates"
 
 # tail flops: the register behind each out_d pad, through buffers and
 # inverters; a register reset to one stores the complement, since no flop

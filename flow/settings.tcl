@@ -53,6 +53,35 @@ set framer_band 100.0
 # placement
 set place_density 0.50
 
+# spare cells for metal-only changes: one cluster on each point of a square
+# grid, moved off keep-outs by up to the limit in each axis, and one more at
+# the centre of a grid square that holds enough cells and in which the units
+# most likely to change hold the given share of them
+set spare_pitch 250.0
+set spare_move_limit 375.0
+set spare_row_width 30.0
+set spare_channel_gap 100.0
+set spare_unit_share 0.75
+set spare_square_cells 500
+set spare_cluster_limit 90
+set spare_units {^u_core\.(u_regs|u_seq|u_pack|u_framer|g_link\[[0-9]+\]\.u_link)\.}
+set spare_mix {
+    sg13g2_nand2_1 2
+    sg13g2_nand3_1 1
+    sg13g2_nor2_1 2
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_inv_1 2
+    sg13g2_buf_2 1
+    sg13g2_buf_4 1
+    sg13g2_xor2_1 1
+    sg13g2_mux2_1 1
+    sg13g2_sdfrbp_1 1
+    sg13g2_sdfrbpq_1 1
+    sg13g2_slgcp_1 1
+}
+set tie_fanout 8
+
 # routing
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -24,6 +25,24 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO"}
 CHAINS = 16
 CHAINS_PER_GROUP = 4
 BALANCE = 0.05
+
+# spare clusters for metal-only changes
+SPARE = re.compile(r"spare_([gc]\d{4})_\w+_\d+$")
+SPARE_MIX = {
+    "sg13g2_nand2_1": 2, "sg13g2_nand3_1": 1, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+    "sg13g2_inv_1": 2, "sg13g2_buf_2": 1, "sg13g2_buf_4": 1, "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1,
+    "sg13g2_sdfrbp_1": 1, "sg13g2_sdfrbpq_1": 1, "sg13g2_slgcp_1": 1, "sg13g2_tielo": 4, "sg13g2_tiehi": 1,
+}
+SPARE_PITCH = 250.0
+SPARE_CLUSTER_LIMIT = 90
+SPARE_ROOT_SHARE = 0.9
+SPARE_MOVE_LIMIT = 375.0
+SPARE_CHANNEL_GAP = 100.0
+SPARE_SAMPLE = 25.0
+SPARE_FOUR_NEAR = 350.0
+SPARE_NEAR_SHARE = 0.85
+SPARE_FOUR_FAR = 600.0
+TIE_FANOUT = 8
 
 # side of each signal pad, and supply pads by side
 SIGNAL_SIDES = {}
@@ -352,24 +371,10 @@ def check_chains(report, design, path):
             fields["instance"] = unescape(fields["instance"])
             chains[int(fields["chain"])].append(fields)
     report.check(sorted(chains) == list(range(CHAINS)), f"chains {sorted(chains)}, not 0 to {CHAINS - 1}")
-    pins_of = defaultdict(dict)
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            pins_of[inst][pin] = net
-    drivers = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            if pin in OUTPUT_PINS:
-                drivers[net] = (inst, pin)
+    pins_of, _ = wiring(design)
 
     def source(net):
-        # the net's driver, through repair buffers
-        for _ in range(32):
-            inst, pin = drivers.get(net, (None, None))
-            if inst is None or "_buf_" not in design["components"].get(inst, ("",))[0]:
-                return (inst, pin)
-            net = pins_of[inst].get("A")
-        return (None, None)
+        return source_of(design, net)
 
     lengths, groups = {}, defaultdict(int)
     flops = {name for name, (master, *_) in design["components"].items() if master.startswith("sg13g2_sdf")}
@@ -410,6 +415,202 @@ def check_chains(report, design, path):
         print(f"chains: {shortest} to {longest} flops; groups {dict(groups)}")
         report.check(longest <= (1 + BALANCE) * shortest, f"chain lengths {shortest} to {longest} differ by over 5%")
         report.check(max(groups.values()) <= (1 + BALANCE) * min(groups.values()), f"group sizes {dict(groups)} differ by over 5%")
+
+
+def wiring(design):
+    # the pins of each instance and the driver of each net, read once
+    if "wiring" not in design:
+        pins_of = defaultdict(dict)
+        drivers = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                pins_of[inst][pin] = net
+                if pin in OUTPUT_PINS:
+                    drivers[net] = (inst, pin)
+        design["wiring"] = (pins_of, drivers)
+    return design["wiring"]
+
+
+def source_of(design, net):
+    # the net's driver, through repair buffers
+    pins_of, drivers = wiring(design)
+    for _ in range(32):
+        inst, pin = drivers.get(net, (None, None))
+        if inst is None or "_buf_" not in design["components"].get(inst, ("",))[0]:
+            return (inst, pin)
+        net = pins_of[inst].get("A")
+    return (None, None)
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def channels(macros, gap_limit):
+    # the space between two macros that face each other across less than
+    # the limit
+    found = []
+    for lower in macros:
+        for upper in macros:
+            left, right = max(lower[0], upper[0]), min(lower[2], upper[2])
+            if right > left and 0 < upper[1] - lower[3] < gap_limit:
+                found.append((left, lower[3], right, upper[1]))
+            bottom, top = max(lower[1], upper[1]), min(lower[3], upper[3])
+            if top > bottom and 0 < upper[0] - lower[2] < gap_limit:
+                found.append((lower[2], bottom, upper[0], top))
+    return found
+
+
+def check_spares(report, design, sizes, settings, chains_path):
+    clusters = defaultdict(dict)
+    for name, (master, *_) in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if report.check(match is not None, f"{name}: a spare cell without a cluster in its name"):
+            clusters[match.group(1)][name] = master
+    if not report.check(len(clusters) > 0, "the layout has no spare cells"):
+        return
+    report.check(len(clusters) <= SPARE_CLUSTER_LIMIT, f"{len(clusters)} spare clusters, over {SPARE_CLUSTER_LIMIT}")
+    report.check(float(settings.get("spare_pitch", 0)) == SPARE_PITCH,
+                 f"the flow puts spare clusters {settings.get('spare_pitch')} um apart, not {SPARE_PITCH}")
+    report.check(float(settings.get("spare_move_limit", SPARE_MOVE_LIMIT + 1)) <= SPARE_MOVE_LIMIT,
+                 f"the flow moves a grid point's cluster up to {settings.get('spare_move_limit')} um, "
+                 f"over {SPARE_MOVE_LIMIT}")
+    report.check(float(settings.get("spare_channel_gap", 0)) >= SPARE_CHANNEL_GAP,
+                 f"the flow keeps spare cells out of channels up to {settings.get('spare_channel_gap')} um, "
+                 f"not {SPARE_CHANNEL_GAP}")
+    area = sum(sizes[master][0] * sizes[master][1] for cells in clusters.values() for master in cells.values())
+    print(f"spare cells: {sum(len(cells) for cells in clusters.values())} in {len(clusters)} clusters, {area:.0f} um2")
+
+    # mix of each cluster
+    for cluster, cells in sorted(clusters.items()):
+        mix = Counter(cells.values())
+        differences = [f"{cell} {mix[cell]} of {SPARE_MIX.get(cell, 0)}" for cell in sorted(set(mix) | set(SPARE_MIX))
+                       if mix[cell] != SPARE_MIX.get(cell, 0)]
+        report.check(not differences, f"spare cluster {cluster} differs from the mix: {', '.join(differences)}")
+
+    # place: outside halos, blockages and channels, fixed, near its grid point
+    core = core_box(design, sizes)
+    halo = float(settings["halo"])
+    macros = [box_of(design, sizes, name) for name, (master, *_) in design["components"].items()
+              if master.startswith("RM_IHPSG13")]
+    keep_out = [("the halo of a macro", (x1 - halo, y1 - halo, x2 + halo, y2 + halo)) for x1, y1, x2, y2 in macros]
+    keep_out += [("a placement blockage", box) for _, box in design["blockages"]]
+    keep_out += [("a channel between macros", box) for box in channels(macros, SPARE_CHANNEL_GAP)]
+    points = int((core[2] - core[0] - SPARE_PITCH / 2) // SPARE_PITCH) + 1
+    first = [core[axis] + SPARE_PITCH / 2 for axis in (0, 1)]
+    centres = {}
+    for cluster, cells in sorted(clusters.items()):
+        boxes = [box_of(design, sizes, name) for name in cells]
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        centres[cluster] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        loose = [name for name in cells if design["components"][name][1] != "FIXED"]
+        report.check(not loose, f"spare cluster {cluster}: {len(loose)} cells not fixed, first {loose[:1]}")
+        inside = [what for what, other in keep_out if overlaps(box, other)]
+        report.check(not inside, f"spare cluster {cluster} lies in {', '.join(sorted(set(inside)))}")
+        column, row = int(cluster[1:3]), int(cluster[3:5])
+        if cluster[0] == "g":
+            offset, reach, count = 0.0, SPARE_MOVE_LIMIT, points
+        else:
+            offset, reach, count = SPARE_PITCH / 2, SPARE_PITCH / 4, points - 1
+        nominal = (first[0] + column * SPARE_PITCH + offset, first[1] + row * SPARE_PITCH + offset)
+        report.check(column < count and row < count and
+                     all(abs(centres[cluster][axis] - nominal[axis]) <= reach + 1.0 for axis in (0, 1)),
+                     f"spare cluster {cluster} at {centres[cluster][0]:.1f} {centres[cluster][1]:.1f} is more than "
+                     f"{reach:.0f} um from its point {nominal[0]:.1f} {nominal[1]:.1f}")
+    lost = [f"g{column:02d}{row:02d}" for column in range(points) for row in range(points)
+            if f"g{column:02d}{row:02d}" not in clusters]
+    report.check(not lost, f"{len(lost)} of the {points * points} grid points have no spare cluster, first {lost[:3]}")
+
+    # reach: the fourth nearest cluster from each point of the rows that
+    # spare cells may take
+    height = sizes["site CoreSite"][1]
+    rows = defaultdict(list)
+    for x, y, count, step in design["rows"]:
+        rows[round(y, 3)].append((x, x + count * step))
+    fourth = []
+    y = core[1] + SPARE_SAMPLE / 2
+    while y < core[3]:
+        row_y = round(core[1] + (y - core[1]) // height * height, 3)
+        x = core[0] + SPARE_SAMPLE / 2
+        while x < core[2]:
+            if any(left <= x < right for left, right in rows.get(row_y, [])) and \
+                    not any(other[0] <= x <= other[2] and other[1] <= y <= other[3] for _, other in keep_out):
+                distances = sorted(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+                fourth.append(distances[min(3, len(distances) - 1)])
+            x += SPARE_SAMPLE
+        y += SPARE_SAMPLE
+    if report.check(fourth, "no standard-cell rows to sample"):
+        near = sum(1 for distance in fourth if distance <= SPARE_FOUR_NEAR) / len(fourth)
+        print(f"spare cells: four clusters within {SPARE_FOUR_NEAR:.0f} um of {100 * near:.1f}% of "
+              f"{len(fourth)} standard-cell points {SPARE_SAMPLE:.0f} um apart, within {max(fourth):.0f} um "
+              f"of every one")
+        report.check(max(fourth) <= SPARE_FOUR_FAR, f"a standard-cell point has its fourth spare cluster "
+                                                   f"{max(fourth):.0f} um away, over {SPARE_FOUR_FAR:.0f} um")
+        report.check(near >= SPARE_NEAR_SHARE, f"four spare clusters lie within {SPARE_FOUR_NEAR:.0f} um of only "
+                                               f"{100 * near:.1f}% of the standard-cell points")
+
+    # roots of the other flops by the chain table, for the root of each
+    # cluster's gate
+    chained = set()
+    flop_roots = []
+    with open(chains_path) as table:
+        header = table.readline().split()
+        for line in table:
+            entry = dict(zip(header, line.split()))
+            name = unescape(entry.get("instance", ""))
+            chained.add(name)
+            if entry.get("root") in ("core", "link", "spi") and not name.startswith("spare_") \
+                    and name in design["components"]:
+                box = box_of(design, sizes, name)
+                flop_roots.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, entry["root"]))
+
+    # wiring: ties within their fanout, the gate on a group gate of the root
+    # most numerous around it and on scan_en, the flops behind it and
+    # closed by the first flop
+    pins_of, _ = wiring(design)
+    scan_enable = ("u_pad_scan_en", "p2c")
+    for cluster, cells in sorted(clusters.items()):
+        flops = sorted(name for name, master in cells.items() if master.startswith("sg13g2_sdf"))
+        gates = [name for name, master in cells.items() if "gcp" in master]
+        ties = {name: master for name, master in cells.items() if master.startswith("sg13g2_tie")}
+        if not (report.check(flops and len(gates) == 1, f"spare cluster {cluster} lacks its flops or gate")):
+            continue
+        gate = pins_of[gates[0]]
+        group_gate = source_of(design, gate.get("CLK"))[0] or ""
+        root = re.fullmatch(r"u_core\.u_clk_rst\.u_gate_(core|link|spi)\d\.u_cell", group_gate)
+        if report.check(root is not None, f"spare cluster {cluster}: its gate is clocked from "
+                                          f"{group_gate or 'nothing'}, not a group gate"):
+            x, y = centres[cluster]
+            around = Counter(flop_root for flop_x, flop_y, flop_root in flop_roots
+                             if abs(flop_x - x) <= SPARE_PITCH / 2 and abs(flop_y - y) <= SPARE_PITCH / 2)
+            most = max(around.values(), default=0)
+            report.check(around[root.group(1)] >= SPARE_ROOT_SHARE * most,
+                         f"spare cluster {cluster} is on the {root.group(1)} root among flops {dict(around)}")
+        report.check(source_of(design, gate.get("SCE")) == scan_enable, f"spare cluster {cluster}: its gate's test "
+                                                                         f"enable is not scan_en")
+        report.check(source_of(design, gate.get("GATE")) in [(flop, "Q") for flop in flops],
+                     f"spare cluster {cluster}: its gate's enable is not the Q of one of its flops")
+        for flop in flops:
+            pins = pins_of[flop]
+            report.check(pins.get("CLK") is not None and pins.get("CLK") == gate.get("GCLK"),
+                         f"spare cluster {cluster}: {flop} is not clocked by its cluster's gate")
+            report.check(source_of(design, pins.get("SCE")) == scan_enable, f"spare cluster {cluster}: {flop} has no "
+                                                                             f"scan enable on scan_en")
+            report.check(ties.get(source_of(design, pins.get("D"))[0]) == "sg13g2_tielo" and
+                         ties.get(source_of(design, pins.get("RESET_B"))[0]) == "sg13g2_tiehi",
+                         f"spare cluster {cluster}: {flop} is not tied to D low and RESET_B high by its cluster")
+        for tie in ties:
+            net = pins_of[tie].get("L_LO") or pins_of[tie].get("L_HI")
+            loads = len(design["nets"].get(net, [])) - 1
+            report.check(0 < loads <= TIE_FANOUT, f"spare cluster {cluster}: {tie} drives {loads} loads")
+
+    # flops in the chains
+    spare_flops = {name for cells in clusters.values() for name, master in cells.items()
+                   if master.startswith("sg13g2_sdf")}
+    missing = sorted(spare_flops - chained)
+    report.check(not missing, f"{len(missing)} spare flops in no chain, first {missing[:2]}")
 
 
 def behind_gate(design, pins_of, clock, gate):
@@ -456,6 +657,7 @@ def main():
     check_pads(report, design, sizes)
     check_layers(report, design, settings)
     check_chains(report, design, arguments.chains)
+    check_spares(report, design, sizes, settings, arguments.chains)
 
     for failure in report.failures:
         print(f"FAIL {failure}")

@@ -93,19 +93,29 @@ check-xprop-case:
 	grep "spi_miso_enable unknown" $(CHECKS)/xprop_case.log
 
 # the hand-off views against their own netlist: ports of the Liberty and
-# LEF, and the shift of every chain as the scan description gives it
+# LEF, the shift of every chain as the scan description gives it, and the
+# list of spare cells against the final layout
 VIEW_CHECKS := $(CHECKS)/views
 
 check-views:
 	python3 scripts/view_ports.py --netlist $(V)/espanola_dcc.v --lef $(V)/espanola_dcc.lef \
 		--liberty $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib)
 	$(SCAN_SHIFT) --netlist $(V)/espanola_dcc.v --description $(V)/scan_description.tsv --out $(VIEW_CHECKS)/scan
+	python3 scripts/spare_cells.py check --def $(VIEW_LAYOUT)/espanola_dcc.def --list $(V)/espanola_dcc_spares.tsv
 
 # Liberty with an output turned to an input and LEF short of a bus bit;
 # the pinout of the final pad ring with the kit's bond pads placed on it,
-# of the same ring without them, and with two bond pads exchanged
+# of the same ring without them, and with two bond pads exchanged; the
+# spare list with one cell moved and one left out
 check-views-case:
 	@mkdir -p $(VIEW_CHECKS)/logs
+	python3 tests/cases/spare_faults.py list --list $(V)/espanola_dcc_spares.tsv --out $(VIEW_CHECKS)/spares_bad.tsv \
+		> $(VIEW_CHECKS)/spares_bad.txt
+	python3 scripts/spare_cells.py check --def $(VIEW_LAYOUT)/espanola_dcc.def --list $(VIEW_CHECKS)/spares_bad.tsv \
+		> $(VIEW_CHECKS)/spares_bad.log; test $$? -eq 1
+	grep -qF "$$(awk 'NR == 1 {print $$1}' $(VIEW_CHECKS)/spares_bad.txt): x_um is $$(awk 'NR == 1 {print $$3}' $(VIEW_CHECKS)/spares_bad.txt) in the list" \
+		$(VIEW_CHECKS)/spares_bad.log
+	grep -qF "$$(awk 'NR == 2 {print $$1}' $(VIEW_CHECKS)/spares_bad.txt) of the layout is not listed" $(VIEW_CHECKS)/spares_bad.log
 	python3 scripts/view_ports.py --netlist tests/cases/ports_mismatch.v --liberty tests/cases/ports_mismatch.lib \
 		--lef tests/cases/ports_mismatch.lef > $(VIEW_CHECKS)/ports_mismatch.log; test $$? -eq 1
 	grep -q "spi_miso is input, the netlist has it output" $(VIEW_CHECKS)/ports_mismatch.log
