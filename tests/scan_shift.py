@@ -188,7 +188,10 @@ def patterns(plan, count, seed):
     longest = max(len(p["flops"]) for p in plan.values())
     generator = random.Random(seed)
     streams, peeks = {}, []
-    segments = [("ones", longest), ("flush", longest)] + [("random", longest)] * count + [("zeros", longest + 2)]
+    # the alternating load sets every two neighbours of a chain apart, so a
+    # swapped pair is found whatever the random loads hold
+    segments = [("ones", longest), ("flush", longest), ("toggle", longest)] + [("random", longest)] * count \
+        + [("zeros", longest + 2)]
     for chain in plan:
         stream = []
         for kind, length in segments:
@@ -198,13 +201,15 @@ def patterns(plan, count, seed):
                 stream += [0] * length
             elif kind == "flush":
                 stream += [(i // 2) % 2 for i in range(length)]
+            elif kind == "toggle":
+                stream += [i % 2 for i in range(length)]
             else:
                 stream += [generator.getrandbits(1) for _ in range(length)]
         streams[chain] = stream
     total = 0
     for kind, length in segments:
         total += length
-        if kind in ("ones", "flush", "random"):
+        if kind in ("ones", "flush", "toggle", "random"):
             peeks.append((kind, total))
     return streams, peeks, total
 
