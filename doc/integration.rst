@@ -365,8 +365,9 @@ the pitch). A late fix can then be made by a change of the metal and via layers 
    spare outputs are joined to their loads.
 3. A spare flop keeps its place in its scan chain, with its scan input, output and enable as they
    are. Its data input leaves the tie net, and its reset joins the reset net of its domain where the
-   register has one. The flop stays on its cluster's clock gate, whose enable becomes the
-   register's load enable (a tie high for a plain register). Where the register has a reset, the
+   register has one. The flop stays on its cluster's clock gate, whose enable leaves the
+   ``spare_<cluster>_enable`` net, which the cluster's first flop drives while it is unused, and
+   becomes the register's load enable (the cluster's tie-high cell for a plain register). Where the register has a reset, the
    enable must also be high while that reset is asserted, as for the functional gates, or the flop
    keeps an unknown value through a reset that starts before the first clock edge. The two flops
    of a cluster share its gate, so a second register with another enable takes its load through

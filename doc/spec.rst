@@ -720,13 +720,17 @@ cluster                13 gates, 2 flops, 1 clock gate, 5 ties 21      322.96
 
 Four clusters give 52 gates and 8 flops, which is one fix. The clusters lie on a square grid of
 250 um pitch over the standard-cell area, with its first point 125 um inside the core's south-west
-corner, so any point of that area lies in a grid square whose four corners hold clusters, at most
-354 um away in a straight line and 500 um along the routes. The register file, the sequencer, the
-packer, the framer and the link receivers hold the logic most likely to change, so each grid square
-in which they hold most of the placed cells gets one more cluster at its centre. A grid point that
-falls on a macro, its halo, a pin-edge blockage or a channel between macros moves to the nearest
-free rows, or is dropped where the square has none. The count follows from the placed design and
-is at most 90. The release record gives it.
+corner. Inside the area a point then lies in a grid square whose four corners hold clusters, at
+most 354 um away in a straight line and 500 um along the routes. The register file, the sequencer,
+the packer, the framer and the link receivers hold the logic most likely to change, so each grid
+square in which they hold at least 75% of 500 or more placed cells gets one more cluster at its
+centre. A grid point that falls on a macro, its halo, a pin-edge blockage or a channel between
+macros narrower than 100 um moves to the nearest free rows within 375 um in each axis, so that no
+point is lost and the narrow bands along the macros (the framer's 100 um band among them) keep
+their clusters. The count follows from the placed design and is at most 90. Near the core's edges
+and the macros a point has fewer than four clusters within 354 um: in the 1.3 layout 90% of the
+standard-cell area has four clusters within 350 um, and every point has four within 531 um
+(``runs/spares-04.rst``).
 
 A fix through spares pays for the wires to and from its cluster. At the slow corner a
 ``sg13g2_nand2_1`` that gains 250 um of route to the cluster slows by about 0.35 ns, the spare gate
@@ -742,18 +746,24 @@ equivalence of the flow in CI runs on the netlist after that stage.
 The cell inputs are tied through tie cells of at most eight loads, the outputs are left open, and
 every spare gate is marked don't-touch, so no repair removes or resizes it. The spare flops are
 scan flops in the chains like every other flop. Their data inputs are tied low and their resets
-high, and they are clocked through their cluster's clock gate, whose enable is tied low and whose
-test enable is ``scan_en``, as for the functional gates. In func and capture the spare flops see no
-clock edge, and in shift they shift with their group. The spare gate's clock input hangs on the
+high, and they are clocked through their cluster's clock gate, whose test enable is ``scan_en``,
+as for the functional gates, and whose enable is the output of the cluster's first spare flop
+(``spare_<cluster>_enable``). A tied enable would be a constant to the timer, which then sees no
+clock at the spare flops in func and capture and leaves their scan inputs and those of the flops
+after them unconstrained. With the flop's output the gate opens at most once after power-up, or
+after a shift that leaves a 1 in that flop, and that one edge loads the 0 that closes it. In func
+and capture the spare flops therefore see at most one clock edge, and in shift they shift with
+their group. The spare gate's clock input hangs on the
 group gate of the root whose flops are most numerous in the cluster's grid square (core, link or
 SPI), and the stitching chooses the group by place as for a functional gate. A cluster among the
 link receivers is therefore on the link root, its flops lie in a link segment of their chain, and
 a fix of a link register uses it without a new lockup latch. In func the spares draw clock power
 only at the spare gates' clock pins and on the tree wires and buffers that reach them.
 
-At about 50 clusters the spares take some 16,000 um2, which raises the placed utilization by about
-0.4 points from 1.2's 56.19%, inside the 56 +/- 1% of the floorplan. The 90 clusters of the cap
-would take 29,000 um2 and 0.7 points. They are counted apart from the logic: the
+The 1.3 layout has 69 clusters, 64 on grid points and 5 at square centres, 57 on the core root and
+12 on the link root. Its 1,449 spare cells take 22,284 um2, which raises the placed utilization by
+0.54 points from 1.2's 56.19% to 56.74%, inside the 56 +/- 1% of the floorplan. The 90 clusters of
+the cap would take 29,000 um2 and 0.7 points. They are counted apart from the logic: the
 logic cells are held against the 31,000 estimate as before, and the spares, their ties and their
 area are reported in a line of their own. The integration notes (Metal-only fixes) tell how a fix
 uses them.
