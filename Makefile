@@ -22,7 +22,7 @@ check-function:
 # the project's own checks on the placed design, each also seen to fail on its bad input
 check-placed: flow-place
 	$(MAKE) check-chains check-chains-case check-scan check-scan-case check-scan-description-case \
-		check-scan-phase-case check-xprop check-xprop-case
+		check-scan-phase-case check-xprop check-xprop-case check-xprop-netlist check-xprop-netlist-case
 
 # what every landing must pass
 ci: test-model check-function check-desc16 flow-ci check-placed
@@ -31,7 +31,7 @@ ci: test-model check-function check-desc16 flow-ci check-placed
 # functional clock gates against release 1.1, which reads that release from
 # the history and so runs here rather than in CI
 own-checks: flow-final
-	$(MAKE) check-chains check-scan SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) check-chains check-scan check-xprop-netlist SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-xprop flow-final-check flow-final-check-case
 	$(MAKE) check-gates check-gates-case
 

@@ -878,8 +878,9 @@ event cycles                     ``test=workload`` prints ``FIGURE event_cycles`
                                  event it saw
 scan shift simulation            random patterns through every chain of the netlist, groups in    every bit out as shifted in
                                  their phases
-four-state simulation            a short simulation from reset with unknown initial state         no control output unknown
-                                                                                                  after reset
+four-state simulation            a short simulation from reset with unknown initial state, of     no control output unknown
+                                 the RTL and of the placed and final netlists with their spare    after reset
+                                 cells
 utilization                      cells and macros over the core, placed after scan insertion      56% placed, at most 60%
                                  and routed, fill, decap and taps excluded                        routed
 skew                             spread of the ``clk_core`` arrival over its register clock pins  0.6 ns
@@ -892,21 +893,27 @@ hand-off views                   ports of the Liberty and LEF against the netlis
                                  shift simulation of the views' netlist by its scan description
 pinout                           side, order and bond pad of every pad                            77 pads, each bonded
 floorplan check                  utilization, keep-outs, pin sides, macro orientation, chains     this document
-                                 and routing layers of the placed design (in CI)
+                                 and routing layers of the placed design, spare clusters' count,
+                                 mix, places, roots and flops in the chains (in CI)
+gate proof                       each changed unit against release 1.1, every functional gate     every unit equal
+                                 read as its registers' load enable (``make check-gates``)
+spare list                       the hand-off list of spare cells against the final layout        every spare cell
 slot protocol model              ``make model``, outside CI                                       no error or deadlock
 ===============================  ===============================================================  ==========================
 
 CI (``make ci``) runs the model's unit tests,
 ``signoff run --only lock,design,bench,coverage,mutants``, the sustained workload at 16
-descriptors, the flow through detailed placement, the equivalence of the global-placement netlist
-with the RTL, ``signoff run --early`` on the placed DEF, the floorplan check, and the chain, scan
-shift and four-state checks of the placed design with their failing cases. ``make views`` builds
+descriptors, the flow through detailed placement, the equivalence of the netlist with its spare
+cells with the RTL, ``signoff run --early`` on the placed DEF, the floorplan check with its spare
+targets, and the chain, scan shift and four-state checks of the placed design with their failing
+cases. ``make views`` builds
 the hand-off views and runs their checks.
 
 ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the whole sign-off, then
 the grid, power and ir checks at the shift workload's power, then the project's own checks on the
 routed design (chains, scan shift and four-state simulation, skew, hold share and routed
-utilization). With ``SIGNOFF_BARS=--release`` the whole sign-off applies the release bars, under
+utilization) and the gate proof against release 1.1, which reads that release from the history
+and so stays out of CI. With ``SIGNOFF_BARS=--release`` the whole sign-off applies the release bars, under
 which nothing may be open. The design is signed off when one such run gives SIGNOFF PASS and every
 own check passes.
 

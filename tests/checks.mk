@@ -25,6 +25,7 @@ SCAN_DESCRIPTION := $(CHECKS)/scan/scan_description.tsv
 XPROP = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_four_state)'
 
 .PHONY: check-chains check-chains-case check-scan check-scan-case check-scan-description-case check-scan-phase-case check-xprop check-xprop-case \
+	check-xprop-netlist check-xprop-netlist-case \
 	check-views check-views-case
 
 # chains traced in the stitched netlist, against the chain table
@@ -91,6 +92,18 @@ check-xprop:
 check-xprop-case:
 	$(XPROP) --out $(CHECKS)/xprop_case --drop-reset spi_slave.miso_oe > $(CHECKS)/xprop_case.log; test $$? -eq 1
 	grep "spi_miso_enable unknown" $(CHECKS)/xprop_case.log
+
+# the same on the gate netlist, spare cells included, and on a copy whose
+# pad enable flop has its reset tied off
+XPROP_NETLIST = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_gates)' --netlist $(SCAN_NETLIST)
+
+check-xprop-netlist:
+	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist
+
+check-xprop-netlist-case:
+	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist_case --drop-reset u_core.u_spi.miso_oe \
+		> $(CHECKS)/xprop_netlist_case.log; test $$? -eq 1
+	grep "spi_miso_enable unknown" $(CHECKS)/xprop_netlist_case.log
 
 # the hand-off views against their own netlist: ports of the Liberty and
 # LEF, the shift of every chain as the scan description gives it, and the

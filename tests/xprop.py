@@ -104,25 +104,53 @@ def drop_reset(files, target, out):
     return copies
 
 
+def drop_netlist_reset(netlist, register, out):
+    # copy the netlist with the register's flop holding its first value: the
+    # reset pin tied high and the data pin fed from its own output
+    text = Path(netlist).read_text()
+    name = re.compile(r"\\" + re.escape(register) + r"(\[\d+\])?\$\S*\s+\(([^;]*)\);")
+    found = list(name.finditer(text))
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} flops of {register} found, expected one")
+    pins = found[0].group(2)
+    output = re.search(r"\.Q\(([^()]*)\)", pins)
+    if output is None or ".RESET_B(" not in pins or ".D(" not in pins:
+        raise ValueError(f"the flop of {register} lacks Q, D or RESET_B")
+    pins = re.sub(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", pins)
+    pins = re.sub(r"\.D\([^()]*\)", lambda match: f".D({output.group(1)})", pins)
+    start, end = found[0].span(2)
+    copy = out / "netlist.v"
+    copy.write_text(text[:start] + pins + text[end:])
+    return [str(copy.resolve())]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models for the simulator")
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--drop-reset", metavar="MODULE.REGISTER", help="remove this register's reset first")
+    parser.add_argument("--netlist", help="a gate netlist of the chip in place of the RTL")
+    parser.add_argument("--drop-reset", metavar="MODULE.REGISTER",
+                        help="remove this register's reset first (with --netlist, its flop also holds its first value)")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     try:
-        with open(arguments.design) as stream:
-            design = json.load(stream)
-        sources = [str(Path(path).resolve()) for path in design["files"]]
-        if arguments.drop_reset:
-            sources = drop_reset(sources, arguments.drop_reset, out)
-            print(f"reset of {arguments.drop_reset} removed in {out / 'rtl'}")
+        if arguments.netlist:
+            sources = [str(Path(arguments.netlist).resolve())]
+            if arguments.drop_reset:
+                sources = drop_netlist_reset(arguments.netlist, arguments.drop_reset, out)
+                print(f"{arguments.drop_reset} holds its first value in {sources[0]}")
+        else:
+            with open(arguments.design) as stream:
+                design = json.load(stream)
+            sources = [str(Path(path).resolve()) for path in design["files"]]
+            if arguments.drop_reset:
+                sources = drop_reset(sources, arguments.drop_reset, out)
+                print(f"reset of {arguments.drop_reset} removed in {out / 'rtl'}")
     except (OSError, ValueError, KeyError) as error:
         print(f"XPROP ERROR: {error}")
         return 2
