@@ -28,6 +28,7 @@ CONTENTS = [
     (f"{TOP}_capture.sdc", "constraints of the capture mode"),
     ("pinout.tsv", "every pad with its side, order, cell, signal, direction and bond-pad centre"),
     ("scan_description.tsv", "chains with their pins, groups, stagger, phase codes and cell order"),
+    (f"{TOP}_spares.tsv", "every spare cell with its cluster, place and orientation"),
     (f"{TOP}.png", "picture of the GDS, fill hidden"),
 ]
 
