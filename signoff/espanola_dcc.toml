@@ -207,9 +207,9 @@ modes = ["capture"]
 from = ["rst_n"]
 reason = "test mode takes every reset from rst_n alone, and the tester holds it steady through capture"
 
-# scan flops, chains and lockup latches come after synthesis; in func scan_en is low
+# scan flops, chains, lockup latches and spare cells come after synthesis; in func scan_en is low
 [[inserted]]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin, stitches the chains by location and moves each flop to its group's gate after global placement"
+reason = "the flow swaps every flop for its scan twin, adds the spare cells after global placement, stitches the chains by location, spare flops included, and moves each flop to its group's gate"
 
