@@ -9,6 +9,10 @@ configuration. A cycle number t refers to the core clock unless stated otherwise
 the units with functional clock gates (Functional clock gates, below) also take ``scan_en``, which
 ``dcc_core`` connects from its own input to ``trig_ctl``, every ``link_rx`` and ``stage_ctl``,
 ``event_seq``, ``packer``, ``evbuf``, ``framer`` and ``regfile``.
+Release 1.3 changes no unit. Its spare cells are added by the layout flow outside the units and
+carry no function (Spare cells in the specification), and the link receivers' and register file's
+interfaces are those of release 1.2. The cluster nearest a unit's logic is found in the hand-off
+list of spare cells.
 
 Link side
 ---------
