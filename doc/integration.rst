@@ -245,31 +245,32 @@ and chains 4g to 4g+3 form group g. The tester drives a phase code on ``lnk_d[3]
 the cycle whose code is g, so each group shifts at 25 MHz with the 100 MHz test clock, and the
 groups' edges are 10 ns apart, which limits the tester supply's peak current. In shift ``scan_en``
 also holds every functional clock gate open, so every flop of group g shifts at the group's edge,
-whether it sits behind a functional gate or not. The scan description of release 1.0 gives:
+whether it sits behind a functional gate or not. The scan description of release 1.3 gives:
 
 =====  ==========================  ==========  ========  =========================  ================  ==================
 group  ``lnk_d[3]``, ``lnk_d[1]``  shift edge  chains    scan in                    scan out          flops a chain
 =====  ==========================  ==========  ========  =========================  ================  ==================
-0      0, 0                        0 ns        0 to 3    ``lnk_d[0, 2, 4, 6]``      ``out_d[3:0]``    354, 354, 354, 355
-1      0, 1                        10 ns       4 to 7    ``lnk_d[8, 10, 12, 14]``   ``out_d[7:4]``    354, 354, 354, 355
-2      1, 1                        20 ns       8 to 11   ``lnk_d[16, 18, 20, 22]``  ``out_d[11:8]``   354, 354, 354, 355
-3      1, 0                        30 ns       12 to 15  ``lnk_d[24, 26, 28, 30]``  ``out_d[15:12]``  354, 354, 354, 355
+0      0, 0                        0 ns        0 to 3    ``lnk_d[0, 2, 4, 6]``      ``out_d[3:0]``    363, 363, 363, 364
+1      0, 1                        10 ns       4 to 7    ``lnk_d[8, 10, 12, 14]``   ``out_d[7:4]``    363, 363, 363, 363
+2      1, 1                        20 ns       8 to 11   ``lnk_d[16, 18, 20, 22]``  ``out_d[11:8]``   363, 363, 363, 364
+3      1, 0                        30 ns       12 to 15  ``lnk_d[24, 26, 28, 30]``  ``out_d[15:12]``  363, 363, 363, 363
 =====  ==========================  ==========  ========  =========================  ================  ==================
 
 Shift edges are given from the edge of group 0. The description (``scan_description.tsv``) is the
 reference for the tester. It lists every cell of every chain in shift order, the lockup latches
 where a chain passes between clock roots, and the polarity of each chain's scan-out, which is
-inverted on ten of the 16 chains of release 1.0. In release 1.2 the chains hold 5,672 flops, 354
-or 355 a chain, 0.3% apart (5,668 in releases 1.0 and 1.1). The order and the polarities change
-with every layout, so only the description delivered with the GDS applies. The scan shift
-simulation passed every chain of the release netlist with its description, at the 10 ns test
-period, with no reset pin moving during shift, in release 1.0 and again in release 1.2.
+inverted on ten of the 16 chains of release 1.0. In release 1.3 the chains hold 5,810 flops, 363
+or 364 a chain, 0.3% apart, of which 138 are spare flops (5,672 in release 1.2 and 5,668 in
+releases 1.0 and 1.1). The order and the polarities change with every layout, so only the
+description delivered with the GDS applies. The scan shift simulation passed every chain of the
+release netlist with its description, at the 10 ns test period, with no reset pin moving during
+shift, in every release.
 
 In the cycle that carries group g's code, the tester also drives the next scan-in bit of each of
 group g's chains. After the group's edge, its scan-out bits on ``out_d[4g+3:4g]`` hold for four
 cycles, until the group's next edge. From the budgets below they are valid from 2 ns before the
-following test-clock edge. A full load takes 355 shifts of each group, or 1,420 test-clock cycles
-(14.2 us at 100 MHz), and the unload of one pattern overlaps the load of the next.
+following test-clock edge. A full load takes 364 shifts of each group, or 1,456 test-clock cycles
+(14.56 us at 100 MHz), and the unload of one pattern overlaps the load of the next.
 
 Capture
 ~~~~~~~
