@@ -10,7 +10,7 @@ order, timing budgets and floorplan in the Espanola-DCC specification. These not
 die, pads and pinout. Release 1.2 keeps the function of release 1.1 and clock-gates register banks
 inside the core to lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
 1.1). Figures name the run that measured them. The power, timing and drop figures given here are
-release 1.2's, from the release run that the README names, and the others are of release 1.0,
+release 1.3's, from the release run that the README names, and the others are of release 1.0,
 built and signed off in run ``rc3`` (``runs/release-1.0.rst``), where the text says so. The figures
 of release 1.1 are in its own record (``runs/release-1.1.rst``).
 
@@ -53,22 +53,23 @@ board that does not test the chip.
 Power
 -----
 
-Power and static drop below are release 1.2's, from its sign-off run (README, Release 1.2), with
-release 1.0's (run ``rc3``, ``runs/release-1.0.rst``) beside them. The command computes power at
+Power and static drop below are release 1.3's, from its release run (README, Release 1.3), with
+release 1.0's (run ``rc3``, ``runs/release-1.0.rst``) beside them. Release 1.2 read 37.7 mW and
+20.4 mW. The command computes power at
 the typical corner (1.20 V, 25 C) on the final netlist with extracted wires, pad cells included,
 from activity of a simulation without cell delays, so glitches are left out. The SRAM power comes
 from the kit's Liberty. These are typical figures and estimates, and no slow or fast power was run.
 In shift every functional clock gate is open, so the shift workload gains nothing from them.
 
 ==============================================  =============  ==================  ==================  ===================
-workload                                        power, 1.2     static drop, 1.2    1.0                 limit at that power
+workload                                        power, 1.3     static drop, 1.3    1.0                 limit at that power
 ==============================================  =============  ==================  ==================  ===================
-sustained 200 kHz run (``test=workload``)       37.7 mW        VDD 0.191%,         54.5 mW, VDD 0.29%  1.6% per rail
-                                                (estimate)     VSS 0.206%          (3.48 mV)
-                                                               (2.47 mV)
-scan shift at the 9.98 ns test clock            20.4 mW        VDD 0.150%          20.0 mW, 0.157%     1.6% per rail
-(``test=shift``, 18 us)                         (estimate)     (1.81 mV),          on the worst rail
-                                                               VSS 0.136%
+sustained 200 kHz run (``test=workload``)       38.0 mW        VDD 0.191%          54.5 mW, VDD 0.29%  1.6% per rail
+                                                (estimate)     (2.29 mV),          (3.48 mV)
+                                                               VSS 0.180%
+scan shift at the 9.98 ns test clock            20.1 mW        VDD 0.145%          20.0 mW, 0.157%     1.6% per rail
+(``test=shift``, 18 us)                         (estimate)     (1.74 mV),          on the worst rail
+                                                               VSS 0.132%
 ==============================================  =============  ==================  ==================  ===================
 
 The 1.6% is the specification's form (Power grid) of the limit of 2% at 1.25 times the
@@ -167,14 +168,14 @@ The chip changes ``out_d``, ``out_frame`` and ``out_busy`` on the core edge at w
 falls, and the board samples them on the rising edge of ``out_clk``, half an ``out_clk`` period
 (9.98 ns) later. The rising edge launches nothing, so each value holds until the next falling
 edge. At the pins the outputs keep these windows around every rising edge of ``out_clk``, as timed
-in release 1.2 (README, Release 1.2). The budgets hold for every release; release 1.0 kept 9.04
-and 8.97 ns at slow (run ``rc3``).
+in release 1.3 (README, Release 1.3). The budgets hold for every release; release 1.2 kept 9.01
+and 8.59 ns at slow, and release 1.0 9.04 and 8.97 ns (run ``rc3``).
 
 =================================  ========  ===========================  ===========================
 window at the pins                 budget    slow, 1.08 V, 125 C          fast, 1.32 V, -40 C
 =================================  ========  ===========================  ===========================
-stable before the rising edge      8.0 ns    9.01 ns (slack +1.01 ns)     9.25 ns (slack +1.25 ns)
-stable after the rising edge       0.0 ns    8.59 ns (slack +8.59 ns)     9.15 ns (slack +9.15 ns)
+stable before the rising edge      8.0 ns    9.11 ns (slack +1.11 ns)     9.23 ns (slack +1.23 ns)
+stable after the rising edge       0.0 ns    8.48 ns (slack +8.48 ns)     9.15 ns (slack +9.15 ns)
 =================================  ========  ===========================  ===========================
 
 Each window is the budget plus the slack, after the 0.60 ns setup or 0.05 ns hold uncertainty and
@@ -192,8 +193,8 @@ SPI
 The SPI slave uses mode 0 up to 10 MHz. The budgets are 50 ns against the rising edge of
 ``spi_sclk`` at its pin: ``spi_mosi`` and ``spi_cs_n`` must settle within 50 ns after it, and
 ``spi_miso`` is valid 50 ns before the next rising edge. In func the worst output hold of release
-1.2 is ``spi_miso`` with +4.43 ns at slow and +1.76 ns at fast (+4.10 and +1.64 ns in release 1.0,
-run ``rc3``). ``spi_miso``
+1.3 is ``spi_miso`` with +4.34 ns at slow and +1.73 ns at fast (+4.43 and +1.76 ns in release 1.2,
++4.10 and +1.64 ns in release 1.0, run ``rc3``). ``spi_miso``
 is driven only while ``spi_cs_n`` is low and is high impedance otherwise, so several slaves can
 share the bus with one chip select each. A weak pull resistor on the board keeps the shared line
 defined while no slave drives it. A read frame has turnaround bits between its address and its
@@ -304,22 +305,25 @@ every mode        ``test_mode``, ``scan_en``                         constant   
 every mode        ``rst_n``                                          asynchronous       none
 ================  =================================================  =================  ==================
 
-The sign-off margins of release 1.2 are the worst slack over every endpoint of each mode, in ns
-(README, Release 1.2; release 1.0's are in ``runs/release-1.0.rst``):
+The sign-off margins of release 1.3 are the worst slack over every endpoint of each mode, in ns
+(README, Release 1.3, which gives 1.2's beside them; release 1.0's are in
+``runs/release-1.0.rst``):
 
 =======  =======  ======  ======  ============  ===========
 mode     corner   setup   hold    output setup  output hold
 =======  =======  ======  ======  ============  ===========
-func     slow     0.097   0.365   1.010         4.430
-func     fast     2.647   0.115   1.249         1.759
-shift    slow     0.479   0.365   0.670         4.575
-shift    fast     3.775   0.115   4.752         1.858
-capture  slow     1.006   0.365   0.670         4.575
-capture  fast     3.916   0.115   4.752         1.859
+func     slow     0.036   0.396   1.108         4.344
+func     fast     2.626   0.129   1.228         1.726
+shift    slow     0.389   0.396   0.716         4.434
+shift    fast     3.778   0.129   4.786         1.791
+capture  slow     1.064   0.396   0.716         4.434
+capture  fast     3.907   0.129   4.786         1.791
 =======  =======  ======  ======  ============  ===========
 
-The worst output hold in every mode, and the worst output setup in shift and capture, is
-``spi_miso``, so the ``out_d`` pins meet at least these figures. The
+The worst setup in func is the scan-in path from ``lnk_d[2]`` to the spare flop at the head of
+chain 1, which func timing bounds by the link-to-core clock period. The worst output hold in every
+mode, and the worst output setup in shift and capture, is ``spi_miso``, so the ``out_d`` pins meet
+at least these figures. The
 fast corner is timed with the kit's SRAM views characterized at -55 C in place of -40 C, so the
 fast-corner figures of paths at the macros are estimates.
 

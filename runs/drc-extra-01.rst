@@ -40,4 +40,22 @@ main, density and extra (extra12)      863       0            1,531 s
 kit antenna deck                       antenna   0            594 s
 =====================================  ========  ===========  ========
 
-Both runs were repeated on the release GDS of 1.3, which is recorded in ``release-1.3.rst``.
+Both were run again on the final GDS of release 1.3 (sha256 91aaceee..., with the spare cells),
+the first with ``-D layout=build/r13final --out build/signoff/extra13``::
+
+    PASS  drc          3 of 3 items passed, 1603 s
+      deck: ran 863 KLayout rules, density
+
+    KLayout DRC Check Passed: No DRC violations detected in the layout.
+    Total DRC Run time: 648.09 seconds
+
+=====================================  ========  ===========  ========
+run on the 1.3 GDS                     rules     markers      time
+=====================================  ========  ===========  ========
+main, density and extra (extra13)      863       0            1,603 s
+kit antenna deck (antenna13)           antenna   0            648 s
+=====================================  ========  ===========  ========
+
+The release run rel13 rebuilt that GDS from a clean clone with the same sha256
+(``release-1.3.rst``), so the GDS that passed is the release GDS. The two runs shared the machine
+with a whole sign-off, which explains their longer times.

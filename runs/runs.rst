@@ -132,3 +132,30 @@ load enable kept. r11-power's timing and markers are those of run rel11 on the s
 and rel12 are ``make signoff`` on the same design, sig12 on the working build with
 ``SIGNOFF_RECORD=--record`` and rel12 from a clean clone with the release bars; both gave SIGNOFF
 PASS and the same final DEF and GDS.
+
+
+Release 1.3
+-----------
+
+Layouts of the main flow with 8 threads and their sign-off runs, as for release 1.2. S1 to S4 ran on
+the working tree of the spare-cell stage; S4 is the layout of commit dded74e and every later one.
+Area is the routed standard-cell area in um2, spare cells included.
+
+============  =======  ======================  =========  ========  =========  =======  ========  ==================
+run           commit   stage reached           setup      hold      power mW   markers  area      record
+============  =======  ======================  =========  ========  =========  =======  ========  ==================
+S1            tree     detailed placement      stopped    stopped   not run    not run  not kept  spares-01.rst
+S2            tree     detailed placement      not run    not run   not run    not run  not kept  spares-02.rst
+S3            tree     GDS, slack              +0.050     +0.117    not run    not run  not kept  spares-03.rst
+S4 (spares-2) tree     GDS, slack              +0.036     +0.129    not run    not run  631,649   spares-04.rst
+w13           83550c5  whole, --release        +0.036     +0.129    37.973     0        631,649   release-1.3.rst
+extra13       83550c5  drc with extra rules    n/a        n/a       n/a        0        631,649   drc-extra-01.rst
+sig13         a0cdf10  whole, --record         +0.036     +0.129    37.973     0        631,649   release-1.3.rst
+rel13         c5ce393  whole, --release        +0.036     +0.129    37.973     0        631,649   release-1.3.rst
+============  =======  ======================  =========  ========  =========  =======  ========  ==================
+
+S1 stopped at the flow's constraint check: a spare gate with a tied enable left 110 flops without a
+clock. w13 is ``make signoff SIGNOFF_BARS=--release`` on the working build, whose only failure was
+the record of the cell area, which the spares had raised; sig13 recorded the new figures on the same
+layout. extra13 ran the kit's extra DRC rules on the same GDS. gates-equiv-01 is the gate proof,
+which runs on the RTL alone.

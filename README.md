@@ -10,8 +10,9 @@ core clock, nine SRAMs and a 77-pad ring.
 
 ![layout](doc/layout.png)
 
-The final GDS of release 1.2 with its pad ring, 77 bond pads and seal ring, drawn with the fill
-hidden by `scripts/gds_picture.py` from the layout of run rel12.
+The final GDS of release 1.3 with its pad ring, 77 bond pads and seal ring, drawn with the fill
+hidden by `scripts/gds_picture.py` from the layout of run rel13. The spare cells are too small to
+show at this scale; `espanola_dcc_spares.tsv` among the views gives their places.
 
 ## Releases
 
@@ -20,9 +21,135 @@ hidden by `scripts/gds_picture.py` from the layout of run rel12.
 | 1.0 | 8bee953 | first release | `make signoff SIGNOFF_BARS=--release` |
 | 1.1 | 7474ac3 | statistics clear (`CTRL.CNT_CLR`), as a functional ECO on 1.0's layout | `make signoff-eco SIGNOFF_BARS=--release` |
 | 1.2 | 6f159b7 | functional clock gates for power, the 1.1 function, a new layout | `make signoff SIGNOFF_BARS=--release` |
+| 1.3 | c5ce393 | spare cells for metal-only fixes, the mended testbench, the gate proof, the 1.2 function and outline, a new layout | `make signoff SIGNOFF_BARS=--release` |
 
-Each release's record is in `runs/` (`release-1.0.rst`, `release-1.1.rst`, `release-1.2.rst`).
-The main line builds release 1.2; the ECO rules of 1.1 stay at its own commit.
+Each release's record is in `runs/` (`release-1.0.rst` to `release-1.3.rst`). The main line builds
+release 1.3; the ECO rules of 1.1 stay at its own commit.
+
+## Release 1.3
+
+Release 1.3 readies the layout of release 1.2 for a full-mask tapeout. The function, ports,
+registers and `ID` (0xDCC00002) are those of 1.2, and so are the die (2,751.84 um square), the pad
+order of each side, the pinout and the supply pads: the floorplan now keeps 1.2's 536 rows whatever
+the netlist. What changes:
+
+- Spare cells for metal-only fixes. A flow stage after global placement puts 69 clusters on a
+  250 um grid over the standard-cell area, with extra clusters among the register file, sequencer,
+  packer, framer and link receivers. A cluster holds 13 gates (NAND, NOR, AND-OR, OR-AND,
+  inverters, buffers of two strengths, XOR, mux), a scan flop with and one used without reset, a
+  clock gate and its tie cells, and four clusters serve a fix of 52 gates and 8 flops. The spare
+  flops are in the scan chains, behind their cluster's gate on the root of their square's flops
+  (57 core, 12 link), and get no clock edge in func. Their inputs are tied, their outputs open and
+  the gates don't-touch (`doc/spec.rst`, Spare cells; `doc/integration.rst`, Metal-only fixes).
+  The plan was reviewed before the layout was built (`doc/design_review.rst`, Release 1.3).
+- The testbench's `links` run applies the 1.25 ns link-clock phase step between its pairs of short
+  events, and `truncation` carries `EVENTS` and `TRUNCATED` past 511 and a `LINK_ERRORS` field to
+  its stop at 255. The RTL passed both unchanged. The `events_count[9]` mutant, which survived in
+  1.2, is now caught (`tb/README.rst`).
+- `make check-gates` proves the functional clock gates of 1.2 against the ungated RTL of 1.1
+  (commit a4e03d7) unit by unit, each gate read as its registers' load enable
+  (`runs/gates-equiv-01.rst`).
+- The kit's extra DRC rules were run on the release GDS by the sign-off command with
+  `-D decks=extra`: 863 rules, no marker. The kit has one antenna deck and no stricter one, and
+  nothing in the sign-off runs it, since the command's drc check leaves antennas aside and its
+  antenna check reads the router's own check of the routed wires. That deck was therefore run
+  once by the kit's DRC runner on the release GDS, with no marker (`runs/drc-extra-01.rst`,
+  `runs/release-1.3.rst`).
+- The four-state check also runs on the placed and final netlists, so the spare cells are in it,
+  and the scan shift simulation gains an alternating load that finds any swapped pair of
+  neighbours.
+
+Release 1.3 is commit c5ce393. Run rel13 (`runs/release-1.3.rst`) took a clean clone with an empty
+`build/` and HOME through `.ci/run` (`make ci`), `make signoff SIGNOFF_BARS=--release` and
+`make views`. It ended **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and
+record not applicable), and the shift workload's drop, every own check, the gate proof and the
+views' checks passed. Its final DEF and GDS have the sha256 of the working build (12996cd4... and
+91aaceee...). Later commits change only documents and records.
+
+### Release 1.3 targets and results
+
+Every figure comes from run rel13 on commit c5ce393 unless the run column names another. Power is
+computed at the typical corner only and is an estimate.
+
+| target | limit | 1.2 (rel12) | 1.3 | run |
+|---|---|---|---|---|
+| SIGNOFF PASS with the release bars | every check | 30 passed | 29 passed, nothing open | rel13 |
+| sustained workload's power | at most 46.3 mW | 37.709 mW | 37.973 mW, of which the spare cells' own 0.110 mW (clock gates 0.098, flops 0.012, leakage 0.26 uW) | rel13 |
+| function unchanged | the testbench, the model, rtl and equiv | 17 of 17 runs | 17 of 17 runs with the phase steps and the long count, rtl and equiv pass | rel13 |
+| functional gates against 1.1 | every changed unit equal, each gate an enable | not proved | 73 of 84 gates register by register, 32 proofs pass; five banks and `rd_pending` left to the testbench | rel13 own checks, gates-equiv-01 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rel13 |
+| setup and hold, func, shift and capture, slow and fast, 5% OCV, clock-gating checks included | no negative slack | setup +0.097 ns, hold +0.115 ns | setup +0.036 ns, hold +0.129 ns | rel13 |
+| port budgets | as the limits | met | met | rel13 |
+| core-domain skew, func | at most 0.6 ns | 0.360 ns | 0.382 ns | rel13 own checks |
+| hold buffers | under 8% of cell area | 4.20% | 3.63% | rel13 own checks |
+| utilization | 56 +/- 1% placed after scan | 56.19% (57.23% routed) | 56.74% (57.73% routed) | rel13 |
+| outline, pads, pinout | 1.2's; at most 7,636,159 um2 | 2,751.84 um, 7,572,624 um2 | the same | rel13 |
+| spare cells | a fix of about 50 gates and 8 flops anywhere | none | 69 clusters, 1,449 cells, 22,284 um2 (897 gates, 138 flops, 69 clock gates, 345 ties); four clusters within 350 um of 90% of the area, within 531 um of every point | rel13, spares-04 |
+| scan | every flop and gate scanned, 16 chains within 5%, four groups | 5,672 flops, 354 to 355, groups of 1,418 | 5,810 flops (138 spare) in 16 chains of 363 to 364, groups of 1,452 to 1,453 | rel13 own checks |
+| scan shift simulation, four-state check (RTL and netlists) | pass | pass (RTL) | pass | rel13 own checks |
+| static IR drop, sustained run | at most 1.6% at its power | 0.206% at 37.7 mW | 0.191% (2.29 mV) at 38.0 mW | rel13 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.150% at 20.4 mW | 0.145% (1.74 mV) at 20.1 mW | rel13 |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | rel13 |
+| the kit's extra DRC rules | clean | not run | 863 rules, 0 markers, 1,603 s | extra13 |
+| the kit's antenna deck | clean | not run | 0 markers, 648 s | antenna13 |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.8%, 99.8%; 28 of 30, 19 of 20 | 99.8%, 99.8%; 29 of 30, 19 of 20 | rel13 |
+| standard cells | about 31,000 (estimate) | 21,924 logic cells | 21,924 logic cells, 23,018 with buffers and ties, at `DESC_ENTRIES` = 48; spares counted apart above | rel13 |
+
+Power by kind, in mW (`scripts/power_table.py`):
+
+| kind | 1.2 (rel12) | 1.3 (rel13) |
+|---|---|---|
+| total | 37.709 | 37.973 |
+| clock tree | 4.702 | 5.016 |
+| sequential | 10.342 | 10.346 |
+| combinational | 2.341 | 2.288 |
+| SRAMs | 3.189 | 3.192 |
+| pads | 17.134 | 17.131 |
+
+The clock tree rises by 0.31 mW: the 69 spare gates' clock pins (0.098 mW) and the tree that
+reaches them. The spare flops draw 0.012 mW, since each gate opens at most once.
+
+The margins of 1.2 and 1.3, with the scan-data paths (ending on SCD, SCE or a lockup latch) apart:
+
+| mode, corner, check | 1.2 functional | 1.2 scan data | 1.3 functional | 1.3 scan data |
+|---|---|---|---|---|
+| func, slow, setup | +0.987 | +0.097 | +1.045 | +0.036 |
+| func, fast, hold | +0.115 | +0.124 | +0.129 | +0.131 |
+| shift, slow, setup | +0.479 | not reported | +0.389 | not reported |
+| shift, fast, hold | +0.115 | +0.124 | +0.129 | +0.131 |
+| capture, slow, setup | +0.670 | not reported | +0.716 | not reported |
+| capture, fast, hold | +0.115 | +0.124 | +0.129 | +0.131 |
+
+Two margins fell. The scan-in path from `lnk_d[2]` now ends on the head of chain 1, a spare flop of
+the cluster at the core's west edge (`spare_g0001_sdfrbp_1_0`), and func timing bounds it by the
+9.98 ns from the link clock to the core clock: +0.036 ns against 1.2's +0.097 ns to a register-file
+flop. In shift the bank read from `u_bank1` (group 3) to `u_evbuf.bank_q[94]` (group 0) lost
+0.09 ns because the capture clock through group 0's gate now arrives 0.11 ns earlier, as the tree
+was rebuilt with the spare sinks.
+
+### Release 1.3 status
+
+Release 1.3 is signed off: every target above is met, and `signoff/pending` is empty. Open or
+weak, none of them a sign-off miss:
+
+- The worst setup is the scan-in path to the spare flop at the head of chain 1, +0.036 ns.
+- The core-domain skew rose from 0.360 to 0.382 ns, and its latest pin is a spare flop, since
+  each spare gate drives its two flops without a buffer.
+- A fix through spares pays about 0.8 ns (nearest cluster) to 1.2 ns (farthest) for its wires;
+  near the core's edges and the macros fewer than four clusters lie within 350 um.
+- The gate proof leaves the five banks gated with the cycles of their use (11 gates) and
+  `rd_pending` to the testbench, and holds the resets inactive in its register-by-register part.
+- The `links` phase steps fall before each pair's triggers; none is placed on purpose inside a
+  synchronizer. `DROPPED` above bit 4, `TRIG_REFUSED` above bit 9 and the upper bits of the 32-bit
+  counters are not reached by any run (`tb/README.rst`).
+- Two mutants survive, the link 6 idle word and the packer's `take && event_last`, argued not
+  distinguishable and equivalent in `tb/README.rst`.
+- The bench's runs take 36 to 44 s together, near the 40 s above which the command warns that
+  gate-level runs and mutants slow down.
+- Power is a typical-corner estimate without glitch power, and the SRAMs at the fast corner use
+  the kit's -55 C views.
+- The chip has 21,924 logic cells against the 31,000 estimate, at `DESC_ENTRIES` = 48; nothing
+  is padded.
 
 ## Release 1.2
 
@@ -113,10 +240,12 @@ Release 1.2 is signed off: every target above is met, with the power goal of 46.
 - The gates' enables are seen only through the ports, by the same locked runs as 1.1. Of the
   drawn mutants, one in a gate enable (a descriptor entry's, stuck at 0) was caught by
   `test=links` and one (the reset term of a link's slot-status gate, inverted) was replaced by the
-  command's proof that it changes no output; the three survivors are those of 1.0 and 1.1
-  (`tb/README.rst`).
-- The testbench's `links` run never applies its 1.25 ns link-clock phase step, a weakness found in
-  1.1 that stays while the testbench is locked (`tb/README.rst`).
+  command's proof that it changes no output. Three mutants survived: `events_count[9]` stuck at 0,
+  the link 6 idle word and the packer's `take && event_last`. An earlier text called them the
+  survivors of 1.0 and 1.1, which they are not (the first replaced 1.0's `u_gate_spi2`); release
+  1.3 catches the first (`tb/README.rst`).
+- The testbench's `links` run never applied its 1.25 ns link-clock phase step, a weakness found in
+  1.1 that stayed while the testbench was locked; release 1.3 mends it (`tb/README.rst`).
 - Power is a typical-corner estimate without glitch power, the SRAMs at the fast corner use the
   kit's -55 C views, and the kit's extra DRC rules and the stricter antenna deck were not run.
 - The chip has 21,924 logic cells against the 31,000 estimate, at `DESC_ENTRIES` = 48, the end of
@@ -273,9 +402,11 @@ they run. `build/` holds every result and is never committed.
 | `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
 | `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
-| `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture and the scan description (chain order, groups, stagger) |
+| `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture, the scan description (chain order, groups, stagger) and the list of spare cells with their places |
 | `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks; `SIGNOFF_BARS=--release` applies the release bars |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks with the gate proof; `SIGNOFF_BARS=--release` applies the release bars |
+| `make check-gates` | the proof of the functional clock gates against release 1.1, unit by unit (needs the history back to commit a4e03d7, so it runs in `make signoff`, not in CI) |
+| `signoff run signoff/espanola_dcc.toml -D decks=extra --only drc --out build/signoff/extra` | the kit's extra DRC rules on the final GDS (about 27 minutes); the release bars leave them out on a design of this size |
 | `make model` | the Murphi models of the slot protocol (outside CI; needs the Debian package rumur) |
 
 `scripts/power_table.py` splits a power run of the sign-off by kind, unit, register, SRAM port and
