@@ -715,7 +715,7 @@ cell                   use                                     count   area (um2
 ``sg13g2_slgcp_1``     clock gate with test enable             1       30.84
 ``sg13g2_tielo``       ties the unused inputs low              4       29.03
 ``sg13g2_tiehi``       ties the flops' resets high             1       7.26
-cluster                13 gates, 2 flops, 1 clock gate, 5 ties 21      322.96
+cluster                13 gates, 2 flops, a clock gate, ties   21      322.96
 =====================  ======================================  ======  =============
 
 Four clusters give 52 gates and 8 flops, which is one fix. The clusters lie on a square grid of

@@ -147,15 +147,17 @@ run           commit   stage reached           setup      hold      power mW   m
 S1            tree     detailed placement      stopped    stopped   not run    not run  not kept  spares-01.rst
 S2            tree     detailed placement      not run    not run   not run    not run  not kept  spares-02.rst
 S3            tree     GDS, slack              +0.050     +0.117    not run    not run  not kept  spares-03.rst
-S4 (spares-2) tree     GDS, slack              +0.036     +0.129    not run    not run  631,649   spares-04.rst
+S4            tree     GDS, slack              +0.036     +0.129    not run    not run  631,649   spares-04.rst
 w13           83550c5  whole, --release        +0.036     +0.129    37.973     0        631,649   release-1.3.rst
 extra13       83550c5  drc with extra rules    n/a        n/a       n/a        0        631,649   drc-extra-01.rst
+antenna13     83550c5  kit antenna deck        n/a        n/a       n/a        0        631,649   drc-extra-01.rst
 sig13         a0cdf10  whole, --record         +0.036     +0.129    37.973     0        631,649   release-1.3.rst
 rel13         c5ce393  whole, --release        +0.036     +0.129    37.973     0        631,649   release-1.3.rst
 ============  =======  ======================  =========  ========  =========  =======  ========  ==================
 
-S1 stopped at the flow's constraint check: a spare gate with a tied enable left 110 flops without a
-clock. w13 is ``make signoff SIGNOFF_BARS=--release`` on the working build, whose only failure was
+S4's slack comes from the sign-off run spares-2. S1 stopped at the flow's constraint check: a
+spare gate with a tied enable left 110 flops without a clock. w13 is ``make signoff SIGNOFF_BARS=--release`` on the working build, whose only failure was
 the record of the cell area, which the spares had raised; sig13 recorded the new figures on the same
-layout. extra13 ran the kit's extra DRC rules on the same GDS. gates-equiv-01 is the gate proof,
+layout. extra13 ran the kit's extra DRC rules on the same GDS, and antenna13 the kit's antenna deck
+by the kit's DRC runner. gates-equiv-01 is the gate proof,
 which runs on the RTL alone.

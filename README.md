@@ -61,8 +61,8 @@ the netlist. What changes:
 
 Release 1.3 is commit c5ce393. Run rel13 (`runs/release-1.3.rst`) took a clean clone with an empty
 `build/` and HOME through `.ci/run` (`make ci`), `make signoff SIGNOFF_BARS=--release` and
-`make views`. It ended **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and
-record not applicable), and the shift workload's drop, every own check, the gate proof and the
+`make views` in 33 minutes. It ended **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels
+and faults not applicable), and the shift workload's drop, every own check, the gate proof and the
 views' checks passed. Its final DEF and GDS have the sha256 of the working build (12996cd4... and
 91aaceee...). Later commits change only documents and records.
 
@@ -73,9 +73,9 @@ computed at the typical corner only and is an estimate.
 
 | target | limit | 1.2 (rel12) | 1.3 | run |
 |---|---|---|---|---|
-| SIGNOFF PASS with the release bars | every check | 30 passed | 29 passed, nothing open | rel13 |
+| SIGNOFF PASS with the release bars | every check | 30 passed | 30 passed, nothing open | rel13 |
 | sustained workload's power | at most 46.3 mW | 37.709 mW | 37.973 mW, of which the spare cells' own 0.110 mW (clock gates 0.098, flops 0.012, leakage 0.26 uW) | rel13 |
-| function unchanged | the testbench, the model, rtl and equiv | 17 of 17 runs | 17 of 17 runs with the phase steps and the long count, rtl and equiv pass | rel13 |
+| function unchanged | the testbench, the model, rtl and equiv | 17 of 17 bench items (12 runs) | 17 of 17 bench items, the runs with the phase steps and the long count; gate-level runs, rtl and equiv pass | rel13 |
 | functional gates against 1.1 | every changed unit equal, each gate an enable | not proved | 73 of 84 gates register by register, 32 proofs pass; five banks and `rd_pending` left to the testbench | rel13 own checks, gates-equiv-01 |
 | event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rel13 |
 | setup and hold, func, shift and capture, slow and fast, 5% OCV, clock-gating checks included | no negative slack | setup +0.097 ns, hold +0.115 ns | setup +0.036 ns, hold +0.129 ns | rel13 |
