@@ -155,9 +155,9 @@ sig13         a0cdf10  whole, --record         +0.036     +0.129    37.973     0
 rel13         c5ce393  whole, --release        +0.036     +0.129    37.973     0        631,649   release-1.3.rst
 ============  =======  ======================  =========  ========  =========  =======  ========  ==================
 
-S4's slack comes from the sign-off run spares-2. S1 stopped at the flow's constraint check: a
-spare gate with a tied enable left 110 flops without a clock. w13 is ``make signoff SIGNOFF_BARS=--release`` on the working build, whose only failure was
-the record of the cell area, which the spares had raised; sig13 recorded the new figures on the same
-layout. extra13 ran the kit's extra DRC rules on the same GDS, and antenna13 the kit's antenna deck
-by the kit's DRC runner. gates-equiv-01 is the gate proof,
-which runs on the RTL alone.
+S4's slack comes from the sign-off run spares-2. S1 stopped at the flow's constraint check: a spare
+gate with a tied enable left 110 flops without a clock. w13 is ``make signoff
+SIGNOFF_BARS=--release`` on the working build, whose only failure was the record of the cell area,
+which the spares had raised; sig13 recorded the new figures on the same layout. extra13 ran the
+kit's extra DRC rules on the same GDS, and antenna13 the kit's antenna deck by the kit's DRC runner.
+gates-equiv-01 is the gate proof, which runs on the RTL alone.
