@@ -7,9 +7,10 @@ events on a 16-bit output with a forwarded clock. This document gives everything
 ports and registers. The unit structure, the floorplan and the clocking are in the specification
 (``spec.rst``).
 
-This document describes release 1.2. Release 1.2 changes nothing at the ports or in the
-registers. It adds clock gates inside the chip, and every port and register behaves exactly as in
-release 1.1. Where release 1.0 differs, the text says so.
+This document describes release 1.4, which adds two data-loss flags to ``STATUS`` and sets ``ID`` to
+0xDCC00003 (Data-loss flags). Nothing else changes at the ports or in the registers. Releases 1.2
+and 1.3 behave exactly as release 1.1, whose register map lacks the two flags. Where release 1.0
+differs, the text says so.
 
 Ports
 -----
@@ -256,10 +257,12 @@ Registers
 =======  ================  ====  ============  =============================================================
 address  name              type  reset         bits
 =======  ================  ====  ============  =============================================================
-0x00     ``ID``            RO    0xDCC00002    revision of the register map, 0xDCC00001 in release 1.0
+0x00     ``ID``            RO    0xDCC00003    revision of the register map, 0xDCC00001 in release 1.0
+                                               and 0xDCC00002 in releases 1.1 to 1.3
 0x01     ``CTRL``          RW    0x000001FF    [7:0] LINK_EN, [8] CM_GROUP4, [16] LINK_RST, [17] CORE_RST,
                                                [18] CNT_CLR (from release 1.1)
 0x02     ``STATUS``        RO                  [0] RESET_BUSY, [1] ARMED, [2] TRUNCATING, [3] COEF_BUSY,
+                                               [4] TRUNC_SEEN, [5] DROP_SEEN (from release 1.4),
                                                [15:8] ALIGNED (link i on bit 8+i)
 0x03     ``LINK_TIMEOUT``  RW    2048          [15:0] link cycles from a trigger to the start of its packet
 0x04     ``TRUNC_ON``      RW    3072          [12:0] occupancy threshold that sets truncation
@@ -281,11 +284,12 @@ address  name              type  reset         bits
 =======  ================  ====  ============  =============================================================
 
 ``ID`` names the revision of the register map, not the release. Release 1.1 added ``CNT_CLR`` to
-the map and set ``ID`` to 0xDCC00002. Release 1.2 keeps that map, so ``ID`` reads 0xDCC00002 in
-releases 1.1 and 1.2.
+the map and set ``ID`` to 0xDCC00002. Releases 1.2 and 1.3 keep that map, so ``ID`` reads 0xDCC00002
+in releases 1.1 to 1.3. Release 1.4 adds ``TRUNC_SEEN`` and ``DROP_SEEN`` and sets ``ID`` to
+0xDCC00003. The other bits of ``STATUS`` are unchanged, and bits [7:6] and [31:16] read 0.
 
 Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest value. They are
-cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``. ``LINK_RST``, ``CORE_RST`` and
+cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss flags of release 1.4. ``LINK_RST``, ``CORE_RST`` and
 ``CNT_CLR`` read 0. Writing 1 to ``LINK_RST`` or ``CORE_RST`` starts a reset of that part, and
 ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
 ``LINK_EN`` and ``LINK_TIMEOUT`` are used in the link clock domain and take effect within 8 link
@@ -295,8 +299,9 @@ Statistics clear
 ~~~~~~~~~~~~~~~~
 
 Writing 1 to ``CTRL.CNT_CLR`` sets ``EVENTS``, ``DROPPED``, ``TRUNCATED``, ``TRIG_REFUSED``,
-``CYCLES_MAX`` and every field of every ``LINK_ERRORS`` register to 0, so that a run can start
-without a reset. Nothing else is reset, and the link side stays armed. The write also loads
+``CYCLES_MAX``, every field of every ``LINK_ERRORS`` register and, from release 1.4, the data-loss
+flags ``STATUS.TRUNC_SEEN`` and ``STATUS.DROP_SEEN`` to 0, so that a run can start without a reset.
+Nothing else is reset, and the link side stays armed. The write also loads
 ``LINK_EN`` and ``CM_GROUP4`` from its bits [8:0] and starts the resets of bits 16 and 17 as any
 ``CTRL`` write does, so software writes the current ``LINK_EN`` and ``CM_GROUP4`` with it.
 
@@ -319,12 +324,18 @@ count                              reaches the counter
 ``TRIG_REFUSED``,                  when the link domain's toggle leaves the two-stage synchronizer,
 ``LINK_ERRORS`` [7:0] and [15:8]   two to four core cycles after it changes, and never while
                                    ``RESET_BUSY`` is high
+``STATUS.DROP_SEEN``               with the count of ``DROPPED``, in the same core cycle
+``STATUS.TRUNC_SEEN``              one core cycle after ``STATUS.TRUNCATING`` rises, and again in
+                                   every cycle in which ``TRUNCATING`` is high
 =================================  ===============================================================
 
 Note that a clear that falls between an event's last channel and its last write leaves the event
 counted in ``EVENTS`` but not in ``CYCLES_MAX``. A toggle that has reached only the synchronizer's
 first stage when the clear is applied is counted after it. One that is at the synchronizer's output
 in the write cycle is lost, like any other count in that cycle.
+
+The flags follow the same rule: a drop in the write cycle neither counts nor sets ``DROP_SEEN``,
+and ``TRUNC_SEEN`` is 0 after the write cycle even if ``TRUNCATING`` was high in it.
 
 Software does not see the write cycle. It lies between the rising ``spi_sclk`` edge of bit 39 of the
 frame and five core cycles after it, so the order of the clear and a count that reaches a counter in
@@ -345,6 +356,10 @@ request                                    outcome
                                            finishes after the write cycle but before the datapath
                                            is cleared is counted in ``EVENTS`` and then discarded
                                            unsent, and the order is free there.
+``CNT_CLR`` while truncation is on         ``TRUNC_SEEN`` is 0 for the one core cycle after the
+                                           write cycle and is set again at its end, so every read
+                                           after the write frame finds it 1 while ``TRUNCATING``
+                                           stays high.
 ``CNT_CLR`` while a register reset runs    The counters are cleared at once and the reset goes on
                                            unchanged. The order of the clear and the count of the
                                            event that a ``LINK_RST`` aborts is free.
@@ -357,7 +372,34 @@ request                                    outcome
 In every register reset, the events that the reset drops from the staging slots and the sequencer,
 and the link errors of their slots, are not counted. Only an event that the packer aborts, or that the
 event buffer refuses, is counted. ``CNT_CLR`` acts in test mode too, where it is a synchronous clear
-of the counters and not a reset.
+of the counters and flags and not a reset.
+
+Data-loss flags
+~~~~~~~~~~~~~~~
+
+From release 1.4, ``STATUS`` carries two sticky flags, so that run control can learn from one read of
+``STATUS`` whether data were lost since it last cleared the statistics:
+
+==============  ====  ===================================================================
+flag            bit   set
+==============  ====  ===================================================================
+``TRUNC_SEEN``  4     in every core cycle after one in which ``STATUS.TRUNCATING`` is high
+``DROP_SEEN``   5     with every count of ``DROPPED``, whether or not ``DROPPED`` has
+                      stopped at its largest value
+==============  ====  ===================================================================
+
+Each flag stays set until ``rst_n`` or ``CNT_CLR`` clears it. A clear applies at the end of its write
+cycle, as for the counters (Statistics clear). ``DROP_SEEN`` therefore reads 1 exactly when
+``DROPPED`` reads other than 0. A read of ``STATUS`` in the cycle in which ``TRUNCATING`` rises finds
+``TRUNCATING`` at 1 and ``TRUNC_SEEN`` still at 0, and ``TRUNC_SEEN`` stays 1 after ``TRUNCATING``
+falls.
+
+``LINK_RST`` and ``CORE_RST`` leave the flags as they are, as they leave the counters. A flag set
+before such a reset is still set in the first cycle after the reset ends, and an event that the reset
+makes the buffer refuse sets ``DROP_SEEN`` as it counts in ``DROPPED``. ``CORE_RST`` empties the
+event buffer, so ``TRUNCATING`` falls during it while ``TRUNC_SEEN`` stays. After ``rst_n`` both flags
+are 0, in the first SPI read as later. In test mode the flags are flops in the scan chains like every
+other register, and ``CNT_CLR`` clears them there too.
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~
