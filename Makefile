@@ -6,6 +6,7 @@ include model/murphi/model.mk
 include tests/checks.mk
 include flow/backend.mk
 include tests/desc16/desc16.mk
+include eco/eco.mk
 
 .PHONY: all ci test-model check-function check-placed own-checks signoff views scan-description clean
 

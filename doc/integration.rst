@@ -435,7 +435,97 @@ release  ``ID``          ``CTRL`` bit 18
 1.0      ``0xDCC00001``  no effect, reads 0
 1.1      ``0xDCC00002``  ``CNT_CLR``
 1.2      ``0xDCC00002``  ``CNT_CLR``
+1.3      ``0xDCC00002``  ``CNT_CLR``
+1.4      ``0xDCC00003``  ``CNT_CLR``, and ``STATUS`` bits 4 and 5 carry the data-loss flags
 =======  ==============  ==============================================
 
 Every other register, format and rule is as in release 1.0. Software that must run on both reads
 ``ID`` and clears the counters with ``rst_n`` on a chip of release 1.0.
+
+Release 1.4
+-----------
+
+Release 1.4 gives run control two sticky flags in ``STATUS``, ``TRUNC_SEEN`` (bit 4) and
+``DROP_SEEN`` (bit 5), so that one read tells whether data were lost since the statistics were last
+cleared, and sets ``ID`` to 0xDCC00003 (interface, Data-loss flags). Nothing else changes at the pins
+or registers, and software written for 1.3 runs unchanged. It can tell the releases apart by ``ID``.
+
+The change is made in metal and vias alone on release 1.3's routed database, through its spare cells
+(Metal-only fixes). The die, pads, pinout, bond pads, cells, fill cells, clock tree and scan chains
+are those of 1.3. The base layers and every layer from ``Via4`` up are unchanged, and the masks to
+remake are those of the change's new wires and vias, which the release record lists by comparing the
+1.3 and 1.4 GDS layer by layer.
+
+The change at gate level
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/spare_plan.py`` finds the change's cells and nets in 1.3's final netlist and layout. It
+recognizes the register file's request signals by their truth tables over the request registers
+(``access``, the ``CNT_CLR`` clear, the ``ID`` and ``STATUS`` address decodes), takes the copy of each
+whose driver lies nearest and can take the new loads within the kit's fanout limit of 8, and picks
+the two core-root clusters with the least wire to the points that they join. The 1.3 layout gives
+cluster ``g0202`` (about 987, 983 um), among the register file's clear and request logic, for the
+flags, and cluster ``g0102`` (about 737, 983 um), west of the read-data registers, for the read of
+``STATUS`` bits 4 and 5. Each read-data register ``spi_rdata[k]`` is loaded through an inverter
+from an AND-OR gate whose output is the complement of its next state, so a set bit is added by a
+NAND of that complement and the bit's new select term:
+
+==========================  ================================================  ==========================
+spare cell                  function                                          inputs
+==========================  ================================================  ==========================
+g0202 ``sdfrbp_1``          ``trunc_seen``, reset from the register file's    D from the ``a21oi``
+                            reset, on the cluster's clock gate
+g0202 ``inv_1``             ``truncating`` inverted                            ``truncating``
+g0202 ``a21oi_1``           next ``trunc_seen`` = not (clear or (not          ``trunc_seen`` (Q_N),
+                            ``trunc_seen`` and not ``truncating``))            inverted ``truncating``,
+                                                                              clear
+g0202 ``sdfrbpq_1``         ``drop_seen``, reset as above                      D from the first ``nor2``
+g0202 ``nor2_1`` (1)        not (``drop_seen`` or ``ev_dropped``)              ``drop_seen``, ``ev_dropped``
+g0202 ``nor2_1`` (0)        next ``drop_seen`` = not (clear or the above)      clear, the NOR above
+g0202 ``slgcp_1``           clock gate of both flags, enable tied high         cluster's ``tiehi``
+g0202 ``nand2_1`` (0)       not (access and ``ID`` select)                     access, ``ID`` decode
+g0202 ``nand2_1`` (1)       next ``spi_rdata[0]``                              complement of the old next
+                                                                              state, the NAND above
+g0202 ``nand3_1``           not (access and ``STATUS`` select and              access, ``STATUS`` decode,
+                            ``drop_seen``)                                     ``drop_seen``
+g0102 ``nand3_1``           not (access and ``STATUS`` select and              access, ``STATUS`` decode,
+                            ``trunc_seen``)                                    ``trunc_seen``
+g0102 ``nand2_1`` (0)       next ``spi_rdata[4]``                              complement of the old next
+                                                                              state, g0102 ``nand3``
+g0102 ``nand2_1`` (1)       next ``spi_rdata[5]``                              complement of the old next
+                                                                              state, g0202 ``nand3``
+==========================  ================================================  ==========================
+
+Every input of each used gate carries a signal, so no input moves to a tie level. The flags'
+flops keep their places in chain 4 (positions 110 and 112) and their scan input, output and enable. Their resets leave the
+cluster's ``tiehi``, which then ties the clock gate's enable high in place of ``spare_g0202_enable``
+(the flags load in every cycle, and the enable is high through a reset). The ``spare_g0202_enable``
+net now carries ``trunc_seen`` to its scan successor and to g0102. The three inverters that drove the
+read-data registers of bits 0, 4 and 5 in 1.3 keep their inputs and lose their loads.
+
+The edit joins 41 pins. It cuts the data inputs of ``spi_rdata[0]``, ``[4]`` and ``[5]`` from their
+inverters, takes 8 spare nets of the two clusters off spare pins (tie nets, the tie-high and the
+enable), adds branches to 13 nets of 1.3 (the flags' causes ``truncating`` and ``ev_dropped``, one copy
+of the clear, two of access, two of the ``STATUS`` decode, the ``ID`` decode, one reset net, the three
+complement nets and the ``drop_seen`` scan net) and makes 11 new nets. Cutting a connection leaves a
+wire on the old pin, so each net that loses a pin is routed anew, while a net that only gains a pin
+keeps its wires and gets a branch.
+
+Layout stage
+~~~~~~~~~~~~
+
+``eco/metal_eco.tcl`` runs on 1.3's ``12_finish.odb``. It takes out the metal fill, joins the pins,
+removes the wires of the 11 nets that lost a pin and routes the 35 nets of the change, incremental in
+global and detailed routing, with every other wire of 1.3 loaded and held. The routed nets keep to
+``Metal1`` to ``Metal3``, where the removed wires lie. A tapped net whose wires reach ``Metal4`` keeps
+its own range, since the router lays anew every wire outside a net's range. The stage then puts back
+every fill shape of 1.3 except those within 0.45 um (the fill's spacing to other metal) of a wire or
+via that was added or removed, and fails if any cell moved, changed master or was added. The
+finishing of 1.3 then writes the GDS with the seal ring, bond pads and the kit's fill. No antenna
+diode can be added, so the stage reports antenna faults for the sign-off's antenna and DRC checks.
+
+The delay of a path through spares was planned at 0.8 to 1.2 ns (Spare cells). The paths of this
+change have 5 ns or more of setup slack at the slow corner, because the register file's read and
+the flags' causes are far from critical, so the longest wires (up to about 290 um for the
+``STATUS`` select of bit 5) need no buffer. The release record gives each path's measured delay.
+

@@ -14,11 +14,13 @@ and fill. The top module holds the pads and ``dcc_core u_core``. Everything seen
 registers (formats, rules, registers, reset behaviour) is specified in ``interface.rst`` and is not
 repeated here.
 
-This is the specification of release 1.3. It has the function of release 1.1, which added a
+This is the specification of release 1.4. It has the function of release 1.1, which added a
 statistics clear (``CTRL.CNT_CLR``) and a new ``ID`` value to release 1.0, and the functional clock
 gates of release 1.2, which clock the register banks that hold on most cycles only when they load
 (Functional clock gates). Release 1.3 adds spare cells for metal-only fixes (Spare cells) on 1.2's
-outline and pinout, as a new layout through the main flow (Release 1.3).
+outline and pinout, as a new layout through the main flow (Release 1.3). Release 1.4 adds two
+data-loss flags to ``STATUS`` as a metal-only change on 1.3's layout (Release 1.4). The rest of this
+document describes the RTL and layout of release 1.3, which 1.4 keeps but for that change.
 
 Data flow
 ---------
@@ -952,3 +954,29 @@ the supply pads are those of 1.2, and the spares only raise the utilization. The
 gates are proved equal to 1.1's load enables register by register, and the kit's extra DRC rules
 are run on the release GDS. Every target of 1.2 holds at its 1.2 level, the power goal of 46.3 mW
 included.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the data-loss flags ``STATUS.TRUNC_SEEN`` and ``STATUS.DROP_SEEN`` and sets ``ID``
+to 0xDCC00003 (interface, Data-loss flags). It is the first metal-only change on release 1.3: every
+cell of 1.3, fill and tie cells included, keeps its master and place, and the new logic is built from
+spare cells joined by new metal and vias. The 1.3 sources stay as they are, so that ``make signoff``
+still rebuilds and signs off 1.3 with the release's DEF and GDS. The RTL and testbench changes are
+patches in ``eco/``, which ``make signoff-eco`` applies to a copy of the project, and the layout
+change is a stage on 1.3's final database (integration notes, Release 1.4).
+
+In the RTL the two flags are plain registers of the register file on the core clock, with
+``rst_n`` of the core domain as their reset and ``CNT_CLR`` as a synchronous clear that wins over a
+cause in the same cycle:
+
+==============  ====================================================================
+register        next state
+==============  ====================================================================
+``trunc_seen``  0 in the clear's write cycle, else ``trunc_seen`` or ``truncating``
+``drop_seen``   0 in the clear's write cycle, else ``drop_seen`` or ``ev_dropped``
+==============  ====================================================================
+
+The read multiplexer places them at ``STATUS`` bits 4 and 5, and ``ID`` bit 0 reads 1. Timing,
+power, pins and pinout are those of release 1.3 within the figures of the release record.
+

@@ -218,10 +218,13 @@ $(VIEW_WORK)/scan_description.tsv: $(VIEW_LAYOUT)/espanola_dcc.v scripts/scan_de
 	@mkdir -p $(VIEW_WORK)
 	$(DESCRIBE_SCAN) --netlist $< --out $@
 
-# every spare cell with its cluster and place, for metal-only changes
-$(VIEW_WORK)/espanola_dcc_spares.tsv: $(VIEW_LAYOUT)/espanola_dcc.def scripts/spare_cells.py
+# every spare cell with its cluster and place, for metal-only changes,
+# and after such a change the function of each spare that it uses
+SPARE_FUNCTIONS ?=
+
+$(VIEW_WORK)/espanola_dcc_spares.tsv: $(VIEW_LAYOUT)/espanola_dcc.def scripts/spare_cells.py $(SPARE_FUNCTIONS)
 	@mkdir -p $(VIEW_WORK)
-	python3 scripts/spare_cells.py list --def $< --out $@
+	python3 scripts/spare_cells.py list --def $< --out $@ $(if $(SPARE_FUNCTIONS),--used $(SPARE_FUNCTIONS))
 
 # The pinout fails on a layout whose pads have no bond pads.
 $(VIEW_WORK)/pinout.tsv: $(VIEW_LAYOUT)/espanola_dcc.def scripts/pinout.py

@@ -69,12 +69,36 @@ def write_list(arguments):
         print(f"spare cells: {arguments.layout} has none")
         return 1
     sizes, _ = read_lef_sizes(LEFS)
+    columns = COLUMNS
+    if arguments.used:
+        # after a metal-only change, each spare that it uses with its function
+        columns = COLUMNS + ["use"]
+        used = read_used(arguments.used)
+        for name in sorted(set(used) - set(spares)):
+            print(f"spare cells: {name} is used but is no spare cell of {arguments.layout}")
+            return 1
+        for name, spare in spares.items():
+            spare["use"] = used.get(name, "spare")
     with open(arguments.out, "w") as table:
-        table.write("\t".join(COLUMNS) + "\n")
+        table.write("\t".join(columns) + "\n")
         for name in sorted(spares):
-            table.write("\t".join(spares[name][column] for column in COLUMNS) + "\n")
+            table.write("\t".join(spares[name][column] for column in columns) + "\n")
     print(summary(spares, sizes))
+    if arguments.used:
+        print(f"{len(used)} spare cells used")
     return 0
+
+
+def read_used(path):
+    used = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["instance", "function"]:
+            raise ValueError(f"{path}: columns {header}, not instance and function")
+        for line in table:
+            instance, function = line.rstrip("\n").split("\t")
+            used[instance] = function
+    return used
 
 
 def check_list(arguments):
@@ -92,8 +116,12 @@ def check_list(arguments):
             row = dict(zip(header, fields))
             listed[row.get("instance", "")] = row
     problems = []
-    if header != COLUMNS:
-        problems.append(f"the list's columns are {header}, not {COLUMNS}")
+    if header not in (COLUMNS, COLUMNS + ["use"]):
+        problems.append(f"the list's columns are {header}, not {COLUMNS} with or without use")
+    if header == COLUMNS + ["use"]:
+        for name, row in listed.items():
+            if not row.get("use"):
+                problems.append(f"{name} has no use")
     if not spares:
         problems.append(f"{arguments.layout} has no spare cells")
     for name in sorted(set(spares) - set(listed)):
@@ -117,6 +145,7 @@ def main():
     step = steps.add_parser("list", help="list every spare cell with its place, and sum them by kind")
     step.add_argument("--def", dest="layout", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--used", help="TSV of the spare cells that a metal-only change uses, with their function")
     step = steps.add_parser("check", help="hold a list of spare cells to a layout")
     step.add_argument("--def", dest="layout", required=True)
     step.add_argument("--list", required=True)

@@ -84,9 +84,11 @@ check-scan-phase-case: $(SCAN_DESCRIPTION)
 	grep -q "chain 8: .* scan-out samples wrong" $(CHECKS)/cases/phase_swap.log
 	grep -q "chain 12: .* scan-out samples wrong" $(CHECKS)/cases/phase_swap.log
 
-# four-state RTL from reset
+# four-state RTL from reset; XPROP_WATCH adds inner signals as NAME=PATH
+XPROP_WATCH ?=
+
 check-xprop:
-	$(XPROP) --out $(CHECKS)/xprop
+	$(XPROP) --out $(CHECKS)/xprop $(if $(XPROP_WATCH),--watch $(XPROP_WATCH))
 
 # the pad enable register without its reset
 check-xprop-case:
@@ -98,7 +100,7 @@ check-xprop-case:
 XPROP_NETLIST = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_gates)' --netlist $(SCAN_NETLIST)
 
 check-xprop-netlist:
-	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist
+	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist $(if $(XPROP_WATCH),--watch $(XPROP_WATCH))
 
 check-xprop-netlist-case:
 	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist_case --drop-reset u_core.u_spi.miso_oe \

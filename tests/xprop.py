@@ -31,7 +31,7 @@ module xprop_tb;
   wire out_clk;
   wire spi_miso;
   wire miso_enable = dut.u_pad_spi_miso.c2p_en;
-  bit checking = 0;
+{watch_wires}  bit checking = 0;
   int out_clk_edges = 0;
 
   espanola_dcc dut (.*);
@@ -58,7 +58,7 @@ module xprop_tb;
       if (out_frame === 1'b0) begin
         check("out_d", out_d);
       end
-    end
+{watch_checks}    end
   end
 
   initial begin
@@ -134,6 +134,8 @@ def main():
     parser.add_argument("--drop-reset", metavar="MODULE.REGISTER",
                         help="remove this register's reset first (with --netlist, its flop also holds its first value)")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--watch", nargs="*", default=[], metavar="NAME=PATH",
+                        help="inner signals that must be known after reset too, by their path below the chip")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -155,7 +157,17 @@ def main():
         print(f"XPROP ERROR: {error}")
         return 2
 
-    (out / "xprop_tb.sv").write_text(BENCH.format(reset_ns=RESET_NS, run_ns=RUN_NS))
+    watches = []
+    for watch in arguments.watch:
+        name, separator, path = watch.partition("=")
+        if not separator or not re.fullmatch(r"\w+", name) or not path:
+            print(f"XPROP ERROR: --watch {watch} is not NAME=PATH")
+            return 2
+        watches.append((name, path))
+    watch_wires = "".join(f"  wire watch_{name} = dut.{path};\n" for name, path in watches)
+    watch_checks = "".join(f'      check("{name}", {{15\'b0, watch_{name}}});\n' for name, _ in watches)
+    (out / "xprop_tb.sv").write_text(BENCH.format(reset_ns=RESET_NS, run_ns=RUN_NS, watch_wires=watch_wires,
+                                                  watch_checks=watch_checks))
     files = [str(Path(path).resolve()) for path in arguments.models] + sources
     files.append(str((out / "xprop_tb.sv").resolve()))
     (out / "files.f").write_text("\n".join(files) + "\n")
@@ -186,7 +198,7 @@ def main():
         problems.append(f"the simulator exited with {run.returncode}")
     if edges < MIN_OUT_CLK_EDGES:
         problems.append(f"out_clk rose only {edges} times")
-    signals = ["out_frame", "out_busy", "out_clk", "spi_miso_enable", "out_d"]
+    signals = ["out_frame", "out_busy", "out_clk", "spi_miso_enable", "out_d"] + [name for name, _ in watches]
     print(f"rst_n low for {RESET_NS} ns, then {RUN_NS} ns with every clock running; out_clk rose {edges} times")
     print(f"{'output':<16}  {'unknown':>7}  first")
     for signal in signals:
