@@ -370,3 +370,56 @@ utilization, the modes, the chain balance and the clocking of unused spares were
      - low
      - Corrected. A fix keeps the base-layer fill, which the frozen ``base_layers`` check holds.
      - none (document)
+
+Release 1.4: data-loss flags as a metal-only change
+---------------------------------------------------
+
+The data-loss flags of release 1.4 and the plan of their metal-only change (``Data-loss flags`` in
+the interface, ``Release 1.4`` in the specification and the integration notes) were reviewed from
+the requirements, the specification, the plan, the RTL patch and the netlist edit alone, before the
+bench patch and the release run. The cases worked were a drop and a truncation in the clear's write
+cycle, a clear while truncation is on, each reset alone in mid-traffic and all together, a read in
+the first cycle after each reset, test mode, and the edit gate by gate against the RTL (truth tables
+of the tapped signals, polarities, the flags' clock gate, reset and scan successors, fanout, double
+drivers), the new paths' setup, hold, recovery and removal on the extracted 1.4 layout, and the
+masks from a layer comparison of the two GDS. The netlist edit, its timing and the mask claim were
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The change named a bench patch in ``eco/`` that was not yet written, so the patched copy could
+       not be made, and the 1.3 bench fails on the new ``ID`` and reads neither flag.
+     - high
+     - ``eco/bench.patch`` sets ``ID`` to 0xDCC00003 and checks both flags in the bench's runs.
+     - bench of the ECO configuration, in CI
+   * - The table of count timings said ``TRUNC_SEEN`` is reached one cycle after ``TRUNCATING``
+       rises. A one-cycle ``TRUNCATING`` pulse in the clear's write cycle then leaves the flag at 0,
+       against the table's rule that a cause after the write cycle is kept.
+     - medium
+     - The row gives the cycle in which ``TRUNCATING`` is high, and the clear's rule says the flag
+       is set again only if ``TRUNCATING`` is still high later.
+     - bench, clear runs
+   * - With ``DESC_MIN`` at 0 and ``TRUNC_ON`` above the buffer's whole-event level, events are
+       truncated while ``TRUNCATING`` stays 0, so ``TRUNC_SEEN`` misses a loss, and refused triggers
+       set neither flag, against the claim that one read tells whether data were lost.
+     - medium
+     - The flag follows the truncation state as the register map asks. The interface narrows the
+       claim to the event buffer and names the settings and counters that need their own reads.
+     - none (document)
+   * - A ``CNT_CLR`` written with ``CORE_RST`` while ``TRUNCATING`` is high leaves ``TRUNC_SEEN`` set
+       again before the datapath is cleared, and an event refused in that window sets
+       ``DROP_SEEN``, which the outcome table did not say.
+     - low
+     - The table gives both outcomes and tells software to clear again once ``RESET_BUSY`` is low.
+     - none (document)
+   * - The specification called ``sg13g2_sdfrbpq_1`` the flop used without reset, while ``drop_seen``
+       uses it with one, and the integration notes gave the longest new wire to the wrong net.
+     - low
+     - Both sentences corrected.
+     - none (document)

@@ -526,6 +526,6 @@ diode can be added, so the stage reports antenna faults for the sign-off's anten
 
 The delay of a path through spares was planned at 0.8 to 1.2 ns (Spare cells). The paths of this
 change have 5 ns or more of setup slack at the slow corner, because the register file's read and
-the flags' causes are far from critical, so the longest wires (up to about 290 um for the
-``STATUS`` select of bit 5) need no buffer. The release record gives each path's measured delay.
+the flags' causes are far from critical, so the longest new wire (about 290 um, the read term of bit
+5 from g0202 to g0102) needs no buffer. The release record gives each path's measured delay.
 

@@ -325,8 +325,8 @@ count                              reaches the counter
 ``LINK_ERRORS`` [7:0] and [15:8]   two to four core cycles after it changes, and never while
                                    ``RESET_BUSY`` is high
 ``STATUS.DROP_SEEN``               with the count of ``DROPPED``, in the same core cycle
-``STATUS.TRUNC_SEEN``              one core cycle after ``STATUS.TRUNCATING`` rises, and again in
-                                   every cycle in which ``TRUNCATING`` is high
+``STATUS.TRUNC_SEEN``              in every core cycle in which ``STATUS.TRUNCATING`` is high, and
+                                   reads 1 from the next cycle
 =================================  ===============================================================
 
 Note that a clear that falls between an event's last channel and its last write leaves the event
@@ -335,7 +335,8 @@ first stage when the clear is applied is counted after it. One that is at the sy
 in the write cycle is lost, like any other count in that cycle.
 
 The flags follow the same rule: a drop in the write cycle neither counts nor sets ``DROP_SEEN``,
-and ``TRUNC_SEEN`` is 0 after the write cycle even if ``TRUNCATING`` was high in it.
+and ``TRUNC_SEEN`` is 0 after the write cycle even if ``TRUNCATING`` was high in it. It is set again
+only if ``TRUNCATING`` is still high in a later cycle.
 
 Software does not see the write cycle. It lies between the rising ``spi_sclk`` edge of bit 39 of the
 frame and five core cycles after it, so the order of the clear and a count that reaches a counter in
@@ -354,8 +355,13 @@ request                                    outcome
 (or with both reset bits)                  reset starts after it. The event in progress is
                                            discarded and not counted. An event that the packer
                                            finishes after the write cycle but before the datapath
-                                           is cleared is counted in ``EVENTS`` and then discarded
-                                           unsent, and the order is free there.
+                                           is cleared is counted in ``EVENTS`` (or ``DROPPED``,
+                                           which sets ``DROP_SEEN``) and then discarded unsent,
+                                           and the order is free there. The datapath is cleared
+                                           several cycles after the write, so ``TRUNC_SEEN`` is set
+                                           again if ``TRUNCATING`` was high after the write cycle.
+                                           Software that wants both flags at 0 writes ``CNT_CLR``
+                                           again once ``RESET_BUSY`` is low.
 ``CNT_CLR`` while truncation is on         ``TRUNC_SEEN`` is 0 for the one core cycle after the
                                            write cycle and is set again at its end, so every read
                                            after the write frame finds it 1 while ``TRUNCATING``
@@ -378,7 +384,8 @@ Data-loss flags
 ~~~~~~~~~~~~~~~
 
 From release 1.4, ``STATUS`` carries two sticky flags, so that run control can learn from one read of
-``STATUS`` whether data were lost since it last cleared the statistics:
+``STATUS`` whether the event buffer truncated or refused events since it last cleared the
+statistics:
 
 ==============  ====  ===================================================================
 flag            bit   set
@@ -393,6 +400,12 @@ cycle, as for the counters (Statistics clear). ``DROP_SEEN`` therefore reads 1 e
 ``DROPPED`` reads other than 0. A read of ``STATUS`` in the cycle in which ``TRUNCATING`` rises finds
 ``TRUNCATING`` at 1 and ``TRUNC_SEEN`` still at 0, and ``TRUNC_SEEN`` stays 1 after ``TRUNCATING``
 falls.
+
+``TRUNC_SEEN`` follows the truncation state, not the count of ``TRUNCATED``. With ``DESC_MIN`` at 0
+and ``TRUNC_ON`` above 3,928, events are truncated for want of room while ``TRUNCATING`` stays 0, and
+``TRUNC_SEEN`` with it, so such settings need a read of ``TRUNCATED``. With ``DESC_MIN`` at 32 or
+more the descriptor rule sets ``TRUNCATING`` first. Losses ahead of the buffer are not flagged:
+refused triggers count only in ``TRIG_REFUSED`` and discarded packets only in ``LINK_ERRORS``.
 
 ``LINK_RST`` and ``CORE_RST`` leave the flags as they are, as they leave the counters. A flag set
 before such a reset is still set in the first cycle after the reset ends, and an event that the reset

@@ -713,7 +713,7 @@ cell                   use                                     count   area (um2
 ``sg13g2_xor2_1``      XOR                                     1       14.52
 ``sg13g2_mux2_1``      2-input mux                             1       18.14
 ``sg13g2_sdfrbp_1``    scan flop with reset                    1       68.95
-``sg13g2_sdfrbpq_1``   scan flop, used without reset           1       63.50
+``sg13g2_sdfrbpq_1``   scan flop without inverted output       1       63.50
 ``sg13g2_slgcp_1``     clock gate with test enable             1       30.84
 ``sg13g2_tielo``       ties the unused inputs low              4       29.03
 ``sg13g2_tiehi``       ties the flops' resets high             1       7.26

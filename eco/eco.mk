@@ -19,7 +19,7 @@ ECO_CHECKS := $(ECO)/checks
 ECO_BACKEND = $(MAKE) BACKEND_BUILD=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/12_finish.odb CHECKS=$(ECO_CHECKS) \
 	SPARE_FUNCTIONS=$(ECO_USED)
 
-.PHONY: eco-copy eco-synth eco-layout eco-final eco-bench eco-own-checks eco-views eco-masks eco-masks-case signoff-eco
+.PHONY: eco-copy eco-synth eco-layout eco-final eco-bench eco-own-checks eco-xprop-case eco-mutants eco-views eco-masks eco-masks-case signoff-eco
 
 # the project's files as the checkout has them, build/ aside
 ECO_SOURCES := $(shell git ls-files -co --exclude-standard 2>/dev/null | grep -v '^build/')
@@ -103,12 +103,43 @@ eco-masks-case: eco-final
 		test $$? -eq 1
 	grep -q "MASK_CASE_MESSAGE" $(ECO_CHECKS)/cases/moved_shape.log
 
-# the project's own checks on the change's layout and the patched RTL
+# the project's own checks on the change's layout and the patched RTL,
+# the four-state ones with both flags watched
+ECO_FLAG = $$(awk -F'\t' '$$2 == "$(1) register" {print $$1}' $(ECO_USED))
+ECO_NETLIST_WATCH = trunc_seen=$(call ECO_FLAG,TRUNC_SEEN).Q drop_seen=$(call ECO_FLAG,DROP_SEEN).Q
+ECO_RTL_WATCH = trunc_seen=u_core.u_regs.trunc_seen drop_seen=u_core.u_regs.drop_seen
+
 eco-own-checks: eco-final
-	$(ECO_BACKEND) check-chains check-scan check-xprop-netlist SCAN_NETLIST=$(ECO_LAYOUT)/final/espanola_dcc.v
-	$(MAKE) -C $(ECO_COPY) check-xprop
+	$(ECO_BACKEND) check-chains check-scan check-xprop-netlist SCAN_NETLIST=$(ECO_LAYOUT)/final/espanola_dcc.v \
+		XPROP_WATCH="$(ECO_NETLIST_WATCH)"
+	$(MAKE) -C $(ECO_COPY) check-xprop XPROP_WATCH="$(ECO_RTL_WATCH)"
+	$(MAKE) eco-xprop-case
 	$(ECO_BACKEND) flow-final-check flow-final-check-case
 	$(MAKE) eco-masks eco-masks-case
+
+# the flop of TRUNC_SEEN with its reset tied off must be found unknown
+eco-xprop-case: eco-final
+	@mkdir -p $(ECO_CHECKS)
+	$(XPROP_NETLIST) --netlist $(ECO_LAYOUT)/final/espanola_dcc.v --out $(ECO_CHECKS)/xprop_flag_case \
+		--drop-reset $(call ECO_FLAG,TRUNC_SEEN) --watch $(ECO_NETLIST_WATCH) > $(ECO_CHECKS)/xprop_flag_case.log; \
+		test $$? -eq 1
+	grep "trunc_seen unknown" $(ECO_CHECKS)/xprop_flag_case.log
+
+# Each mutant of the flags' logic, planted in a copy of the patched RTL,
+# must fail the bench there: a run that crashes or passes is no catch.
+ECO_MUTANTS := $(ECO)/mutants
+
+eco-mutants: $(ECO_COPY)/.patched
+	rm -rf $(ECO_MUTANTS) && mkdir -p $(ECO_MUTANTS)
+	for mutant in $$(python3 tests/cases/flag_mutants.py --list); do \
+		rsync -a --exclude build --exclude .patched $(ECO_COPY)/ $(ECO_MUTANTS)/$$mutant/ && \
+		python3 tests/cases/flag_mutants.py --copy $(ECO_MUTANTS)/$$mutant --mutant $$mutant || exit 1; done
+	python3 tests/cases/flag_mutants.py --list | tr ' ' '\n' | xargs -P 3 -I {} sh -c \
+		'cd $(ECO_MUTANTS)/{} && signoff run signoff/espanola_dcc.toml --only bench --out build/signoff/bench > ../{}.log 2>&1; echo $$? > ../{}.status'
+	for mutant in $$(python3 tests/cases/flag_mutants.py --list); do \
+		if [ "$$(cat $(ECO_MUTANTS)/$$mutant.status)" = 1 ] && grep -q '^FAIL  bench' $(ECO_MUTANTS)/$$mutant.log; then \
+			echo "$$mutant caught: $$(grep -m1 'fail ' $(ECO_MUTANTS)/$$mutant.log | cut -c1-160)"; \
+		else echo "$$mutant NOT caught (exit $$(cat $(ECO_MUTANTS)/$$mutant.status))"; status=1; fi; done; exit $${status:-0}
 
 # the 1.4 hand-off views and their checks
 eco-views: eco-final

@@ -108,7 +108,8 @@ def drop_netlist_reset(netlist, register, out):
     # copy the netlist with the register's flop holding its first value: the
     # reset pin tied high and the data pin fed from its own output
     text = Path(netlist).read_text()
-    name = re.compile(r"\\" + re.escape(register) + r"(\[\d+\])?\$\S*\s+\(([^;]*)\);")
+    # a register of the RTL keeps its name with a suffix, a spare flop is a plain identifier
+    name = re.compile(r"(?:\\" + re.escape(register) + r"(\[\d+\])?\$\S*|(?<=\s)" + re.escape(register) + r")\s+\(([^;]*)\);")
     found = list(name.finditer(text))
     if len(found) != 1:
         raise ValueError(f"{len(found)} flops of {register} found, expected one")
