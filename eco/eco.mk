@@ -71,8 +71,11 @@ $(ECO_LAYOUT)/12_metal_eco.odb: $(ECO_LAYOUT)/keys/metal_eco
 		|| { tail -40 logs/metal_eco.log; exit 1; }
 	@grep 'eco:' $(ECO_LAYOUT)/logs/metal_eco.log
 
+# the finishing rules name these files too when they run on the change's layout
+ifneq ($(abspath $(E)),$(abspath $(ECO_LAYOUT)))
 $(ECO_LAYOUT)/final/espanola_dcc.def $(ECO_LAYOUT)/final/espanola_dcc.v: $(ECO_LAYOUT)/12_metal_eco.odb
 	@test -f $@ && touch $@
+endif
 
 eco-layout: $(ECO_LAYOUT)/final/espanola_dcc.def
 
@@ -101,7 +104,7 @@ eco-masks-case: eco-final
 	$(MASK_LIST) --before $(B)/final/espanola_dcc.gds --after $(ECO_CHECKS)/cases/moved_shape.gds \
 		--new-layers $(ECO_NEW_LAYERS) --out $(ECO_CHECKS)/cases/moved_shape.tsv > $(ECO_CHECKS)/cases/moved_shape.log; \
 		test $$? -eq 1
-	grep -q "MASK_CASE_MESSAGE" $(ECO_CHECKS)/cases/moved_shape.log
+	grep "FAIL base layer Activ (1) differs" $(ECO_CHECKS)/cases/moved_shape.log
 
 # the project's own checks on the change's layout and the patched RTL,
 # the four-state ones with both flags watched
