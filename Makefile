@@ -26,7 +26,7 @@ check-placed: flow-place
 		check-scan-phase-case check-xprop check-xprop-case check-xprop-netlist check-xprop-netlist-case
 
 # what every landing must pass
-ci: test-model check-function check-desc16 flow-ci check-placed
+ci: test-model check-function check-desc16 flow-ci check-placed eco-bench
 
 # the project's own checks on the routed design, and the proof of the
 # functional clock gates against release 1.1, which reads that release from

@@ -19,7 +19,7 @@ ECO_CHECKS := $(ECO)/checks
 ECO_BACKEND = $(MAKE) BACKEND_BUILD=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/12_finish.odb CHECKS=$(ECO_CHECKS) \
 	SPARE_FUNCTIONS=$(ECO_USED)
 
-.PHONY: eco-copy eco-synth eco-layout eco-final eco-bench eco-own-checks eco-xprop-case eco-mutants eco-views eco-masks eco-masks-case signoff-eco
+.PHONY: eco-copy eco-synth eco-layout eco-final eco-bench eco-own-checks eco-xprop-case eco-mutants eco-paths eco-views eco-masks eco-masks-case signoff-eco
 
 # the project's files as the checkout has them, build/ aside
 ECO_SOURCES := $(shell git ls-files -co --exclude-standard 2>/dev/null | grep -v '^build/')
@@ -118,7 +118,23 @@ eco-own-checks: eco-final
 	$(MAKE) -C $(ECO_COPY) check-xprop XPROP_WATCH="$(ECO_RTL_WATCH)"
 	$(MAKE) eco-xprop-case
 	$(ECO_BACKEND) flow-final-check flow-final-check-case
-	$(MAKE) eco-masks eco-masks-case
+	$(MAKE) eco-masks eco-masks-case eco-paths
+
+# every path through a used spare, timed on the final layout one corner a
+# session, with its delay through the spares and the wire of the change
+ECO_PATHS := $(ECO_LAYOUT)/reports/new_paths
+
+$(ECO_PATHS)/paths_%.tsv: $(ECO_LAYOUT)/reports/final_arrivals.tsv eco/new_paths.tcl $(ECO_USED)
+	@mkdir -p $(ECO_PATHS)
+	cd $(ECO_PATHS) && FINAL_DEF=$(abspath $(ECO_LAYOUT))/final/espanola_dcc.def \
+		FINAL_SPEF=$(abspath $(ECO_LAYOUT))/reports/final_$*.spef FLOW_SDC=$(CURDIR)/constraints/func.sdc \
+		TIMING_CORNER=$* PATHS_OUT=$(abspath $@) ECO_USED=$(abspath $(ECO_USED)) \
+		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/eco/new_paths.tcl > paths_$*.log 2>&1 \
+		|| { tail -20 paths_$*.log; exit 1; }
+
+eco-paths: eco-final $(ECO_PATHS)/paths_slow.tsv $(ECO_PATHS)/paths_fast.tsv eco/new_paths.py
+	python3 eco/new_paths.py --paths $(ECO_PATHS)/paths_slow.tsv $(ECO_PATHS)/paths_fast.tsv --edits $(ECO_EDITS) \
+		--def $(ECO_LAYOUT)/final/espanola_dcc.def --before $(B)/final/espanola_dcc.def --out $(ECO_PATHS)/new_paths.tsv
 
 # the flop of TRUNC_SEEN with its reset tied off must be found unknown
 eco-xprop-case: eco-final
@@ -137,7 +153,7 @@ eco-mutants: $(ECO_COPY)/.patched
 	for mutant in $$(python3 tests/cases/flag_mutants.py --list); do \
 		rsync -a --exclude build --exclude .patched $(ECO_COPY)/ $(ECO_MUTANTS)/$$mutant/ && \
 		python3 tests/cases/flag_mutants.py --copy $(ECO_MUTANTS)/$$mutant --mutant $$mutant || exit 1; done
-	python3 tests/cases/flag_mutants.py --list | tr ' ' '\n' | xargs -P 3 -I {} sh -c \
+	python3 tests/cases/flag_mutants.py --list | tr ' ' '\n' | xargs -P 4 -I {} sh -c \
 		'cd $(ECO_MUTANTS)/{} && signoff run signoff/espanola_dcc.toml --only bench --out build/signoff/bench > ../{}.log 2>&1; echo $$? > ../{}.status'
 	for mutant in $$(python3 tests/cases/flag_mutants.py --list); do \
 		if [ "$$(cat $(ECO_MUTANTS)/$$mutant.status)" = 1 ] && grep -q '^FAIL  bench' $(ECO_MUTANTS)/$$mutant.log; then \

@@ -75,7 +75,7 @@ def main():
                 continue
             # from the output of the last cell of 1.3 ahead of the spares to
             # the first pin of 1.3 after them, the endpoint included
-            enter = inside[0] - 1
+            enter = max(inside[0] - 1, 0)
             leave = next((index for index in range(inside[-1] + 1, len(points))
                           if points[index][0].split("/")[0] not in spares), len(points) - 1)
             cells = []
