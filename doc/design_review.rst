@@ -423,3 +423,11 @@ found sound.
      - low
      - Both sentences corrected.
      - none (document)
+   * - The register table said the truncation thresholds are read at each event start, while the
+       event buffer compares them in every cycle: writing ``DESC_MIN`` above the free descriptors
+       after ``rst_n`` sets ``TRUNCATING`` with no event, in 1.3 as in 1.4, and in 1.4 also
+       ``TRUNC_SEEN``. Found by the bench patch's ``spi`` run.
+     - medium
+     - The RTL is kept, since 1.3's behaviour may not change in a metal-only release. The interface
+       says that the thresholds act at once, and the bench expects both bits set there.
+     - bench, ``spi`` run

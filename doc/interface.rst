@@ -293,7 +293,9 @@ cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss
 ``CNT_CLR`` read 0. Writing 1 to ``LINK_RST`` or ``CORE_RST`` starts a reset of that part, and
 ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
 ``LINK_EN`` and ``LINK_TIMEOUT`` are used in the link clock domain and take effect within 8 link
-cycles. ``CM_GROUP4`` and the truncation thresholds are read at each event start.
+cycles. ``CM_GROUP4`` is read at each event start. The truncation thresholds act at once on the
+truncation state: a ``DESC_MIN`` above the free descriptors sets ``TRUNCATING`` (and, from release
+1.4, ``TRUNC_SEEN``) with no event in the buffer.
 
 Statistics clear
 ~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 80af151..443b927 100644
+index 80af151..2e0ee0e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -56,6 +56,12 @@ counters                 ``EVENTS``, ``DROPPED``, ``TRUNCATED``, ``TRIG_REFUSED`
@@ -58,8 +58,8 @@ index 80af151..443b927 100644
                    moves by exactly one count per common-mode count.
 -``spi``           Frames during ``rst_n`` ignored, reset values, field widths, writes to read-only and
 +``spi``           Frames during ``rst_n`` ignored, reset values, a write of all ones to ``STATUS`` (no
-+                  flag set), field widths (``DESC_MIN`` at 63 with no event started leaves
-+                  ``TRUNCATING`` and ``TRUNC_SEEN`` at 0), writes to read-only and
++                  flag set), field widths (``DESC_MIN`` at 63 with no event started sets
++                  ``TRUNCATING`` and ``TRUNC_SEEN``, since the thresholds act at once), writes to read-only and
                    unused addresses, write frames cut after 1 to 39 bits, frames of 48, 64 and 80 bits,
                    coefficient load, ``COEF_CMD`` fetches, ``COEF_ADDR`` wrapping at 511, fetches and
                    writes beside traffic, ``COEF_BUSY`` while the pipeline reads, new coefficients
@@ -154,7 +154,7 @@ index df4201e..837d073 100644
    // xorshift, so that every simulator draws the same traffic
    class prng;
 diff --git a/tb/espanola_dcc_tb.sv b/tb/espanola_dcc_tb.sv
-index 1d9950d..4bd5e88 100644
+index 1d9950d..aa77c25 100644
 --- a/tb/espanola_dcc_tb.sv
 +++ b/tb/espanola_dcc_tb.sv
 @@ -142,6 +142,29 @@ module espanola_dcc_tb;
@@ -364,15 +364,16 @@ index 1d9950d..4bd5e88 100644
  
      // field widths
      spi_write(REG_LINK_TIMEOUT, 32'hFFFFFFFF);
-@@ -1842,6 +1955,7 @@ module espanola_dcc_tb;
+@@ -1842,6 +1955,8 @@ module espanola_dcc_tb;
      expect_register(REG_TRUNC_OFF, 32'h00001FFF, "TRUNC_OFF width");
      spi_write(REG_DESC_MIN, 32'hFFFFFFFF);
      expect_register(REG_DESC_MIN, 32'h0000003F, "DESC_MIN width");
-+    expect_flags(0, 0, 0, "with DESC_MIN at 63 and no event since rst_n");
++    // fewer free descriptors than DESC_MIN set truncation without any event
++    expect_flags(1, 1, 0, "with DESC_MIN at 63 above the free descriptors and no event since rst_n");
      spi_write(REG_COEF_ADDR, 32'hFFFFFFFF);
      expect_register(REG_COEF_ADDR, 32'h000001FF, "COEF_ADDR width");
      spi_write(REG_CTRL, 32'hFFFCFEAA);
-@@ -1952,6 +2066,23 @@ module espanola_dcc_tb;
+@@ -1952,6 +2067,23 @@ module espanola_dcc_tb;
      check_counters();
    endtask
  
@@ -396,7 +397,7 @@ index 1d9950d..4bd5e88 100644
    // resets alone in mid-traffic, with an access right after each
    task automatic reset_probes(int first_offset, int second_offset);
      bit counted;
-@@ -2077,6 +2208,7 @@ module espanola_dcc_tb;
+@@ -2077,6 +2209,7 @@ module espanola_dcc_tb;
      start_run(COEF_RANDOM);
      link_errors_exact = 0;
      check_cycles = 0;
@@ -404,7 +405,7 @@ index 1d9950d..4bd5e88 100644
  
      // rst_n in mid-traffic, with every configuration register away from its reset value
      configure(400, 3000, 1000, 5);
-@@ -2103,6 +2235,7 @@ module espanola_dcc_tb;
+@@ -2103,6 +2236,7 @@ module espanola_dcc_tb;
      lnk_frame = 0;
      spi_read(REG_ID, data);
      if (data !== CHIP_ID) fail($sformatf("ID reads %h in the first frame after rst_n", data));
@@ -412,7 +413,7 @@ index 1d9950d..4bd5e88 100644
      cut_allowed = 0;
      expect_register(REG_CTRL, CTRL_RESET, "CTRL after rst_n");
      expect_register(REG_LINK_TIMEOUT, 2048, "LINK_TIMEOUT after rst_n");
-@@ -2126,6 +2259,7 @@ module espanola_dcc_tb;
+@@ -2126,6 +2260,7 @@ module espanola_dcc_tb;
      drain(1.0e6);
  
      // LINK_RST while the first of six staged events is in the pipeline, with two full events stored
@@ -420,7 +421,7 @@ index 1d9950d..4bd5e88 100644
      run_traffic(3, 401, traffic(60, 5, 30, 30));
      drain(1.0e6);
      run_traffic(2, 401, traffic(100, 0, 100, 100, 1));
-@@ -2159,6 +2293,7 @@ module espanola_dcc_tb;
+@@ -2159,6 +2294,7 @@ module espanola_dcc_tb;
      reset_probes(0, 10);
      expect_register(REG_LINK_TIMEOUT, 400, "LINK_TIMEOUT after LINK_RST");
      expect_register(REG_CTRL, ctrl_shadow, "CTRL after LINK_RST");
@@ -428,7 +429,7 @@ index 1d9950d..4bd5e88 100644
      run_traffic(3, 401, traffic(60, 5, 30, 30));
      drain(1.0e6);
      check_counters();
-@@ -2209,6 +2344,7 @@ module espanola_dcc_tb;
+@@ -2209,6 +2345,7 @@ module espanola_dcc_tb;
      bench_armed = 1;
      reset_probes(0, 20);
      expect_register(REG_TRUNC_ON, 3072, "TRUNC_ON after CORE_RST");
@@ -436,7 +437,7 @@ index 1d9950d..4bd5e88 100644
      run_traffic(3, 401, traffic(60, 5, 30, 30));
      drain(1.0e6);
      flooded_register_reset(CTRL_CORE_RST);
-@@ -2261,6 +2397,8 @@ module espanola_dcc_tb;
+@@ -2261,6 +2398,8 @@ module espanola_dcc_tb;
        expected.delete();
        reset_model();
        wait_armed();
@@ -445,7 +446,7 @@ index 1d9950d..4bd5e88 100644
        expect_register(REG_LINK_TIMEOUT, 2048, "LINK_TIMEOUT after rst_n");
      end
      cut_allowed = 0;
-@@ -2280,6 +2418,7 @@ module espanola_dcc_tb;
+@@ -2280,6 +2419,7 @@ module espanola_dcc_tb;
      quiet_time = 3000.0;
  
      // across the link-to-core slot handoff
@@ -453,7 +454,7 @@ index 1d9950d..4bd5e88 100644
      for (int i = 0; i < 12; i++) begin
        kind = i % 2;
        plain_event(ev, traffic(20, 5, 30, 30));
-@@ -2311,6 +2450,7 @@ module espanola_dcc_tb;
+@@ -2311,6 +2451,7 @@ module espanola_dcc_tb;
      end
  
      // rst_n in each step of the register reset sequence
@@ -461,7 +462,7 @@ index 1d9950d..4bd5e88 100644
      for (int m = 0; m < 8; m++) begin
        plain_event(ev, traffic(20, 5, 30, 30));
        link_cycles(40);
-@@ -2343,6 +2483,7 @@ module espanola_dcc_tb;
+@@ -2343,6 +2484,7 @@ module espanola_dcc_tb;
      end
  
      // both register resets in one write
@@ -469,7 +470,7 @@ index 1d9950d..4bd5e88 100644
      run_traffic(2, 401, traffic(20, 5, 30, 30));
      wait (receiving === 1'b1);
      cut_allowed = 1;
-@@ -2350,6 +2491,7 @@ module espanola_dcc_tb;
+@@ -2350,6 +2492,7 @@ module espanola_dcc_tb;
      bench_armed = 0;
      spi_write(REG_CTRL, ctrl_shadow | (32'h3 << CTRL_LINK_RST));
      after_step(1, 1);
@@ -477,7 +478,7 @@ index 1d9950d..4bd5e88 100644
      check_counters();
    endtask
  
-@@ -2455,6 +2597,7 @@ module espanola_dcc_tb;
+@@ -2455,6 +2598,7 @@ module espanola_dcc_tb;
    function automatic void model_clear(realtime bit39);
      clear_from = bit39;
      clear_to = bit39 + 6 * core_period;
@@ -485,7 +486,7 @@ index 1d9950d..4bd5e88 100644
      refused_count = 0;
      stored_low = 0;
      stored_high = 0;
-@@ -2675,6 +2818,7 @@ module espanola_dcc_tb;
+@@ -2675,6 +2819,7 @@ module espanola_dcc_tb;
    endtask
  
    int sweep_seen [int];
@@ -493,7 +494,7 @@ index 1d9950d..4bd5e88 100644
    int late_events_seen [int];
    int late_length;
    int sweep_tries;
-@@ -2738,8 +2882,16 @@ module espanola_dcc_tb;
+@@ -2738,8 +2883,16 @@ module espanola_dcc_tb;
          stored_high = value;
        end
        SWEEP_DROPPED: begin
@@ -511,7 +512,7 @@ index 1d9950d..4bd5e88 100644
          if (value > 1) fail($sformatf("%s: DROPPED reads %0d, expected 0 or 1", name, value));
          if (valid) begin
            outcome = value;
-@@ -2901,10 +3053,11 @@ module espanola_dcc_tb;
+@@ -2901,10 +3054,11 @@ module espanola_dcc_tb;
      end
    endtask
  
@@ -524,7 +525,7 @@ index 1d9950d..4bd5e88 100644
      filler_running = 1;
      filler_paused = 0;
      fork
-@@ -2919,6 +3072,18 @@ module espanola_dcc_tb;
+@@ -2919,6 +3073,18 @@ module espanola_dcc_tb;
      if (data[21:16] != 0) fail("the descriptors never ran out");
    endtask
  
@@ -543,7 +544,7 @@ index 1d9950d..4bd5e88 100644
    // stored events discarded, counters kept
    task automatic core_reset();
      logic [31:0] data;
-@@ -2933,6 +3098,7 @@ module espanola_dcc_tb;
+@@ -2933,6 +3099,7 @@ module espanola_dcc_tb;
        spi_read(REG_STATUS, data);
        polls++;
      end while (data[STATUS_RESET_BUSY] && polls < 10);
@@ -551,7 +552,7 @@ index 1d9950d..4bd5e88 100644
      while (expected.size() > 0) begin
        if (expected[0].may_abort) begin
          stored_high++;
-@@ -3013,9 +3179,11 @@ module espanola_dcc_tb;
+@@ -3013,9 +3180,11 @@ module espanola_dcc_tb;
            if (value[7:0] == 0 || value[15:8] == 0 || value[23:16] == 0)
              fail($sformatf("LINK_ERRORS[%0d] reads %h before the clear", l, value));
          end
@@ -563,7 +564,7 @@ index 1d9950d..4bd5e88 100644
          cleared = 1;
        end
        begin
-@@ -3126,10 +3294,17 @@ module espanola_dcc_tb;
+@@ -3126,10 +3295,17 @@ module espanola_dcc_tb;
  
      // a drop in the cycle of the clear, with the descriptors used up
      use_up_descriptors();
