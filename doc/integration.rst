@@ -524,7 +524,10 @@ via that was added or removed, and fails if any cell moved, changed master or wa
 finishing of 1.3 then writes the GDS with the seal ring, bond pads and the kit's fill. No antenna
 diode can be added, so the stage reports antenna faults for the sign-off's antenna and DRC checks.
 
-The delay of a path through spares was planned at 0.8 to 1.2 ns (Spare cells). The paths of this
+Power, static drop, timing and every other layout figure of release 1.4 equal those of 1.3 within
+0.02 mW and 0.01 ns (README, Release 1.4, run sig14): 37.985 mW on the sustained workload, setup
++0.036 ns and hold +0.129 ns. The delay of a path through spares was planned at 0.8 to 1.2 ns (Spare
+cells). The paths of this
 change have 5 ns or more of setup slack at the slow corner, because the register file's read and
 the flags' causes are far from critical, so the longest new wire (about 290 um, the read term of bit
 5 from g0202 to g0102) needs no buffer. The release record gives each path's measured delay.

@@ -161,3 +161,29 @@ SIGNOFF_BARS=--release`` on the working build, whose only failure was the record
 which the spares had raised; sig13 recorded the new figures on the same layout. extra13 ran the
 kit's extra DRC rules on the same GDS, and antenna13 the kit's antenna deck by the kit's DRC runner.
 gates-equiv-01 is the gate proof, which runs on the RTL alone.
+
+
+Release 1.4
+-----------
+
+The metal-only change on 1.3's database (``runs/eco-1.4.rst``) and the sign-off runs of
+``signoff/espanola_dcc_eco.toml``. Setup and hold are sign-off's worst slacks in ns over every mode
+and corner, or the stage's own count where a run stopped before sign-off. Nets are the nets whose
+wires changed, as the frozen check counts them (the fill counts as one), and markers the DRC deck's
+count. No run added, removed, moved or resized a cell.
+
+============  =======  ======================  =========  ========  =========  =====  =======  ==================
+run           commit   stage reached           setup      hold      power mW   nets   markers  record
+============  =======  ======================  =========  ========  =========  =====  =======  ==================
+eco14-a1      tree     metal stage             not run    not run   not run    35     not run  eco-1.4.rst
+eco14-a2      tree     metal stage             not run    not run   not run    40     not run  eco-1.4.rst
+eco14-a3      tree     metal stage             not run    not run   not run    35     not run  eco-1.4.rst
+eco14-a4      tree     sign-off but function   +0.036     +0.129    not run    36     0        eco-1.4.rst
+extra14       d05cb49  drc with extra rules    n/a        n/a       n/a        n/a    0        release-1.4.rst
+antenna14     d05cb49  kit antenna deck        n/a        n/a       n/a        n/a    0        release-1.4.rst
+sig14         ce62fc3  whole, --record         +0.036     +0.129    37.985     36     0        release-1.4.rst
+============  =======  ======================  =========  ========  =========  =====  =======  ==================
+
+eco14-a1 to eco14-a3 ran in a scratch folder on the working tree before d05cb49, and their net
+counts are the stage's own (eco14-a3 wrote its DEF under a wrong name). eco14-a4 ran the scripts of d05cb49 with a bound of 35 nets, and its layout is the one
+of every later run. extra14 and antenna14 read its GDS. sig14 ran on the working build.

@@ -10,9 +10,10 @@ core clock, nine SRAMs and a 77-pad ring.
 
 ![layout](doc/layout.png)
 
-The final GDS of release 1.3 with its pad ring, 77 bond pads and seal ring, drawn with the fill
-hidden by `scripts/gds_picture.py` from the layout of run rel13. The spare cells are too small to
-show at this scale; `espanola_dcc_spares.tsv` among the views gives their places.
+The final GDS of release 1.4 with its pad ring, 77 bond pads and seal ring, drawn with the fill
+hidden by `scripts/gds_picture.py` from the layout of run sig14. It differs from 1.3 only in a few
+wires on `Metal1` to `Metal4`. The spare cells are too small to show at this scale;
+`espanola_dcc_spares.tsv` among the views gives their places and the use of the 14 that 1.4 takes.
 
 ## Releases
 
@@ -22,9 +23,98 @@ show at this scale; `espanola_dcc_spares.tsv` among the views gives their places
 | 1.1 | 7474ac3 | statistics clear (`CTRL.CNT_CLR`), as a functional ECO on 1.0's layout | `make signoff-eco SIGNOFF_BARS=--release` |
 | 1.2 | 6f159b7 | functional clock gates for power, the 1.1 function, a new layout | `make signoff SIGNOFF_BARS=--release` |
 | 1.3 | c5ce393 | spare cells for metal-only fixes, the mended testbench, the gate proof, the 1.2 function and outline, a new layout | `make signoff SIGNOFF_BARS=--release` |
+| 1.4 | 1262c39 | data-loss flags in `STATUS` and `ID` 0xDCC00003, as a metal-only change on 1.3's layout through its spare cells | `make signoff-eco SIGNOFF_BARS=--release` |
 
-Each release's record is in `runs/` (`release-1.0.rst` to `release-1.3.rst`). The main line builds
-release 1.3; the ECO rules of 1.1 stay at its own commit.
+Each release's record is in `runs/` (`release-1.0.rst` to `release-1.4.rst`). The main line builds
+release 1.3 with `make signoff` and release 1.4 on top of it with `make signoff-eco`; the ECO rules
+of 1.1 stay at its own commit.
+
+## Release 1.4
+
+Release 1.4 adds two sticky data-loss flags to `STATUS`, `TRUNC_SEEN` (bit 4, set while truncation
+is on) and `DROP_SEEN` (bit 5, set with each count of `DROPPED`), both cleared by `rst_n` and
+`CTRL.CNT_CLR` and kept through `LINK_RST` and `CORE_RST`, and sets `ID` to 0xDCC00003
+(`doc/interface.rst`, Data-loss flags). Nothing else changes at the pins or registers.
+
+It is the first metal-only change on release 1.3. Every cell of 1.3, fill and tie cells included,
+keeps its master and place. The flags, their next-state logic and the three new read terms are
+built from 14 spare cells of two clusters near the register file (g0202 and g0102), joined by new
+wires on `Metal1` to `Metal4` (`doc/integration.rst`, Release 1.4; `runs/eco-1.4.rst`):
+
+- The 1.3 RTL, testbench and scripts stay as they are, so `make signoff` still rebuilds and signs
+  off 1.3 with rel13's DEF and GDS. The RTL and bench changes are `eco/rtl.patch` and
+  `eco/bench.patch`, which make applies to a copy in `build/eco/project`.
+- `eco/spare_plan.py` finds the cells and nets in 1.3's final netlist, recognizing the register
+  file's signals by their truth tables and the clusters by distance. `eco/metal_eco.tcl` joins 41
+  pins on 1.3's final database, routes only the change's 35 nets, each on its own layer range,
+  puts the fill back away from the new wires, and fails if any cell moved. The finishing of 1.3
+  writes the GDS with seal ring, bond pads and fill.
+- `signoff/espanola_dcc_eco.toml` includes the same locked limits and a `[frozen]` table started
+  from 1.3's final DEF, holding base layers, placement, clock tree, ports, pins, pin order, outline
+  and every layer from `Via4` up, with goals of no added, removed, moved or resized cell and at
+  most 36 rerouted nets (the change's 35 and the fill, which the check counts as one net).
+- Mask list: `Metal1`, `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4`. Every base layer and
+  everything from `Via4` up, fill included, is identical to 1.3 (`scripts/mask_list.py`, which
+  fails on a moved `Activ` shape).
+- The change was reviewed from the requirements, the specification and the plan. Its five faults
+  and one found by the bench patch are in `doc/design_review.rst` (Release 1.4), all in documents.
+
+`make signoff-eco` rebuilds 1.3 from a clean checkout, applies the change and runs the ECO
+configuration's whole sign-off, the shift workload's drop and the own checks on the 1.4 layout.
+
+Release 1.4 is commit 1262c39. Its figures below come from run sig14, `make signoff-eco
+SIGNOFF_RECORD=--record` on the working build of commit ce62fc3, whose scripts and patches
+1262c39 holds unchanged. Run sig14 ended **SIGNOFF PASS** (30 checks passed; rebuilt, levels,
+faults and record not applicable), and the shift workload's drop and every own check passed. The
+release run from a clean clone (rel14, `runs/release-1.4.rst`) is recorded there once it has ended.
+
+### Release 1.4 targets and results
+
+Every figure comes from run sig14 unless the run column names another. Power is computed at the
+typical corner only and is an estimate.
+
+| target | limit | 1.3 (rel13) | 1.4 | run |
+|---|---|---|---|---|
+| SIGNOFF PASS of the ECO configuration | every check | 30 passed | 30 passed, nothing open | sig14 |
+| metal-only: cells added, removed, moved, resized | 0 each | - | 0, 0, 0, 0; base layers, placement, clock tree, pins and `Via4` up unchanged | sig14 |
+| nets rerouted | at most 36 (the change's 35 and the fill) | - | 36 | sig14 |
+| masks to remake | the new wires' layers only, no base layer | - | `Metal1`, `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4` | sig14 own checks |
+| function | the patched testbench, the model, rtl and equiv | 17 of 17 | 17 of 17 bench items with the flags' checks; gate-level runs, rtl and equiv pass | sig14 |
+| flags' logic against its mutants | each seen to fail a run | - | 9 of 9 hand mutants caught; the draw took none there | sig14 own checks |
+| sustained workload's power | at most 46.3 mW | 37.973 mW | 37.985 mW | sig14 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig14 |
+| setup and hold, func, shift and capture, slow and fast, clock-gating checks included | no negative slack | +0.036 ns, +0.129 ns | +0.036 ns, +0.129 ns; paths through the spares +5.439 ns and +0.185 ns | sig14 |
+| port budgets | as the limits | met | met | sig14 |
+| core-domain skew, func | at most 0.6 ns | 0.382 ns | 0.382 ns | sig14 own checks |
+| hold buffers | under 8% of cell area | 3.63% | 3.63% | sig14 own checks |
+| scan | 16 chains within 5%, four groups | 363 to 364 | 363 to 364, the flags in chain 4; shift simulation passes | sig14 own checks |
+| four-state check, RTL and netlist, flags watched | no unknown after reset | pass | pass, with its case of a flag without reset | sig14 own checks |
+| static IR drop, sustained run | at most 1.6% at its power | 0.191% | 0.191% (2.29 mV) at 38.0 mW | sig14 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.145% at 20.1 mW | 0.145% (1.74 mV) at 20.1 mW | sig14 |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig14 |
+| the kit's extra DRC rules | clean | 863 rules, 0 markers | 863 rules, 0 markers, 1,196 s | extra14 |
+| the kit's antenna deck | clean | 0 markers | 0 markers, 457 s | antenna14 |
+| coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.8%, 99.8%; 29 of 30, 19 of 20 | 99.8%, 99.8%; 29 of 30, 19 of 20 | sig14 |
+| delay of a path through spares | plan: 0.8 to 1.2 ns | - | 0.29 to 0.66 ns in one cluster, 1.18 to 1.55 ns through both | sig14 own checks |
+
+### Release 1.4 status
+
+Release 1.4 is signed off on the working build (sig14): every target above is met, and
+`signoff/pending` is empty. Open or weak, none of them a sign-off miss:
+
+- Seven masks are remade, not five: the six tapped nets that already reach `Metal4` take their
+  branches there, since the router cannot keep their upper wires while it holds the branch lower.
+- Two read paths cross both clusters and take up to 1.55 ns, 0.35 ns over the plan's 1.2 ns, with
+  5.5 ns of slack left.
+- g0202 has no spare flop left, and its clock gate is always open for the flags.
+- `TRUNC_SEEN` follows the truncation state, as the register map asks, so truncations for want of
+  room with `DESC_MIN` at 0 and losses ahead of the buffer (`TRIG_REFUSED`, `LINK_ERRORS`) set no
+  flag (`doc/interface.rst`).
+- The bench cannot see a read in the very cycle in which `TRUNCATING` rises, nor the one-cycle
+  outcome when the clear's write cycle is the last of a truncation (`tb/README.rst`).
+- The bench patch's failures on 1.3's RTL were seen in a scratch run before its last one-line
+  correction and not repeated.
+- Every weakness listed for 1.3 below stands.
 
 ## Release 1.3
 
@@ -399,12 +489,14 @@ they run. `build/` holds every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
+| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, the project's own checks on the placed design, and the 1.4 configuration's lock, design and bench on the patched copy |
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
 | `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture, the scan description (chain order, groups, stagger) and the list of spare cells with their places |
 | `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks with the gate proof; `SIGNOFF_BARS=--release` applies the release bars |
+| `make signoff-eco` | release 1.4: rebuilds 1.3 to GDS, applies `eco/rtl.patch` and `eco/bench.patch` to a copy, joins the spare cells in metal on 1.3's final database, writes the 1.4 GDS and runs the ECO configuration's whole sign-off, the shift workload's drop and the own checks on the 1.4 layout (mask list, paths through the spares, chains, shift, four-state); `SIGNOFF_BARS=--release` applies the release bars |
+| `make eco-views`, `make eco-mutants` | the 1.4 hand-off views in `build/eco/layout/views`, with the spare list marking each used spare; the hand mutants of the flags' logic against the patched bench |
 | `make check-gates` | the proof of the functional clock gates against release 1.1, unit by unit (needs the history back to commit a4e03d7, so it runs in `make signoff`, not in CI) |
 | `signoff run signoff/espanola_dcc.toml -D decks=extra --only drc --out build/signoff/extra` | the kit's extra DRC rules on the final GDS (about 27 minutes); the release bars leave them out on a design of this size |
 | `make model` | the Murphi models of the slot protocol (outside CI; needs the Debian package rumur) |
@@ -416,6 +508,7 @@ pad.
 
 | folder | content |
 |---|---|
+| `eco/` | release 1.4: the RTL and bench patches, the spare plan, the metal-only layout stage and the timing of its paths |
 | `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), unit interfaces, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench and its reference |
