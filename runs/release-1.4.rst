@@ -82,6 +82,38 @@ The spare list gains a ``use`` column, which names the function of the 14 cells 
 Release run rel14
 -----------------
 
-rel14 runs ``.ci/run``, ``make signoff-eco SIGNOFF_BARS=--release`` and ``make eco-views`` on a clean
-clone of 1262c39 with an empty ``build/`` and HOME. It had not ended when this record was written;
-its outcome is added here when it has.
+rel14 ran on a clean clone of 1262c39 with an empty ``build/`` and HOME, 58 minutes in all::
+
+    start 15:00:44 1262c39
+    ci exit 0 15:15:16
+    signoff-eco exit 0 15:58:13
+    views exit 0 15:58:39
+
+``.ci/run`` (``make ci``, with the ECO configuration's lock, design and bench on the patched copy)
+passed in 14.5 minutes. ``make signoff-eco SIGNOFF_BARS=--release`` rebuilt 1.3 to GDS, applied the
+change and ran the whole sign-off with the release bars::
+
+    PASS  frozen       13 of 13 items passed, 181 s
+    PASS  drc          3 of 3 items passed, 1226 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS espanola_dcc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with the same figures as sig14 (power 37.985 mW, setup +0.036432 ns, hold +0.12899 ns,
+``nets_rerouted`` 36, no cell changed). The shift workload's drop passed (20.14 mW, VDD 0.145%), and
+so did every own check: chains, shift simulation, both four-state checks with their flag case, skew,
+hold buffers, utilization, the mask list (``Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4``) with its
+``Activ`` case, and the paths through the spares. ``make eco-views`` built the 1.4 views and their
+checks passed. The sha256 of the run's layouts:
+
+===========================  ====================================================================
+file                         sha256
+===========================  ====================================================================
+1.3 base, final DEF          12996cd4e82de5e16c3a324c57a44cefaf113a8e6a6583ac41f556a675cd06fe
+1.3 base, final GDS          91aaceee1250529c759d50e250ca0171c43d106f337959cc45ab85dabe07a099
+1.4 final DEF                b033e2afa15b26842e92b8f0569b71644f32ae09195c16365b36846896b18369
+1.4 final GDS                62ab66a82cb9da218e8966c6d864a9e67c2115075985d507dd9aa15da7da0df1
+===========================  ====================================================================
+
+The 1.3 base equals rel13's final DEF and GDS, and the 1.4 files equal the working build's of sig14.
+Later commits change only documents and records.

@@ -182,8 +182,10 @@ eco14-a4      tree     sign-off but function   +0.036     +0.129    not run    3
 extra14       d05cb49  drc with extra rules    n/a        n/a       n/a        n/a    0        release-1.4.rst
 antenna14     d05cb49  kit antenna deck        n/a        n/a       n/a        n/a    0        release-1.4.rst
 sig14         ce62fc3  whole, --record         +0.036     +0.129    37.985     36     0        release-1.4.rst
+rel14         1262c39  whole, --release        +0.036     +0.129    37.985     36     0        release-1.4.rst
 ============  =======  ======================  =========  ========  =========  =====  =======  ==================
 
 eco14-a1 to eco14-a3 ran in a scratch folder on the working tree before d05cb49, and their net
 counts are the stage's own (eco14-a3 wrote its DEF under a wrong name). eco14-a4 ran the scripts of d05cb49 with a bound of 35 nets, and its layout is the one
-of every later run. extra14 and antenna14 read its GDS. sig14 ran on the working build.
+of every later run. extra14 and antenna14 read its GDS. sig14 ran on the working build, rel14 on a clean
+clone, with the same DEF and GDS.

@@ -62,20 +62,23 @@ wires on `Metal1` to `Metal4` (`doc/integration.rst`, Release 1.4; `runs/eco-1.4
 `make signoff-eco` rebuilds 1.3 from a clean checkout, applies the change and runs the ECO
 configuration's whole sign-off, the shift workload's drop and the own checks on the 1.4 layout.
 
-Release 1.4 is commit 1262c39. Its figures below come from run sig14, `make signoff-eco
-SIGNOFF_RECORD=--record` on the working build of commit ce62fc3, whose scripts and patches
-1262c39 holds unchanged. Run sig14 ended **SIGNOFF PASS** (30 checks passed; rebuilt, levels,
-faults and record not applicable), and the shift workload's drop and every own check passed. The
-release run from a clean clone (rel14, `runs/release-1.4.rst`) is recorded there once it has ended.
+Release 1.4 is commit 1262c39. Run rel14 (`runs/release-1.4.rst`) took a clean clone with an empty
+`build/` and HOME through `.ci/run` (`make ci`), `make signoff-eco SIGNOFF_BARS=--release` and
+`make eco-views` in 58 minutes. It ended **SIGNOFF PASS** with the release bars (31 checks passed;
+rebuilt, levels and faults not applicable), and the shift workload's drop, every own check and the
+views' checks passed. The rebuilt 1.3 base has rel13's DEF and GDS sha256 (12996cd4... and
+91aaceee...), and the 1.4 DEF and GDS (b033e2af... and 62ab66a8...) equal those of run sig14,
+`make signoff-eco SIGNOFF_RECORD=--record` on the working build of ce62fc3, which gave the same
+sign-off figures. Later commits change only documents and records.
 
 ### Release 1.4 targets and results
 
-Every figure comes from run sig14 unless the run column names another. Power is computed at the
+Every figure was printed by runs rel14 and sig14 alike, unless the run column names another. Power is computed at the
 typical corner only and is an estimate.
 
 | target | limit | 1.3 (rel13) | 1.4 | run |
 |---|---|---|---|---|
-| SIGNOFF PASS of the ECO configuration | every check | 30 passed | 30 passed, nothing open | sig14 |
+| SIGNOFF PASS of the ECO configuration with the release bars | every check | 30 passed | 31 passed, nothing open | rel14 |
 | metal-only: cells added, removed, moved, resized | 0 each | - | 0, 0, 0, 0; base layers, placement, clock tree, pins and `Via4` up unchanged | sig14 |
 | nets rerouted | at most 36 (the change's 35 and the fill) | - | 36 | sig14 |
 | masks to remake | the new wires' layers only, no base layer | - | `Metal1`, `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4` | sig14 own checks |
@@ -99,8 +102,7 @@ typical corner only and is an estimate.
 
 ### Release 1.4 status
 
-Release 1.4 is signed off on the working build (sig14): every target above is met, and
-`signoff/pending` is empty. Open or weak, none of them a sign-off miss:
+Release 1.4 is signed off: every target above is met, and `signoff/pending` is empty. Open or weak, none of them a sign-off miss:
 
 - Seven masks are remade, not five: the six tapped nets that already reach `Metal4` take their
   branches there, since the router cannot keep their upper wires while it holds the branch lower.
