@@ -79,26 +79,26 @@ typical corner only and is an estimate.
 | target | limit | 1.3 (rel13) | 1.4 | run |
 |---|---|---|---|---|
 | SIGNOFF PASS of the ECO configuration with the release bars | every check | 30 passed | 31 passed, nothing open | rel14 |
-| metal-only: cells added, removed, moved, resized | 0 each | - | 0, 0, 0, 0; base layers, placement, clock tree, pins and `Via4` up unchanged | sig14 |
-| nets rerouted | at most 36 (the change's 35 and the fill) | - | 36 | sig14 |
-| masks to remake | the new wires' layers only, no base layer | - | `Metal1`, `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4` | sig14 own checks |
-| function | the patched testbench, the model, rtl and equiv | 17 of 17 | 17 of 17 bench items with the flags' checks; gate-level runs, rtl and equiv pass | sig14 |
-| flags' logic against its mutants | each seen to fail a run | - | 9 of 9 hand mutants caught; the draw took none there | sig14 own checks |
-| sustained workload's power | at most 46.3 mW | 37.973 mW | 37.985 mW | sig14 |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig14 |
-| setup and hold, func, shift and capture, slow and fast, clock-gating checks included | no negative slack | +0.036 ns, +0.129 ns | +0.036 ns, +0.129 ns; paths through the spares +5.439 ns and +0.185 ns | sig14 |
-| port budgets | as the limits | met | met | sig14 |
-| core-domain skew, func | at most 0.6 ns | 0.382 ns | 0.382 ns | sig14 own checks |
-| hold buffers | under 8% of cell area | 3.63% | 3.63% | sig14 own checks |
-| scan | 16 chains within 5%, four groups | 363 to 364 | 363 to 364, the flags in chain 4; shift simulation passes | sig14 own checks |
-| four-state check, RTL and netlist, flags watched | no unknown after reset | pass | pass, with its case of a flag without reset | sig14 own checks |
-| static IR drop, sustained run | at most 1.6% at its power | 0.191% | 0.191% (2.29 mV) at 38.0 mW | sig14 |
-| static IR drop, shift workload | at most 1.6% at its power | 0.145% at 20.1 mW | 0.145% (1.74 mV) at 20.1 mW | sig14 |
-| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig14 |
+| metal-only: cells added, removed, moved, resized | 0 each | - | 0, 0, 0, 0; base layers, placement, clock tree, pins and `Via4` up unchanged | rel14, sig14 |
+| nets rerouted | at most 36 (the change's 35 and the fill) | - | 36 | rel14, sig14 |
+| masks to remake | the new wires' layers only, no base layer | - | `Metal1`, `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4` | rel14, sig14 own checks |
+| function | the patched testbench, the model, rtl and equiv | 17 of 17 | 17 of 17 bench items with the flags' checks; gate-level runs, rtl and equiv pass | rel14, sig14 |
+| flags' logic against its mutants | each seen to fail a run | - | 9 of 9 hand mutants caught; the draw took none there | sig14, make eco-mutants |
+| sustained workload's power | at most 46.3 mW | 37.973 mW | 37.985 mW | rel14, sig14 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rel14, sig14 |
+| setup and hold, func, shift and capture, slow and fast, clock-gating checks included | no negative slack | +0.036 ns, +0.129 ns | +0.036 ns, +0.129 ns; paths through the spares +5.439 ns and +0.185 ns | rel14, sig14 |
+| port budgets | as the limits | met | met | rel14, sig14 |
+| core-domain skew, func | at most 0.6 ns | 0.382 ns | 0.382 ns | rel14, sig14 own checks |
+| hold buffers | under 8% of cell area | 3.63% | 3.63% | rel14, sig14 own checks |
+| scan | 16 chains within 5%, four groups | 363 to 364 | 363 to 364, the flags in chain 4; shift simulation passes | rel14, sig14 own checks |
+| four-state check, RTL and netlist, flags watched | no unknown after reset | pass | pass, with its case of a flag without reset | rel14, sig14 own checks |
+| static IR drop, sustained run | at most 1.6% at its power | 0.191% | 0.191% (2.29 mV) at 38.0 mW | rel14, sig14 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.145% at 20.1 mW | 0.145% (1.74 mV) at 20.1 mW | rel14, sig14 |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | rel14, sig14 |
 | the kit's extra DRC rules | clean | 863 rules, 0 markers | 863 rules, 0 markers, 1,196 s | extra14 |
 | the kit's antenna deck | clean | 0 markers | 0 markers, 457 s | antenna14 |
-| coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.8%, 99.8%; 29 of 30, 19 of 20 | 99.8%, 99.8%; 29 of 30, 19 of 20 | sig14 |
-| delay of a path through spares | plan: 0.8 to 1.2 ns | - | 0.29 to 0.66 ns in one cluster, 1.18 to 1.55 ns through both | sig14 own checks |
+| coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.8%, 99.8%; 29 of 30, 19 of 20 | 99.8%, 99.8%; 29 of 30, 19 of 20 | rel14, sig14 |
+| delay of a path through spares | plan: 0.8 to 1.2 ns | - | 0.29 to 0.66 ns in one cluster, 1.18 to 1.55 ns through both | rel14, sig14 own checks |
 
 ### Release 1.4 status
 
