@@ -52,6 +52,6 @@ package dcc_pkg;
   localparam logic [6:0] REG_OCCUPANCY = 7'h0E;
   localparam logic [6:0] REG_CYCLES_MAX = 7'h0F;
   localparam logic [6:0] REG_LINK_ERRORS = 7'h10;
-  localparam logic [31:0] CHIP_ID = 32'hDCC0_0002;
+  localparam logic [31:0] CHIP_ID = 32'hDCC0_0003;
 
 endpackage

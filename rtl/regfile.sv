@@ -76,6 +76,8 @@ module regfile
   logic [7:0][7:0] discard_count;
   logic [7:0][7:0] loss_count;
   logic [7:0][7:0] bad_count;
+  logic        trunc_seen;
+  logic        drop_seen;
 
   // request from the spi domain
   // the held words are stable from the toggle until the next request, so
@@ -397,13 +399,28 @@ module regfile
     end
   end
 
+  // data-loss flags
+  // plain registers, so that each takes its cause in every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trunc_seen <= 1'b0;
+      drop_seen <= 1'b0;
+    end else if (stats_clear) begin
+      trunc_seen <= 1'b0;
+      drop_seen <= 1'b0;
+    end else begin
+      trunc_seen <= trunc_seen || truncating;
+      drop_seen <= drop_seen || ev_dropped;
+    end
+  end
+
   // read mux
   always_comb begin
     read_value = '0;
     case (spi_req_addr)
       REG_ID: read_value = CHIP_ID;
       REG_CTRL: read_value = {23'd0, cfg_cm_group4, cfg_link_en};
-      REG_STATUS: read_value = {16'd0, aligned_sync, 4'd0, coef_busy || fetch_waiting, truncating, armed_sync, reset_busy};
+      REG_STATUS: read_value = {16'd0, aligned_sync, 2'd0, drop_seen, trunc_seen, coef_busy || fetch_waiting, truncating, armed_sync, reset_busy};
       REG_LINK_TIMEOUT: read_value = {16'd0, cfg_link_timeout};
       REG_TRUNC_ON: read_value = {19'd0, cfg_trunc_on};
       REG_TRUNC_OFF: read_value = {19'd0, cfg_trunc_off};

@@ -8,7 +8,7 @@ package dcc_ref_pkg;
   localparam int FULL_EVENT_WORDS = 168;
   localparam logic [31:0] LINK_IDLE = 32'h1ACFFC1D;
   localparam logic [15:0] OUT_IDLE = 16'hBCBC;
-  localparam logic [31:0] CHIP_ID = 32'hDCC00002;
+  localparam logic [31:0] CHIP_ID = 32'hDCC00003;
 
   localparam int ST_COMPLETE = 0;
   localparam int ST_SHORT = 1;
@@ -45,6 +45,8 @@ package dcc_ref_pkg;
   localparam int STATUS_ARMED = 1;
   localparam int STATUS_TRUNCATING = 2;
   localparam int STATUS_COEF_BUSY = 3;
+  localparam int STATUS_TRUNC_SEEN = 4;
+  localparam int STATUS_DROP_SEEN = 5;
 
   // xorshift, so that every simulator draws the same traffic
   class prng;
