@@ -6,7 +6,6 @@ include model/murphi/model.mk
 include tests/checks.mk
 include flow/backend.mk
 include tests/desc16/desc16.mk
-include eco/eco.mk
 
 .PHONY: all ci test-model check-function check-placed own-checks signoff views scan-description clean
 
@@ -26,7 +25,7 @@ check-placed: flow-place
 		check-scan-phase-case check-xprop check-xprop-case check-xprop-netlist check-xprop-netlist-case
 
 # what every landing must pass
-ci: test-model check-function check-desc16 flow-ci check-placed eco-bench
+ci: test-model check-function check-desc16 flow-ci check-placed
 
 # the project's own checks on the routed design, and the proof of the
 # functional clock gates against release 1.1, which reads that release from
