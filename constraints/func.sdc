@@ -1,6 +1,13 @@
 # clk_core
-create_clock -name clk_core -period 9.98 [get_ports clk_core]
-set_clock_uncertainty -setup 0.2994 [get_clocks clk_core]
+# The core period comes from the speed grade (CORE_PERIOD: 9.98 ns at
+# 100.2 MHz, 9.072 ns at 110.22 MHz). Setup uncertainty is 3% of a period,
+# rounded up to 0.1 ps.
+set core_period $::env(CORE_PERIOD)
+proc setup_margin {period} {
+    return [expr {ceil(round(3.0e6 * $period) / 1.0e4) / 1.0e4}]
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup [setup_margin $core_period] [get_clocks clk_core]
 
 # clk_link
 create_clock -name clk_link -period 12.475 [get_ports lnk_clk]
@@ -12,7 +19,7 @@ set_clock_uncertainty -setup 3.0 [get_clocks clk_spi]
 
 # clk_out, forwarded from the divider in the east band
 create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 2 [get_ports out_clk]
-set_clock_uncertainty -setup 0.5988 [get_clocks clk_out]
+set_clock_uncertainty -setup [setup_margin [expr {2.0 * $core_period}]] [get_clocks clk_out]
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -62,23 +69,23 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 # synchronizers, whose release paths are timed on their clocks; the
 # assertion tree, through the synchronizers' clear arcs, is bounded to two
 # core periods, far inside the minimum reset length, without a hold check
-set_max_delay 19.96 -from [get_ports rst_n]
+set_max_delay [expr {2.0 * $core_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # link and core crossings
 # The Gray slot counts and their held words cross through two-stage
 # synchronizers, so each path is bounded to one core period, which keeps a
 # synchronized count within one step of its source, and has no hold check.
-set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
-set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
 
 # spi and core crossings
 # The request toggle crosses through a synchronizer and the held words it
 # qualifies are stable long before it, so these are bounded to one core
 # period and have no hold check.
-set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
-set_max_delay 9.98 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]

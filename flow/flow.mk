@@ -15,6 +15,9 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_RESULTS := $(abspath $(B))
 export FLOW_MACROS := $(MACROS)
 export FLOW_SDC := $(CURDIR)/constraints/func.sdc
+
+# the layout is built for the 110.22 MHz grade and signed off at both
+export CORE_PERIOD ?= 9.072
 export FLOW_NETLIST := $(abspath $(B))/synth/netlist.v
 
 # A stage runs again only when the content of one of its inputs changes.
@@ -22,7 +25,7 @@ export FLOW_NETLIST := $(abspath $(B))/synth/netlist.v
 # rewritten only when that hash differs.
 define content_key
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "core period $(CORE_PERIOD)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
 endef
 

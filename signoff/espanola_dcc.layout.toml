@@ -1,0 +1,199 @@
+# the kit's technology and cell views, with the pads and bond pads that the
+# ring places; a whole run reads no pad view unless it is listed here
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
+[files]
+synth = "build/flow/synth/netlist.v"
+def = "$layout/espanola_dcc.def"
+gds = "$layout/espanola_dcc.gds"
+
+# pads' timing views beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# the core period of the speed grade, which the functional constraints read
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# the sustained 200 kHz run, over the window in which every channel is above threshold;
+# the shift workload's drop comes from the same file with -D power_mode=shift
+# -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+# the supply pads are the only sources: a feed point on the core ring's centre line opposite the
+# middle of each VDD and VSS pad (the ring-to-pad straps and the pad cells themselves are left out);
+# the points follow the 1.2 outline, whose north and east ring lines lie at 2,414.96 um (VDD) and
+# 2,399.96 um (VSS) and whose east pads stand at 2,431 um
+sources.VDD = [["TopMetal1", 336.88, 1135.0], ["TopMetal2", 1315.0, 2414.96], ["TopMetal1", 2414.96, 1190.0], ["TopMetal2", 426.0, 336.88], ["TopMetal2", 2178.0, 336.88]]
+sources.VSS = [["TopMetal1", 351.88, 1230.0], ["TopMetal2", 1430.0, 2399.96], ["TopMetal1", 2399.96, 1554.0], ["TopMetal2", 572.0, 351.88], ["TopMetal2", 2324.0, 351.88]]
+# the pad supplies run only through the pad cells, so they are fed on each IO supply pad's own rail
+sources.IOVDD = [["TopMetal2", 246.25, 1705.0], ["TopMetal2", 2504.75, 1281.0], ["TopMetal2", 1156.0, 246.25]]
+sources.IOVSS = [["TopMetal2", 187.25, 1800.0], ["TopMetal2", 2563.75, 1463.0], ["TopMetal2", 1448.0, 187.25]]
+
+[[timing.macro_pin]]
+name = ["u_pad_out_d_*/pad", "u_pad_out_frame/pad", "u_pad_out_busy/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
+reason = "the board's 5 pF load lies above the output pads' 2.1 pF Liberty limit and inside their tables"
+
+# board drivers of the clock, reset and mode pins
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "lnk_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_sclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_8"
+
+# the forwarded clock carries the board load
+[[timing.port]]
+name = "out_clk"
+modes = ["func"]
+load_ff = 5000
+
+# tester budgets on the other pins in both test modes
+[[timing.port]]
+name = "lnk_frame"
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+[[timing.port]]
+name = "out_frame"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+[[timing.port]]
+name = "out_busy"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+[[timing.port]]
+name = "out_clk"
+modes = ["shift", "capture"]
+output_pct = [0.0, 20.0]
+load_ff = 5000
+
+# lockup latches that the chain stitching puts where a chain changes clock root
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the last bit of a root's segment for half a test-clock period where a chain passes to another root"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_link[*].u_link.align_loss_toggle", "u_core.g_link[*].u_link.aligned", "u_core.g_link[*].u_link.discard_toggle", "u_core.g_stage[*].u_stage_ctl.freed_gray", "u_core.g_stage[*].u_stage_ctl.written_gray", "u_core.u_regs.spi_ack_toggle", "u_core.u_rstseq.core_ready", "u_core.u_spi.req_toggle", "u_core.u_trig.refused_toggle", "u_core.u_trig.u_sync_ready.stage2", "u_core.u_regs.cfg_link_en"]
+reason = "toggles, levels and Gray slot counts, each bit through a two-stage sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_addr", "u_core.u_spi.req_read", "u_core.u_spi.req_wdata"]
+reason = "held words of an SPI request, read by the register file only once the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.spi_rdata"]
+reason = "held read word, loaded into the SPI shift register at bit 15 only once the answer toggle has passed u_spi.u_sync_ack"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_regs.cfg_link_timeout"]
+reason = "LINK_TIMEOUT is written only while no triggers arrive, and each accept takes a copy"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "the SPI frame logic is also held by spi_cs_n, which the board keeps high while rst_n is low, so the release never meets an spi_sclk edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_rstseq.link_hold", "u_core.u_clk_rst.u_sync_link.stage2"]
+reason = "asserted at once and released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "test mode takes every reset from rst_n alone, and the tester holds it steady through capture"
+
+# scan flops, chains, lockup latches and spare cells come after synthesis; in func scan_en is low
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin, adds the spare cells after global placement, stitches the chains by location, spare flops included, and moves each flop to its group's gate"
+
