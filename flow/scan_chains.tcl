@@ -293,12 +293,25 @@ proc output_net {inst pin name} {
     return $net
 }
 
+# Each scan-in passes an AND with scan_en before the chain's first flop.
+# Outside shift the scan-in is then a constant, so the link pin that it
+# shares no longer reaches a register of another clock in func and capture,
+# and the gate's delay serves the first flop's hold in shift.
+set scan_in_gate [$db findMaster sg13g2_and2_1]
+set scan_enable_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+
 set report [open $results/reports/scan_chains.tsv w]
 puts $report "chain\tgroup\tposition\troot\tinstance"
 set latches 0
 dict for {chain sequence} $order {
     set group [expr {$chain / $chains_per_group}]
-    set net [[[$block findInst u_pad_lnk_d_[expr {2 * $chain}]] findITerm p2c] getNet]
+    set gate [odb::dbInst_create $block $scan_in_gate scan_in_gate_$chain]
+    [$gate findITerm A] connect [[[$block findInst u_pad_lnk_d_[expr {2 * $chain}]] findITerm p2c] getNet]
+    [$gate findITerm B] connect $scan_enable_net
+    lassign [centre [lindex [lindex $sequence 1] 0]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set net [output_net $gate X scan_in_$chain]
     set position 0
     set previous ""
     foreach {root members} $sequence {

@@ -381,7 +381,14 @@ def check_chains(report, design, path):
     chained = set()
     for chain, entries in sorted(chains.items()):
         group = chain // CHAINS_PER_GROUP
-        expected = (f"u_pad_lnk_d_{2 * chain}", "p2c")
+        # the scan-in reaches the chain through its AND with scan_en
+        gate = f"scan_in_gate_{chain}"
+        gate_pins = pins_of.get(gate, {})
+        report.check(design["components"].get(gate, ("",))[0].startswith("sg13g2_and2_")
+                     and source(gate_pins.get("A")) == (f"u_pad_lnk_d_{2 * chain}", "p2c")
+                     and source(gate_pins.get("B")) == ("u_pad_scan_en", "p2c"),
+                     f"chain {chain}: {gate} is not an AND of lnk_d[{2 * chain}] with scan_en")
+        expected = (gate, "X")
         previous_root = None
         count = 0
         for entry in entries:

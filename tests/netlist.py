@@ -188,6 +188,17 @@ def single_path(cell):
     return None
 
 
+# the AND of a scan-in with scan_en ahead of each chain, which passes the
+# scan-in in shift
+SCAN_IN_GATE = re.compile(r"scan_in_gate_\d+")
+
+
+def scan_in_gate(cell):
+    if cell is None or cell.sequential or cell.functions.get("X", "").replace(" ", "") not in ("A&B", "(A&B)", "A*B", "(A*B)"):
+        return None
+    return "A", "X", 0
+
+
 class Tracer:
     def __init__(self, netlist, cells):
         self.netlist = netlist
@@ -210,6 +221,8 @@ class Tracer:
         for instance, pin in self.netlist.loads.get(net, []):
             cell = self.cell(instance)
             path = single_path(cell) if cell is not None and "pad" not in cell.directions else None
+            if path is None and pin == "A" and SCAN_IN_GATE.fullmatch(instance):
+                path = scan_in_gate(cell)
             if path and pin == path[0] and depth < 64:
                 output = self.netlist.pin(instance, path[1])
                 if output:
