@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import re
 import sys
 
 # first match wins
 CLASSES = [
-    ("scan_data", "func-mode scan data into a chain head", lambda s, e, sc, ec: e.endswith("/SCD")),
+    ("scan_data", "func-mode scan data into the scan inputs", lambda s, e, sc, ec: e.endswith("/SCD")),
     ("crossing", "crossings' bounds between clocks", lambda s, e, sc, ec: sc != ec and "-" not in (sc, ec) and "clk_out" not in (sc, ec)),
     ("output", "framer and output registers to the pins", lambda s, e, sc, ec: ec == "clk_out"),
     ("reset", "reset release (recovery)", lambda s, e, sc, ec: e.endswith("/RESET_B")),
@@ -31,34 +30,57 @@ def classify(start, end, start_clock, end_clock):
     return "other:" + name, "other, ending in " + name
 
 
+PORT_CLOCKS = [(re.compile(r"lnk_(d\[\d+\]|frame)"), "clk_link"), (re.compile(r"spi_(mosi|cs_n)"), "clk_spi"),
+               (re.compile(r"out_(d\[\d+\]|frame|busy|clk)"), "clk_out"), (re.compile(r"spi_miso"), "clk_spi")]
+CLOCK_PIN = {"A_": "A_CLK", "B_": "B_CLK"}
+
+
+def clock_of(pin, sinks):
+    # the clock of a path's start or end pin, from the register sinks
+    if "/" not in pin:
+        for pattern, clock in PORT_CLOCKS:
+            if pattern.fullmatch(pin):
+                return clock
+        return "-"
+    instance, name = pin.rsplit("/", 1)
+    for candidate in (CLOCK_PIN.get(name[:2]), "CLK", "GATE_N", "GATE"):
+        if candidate and f"{instance}/{candidate}" in sinks:
+            return sinks[f"{instance}/{candidate}"]
+    return "-"
+
+
+def read_sta(path):
+    # setup slack of every endpoint, with the clock of every register pin
+    sinks, ends = {}, []
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sink" and len(fields) == 4:
+                sinks[fields[2]] = fields[1]
+            elif fields[0] == "slack" and fields[1] == "max":
+                if len(fields) != 7:
+                    sys.exit(f"path_classes: {path}: unread slack row {line.strip()}")
+                ends.append((float(fields[4]), fields[6], fields[5]))
+    if not ends or not sinks:
+        sys.exit(f"path_classes: {path} holds no setup slack or no register sink")
+    return [(slack, start, end, clock_of(start, sinks), clock_of(end, sinks)) for slack, start, end in ends]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("table", help="path ends written by flow/path_classes.tcl")
+    parser.add_argument("sta", help="sta.tsv of a sign-off timing run, one mode and corner")
     parser.add_argument("--near", type=float, default=0.3, help="slack counted as near, ns")
     args = parser.parse_args()
 
     classes = {}
-    rows = 0
-    with open(args.table) as file:
-        reader = csv.DictReader(file, delimiter="\t")
-        expected = ["slack_ns", "start", "end", "start_clock", "end_clock"]
-        if reader.fieldnames != expected:
-            sys.exit(f"path_classes: {args.table}: columns {reader.fieldnames}, expected {expected}")
-        for row in reader:
-            try:
-                slack = float(row["slack_ns"])
-            except (TypeError, ValueError):
-                sys.exit(f"path_classes: {args.table}: unreadable row {row}")
-            key, label = classify(row["start"], row["end"], row["start_clock"], row["end_clock"])
-            entry = classes.setdefault(key, {"label": label, "count": 0, "near": 0, "worst": None})
-            entry["count"] += 1
-            if slack < args.near:
-                entry["near"] += 1
-            if entry["worst"] is None or slack < entry["worst"][0]:
-                entry["worst"] = (slack, row["start"], row["end"])
-            rows += 1
-    if rows == 0:
-        sys.exit(f"path_classes: {args.table} holds no path")
+    for slack, start, end, start_clock, end_clock in read_sta(args.sta):
+        key, label = classify(start, end, start_clock, end_clock)
+        entry = classes.setdefault(key, {"label": label, "count": 0, "near": 0, "worst": None})
+        entry["count"] += 1
+        if slack < args.near:
+            entry["near"] += 1
+        if entry["worst"] is None or slack < entry["worst"][0]:
+            entry["worst"] = (slack, start, end)
 
     print(f"class\tendpoints\tbelow_{args.near}_ns\tworst_ns\tworst_start\tworst_end")
     for key, entry in sorted(classes.items(), key=lambda item: item[1]["worst"][0]):
