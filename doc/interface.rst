@@ -7,10 +7,19 @@ events on a 16-bit output with a forwarded clock. This document gives everything
 ports and registers. The unit structure, the floorplan and the clocking are in the specification
 (``spec.rst``).
 
-This document describes release 1.4, which adds two data-loss flags to ``STATUS`` and sets ``ID`` to
-0xDCC00003 (Data-loss flags). Nothing else changes at the ports or in the registers. Releases 1.2
-and 1.3 behave exactly as release 1.1, whose register map lacks the two flags. Where release 1.0
-differs, the text says so.
+This document describes the register map of release 1.4, with its two data-loss flags in ``STATUS``
+and ``ID`` 0xDCC00003 (Data-loss flags). Releases 1.2 and 1.3 behave exactly as release 1.1, whose
+register map lacks the two flags. Where release 1.0 differs, the text says so.
+
+The part comes in two speed grades, which differ only in the core clock and the output clock that
+is divided from it. Every rule given here in core cycles holds at both:
+
+=========  ============  ===========  ======================================================
+grade      ``clk_core``  ``out_clk``  use
+=========  ============  ===========  ======================================================
+100.2 MHz  9.98 ns       19.96 ns     the part of releases 1.0 to 1.4
+110.22 MHz 9.072 ns      18.144 ns    11/4 of the 40.08 MHz bunch-crossing clock
+=========  ============  ===========  ======================================================
 
 Ports
 -----
@@ -21,12 +30,12 @@ Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13
 ==================  =====  ==========  =============================================================
 port                dir    clock       function
 ==================  =====  ==========  =============================================================
-``clk_core``        in     --          core clock, 100.2 MHz (test clock in test mode, up to 100 MHz)
+``clk_core``        in     --          core clock, 100.2 or 110.22 MHz (test clock in test mode, up to 100 MHz)
 ``rst_n``           in     async       chip reset, active low
 ``lnk_clk``         in     --          forwarded link clock, 80.16 MHz, asynchronous to the core
 ``lnk_d[31:0]``     in     lnk_clk     link i on bits 4i+3 (first bit of a word) to 4i
 ``lnk_frame``       in     lnk_clk     trigger accept strobe, shared by all links
-``out_clk``         out    --          forwarded output clock, clk_core divided by 2 (50.1 MHz)
+``out_clk``         out    --          forwarded output clock, clk_core divided by 2 (50.1 or 55.11 MHz)
 ``out_d[15:0]``     out    out_clk     output data
 ``out_frame``       out    out_clk     high for every word of an event
 ``out_busy``        out    out_clk     high while truncation is on
@@ -129,15 +138,15 @@ falls, never on one at which it rises. The board samples them on the next rising
 ``out_clk``, half an ``out_clk`` period after the change. At the pins the outputs keep these
 windows around every rising edge of ``out_clk``:
 
-=====================================  ==========  ===================================================
-window                                 figure      meaning
-=====================================  ==========  ===================================================
-setup (output delay, maximum)          8.0 ns      outputs are stable at least 8.0 ns before the edge
-hold (output delay, minimum)           0.0 ns      outputs keep their value up to the edge
-lag behind the falling ``out_clk``     1.38 ns     ``9.98 - 8.0 - 0.60`` (3% setup uncertainty on the
-                                                   19.96 ns period), the most by which an output may
-                                                   change after the falling edge at the pins
-=====================================  ==========  ===================================================
+=====================================  ==========  ==========  =======================================================
+window                                 100.2 MHz   110.22 MHz  meaning
+=====================================  ==========  ==========  =======================================================
+setup (output delay, maximum)          8.0 ns      8.0 ns      outputs are stable at least 8.0 ns before the edge
+hold (output delay, minimum)           0.0 ns      0.0 ns      outputs keep their value up to the edge
+lag behind the falling ``out_clk``     1.38 ns     0.53 ns     half the ``out_clk`` period less 8.0 ns and 3% of the
+                                                               period as setup uncertainty, the most by which an
+                                                               output may change after the falling edge at the pins
+=====================================  ==========  ==========  =======================================================
 
 Because the rising edge of ``out_clk`` launches nothing, the next change after a sampling edge comes
 only at the following falling edge.
@@ -159,7 +168,7 @@ The header flags are: [28] truncated, [29] aborted by a reset, [30] some link no
 disabled link included), [31] zero. An aborted event has no body (L is 0) and only flag [29] set. A
 short packet of one or two words gives a sub-packet with its header word and no channels. Events leave in the order in which they were accepted.
 At the full output rate an event takes ``8 * (L + 2)`` core cycles and the output carries up to
-62.6 words per event at 200 kHz.
+62.6 words per event at 200 kHz with the 100.2 MHz core clock, and 68.9 with the 110.22 MHz one.
 
 Sub-packet
 ~~~~~~~~~~
@@ -289,7 +298,7 @@ in releases 1.1 to 1.3. Release 1.4 adds ``TRUNC_SEEN`` and ``DROP_SEEN`` and se
 0xDCC00003. The other bits of ``STATUS`` are unchanged, and bits [7:6] and [31:16] read 0.
 
 Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest value. They are
-cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss flags of release 1.4. ``LINK_RST``, ``CORE_RST`` and
+cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss flags. ``LINK_RST``, ``CORE_RST`` and
 ``CNT_CLR`` read 0. Writing 1 to ``LINK_RST`` or ``CORE_RST`` starts a reset of that part, and
 ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
 ``LINK_EN`` and ``LINK_TIMEOUT`` are used in the link clock domain and take effect within 8 link

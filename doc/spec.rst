@@ -14,13 +14,14 @@ and fill. The top module holds the pads and ``dcc_core u_core``. Everything seen
 registers (formats, rules, registers, reset behaviour) is specified in ``interface.rst`` and is not
 repeated here.
 
-This is the specification of release 1.4. It has the function of release 1.1, which added a
-statistics clear (``CTRL.CNT_CLR``) and a new ``ID`` value to release 1.0, and the functional clock
-gates of release 1.2, which clock the register banks that hold on most cycles only when they load
-(Functional clock gates). Release 1.3 adds spare cells for metal-only fixes (Spare cells) on 1.2's
-outline and pinout, as a new layout through the main flow (Release 1.3). Release 1.4 adds two
-data-loss flags to ``STATUS`` as a metal-only change on 1.3's layout (Release 1.4). The rest of this
-document describes the RTL and layout of release 1.3, which 1.4 keeps but for that change.
+This is the specification of the main line after release 1.4. It has the function of release 1.1,
+which added a statistics clear (``CTRL.CNT_CLR``) and a new ``ID`` value to release 1.0, the
+functional clock gates of release 1.2, which clock the register banks that hold on most cycles only
+when they load (Functional clock gates), the spare cells of release 1.3 (Spare cells) and the two
+data-loss flags of release 1.4 in ``STATUS``, which 1.4 made as a metal-only change on 1.3's layout
+(Release 1.4) and which the RTL now carries. The core clock comes in a second speed grade of
+110.22 MHz, for which the layout is built and which is signed off beside the 100.2 MHz part (Speed
+grades). The floorplan, pads and clocking described below are those of release 1.3.
 
 Data flow
 ---------
@@ -293,10 +294,11 @@ Clocks, modes and resets
 ===================  ===================================  ======================================  ==================
 SDC clock            source                               period                                  modes
 ===================  ===================================  ======================================  ==================
-``clk_core``         port ``clk_core``                    9.98 ns (100.2 MHz)                     func
+``clk_core``         port ``clk_core``                    9.98 ns (100.2 MHz) or 9.072 ns         func
+                                                          (110.22 MHz), by speed grade
 ``clk_link``         port ``lnk_clk``                     12.475 ns (80.16 MHz), asynchronous     func
 ``clk_spi``          port ``spi_sclk``                    100 ns (10 MHz), asynchronous           func
-``clk_out``          generated on port ``out_clk``,       19.96 ns                                func
+``clk_out``          generated on port ``out_clk``,       19.96 ns or 18.144 ns                   func
                      clk_core divided by 2
 ``clk_test``         port ``clk_core``                    10 ns (100 MHz)                         shift, capture
 ``clk_shift0..3``    port ``clk_core``, each stopped at   40 ns (25 MHz), rising edges            shift
@@ -497,7 +499,11 @@ Scan chains
 ~~~~~~~~~~~
 
 There are 16 chains, four in each group, balanced to within 5%. Chain c enters on ``lnk_d[2c]``
-and leaves on ``out_d[c]``, and chains 4g to 4g+3 form group g. A chain stays inside its group and
+and leaves on ``out_d[c]``, and chains 4g to 4g+3 form group g. The scan-in passes an AND with
+``scan_en`` (``scan_in_gate_<c>``, placed at the chain's first flop) before it reaches the first
+scan input. Outside shift the first scan input then sees a constant, so the link pin that the
+chain shares reaches no core-clock register in func or capture, and in shift the gate's delay
+serves the first flop's hold. A chain stays inside its group and
 ends on the ``out_d[c]`` output register, a core-domain flop in the east band beside its pad, so the
 scan-out path is a register and a pad. Where a chain passes from one root's subtree to another's,
 it goes through a lockup latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a
@@ -863,6 +869,41 @@ for the kit's fill squares. The kit's fill generator then fills the rest of the 
 GDS: the metals between the core and the pads, over the SRAMs, the ring and the bond pads, the top
 metals, and Activ and GatPoly outside the cells (``runs/fill-01.rst``).
 
+Speed grades
+------------
+
+The part is built for two core clocks from the board's synthesizer, both locked to the bunch
+crossings: 100.2 MHz, the part of releases 1.0 to 1.4, and 110.22 MHz, 11/4 of the 40.08 MHz
+bunch-crossing clock, with ``out_clk`` at 55.11 MHz. Function, registers, pinout and package are
+the same, and the output carries 10% more data before the event buffer truncates. The link, SPI,
+test and shift clocks, their uncertainties and every port budget are those of the 100.2 MHz part.
+
+The functional constraints read the core period from ``CORE_PERIOD``. Setup uncertainty is 3% of
+the period, rounded up to 0.1 ps, for ``clk_core`` and for ``clk_out`` at twice the period. The
+crossings between the core and the link and SPI clocks are bounded to one core period and the
+assertion of ``rst_n`` to two, so every bound tightens with the clock. The flow builds one layout
+with the 110.22 MHz constraints, and that GDS is signed off at 110.22 MHz by
+``signoff/espanola_dcc_110.toml`` and at 100.2 MHz by ``signoff/espanola_dcc.toml``.
+
+======================  ============  =============  ===================================================
+budget                  100.2 MHz     110.22 MHz     derivation
+======================  ============  =============  ===================================================
+``clk_core`` period     9.98 ns       9.072 ns
+setup uncertainty       0.2994 ns     0.2722 ns      3% of the period
+``clk_out`` period      19.96 ns      18.144 ns      twice the core period, uncertainty 0.5988 or 0.5444 ns
+output lag at the pins  1.38 ns       0.53 ns        half the ``out_clk`` period, less 8.0 ns and its
+                                                     uncertainty
+bank read wire          1.5 ns        0.6 ns         period less 1.05 x 7.58 ns of clock to output at the
+and skew                                             slow corner, the uncertainty and register setup
+crossing bound          9.98 ns       9.072 ns       one core period
+======================  ============  =============  ===================================================
+
+The event-buffer banks' read, the packer's CRC and pointer loop and the output registers are the
+three classes with least room at 110.22 MHz. The estimate of the output's lag in Timing budgets
+(0.47 ns, with 0.11 ns more through an inverter) no longer leaves room at 0.53 ns, so that class
+rests on the paths as built, with the port registers at their pads. ``runs/speed-01.rst`` gives
+the worst path of every class, measured on the layout.
+
 Sign-off plan
 -------------
 
@@ -958,13 +999,13 @@ included.
 Release 1.4
 -----------
 
-Release 1.4 adds the data-loss flags ``STATUS.TRUNC_SEEN`` and ``STATUS.DROP_SEEN`` and sets ``ID``
-to 0xDCC00003 (interface, Data-loss flags). It is the first metal-only change on release 1.3: every
-cell of 1.3, fill and tie cells included, keeps its master and place, and the new logic is built from
-spare cells joined by new metal and vias. The 1.3 sources stay as they are, so that ``make signoff``
-still rebuilds and signs off 1.3 with the release's DEF and GDS. The RTL and testbench changes are
-patches in ``eco/``, which ``make signoff-eco`` applies to a copy of the project, and the layout
-change is a stage on 1.3's final database (integration notes, Release 1.4).
+Release 1.4 added the data-loss flags ``STATUS.TRUNC_SEEN`` and ``STATUS.DROP_SEEN`` and set ``ID``
+to 0xDCC00003 (interface, Data-loss flags). It was the first metal-only change on release 1.3: every
+cell of 1.3, fill and tie cells included, kept its master and place, and the new logic was built from
+spare cells joined by new metal and vias (integration notes, Release 1.4). The release's patches,
+layout stage and sign-off configuration stay at its commit, where ``make signoff-eco`` rebuilds it,
+and its steps and figures are in ``runs/eco-1.4.rst`` and ``runs/release-1.4.rst``. After the
+release the main line carries the 1.4 RTL and testbench itself.
 
 In the RTL the two flags are plain registers of the register file on the core clock, with
 ``rst_n`` of the core domain as their reset and ``CNT_CLR`` as a synchronous clear that wins over a
@@ -977,6 +1018,7 @@ register        next state
 ``drop_seen``   0 in the clear's write cycle, else ``drop_seen`` or ``ev_dropped``
 ==============  ====================================================================
 
-The read multiplexer places them at ``STATUS`` bits 4 and 5, and ``ID`` bit 0 reads 1. Timing,
-power, pins and pinout are those of release 1.3 within the figures of the release record.
+The read multiplexer places them at ``STATUS`` bits 4 and 5, and ``ID`` bit 0 reads 1. In release
+1.4 timing, power, pins and pinout were those of release 1.3 within the figures of the release
+record.
 

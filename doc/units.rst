@@ -156,6 +156,12 @@ value seen of each link-domain toggle keep following their synchronizers through
 toggle that reaches the synchronizer output in the write cycle is not counted later. The reset
 requests are ignored in test mode by ``reset_seq``, but ``stats_clear`` acts in every mode.
 
+The data-loss flags ``trunc_seen`` and ``drop_seen`` (from release 1.4) are plain registers of
+``regfile`` on the ungated core clock and the core domain's ``rst_n``. ``stats_clear`` clears them
+ahead of their causes, ``truncating`` from ``evbuf`` and the ``ev_dropped`` pulse that also counts
+``DROPPED``, and the read multiplexer puts them at ``STATUS`` bits 4 and 5. They take no functional
+clock gate, so each samples its cause in every cycle.
+
 ``reset_seq`` runs the register-bit reset sequence, in the order that the slot-protocol model
 checks (``model/murphi/README.rst``). On a request it clears ``core_ready`` and waits until the link
 side is seen disarmed, then sets ``seq_hold`` (and ``dp_clear`` for a core reset), then sets
