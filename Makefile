@@ -1,4 +1,5 @@
 SIGNOFF_CONFIG := signoff/espanola_dcc.toml
+SIGNOFF_CONFIG_110 := signoff/espanola_dcc_110.toml
 FINAL_NETLIST := build/flow/final/espanola_dcc.v
 
 include flow/flow.mk
@@ -15,9 +16,11 @@ all: flow-final
 test-model:
 	python3 -m pytest -q model
 
-# lock, design.json, every bench run on the RTL, coverage and mutants
+# lock, design.json, every bench run on the RTL, coverage and mutants, then
+# the bench again at the 110.22 MHz core period
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG_110) --only lock,design,bench --out build/signoff/function_110
 
 # the project's own checks on the placed design, each also seen to fail on its bad input
 check-placed: flow-place
@@ -42,8 +45,9 @@ scan-description: $(V)/scan_description.tsv
 views: flow-views
 	$(MAKE) check-views check-views-case
 
-# the whole sign-off of the routed chip, the static drop of the shift
-# workload at its own power, then the project's own checks
+# the whole sign-off of the routed chip at 100.2 MHz and then at
+# 110.22 MHz, the static drop of the shift workload at its own power, then
+# the project's own checks
 SHIFT_POWER := -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
@@ -54,6 +58,7 @@ SIGNOFF_BARS ?=
 
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_BARS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG_110) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) --out build/signoff/espanola_dcc_110 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only grid,power,ir --out build/signoff/shift_power || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
