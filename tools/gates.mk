@@ -1,5 +1,6 @@
-# functional clock gates of release 1.2 against the ungated RTL of 1.1,
-# unit by unit, each gate taken as the load enable of its registers
+# functional clock gates of release 1.2 against the ungated RTL of 1.1 with
+# the data-loss flags and ID of 1.4 applied, unit by unit, each gate taken
+# as the load enable of its registers
 
 GATES_BASE := a4e03d7
 GATES_BUILD := build/gates
@@ -18,6 +19,7 @@ gates-proof:
 	rm -rf $(GATES_OUT) && mkdir -p $(GATES_OUT)/ungated
 	@git cat-file -e $(GATES_BASE)^{commit} || { echo "release 1.1 ($(GATES_BASE)) is missing from the history"; exit 1; }
 	git archive $(GATES_BASE) rtl | tar -x -C $(GATES_OUT)/ungated
+	patch -d $(GATES_OUT)/ungated -p1 --quiet --forward < tests/gates/flags_1.4.patch
 	python3 tests/gates/changed_units.py --ungated $(GATES_OUT)/ungated/rtl --gated $(GATES_RTL) --units tests/gates/units.tsv
 	@start=$$(date +%s); real=$$(realpath $(GATES_OUT)); \
 	printf '%s\n' $(GATES_UNITS) | xargs -P $(GATES_THREADS) -I{} tools/gates_unit.sh {} $(GATES_OUT)/ungated/rtl $(GATES_RTL) $$real/units \
