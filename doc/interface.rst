@@ -14,12 +14,12 @@ register map lacks the two flags. Where release 1.0 differs, the text says so.
 The part comes in two speed grades, which differ only in the core clock and the output clock that
 is divided from it. Every rule given here in core cycles holds at both:
 
-=========  ============  ===========  ======================================================
-grade      ``clk_core``  ``out_clk``  use
-=========  ============  ===========  ======================================================
-100.2 MHz  9.98 ns       19.96 ns     the part of releases 1.0 to 1.4
-110.22 MHz 9.072 ns      18.144 ns    11/4 of the 40.08 MHz bunch-crossing clock
-=========  ============  ===========  ======================================================
+==========  ============  ===========  ==========================================
+grade       ``clk_core``  ``out_clk``  use
+==========  ============  ===========  ==========================================
+100.2 MHz   9.98 ns       19.96 ns     the part of releases 1.0 to 1.4
+110.22 MHz  9.072 ns      18.144 ns    11/4 of the 40.08 MHz bunch-crossing clock
+==========  ============  ===========  ==========================================
 
 Ports
 -----
