@@ -431,3 +431,70 @@ found sound.
      - The RTL is kept, since 1.3's behaviour may not change in a metal-only release. The interface
        says that the thresholds act at once, and the bench expects both bits set there.
      - bench, ``spi`` run
+
+Speed grade 110.22 MHz
+----------------------
+
+The 110.22 MHz grade (``Speed grades`` in the specification) was reviewed from the requirements,
+the specification, the interface and the planned change alone: one layout built with the
+110.22 MHz constraints and signed off at both grades, the constraints' core period, the scan-in
+gate, and no RTL change. The cases worked were a threshold write against the next event's header,
+the 330-cycle event and the trigger rate at the new link-to-core ratio, each reset alone in
+mid-traffic and an access in the first cycle after it, the crossings' bounds and held words at the
+new ratio, shift and capture through the scan-in gate, the output port at 55.11 MHz with its
+multicycle hold, and every budget of the grade recomputed. No case made the part fail at either
+grade. The faults below are in documents and plans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 8 30 17
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - After ``LINK_RST`` the link side arms three link cycles after the release and ``RESET_BUSY``
+       falls only after ``ARMED`` has crossed, so a trigger right after ``RESET_BUSY`` falls is
+       accepted as event 0, while the interface said a trigger in the first cycle after a reset is
+       ignored. That holds only after ``rst_n``.
+     - medium
+     - The interface gives the two cases apart: ignored in the first link cycle after ``rst_n``,
+       accepted in any link cycle after the core cycle in which ``RESET_BUSY`` reads 0.
+     - none (document)
+   * - With occupancy at 2,500, ``TRUNC_ON`` written to 1,000 in cycle W and an event checked in
+       W+2, the interface gave neither the outcome nor a free order, only that thresholds act at
+       once. ``DESC_MIN`` and ``TRUNC_OFF`` had the same gap.
+     - medium
+     - The interface gives the cycles, read from the event buffer's RTL: ``DESC_MIN`` and
+       ``TRUNC_OFF`` act on checks from W+2, and ``TRUNC_ON`` is compared only after an
+       allocation, so it sets truncation two cycles after the first allocation in or after W.
+     - none (document); the ``spi`` run checks ``DESC_MIN`` with no event
+   * - The power goal and the sustained run's drop were stated once, while 10% more clock power at
+       110.22 MHz turns a 42.1 mW, 1.46% pass at 100.2 MHz into 46.3 mW and 1.6%.
+     - medium
+     - The 110.22 MHz configuration reads ``design_110.json``, so its power and IR checks run the
+       sustained workload at 9.072 ns. The specification says which configuration holds which
+       figure.
+     - whole sign-off of ``espanola_dcc_110`` (power, ir)
+   * - At 9.98 ns four link cycles equal five core cycles, so a bench at 100.2 MHz meets the link
+       edges at few phases of the core cycle, and no bench run at 9.072 ns was named.
+     - medium
+     - Every bench run also runs at 9.072 ns, in CI and in the 110.22 MHz sign-off, and the bench's
+       link clock runs 1 ps slow so that its phase sweeps at both periods.
+     - bench of ``espanola_dcc_110``, in CI
+   * - The overflowing 316-cycle event writes its last word in cycle 314 and the next check comes
+       in its cycle 319, five cycles later, where the specification said six.
+     - low
+     - The specification says five. The four-cycle rule holds either way.
+     - RTL assertion ``truncation_in_time`` in every bench run
+   * - The output lag at 110.22 MHz is 9.072 - 8.0 - 0.5444 = 0.5276 ns, a maximum, stated as
+       0.53 ns.
+     - low
+     - Stated as 0.527 ns in the interface and the specification.
+     - timing of ``espanola_dcc_110`` (output_setup)
+   * - Figures that follow from the output rate (words per event, the ``DESC_MIN`` bound, events
+       stored whole) and the reset times were given for 100.2 MHz only.
+     - low
+     - The specification gives the 110.22 MHz values and says that the reset times are upper
+       bounds there.
+     - none (document)

@@ -143,7 +143,7 @@ window                                 100.2 MHz   110.22 MHz  meaning
 =====================================  ==========  ==========  =======================================================
 setup (output delay, maximum)          8.0 ns      8.0 ns      outputs are stable at least 8.0 ns before the edge
 hold (output delay, minimum)           0.0 ns      0.0 ns      outputs keep their value up to the edge
-lag behind the falling ``out_clk``     1.38 ns     0.53 ns     half the ``out_clk`` period less 8.0 ns and 3% of the
+lag behind the falling ``out_clk``     1.38 ns     0.527 ns    half the ``out_clk`` period less 8.0 ns and 3% of the
                                                                period as setup uncertainty, the most by which an
                                                                output may change after the falling edge at the pins
 =====================================  ==========  ==========  =======================================================
@@ -302,9 +302,15 @@ cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss
 ``CNT_CLR`` read 0. Writing 1 to ``LINK_RST`` or ``CORE_RST`` starts a reset of that part, and
 ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
 ``LINK_EN`` and ``LINK_TIMEOUT`` are used in the link clock domain and take effect within 8 link
-cycles. ``CM_GROUP4`` is read at each event start. The truncation thresholds act at once on the
-truncation state: a ``DESC_MIN`` above the free descriptors sets ``TRUNCATING`` (and, from release
-1.4, ``TRUNC_SEEN``) with no event in the buffer.
+cycles. ``CM_GROUP4`` is read at each event start. The truncation thresholds act on the
+truncation state, which every event check reads, without waiting for an event start. Counted from
+the write cycle W: a ``DESC_MIN`` above the free descriptors sets ``TRUNCATING`` from cycle W+2, with
+no event in the buffer if need be (and, from release 1.4, ``TRUNC_SEEN`` from W+3), and a
+``TRUNC_OFF`` above the occupancy, with ``DESC_MIN`` met, clears it from W+2. ``TRUNC_ON`` is
+compared only in the cycle after an allocation, so a ``TRUNC_ON`` written below the occupancy sets
+``TRUNCATING`` two cycles after the first allocation in or after cycle W, and not at all until an
+event writes. An event checked in cycle W+1 or earlier follows the old state, and one checked later
+follows the state as it stands in its check cycle.
 
 Statistics clear
 ~~~~~~~~~~~~~~~~
@@ -465,9 +471,10 @@ registers and counters are kept.
 
 No port accepts a transfer while the logic behind it is in reset. ``lnk_frame`` is ignored, and the
 trigger number does not count, until the link side is armed (``STATUS.ARMED``). The link side arms
-at most 64 link cycles after ``rst_n`` rises, and a register reset ends (``STATUS.RESET_BUSY``
-falls) only once the link side has armed again, so a trigger in the first cycle after a reset is
-ignored. A register reset written before the link side has armed waits until it has. The register
+at most 64 link cycles after ``rst_n`` rises, so a trigger in the first link cycle after ``rst_n``
+rises is ignored. A register reset ends (``STATUS.RESET_BUSY`` falls) only once the link side has
+armed again, so a trigger in any link cycle after the core cycle in which ``RESET_BUSY`` reads 0 is
+accepted, as event 0 if it is the first. A register reset written before the link side has armed waits until it has. The register
 resets need ``lnk_clk`` running. Event numbers restart at 0 after each reset. SPI frames are ignored
 while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. The output sends the idle
 word while the framer is in reset.

@@ -258,9 +258,9 @@ so the largest body is 8 x 21 = 168 words. A truncated body is 8 x 2 = 16 words.
 free-space figures of the interface's admission rule. An event is checked when the packer starts
 its link 0 sub-packet, which happens in cycle 15 of the event at the earliest. The previous event
 wrote its last data word in its cycle 313 and reserved its SP0 and SP1 at the start, and the next
-event's cycle 1 is at the earliest that event's cycle 305, so the check comes at least six cycles
-after the previous event's last allocation. No words are then in flight, the free space is exact,
-and an event admitted whole or truncated always fits. The same six cycles meet the rule that an
+event's cycle 1 is at the earliest that event's cycle 305, so the check comes at least five cycles
+after the previous event's last allocation, counting a last word that overflows into cycle 314. No words are then in flight, the free space is exact,
+and an event admitted whole or truncated always fits. The same five cycles meet the rule that an
 allocation which sets truncation truncates an event checked four cycles or more later. An RTL
 assertion checks that rule.
 
@@ -891,16 +891,24 @@ budget                  100.2 MHz     110.22 MHz     derivation
 ``clk_core`` period     9.98 ns       9.072 ns
 setup uncertainty       0.2994 ns     0.2722 ns      3% of the period
 ``clk_out`` period      19.96 ns      18.144 ns      twice the core period, uncertainty 0.5988 or 0.5444 ns
-output lag at the pins  1.38 ns       0.53 ns        half the ``out_clk`` period, less 8.0 ns and its
+output lag at the pins  1.38 ns       0.527 ns       half the ``out_clk`` period, less 8.0 ns and its
                                                      uncertainty
 bank read wire          1.5 ns        0.6 ns         period less 1.05 x 7.58 ns of clock to output at the
 and skew                                             slow corner, the uncertainty and register setup
 crossing bound          9.98 ns       9.072 ns       one core period
 ======================  ============  =============  ===================================================
 
+Figures of this document that follow from the output rate take these values at 110.22 MHz: 13.8 M
+words of 64 bits a second, or 68.9 words an event at 200 kHz; the ratio r of a full event's
+170 words to that is 2.47, so the ``DESC_MIN`` bound is 11, 21 and 30 at 16, 32 and 48 entries and 4
+for 72-word bodies at 32; and about 33% of full events are stored whole in a sustained run. The
+reset sequences, counted in core and link cycles, end sooner, so their times in ns stated for
+100.2 MHz are upper bounds at 110.22 MHz. The testbench runs every test at both core periods,
+deriving each wait from the core period and the link clock (``tb/README.rst``).
+
 The event-buffer banks' read, the packer's CRC and pointer loop and the output registers are the
 three classes with least room at 110.22 MHz. The estimate of the output's lag in Timing budgets
-(0.47 ns, with 0.11 ns more through an inverter) no longer leaves room at 0.53 ns, so that class
+(0.47 ns, with 0.11 ns more through an inverter) no longer leaves room at 0.527 ns, so that class
 rests on the paths as built, with the port registers at their pads. ``runs/speed-01.rst`` gives
 the worst path of every class, measured on the layout.
 
@@ -910,8 +918,15 @@ Sign-off plan
 Sign-off is ``signoff run signoff/espanola_dcc.toml``, which includes the locked
 ``signoff/espanola_dcc.limits.toml`` (cells, corners, IR drop, routing layers, density, clocks and
 port budgets by mode, and the goals ``bench_event_cycles`` and ``die_area_um2``), and adds the
-project's own goal of release 1.2 on ``power_mw`` (at most 46.3 mW). Misses stand in
-``signoff/pending`` with their figures until they are closed. The project's own checks cover what
+project's own goal of release 1.2 on ``power_mw`` (at most 46.3 mW). The 110.22 MHz grade is
+signed off by ``signoff run signoff/espanola_dcc_110.toml`` on the same layout, which includes the
+locked ``signoff/espanola_dcc_110.limits.toml`` (the same limits with ``clk_core`` at 9.072 ns and
+``clk_out`` at 18.144 ns) and reads ``design_110.json``, so that every bench run, the gate-level
+runs, the power of the sustained workload and the IR drop at that power are taken at the 9.072 ns
+core period. Both configurations share the layout's part, ``signoff/espanola_dcc.layout.toml``.
+The power goal of release 1.2 is held at 100.2 MHz only, and at 110.22 MHz power and drop are held
+to the locked limits. Misses stand in ``signoff/pending`` with their figures until they are
+closed. The project's own checks cover what
 the command does not measure:
 
 ===============================  ===============================================================  ==========================
