@@ -117,9 +117,11 @@ $(B)/equivalence/report.json: $(B)/5_spare_cells.odb
 
 flow-equivalence: $(B)/equivalence/report.json
 
-# constraints and taps of the placed design against the limits
+# constraints and taps of the placed design against the limits of both
+# speed grades
 flow-early: $(B)/7_detail_place.odb
 	signoff run signoff/espanola_dcc.toml -j 4 --early $(B)/7_detail_place.def --out build/signoff/espanola_dcc.early
+	signoff run signoff/espanola_dcc_110.toml -j 4 --early $(B)/7_detail_place.def --out build/signoff/espanola_dcc_110.early
 
 # the placed design against the floorplan and scan targets, and its spare
 # cells by kind

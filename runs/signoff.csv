@@ -18,22 +18,3 @@ espanola_dcc,setup_slack_ns,0.036432
 espanola_dcc,synth_cells,23018
 espanola_dcc,timed_endpoints,44093
 espanola_dcc,wire_length_um,2.45108e+06
-espanola_dcc_eco,bench_event_cycles,316
-espanola_dcc_eco,bench_shift_end_ns,35352
-espanola_dcc_eco,bench_shift_start_ns,17268
-espanola_dcc_eco,bench_traffic_end_ns,1.57576e+06
-espanola_dcc_eco,bench_traffic_start_ns,1.27559e+06
-espanola_dcc_eco,cell_area_um2,631649
-espanola_dcc_eco,core_area_um2,4.105e+06
-espanola_dcc_eco,die_area_um2,7.57262e+06
-espanola_dcc_eco,excepted_endpoints,11478
-espanola_dcc_eco,exceptions,28
-espanola_dcc_eco,hold_slack_ns,0.128988
-espanola_dcc_eco,max_delays_ns,39.94
-espanola_dcc_eco,multicycles,1
-espanola_dcc_eco,period_ns,9.98
-espanola_dcc_eco,power_mw,37.9855
-espanola_dcc_eco,setup_slack_ns,0.036432
-espanola_dcc_eco,synth_cells,22990
-espanola_dcc_eco,timed_endpoints,44102
-espanola_dcc_eco,wire_length_um,2.45301e+06

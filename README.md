@@ -25,9 +25,10 @@ wires on `Metal1` to `Metal4`. The spare cells are too small to show at this sca
 | 1.3 | c5ce393 | spare cells for metal-only fixes, the mended testbench, the gate proof, the 1.2 function and outline, a new layout | `make signoff SIGNOFF_BARS=--release` |
 | 1.4 | 1262c39 | data-loss flags in `STATUS` and `ID` 0xDCC00003, as a metal-only change on 1.3's layout through its spare cells | `make signoff-eco SIGNOFF_BARS=--release` |
 
-Each release's record is in `runs/` (`release-1.0.rst` to `release-1.4.rst`). The main line builds
-release 1.3 with `make signoff` and release 1.4 on top of it with `make signoff-eco`; the ECO rules
-of 1.1 stay at its own commit.
+Each release's record is in `runs/` (`release-1.0.rst` to `release-1.4.rst`). Each release is
+rebuilt and signed off at its own commit with the command in the table. The main line carries the
+1.4 RTL and testbench and builds a new layout for the 110.22 MHz speed grade; the metal-only rules of
+1.1 and 1.4 stay at their commits.
 
 ## Release 1.4
 
@@ -491,33 +492,32 @@ they run. `build/` holds every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, the project's own checks on the placed design, and the 1.4 configuration's lock, design and bench on the patched copy |
+| `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the bench again at the 110.22 MHz core period, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
 | `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture, the scan description (chain order, groups, stagger) and the list of spare cells with their places |
 | `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off, the shift workload's drop at its own power and then the project's own checks with the gate proof; `SIGNOFF_BARS=--release` applies the release bars |
-| `make signoff-eco` | release 1.4: rebuilds 1.3 to GDS, applies `eco/rtl.patch` and `eco/bench.patch` to a copy, joins the spare cells in metal on 1.3's final database, writes the 1.4 GDS and runs the ECO configuration's whole sign-off, the shift workload's drop and the own checks on the 1.4 layout (mask list, paths through the spares, chains, shift, four-state); `SIGNOFF_BARS=--release` applies the release bars |
-| `make eco-views`, `make eco-mutants` | the 1.4 hand-off views in `build/eco/layout/views`, with the spare list marking each used spare; the hand mutants of the flags' logic against the patched bench |
+| `make signoff` | rebuilds to GDS at the 110.22 MHz constraints, runs the whole sign-off at 100.2 MHz (`signoff/espanola_dcc.toml`) and then at 110.22 MHz (`signoff/espanola_dcc_110.toml`) on the same layout, the shift workload's drop at its own power and then the project's own checks with the gate proof; `SIGNOFF_BARS=--release` applies the release bars |
 | `make check-gates` | the proof of the functional clock gates against release 1.1, unit by unit (needs the history back to commit a4e03d7, so it runs in `make signoff`, not in CI) |
 | `signoff run signoff/espanola_dcc.toml -D decks=extra --only drc --out build/signoff/extra` | the kit's extra DRC rules on the final GDS (about 27 minutes); the release bars leave them out on a design of this size |
 | `make model` | the Murphi models of the slot protocol (outside CI; needs the Debian package rumur) |
 
 `scripts/power_table.py` splits a power run of the sign-off by kind, unit, register, SRAM port and
-pad.
+pad. `scripts/path_classes.py` sorts the worst path of every endpoint of a sign-off timing run into
+the closure's classes, and `scripts/slack_table.py` tabulates the slack of several runs by check,
+mode and corner.
 
 ## Repository
 
 | folder | content |
 |---|---|
-| `eco/` | release 1.4: the RTL and bench patches, the spare plan, the metal-only layout stage and the timing of its paths |
 | `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), unit interfaces, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench and its reference |
 | `model/` | Python reference model and its tests, Murphi models |
-| `constraints/` | SDC of the modes func, shift and capture |
+| `constraints/` | SDC of the modes func, shift and capture; func reads the core period from `CORE_PERIOD` |
 | `flow/` | layout stages and settings |
 | `scripts/`, `tests/` | the project's own checks and their failing cases (`tests/cases/`), and analysis scripts |
-| `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configurations of both speed grades, their shared layout part, locked limits and the list of open items (`pending`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the implementation tools |
