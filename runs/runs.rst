@@ -189,3 +189,23 @@ eco14-a1 to eco14-a3 ran in a scratch folder on the working tree before d05cb49,
 counts are the stage's own (eco14-a3 wrote its DEF under a wrong name). eco14-a4 ran the scripts of d05cb49 with a bound of 35 nets, and its layout is the one
 of every later run. extra14 and antenna14 read its GDS. sig14 ran on the working build, rel14 on a clean
 clone, with the same DEF and GDS.
+
+Speed grade 110.22 MHz
+----------------------
+
+Layouts of the main flow with the 1.4 RTL and the functional constraints at 9.072 ns, 8 threads,
+each signed off at both core periods on the same layout. Setup is sign-off's worst over every mode
+and corner at 9.072 ns and at 9.98 ns, hold the worst at either (hold does not depend on the core
+period here). Power is the sustained workload's at each period, markers the DRC deck's count, and
+area the routed standard-cell area in um2.
+
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+run           commit   stage reached           setup 9.072/9.98   hold      power mW           markers  area      record
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+spd-a         df6ffa1  GDS, timing             +0.006 / +0.416    -0.030    not run            not run  not kept  speed-01.rst
+spd-b         f2a822d  GDS, timing             +0.322 / +0.466    +0.117    not run            not run  635,260   speed-01.rst
+spd-b-ld      f2a822d  logic, layout, decks    n/a                n/a       not run            0        635,260   speed-01.rst
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+
+spd-b-ld ran every check of the 110.22 MHz configuration that needs no bench (size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, drc, lvs), all passed.

@@ -43,6 +43,11 @@ spd-b met setup and hold in every mode at every corner at both periods. Timing g
     espanola_dcc_110  figures: period_ns=9.072 setup_slack_ns=0.32179 hold_slack_ns=0.1171
     espanola_dcc      figures: period_ns=9.98 setup_slack_ns=0.46558 hold_slack_ns=0.1171
 
+The other checks of the 110.22 MHz configuration that need no bench ran on spd-b in run
+spd-b-ld and passed: size (22,979 cells synthesized), equiv, rtl, structure, crossings, placement,
+macros, grid, routing, antenna, drc (1,085 s) and lvs. The cell area is 635,260 um2 against
+631,649 in release 1.3, with the flags and the 16 scan-in gates.
+
 Slack by mode and corner
 ------------------------
 
