@@ -4,16 +4,16 @@ Espanola-DCC is the data concentrator of a calorimeter front-end board. It takes
 trigger accept from each of eight 4-bit readout links (80.16 MHz), averages the common mode over
 groups of links, removes the channels below their thresholds, packs the kept channels of each link
 into a sub-packet with its channel map and CRC-32, buffers the events in four 1024x64 SRAM banks and
-sends them on a 16-bit output with a forwarded 50.1 MHz clock. Registers and the coefficient memory
-are reached over SPI. The chip is one flat level, `espanola_dcc`, in IHP SG13G2 with a 100.2 MHz
-core clock, nine SRAMs and a 77-pad ring.
+sends them on a 16-bit output with a forwarded clock of half the core clock. Registers and the
+coefficient memory are reached over SPI. The chip is one flat level, `espanola_dcc`, in IHP SG13G2
+with nine SRAMs and a 77-pad ring, and a core clock of 100.2 MHz or, in the new speed grade,
+110.22 MHz.
 
 ![layout](doc/layout.png)
 
-The final GDS of release 1.4 with its pad ring, 77 bond pads and seal ring, drawn with the fill
-hidden by `scripts/gds_picture.py` from the layout of run sig14. It differs from 1.3 only in a few
-wires on `Metal1` to `Metal4`. The spare cells are too small to show at this scale;
-`espanola_dcc_spares.tsv` among the views gives their places and the use of the 14 that 1.4 takes.
+The final GDS of the main line's 110.22 MHz layout (spd-b, `runs/speed-01.rst`) with its pad ring,
+77 bond pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py` from the views of
+that layout. The spare cells and the scan-in gates are too small to show at this scale.
 
 ## Releases
 
