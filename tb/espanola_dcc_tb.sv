@@ -60,6 +60,19 @@ module espanola_dcc_tb;
     if (errors <= 30) $display("ERROR at %0.3f us: %s", $realtime / 1000.0, message);
   endfunction
 
+  // times of core cycles, link cycles and 64-bit output words
+  function automatic real core_time(real cycles);
+    return cycles * core_period;
+  endfunction
+
+  function automatic real link_time(real cycles);
+    return cycles * 2.0 * link_half_period;
+  endfunction
+
+  function automatic real output_time(real words);
+    return words * 8.0 * core_period;
+  endfunction
+
   initial begin
     errors = 0;
     core_period = 9.98;
@@ -73,27 +86,31 @@ module espanola_dcc_tb;
 
   // clocks
   // the tester may hold clk_core low, as between patterns
+  localparam real TEST_CLOCK_PERIOD = 10.0;
   bit core_clock_stopped;
+  bit test_clock;
 
   initial begin
     clk_core = 0;
     core_clock_stopped = 0;
+    test_clock = 0;
     #(core_period / 4);
     forever begin
-      #(core_period / 2);
+      #((test_clock ? TEST_CLOCK_PERIOD : core_period) / 2);
       if (!core_clock_stopped || clk_core) clk_core = ~clk_core;
     end
   end
 
-  // The link clock runs 1 ps slow against 12.475 ns so that its phase to clk_core, which is
-  // exactly 4:5 at the nominal periods, sweeps through every position during a run.
-  // A phase step is taken at the end of the phase in which it is asked for, so that it lengthens
-  // that phase and never shortens one.
+  // The link clock runs 1 ps slow against 12.475 ns so that its phase to clk_core, which repeats
+  // every 4 link cycles at 9.98 ns (5:4) and every 8 at 9.072 ns (11:8), sweeps through every
+  // position during a run. A phase step is taken at the end of the phase in which it is asked for,
+  // so that it lengthens that phase and never shortens one.
+  localparam real LINK_PERIOD = 12.475;
   int link_steps_taken;
 
   initial begin
     lnk_clk = 0;
-    link_half_period = 6.238;
+    link_half_period = LINK_PERIOD / 2 + 0.0005;
     link_steps_taken = 0;
     #(1.0 + (seed % 97) * 0.061);
     forever begin
@@ -144,7 +161,8 @@ module espanola_dcc_tb;
 
   // Data-loss flags since the last rst_n or clear. Reads that start after flag_epoch are judged, and
   // out_busy high after busy_from shows truncation after the write cycle, since out_busy lags the
-  // truncation state by a few core cycles at most.
+  // truncation state by a few core cycles at most. busy_from is 20 core cycles after the window.
+  localparam int BUSY_LAG = 20;
   realtime flag_epoch = 0;
   realtime busy_from = 0;
   realtime busy_seen_time = -1;
@@ -192,6 +210,8 @@ module espanola_dcc_tb;
     return word;
   endfunction
 
+  // The core starts an event at the earliest 300 core cycles after the one before, which is
+  // shorter than any event (CYCLES_MAX is 302 or more).
   function automatic void packet_done(int link, int id);
     dcc_event ev;
     if (!events_by_id.exists(id)) return;
@@ -199,8 +219,8 @@ module espanola_dcc_tb;
     ev.pending_links--;
     if (ev.pending_links == 0) begin
       ev.ready_time = $realtime;
-      if (start_chain_valid && last_start_estimate + 3000.0 > ev.ready_time)
-        ev.ready_time = last_start_estimate + 3000.0;
+      if (start_chain_valid && last_start_estimate + core_time(300) > ev.ready_time)
+        ev.ready_time = last_start_estimate + core_time(300);
       last_start_estimate = ev.ready_time;
       start_chain_valid = 1;
     end
@@ -290,6 +310,7 @@ module espanola_dcc_tb;
   bit busy_level;
   int received_count;
   int long_headers;
+  int cuts;
   realtime header_time;
 
   // the outputs are judged only once the chip has been through rst_n, since a
@@ -306,7 +327,7 @@ module espanola_dcc_tb;
   always @(posedge rst_n) begin
     if (reset_low_seen) reset_seen = 1;
     reset_rise_time = $realtime;
-    flags_from($realtime, $realtime + 200.0);
+    flags_from($realtime, $realtime + core_time(BUSY_LAG));
   end
 
   always @(posedge clk_core) core_rise_time = $realtime;
@@ -601,9 +622,9 @@ module espanola_dcc_tb;
     end
     count_stored(ev, flags[0]);
 
-    // truncation state around the event's check against out_busy
+    // truncation state around the event's check, from 30 core cycles before its start to 120 after
     if (ev.ready_time > 0 && ev.may_truncate && !ev.may_cut) begin
-      if (busy_constant(ev.ready_time - 300.0, ev.ready_time + 1200.0, level)) begin
+      if (busy_constant(ev.ready_time - core_time(30), ev.ready_time + core_time(120), level)) begin
         if (level && !flags[0])
           fail($sformatf("event %0d stored whole while out_busy was high at its check", number));
         if (!level && flags[0] && trunc_on_shadow < BUFFER_WORDS - FULL_EVENT_WORDS - 8)
@@ -615,6 +636,7 @@ module espanola_dcc_tb;
   function automatic void output_cut();
     dcc_event ev;
     receiving = 0;
+    cuts++;
     if (event_words.size() == 0) return;
     ev = null;
     while (expected.size() > 1 && expected[0].optional && expected_position(int'(event_words[0][55:44])) > 0)
@@ -1027,7 +1049,7 @@ module espanola_dcc_tb;
 
     // a trigger counted by mistake shows up as an extra all-late event
     if (quiet_time >= 0) #(quiet_time);
-    else #(link_timeout_shadow * 12.5 + 8000.0);
+    else #(link_time(link_timeout_shadow) + core_time(800));
     while (expected.size() > 0 && (expected[0].optional || expected[0].may_drop)) begin
       if (expected[0].may_drop && !expected[0].optional) count_dropped(expected[0], $realtime);
       else if (expected[0].may_abort) begin
@@ -1083,6 +1105,7 @@ module espanola_dcc_tb;
   endtask
 
   task automatic finish_run();
+    $display("%s: %0d output events checked, %0d cut by a reset", test_name, received_count, cuts);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -1109,6 +1132,12 @@ module espanola_dcc_tb;
 
   task automatic wait_ready(dcc_event ev);
     while (ev.ready_time == 0) @(negedge lnk_clk);
+  endtask
+
+  // the start of the next output event
+  task automatic wait_header();
+    wait (receiving === 1'b0);
+    wait (receiving === 1'b1);
   endtask
 
   function automatic int queue_cycles();
@@ -1434,6 +1463,7 @@ module espanola_dcc_tb;
 
     // highest threshold, full events faster than the output drains
     configure(2048, 4095, 4094, 0);
+    truncated_before = truncated_low;
     for (int k = 0; k < 38; k++) begin
       plain_event(ev, traffic(100, 0, 100, 100, 1));
       ev.may_drop = 1;
@@ -1442,6 +1472,8 @@ module espanola_dcc_tb;
     drain(2.0e6);
     #5000;
     check_counters();
+    $display("truncation: %0d of 38 full events truncated at the highest thresholds", truncated_low - truncated_before);
+    if (truncated_low == truncated_before) fail("no full event was truncated for want of room at the highest thresholds");
   endtask
 
   // descriptors and buffer run out: refused, dropped and truncated events
@@ -1450,6 +1482,9 @@ module espanola_dcc_tb;
     int status [LINKS];
     int words [LINKS];
     int rounds;
+    int truncated_before;
+    int polls;
+    logic [31:0] data;
     start_run(COEF_LOW);
     allow_truncation = 1;
 
@@ -1512,6 +1547,8 @@ module espanola_dcc_tb;
       link_cycles(queue_cycles() + 2600);
       drain(1.0e6);
       spi_read(REG_TRIG_REFUSED, data);
+      $display("full: a flood of 400 triggers on six taken slots, %0d accepted and %0d refused", wild_seen,
+               data - refused_before);
       if (wild_seen < 1 || wild_seen > 2 || int'(data - refused_before) + wild_seen != 400)
         fail($sformatf("a flood of 400 triggers while six slots were taken: %0d accepted, %0d refused",
                        wild_seen, data - refused_before));
@@ -1524,6 +1561,7 @@ module espanola_dcc_tb;
 
     // buffer, then descriptors, run out
     configure(2048, 4095, 4094, 0);
+    truncated_before = truncated_low;
     rounds = 40 + desc_entries;
     for (int k = 0; k < rounds; k++) begin
       plain_event(ev, traffic(100, 0, 100, 100, 1));
@@ -1531,11 +1569,20 @@ module espanola_dcc_tb;
       link_cycles(328);
     end
     reset_on_dropped();
-    drain(3.0e6);
+
+    // the stored events leave intact, and the dropped ones at the end of the queue never come
+    polls = 0;
+    do begin
+      link_cycles(2000);
+      spi_read(REG_OCCUPANCY, data);
+      polls++;
+    end while ((data[12:0] != 0 || data[21:16] != desc_entries) && polls < 40);
+    drain(output_time(FULL_EVENT_WORDS + 2));
     #5000;
     check_counters();
-    if (dropped_count == 0) fail("no event was dropped with the buffer and descriptors full");
     $display("full: %0d stored, %0d truncated, %0d dropped", stored_low, truncated_low, dropped_count);
+    if (truncated_low == truncated_before) fail("no event was truncated for want of room in the buffer");
+    if (dropped_count == 0) fail("no event was dropped with the buffer and descriptors full");
   endtask
 
   // LINK_RST in the channels of an event that was dropped for want of a descriptor
@@ -1544,45 +1591,72 @@ module espanola_dcc_tb;
     dcc_event doomed;
     logic [31:0] data;
     int seen;
+    int spacing;
     bit met;
+    realtime checked_by;
+    realtime read_start;
+    realtime next_return;
     realtime ready_at;
+    realtime reset_at;
     met = 0;
     for (int attempt = 0; attempt < 8 && !met; attempt++) begin
 
-      // full events until a whole one starts to leave, which holds off the next descriptor
-      // return for 160 output words (12.8 us)
+      // Full events until a whole one starts to leave. Its descriptor came back as its header was
+      // fetched, and the next one comes back only as its trailer is. The spacing varies, because at
+      // 9.072 ns a full event leaves in almost exactly three spacings of 328 link cycles, which would
+      // meet every attempt in the same phase.
       seen = long_headers;
       while (long_headers == seen) begin
+        spacing = 326 + random.below(40);
         plain_event(ev, traffic(100, 0, 100, 100, 1));
         ev.may_drop = 1;
-        for (int k = 0; k < 326 && long_headers == seen; k++) @(negedge lnk_clk);
+        for (int k = 0; k < spacing && long_headers == seen; k++) @(negedge lnk_clk);
+      end
+      next_return = header_time + output_time(event_length);
+
+      // The packet still on the links takes the returned descriptor, whose event is checked within
+      // 60 core cycles of being ready, and OCCUPANCY is read after that. No descriptor free then
+      // means that every event checked before the next return is dropped. The core takes the read
+      // at bit 7 of the frame, 800 ns in, and the frame of the reset can start 5.05 us after the read.
+      checked_by = $realtime + link_time(queue_cycles()) + core_time(60);
+      read_start = checked_by - 800.0 > $realtime ? checked_by - 800.0 : $realtime;
+      reset_at = read_start + 9150.0;
+      if (reset_at - core_time(135) + core_time(60) > next_return) begin
+        if (verbose) $display("%0.3f us: attempt %0d skipped, the %0d-word event ends too soon", $realtime / 1000.0,
+                              attempt, event_length);
+        continue;
       end
 
-      // No descriptor free when OCCUPANCY is read means that every event checked until that
-      // return is dropped. The next event is sent to be ready about 7.5 us after the header,
-      // behind the packets still queued, and the reset lands about 1.5 us into its channels.
+      // the next event, ready 135 core cycles before bit 39 of LINK_RST
       fork
         begin
-          realtime delay;
-          delay = 3500.0 - queue_cycles() * 2.0 * link_half_period;
-          if (delay > 0) #(delay);
+          #(read_start - $realtime);
+          spi_read(REG_OCCUPANCY, data);
+        end
+        begin
+          #(reset_at - core_time(135) - link_time(PACKET_WORDS * 8 + 10) - $realtime);
           plain_event(doomed, traffic(100, 0, 100, 100, 1));
           doomed.may_drop = 1;
-          ready_at = $realtime + queue_cycles() * 2.0 * link_half_period;
+          ready_at = $realtime + link_time(queue_cycles());
         end
-        spi_read(REG_OCCUPANCY, data);
       join
-      if (data[21:16] != 0) continue;
+      if (data[21:16] != 0) begin
+        if (verbose) $display("%0.3f us: attempt %0d found OCCUPANCY %h", $realtime / 1000.0, attempt, data);
+        continue;
+      end
       doomed.may_abort = 0;
-      if (ready_at + 1500.0 - 4150.0 > $realtime) #(ready_at + 1500.0 - 4150.0 - $realtime);
+      reset_at = ready_at + core_time(135);
+      #(reset_at - 4000.0 - $realtime);
       bench_armed = 0;
       spi_write(REG_CTRL, ctrl_shadow | (32'h1 << CTRL_LINK_RST));
-      $display("full: LINK_RST in the channels of event %0d, dropped with no descriptor free", doomed.number);
+      $display("full: LINK_RST in the channels of event %0d, dropped with no descriptor free and %0d words stored (attempt %0d)",
+               doomed.number, data[12:0], attempt + 1);
       flush_links();
       trig_count = 0;
       wait_armed();
       spi_read(REG_DROPPED, data);
-      expect_flags(2, 2, data != 0 ? 1 : 2, "after LINK_RST among dropped events");
+      if (data == 0) fail("DROPPED reads 0 after an event was dropped");
+      expect_flags(2, 2, 1, "after LINK_RST among dropped events");
       met = 1;
     end
     if (!met) fail("no OCCUPANCY read found every descriptor taken");
@@ -1789,11 +1863,11 @@ module espanola_dcc_tb;
     end
 
     // link 6 aligns at last, and pairs of short events on every link fill their slots close together
-    // while the link clock's phase steps
+    // while the link clock's phase steps by an eighth of a core period, ten steps in all
     link_garbage[6] = 0;
     link_cycles(200);
     for (int k = 0; k < 10; k++) begin
-      link_phase_step = 1.25;
+      link_phase_step = core_period / 8;
       for (int pair = 0; pair < 2; pair++) begin
         all_status(status, words);
         for (int l = 0; l < LINKS; l++) begin
@@ -2042,7 +2116,7 @@ module espanola_dcc_tb;
     spi_write(REG_COEF_ADDR, address);
     drain(1.0e6);
     plain_event(ev, traffic(50, 10, 30, 30));
-    #((queue_cycles() + 1) * 2.0 * link_half_period + 600.0 - 4000.0);
+    #(link_time(queue_cycles() + 1) + core_time(60) - 4000.0);
     spi_write(REG_COEF_DATA, coef_shadow[address]);
     spi_read(REG_STATUS, data);
     if (!data[STATUS_COEF_BUSY]) fail("STATUS.COEF_BUSY low for a write while the pipeline reads channels");
@@ -2141,8 +2215,6 @@ module espanola_dcc_tb;
       fail($sformatf("link side armed in link cycle %0d after rst_n rose, expected 2 to 64", first_armed));
   endtask
 
-  localparam int MIN_DISARMED = 19;
-
   // a register reset with lnk_frame high from 8 link cycles before the write until RESET_BUSY falls
   task automatic flooded_register_reset(int bit_number);
     logic [31:0] data;
@@ -2152,6 +2224,7 @@ module espanola_dcc_tb;
     int edges_before;
     int flood_edges;
     int disarmed;
+    int min_disarmed;
     realtime start;
     spi_read(REG_TRIG_REFUSED, refused_before);
     start = $realtime;
@@ -2192,12 +2265,14 @@ module espanola_dcc_tb;
     // six before the write, the flood's events after it) or refused.
     // Around the 16-cycle hold lie four synchronized steps, each at least one cycle of its
     // receiving clock: the core sees the disarm, the link domain leaves reset, the core sees it,
-    // and the link side sees the core ready. That is 18 link and 2 core cycles, over 19 link cycles.
+    // and the link side sees the core ready. That is 18 link and 2 core cycles, over 19 link cycles
+    // at both core periods.
+    min_disarmed = int'($floor(18.0 + 2.0 * core_period / LINK_PERIOD));
     disarmed = flood_edges - int'(refused_count - refused_before) - 6 - (wild_seen - 1);
     $display("register reset: link side disarmed for at least %0d of %0d flood cycles", disarmed, flood_edges);
-    if (disarmed < MIN_DISARMED)
+    if (disarmed < min_disarmed)
       fail($sformatf("link side disarmed for at most %0d link cycles in a register reset, expected %0d or more",
-                     disarmed, MIN_DISARMED));
+                     disarmed, min_disarmed));
   endtask
 
   task automatic test_resets();
@@ -2206,6 +2281,7 @@ module espanola_dcc_tb;
     logic [31:0] data;
     logic [127:0] bits_in;
     bit counted;
+    int cuts_before;
     start_run(COEF_RANDOM);
     link_errors_exact = 0;
     check_cycles = 0;
@@ -2218,7 +2294,7 @@ module espanola_dcc_tb;
     run_traffic(4, 401, traffic(60, 5, 30, 30));
     plain_event(ev, traffic(60, 5, 30, 30));
     wait_ready(ev);
-    #1500;
+    #(core_time(150));
     cut_allowed = 1;
     expect_reset_losses();
     flush_links();
@@ -2283,7 +2359,7 @@ module espanola_dcc_tb;
     doomed.build(coef_shadow);
     doomed.must_abort = 1;
     expected.push_back(doomed);
-    #((PACKET_WORDS * 8 + 10) * 2.0 * link_half_period + 1600.0 - 4000.0);
+    #(link_time(PACKET_WORDS * 8 + 10) + core_time(160) - 4000.0);
     bench_armed = 0;
     spi_write(REG_CTRL, ctrl_shadow | (32'h1 << CTRL_LINK_RST));
     flush_links();
@@ -2326,12 +2402,14 @@ module espanola_dcc_tb;
     cut_allowed = 1;
     expect_reset_losses();
     bench_armed = 0;
-    wait (receiving === 1'b1);
-    #3000;
+    wait_header();
+    cuts_before = cuts;
+    #(header_time + output_time(88) - 4000.0 - $realtime);
     spi_write(REG_CTRL, ctrl_shadow | (32'h1 << CTRL_CORE_RST));
     spi_read(REG_STATUS, data);
     spi_read(REG_STATUS, data);
     if (data[STATUS_RESET_BUSY]) fail("RESET_BUSY stays high after CORE_RST");
+    if (cuts == cuts_before) fail("CORE_RST 88 words into a full event did not cut it");
     while (expected.size() > 0) begin
       if (expected[0].may_abort) begin
         stored_high++;
@@ -2511,6 +2589,9 @@ module espanola_dcc_tb;
     lnk_d = 0;
     in_shift = 1;
     #200;
+
+    // the tester runs clk_core at the 100 MHz of the test clock, whatever the speed grade
+    test_clock = 1;
     test_mode = 1;
 
     // rst_n alone holds the core in test mode
@@ -2581,6 +2662,7 @@ module espanola_dcc_tb;
     rst_n = 0;
     #200;
     test_mode = 0;
+    test_clock = 0;
     lnk_frame = 0;
     in_shift = 0;
     #100;
@@ -2598,7 +2680,7 @@ module espanola_dcc_tb;
   function automatic void model_clear(realtime bit39);
     clear_from = bit39;
     clear_to = bit39 + 6 * core_period;
-    flags_from(bit39, clear_to + 200.0);
+    flags_from(bit39, clear_to + core_time(BUSY_LAG));
     refused_count = 0;
     stored_low = 0;
     stored_high = 0;
@@ -2635,23 +2717,40 @@ module espanola_dcc_tb;
     clear_at($realtime + 4000.0, value);
   endtask
 
+  // Link edges fall on a few phases of clk_core an equal distance apart, 4 phases at 9.98 ns and 8 at
+  // 9.072 ns. A placed edge goes halfway between two of them, 1.25 ns after a core edge at 9.98 ns and
+  // 0.56 ns at 9.072 ns, and so does every link edge after it, apart from a drift of 1 or 2 ps a link cycle.
+  function automatic real link_edge_offset();
+    real spacing;
+    real phase;
+    spacing = core_period;
+    for (int k = 1; k <= 16; k++) begin
+      phase = k * LINK_PERIOD - core_period * $floor(k * LINK_PERIOD / core_period);
+      if (core_period - phase < phase) phase = core_period - phase;
+      if (phase < 0.01) break;
+      if (phase < spacing) spacing = phase;
+    end
+    return spacing / 2;
+  endfunction
+
   // Holds the link clock once, before its next falling edge, so that the rising edge after link cycle
-  // `cycle` comes 1.25 ns after a rising clk_core edge. The link edges of the next thousand cycles then
-  // keep at least 1 ns from every core edge, so each crossing takes the same number of core cycles in
-  // every step of a sweep. Called at a rising lnk_clk edge.
+  // `cycle` comes link_edge_offset() after a rising clk_core edge. Each crossing then takes the same
+  // number of core cycles in every step of a sweep. Called at a rising lnk_clk edge.
   task automatic place_link_edge(longint cycle, output realtime placed);
     real phase;
-    placed = $realtime + (cycle - link_cycle) * 2.0 * link_half_period;
+    real offset;
+    offset = link_edge_offset();
+    placed = $realtime + link_time(cycle - link_cycle);
     phase = placed - core_rise_time;
     phase = phase - core_period * $floor(phase / core_period);
-    link_hold = 1.25 - phase;
+    link_hold = offset - phase;
     if (link_hold <= 0.0) link_hold += core_period;
     placed += link_hold;
   endtask
 
   // bit 39 of a clear, mid-cycle and a whole number of core cycles from a placed link edge
   function automatic realtime clear_time(realtime placed, int offset);
-    return placed + 3.75 + offset * core_period;
+    return placed - link_edge_offset() + core_time(offset + 0.5);
   endfunction
 
   task automatic wait_seen(realtime limit);
@@ -2774,9 +2873,10 @@ module espanola_dcc_tb;
 
   // An event that must be dropped. DROPPED is read away from zero first. At the header of a long output
   // event OCCUPANCY shows no free descriptor, or one that the filler still in flight takes, and none comes
-  // free before that event has been sent. The swept event is made ready 9.5 us after the header, which
-  // leaves room for the OCCUPANCY frame and the clear's frame, and it is checked well before the end. The
-  // fillers behind it are checked only after DROPPED has been read again. Returns 0 when these do not hold.
+  // free before that event's trailer is fetched. The swept event is made ready 9.5 us after the header,
+  // which leaves room for the OCCUPANCY frame and the clear's frame, and it is checked within 60 core cycles,
+  // before that fetch at both core periods. The fillers behind it are checked only after DROPPED has been
+  // read again. Returns 0 when these do not hold.
   task automatic dropped_one(output realtime placed, output dcc_event ev, output bit valid);
     logic [31:0] data;
     logic [31:0] dropped;
@@ -2811,8 +2911,8 @@ module espanola_dcc_tb;
         filler_paused = 0;
       end
     join
-    valid = dropped != 0 && (data[21:16] == 0 ||
-                             (data[21:16] == 1 && (filler.ready_time == 0 || filler.ready_time > read_start + 1000.0)));
+    valid = dropped != 0 && placed + core_time(60) < header_time + output_time(event_length) &&
+            (data[21:16] == 0 || (data[21:16] == 1 && (filler.ready_time == 0 || filler.ready_time > read_start + 1000.0)));
     if (verbose) $display("%0.3f us: drop step at the header of a %0d-word event from %0.3f us, DROPPED %0d, OCCUPANCY %h, filler ready %0.3f us, ready edge %0.3f us",
                           $realtime / 1000.0, event_length, header_time / 1000.0, dropped, data, filler.ready_time / 1000.0,
                           placed / 1000.0);
@@ -2892,7 +2992,7 @@ module espanola_dcc_tb;
         spi_read(REG_STATUS, status);
         read_register(REG_DROPPED, value);
         spi_read(REG_STATUS, status);
-        if (busy_constant(clear_from, clear_to + 200.0, level) && level) sweep_truncating++;
+        if (busy_constant(clear_from, clear_to + core_time(BUSY_LAG), level) && level) sweep_truncating++;
         if (value > 1) fail($sformatf("%s: DROPPED reads %0d, expected 0 or 1", name, value));
         if (valid) begin
           outcome = value;
@@ -2979,18 +3079,22 @@ module espanola_dcc_tb;
   endtask
 
   // A late slot counts when the sequencer starts the event, 10 cycles after its first staging read, and
-  // EVENTS one cycle after the last write, which comes CYCLES_MAX cycles after that read.
+  // EVENTS one cycle after the last write, which comes CYCLES_MAX cycles after that read. The slot closes
+  // LATE_TIMEOUT link cycles after the trigger, 750 core cycles at 9.98 ns and 825 at 9.072 ns, and the
+  // sweep runs from 50 core cycles before that to 450 after.
   task automatic sweep_late();
     int last_late;
+    int timeout_cycles;
     int low;
     int high;
     int middle;
     int outcome;
     late_events_seen.delete();
     late_length = 0;
-    sweep_kind(SWEEP_LATE, 700, 1200, last_late);
+    timeout_cycles = int'($floor(link_time(LATE_TIMEOUT) / core_period));
+    sweep_kind(SWEEP_LATE, timeout_cycles - 50, timeout_cycles + 450, last_late);
     low = last_late;
-    high = 1200;
+    high = timeout_cycles + 450;
     while (high - low > 1) begin
       middle = (low + high) / 2;
       sweep_point(SWEEP_LATE, middle, outcome);
@@ -3339,7 +3443,8 @@ module espanola_dcc_tb;
   realtime frame_times [$];
   always @(posedge lnk_clk) if (record_frames && lnk_frame === 1'b1) frame_times.push_back($realtime);
 
-  localparam real REFUSAL_LATENCY = 200.0;
+  // core cycles from a refused frame to its count
+  localparam int REFUSAL_LATENCY = 20;
 
   task automatic clear_after_rst_n();
     int value;
@@ -3378,7 +3483,7 @@ module espanola_dcc_tb;
     foreach (frame_times[i]) begin
       if (i < 6) continue;
       if (frame_times[i] > clear_to) later++;
-      else if (frame_times[i] + REFUSAL_LATENCY >= clear_from) around++;
+      else if (frame_times[i] + core_time(REFUSAL_LATENCY) >= clear_from) around++;
     end
     read_register(REG_TRIG_REFUSED, value);
     $display("first frame after rst_n clears: TRIG_REFUSED %0d of %0d flood cycles, %0d after the clear and %0d around it",
@@ -3438,6 +3543,7 @@ module espanola_dcc_tb;
     logic [31:0] data;
     int value;
     int polls;
+    int cuts_before;
     realtime bit39;
     string name;
     name = $sformatf("after CNT_CLR with CTRL bits %h", bits);
@@ -3466,13 +3572,14 @@ module espanola_dcc_tb;
       doomed.build(coef_shadow);
       doomed.may_abort = 1;
       expected.push_back(doomed);
-      bit39 = $realtime + (PACKET_WORDS * 8 + 10) * 2.0 * link_half_period + 1600.0;
+      bit39 = $realtime + link_time(PACKET_WORDS * 8 + 10) + core_time(160);
     end else begin
       run_traffic(4, 401, traffic(100, 0, 100, 100, 1));
       link_cycles(600);
-      wait (receiving === 1'b1);
-      bit39 = $realtime + 7000.0;
+      wait_header();
+      bit39 = header_time + output_time(88);
     end
+    cuts_before = cuts;
     cut_allowed = 1;
     expect_reset_losses();
     if (staged && !bits[CTRL_CORE_RST]) doomed.optional = 0;
@@ -3489,6 +3596,8 @@ module espanola_dcc_tb;
     link_cycles(80);
     bench_armed = 1;
     settle_reset();
+    if (!staged && cuts == cuts_before) fail($sformatf("CORE_RST 88 words into a full event did not cut it %s", name));
+
     // LINK_RST sends the event in progress as aborted and a core reset discards it. The staged events
     // behind it closed late and are dropped uncounted, with their link errors.
     read_register(REG_EVENTS, value);
@@ -3614,6 +3723,7 @@ module espanola_dcc_tb;
     receiving = 0;
     busy_level = 0;
     received_count = 0;
+    cuts = 0;
     allow_truncation = 0;
     link_cycle = 0;
     frame_edges = 0;
