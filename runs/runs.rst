@@ -205,7 +205,15 @@ run           commit   stage reached           setup 9.072/9.98   hold      powe
 spd-a         df6ffa1  GDS, timing             +0.006 / +0.416    -0.030    not run            not run  not kept  speed-01.rst
 spd-b         f2a822d  GDS, timing             +0.322 / +0.466    +0.117    not run            not run  635,260   speed-01.rst
 spd-b-ld      f2a822d  logic, layout, decks    n/a                n/a       not run            0        635,260   speed-01.rst
+sig23         1c2098a  whole, both grades      +0.322 / +0.466    +0.117    40.92 / 38.22      0        635,260   speed-01.rst
+ci23          1c2098a  clean clone, .ci/run    n/a                n/a       n/a                n/a      n/a       speed-01.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 spd-b-ld ran every check of the 110.22 MHz configuration that needs no bench (size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, antenna, drc, lvs), all passed.
+
+sig23 is ``make signoff SIGNOFF_RECORD=--record`` on the working build of 1c2098a, whose layout is
+spd-b's (the same final DEF, a77afb91...): SIGNOFF PASS for both configurations, then the shift
+workload's drop and every own check. ci23 ran ``.ci/run`` on a clean clone of 1c2098a with an empty
+``build/`` and HOME, beside sig23, and passed in 18 minutes.
+

@@ -119,3 +119,33 @@ since neither class needs it. Hold at the typical corner is not repaired by the 
 the slow and the fast corner), and spd-a's miss was at typical first, so typical hold stays a
 sign-off-only figure. The flow's own final timer disagrees with sign-off by about 0.4 ns on the CRC
 loop (its libraries and extraction differ), so its figures are not used for closure.
+
+Sign-off of both grades
+-----------------------
+
+Run sig23 (``make signoff SIGNOFF_RECORD=--record`` on the working build of commit 1c2098a, with
+the bench at both periods) rebuilt nothing, so it signed off spd-b's layout (final DEF sha256
+a77afb91..., GDS 5f66cbfe...)::
+
+    SIGNOFF PASS espanola_dcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS espanola_dcc_110: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=======================================  ===================  ===================
+figure                                   100.2 MHz            110.22 MHz
+=======================================  ===================  ===================
+setup, worst mode and corner             +0.466 ns            +0.322 ns
+hold                                     +0.117 ns            +0.117 ns
+sustained workload's power (typical)     38.22 mW             40.92 mW
+clock power                              5.26 mW              5.61 mW
+pad power                                17.14 mW             18.87 mW
+static IR drop, sustained run            0.226% (2.71 mV)     0.244% (2.93 mV)
+coverage, lines and branches             99.82%, 99.82%       100%, 100%
+mutants, all and control                 29 of 30, 19 of 20   29 of 30, 19 of 20
+bench runs on the RTL, summed            38.4 s               31.4 s
+=======================================  ===================  ===================
+
+The shift workload's drop at its own power (19.9 mW) was 0.144%. The own checks passed: chains 363
+to 364, scan shift simulation, four-state checks of the RTL and netlists, core skew 0.458 ns, hold
+buffers 3.94%, routed utilization 57.82% and the gate proof. The power of release 1.4 at 100.2 MHz
+was 37.985 mW; the 16 scan-in gates and the new layout add 0.24 mW.
+

@@ -30,7 +30,84 @@ rebuilt and signed off at its own commit with the command in the table. The main
 1.4 RTL and testbench and builds a new layout for the 110.22 MHz speed grade; the metal-only rules of
 1.1 and 1.4 stay at their commits.
 
+## Main line: the 110.22 MHz speed grade
+
+The main line carries the 1.4 RTL and testbench (the data-loss flags and `ID` 0xDCC00003 are now
+plain RTL) and prepares a second speed grade: the core clock at 110.22 MHz, 11/4 of the 40.08 MHz
+bunch-crossing clock, with `out_clk` at 55.11 MHz, beside the 100.2 MHz part. Function, registers,
+pinout, package, die and pads are unchanged (`doc/spec.rst`, Speed grades). No release has been
+made from it yet; the last release is 1.4.
+
+- The functional constraints read the core period from `CORE_PERIOD`, so one SDC per mode serves
+  both grades. `signoff/espanola_dcc_110.toml` includes the locked 110.22 MHz limits and reads
+  `design_110.json` (`clk_core` 9.072 ns), and shares its layout part with
+  `signoff/espanola_dcc.toml`.
+- The flow builds one layout with the 110.22 MHz constraints, and `make signoff` signs that layout
+  off with both configurations.
+- The testbench derives every wait from the core period and the link clock, and every run passes at
+  9.98 ns and at 9.072 ns (`tb/README.rst` gives the states and counts that each run reaches at each
+  period). CI runs the bench at both periods.
+- The baseline layout met setup at 110.22 MHz by only +0.006 ns, on a chain head's link-to-core
+  bound, and missed test-mode hold by 0.030 ns on another chain head. Each scan-in now passes an AND
+  with `scan_en` before its chain, so it reaches no register outside shift (`runs/speed-01.rst`).
+  Every path class then meets at 110.22 MHz with at least +0.32 ns, and the plan needs no RTL
+  change.
+- The plan was reviewed from the requirements and the specification. Its seven faults, all in
+  documents and none that makes the part fail, are fixed there (`doc/design_review.rst`, Speed
+  grade 110.22 MHz).
+
+Run sig23 is `make signoff SIGNOFF_RECORD=--record` on the working build of commit 1c2098a (layout
+spd-b, final DEF sha256 a77afb91..., GDS 5f66cbfe...). It gave **SIGNOFF PASS** for both
+configurations (29 checks passed each; frozen, rebuilt, levels and faults not applicable), and the
+shift workload's drop and every own check passed.
+
+### Targets and results of the main line
+
+Every figure comes from run sig23 unless the run column names another. Power is computed at the
+typical corner only and is an estimate.
+
+| target | limit | 100.2 MHz | 110.22 MHz | run |
+|---|---|---|---|---|
+| SIGNOFF PASS | every check | 29 passed | 29 passed | sig23 |
+| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | sig23 |
+| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | sig23 |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sig23 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig23 |
+| setup, func, shift and capture, every corner | no negative slack | +0.466 ns (shift, bank read) | +0.322 ns (func, `out_d[7]`) | sig23 |
+| hold, every mode and corner | no negative slack | +0.117 ns | +0.117 ns | sig23 |
+| sustained workload's power | at most 46.3 mW at 100.2 MHz (release 1.2 goal) | 38.22 mW | 40.92 mW | sig23 |
+| static IR drop, sustained run | at most 1.6% at its power | 0.226% (2.71 mV) | 0.244% (2.93 mV) | sig23 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.144% (1.73 mV) at 19.9 mW | same layout and test clock | sig23 |
+| core-domain skew, func | at most 0.6 ns | 0.458 ns at slow, 0.228 ns at fast | same layout | sig23 own checks |
+| hold buffers | under 8% of cell area | 3.94% | same layout | sig23 own checks |
+| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.82% routed | same layout | sig23 |
+| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | sig23 own checks |
+| four-state check, RTL and netlists | no unknown after reset | pass | same | sig23 own checks |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig23 |
+| die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | sig23 |
+
+### Main line status
+
+Both configurations are signed off on the layout of sig23, and `signoff/pending` is empty. Open or
+weak, none of them a sign-off miss:
+
+- Release 2.0 is not made yet. The kit's extra DRC rules and antenna deck were not run on this GDS.
+- The thinnest classes at 110.22 MHz are the output registers (+0.322 ns against a 0.527 ns lag
+  window), the packer's CRC loop and the bank reads (+0.399 ns each). The flow's own timer reads the
+  CRC loop about 0.4 ns slower than sign-off, so its figures are not used for closure.
+- Hold at the typical corner is not repaired by the flow, only judged by sign-off; the baseline's
+  miss was at typical first.
+- At 9.072 ns a placed link edge in the bench sits only 0.56 ns from a core edge, and whether
+  `LINK_RST` lands inside the dropped event's channels in `full` is set by timing and not seen at
+  the ports (`tb/README.rst`).
+- The gate proof's reference is release 1.1's RTL with the 1.4 register-map patch
+  (`tests/gates/flags_1.4.patch`) applied.
+
 ## Release 1.4
+
+This section describes release 1.4 as it stands at its commit 1262c39. The files that it names in
+`eco/`, `signoff/espanola_dcc_eco.toml` and `scripts/mask_list.py`, and the commands
+`make signoff-eco`, `make eco-views` and `make eco-mutants`, are there and not on the main line.
 
 Release 1.4 adds two sticky data-loss flags to `STATUS`, `TRUNC_SEEN` (bit 4, set while truncation
 is on) and `DROP_SEEN` (bit 5, set with each count of `DROPPED`), both cleared by `rst_n` and
