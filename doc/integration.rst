@@ -451,7 +451,8 @@ cleared, and sets ``ID`` to 0xDCC00003 (interface, Data-loss flags). Nothing els
 or registers, and software written for 1.3 runs unchanged. It can tell the releases apart by ``ID``.
 
 The change is made in metal and vias alone on release 1.3's routed database, through its spare cells
-(Metal-only fixes). The die, pads, pinout, bond pads, cells, fill cells, clock tree and scan chains
+(Metal-only fixes). The scripts that this section names are those of the release's commit, 1262c39;
+the main line has since taken the flags into its RTL (specification, Release 1.4). The die, pads, pinout, bond pads, cells, fill cells, clock tree and scan chains
 are those of 1.3. The base layers and every layer from ``Via4`` up are unchanged, and the masks to
 remake are those of the change's new wires and vias, which the release record lists by comparing the
 1.3 and 1.4 GDS layer by layer.
@@ -532,3 +533,17 @@ change have 5 ns or more of setup slack at the slow corner, because the register
 the flags' causes are far from critical, so the longest new wire (about 290 um, the read term of bit
 5 from g0202 to g0102) needs no buffer. The release record gives each path's measured delay.
 
+
+Speed grade 110.22 MHz
+----------------------
+
+The same part runs with ``clk_core`` at 110.22 MHz, 11/4 of the 40.08 MHz bunch-crossing clock, from
+the board's synthesizer. ``out_clk`` is then 55.11 MHz, the outputs may lag the falling ``out_clk``
+by up to 0.527 ns at the pins (interface, Output), and the output carries 68.9 words an event at
+200 kHz before the event buffer truncates. Registers, ``ID``, pinout, package and every other port
+budget are those of the 100.2 MHz part, and software is the same at both grades. The test clock
+stays at 100 MHz and the shift clock at 25 MHz.
+
+Each chain's scan-in passes an AND with ``scan_en`` before its first flop, so the tester must hold
+``scan_en`` high for the whole shift, as it already does for the scan enables. The chain order and
+groups in the scan description are unchanged.
