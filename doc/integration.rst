@@ -471,31 +471,31 @@ flags, and cluster ``g0102`` (about 737, 983 um), west of the read-data register
 from an AND-OR gate whose output is the complement of its next state, so a set bit is added by a
 NAND of that complement and the bit's new select term:
 
-==========================  ================================================  ==========================
-spare cell                  function                                          inputs
-==========================  ================================================  ==========================
-g0202 ``sdfrbp_1``          ``trunc_seen``, reset from the register file's    D from the ``a21oi``
-                            reset, on the cluster's clock gate
-g0202 ``inv_1``             ``truncating`` inverted                            ``truncating``
-g0202 ``a21oi_1``           next ``trunc_seen`` = not (clear or (not          ``trunc_seen`` (Q_N),
-                            ``trunc_seen`` and not ``truncating``))            inverted ``truncating``,
-                                                                              clear
-g0202 ``sdfrbpq_1``         ``drop_seen``, reset as above                      D from the first ``nor2``
-g0202 ``nor2_1`` (1)        not (``drop_seen`` or ``ev_dropped``)              ``drop_seen``, ``ev_dropped``
-g0202 ``nor2_1`` (0)        next ``drop_seen`` = not (clear or the above)      clear, the NOR above
-g0202 ``slgcp_1``           clock gate of both flags, enable tied high         cluster's ``tiehi``
-g0202 ``nand2_1`` (0)       not (access and ``ID`` select)                     access, ``ID`` decode
-g0202 ``nand2_1`` (1)       next ``spi_rdata[0]``                              complement of the old next
-                                                                              state, the NAND above
-g0202 ``nand3_1``           not (access and ``STATUS`` select and              access, ``STATUS`` decode,
-                            ``drop_seen``)                                     ``drop_seen``
-g0102 ``nand3_1``           not (access and ``STATUS`` select and              access, ``STATUS`` decode,
-                            ``trunc_seen``)                                    ``trunc_seen``
-g0102 ``nand2_1`` (0)       next ``spi_rdata[4]``                              complement of the old next
-                                                                              state, g0102 ``nand3``
-g0102 ``nand2_1`` (1)       next ``spi_rdata[5]``                              complement of the old next
-                                                                              state, g0202 ``nand3``
-==========================  ================================================  ==========================
+=====================  ==============================================  =============================
+spare cell             function                                        inputs
+=====================  ==============================================  =============================
+g0202 ``sdfrbp_1``     ``trunc_seen``, reset from the register file's  D from the ``a21oi``
+                       reset, on the cluster's clock gate
+g0202 ``inv_1``        ``truncating`` inverted                         ``truncating``
+g0202 ``a21oi_1``      next ``trunc_seen`` = not (clear or (not        ``trunc_seen`` (Q_N),
+                       ``trunc_seen`` and not ``truncating``))         inverted ``truncating``,
+                                                                       clear
+g0202 ``sdfrbpq_1``    ``drop_seen``, reset as above                   D from the first ``nor2``
+g0202 ``nor2_1`` (1)   not (``drop_seen`` or ``ev_dropped``)           ``drop_seen``, ``ev_dropped``
+g0202 ``nor2_1`` (0)   next ``drop_seen`` = not (clear or the above)   clear, the NOR above
+g0202 ``slgcp_1``      clock gate of both flags, enable tied high      cluster's ``tiehi``
+g0202 ``nand2_1`` (0)  not (access and ``ID`` select)                  access, ``ID`` decode
+g0202 ``nand2_1`` (1)  next ``spi_rdata[0]``                           complement of the old next
+                                                                       state, the NAND above
+g0202 ``nand3_1``      not (access and ``STATUS`` select and           access, ``STATUS`` decode,
+                       ``drop_seen``)                                  ``drop_seen``
+g0102 ``nand3_1``      not (access and ``STATUS`` select and           access, ``STATUS`` decode,
+                       ``trunc_seen``)                                 ``trunc_seen``
+g0102 ``nand2_1`` (0)  next ``spi_rdata[4]``                           complement of the old next
+                                                                       state, g0102 ``nand3``
+g0102 ``nand2_1`` (1)  next ``spi_rdata[5]``                           complement of the old next
+                                                                       state, g0202 ``nand3``
+=====================  ==============================================  =============================
 
 Every input of each used gate carries a signal, so no input moves to a tie level. The flags'
 flops keep their places in chain 4 (positions 110 and 112) and their scan input, output and enable. Their resets leave the

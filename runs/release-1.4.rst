@@ -60,12 +60,12 @@ path passes through no spare, and the cause of the small loss was not traced. Th
 Decks on the 1.4 GDS
 --------------------
 
-=====================================================  =================  ========  =======
-run                                                    rules              markers   time
-=====================================================  =================  ========  =======
-extra14: ``signoff run ... -D decks=extra --only drc``  863 KLayout rules  0         1,196 s
-antenna14: the kit's runner, ``--antenna_only``        the antenna deck   0         457 s
-=====================================================  =================  ========  =======
+======================================================  =================  =======  =======
+run                                                     rules              markers  time
+======================================================  =================  =======  =======
+extra14: ``signoff run ... -D decks=extra --only drc``  863 KLayout rules  0        1,196 s
+antenna14: the kit's runner, ``--antenna_only``         the antenna deck   0        457 s
+======================================================  =================  =======  =======
 
 The antenna run printed::
 
