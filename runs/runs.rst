@@ -207,6 +207,8 @@ spd-b         f2a822d  GDS, timing             +0.322 / +0.466    +0.117    not 
 spd-b-ld      f2a822d  logic, layout, decks    n/a                n/a       not run            0        635,260   speed-01.rst
 sig23         1c2098a  whole, both grades      +0.322 / +0.466    +0.117    40.92 / 38.22      0        635,260   speed-01.rst
 ci23          1c2098a  clean clone, .ci/run    n/a                n/a       n/a                n/a      n/a       speed-01.rst
+extra23       1c2098a  drc with extra rules    n/a                n/a       n/a                0        635,260   speed-01.rst
+antenna23     1c2098a  kit antenna deck        n/a                n/a       n/a                0        635,260   speed-01.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 spd-b-ld ran every check of the 110.22 MHz configuration that needs no bench (size, equiv, rtl,
@@ -216,4 +218,4 @@ sig23 is ``make signoff SIGNOFF_RECORD=--record`` on the working build of 1c2098
 spd-b's (the same final DEF, a77afb91...): SIGNOFF PASS for both configurations, then the shift
 workload's drop and every own check. ci23 ran ``.ci/run`` on a clean clone of 1c2098a with an empty
 ``build/`` and HOME, beside sig23, and passed in 18 minutes.
-
+extra23 and antenna23 read sig23's GDS.

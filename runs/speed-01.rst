@@ -149,3 +149,8 @@ to 364, scan shift simulation, four-state checks of the RTL and netlists, core s
 buffers 3.94%, routed utilization 57.82% and the gate proof. The power of release 1.4 at 100.2 MHz
 was 37.985 mW; the 16 scan-in gates and the new layout add 0.24 mW.
 
+On the same GDS the kit's extra DRC rules (run extra23, ``signoff run
+signoff/espanola_dcc_110.toml -D decks=extra --only drc``) ran 863 rules with no marker in 1,263 s,
+and the kit's antenna deck (run antenna23, the kit's DRC runner with ``--antenna_only``) passed with
+no marker in 501 s.
+

@@ -84,6 +84,7 @@ typical corner only and is an estimate.
 | scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | sig23 own checks |
 | four-state check, RTL and netlists | no unknown after reset | pass | same | sig23 own checks |
 | DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig23 |
+| the kit's extra DRC rules and antenna deck | clean | 863 rules, 0 markers; antenna deck 0 markers | same GDS | extra23, antenna23 |
 | die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | sig23 |
 
 ### Main line status
@@ -91,7 +92,7 @@ typical corner only and is an estimate.
 Both configurations are signed off on the layout of sig23, and `signoff/pending` is empty. Open or
 weak, none of them a sign-off miss:
 
-- Release 2.0 is not made yet. The kit's extra DRC rules and antenna deck were not run on this GDS.
+- Release 2.0 is not made yet.
 - The thinnest classes at 110.22 MHz are the output registers (+0.322 ns against a 0.527 ns lag
   window), the packer's CRC loop and the bank reads (+0.399 ns each). The flow's own timer reads the
   CRC loop about 0.4 ns slower than sign-off, so its figures are not used for closure.
