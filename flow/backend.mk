@@ -1,6 +1,6 @@
 E := $(or $(BACKEND_BUILD),$(B))
 BACKEND_PLACED ?= $(B)/7_detail_place.odb
-BACKEND_COMMON := flow/settings.tcl flow/backend.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+BACKEND_COMMON := flow/settings.tcl flow/liberty.tcl flow/backend.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
 BACKEND_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 
 define backend_stage
@@ -82,7 +82,7 @@ $(E)/final/espanola_dcc.def $(E)/final/espanola_dcc.v: $(E)/12_finish.odb
 	@test -f $@ && touch $@
 
 # timing of the final layout in the open timer, one corner a session
-$(E)/reports/final_arrivals_%.tsv: $(E)/final/espanola_dcc.def flow/final_timing.tcl constraints/func.sdc
+$(E)/reports/final_arrivals_%.tsv: $(E)/final/espanola_dcc.def flow/final_timing.tcl flow/liberty.tcl constraints/func.sdc
 	cd $(E) && FLOW_RESULTS=$(abspath $(E)) FINAL_DEF=$(abspath $<) FLOW_SDC=$(CURDIR)/constraints/func.sdc TIMING_CORNER=$* \
 		openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/final_timing.tcl > logs/final_timing_$*.log 2>&1 \
 		|| { tail -20 logs/final_timing_$*.log; exit 1; }
@@ -253,7 +253,7 @@ flow-views: $(VIEWS)
 # port registers against their clock's mean arrival, in each mode
 OFFSET_MODES := func shift capture
 
-$(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def $(E)/reports/final_arrivals.tsv flow/port_offsets.tcl
+$(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def $(E)/reports/final_arrivals.tsv flow/port_offsets.tcl flow/liberty.tcl
 	cd $(E) && for corner in slow fast; do \
 		FLOW_RESULTS=$(abspath $(E)) FINAL_DEF=$(abspath $<) OFFSET_MODE=$* OFFSET_SDC=$(CURDIR)/constraints/$*.sdc \
 		TIMING_CORNER=$$corner openroad -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/port_offsets.tcl \

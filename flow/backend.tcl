@@ -1,5 +1,12 @@
 # repair
 set hold_margin 0.1
+
+# Estimates before routing take the extraction rules as they stand, and
+# sign-off scales their capacitance by 1.12 at the slow corner. On the
+# packer's CRC loop that scaling took 0.24 ns between the global route's
+# estimate and the routed wires, so repair ahead of routing keeps that much
+# setup margin.
+set setup_margin 0.25
 set eco_hold_margin 0.05
 
 # routing: capacity kept back on each layer, the lower ones crowded by
@@ -17,14 +24,9 @@ set decap_target 100.0
 # spacing to wires
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# fast corner beside the slow one that settings.tcl reads; the kit's
-# fast SRAM views are characterized at -55 C and stand in for -40 C
-set fast_files [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
-foreach macro $macros {
-    lappend fast_files $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
+# typical and fast corners beside the slow one that settings.tcl reads; the
+# kit's fast SRAM views are characterized at -55 C and stand in for -40 C
+set corners {slow typ fast}
 
 proc library_names {pattern} {
     set names {}
@@ -35,20 +37,22 @@ proc library_names {pattern} {
     return $names
 }
 
-# Each mode is timed at both corners. The scan-in and phase pins reach
-# their first flops ahead of the test clock's tree, which only the test
-# modes show, so repair after the tree sees all three modes.
+# Each mode is timed at every corner that sign-off judges. The scan-in and
+# phase pins reach their first flops ahead of the test clock's tree, which
+# only the test modes show, so repair after the tree sees all three modes.
 set repair_modes {func shift capture}
 set repair_scenes {}
 set constraints_dir [file dirname $env(FLOW_SDC)]
 
 proc define_repair_scenes {{modes func}} {
     if {[llength $::repair_scenes] == 0} {
-        foreach file $::fast_files { read_liberty $file }
+        foreach corner {typ fast} {
+            foreach file [liberty_files $corner] { read_liberty $file }
+        }
     }
     foreach mode $modes {
         read_constraints $::constraints_dir/$mode.sdc -mode $mode
-        foreach corner {slow fast} {
+        foreach corner $::corners {
             set scene ${mode}_$corner
             if {$scene in $::repair_scenes} continue
             define_scene $scene -mode $mode -liberty [library_names *_${corner}_*]
@@ -76,6 +80,32 @@ proc read_built_constraints {} {
         set_propagated_clock [all_clocks]
     }
     set_mode func
+}
+
+# Routed wires as sign-off reads them, whose capacitance it scales by
+# corner. Read once for every scene, the file would give the slow corner
+# too little load and the fast one too much.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_routed_parasitics {spef} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach corner $::corners {
+        set scale [dict get $::capacitance_scale $corner]
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "parasitics $spef: no capacitance unit of 1 PF"
+        }
+        set corner_spef [file rootname $spef]_$corner.spef
+        set file [open $corner_spef w]
+        puts -nonewline $file $scaled
+        close $file
+        foreach scene $::repair_scenes {
+            if {[string match *_$corner $scene]} {
+                read_spef -corner $scene $corner_spef
+            }
+        }
+    }
 }
 
 proc report_scenes {label} {

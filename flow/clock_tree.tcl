@@ -78,7 +78,7 @@ report_clock_skew -clock clk_core
 report_clock_latency
 
 # repair at both corners
-set repair_options [list -hold_margin $hold_margin]
+set repair_options [list -setup_margin $setup_margin -hold_margin $hold_margin]
 tool_hook repair_after_tree
 repair_timing {*}$repair_options
 detailed_placement

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # timing on the wires that the last repair's route left, extracted again
 global_route -start_incremental
-read_spef $env(FLOW_SPEF)
+read_routed_parasitics $env(FLOW_SPEF)
 report_scenes "before the eco"
 
 set cells_before [llength [$block getInsts]]

@@ -1,21 +1,13 @@
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set results $env(FLOW_RESULTS)
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 # The open timer and extractor that sign-off runs, one corner a session,
 # since a forwarded clock's latency mixes corners in one session.
 set corner $env(TIMING_CORNER)
-set corner_names {
-    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
-    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $corner_names $corner] cells pads memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+source $env(FLOW_DIR)/liberty.tcl
+foreach file [liberty_files $corner] {
+    read_liberty $file
 }
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -58,6 +50,16 @@ report_worst_slack -min
 report_checks -path_delay max -group_count 20 -fields {slew capacitance fanout} > $results/reports/final_setup_$corner.rpt
 report_checks -path_delay min -group_count 20 > $results/reports/final_hold_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits_$corner.rpt
+
+# setup slack of every endpoint, beside sign-off's own table
+set out [open $results/reports/final_endpoints_$corner.tsv w]
+puts $out "endpoint\tstartpoint\tslack_ns"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set startpoint [get_full_name [get_property $path_end startpoint]]
+    puts $out "$endpoint\t$startpoint\t[format %.4f [get_property $path_end slack]]"
+}
+close $out
 
 # slowest edge at a register clock pin
 set slowest 0.0

@@ -7,7 +7,7 @@ SYNTH_EFFORT ?= medium
 B := $(FLOW_BUILD)
 RTL_FILES := rtl/dcc_pkg.sv $(filter-out rtl/dcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
-STAGE_COMMON := flow/settings.tcl flow/flow.mk tools/tools.mk
+STAGE_COMMON := flow/settings.tcl flow/liberty.tcl flow/flow.mk tools/tools.mk
 
 export FLOW_TOP := espanola_dcc
 export FLOW_THREADS
@@ -40,7 +40,7 @@ endef
 .PHONY: FORCE flow-synth flow-floorplan flow-place flow-equivalence flow-early flow-check flow-check-case \
 	flow-check-spares-case flow-ci
 
-$(B)/keys/synth: $(RTL_FILES) tools/synth.tcl constraints/func.sdc flow/flow.mk tools/tools.mk FORCE
+$(B)/keys/synth: $(RTL_FILES) tools/synth.tcl flow/liberty.tcl constraints/func.sdc flow/flow.mk tools/tools.mk FORCE
 	$(content_key)
 
 $(B)/synth/netlist.v: $(B)/keys/synth

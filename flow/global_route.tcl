@@ -24,7 +24,7 @@ global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 # repair on global-route parasitics at both corners
 estimate_parasitics -global_routing
 report_scenes "global route"
-set repair_options [list -hold_margin $hold_margin]
+set repair_options [list -setup_margin $setup_margin -hold_margin $hold_margin]
 tool_hook repair_after_route
 repair_design
 repair_timing {*}$repair_options

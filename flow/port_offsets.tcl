@@ -1,21 +1,13 @@
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set results $env(FLOW_RESULTS)
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 # The open timer and extractor that sign-off runs, one corner a session,
 # since a forwarded clock's latency mixes corners in one session.
 set corner $env(TIMING_CORNER)
-set corner_names {
-    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
-    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $corner_names $corner] cells pads memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+source $env(FLOW_DIR)/liberty.tcl
+foreach file [liberty_files $corner] {
+    read_liberty $file
 }
 
 read_lef $platform/lef/sg13g2_tech.lef

@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Hold is repaired again on the routed wires, as the open extractor of
 # sign-off reads them, and the repair's cells are routed in place.
 global_route -start_incremental
-read_spef $env(FLOW_SPEF)
+read_routed_parasitics $env(FLOW_SPEF)
 report_scenes "routed"
 
 repair_timing -hold -hold_margin $hold_margin

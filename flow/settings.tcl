@@ -22,10 +22,9 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 # slow corner, at which placement is judged
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+source $env(FLOW_DIR)/liberty.tcl
+foreach file [liberty_files slow] {
+    read_liberty $file
 }
 
 # floorplan targets; timing-driven placement and its repair add about 7%

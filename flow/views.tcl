@@ -16,16 +16,9 @@ read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $env(VIEW_DEF)
 
 # one corner a session, so that no view takes another corner's delays
-set corner_names {
-    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
-    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $corner_names $corner] cells pads memories
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+source $env(FLOW_DIR)/liberty.tcl
+foreach file [liberty_files $corner] {
+    read_liberty $file
 }
 
 # timing model from the extracted wires
