@@ -336,12 +336,16 @@ view                   content                                                  
 GDS                    the whole die with pad ring, bond pads, seal ring and fill  after layout
 LEF                    abstract of the die with its pins                           after layout
 Liberty                timing model of the chip at slow, typical and fast, from    after layout
-                       the routed and extracted design
+                       the routed and extracted design, one set for each grade
+                       (100.2 MHz and 110.22 MHz) with the grade's tag in its
+                       name (``espanola_dcc_110_slow.lib``)
 netlist                gate-level netlist of ``espanola_dcc`` with pads and        after layout (the
                        macros                                                      synthesized one
                                                                                    before)
 SPEF                   extracted parasitics of the routed design at each corner    after layout
-SDC                    constraints for func, shift and capture                     now
+SDC                    constraints for shift and capture, and for func at each     now
+                       grade (100.2 MHz and 110.22 MHz) with the core period
+                       written in (``espanola_dcc_100_func.sdc``)
 pinout                 side, order, cell, signal, direction and bond-pad centre    after layout
                        of every pad
 scan description       chain order, groups, stagger, phase codes and polarity      after layout

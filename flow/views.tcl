@@ -2,6 +2,7 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set top espanola_dcc
 set views $env(VIEW_DIR)
+set grade $env(VIEW_GRADE)
 set corner $env(VIEW_CORNER)
 set_thread_count $env(FLOW_THREADS)
 
@@ -21,13 +22,15 @@ foreach file [liberty_files $corner] {
     read_liberty $file
 }
 
-# timing model from the extracted wires
+# timing model of one grade from the extracted wires
 read_spef $env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+set model ${top}_${grade}_$corner
+write_timing_model -library_name $model $views/$model.lib
 
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+# abstract of the die
+if {[info exists env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $env(VIEW_LEF)
 }

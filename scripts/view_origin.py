@@ -13,19 +13,23 @@ TOP = "espanola_dcc"
 COMMENTS = {".lib": ("/* ", " */"), ".lef": ("# ", ""), ".spef": ("// ", ""), ".v": ("// ", ""),
             ".sdc": ("# ", ""), ".tsv": ("# ", "")}
 
+# speed grades by tag, with the core clock of each
+GRADES = [("100", "100.2 MHz"), ("110", "110.22 MHz")]
+CORNERS = [("slow", "slow, 1.08 V, 125 C"), ("typ", "typical, 1.20 V, 25 C"), ("fast", "fast, 1.32 V, -40 C")]
+
 CONTENTS = [
     (f"{TOP}.gds", "the whole die: cells, pad ring, bond pads, seal ring and fill"),
     (f"{TOP}.lef", "abstract of the die with its pins"),
-    (f"{TOP}_slow.lib", "timing model at slow, 1.08 V, 125 C"),
-    (f"{TOP}_typ.lib", "timing model at typical, 1.20 V, 25 C"),
-    (f"{TOP}_fast.lib", "timing model at fast, 1.32 V, -40 C"),
+    *[(f"{TOP}_{tag}_{corner}.lib", f"timing model of the {frequency} grade at {condition}")
+      for tag, frequency in GRADES for corner, condition in CORNERS],
     (f"{TOP}.v", "gate-level netlist with pads and macros, without fill and decap cells"),
     (f"{TOP}_slow.spef", "extracted wires, capacitance scaled by 1.12"),
     (f"{TOP}_typ.spef", "extracted wires"),
     (f"{TOP}_fast.spef", "extracted wires, capacitance scaled by 0.88"),
-    (f"{TOP}_func.sdc", "constraints of the functional mode"),
-    (f"{TOP}_shift.sdc", "constraints of the shift mode"),
-    (f"{TOP}_capture.sdc", "constraints of the capture mode"),
+    *[(f"{TOP}_{tag}_func.sdc", f"constraints of the functional mode at the {frequency} grade, period written in")
+      for tag, frequency in GRADES],
+    (f"{TOP}_shift.sdc", "constraints of the shift mode, both grades"),
+    (f"{TOP}_capture.sdc", "constraints of the capture mode, both grades"),
     ("pinout.tsv", "every pad with its side, order, cell, signal, direction and bond-pad centre"),
     ("scan_description.tsv", "chains with their pins, groups, stagger, phase codes and cell order"),
     (f"{TOP}_spares.tsv", "every spare cell with its cluster, place and orientation"),
@@ -77,6 +81,8 @@ def stamp(arguments):
         return 0
     opening, closing = COMMENTS[target.suffix]
     with open(source, "rb") as body, open(target, "wb") as view:
+        if arguments.keep_first_line:
+            view.write(body.readline())
         view.write(f"{opening}{text}{closing}\n".encode())
         shutil.copyfileobj(body, view, 1 << 20)
     return 0
@@ -85,10 +91,14 @@ def stamp(arguments):
 def readme(arguments):
     text = Path(arguments.origin).read_text().strip()
     width = max(len(name) for name, _ in CONTENTS)
+    grades = " and ".join(f"{frequency} (tag {tag})" for tag, frequency in GRADES)
     lines = [f"Hand-off views of {TOP}", "", "Every view in this folder was written from one layout, which this",
-             "line names. The text views carry it as their first comment. The GDS and the picture have",
+             "line names. The text views carry it in a comment at their top. The GDS and the picture have",
              "no room for it, and this file stands for them.", "", f"    {text}", "",
-             f"{'file':<{width}}  content"]
+             f"The layout is signed off at two core clocks, {grades}.",
+             "The timing models and the functional SDC are written for each grade and carry its tag in",
+             "their names. The functional SDC has the core period written in. The other views serve both",
+             "grades.", "", f"{'file':<{width}}  content"]
     for name, content in CONTENTS:
         lines.append(f"{name:<{width}}  {content}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
@@ -105,6 +115,7 @@ def main():
     step.add_argument("--origin", required=True)
     step.add_argument("--source", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--keep-first-line", action="store_true", help="put the origin below the source's first line")
     step = steps.add_parser("readme", help="list the views and their origin")
     step.add_argument("--origin", required=True)
     step.add_argument("--out", required=True)

@@ -108,22 +108,48 @@ check-xprop-netlist-case:
 	grep "spi_miso_enable unknown" $(CHECKS)/xprop_netlist_case.log
 
 # the hand-off views against their own netlist: ports of the Liberty and
-# LEF, the shift of every chain as the scan description gives it, and the
-# list of spare cells against the final layout
+# LEF, the shift of every chain as the scan description gives it, the list
+# of spare cells against the final layout, and each SDC read alone
 VIEW_CHECKS := $(CHECKS)/views
 
+# The SDC is read in the open timer with the views' netlist and slow wires.
+# CORE_PERIOD is taken out of the environment, as an integrator's timer
+# does not have it. $(1) is the SDC, $(2) the clock and period to hold it to.
+check_sdc = env -u CORE_PERIOD CHECK_SDC=$(abspath $(1)) CHECK_NETLIST=$(abspath $(V))/espanola_dcc.v \
+	CHECK_SPEF=$(abspath $(V))/espanola_dcc_slow.spef $(2) \
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/check_sdc.tcl
+
+define sdc_view_check
+	$(call check_sdc,$(V)/$(1),$(2)) > $(VIEW_CHECKS)/logs/$(1).log 2>&1 \
+		|| { tail -5 $(VIEW_CHECKS)/logs/$(1).log; exit 1; }
+	grep '^sdc check\|^worst slack' $(VIEW_CHECKS)/logs/$(1).log
+
+endef
+
 check-views:
+	@mkdir -p $(VIEW_CHECKS)/logs
 	python3 scripts/view_ports.py --netlist $(V)/espanola_dcc.v --lef $(V)/espanola_dcc.lef \
-		--liberty $(foreach corner,$(VIEW_CORNERS),$(V)/espanola_dcc_$(corner).lib)
+		--liberty $(addprefix $(V)/,$(VIEW_MODELS))
 	$(SCAN_SHIFT) --netlist $(V)/espanola_dcc.v --description $(V)/scan_description.tsv --out $(VIEW_CHECKS)/scan
 	python3 scripts/spare_cells.py check --def $(VIEW_LAYOUT)/espanola_dcc.def --list $(V)/espanola_dcc_spares.tsv
+	$(foreach grade,$(VIEW_GRADES),$(call sdc_view_check,espanola_dcc_$(grade)_func.sdc,CHECK_CLOCK=clk_core CHECK_PERIOD=$(call view_period,$(grade))))
+	$(call sdc_view_check,espanola_dcc_shift.sdc)
+	$(call sdc_view_check,espanola_dcc_capture.sdc)
 
 # Liberty with an output turned to an input and LEF short of a bus bit;
 # the pinout of the final pad ring with the kit's bond pads placed on it,
 # of the same ring without them, and with two bond pads exchanged; the
-# spare list with one cell moved and one left out
+# spare list with one cell moved and one left out; the functional SDC of
+# the source tree, which reads its period from the environment, and the
+# 110.22 MHz SDC held to the 100.2 MHz period
 check-views-case:
 	@mkdir -p $(VIEW_CHECKS)/logs
+	$(call check_sdc,constraints/func.sdc,CHECK_CLOCK=clk_core CHECK_PERIOD=$(call view_period,100)) \
+		> $(VIEW_CHECKS)/sdc_source.log 2>&1; test $$? -eq 1
+	grep -F "func.sdc: read_sdc failed: Error: func.sdc, 5 can't read \"::env(CORE_PERIOD)\"" $(VIEW_CHECKS)/sdc_source.log
+	$(call check_sdc,$(V)/espanola_dcc_110_func.sdc,CHECK_CLOCK=clk_core CHECK_PERIOD=$(call view_period,100)) \
+		> $(VIEW_CHECKS)/sdc_period.log 2>&1; test $$? -eq 1
+	grep -F "clk_core has a period of $(call view_period,110) ns, the grade's is $(call view_period,100) ns" $(VIEW_CHECKS)/sdc_period.log
 	python3 tests/cases/spare_faults.py list --list $(V)/espanola_dcc_spares.tsv --out $(VIEW_CHECKS)/spares_bad.tsv \
 		> $(VIEW_CHECKS)/spares_bad.txt
 	python3 scripts/spare_cells.py check --def $(VIEW_LAYOUT)/espanola_dcc.def --list $(VIEW_CHECKS)/spares_bad.tsv \
