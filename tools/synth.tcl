@@ -5,11 +5,10 @@ file mkdir $out
 
 set_thread_count $env(FLOW_THREADS)
 
-# slow corner views, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro $env(FLOW_MACROS) {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# slow corner views, the files that the layout and sign-off read
+source $env(FLOW_DIR)/liberty.tcl
+foreach file [liberty_files slow] {
+    read_liberty $file
 }
 
 # process wires, or the library's wire load model is taken
