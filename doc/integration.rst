@@ -551,3 +551,17 @@ stays at 100 MHz and the shift clock at 25 MHz.
 Each chain's scan-in passes an AND with ``scan_en`` before its first flop, so the tester must hold
 ``scan_en`` high for the whole shift, as it already does for the scan enables. The chain order and
 groups in the scan description are unchanged.
+
+Scan capture runs from the 100 MHz test clock at both grades, so no scan pattern runs at the
+9.072 ns period, and the 110.22 MHz grade is not screened at speed by scan. A part that passes scan
+has its logic and chains tested, not its speed. The grade rests on the slow-corner sign-off at
+9.072 ns and on the margin of each path class on the release layout (``runs/speed-02.rst``), the
+least being 0.24 ns in the packer's CRC loop. That sign-off reads the platform's copy of the cell
+views. By the kit's later revision of the same cells, the CRC loop is 0.23 ns short of 110.22 MHz at
+the slow corner, and it meets 100.2 MHz by either revision. No functional test at speed is part of
+the hand-off.
+
+Each grade has its own timing models and functional SDC, tagged ``100`` or ``110`` in their names
+(``espanola_dcc_110_slow.lib``, ``espanola_dcc_110_func.sdc``). The functional SDC has the core
+period written in and reads nothing from the environment. The shift and capture SDCs, the LEF,
+netlist, SPEF, GDS and scan description serve both grades.

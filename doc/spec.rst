@@ -854,13 +854,19 @@ exception in the constraints carries its reason beside it.
 Closure
 -------
 
-From the clock tree on, every repair of the layout times the modes func, shift and capture at the
-slow and the fast corner together, and repairs setup and hold in all six: after the tree, on
-global-route parasitics, and for hold again on the routed wires as the open extractor of sign-off
-reads them. The test modes matter to hold because the scan-in and phase pins reach their first
-flops ahead of the test clock's tree. The ECO stage works on the routed database. It extracts the
-repaired route once more, mends only what still misses in any mode (setup below 0 ns, hold below
-0.05 ns) and routes the changed nets again.
+The flow times the layout with the Liberty files that sign-off reads: the platform's copy of the
+cells and the kit's pads and SRAMs. From the clock tree on, every repair times the modes func, shift
+and capture at the slow, typical and fast corners together, the corners that sign-off judges, and
+repairs setup and hold in all nine: after the tree, on global-route parasitics, and for hold again
+on the routed wires as the open extractor of sign-off reads them. The routed wires are read once
+for each corner with sign-off's capacitance scaling (1.12 at slow, 0.88 at fast). The estimates
+before routing are not scaled, so repair there keeps 0.25 ns of setup margin, which is what the
+scaling takes from the packer's CRC loop. The test modes matter to hold because the scan-in and
+phase pins reach their first flops ahead of the test clock's tree. The ECO stage works on the
+routed database. It extracts the repaired route once more, mends only what still misses in any mode
+(setup below 0 ns, hold below 0.05 ns) and routes the changed nets again. On the routed layout the
+flow's own timer then gives sign-off's setup slack at every endpoint in func at the slow corner
+(``runs/speed-02.rst``).
 
 The floorplan places the kit's 70 um bond pad (``bondpad_70x70``) on each of the 77 pads, in the
 band between the pad cell and the seal ring. The finishing stage fills Metal1 to Metal5 over the
@@ -910,7 +916,8 @@ The event-buffer banks' read, the packer's CRC and pointer loop and the output r
 three classes with least room at 110.22 MHz. The estimate of the output's lag in Timing budgets
 (0.47 ns, with 0.11 ns more through an inverter) no longer leaves room at 0.527 ns, so that class
 rests on the paths as built, with the port registers at their pads. ``runs/speed-01.rst`` gives
-the worst path of every class, measured on the layout.
+the worst path of every class, measured on the layout, and ``runs/speed-02.rst`` the same for the
+release 2.0 layout.
 
 Sign-off plan
 -------------
@@ -947,8 +954,9 @@ hold share                       hold-buffer area over standard-cell area       
 chain balance                    flops in each chain                                              within 5%
 shift-workload IR drop           the command's grid, power and ir checks once more, with the      1.6% per rail
                                  shift simulation's activity
-hand-off views                   ports of the Liberty and LEF against the netlist, and the scan   every port and chain
-                                 shift simulation of the views' netlist by its scan description
+hand-off views                   ports of the Liberty and LEF against the netlist, the scan       every port and chain, the
+                                 shift simulation of the views' netlist by its scan description,  grade's period
+                                 and each view SDC read alone with no environment
 pinout                           side, order and bond pad of every pad                            77 pads, each bonded
 floorplan check                  utilization, keep-outs, pin sides, macro orientation, chains     this document
                                  and routing layers of the placed design, spare clusters' count,
@@ -965,7 +973,7 @@ descriptors, the flow through detailed placement, the equivalence of the netlist
 cells with the RTL, ``signoff run --early`` on the placed DEF, the floorplan check with its spare
 targets, and the chain, scan shift and four-state checks of the placed design with their failing
 cases. ``make views`` builds
-the hand-off views and runs their checks.
+the hand-off views of both grades and runs their checks.
 
 ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the whole sign-off, then
 the grid, power and ir checks at the shift workload's power, then the project's own checks on the

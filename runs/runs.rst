@@ -219,3 +219,27 @@ spd-b's (the same final DEF, a77afb91...): SIGNOFF PASS for both configurations,
 workload's drop and every own check. ci23 ran ``.ci/run`` on a clean clone of 1c2098a with an empty
 ``build/`` and HOME, beside sig23, and passed in 18 minutes.
 extra23 and antenna23 read sig23's GDS.
+
+Release 2.0
+-----------
+
+Layouts of the main flow once it reads sign-off's Liberty files, with the 1.4 RTL and the functional
+constraints at 9.072 ns, 8 threads, each signed off at both core periods on the same layout. The
+columns are those of the table above. timer-a is no layout: it timed spd-b's final DEF in the
+flow's final timer, once with the kit's cells and once with sign-off's files.
+
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+run           commit   stage reached           setup 9.072/9.98   hold      power mW           markers  area      record
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+timer-a       1d84010  timing of spd-b         -0.035 / n/a       n/a       n/a                n/a      635,260   speed-02.rst
+align-a       working  GDS, timing             +0.050 / +0.301    +0.109    not run            not run  not kept  speed-02.rst
+align-b       d380be9  GDS, timing             +0.245 / +0.303    +0.106    not run            not run  625,894   speed-02.rst
+sig26         d380be9  whole, both grades      +0.245 / +0.303    +0.106    40.55 / 37.86      0        625,894   speed-02.rst
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+
+timer-a's setup is the flow's own reading with the kit's cells; sign-off read +0.322 ns on the same
+DEF. align-a, on an uncommitted working tree between 1d84010 and 6984597, read the platform's view
+of the 1024x64 SRAM and failed sign-off's ``electrical`` check on 28 bank outputs. sig26 is ``make
+signoff SIGNOFF_RECORD=--record`` on the working build of d380be9, whose layout is align-b's (final
+DEF d1f2fffa...): SIGNOFF PASS for both configurations, then the shift workload's drop and every own
+check.

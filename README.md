@@ -11,9 +11,9 @@ with nine SRAMs and a 77-pad ring, and a core clock of 100.2 MHz or, in the new 
 
 ![layout](doc/layout.png)
 
-The final GDS of the main line's 110.22 MHz layout (spd-b, `runs/speed-01.rst`) with its pad ring,
-77 bond pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py` from the views of
-that layout. The spare cells and the scan-in gates are too small to show at this scale.
+The final GDS of the main line's layout (align-b, `runs/speed-02.rst`) with its pad ring, 77 bond
+pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py` from the views of that
+layout. The spare cells and the scan-in gates are too small to show at this scale.
 
 ## Releases
 
@@ -32,75 +32,83 @@ rebuilt and signed off at its own commit with the command in the table. The main
 
 ## Main line: the 110.22 MHz speed grade
 
-The main line carries the 1.4 RTL and testbench (the data-loss flags and `ID` 0xDCC00003 are now
-plain RTL) and prepares a second speed grade: the core clock at 110.22 MHz, 11/4 of the 40.08 MHz
-bunch-crossing clock, with `out_clk` at 55.11 MHz, beside the 100.2 MHz part. Function, registers,
-pinout, package, die and pads are unchanged (`doc/spec.rst`, Speed grades). No release has been
-made from it yet; the last release is 1.4.
+The main line carries the 1.4 RTL and testbench (the data-loss flags and `ID` 0xDCC00003 are plain
+RTL) and a second speed grade: the core clock at 110.22 MHz, 11/4 of the 40.08 MHz bunch-crossing
+clock, with `out_clk` at 55.11 MHz, beside the 100.2 MHz part. Function, registers, pinout,
+package, die and pads are unchanged (`doc/spec.rst`, Speed grades). One layout, built with the
+110.22 MHz constraints, is signed off at both core clocks. Release 2.0 is being made from this main
+line; its release run is not recorded yet, and the last release is 1.4.
 
 - The functional constraints read the core period from `CORE_PERIOD`, so one SDC per mode serves
   both grades. `signoff/espanola_dcc_110.toml` includes the locked 110.22 MHz limits and reads
   `design_110.json` (`clk_core` 9.072 ns), and shares its layout part with
-  `signoff/espanola_dcc.toml`.
-- The flow builds one layout with the 110.22 MHz constraints, and `make signoff` signs that layout
-  off with both configurations.
+  `signoff/espanola_dcc.toml`. `make signoff` signs the layout off with both configurations.
+- The hand-off views carry a functional SDC for each grade with the period written in
+  (`espanola_dcc_100_func.sdc`, `espanola_dcc_110_func.sdc`) and timing models for each grade and
+  corner (`espanola_dcc_110_slow.lib` and so on). Their check reads each SDC alone, without
+  `CORE_PERIOD`, and fails on the plain source. Shift and capture SDCs, LEF, netlist, SPEF and GDS
+  serve both grades.
+- The flow reads the Liberty files that sign-off reads (`flow/liberty.tcl`), repairs setup and
+  hold in every mode at the slow, typical and fast corners, and times its routed repairs on the
+  extraction scaled per corner as sign-off scales it. Its final timer now gives sign-off's setup
+  slack at every endpoint; before, it read the packer's CRC loop 0.435 ns slower, from the kit's
+  later revision of the cells (`runs/speed-02.rst`).
 - The testbench derives every wait from the core period and the link clock, and every run passes at
-  9.98 ns and at 9.072 ns (`tb/README.rst` gives the states and counts that each run reaches at each
-  period). CI runs the bench at both periods.
-- The baseline layout met setup at 110.22 MHz by only +0.006 ns, on a chain head's link-to-core
-  bound, and missed test-mode hold by 0.030 ns on another chain head. Each scan-in now passes an AND
-  with `scan_en` before its chain, so it reaches no register outside shift (`runs/speed-01.rst`).
-  Every path class then meets at 110.22 MHz with at least +0.32 ns, and the plan needs no RTL
-  change.
-- The plan was reviewed from the requirements and the specification. Its seven faults, all in
-  documents and none that makes the part fail, are fixed there (`doc/design_review.rst`, Speed
-  grade 110.22 MHz).
+  9.98 ns and at 9.072 ns. The bench is held as it stands.
+- Each scan-in passes an AND with `scan_en` before its chain, so it reaches no register outside
+  shift (`runs/speed-01.rst`). The plan needs no RTL change, and its review's seven faults, all in
+  documents, are fixed there (`doc/design_review.rst`, Speed grade 110.22 MHz).
 
-Run sig23 is `make signoff SIGNOFF_RECORD=--record` on the working build of commit 1c2098a (layout
-spd-b, final DEF sha256 a77afb91..., GDS 5f66cbfe...). It gave **SIGNOFF PASS** for both
+Run sig26 is `make signoff SIGNOFF_RECORD=--record` on the working build of commit d380be9 (layout
+align-b, final DEF sha256 d1f2fffa..., GDS 136e2abf...). It gave **SIGNOFF PASS** for both
 configurations (29 checks passed each; frozen, rebuilt, levels and faults not applicable), and the
-shift workload's drop and every own check passed.
+shift workload's drop and every own check passed. `make views` on the same build passed its checks.
 
 ### Targets and results of the main line
 
-Every figure comes from run sig23 unless the run column names another. Power is computed at the
+Every figure comes from run sig26 unless the run column names another. Power is computed at the
 typical corner only and is an estimate.
 
 | target | limit | 100.2 MHz | 110.22 MHz | run |
 |---|---|---|---|---|
-| SIGNOFF PASS | every check | 29 passed | 29 passed | sig23 |
-| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | sig23 |
-| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | sig23 |
-| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sig23 |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig23 |
-| setup, func, shift and capture, every corner | no negative slack | +0.466 ns (shift, bank read) | +0.322 ns (func, `out_d[7]`) | sig23 |
-| hold, every mode and corner | no negative slack | +0.117 ns | +0.117 ns | sig23 |
-| sustained workload's power | at most 46.3 mW at 100.2 MHz (release 1.2 goal) | 38.22 mW | 40.92 mW | sig23 |
-| static IR drop, sustained run | at most 1.6% at its power | 0.226% (2.71 mV) | 0.244% (2.93 mV) | sig23 |
-| static IR drop, shift workload | at most 1.6% at its power | 0.144% (1.73 mV) at 19.9 mW | same layout and test clock | sig23 |
-| core-domain skew, func | at most 0.6 ns | 0.458 ns at slow, 0.228 ns at fast | same layout | sig23 own checks |
-| hold buffers | under 8% of cell area | 3.94% | same layout | sig23 own checks |
-| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.82% routed | same layout | sig23 |
-| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | sig23 own checks |
-| four-state check, RTL and netlists | no unknown after reset | pass | same | sig23 own checks |
-| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig23 |
-| the kit's extra DRC rules and antenna deck | clean | 863 rules, 0 markers; antenna deck 0 markers | same GDS | extra23, antenna23 |
-| die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | sig23 |
+| SIGNOFF PASS | every check | 29 passed | 29 passed | sig26 |
+| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | sig26 |
+| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | sig26 |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sig26 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig26 |
+| setup, func, shift and capture, every corner | no negative slack | +0.303 ns (shift, bank read) | +0.245 ns (func, CRC loop) | sig26 |
+| hold, every mode and corner | no negative slack | +0.106 ns | +0.106 ns | sig26 |
+| sustained workload's power | at most 46.3 mW at 100.2 MHz (release 1.2 goal) | 37.86 mW | 40.55 mW | sig26 |
+| static IR drop, sustained run | at most 1.6% at its power | 0.216% (2.59 mV) | 0.231% (2.77 mV) | sig26 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.151% (1.81 mV) at 20.4 mW | same layout and test clock | sig26 |
+| core-domain skew, func | at most 0.6 ns | 0.375 ns at slow, 0.161 ns at fast | same layout | sig26 own checks |
+| hold buffers | under 8% of cell area | 2.70% | same layout | sig26 own checks |
+| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.59% routed | same layout | sig26 |
+| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | sig26 own checks |
+| four-state check, RTL and netlists | no unknown after reset | pass | same | sig26 own checks |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig26 |
+| die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | sig26 |
 
 ### Main line status
 
-Both configurations are signed off on the layout of sig23, and `signoff/pending` is empty. Open or
+Both configurations are signed off on the layout of sig26, and `signoff/pending` is empty. Open or
 weak, none of them a sign-off miss:
 
-- Release 2.0 is not made yet.
-- The thinnest classes at 110.22 MHz are the output registers (+0.322 ns against a 0.527 ns lag
-  window), the packer's CRC loop and the bank reads (+0.399 ns each). The flow's own timer reads the
-  CRC loop about 0.4 ns slower than sign-off, so its figures are not used for closure.
-- Hold at the typical corner is not repaired by the flow, only judged by sign-off; the baseline's
-  miss was at typical first.
+- Release 2.0's release run and the kit's extra DRC rules and antenna deck on this GDS are not
+  recorded yet.
+- The thinnest classes at 110.22 MHz are the packer's CRC loop (+0.245 ns), the bank reads
+  (+0.288 ns) and the output registers (+0.335 ns against a 0.527 ns lag window). The CRC loop and
+  the bank reads gave up 0.15 and 0.11 ns against sig23, which the flow had bought by repairing
+  against the kit's slower revision of the cells.
+- By the kit's revision 0.1.4 of the cells, which sign-off does not read, the CRC loop is 0.232 ns
+  short of 110.22 MHz at the slow corner, and meets 100.2 MHz with +0.649 ns.
+- Scan capture runs from the 100 MHz test clock at both grades, so the 110.22 MHz grade is not
+  screened at speed by scan (`doc/integration.rst`, Speed grade 110.22 MHz).
+- The flow's estimates before routing are not scaled by corner. A setup margin of 0.25 ns stands in.
 - At 9.072 ns a placed link edge in the bench sits only 0.56 ns from a core edge, and whether
   `LINK_RST` lands inside the dropped event's channels in `full` is set by timing and not seen at
-  the ports (`tb/README.rst`).
+  the ports (`tb/README.rst`). The threshold-write timing is documented from the RTL, and no bench
+  run checks its exact cycles.
 - The gate proof's reference is release 1.1's RTL with the 1.4 register-map patch
   (`tests/gates/flags_1.4.patch`) applied.
 
@@ -573,7 +581,7 @@ they run. `build/` holds every result and is never committed.
 | `make ci` | the test command of every landing: model tests, the bench, coverage and mutants through sign-off, the bench again at the 110.22 MHz core period, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the project's own checks on the placed design |
 | `make flow-place` | synthesis through detailed placement (stages rerun only when their inputs change) |
 | `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
-| `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, pinout, picture, the scan description (chain order, groups, stagger) and the list of spare cells with their places |
+| `make views` | the hand-off views in `build/flow/views`: GDS, LEF, Liberty of each grade and corner, SPEF per corner, netlist, the functional SDC of each grade with its period written in and the shift and capture SDCs, pinout, picture, the scan description (chain order, groups, stagger) and the list of spare cells with their places, then their checks |
 | `make flow-eco` | the flow through the ECO stage, which mends on the routed database what the repaired route still misses in any mode |
 | `make signoff` | rebuilds to GDS at the 110.22 MHz constraints, runs the whole sign-off at 100.2 MHz (`signoff/espanola_dcc.toml`) and then at 110.22 MHz (`signoff/espanola_dcc_110.toml`) on the same layout, the shift workload's drop at its own power and then the project's own checks with the gate proof; `SIGNOFF_BARS=--release` applies the release bars |
 | `make check-gates` | the proof of the functional clock gates against release 1.1, unit by unit (needs the history back to commit a4e03d7, so it runs in `make signoff`, not in CI) |
@@ -583,7 +591,8 @@ they run. `build/` holds every result and is never committed.
 `scripts/power_table.py` splits a power run of the sign-off by kind, unit, register, SRAM port and
 pad. `scripts/path_classes.py` sorts the worst path of every endpoint of a sign-off timing run into
 the closure's classes, and `scripts/slack_table.py` tabulates the slack of several runs by check,
-mode and corner.
+mode and corner. `scripts/timer_compare.py` sets the flow's final setup slack of every endpoint
+beside sign-off's.
 
 ## Repository
 
