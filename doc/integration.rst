@@ -6,11 +6,13 @@ readout chips' links and the board's optical serializer. It is a bare die of 2,7
 (2,763.36 um in releases 1.0 and 1.1) with 77 pads and their bond pads. These notes give what the board and the tester must provide.
 The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
 order, timing budgets and floorplan in the Espanola-DCC specification. These notes cover release
-1.3, which adds spare cells for metal-only fixes (see Metal-only fixes) to release 1.2 on the same
-die, pads and pinout. Release 1.2 keeps the function of release 1.1 and clock-gates register banks
+2.0, which runs the function of release 1.4 (see Release 1.4) at two core clocks, 100.2 MHz and
+110.22 MHz, on a new layout of the same die, pads and pinout (see Speed grade 110.22 MHz). Release
+1.3 added spare cells for metal-only fixes (see Metal-only fixes) to release 1.2 on that die. Release 1.2 keeps the function of release 1.1 and clock-gates register banks
 inside the core to lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
 1.1). Figures name the run that measured them. The power, timing and drop figures given here are
-release 1.3's, from the release run that the README names, and the others are of release 1.0,
+release 1.3's, from the release run that the README names, unless the text names release 2.0,
+whose figures are in the README's Release 2.0 section, and the others are of release 1.0,
 built and signed off in run ``rc3`` (``runs/release-1.0.rst``), where the text says so. The figures
 of release 1.1 are in its own record (``runs/release-1.1.rst``).
 

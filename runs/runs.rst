@@ -235,6 +235,10 @@ timer-a       1d84010  timing of spd-b         -0.035 / n/a       n/a       n/a 
 align-a       working  GDS, timing             +0.050 / +0.301    +0.109    not run            not run  not kept  speed-02.rst
 align-b       d380be9  GDS, timing             +0.245 / +0.303    +0.106    not run            not run  625,894   speed-02.rst
 sig26         d380be9  whole, both grades      +0.245 / +0.303    +0.106    40.55 / 37.86      0        625,894   speed-02.rst
+extra26       d380be9  drc with extra rules    n/a                n/a       n/a                0        625,894   release-2.0.rst
+antenna26     d380be9  kit antenna deck        n/a                n/a       n/a                0        625,894   release-2.0.rst
+strict26      d380be9  stricter antenna deck   n/a                n/a       n/a                0        625,894   release-2.0.rst
+rel20         e483e2c  clean release run       +0.245 / +0.303    +0.106    40.55 / 37.86      0        625,894   release-2.0.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 timer-a's setup is the flow's own reading with the kit's cells; sign-off read +0.322 ns on the same
@@ -243,3 +247,6 @@ of the 1024x64 SRAM and failed sign-off's ``electrical`` check on 28 bank output
 signoff SIGNOFF_RECORD=--record`` on the working build of d380be9, whose layout is align-b's (final
 DEF d1f2fffa...): SIGNOFF PASS for both configurations, then the shift workload's drop and every own
 check.
+extra26, antenna26 and strict26 read sig26's GDS. rel20 is the release run of 2.0 from a clean
+clone: ``.ci/run``, ``make signoff SIGNOFF_BARS=--release`` and ``make views``, with the same final
+DEF and GDS as sig26.

@@ -11,7 +11,7 @@ with nine SRAMs and a 77-pad ring, and a core clock of 100.2 MHz or, in the new 
 
 ![layout](doc/layout.png)
 
-The final GDS of the main line's layout (align-b, `runs/speed-02.rst`) with its pad ring, 77 bond
+The final GDS of release 2.0 (layout align-b, `runs/speed-02.rst`) with its pad ring, 77 bond
 pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py` from the views of that
 layout. The spare cells and the scan-in gates are too small to show at this scale.
 
@@ -24,30 +24,30 @@ layout. The spare cells and the scan-in gates are too small to show at this scal
 | 1.2 | 6f159b7 | functional clock gates for power, the 1.1 function, a new layout | `make signoff SIGNOFF_BARS=--release` |
 | 1.3 | c5ce393 | spare cells for metal-only fixes, the mended testbench, the gate proof, the 1.2 function and outline, a new layout | `make signoff SIGNOFF_BARS=--release` |
 | 1.4 | 1262c39 | data-loss flags in `STATUS` and `ID` 0xDCC00003, as a metal-only change on 1.3's layout through its spare cells | `make signoff-eco SIGNOFF_BARS=--release` |
+| 2.0 | e483e2c | the 110.22 MHz speed grade beside 100.2 MHz, both signed off on one new layout with the 1.4 function; views of each grade; the flow timed with sign-off's Liberty files | `make signoff SIGNOFF_BARS=--release`, then `make views` |
 
-Each release's record is in `runs/` (`release-1.0.rst` to `release-1.4.rst`). Each release is
-rebuilt and signed off at its own commit with the command in the table. The main line carries the
-1.4 RTL and testbench and builds a new layout for the 110.22 MHz speed grade; the metal-only rules of
-1.1 and 1.4 stay at their commits.
+Each release's record is in `runs/` (`release-1.0.rst` to `release-2.0.rst`). Each release is
+rebuilt and signed off at its own commit with the command in the table. The main line is release
+2.0, which carries the 1.4 RTL and testbench on a new layout for both speed grades; the metal-only
+rules of 1.1 and 1.4 stay at their commits.
 
-## Main line: the 110.22 MHz speed grade
+## Release 2.0
 
-The main line carries the 1.4 RTL and testbench (the data-loss flags and `ID` 0xDCC00003 are plain
-RTL) and a second speed grade: the core clock at 110.22 MHz, 11/4 of the 40.08 MHz bunch-crossing
-clock, with `out_clk` at 55.11 MHz, beside the 100.2 MHz part. Function, registers, pinout,
-package, die and pads are unchanged (`doc/spec.rst`, Speed grades). One layout, built with the
-110.22 MHz constraints, is signed off at both core clocks. Release 2.0 is being made from this main
-line; its release run is not recorded yet, and the last release is 1.4.
+Release 2.0 is commit e483e2c, and later commits of the main line change only its records and
+documents. It carries the 1.4 RTL and
+testbench (the data-loss flags and `ID` 0xDCC00003 are plain RTL) and a second speed grade: the
+core clock at 110.22 MHz, 11/4 of the 40.08 MHz bunch-crossing clock, with `out_clk` at 55.11 MHz,
+beside the 100.2 MHz part. Function, registers, pinout, package, die and pads are unchanged
+(`doc/spec.rst`, Speed grades). One layout, built with the 110.22 MHz constraints, is signed off at
+both core clocks.
 
 - The functional constraints read the core period from `CORE_PERIOD`, so one SDC per mode serves
   both grades. `signoff/espanola_dcc_110.toml` includes the locked 110.22 MHz limits and reads
   `design_110.json` (`clk_core` 9.072 ns), and shares its layout part with
   `signoff/espanola_dcc.toml`. `make signoff` signs the layout off with both configurations.
-- The hand-off views carry a functional SDC for each grade with the period written in
-  (`espanola_dcc_100_func.sdc`, `espanola_dcc_110_func.sdc`) and timing models for each grade and
-  corner (`espanola_dcc_110_slow.lib` and so on). Their check reads each SDC alone, without
-  `CORE_PERIOD`, and fails on the plain source. Shift and capture SDCs, LEF, netlist, SPEF and GDS
-  serve both grades.
+- The hand-off views carry a functional SDC and timing models for each grade (table below). The
+  functional SDC has the period written in, and the views' check reads each SDC alone, without
+  `CORE_PERIOD`, and fails on the plain source.
 - The flow reads the Liberty files that sign-off reads (`flow/liberty.tcl`), repairs setup and
   hold in every mode at the slow, typical and fast corners, and times its routed repairs on the
   extraction scaled per corner as sign-off scales it. Its final timer now gives sign-off's setup
@@ -59,43 +59,52 @@ line; its release run is not recorded yet, and the last release is 1.4.
   shift (`runs/speed-01.rst`). The plan needs no RTL change, and its review's seven faults, all in
   documents, are fixed there (`doc/design_review.rst`, Speed grade 110.22 MHz).
 
-Run sig26 is `make signoff SIGNOFF_RECORD=--record` on the working build of commit d380be9 (layout
-align-b, final DEF sha256 d1f2fffa..., GDS 136e2abf...). It gave **SIGNOFF PASS** for both
-configurations (29 checks passed each; frozen, rebuilt, levels and faults not applicable), and the
-shift workload's drop and every own check passed. `make views` on the same build passed its checks.
+| views in `build/flow/views` | grade |
+|---|---|
+| `espanola_dcc_100_slow.lib`, `_typ.lib`, `_fast.lib`; `espanola_dcc_100_func.sdc` (9.98 ns) | 100.2 MHz |
+| `espanola_dcc_110_slow.lib`, `_typ.lib`, `_fast.lib`; `espanola_dcc_110_func.sdc` (9.072 ns) | 110.22 MHz |
+| `espanola_dcc_shift.sdc`, `espanola_dcc_capture.sdc`, LEF, netlist, SPEF per corner, GDS, pinout, scan description, spare list | both |
 
-### Targets and results of the main line
+The release run rel20 (`runs/release-2.0.rst`) started from a clean clone of e483e2c with an empty
+`build/` and HOME and ran `.ci/run`, `make signoff SIGNOFF_BARS=--release` and `make views`, 65
+minutes in all. It gave **SIGNOFF PASS** for both configurations with the release bars (30 checks
+passed each; frozen, rebuilt, levels and faults not applicable), the record check agreed with run
+sig26 on all 21 figures of each, and the shift workload's drop, every own check and the views'
+checks passed. Its final DEF and GDS equal those of sig26 (sha256 d1f2fffa... and 136e2abf...).
+The kit's extra DRC rules and two antenna decks ran on the same GDS with no marker (extra26,
+antenna26, strict26).
 
-Every figure comes from run sig26 unless the run column names another. Power is computed at the
-typical corner only and is an estimate.
+### Release 2.0 targets and results
+
+Every figure comes from the release run rel20, whose figures equal sig26's, unless the run column
+names another. Power is computed at the typical corner only and is an estimate.
 
 | target | limit | 100.2 MHz | 110.22 MHz | run |
 |---|---|---|---|---|
-| SIGNOFF PASS | every check | 29 passed | 29 passed | sig26 |
-| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | sig26 |
-| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | sig26 |
-| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sig26 |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig26 |
-| setup, func, shift and capture, every corner | no negative slack | +0.303 ns (shift, bank read) | +0.245 ns (func, CRC loop) | sig26 |
-| hold, every mode and corner | no negative slack | +0.106 ns | +0.106 ns | sig26 |
-| sustained workload's power | at most 46.3 mW at 100.2 MHz (release 1.2 goal) | 37.86 mW | 40.55 mW | sig26 |
-| static IR drop, sustained run | at most 1.6% at its power | 0.216% (2.59 mV) | 0.231% (2.77 mV) | sig26 |
-| static IR drop, shift workload | at most 1.6% at its power | 0.151% (1.81 mV) at 20.4 mW | same layout and test clock | sig26 |
-| core-domain skew, func | at most 0.6 ns | 0.375 ns at slow, 0.161 ns at fast | same layout | sig26 own checks |
-| hold buffers | under 8% of cell area | 2.70% | same layout | sig26 own checks |
-| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.59% routed | same layout | sig26 |
-| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | sig26 own checks |
-| four-state check, RTL and netlists | no unknown after reset | pass | same | sig26 own checks |
-| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig26 |
-| die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | sig26 |
+| SIGNOFF PASS with the release bars | every check | 30 passed | 30 passed | rel20 |
+| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | rel20 |
+| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | rel20 |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | rel20 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rel20 |
+| setup, func, shift and capture, every corner | no negative slack | +0.303 ns (shift, bank read) | +0.245 ns (func, CRC loop) | rel20 |
+| hold, every mode and corner | no negative slack | +0.106 ns | +0.106 ns | rel20 |
+| sustained workload's power | at most 46.3 mW at 100.2 MHz (release 1.2 goal) | 37.86 mW | 40.55 mW | rel20 |
+| static IR drop, sustained run | at most 1.6% at its power | 0.216% (2.59 mV) | 0.231% (2.77 mV) | rel20 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.151% (1.81 mV) at 20.4 mW | same layout and test clock | rel20 |
+| core-domain skew, func | at most 0.6 ns | 0.375 ns at slow, 0.161 ns at fast | same layout | rel20 own checks |
+| hold buffers | under 8% of cell area | 2.70% | same layout | rel20 own checks |
+| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.59% routed | same layout | rel20 |
+| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | rel20 own checks |
+| four-state check, RTL and netlists | no unknown after reset | pass | same | rel20 own checks |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | rel20 |
+| the kit's extra DRC rules and antenna decks | clean | 863 rules, 0 markers; antenna and stricter antenna deck 0 markers | same GDS | extra26, antenna26, strict26 |
+| die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | rel20 |
 
-### Main line status
+### Release 2.0 status
 
-Both configurations are signed off on the layout of sig26, and `signoff/pending` is empty. Open or
+Both configurations are signed off on the release layout, and `signoff/pending` is empty. Open or
 weak, none of them a sign-off miss:
 
-- Release 2.0's release run and the kit's extra DRC rules and antenna deck on this GDS are not
-  recorded yet.
 - The thinnest classes at 110.22 MHz are the packer's CRC loop (+0.245 ns), the bank reads
   (+0.288 ns) and the output registers (+0.335 ns against a 0.527 ns lag window). The CRC loop and
   the bank reads gave up 0.15 and 0.11 ns against sig23, which the flow had bought by repairing
@@ -109,6 +118,8 @@ weak, none of them a sign-off miss:
   `LINK_RST` lands inside the dropped event's channels in `full` is set by timing and not seen at
   the ports (`tb/README.rst`). The threshold-write timing is documented from the RTL, and no bench
   run checks its exact cycles.
+- Power is computed at the typical corner only, and the timing models were checked for their
+  ports, not read back into a timer.
 - The gate proof's reference is release 1.1's RTL with the 1.4 register-map patch
   (`tests/gates/flags_1.4.patch`) applied.
 
