@@ -28,11 +28,14 @@ capacitance scaling    1.12 at slow, 1.0 at typical, 0.88 at fast       the same
 derates, constraints   ``constraints/func.sdc`` at 9.072 ns             the same file and period
 =====================  ===============================================  =========================================
 
-The cells' revision is the cause. Revision 0.1.4 has slower tables for ``sg13g2_a21oi``,
-``a22oi``, ``o21ai``, ``nor4``, ``nand4`` and the scan flops, which the CRC loop's 26 XOR levels
-and its enables are built from. The flow's timer with the kit's cells, and then with sign-off's
-files, on spd-b's final DEF (run timer-a, ``openroad`` one corner a session, as the final timing
-runs)::
+The cells' revision is the cause. Revision 0.1.4 gives every input pin a capacitance range, where
+0.1.3 gives one value (``sg13g2_xnor2_1`` pin A: 4.63 to 6.33 fF against 5.25 fF), and the timer
+loads each net with the upper end of the range for setup. The delay tables of most cells are the
+same in both, and a few (``a21oi``, ``a22oi``, ``o21ai``, ``nor4``, ``nand4``, the scan flops)
+changed as well. Each stage of a path is then slower: on align-b's ``crc_state[45]`` path, with 20
+XOR and XNOR cells, the launch clock arrives 0.05 ns later and each stage adds 0.01 to 0.05 ns, 0.51
+ns at the data pin. The flow's timer with the kit's cells, and then with sign-off's files, on spd-b's
+final DEF (run timer-a, ``openroad`` one corner a session, as the final timing runs)::
 
     kit's cells (flow before)   worst -0.035 ns, crc_state[9]   mean -0.062 ns, largest -0.480 ns against sign-off
     sign-off's files            worst +0.322 ns, out_d[7]       mean -0.000 ns, largest +0.000 ns against sign-off
