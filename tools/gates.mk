@@ -49,3 +49,32 @@ check-gates-case:
 	python3 tests/gates/changed_units.py --ungated $(GATES_CASE)/proof/ungated/rtl --gated rtl \
 		--units $(GATES_CASE)/units_short.tsv > $(GATES_CASE)/units_short.log; test $$? -eq 1
 	grep -q "regfile changed and is no unit of the proof" $(GATES_CASE)/units_short.log
+
+# the packer of release 2.0 against the current one, register by register
+# and from reset: the CRC update was rebuilt in 2.1 with the same registers
+PACKER_BASE := e483e2c
+PACKER_RTL ?= rtl
+PACKER_OUT ?= $(GATES_BUILD)/packer
+
+.PHONY: packer-proof check-packer check-packer-case
+
+packer-proof:
+	rm -rf $(PACKER_OUT) && mkdir -p $(PACKER_OUT)/base
+	@git cat-file -e $(PACKER_BASE)^{commit} || { echo "release 2.0 ($(PACKER_BASE)) is missing from the history"; exit 1; }
+	git archive $(PACKER_BASE) rtl | tar -x -C $(PACKER_OUT)/base
+	GATES_CUTS=/dev/null GATES_BEFORE=2.0 GATES_AFTER=2.1 \
+		tools/gates_unit.sh packer $(PACKER_OUT)/base/rtl $(PACKER_RTL) $$(realpath $(PACKER_OUT))/units > $(PACKER_OUT)/unit.log 2>&1; \
+	status=$$?; cut -c1-120 $(PACKER_OUT)/units/packer/result.tsv; \
+	if [ $$status -ne 0 ] || [ $$(awk -F'\t' '$$3 == 0' $(PACKER_OUT)/units/packer/result.tsv | wc -l) -ne 4 ]; then \
+		echo "packer proof FAILED"; exit 1; fi; echo "packer proof PASSED"
+
+check-packer:
+	$(MAKE) --no-print-directory packer-proof
+
+# one mask bit of the update flipped: the proof must fail at crc_state alone
+check-packer-case:
+	rm -rf $(PACKER_OUT)_case && mkdir -p $(PACKER_OUT)_case
+	cp -r rtl $(PACKER_OUT)_case/rtl
+	patch -s -d $(PACKER_OUT)_case -p1 < tests/cases/crc_mask_flipped.patch
+	! $(MAKE) --no-print-directory packer-proof PACKER_RTL=$(PACKER_OUT)_case/rtl PACKER_OUT=$(PACKER_OUT)_case/proof
+	awk -F'\t' '$$2 == "registers" && $$3 == 1' $(PACKER_OUT)_case/proof/units/packer/result.tsv | grep -q "crc_state"

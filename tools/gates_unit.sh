@@ -98,9 +98,9 @@ prove from_reset gates_reset.yaml.in "$out/ungated/reference.v" "$out/gated/netl
     "$gated_inputs" cuts
 
 # each netlist against its own RTL, with nothing cut
-prove netlist_1.1 gates_reset.yaml.in "$out/ungated/reference.v" "$out/ungated/netlist.v" "$out/ungated/stages" \
+prove netlist_${GATES_BEFORE:-1.1} gates_reset.yaml.in "$out/ungated/reference.v" "$out/ungated/netlist.v" "$out/ungated/stages" \
     "" none
-prove netlist_1.2 gates_reset.yaml.in "$out/gated/reference.v" "$out/gated/netlist.v" "$out/gated/stages" \
+prove netlist_${GATES_AFTER:-1.2} gates_reset.yaml.in "$out/gated/reference.v" "$out/gated/netlist.v" "$out/gated/stages" \
     "$gated_inputs" none
 
 ! awk -F'\t' '$3 != 0' "$out/result.tsv" | grep -q .
