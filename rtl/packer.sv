@@ -42,7 +42,7 @@ module packer
   // is taken at the last channel with this tail added
   localparam logic [9:0] TAIL_CYCLES = 10'd6;
 
-  function automatic logic [31:0] crc_update(input logic [31:0] crc, input logic [63:0] data);
+  function automatic logic [31:0] crc_serial(input logic [31:0] crc, input logic [63:0] data);
     logic [31:0] value;
     value = crc;
     for (int i = 63; i >= 0; i--) begin
@@ -50,6 +50,27 @@ module packer
     end
     return value;
   endfunction
+
+  // the serial form, written out in the loop, gives a chain of 20 XOR gates,
+  // so each bit of the update is built as one parity over a fixed mask of
+  // {data, state}, which synthesis takes as a balanced tree
+  function automatic logic [31:0][95:0] crc_masks();
+    logic [31:0][95:0] masks;
+    logic [31:0] column;
+    for (int term = 0; term < 96; term++) begin
+      if (term < 32) begin
+        column = crc_serial(32'd1 << term, 64'd0);
+      end else begin
+        column = crc_serial(32'd0, 64'd1 << (term - 32));
+      end
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        masks[bit_index][term] = column[bit_index];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][95:0] CRC_MASKS = crc_masks();
 
   // cycle count, reset like the sequencer's ev_time count and never cleared
   logic [9:0] cycle_count;
@@ -369,13 +390,20 @@ module packer
   logic        sp0_go;
   logic        crc_select;
   logic [63:0] crc_item;
+  logic [95:0] crc_terms;
   logic [31:0] crc_next;
 
   assign sp1_go = sp1_pending && !word_valid;
   assign sp0_go = sp0_pending && !word_valid;
   assign crc_select = word_valid ? word_parity : sp_link[0];
   assign crc_item = word_valid ? word_data : sp1_word;
-  assign crc_next = crc_update(crc_state[crc_select], crc_item);
+  assign crc_terms = {crc_item, crc_state[crc_select]};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      crc_next[bit_index] = ^(crc_terms & CRC_MASKS[bit_index]);
+    end
+  end
 
   // even and odd links keep their own crc, because a link's first data word can
   // arrive before the previous link's SP1 has had a free cycle
