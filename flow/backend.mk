@@ -310,3 +310,79 @@ $(E)/reports/port_offsets_%.tsv: $(E)/final/espanola_dcc.def $(E)/reports/final_
 
 .PHONY: flow-offsets
 flow-offsets: $(foreach mode,$(OFFSET_MODES),$(E)/reports/port_offsets_$(mode).tsv)
+
+# The final layout timed by the kit's revision 0.1.4 of the cells, beside
+# sign-off's pads and SRAMs, at the 110.22 MHz grade's core period. That
+# revision gives input pins a capacitance range whose upper end the timer
+# takes for setup. One mode and corner a session, as sign-off runs them.
+# KIT_TIMING_LAYOUT may name the final folder of another build, whose files
+# are then only read.
+KIT_TIMING_LAYOUT ?= $(E)/final
+KIT_TIMING_DIR ?= $(E)/kit_timing
+KIT_TIMING_PERIOD ?= $(call view_period,110)
+KIT_TIMING_REVISION ?= 0.1.4
+KIT_TIMING_THREADS := 4
+KIT := $(KIT_TIMING_DIR)
+
+# setup is judged at the slow corner, hold at all three
+KIT_TIMING_SESSIONS := func_slow shift_slow capture_slow func_typ shift_typ capture_typ func_fast shift_fast capture_fast
+KIT_TIMING_CHECKS := $(words $(KIT_TIMING_SESSIONS) $(filter %_slow,$(KIT_TIMING_SESSIONS)))
+
+.PHONY: flow-kit-timing flow-kit-timing-case
+
+# what the sessions ran on, rewritten only when it changes
+$(KIT)/settings.txt: FORCE
+	@mkdir -p $(KIT)/logs
+	@printf 'layout %s\ncore period %s ns\ncells revision %s\n' '$(abspath $(KIT_TIMING_LAYOUT))' '$(KIT_TIMING_PERIOD)' \
+		'$(KIT_TIMING_REVISION)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+
+$(KIT)/extracted.spef: $(KIT_TIMING_LAYOUT)/espanola_dcc.def flow/extract.tcl $(KIT)/settings.txt
+	cd $(KIT) && EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF=$(abspath $@) \
+		openroad -no_init -threads $(KIT_TIMING_THREADS) -exit $(CURDIR)/flow/extract.tcl > logs/extract.log 2>&1 \
+		|| { tail -20 logs/extract.log; exit 1; }
+
+$(KIT)/parasitics_%.spef: $(KIT)/extracted.spef
+	test -n '$(VIEW_CAPACITANCE_$*)'
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAPACITANCE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(VIEW_CAPACITANCE_$*) PF$$' $@
+
+define kit_session
+$(KIT)/$(1)_$(2).tsv: $(KIT_TIMING_LAYOUT)/espanola_dcc.def $(KIT)/parasitics_$(2).spef constraints/$(1).sdc \
+		flow/kit_timing.tcl flow/liberty.tcl $(KIT)/settings.txt
+	rm -f $$@
+	cd $(KIT) && KIT_TIMING_DIR=$(abspath $(KIT)) KIT_TIMING_DEF=$$(abspath $$<) \
+		KIT_TIMING_SPEF=$(abspath $(KIT))/parasitics_$(2).spef KIT_TIMING_SDC=$(CURDIR)/constraints/$(1).sdc \
+		KIT_TIMING_MODE=$(1) TIMING_CORNER=$(2) KIT_TIMING_REVISION=$(KIT_TIMING_REVISION) CORE_PERIOD=$(KIT_TIMING_PERIOD) \
+		openroad -no_init -threads $(KIT_TIMING_THREADS) -exit $(CURDIR)/flow/kit_timing.tcl > logs/$(1)_$(2).log 2>&1 \
+		|| { tail -20 logs/$(1)_$(2).log; exit 1; }
+endef
+$(foreach session,$(KIT_TIMING_SESSIONS),$(eval $(call kit_session,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))))))
+
+# two sessions at a time, eight threads in all, whatever -j make is given
+$(KIT)/summary.tsv: $(KIT)/func_slow.tsv $(KIT)/shift_slow.tsv .WAIT $(KIT)/capture_slow.tsv $(KIT)/func_typ.tsv .WAIT \
+		$(KIT)/shift_typ.tsv $(KIT)/capture_typ.tsv .WAIT $(KIT)/func_fast.tsv $(KIT)/shift_fast.tsv .WAIT $(KIT)/capture_fast.tsv
+	{ printf 'mode\tcorner\tcheck\tslack_ns\tfailing\tendpoint\n'; cat $^; } > $@
+
+# Every check must be there and hold on every endpoint.
+flow-kit-timing: $(KIT)/summary.tsv
+	@column -t -s "$$(printf '\t')" $<
+	@awk -F '\t' -v expected=$(KIT_TIMING_CHECKS) ' \
+		NR == 1 { next } \
+		{ rows++ } \
+		NF != 6 || $$4 !~ /^-?[0-9]+\.[0-9]+$$/ || $$5 !~ /^[0-9]+$$/ { print "kit timing: unread row: " $$0; bad = 1; next } \
+		$$4 < 0 || $$5 > 0 { print "kit timing: negative slack, " $$1 " " $$2 " " $$3 " " $$4 " ns at " $$6 ", " $$5 " endpoints"; bad = 1 } \
+		END { if (rows != expected) { print "kit timing: " rows + 0 " checks, " expected " expected"; bad = 1 } exit bad }' $<
+
+# The stage must fail on a core period of 7.5 ns, which the layout
+# cannot meet, and on cells of another revision.
+KIT_TIMING_CASES := $(KIT)/cases
+
+flow-kit-timing-case:
+	@mkdir -p $(KIT_TIMING_CASES)
+	$(MAKE) --no-print-directory flow-kit-timing KIT_TIMING_DIR=$(KIT_TIMING_CASES)/short_period KIT_TIMING_PERIOD=7.5 \
+		> $(KIT_TIMING_CASES)/short_period.log 2>&1; test $$? -eq 2
+	grep '^kit timing: negative slack, func slow setup -' $(KIT_TIMING_CASES)/short_period.log
+	$(MAKE) --no-print-directory flow-kit-timing KIT_TIMING_DIR=$(KIT_TIMING_CASES)/revision KIT_TIMING_REVISION=0.1.3 \
+		> $(KIT_TIMING_CASES)/revision.log 2>&1; test $$? -eq 2
+	grep 'sg13g2_stdcell_slow_1p08V_125C.lib is revision 0.1.4, not 0.1.3' $(KIT_TIMING_CASES)/revision.log
