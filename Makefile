@@ -46,7 +46,7 @@ scan-description: $(V)/scan_description.tsv
 
 # hand-off views of the final layout, then their checks
 views: flow-views
-	$(MAKE) check-views check-views-case
+	$(MAKE) check-views check-views-case check-models check-models-case
 
 # the whole sign-off of the routed chip at 100.2 MHz and then at
 # 110.22 MHz, the static drop of the shift workload at its own power, then

@@ -174,3 +174,63 @@ check-views-case:
 	python3 scripts/pinout.py --def $(VIEW_CHECKS)/pad_ring_swapped.def --pads $(PAD_COUNT) \
 		--out $(VIEW_CHECKS)/pinout_swapped.tsv > $(VIEW_CHECKS)/pinout_swapped.log; test $$? -eq 1
 	grep -qF "u_pad_lnk_d_0 is on lnk_d[0], its bond pad IO_BOND_u_pad_lnk_d_1 on lnk_d[1]" $(VIEW_CHECKS)/pinout_swapped.log
+
+# The timing model of one grade and corner in a board wrapper, held to the
+# flat design at the same ports, both read with the grade's functional SDC.
+# MODEL_VIEWS may name the views of a release, whose folder is only read.
+MODEL_VIEWS ?= $(V)
+MODEL_CHECKS ?= $(CHECKS)/models
+MODEL_GRADE ?= 110
+MODEL_CORNER ?= slow
+MODEL_LIMIT := 0.05
+MODEL_TAG = $(MODEL_GRADE)_$(MODEL_CORNER)
+
+# $(1) is the table to write, $(2) the design: PORT_MODEL and PORT_LEF for
+# the model, PORT_NETLIST and PORT_SPEF for the flat design
+time_ports = env -u CORE_PERIOD PORT_CORNER=$(MODEL_CORNER) PORT_TABLE=$(abspath $(1)) \
+	PORT_SDC=$(abspath $(MODEL_VIEWS))/espanola_dcc_$(MODEL_GRADE)_func.sdc $(2) \
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/port_timing.tcl > $(basename $(1)).log 2>&1
+port_timing = $(time_ports) || { tail -5 $(basename $(1)).log; exit 1; }
+model_design = PORT_MODEL=$(abspath $(1)) PORT_LEF=$(abspath $(MODEL_VIEWS))/espanola_dcc.lef
+flat_design = PORT_NETLIST=$(abspath $(MODEL_VIEWS))/espanola_dcc.v \
+	PORT_SPEF=$(abspath $(MODEL_VIEWS))/espanola_dcc_$(MODEL_CORNER).spef
+compare_models = python3 scripts/model_compare.py --model $(1) --flat $(2) --limit $(MODEL_LIMIT) --out $(3)
+
+.PHONY: check-models check-models-case
+
+check-models:
+	@mkdir -p $(MODEL_CHECKS)
+	$(call port_timing,$(MODEL_CHECKS)/model_$(MODEL_TAG).tsv,$(call model_design,$(MODEL_VIEWS)/espanola_dcc_$(MODEL_TAG).lib))
+	$(call port_timing,$(MODEL_CHECKS)/flat_$(MODEL_TAG).tsv,$(flat_design))
+	$(call compare_models,$(MODEL_CHECKS)/model_$(MODEL_TAG).tsv,$(MODEL_CHECKS)/flat_$(MODEL_TAG).tsv,$(MODEL_CHECKS)/compare_$(MODEL_TAG).tsv)
+
+# the setup arc of the worst link input moved later and then earlier by
+# 0.2 ns in a copy of the model, the hold arc of another link input left out of a copy, and a
+# model file that is not there
+MODEL_CASES := $(MODEL_CHECKS)/cases
+MODEL_ARCS = python3 tests/cases/model_arcs.py --liberty $(MODEL_VIEWS)/espanola_dcc_$(MODEL_TAG).lib
+
+check-models-case:
+	@mkdir -p $(MODEL_CASES)
+	$(call port_timing,$(MODEL_CASES)/model.tsv,$(call model_design,$(MODEL_VIEWS)/espanola_dcc_$(MODEL_TAG).lib))
+	$(call port_timing,$(MODEL_CASES)/flat.tsv,$(flat_design))
+	$(MODEL_ARCS) --timing-type setup_rising --shift 0.2 --out $(MODEL_CASES)/shifted.lib \
+		--pin "$$(awk -F'\t' '$$1 == "link" && $$2 == "setup" {print $$3}' $(MODEL_CASES)/model.tsv)"
+	$(call port_timing,$(MODEL_CASES)/shifted.tsv,$(call model_design,$(MODEL_CASES)/shifted.lib))
+	$(call compare_models,$(MODEL_CASES)/shifted.tsv,$(MODEL_CASES)/flat.tsv,$(MODEL_CASES)/compare_shifted.tsv) \
+		> $(MODEL_CASES)/compare_shifted.log; test $$? -eq 1
+	grep "model check: link setup: model .* arcs -0.2[0-9]* ns apart, over the 0.050 ns limit" $(MODEL_CASES)/compare_shifted.log
+	$(MODEL_ARCS) --timing-type setup_rising --shift -0.2 --out $(MODEL_CASES)/early.lib \
+		--pin "$$(awk -F'\t' '$$1 == "link" && $$2 == "setup" {print $$3}' $(MODEL_CASES)/model.tsv)"
+	$(call port_timing,$(MODEL_CASES)/early.tsv,$(call model_design,$(MODEL_CASES)/early.lib))
+	$(call compare_models,$(MODEL_CASES)/early.tsv,$(MODEL_CASES)/flat.tsv,$(MODEL_CASES)/compare_early.tsv) \
+		> $(MODEL_CASES)/compare_early.log; test $$? -eq 1
+	grep "model check: link setup: .* the model +0\.[0-9]* ns optimistic, over the 0.050 ns limit" $(MODEL_CASES)/compare_early.log
+	$(MODEL_ARCS) --pin 'lnk_d[5]' --timing-type hold_rising --drop --out $(MODEL_CASES)/dropped.lib
+	$(call port_timing,$(MODEL_CASES)/dropped.tsv,$(call model_design,$(MODEL_CASES)/dropped.lib))
+	$(call compare_models,$(MODEL_CASES)/dropped.tsv,$(MODEL_CASES)/flat.tsv,$(MODEL_CASES)/compare_dropped.tsv) \
+		> $(MODEL_CASES)/compare_dropped.log; test $$? -eq 1
+	grep -F "model check: link hold: lnk_d[5] is checked in the flat design and not in the model" $(MODEL_CASES)/compare_dropped.log
+	$(call time_ports,$(MODEL_CASES)/absent.tsv,$(call model_design,$(MODEL_CASES)/absent.lib)); test $$? -eq 1
+	grep -F "port timing: absent.tsv: missing $(abspath $(MODEL_CASES))/absent.lib" $(MODEL_CASES)/absent.log
+
