@@ -31,14 +31,15 @@ check-placed: flow-place
 ci: test-model check-function check-desc16 flow-ci check-placed
 
 # the project's own checks on the routed design, its timing by the kit's
-# later revision of the cells, and the proofs of the functional clock gates
-# against release 1.1 and of the packer against release 2.0, which read
-# those releases from the history and so run here rather than in CI
+# later revision of the cells, the proofs of the functional clock gates
+# against release 1.1 and of the packer against release 2.0, and the packer
+# beside 2.0's in every bench run, which read those releases from the
+# history and so run here rather than in CI
 own-checks: flow-final
 	$(MAKE) check-chains check-scan check-xprop-netlist SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-xprop flow-final-check flow-final-check-case
 	$(MAKE) check-gates check-gates-case
-	$(MAKE) check-packer check-packer-case
+	$(MAKE) check-packer check-packer-case check-packer-compare check-packer-compare-case
 	$(MAKE) flow-kit-timing flow-kit-timing-case
 
 # scan description of the final netlist, with the views

@@ -234,3 +234,4 @@ check-models-case:
 	$(call time_ports,$(MODEL_CASES)/absent.tsv,$(call model_design,$(MODEL_CASES)/absent.lib)); test $$? -eq 1
 	grep -F "port timing: absent.tsv: missing $(abspath $(MODEL_CASES))/absent.lib" $(MODEL_CASES)/absent.log
 
+include tests/packer_compare.mk
