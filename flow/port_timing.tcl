@@ -105,7 +105,7 @@ if {[info exists env(PORT_MODEL)]} {
 refuse_complaints $env(PORT_SDC) $complaints
 set_propagated_clock [all_clocks]
 
-# worst path of each port group and check
+# worst path of each port, by group and check
 set groups {
     link from {lnk_d[*] lnk_frame} {max min}
     output to {out_d[*] out_frame out_busy} {max min}
@@ -114,54 +114,47 @@ set groups {
     reset from {rst_n} {max}
 }
 
-# The clock reconvergence credit is read from the report of the worst
-# path, since the timer gives it to no query.
+# The clock reconvergence credit is read from the report of each path,
+# since the timer gives it to no query.
 set report [open [file rootname $table].rpt w]
 set out [open $table w]
-puts $out "group\tcheck\tport\tslack_ns\tarrival_ns\trequired_ns\tclock_ns\tcredit_ns\tuntimed\tstartpoint\tendpoint"
+puts $out "group\tcheck\tport\tslack_ns\tarrival_ns\trequired_ns\tclock_ns\tcredit_ns\tstartpoint\tendpoint"
 foreach {group direction ports delays} $groups {
     foreach delay $delays {
         set check [dict get {max setup min hold} $delay]
-        set untimed {}
         foreach port [get_ports $ports] {
-            if {[llength [find_timing_paths -$direction $port -path_delay $delay]] == 0} {
-                lappend untimed [get_full_name $port]
+            set paths [find_timing_paths -$direction $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+                -sort_by_slack]
+            if {[llength $paths] == 0} {
+                puts $out [join [concat $group $check [get_full_name $port] [lrepeat 5 none] none none] "\t"]
+                continue
             }
-        }
-        set untimed [expr {[llength $untimed] ? [join $untimed ,] : "-"}]
-
-        set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $delay \
-            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-        if {[llength $paths] == 0} {
-            puts $out [join [concat $group $check [lrepeat 6 none] $untimed none none] "\t"]
-            continue
-        }
-        set path [lindex $paths 0]
-        set port [get_property $path [dict get {from startpoint to endpoint} $direction]]
-        set startpoint [get_property $path startpoint]
-        set endpoint [get_property $path endpoint]
-        set slack [get_property $path slack]
-        set figures {}
-        foreach seconds [list [$path data_arrival_time] [$path data_required_time] [$path target_clk_delay]] {
-            lappend figures [format %.4f [expr {$seconds * 1e9}]]
-        }
-
-        # a new report drops the paths found above
-        tee -quiet -variable text [list report_checks -from $startpoint -to $endpoint -path_delay $delay \
-            -format full_clock_expanded -fields {slew capacitance} -digits 4]
-        set credit none
-        foreach section [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
-            if {[regexp {(-?[0-9.]+) +slack \((?:MET|VIOLATED)\)} $section -> reported] && abs($reported - $slack) < 1e-4} {
-                regexp {(-?[0-9.]+) +-?[0-9.]+ +clock reconvergence pessimism} $section -> credit
-                puts $report "Startpoint:$section"
-                break
+            set path [lindex $paths 0]
+            set startpoint [get_property $path startpoint]
+            set endpoint [get_property $path endpoint]
+            set slack [get_property $path slack]
+            set figures {}
+            foreach seconds [list [$path data_arrival_time] [$path data_required_time] [$path target_clk_delay]] {
+                lappend figures [format %.4f [expr {$seconds * 1e9}]]
             }
+
+            # a new report drops the paths found above
+            tee -quiet -variable text [list report_checks -from $startpoint -to $endpoint -path_delay $delay \
+                -format full_clock_expanded -fields {slew capacitance} -digits 4]
+            set credit none
+            foreach section [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+                if {[regexp {(-?[0-9.]+) +slack \((?:MET|VIOLATED)\)} $section -> reported] && abs($reported - $slack) < 1e-4} {
+                    regexp {(-?[0-9.]+) +-?[0-9.]+ +clock reconvergence pessimism} $section -> credit
+                    puts $report "Startpoint:$section"
+                    break
+                }
+            }
+            if {$credit eq "none"} {
+                reject "$group $check [get_full_name $port]: no clock reconvergence credit in the report of its path"
+            }
+            puts $out [join [list $group $check [get_full_name $port] [format %.4f $slack] {*}$figures \
+                $credit [get_full_name $startpoint] [get_full_name $endpoint]] "\t"]
         }
-        if {$credit eq "none"} {
-            reject "$group $check: no clock reconvergence credit in the report of the worst path"
-        }
-        puts $out [join [list $group $check [get_full_name $port] [format %.4f $slack] {*}$figures \
-            $credit $untimed [get_full_name $startpoint] [get_full_name $endpoint]] "\t"]
     }
 }
 close $report

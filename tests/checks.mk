@@ -215,13 +215,13 @@ check-models-case:
 	$(call port_timing,$(MODEL_CASES)/model.tsv,$(call model_design,$(MODEL_VIEWS)/espanola_dcc_$(MODEL_TAG).lib))
 	$(call port_timing,$(MODEL_CASES)/flat.tsv,$(flat_design))
 	$(MODEL_ARCS) --timing-type setup_rising --shift 0.2 --out $(MODEL_CASES)/shifted.lib \
-		--pin "$$(awk -F'\t' '$$1 == "link" && $$2 == "setup" {print $$3}' $(MODEL_CASES)/model.tsv)"
+		--pin "$$(awk -F'\t' '$$1 == "link" && $$2 == "setup" {print $$4 "\t" $$3}' $(MODEL_CASES)/model.tsv | sort -g | head -1 | cut -f2)"
 	$(call port_timing,$(MODEL_CASES)/shifted.tsv,$(call model_design,$(MODEL_CASES)/shifted.lib))
 	$(call compare_models,$(MODEL_CASES)/shifted.tsv,$(MODEL_CASES)/flat.tsv,$(MODEL_CASES)/compare_shifted.tsv) \
 		> $(MODEL_CASES)/compare_shifted.log; test $$? -eq 1
-	grep "model check: link setup: model .* arcs -0.2[0-9]* ns apart, over the 0.050 ns limit" $(MODEL_CASES)/compare_shifted.log
+	grep "model check: link setup: .* arcs -0.2[0-9]* ns apart, over the 0.050 ns limit" $(MODEL_CASES)/compare_shifted.log
 	$(MODEL_ARCS) --timing-type setup_rising --shift -0.2 --out $(MODEL_CASES)/early.lib \
-		--pin "$$(awk -F'\t' '$$1 == "link" && $$2 == "setup" {print $$3}' $(MODEL_CASES)/model.tsv)"
+		--pin "$$(awk -F'\t' '$$1 == "link" && $$2 == "setup" {print $$4 "\t" $$3}' $(MODEL_CASES)/model.tsv | sort -g | head -1 | cut -f2)"
 	$(call port_timing,$(MODEL_CASES)/early.tsv,$(call model_design,$(MODEL_CASES)/early.lib))
 	$(call compare_models,$(MODEL_CASES)/early.tsv,$(MODEL_CASES)/flat.tsv,$(MODEL_CASES)/compare_early.tsv) \
 		> $(MODEL_CASES)/compare_early.log; test $$? -eq 1
