@@ -48,11 +48,11 @@ def table(title, order, signoff, flow, count):
     print()
 
 
-def rst_table(signoff, flow, count):
+def rst_table(signoff, flow, count, name):
     # both rankings side by side, each slack with the other timer's beside it
     by_signoff = sorted(signoff, key=lambda end: signoff[end][0])[:count]
     by_flow = sorted(flow, key=lambda end: flow[end][0])[:count]
-    rows = [("rank", "worst by sign-off", "sign-off", "flow", "worst by the flow", "flow", "sign-off")]
+    rows = [("rank", "worst by sign-off", "sign-off", name, f"worst by {name}", name, "sign-off")]
     for rank, (left, right) in enumerate(zip(by_signoff, by_flow), 1):
         rows.append((str(rank), f"``{left}``", f"{signoff[left][0]:.3f}", f"{flow[left][0]:.3f}",
                      f"``{right}``", f"{flow[right][0]:.3f}", f"{signoff[right][0]:.3f}"))
@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--flow", required=True, help="endpoint table of the flow's final timing, same mode and corner")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--rst", action="store_true", help="print one reStructuredText table of both rankings")
+    parser.add_argument("--name", default="flow", help="column name of the second timer in the table")
     args = parser.parse_args()
 
     signoff = read_signoff(args.signoff)
@@ -79,7 +80,7 @@ def main():
         sys.exit(f"timer_compare: {len(missing)} endpoints in only one table, first {missing[0]}")
 
     if args.rst:
-        rst_table(signoff, flow, args.count)
+        rst_table(signoff, flow, args.count, args.name)
         return
     table("worst endpoints by sign-off", sorted(signoff, key=lambda end: signoff[end][0]), signoff, flow, args.count)
     table("worst endpoints by the flow", sorted(flow, key=lambda end: flow[end][0]), signoff, flow, args.count)
