@@ -498,3 +498,82 @@ grade. The faults below are in documents and plans.
      - The specification gives the 110.22 MHz values and says that the reset times are upper
        bounds there.
      - none (document)
+
+Release 2.1: the packer's CRC update
+------------------------------------
+
+The change of release 2.1 (the CRC update in ``Packer, event buffer and framer`` of the unit
+descriptions) was reviewed from the requirements, the specification, the interface, the plan of the
+change and both packers' RTL. The plan writes each bit of the update as one parity over a fixed
+mask and leaves every register, select and load condition as it was. Taking the data word's share a
+stage earlier was set aside, since it would put that share's XOR tree behind the shifter and move a
+share across the kill, clear and parity-select timing. The cases worked were a kill or a clear in
+the cycle in which a data word or the SP1 word enters the CRC, a link's first word after the
+previous link's SP1, a spill and its flush, a parity change between two updates, truncation to
+headers, LINK_RST, CORE_RST and ``rst_n`` mid-event, unknown values entering the CRC, the masks'
+bit and term order, the elaboration of the masks by each tool that reads the RTL, the loop's budget
+at 9.072 ns, and the cell count. The update was shown to be the same function as release 2.0's. Each
+cone reduces to XOR and NOT cells and agrees with 2.0's on the zero word and on all 96 unit vectors,
+and the masks that synthesis, Verilator and the four-state simulator elaborate equal those of the
+serial form. No case made the packers differ. The rows below are weaknesses of the evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A kill or a clear in a cycle in which SP1 enters the CRC. Both packers take SP1 and write it,
+       and the kill clears ``sp0_pending``, so SP0 is never written. No run of the bench reaches
+       this cycle (0 in 72 runs, with 47 kills).
+     - low
+     - None in the design. The register-by-register proof covers every state and input of the
+       update, so the cycle is covered by proof and not by simulation.
+     - ``make check-packer`` (registers)
+   * - A link's first word in the cycle after the previous link's SP1. While channels arrive one a
+       cycle, the next link's ``s1_first`` always comes before the previous SP1 goes, so the
+       cycle cannot occur. The nearest case, a data word taken while an SP1 waits after a flush,
+       occurs 13 times.
+     - none
+     - None. The even and odd CRC states keep the two links apart, as in 2.0.
+     - ``make check-packer-compare``, ``make check-packer``
+   * - A spill word and its flush, a parity change between two updates, and truncation to headers.
+     - none
+     - None. The update and its selects are unchanged.
+     - ``make check-packer-compare`` (2,696 flushes, 73,196 parity changes, 4,366 truncated
+       events), bench
+   * - LINK_RST, CORE_RST and ``rst_n`` mid-event. LINK_RST reaches the packer as ``ev_abort`` and
+       then ``kill``; CORE_RST raises the datapath clear a cycle ahead of the abort; ``crc_state``
+       has no reset and is loaded again at the next link's first word.
+     - none
+     - None.
+     - ``make check-packer-compare`` (62, 48 and 25 cases), ``resets``, ``reset_min`` and
+       ``clear_resets`` runs
+   * - Unknown values in the CRC. With one unknown data bit, 2.0's serial form gives 32 unknown
+       state bits and 2.1 gives the 13 that depend on it, so four-state simulation sees fewer
+       unknowns in 2.1. The known bits agree, and 2.1 is never optimistic. The comparison bench
+       compares with ``!==`` and would report such a word as a mismatch.
+     - low
+     - None in the design. In the ``shift`` run both packers give an all-unknown CRC in the 10
+       writes made during shift, and these are counted apart.
+     - ``make check-packer-compare`` (unknown writes), ``check-xprop``
+   * - The masks are computed by a constant function that returns a packed two-dimensional array.
+       Synthesis, Verilator, the four-state simulator and the sign-off's reader elaborate it; Icarus
+       Verilog 13 does not.
+     - low
+     - None. Icarus already refuses the packer's concurrent assertions, and no flow step uses it.
+     - CI (synthesis, bench, equivalence)
+   * - The plan's loop figures came from a unit netlist without wires. Routed, each XNOR stage takes
+       0.39 to 0.71 ns against 0.22 to 0.44 ns in that netlist.
+     - low
+     - The routed layout is the budget. The loop by the kit's 0.1.4 cells has +1.045 ns at
+       9.072 ns, slow corner, with seven XOR levels.
+     - ``make flow-kit-timing``, sign-off of ``espanola_dcc_110``
+   * - The plan called the register-by-register proof RTL against RTL. It pairs the two packers'
+       netlists with ``scan_en`` at 0 and ``rst_n`` at 1, and proofs from reset tie each netlist
+       to its RTL. Neither held input reaches the update.
+     - low
+     - The specification states the proof as it runs.
+     - ``make check-packer``

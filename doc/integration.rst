@@ -6,13 +6,15 @@ readout chips' links and the board's optical serializer. It is a bare die of 2,7
 (2,763.36 um in releases 1.0 and 1.1) with 77 pads and their bond pads. These notes give what the board and the tester must provide.
 The ports, formats, registers and reset rules are in the Espanola-DCC interface, and the pad
 order, timing budgets and floorplan in the Espanola-DCC specification. These notes cover release
-2.0, which runs the function of release 1.4 (see Release 1.4) at two core clocks, 100.2 MHz and
-110.22 MHz, on a new layout of the same die, pads and pinout (see Speed grade 110.22 MHz). Release
+2.1, which rebuilds the packer's CRC update of release 2.0 with the same function, registers and
+ports, on a new layout. Release 2.0 runs the function of release 1.4 (see Release 1.4) at two core
+clocks, 100.2 MHz and 110.22 MHz, on a new layout of the same die, pads and pinout (see Speed grade
+110.22 MHz). Release
 1.3 added spare cells for metal-only fixes (see Metal-only fixes) to release 1.2 on that die. Release 1.2 keeps the function of release 1.1 and clock-gates register banks
 inside the core to lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
 1.1). Figures name the run that measured them. The power, timing and drop figures given here are
-release 1.3's, from the release run that the README names, unless the text names release 2.0,
-whose figures are in the README's Release 2.0 section, and the others are of release 1.0,
+release 1.3's, from the release run that the README names, unless the text names release 2.0 or
+2.1, whose figures are in the README's sections of those releases, and the others are of release 1.0,
 built and signed off in run ``rc3`` (``runs/release-1.0.rst``), where the text says so. The figures
 of release 1.1 are in its own record (``runs/release-1.1.rst``).
 
@@ -360,6 +362,55 @@ the layout and commit they came from. From release 1.2 that database is the rele
 The views of release 1.1 were built from its ECO layout at its own commit. Views are valid only with
 the GDS of the same run.
 
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model describes the chip as one cell, ``espanola_dcc``, for one grade and one corner.
+It is written from the routed design with the extracted wires of its corner and the grade's
+functional SDC, without the board's driver and load. It holds the setup and hold constraints of
+``lnk_d`` and ``lnk_frame`` against ``lnk_clk`` and of ``spi_mosi`` and ``spi_cs_n`` against
+``spi_sclk``, the setup constraints of ``rst_n``, and the delays from the rising edge of
+``clk_core`` to ``out_d``, ``out_frame``, ``out_busy`` and ``out_clk`` and from ``spi_sclk`` to
+``spi_miso``, with early and late tables over the output load. Every delay includes the clock tree
+inside the chip. The model is read with the grade's functional SDC, which defines ``out_clk`` as
+``clk_core`` divided by two and gives the board's driver (``sg13g2_buf_8``), load (5 pF) and
+derating. Its case analysis on ``u_pad_test_mode/p2c`` and ``u_pad_scan_en/p2c`` names pins inside
+the chip, which the model does not have, and the timer drops it with a warning. ``test_mode`` and
+``scan_en`` must be tied low on the board.
+
+The models hold the functional mode only. Paths inside the chip, the crossings between the core,
+link and SPI clocks included, are left out and are covered by the chip's own sign-off. Shift and
+capture are timed on the netlist with the SPEF and their own SDCs. The two grades' models differ
+only in the minimum period of ``clk_core``.
+
+``make views`` runs ``make check-models``, which reads the 110.22 MHz slow model and its SDC in the
+open timer, in a board netlist that holds the chip as a black box, and times the views' netlist
+with the slow SPEF under the same SDC. For each port it compares the worst setup and hold slack.
+A model cannot carry the clock reconvergence credit of the clock path that the output registers
+and the ``out_clk`` divider share inside the chip, so with 5% derating the model shows less slack
+at the output ports than the chip has. Ports are therefore compared on slack less that credit, and
+the check fails where the arcs differ by more than 50 ps or the model shows more slack than the
+chip. On the views of run sig27 every one of 109 port checks agrees within 10 ps. The worst slack
+of each group (ns):
+
+=============  ======  ===========  ===========  ==========
+ports          check   model        flat design  difference
+=============  ======  ===========  ===========  ==========
+link           setup   3.265        3.272        -0.007
+link           hold    1.052        1.054        -0.001
+output         setup   0.299        0.410        -0.111
+output         hold    7.708        7.770        -0.062
+SPI inputs     setup   43.749       43.756       -0.007
+SPI inputs     hold    1.254        1.250        +0.004
+``spi_miso``   setup   40.606       40.605       +0.001
+``spi_miso``   hold    4.221        4.225        -0.004
+``rst_n``      setup   13.697       13.697       -0.000
+=============  ======  ===========  ===========  ==========
+
+The output group's difference is the credit that the model leaves out, 0.04 ns in the model
+against up to 0.17 ns in the flat design, so at an output port the model shows up to 0.14 ns less
+slack than the chip has.
+
 Metal-only fixes
 ----------------
 
@@ -557,11 +608,11 @@ groups in the scan description are unchanged.
 Scan capture runs from the 100 MHz test clock at both grades, so no scan pattern runs at the
 9.072 ns period, and the 110.22 MHz grade is not screened at speed by scan. A part that passes scan
 has its logic and chains tested, not its speed. The grade rests on the slow-corner sign-off at
-9.072 ns and on the margin of each path class on the release layout (``runs/speed-02.rst``), the
-least being 0.24 ns in the packer's CRC loop. That sign-off reads the platform's copy of the cell
-views. By the kit's later revision of the same cells, the CRC loop is 0.23 ns short of 110.22 MHz at
-the slow corner, and it meets 100.2 MHz by either revision. No functional test at speed is part of
-the hand-off.
+9.072 ns and on the margin of each path class on the release layout (``runs/speed-03.rst``), the
+least being 0.41 ns at the output registers in release 2.1. That sign-off reads the platform's copy
+of the cell views. The same layout timed with the kit's later revision of the cells meets
+110.22 MHz with +0.29 ns of setup and +0.09 ns of hold at the fast corner (run kit21), where
+release 2.0's CRC loop was 0.23 ns short. No functional test at speed is part of the hand-off.
 
 Each grade has its own timing models and functional SDC, tagged ``100`` or ``110`` in their names
 (``espanola_dcc_110_slow.lib``, ``espanola_dcc_110_func.sdc``). The functional SDC has the core

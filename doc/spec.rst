@@ -866,7 +866,10 @@ phase pins reach their first flops ahead of the test clock's tree. The ECO stage
 routed database. It extracts the repaired route once more, mends only what still misses in any mode
 (setup below 0 ns, hold below 0.05 ns) and routes the changed nets again. On the routed layout the
 flow's own timer then gives sign-off's setup slack at every endpoint in func at the slow corner
-(``runs/speed-02.rst``).
+(``runs/speed-02.rst``). The final layout is also timed with the kit's revision 0.1.4 of the cells,
+which gives input pins a capacitance range and so reads most paths slower, at 9.072 ns in every mode
+and corner (``make flow-kit-timing``). It must show no negative slack, so that neither grade rests
+on which revision of the cells is right (``runs/speed-03.rst``).
 
 The floorplan places the kit's 70 um bond pad (``bondpad_70x70``) on each of the 77 pads, in the
 band between the pad cell and the seal ring. The finishing stage fills Metal1 to Metal5 over the
@@ -912,12 +915,14 @@ reset sequences, counted in core and link cycles, end sooner, so their times in 
 100.2 MHz are upper bounds at 110.22 MHz. The testbench runs every test at both core periods,
 deriving each wait from the core period and the link clock (``tb/README.rst``).
 
-The event-buffer banks' read, the packer's CRC and pointer loop and the output registers are the
-three classes with least room at 110.22 MHz. The estimate of the output's lag in Timing budgets
-(0.47 ns, with 0.11 ns more through an inverter) no longer leaves room at 0.527 ns, so that class
-rests on the paths as built, with the port registers at their pads. ``runs/speed-01.rst`` gives
-the worst path of every class, measured on the layout, and ``runs/speed-02.rst`` the same for the
-release 2.0 layout.
+The output registers and the event-buffer banks' read are the classes with least room at
+110.22 MHz. Up to release 2.0 the packer's CRC loop was a third. From release 2.1 its update is
+a balanced tree, and the loop keeps over 1 ns by either revision of the cells. The estimate of
+the output's lag in Timing budgets (0.47 ns, with 0.11 ns more through an inverter) no longer
+leaves room at 0.527 ns, so that class rests on the paths as built, with the port registers at
+their pads. ``runs/speed-01.rst`` gives the worst path of every class, measured on the layout,
+``runs/speed-02.rst`` the same for the release 2.0 layout and ``runs/speed-03.rst`` for release
+2.1, by both revisions of the cells.
 
 Sign-off plan
 -------------
@@ -964,6 +969,16 @@ floorplan check                  utilization, keep-outs, pin sides, macro orient
 gate proof                       each changed unit against release 1.1, every functional gate     every unit equal
                                  read as its registers' load enable (``make check-gates``)
 spare list                       the hand-off list of spare cells against the final layout        every spare cell
+timing by the kit's cells        the final layout timed with the kit's revision 0.1.4 of the      no negative slack
+                                 cells at 9.072 ns, setup at slow and hold at every corner, in
+                                 every mode (``make flow-kit-timing``)
+packer proof                     the packer's netlist against release 2.0's, register by          every proof equal
+                                 register, and each against its RTL (``make check-packer``)
+packer comparison                release 2.0's packer beside the chip's in every bench run, at    no output differs
+                                 both periods, every output in every core cycle
+                                 (``make check-packer-compare``)
+timing models                    the 110.22 MHz slow model in a board netlist against the flat    each port's arcs within
+                                 design, port by port (``make check-models``)                     50 ps, never optimistic
 slot protocol model              ``make model``, outside CI                                       no error or deadlock
 ===============================  ===============================================================  ==========================
 
@@ -973,13 +988,14 @@ descriptors, the flow through detailed placement, the equivalence of the netlist
 cells with the RTL, ``signoff run --early`` on the placed DEF, the floorplan check with its spare
 targets, and the chain, scan shift and four-state checks of the placed design with their failing
 cases. ``make views`` builds
-the hand-off views of both grades and runs their checks.
+the hand-off views of both grades and runs their checks, the timing models' included.
 
 ``make signoff`` rebuilds the chip from a clean checkout to GDS and runs the whole sign-off, then
 the grid, power and ir checks at the shift workload's power, then the project's own checks on the
-routed design (chains, scan shift and four-state simulation, skew, hold share and routed
-utilization) and the gate proof against release 1.1, which reads that release from the history
-and so stays out of CI. With ``SIGNOFF_BARS=--release`` the whole sign-off applies the release bars, under
+routed design (chains, scan shift and four-state simulation, skew, hold share, routed
+utilization and the timing by the kit's cells), the gate proof against release 1.1 and the packer's
+proof and comparison against release 2.0, which read those releases from the history and so stay
+out of CI. With ``SIGNOFF_BARS=--release`` the whole sign-off applies the release bars, under
 which nothing may be open. The design is signed off when one such run gives SIGNOFF PASS and every
 own check passes.
 

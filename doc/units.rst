@@ -119,6 +119,14 @@ of 12 bits, ``wr_data``) always win their bank. At the end of the event ``done``
 write, both included. It is updated when the event's last channel is taken, with the cycles still
 to come to that write added, and it is kept over ``clear``.
 
+Even and odd links keep their own CRC-32 state, which takes one 64-bit word a cycle, data words
+ahead of the SP1 word. From release 2.1 the update is written as one parity for each state bit over
+a fixed mask of the word and the state, and the masks are computed at elaboration from the serial
+form of the update. Synthesis builds each parity as a balanced tree, so the loop has 8 XOR levels in
+place of the serial form's 20. Registers, cycles and bank writes are those of release 2.0.
+``make check-packer`` synthesizes both packers, proves their netlists equal register by register
+with ``scan_en`` at 0 and ``rst_n`` at 1, and proves each netlist equal to its own RTL from reset.
+
 From release 1.1 the packer has a ``stats_clear`` input from ``regfile``. It zeroes ``cycles_max``
 ahead of the update, so an event whose last channel is taken in the clear cycle is not recorded.
 An event that is still being packed when the clear comes is recorded with its whole length.

@@ -250,3 +250,25 @@ check.
 extra26, antenna26 and strict26 read sig26's GDS. rel20 is the release run of 2.0 from a clean
 clone: ``.ci/run``, ``make signoff SIGNOFF_BARS=--release`` and ``make views``, with the same final
 DEF and GDS as sig26.
+
+Release 2.1
+-----------
+
+Layouts of the main flow with the packer's CRC update rebuilt (``runs/speed-03.rst``), the
+functional constraints at 9.072 ns and 8 threads, signed off at both core periods. Setup and hold
+are sign-off's figures; kit20 and kit21 are the timing stage with the kit's revision 0.1.4 of the
+cells, whose setup is at 9.072 ns and whose hold is at the fast corner.
+
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+run           commit   stage reached           setup 9.072/9.98   hold      power mW           markers  area      record
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+kit20         e483e2c  0.1.4 timing of rel20   -0.232 / n/a       +0.066    n/a                n/a      625,894   speed-03.rst
+crc-a         f77d6ef  GDS, timing             +0.410 / +0.496    +0.115    not run            not run  618,828   speed-03.rst
+sig27         f77d6ef  whole, both grades      +0.410 / +0.496    +0.115    40.60 / 37.90      0        618,828   speed-03.rst
+kit21         f77d6ef  0.1.4 timing of crc-a   +0.293 / n/a       +0.088    n/a                n/a      618,828   speed-03.rst
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+
+sig27 is ``make signoff SIGNOFF_RECORD=--record`` on the working build of f77d6ef, whose layout is
+crc-a (final DEF d7e4e186..., GDS be522521...): SIGNOFF PASS for both configurations, then the
+shift workload's drop and the own checks. Its own checks ran from later commits of the same
+layout, so they include the timing stage (kit21) and the packer's proof and comparison.

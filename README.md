@@ -11,7 +11,7 @@ with nine SRAMs and a 77-pad ring, and a core clock of 100.2 MHz or, in the new 
 
 ![layout](doc/layout.png)
 
-The final GDS of release 2.0 (layout align-b, `runs/speed-02.rst`) with its pad ring, 77 bond
+The final GDS of layout crc-a (release 2.1, `runs/speed-03.rst`) with its pad ring, 77 bond
 pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py` from the views of that
 layout. The spare cells and the scan-in gates are too small to show at this scale.
 
@@ -30,6 +30,51 @@ Each release's record is in `runs/` (`release-1.0.rst` to `release-2.0.rst`). Ea
 rebuilt and signed off at its own commit with the command in the table. The main line is release
 2.0, which carries the 1.4 RTL and testbench on a new layout for both speed grades; the metal-only
 rules of 1.1 and 1.4 stay at their commits.
+
+## Release 2.1
+
+Release 2.1 rebuilds the packer's CRC update so that the 110.22 MHz grade also closes by the kit's
+current revision (0.1.4) of the standard cells, which sign-off does not read. By that revision,
+release 2.0's CRC loop was 0.232 ns short at 9.072 ns (`runs/speed-03.rst`).
+
+- Each bit of the CRC-32 update is one parity over a fixed mask of the word and the state, which
+  the serial form gives at elaboration, so synthesis builds balanced trees: the loop went from 20
+  XOR cells in series to 7 on the routed layout. Registers, cycles, bank writes and `out_d` are
+  those of 2.0, and the function of 1.4 is unchanged. The change was reviewed
+  (`doc/design_review.rst`, Release 2.1).
+- `make check-packer` proves the packer equal to 2.0's register by register, and
+  `make check-packer-compare` runs 2.0's packer beside the chip's in every bench run at both
+  periods, bank write by bank write (501,652 writes, no mismatch). Each fails on its mutant.
+- `make flow-kit-timing` times the final layout by revision 0.1.4 at 9.072 ns: setup in every mode
+  at slow and hold in every mode at slow, typical and fast. It fails on release 2.0's layout
+  (-0.232 ns) and passes on 2.1's (+0.293 ns).
+- `make check-models`, run by `make views`, reads the 110.22 MHz slow timing model in a board
+  netlist and compares every port with the flat design (`doc/integration.rst`, Timing models).
+- The flow, constraints, floorplan and testbench are those of 2.0, and the gate proof keeps its
+  reference of release 1.1's RTL with the 1.4 patch.
+
+Figures of the working build of commit f77d6ef (run sig27, `runs/speed-03.rst`), signed off at
+both grades on one layout:
+
+| target | limit | 100.2 MHz | 110.22 MHz | run |
+|---|---|---|---|---|
+| SIGNOFF PASS | every check | 29 passed | 29 passed | sig27 |
+| setup, func, shift and capture, every corner, sign-off's cells | no negative slack | +0.496 ns (shift, bank read) | +0.410 ns (func, `out_d[0]`) | sig27 |
+| setup and hold at 9.072 ns by the kit's revision 0.1.4 | no negative slack | - | setup +0.293 ns (func, `out_d[0]`), hold +0.088 ns (fast) | kit21 |
+| hold, every mode and corner | no negative slack | +0.115 ns | +0.115 ns | sig27 |
+| sustained workload's power | at most 46.3 mW at 100.2 MHz (release 1.2 goal) | 37.90 mW | 40.60 mW | sig27 |
+| static IR drop, sustained run | at most 1.6% at its power | 0.193% | 0.205% | sig27 |
+| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | sig27 |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sig27 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig27 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.147% at 19.7 mW | same layout and test clock | sig27 |
+| core-domain skew, func | at most 0.6 ns | 0.343 ns at slow, 0.137 ns at fast | same layout | sig27 own checks |
+| hold buffers | under 8% of cell area | 2.35% | same layout | sig27 own checks |
+| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.42% routed | same layout | sig27 own checks |
+| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | sig27 own checks |
+| cell area | within 2% of 2.0's 625,894 um2 | 618,828 um2 | same layout | sig27 |
+
+The release run of 2.1 from a clean checkout is recorded in `runs/release-2.1.rst` once it has run.
 
 ## Release 2.0
 
