@@ -266,9 +266,16 @@ kit20         e483e2c  0.1.4 timing of rel20   -0.232 / n/a       +0.066    n/a 
 crc-a         f77d6ef  GDS, timing             +0.410 / +0.496    +0.115    not run            not run  618,828   speed-03.rst
 sig27         f77d6ef  whole, both grades      +0.410 / +0.496    +0.115    40.60 / 37.90      0        618,828   speed-03.rst
 kit21         f77d6ef  0.1.4 timing of crc-a   +0.293 / n/a       +0.088    n/a                n/a      618,828   speed-03.rst
+extra27       f77d6ef  drc with extra rules    n/a                n/a       n/a                0        618,828   release-2.1.rst
+antenna27     f77d6ef  kit antenna deck        n/a                n/a       n/a                0        618,828   release-2.1.rst
+strict27      f77d6ef  stricter antenna deck   n/a                n/a       n/a                0        618,828   release-2.1.rst
+rel21         c1f1577  clean release run       +0.410 / +0.496    +0.115    40.60 / 37.90      0        618,828   release-2.1.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 sig27 is ``make signoff SIGNOFF_RECORD=--record`` on the working build of f77d6ef, whose layout is
 crc-a (final DEF d7e4e186..., GDS be522521...): SIGNOFF PASS for both configurations, then the
 shift workload's drop and the own checks. Its own checks ran from later commits of the same
 layout, so they include the timing stage (kit21) and the packer's proof and comparison.
+extra27, antenna27 and strict27 read sig27's GDS. rel21 is the release run of 2.1 from a clean
+clone: ``.ci/run``, ``make signoff SIGNOFF_BARS=--release`` and ``make views``, with the same final
+DEF and GDS as sig27.

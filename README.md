@@ -25,11 +25,13 @@ layout. The spare cells and the scan-in gates are too small to show at this scal
 | 1.3 | c5ce393 | spare cells for metal-only fixes, the mended testbench, the gate proof, the 1.2 function and outline, a new layout | `make signoff SIGNOFF_BARS=--release` |
 | 1.4 | 1262c39 | data-loss flags in `STATUS` and `ID` 0xDCC00003, as a metal-only change on 1.3's layout through its spare cells | `make signoff-eco SIGNOFF_BARS=--release` |
 | 2.0 | e483e2c | the 110.22 MHz speed grade beside 100.2 MHz, both signed off on one new layout with the 1.4 function; views of each grade; the flow timed with sign-off's Liberty files | `make signoff SIGNOFF_BARS=--release`, then `make views` |
+| 2.1 | c1f1577 | the packer's CRC update as balanced parities, so that 110.22 MHz also closes by the kit's 0.1.4 cells; a new layout, the 1.4 function; timing by 0.1.4, the packer's proof against 2.0 and the models' check against the flat design | `make signoff SIGNOFF_BARS=--release`, then `make views` |
 
-Each release's record is in `runs/` (`release-1.0.rst` to `release-2.0.rst`). Each release is
-rebuilt and signed off at its own commit with the command in the table. The main line is release
-2.0, which carries the 1.4 RTL and testbench on a new layout for both speed grades; the metal-only
-rules of 1.1 and 1.4 stay at their commits.
+Each release's record is in `runs/` (`release-1.0.rst` to `release-2.1.rst`). Each release is
+rebuilt and signed off at its own commit with the command in the table: release 2.0, for one, by
+`git checkout e483e2c`, then `make signoff SIGNOFF_BARS=--release` and `make views`. The main line
+is release 2.1, which carries the 1.4 function and testbench on a new layout for both speed grades;
+the metal-only rules of 1.1 and 1.4 stay at their commits.
 
 ## Release 2.1
 
@@ -53,33 +55,83 @@ release 2.0's CRC loop was 0.232 ns short at 9.072 ns (`runs/speed-03.rst`).
 - The flow, constraints, floorplan and testbench are those of 2.0, and the gate proof keeps its
   reference of release 1.1's RTL with the 1.4 patch.
 
-Figures of the working build of commit f77d6ef (run sig27, `runs/speed-03.rst`), signed off at
-both grades on one layout:
+Release 2.1 is commit c1f1577, and later commits of the main line change only its records and
+documents. The release run rel21 (`runs/release-2.1.rst`) started from a clean clone of c1f1577
+with an empty `build/` and HOME and ran `.ci/run`, `make signoff SIGNOFF_BARS=--release` and
+`make views`, 73 minutes in all. It gave **SIGNOFF PASS** for both configurations with the release
+bars (30 checks passed each; frozen, rebuilt, levels and faults not applicable), the record check
+agreed with run sig27 on all 21 figures of each, and the shift workload's drop, every own check
+with its case and the views' checks passed. Its final DEF and GDS equal those of sig27 (sha256
+d7e4e186... and be522521...). The kit's extra DRC rules and two antenna decks ran on the same GDS
+with no marker (extra27, antenna27, strict27).
+
+### Release 2.1 targets and results
+
+Every figure comes from the release run rel21, whose figures equal sig27's, unless the run column
+names another. Power is computed at the typical corner only and is an estimate. The 2.0 column of
+`runs/speed-03.rst` gives the figures that 2.1 is held to.
 
 | target | limit | 100.2 MHz | 110.22 MHz | run |
 |---|---|---|---|---|
-| SIGNOFF PASS | every check | 29 passed | 29 passed | sig27 |
-| setup, func, shift and capture, every corner, sign-off's cells | no negative slack | +0.496 ns (shift, bank read) | +0.410 ns (func, `out_d[0]`) | sig27 |
-| setup and hold at 9.072 ns by the kit's revision 0.1.4 | no negative slack | - | setup +0.293 ns (func, `out_d[0]`), hold +0.088 ns (fast) | kit21 |
-| hold, every mode and corner | no negative slack | +0.115 ns | +0.115 ns | sig27 |
-| sustained workload's power | at most 46.3 mW at 100.2 MHz (release 1.2 goal) | 37.90 mW | 40.60 mW | sig27 |
-| static IR drop, sustained run | at most 1.6% at its power | 0.193% | 0.205% | sig27 |
-| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | sig27 |
-| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sig27 |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig27 |
-| static IR drop, shift workload | at most 1.6% at its power | 0.147% at 19.7 mW | same layout and test clock | sig27 |
-| core-domain skew, func | at most 0.6 ns | 0.343 ns at slow, 0.137 ns at fast | same layout | sig27 own checks |
-| hold buffers | under 8% of cell area | 2.35% | same layout | sig27 own checks |
-| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.42% routed | same layout | sig27 own checks |
-| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | sig27 own checks |
-| cell area | within 2% of 2.0's 625,894 um2 | 618,828 um2 | same layout | sig27 |
+| SIGNOFF PASS with the release bars | every check | 30 passed | 30 passed | rel21 |
+| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | rel21 |
+| packer against release 2.0 | proof equal; no output differs | 4 of 4 proofs; 501,652 bank writes in 72 runs, no mismatch | same | rel21 own checks |
+| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | rel21 |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | rel21 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rel21 |
+| setup, func, shift and capture, every corner, sign-off's cells | no negative slack; at 110.22 MHz at least 2.0's +0.245 ns | +0.496 ns (shift, bank read) | +0.410 ns (func, `out_d[0]`) | rel21 |
+| setup in every mode at slow, hold in every mode and corner, by the kit's 0.1.4 cells at 9.072 ns | no negative slack | - | setup +0.293 ns (func, `out_d[0]`), hold +0.088 ns (fast) | rel21 own checks |
+| hold, every mode and corner | no negative slack | +0.115 ns | +0.115 ns | rel21 |
+| sustained workload's power | at most 46.3 mW at 100.2 MHz; within 2% of 2.0's 40.55 mW at 110.22 MHz | 37.90 mW | 40.60 mW (+0.1%) | rel21 |
+| cell area | within 2% of 2.0's 625,894 um2 | 618,828 um2 (-1.1%) | same layout | rel21 |
+| static IR drop, sustained run | at most 1.6% at its power | 0.193% (2.32 mV) | 0.205% (2.46 mV) | rel21 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.147% (1.76 mV) at 19.7 mW | same layout and test clock | rel21 |
+| core-domain skew, func | at most 0.6 ns | 0.343 ns at slow, 0.137 ns at fast | same layout | rel21 own checks |
+| hold buffers | under 8% of cell area | 2.35% | same layout | rel21 own checks |
+| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.42% routed | same layout | rel21 own checks |
+| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | rel21 own checks |
+| four-state check, RTL and netlists | no unknown after reset | pass | same | rel21 own checks |
+| timing models against the flat design | each port's arcs within 50 ps, never optimistic | - | 109 port checks within 10 ps at slow | rel21 views |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | rel21 |
+| the kit's extra DRC rules and antenna decks | clean | 863 rules, 0 markers; antenna and stricter antenna deck 0 markers | same GDS | extra27, antenna27, strict27 |
+| die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | rel21 |
 
-The release run of 2.1 from a clean checkout is recorded in `runs/release-2.1.rst` once it has run.
+### Release 2.1 status
+
+Both configurations are signed off on the release layout, and `signoff/pending` is empty. Open or
+weak, none of them a sign-off miss:
+
+- The thinnest classes at 110.22 MHz are the output registers (+0.410 ns against a 0.527 ns lag
+  window) and the bank reads (+0.479 ns). The kit's 0.1.4 cells read them 0.03 to 0.12 ns lower,
+  and its hold at the fast corner is +0.088 ns.
+- Four classes with over 0.8 ns to spare lost more than 0.05 ns against rel20, because the new
+  netlist was placed anew and the flow repairs only to its 0.25 ns margin: the multiply-compare
+  (+1.243 to +0.832 ns), the framer (+1.723 to +1.382), the bank mux and bank inputs (+3.710 to
+  +1.803), and the event buffer's descriptor path and the crossings' bound (0.07 and 0.06 ns).
+- No bench run reaches a kill or a clear in a cycle in which SP1 enters the CRC; the register-by-
+  register proof covers that cycle. The comparison compares unknown bits exactly, so a partly
+  unknown word would show as a mismatch.
+- Sign-off's `rtl` check leaves the 64 bits of `crc_state` (and 21 product bits, 20 in 2.0) to
+  random cycles; the flow's equivalence run proves them.
+- A timing model shows up to 0.14 ns less slack at the output ports than the chip has, the clock
+  reconvergence credit that a model cannot carry. The models were compared at 110.22 MHz and slow
+  only.
+- Scan capture runs from the 100 MHz test clock at both grades, so the 110.22 MHz grade is not
+  screened at speed by scan (`doc/integration.rst`, Speed grade 110.22 MHz).
+- The flow's estimates before routing are not scaled by corner. A setup margin of 0.25 ns stands in.
+- At 9.072 ns a placed link edge in the bench sits only 0.56 ns from a core edge, and whether
+  `LINK_RST` lands inside the dropped event's channels in `full` is set by timing and not seen at
+  the ports (`tb/README.rst`). The threshold-write timing is documented from the RTL, and no bench
+  run checks its exact cycles.
+- Power is computed at the typical corner only.
+- The gate proof's reference is release 1.1's RTL with the 1.4 register-map patch
+  (`tests/gates/flags_1.4.patch`) applied, and the packer's proof reads release 2.0's packer from
+  the history.
 
 ## Release 2.0
 
-Release 2.0 is commit e483e2c, and later commits of the main line change only its records and
-documents. It carries the 1.4 RTL and
+Release 2.0 is commit e483e2c, and the commits after it up to release 2.1 change only its records
+and documents. It carries the 1.4 RTL and
 testbench (the data-loss flags and `ID` 0xDCC00003 are plain RTL) and a second speed grade: the
 core clock at 110.22 MHz, 11/4 of the 40.08 MHz bunch-crossing clock, with `out_clk` at 55.11 MHz,
 beside the 100.2 MHz part. Function, registers, pinout, package, die and pads are unchanged
