@@ -7,9 +7,11 @@ events on a 16-bit output with a forwarded clock. This document gives everything
 ports and registers. The unit structure, the floorplan and the clocking are in the specification
 (``spec.rst``).
 
-This document describes the register map of release 1.4, with its two data-loss flags in ``STATUS``
-and ``ID`` 0xDCC00003 (Data-loss flags). Releases 1.2 and 1.3 behave exactly as release 1.1, whose
-register map lacks the two flags. Where release 1.0 differs, the text says so.
+This document describes the register map of release 3.0, with the memory self-test registers and
+``ID`` 0xDCC00004 (Memory self-test). Releases 1.4 to 2.1 have the same map without the five MBIST
+registers, with ``ID`` 0xDCC00003, and start no test. Releases 1.2 and 1.3 behave exactly as release
+1.1, whose register map also lacks the two data-loss flags of ``STATUS``. Where release 1.0 differs,
+the text says so.
 
 The part comes in two speed grades, which differ only in the core clock and the output clock that
 is divided from it. Every rule given here in core cycles holds at both:
@@ -266,8 +268,8 @@ Registers
 =======  ================  ====  ============  =============================================================
 address  name              type  reset         bits
 =======  ================  ====  ============  =============================================================
-0x00     ``ID``            RO    0xDCC00003    revision of the register map, 0xDCC00001 in release 1.0
-                                               and 0xDCC00002 in releases 1.1 to 1.3
+0x00     ``ID``            RO    0xDCC00004    revision of the register map, 0xDCC00001 in release 1.0,
+                                               0xDCC00002 in releases 1.1 to 1.3, 0xDCC00003 in 1.4 to 2.1
 0x01     ``CTRL``          RW    0x000001FF    [7:0] LINK_EN, [8] CM_GROUP4, [16] LINK_RST, [17] CORE_RST,
                                                [18] CNT_CLR (from release 1.1)
 0x02     ``STATUS``        RO                  [0] RESET_BUSY, [1] ARMED, [2] TRUNCATING, [3] COEF_BUSY,
@@ -290,12 +292,24 @@ address  name              type  reset         bits
                                                staging read to its last event-buffer write, both counted
 0x10+i   ``LINK_ERRORS``   RO    0             link i: [7:0] discarded packets, [15:8] alignment losses,
                                                [23:16] slots closed late, missing or unaligned
+0x18     ``MBIST_CTRL``    RW    0x000001FF    [8:0] SELECT (macro m on bit m), [16] START (write 1 to start
+                                               a run, reads 0), from release 3.0
+0x19     ``MBIST_RANGE``   RW    0x03FF0000    [9:0] FIRST, [25:16] LAST address of the run
+0x1A     ``MBIST_DIAG``    RW    0             [5:0] BIT, [15:6] ADDR, [18:16] ELEMENT, [22:20] BACKGROUND,
+                                               [27:24] MACRO, [31] ENABLE
+0x1B     ``MBIST_STATUS``  RO    0             [0] BUSY, [1] DONE, [2] FAIL (some flag set), [16:8] FLAGS
+                                               (macro m on bit 8+m)
+0x1C     ``MBIST_CYCLES``  RO    0             [16:0] core cycles of the last run
 =======  ================  ====  ============  =============================================================
 
 ``ID`` names the revision of the register map, not the release. Release 1.1 added ``CNT_CLR`` to
 the map and set ``ID`` to 0xDCC00002. Releases 1.2 and 1.3 keep that map, so ``ID`` reads 0xDCC00002
 in releases 1.1 to 1.3. Release 1.4 adds ``TRUNC_SEEN`` and ``DROP_SEEN`` and sets ``ID`` to
-0xDCC00003. The other bits of ``STATUS`` are unchanged, and bits [7:6] and [31:16] read 0.
+0xDCC00003. The other bits of ``STATUS`` are unchanged, and bits [7:6] and [31:16] read 0. Release
+3.0 adds the five MBIST registers at 0x18 to 0x1C and sets ``ID`` to 0xDCC00004. Their unused bits
+read 0. ``BUSY`` is high from the start's write cycle until the test has ended, ``DONE`` from the
+end of a run until the next start or ``rst_n``, and ``FLAGS`` and ``MBIST_CYCLES`` keep the last
+run's result until then. ``START`` clears ``DONE``, the flags and the count in its write cycle.
 
 Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest value. They are
 cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss flags. ``LINK_RST``, ``CORE_RST`` and
@@ -442,6 +456,93 @@ takes at least 4 us, so a write completes before the next one can arrive. A fetc
 write is pending is carried out after it. A coefficient written while an event is in the pipeline
 applies to that event if its channel has not yet been read, so the order is free: load the
 coefficients while no triggers arrive.
+
+Memory self-test
+----------------
+
+From release 3.0 the chip tests its nine SRAMs with a March test (MBIST) at the core clock. A run
+is started by writing ``MBIST_CTRL.START``. It acts as a ``CORE_RST`` with the test added: the link
+side is disarmed, the event in progress and the stored events are discarded, an output event in
+progress ends at once, every selected macro is tested, and the link side arms again.
+``STATUS.RESET_BUSY`` and ``MBIST_STATUS.BUSY`` are high until then, and ``MBIST_STATUS.DONE``
+rises with the result. Configuration registers and counters are kept, as in ``CORE_RST``, and the
+run needs ``lnk_clk`` running.
+
+Macros are numbered as follows in ``SELECT``, ``MACRO`` and ``FLAGS``:
+
+======  ===============  ==========  =====
+number  macro            words       bits
+======  ===============  ==========  =====
+0 to 3  staging 0 to 3   512         32
+4       coefficients     512         32
+5 to 8  banks 0 to 3     1,024       64
+======  ===============  ==========  =====
+
+The test is March C- in each of seven data backgrounds, in this order:
+
+=======  ======================================================
+element  operations at each address, in address order
+=======  ======================================================
+0        write D, addresses up
+1        read D, write ~D, up
+2        read ~D, write D, up
+3        read D, write ~D, down
+4        read ~D, write D, down
+5        read D, up
+=======  ======================================================
+
+Background 0 is all zeros. In background b (1 to 6) bit j of the word is bit b-1 of j, so
+background 1 is ``0xAAAAAAAA`` in a 32-bit word. A 32-bit macro takes bits [31:0] of each 64-bit
+background. The addresses run from ``FIRST`` up to ``LAST`` and back, modulo 1,024, so a range holds
+N = ((``LAST`` - ``FIRST``) mod 1024) + 1 addresses. A 512-word macro takes no operation at an
+address of 512 or more. A macro fails when any bit that it reads differs from the expected one.
+
+A run takes exactly 70 N + 7 core cycles from the cycle in which the macros are enabled to the
+cycle in which ``DONE`` rises, whatever the selection, and ``MBIST_CYCLES`` holds that count. A full
+range (N = 1,024) takes 71,687 cycles, 715.4 us at 100.2 MHz and 650.3 us at 110.22 MHz. The
+reset sequence before and after adds at most 9 link and 46 core cycles, as for ``CORE_RST``.
+
+The diagnostic inverts the expected value of bit ``BIT`` of macro ``MACRO`` in the read of element
+``ELEMENT`` at address ``ADDR`` in background ``BACKGROUND``, so that run must end with that macro's
+flag set, every other flag clear and ``MBIST_CYCLES`` unchanged. Element 0 reads nothing, and an
+address or bit beyond the macro's size is never read, so such a diagnostic changes nothing.
+
+A tester or software runs the test as follows:
+
+#. Write ``MBIST_RANGE``, ``MBIST_DIAG`` (``ENABLE`` 0 for a production test) and ``MBIST_CTRL``
+   with ``SELECT`` and ``START``.
+#. Poll ``MBIST_STATUS`` until ``BUSY`` is low and ``DONE`` is high, and ``STATUS.RESET_BUSY`` low.
+#. Check that ``MBIST_CYCLES`` reads 70 N + 7 and that ``FLAGS`` is 0.
+#. Load the 296 coefficients again if macro 4 was selected. Staging and bank contents need nothing,
+   since the run clears their slots and descriptors.
+
+Where requests meet the test, the outcome is:
+
+==============================================  ===============================================================
+request                                         outcome
+==============================================  ===============================================================
+start during traffic or while armed             as ``CORE_RST``: events in progress and stored are discarded,
+                                                the output event is cut, then the test runs
+start while ``LINK_RST`` or ``CORE_RST`` runs   the test runs in that sequence if it has not yet disarmed the
+                                                link side, else in a second sequence right after it; it runs
+                                                once, with the datapath cleared
+start while ``MBIST_STATUS.BUSY`` is high       the write is ignored, as are writes to ``MBIST_CTRL``,
+                                                ``MBIST_RANGE`` and ``MBIST_DIAG`` while busy
+``LINK_RST`` or ``CORE_RST`` during the test    the test runs to its end; the reset then runs as a sequence
+                                                of its own, and ``RESET_BUSY`` stays high through both
+``rst_n`` during the test                       ends it at once; every MBIST register returns to its reset
+                                                value and the tested macros hold undefined data
+coefficient write or fetch during the test      waits with ``COEF_BUSY`` high and is carried out after the
+                                                test, so a coefficient written then is kept
+``CNT_CLR`` during the test                     clears the counters as at any other time
+start in the first cycle after ``rst_n``,       accepted; one written before the link side has armed waits
+``LINK_RST`` or ``CORE_RST`` ends               until it has, as a register reset does
+``test_mode`` or ``scan_en`` during the test    ``test_mode`` may change only while ``rst_n`` is low, which ends
+                                                the test. In test mode ``START`` has no effect and no macro is
+                                                in BIST mode
+==============================================  ===============================================================
+
+After a run, every tested address of a selected macro holds background 6.
 
 Resets
 ------

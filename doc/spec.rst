@@ -68,6 +68,10 @@ clocks, resets, test       ``clk_rst``,       ``u_clk_rst``,        all         
                            ``test_ctrl``      ``u_test``                         synchronizers, out_clk divider
 SRAM interface registers   in ``evbuf``,                            core         a register at every macro output                         1,500
                            ``stage_ctl``
+memory self-test           ``mbist_ctl``      ``u_mbist``           core         March sequence, range, backgrounds, diagnostic match,    500
+                                                                                 cycle count (from release 3.0)
+MBIST compare groups (x7)  ``mbist_group``    ``u_mbist_*``         core         pins register, data background, lane compare, fail       1,300
+                                                                                 flags (from release 3.0)
 =========================  =================  ====================  ===========  =======================================================  =======
 
 (1) ``trig_ctl`` and ``reset_seq`` share the remaining 800 cells of the 31,000 planned. The
@@ -287,6 +291,174 @@ f x 170 + (1 - f) x 18 = 62.6 words. The occupancy thresholds act only when even
 descriptors are many, and whatever the settings, the admission rule keeps stored data intact.
 ``DESC_ENTRIES`` is chosen between 16 and 48 by cell count as stated under Units, and the
 testbench's sustained run programs ``DESC_MIN`` by the bound above.
+
+Memory self-test
+----------------
+
+Release 3.0 adds a memory built-in self-test (MBIST) that runs a March test on every macro at the
+core clock of either grade. Software starts it over SPI and reads one flag a macro afterwards. The
+test runs inside a core reset sequence of ``u_rstseq``, in the step in which the link domain is
+held in reset and the core read side and datapath are cleared, so no functional access can reach a
+macro while it runs.
+
+Structure
+~~~~~~~~~
+
+==========================  ===========================  ==============  ===============================================
+part                        instance                     clock           function
+==========================  ===========================  ==============  ===============================================
+controller                  ``u_mbist``                  core group 2    March sequence, address range, backgrounds,
+                                                                         diagnostic match, cycle count, done
+compare groups              ``u_mbist_stage0..3``,       the macros'     pipeline register at the macro pins, data
+                            ``u_mbist_coef``,            own core        background, compare of every lane, sticky
+                            ``u_mbist_bank01``,          group clock     fail flag a macro
+                            ``u_mbist_bank23``
+configuration and status    in ``regfile``               core group 2    select, range, diagnostic, status, cycles
+sequence step               in ``reset_seq``             core group 2    holds the link domain in reset while MBIST runs
+==========================  ===========================  ==============  ===============================================
+
+The controller produces one operation a cycle (an address, read or write, the background and its
+polarity, and the diagnostic match) in its output register. A compare group takes it into a second
+register at its macros' pins, where it drives the BIST port of each selected macro. Two group
+registers are needed because a path across the 2,026 um core does not fit one 9.072 ns cycle
+together with the macro's setup. The read data is taken by the functional output register at the
+macro's pins (``rd_data`` of ``stage_ctl``, ``bank_q`` of ``evbuf`` and the coefficient register
+of ``zs_pipe``), whose clock gate the test holds open, and the group compares that register with the
+expected word one cycle later. No logic follows a macro output in its own cycle, as in the
+functional paths (Macro timing). A group stores a fail for a macro when any lane differs in a read
+cycle, and the flag stays set until the next start.
+
+The banks are grouped by the channel that they face, ``u_bank0`` with ``u_bank1`` and ``u_bank2``
+with ``u_bank3``, so each group sits in one channel with both pin edges within reach. Each staging
+macro and the coefficient macro has a group of its own, clocked by the core group clock of its
+port B or of the macro.
+
+Access through the BIST ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro is driven through its own BIST port, not through a multiplexer ahead of its functional
+inputs. The costs of the two choices:
+
+==============================  ===============================================  ================================================
+item                            BIST ports (chosen)                              multiplexer on the functional inputs
+==============================  ===============================================  ================================================
+cells on functional paths       none; one input added to three clock-gate        a mux2 on each of 576 macro inputs
+                                enables and to the coefficient grant
+area                            compare groups and pattern gates only            576 mux2, about 10,000 um2, on top of the groups
+pins and nets                   no new pins; the BIST pins are routed today to   no new nets at the macros
+                                tie cells, and about 570 of them get a driven
+                                net from the group at the same Metal2 edge
+staging port A                  ``A_BIST_EN`` and ``A_BIST_CLK`` switch it to    needs a glitch-free clock mux on the link tree,
+                                the core clock inside the macro                  with its own SDC
+hold at the macro inputs        about 570 more inputs that need one delay cell   none added
+==============================  ===============================================  ================================================
+
+The net length at the pin edges is the cost of the chosen option. The first full layout measures
+it and the congestion at the bank and staging pin edges (``runs/mbist-01.rst``).
+
+Each macro's ``BIST_CLK`` is tied to the net of its port's ``CLK``, so the Liberty arcs from ``CLK``
+time the reads under BIST as they time functional reads, and the BIST inputs are timed to the same
+clock. Staging port A is the exception: its ``A_CLK`` is the link clock, and its ``A_BIST_CLK`` is
+the core group clock of its port B. The test writes only through port A and reads only through port
+B, the paths that the function uses. ``A_DOUT`` is not read, so no arc is missing. The bit masks are
+tied high, the BIST port's unused read or write enable low.
+
+``BIST_EN`` has no timing arc. The datasheet forbids any operation in the cycle before and after
+it changes, with ``MEN`` and ``BIST_MEN`` low. The controller raises ``BIST_EN`` two cycles before
+the first operation at the pins and lowers it two cycles after the last, and the functional side is
+held in reset from long before to long after (the sequence step below). Each wrapper asserts in the
+RTL that ``MEN`` is low in every cycle in which ``BIST_EN`` is high or has just changed, on each of
+its port clocks. ``BIST_EN`` of a macro is also held low in test mode, so no macro is enabled by BIST
+logic in shift or capture, whatever the scan chains hold.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- run once for each of seven data backgrounds. With D the background and ``~D``
+its inverse, the elements are:
+
+=======  ===========  ============  =========================
+element  order        operations    operations an address
+=======  ===========  ============  =========================
+0        up           write D       1
+1        up           read D,       2
+                      write ~D
+2        up           read ~D,      2
+                      write D
+3        down         read D,       2
+                      write ~D
+4        down         read ~D,      2
+                      write D
+5        up           read D        1
+=======  ===========  ============  =========================
+
+Background 0 is all zeros. Background b from 1 to 6 sets bit j of the word to bit b-1 of j (``0xA``,
+``0xC``, ``0xF0``, ``0xFF00``, 16 ones after 16 zeros, 32 after 32). Any two lanes of a word differ
+in at least one background and agree in background 0, and each background runs in both polarities,
+so every pair of lanes sees all four value pairs, which is what state coupling inside a word needs.
+A 32-bit macro takes the low half of each background, where background 6 repeats background 0.
+
+March C- finds stuck-at, transition, address-decoder faults and coupling faults between words
+(state, idempotent and inversion). The own fault check runs the controller and one group on a memory
+model with injected faults of every such class on each macro shape (Verification).
+
+Range and run length
+~~~~~~~~~~~~~~~~~~~~
+
+Software sets a first and a last address (10 bits each). The up order counts from the first address
+to the last, the down order back, both modulo 1,024, so the range holds
+N = ((LAST - FIRST) mod 1024) + 1 addresses. A 512-word macro skips every address with bit 9 set,
+so its operations fall on the in-range addresses below 512. Each background takes 10 N operation
+cycles, and the run takes exactly::
+
+    cycles = 70 N + RUN_OVERHEAD
+
+core cycles, from the cycle in which the controller enables the macros to the one in which it sets
+``DONE``, both counted, for any selection. ``RUN_OVERHEAD`` is the constant of the interface
+(Memory self-test). The count does not depend on the selection, so a stuck address bit, a skipped
+element or a background lost in the controller changes the cycle count that ``MBIST_CYCLES``
+reports, while a dead compare lane, flag or comparison shows in the diagnostic below.
+
+Diagnostic
+~~~~~~~~~~
+
+A diagnostic inverts one chosen bit of the expected word at one chosen address, element and
+background of one chosen macro. The controller matches the address, element, background and the
+element's read operation, and passes the match down with the operation. The group decodes the macro
+and the bit from static configuration and inverts that lane of its expected word, so exactly one
+compare of exactly one macro fails and raises that macro's flag alone, while the run length stays
+the same. A diagnostic at element 0, at an address beyond a 512-word macro, or at a bit beyond a
+32-bit word changes nothing.
+
+Sequence step, power and time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start is a core reset request with the test added (``req_bist``). ``u_rstseq`` runs the core reset
+sequence to the step in which the link domain is held, the counts are cleared and the datapath is
+cleared. In that step it opens the test window, and it releases the link domain only after the
+controller reports the end. The window needs ``lnk_clk`` running, as every register reset does.
+While the test may own the coefficient macro, the coefficient grant of ``zs_pipe`` waits, so an SPI
+write or fetch is carried out after the test.
+
+Every selected macro runs at once. At 110.22 MHz the kit's typical figures (118 uW/MHz for a bank,
+47.6 for the other macros, one port active a cycle) give about 52 mW for the banks and 26 mW for the
+others, about 80 mW of macro power against the sustained workload's 40.6 mW for the whole chip.
+Static drop scales with current, and the sustained workload drops 0.205% (run rel21), so the test at
+about twice that power is planned at about 0.5%, inside the 1.6% limit. ``SELECT`` can still run
+the macros in groups. Its drop is checked as a workload of its own (Power grid).
+
+A full range of 1,024 addresses takes 71,680 operation cycles, 0.72 ms at 100.2 MHz and 0.65 ms
+at 110.22 MHz, plus the reset sequence around it (about 0.6 us).
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+The floorplan script places the cells of each compare group at its macros' pin edges by query of
+the group's instance path, since its register drives that edge and reads the output registers
+there: the staging groups in the receiver bands, the bank groups in the two bank channels, the
+coefficient group south of ``u_coef``. The controller sits in the centre with the register file's
+south band within one cycle's reach of every group. Every new flop is a scan flop in the chains of
+its clock root, and the chains stay 16 within 5%.
 
 Clocks, modes and resets
 ------------------------
