@@ -212,3 +212,139 @@ Besides the report:
   ``final_arrivals.tsv``). Over every clock of the func mode the spread is 0.926 ns at slow.
 - rc1's build and log were lost with the machine that ran it, and its lines above were copied
   from that log before. rc2's disarm counts come from reruns of its mutant bench.
+
+Targets and results
+-------------------
+
+Every figure below comes from run rc3 on commit 8bee953, unless the run column names another.
+Power is computed at the typical corner only and is an estimate.
+
++-----------------+--------------------+-----------------------------------------------+---------------+
+| target          | limit              | measured                                      | run           |
++=================+====================+===============================================+===============+
+| standard cells  | about 31,000       | 24,601 logic cells, 26,237 with buffers and   | rc3 size      |
+|                 | (estimate)         | ties, at ``DESC_ENTRIES`` = 48                |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| event, first    | at most 330 core   | 316                                           | rc3 bench,    |
+| staging read to | cycles             |                                               | test=workload |
+| last buffer     |                    |                                               |               |
+| write           |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| 200 kHz         | no event dropped;  | none dropped: 30 of 60 events truncated at 48 | rc3 bench and |
+| sustained run,  | events past the    | descriptors, 29 of 60 at 16                   | check-desc16  |
+| every channel   | occupancy          |                                               |               |
+| above threshold | threshold sent as  |                                               |               |
+|                 | headers and maps   |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| header change   | within 4 core      | held by the assertion ``truncation_in_time``  | rc3 bench     |
+| after the       | cycles             | in ``evbuf`` and test=truncation              |               |
+| occupancy       |                    |                                               |               |
+| threshold is    |                    |                                               |               |
+| passed          |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| setup and hold, | no negative slack  | setup +0.166 ns, hold +0.137 ns               | rc3 slack     |
+| func, slow and  |                    |                                               |               |
+| fast, 5% OCV    |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| setup and hold, | no negative slack  | setup +0.187 ns, hold +0.137 ns               | rc3 slack     |
+| shift and       |                    |                                               |               |
+| capture         |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| link inputs,    | 5.6 ns against the | met; the link receivers' functional inputs    | rc3 slack,    |
+| func            | forwarded clock    | from +3.34 ns; the worst func setup path      | sdc           |
+|                 |                    | (+0.166 ns) is the scan-in path from          |               |
+|                 |                    | ``lnk_d[4]`` to the SCD pin of                |               |
+|                 |                    | ``g_stage[0].u_stage_ctl.rd_data[1]``, which  |               |
+|                 |                    | func timing also times                        |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| output port     | 8.0 ns setup, 0 ns | setup +1.040 ns, out_d hold +8.97 ns (slow)   | rc3 slack,    |
+| against         | hold               |                                               | flow final    |
+| out_clk, func   |                    |                                               | timing        |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| SPI, func       | 50 ns              | met (spi_miso output hold +4.10 ns slow,      | rc3 slack,    |
+|                 |                    | +1.64 ns fast)                                | sdc           |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| tester budgets  | 2 ns               | met (output setup +0.939 ns)                  | rc3 slack,    |
+| at the clk_core |                    |                                               | sdc           |
+| pin, shift and  |                    |                                               |               |
+| capture         |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| static IR drop, | at most 1.6% at    | 0.29% (3.48 mV) at 54.5 mW, both estimates    | rc3 ir, power |
+| sustained 200   | its own power      |                                               |               |
+| kHz run         |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| static IR drop, | at most 1.6% at    | 0.157% at 20.0 mW, both estimates             | rc3           |
+| shift workload  | its own power      |                                               | shift_power   |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| DRC and LVS of  | clean, no waiver   | DRC 0 markers on the main and density rules,  | rc3 drc, lvs  |
+| the GDS with    |                    | LVS clean, the kit's cells as black boxes     |               |
+| seal ring, fill |                    |                                               |               |
+| and bond pads   |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| memories        | nine SRAMs         | 4 two-port 512x32, one 512x32, 4 1024x64      | rc3 macros    |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| floorplan       | pin sides, 5 + 5   | as specified (no signal wire on TopMetal1 or  | rc3 routing,  |
+|                 | core and 3 IO      | TopMetal2)                                    | pinout view   |
+|                 | supply pairs,      |                                               |               |
+|                 | signals on Metal1  |                                               |               |
+|                 | to Metal5          |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| die area        | at most            | 7,636,158 um2 (2,763.36 um square)            | rc3 goals     |
+|                 | 7,636,159 um2      |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| core-domain     | at most 0.6 ns     | 0.221 ns (slow)                               | rc3 own       |
+| skew, func      |                    |                                               | checks        |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| hold buffers    | under 8% of cell   | 2.41%                                         | rc3 own       |
+|                 | area               |                                               | checks        |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| utilization,    | 56%                | 56.13% (56.87% routed)                        | rc3 make ci,  |
+| placed after    |                    |                                               | own checks    |
+| scan            |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| scan chains     | every flop, 16     | 5,668 of 5,668 flops in 16 chains of 354 to   | rc3           |
+|                 | chains within 5%,  | 355 (0.3%), 4 groups of 1,417                 | check-chains  |
+|                 | link pins in,      |                                               |               |
+|                 | output pins out    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| shift stagger   | groups a quarter   | 0, 10, 20 and 30 ns; capture timed at 10 ns   | rc3 scan      |
+| and capture     | of the 25 MHz      | and met                                       | description,  |
+|                 | period apart,      |                                               | slack         |
+|                 | capture at 100 MHz |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| scan shift      | every chain, no    | 16 chains pass from the scan description      | rc3           |
+| simulation      | reset moving       |                                               | check-scan    |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| no control      | none               | none                                          | rc3           |
+| output unknown  |                    |                                               | check-xprop   |
+| after reset     |                    |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| coverage        | 90% of lines and   | 99.8% and 99.8%                               | rc3 coverage  |
+|                 | branches           |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+| mutants         | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 19 of 20 (95.0%)            | rc3 mutants   |
+|                 | in control         |                                               |               |
++-----------------+--------------------+-----------------------------------------------+---------------+
+
+Status at release
+-----------------
+
+Release 1.0 is signed off: run rc3 gave SIGNOFF PASS with the release bars, and every own check
+passed. The RTL is frozen at commit 1b9c550 apart from the output port change of commit 9033aed
+and its assertion (58405fb), which the design review (``doc/design_review.rst``) covers. The
+function and its testbench, coverage and mutants, equivalence, crossings, the timing of every mode
+and corner, the port budgets, the clock tree, the power grid and static drop of both workloads, DRC
+and LVS of the filled GDS with bond pads, and the hand-off views are closed.
+
+Known limits, none of them a sign-off miss:
+
+- The descriptor count is at the end of its range, and the chip stays 21% below the 31,000-cell
+  estimate in logic cells and 15% below it with buffers and ties (``runs/synth-02.rst``). Nothing is
+  padded or cut.
+- Power figures are typical-corner estimates without glitch power, and fast-corner paths at the
+  SRAMs use the kit's -55 C views. What sign-off did not run or count, such as the kit's extra DRC
+  rules and antennas on the pads' inputs, is listed above.
+- Three mutants survive and are argued equivalent or not distinguishable in ``tb/README.rst``.
+- The sign-off report prints an unjudged ``clock_skew_ns`` of 0.646 ns, whose span its help does
+  not give. The core-domain skew of the specification is the project's measure, 0.221 ns over the
+  ``clk_core`` flops and macros (0.577 ns with the three lockup latches), as recorded above.

@@ -25,6 +25,24 @@ The final DEF and GDS have the same sha256 as those of the working build of run 
     b936a57b796992be82326171167357a2c8ae39c74413812486018ecc4ad69f4b  build/flow/final/espanola_dcc.def
     0632ad84fcd7c573a864d8b8f5f957d998ac8d053190f45a49d4d00145142dae  build/flow/final/espanola_dcc.gds
 
+What the release changes
+------------------------
+
+Release 1.2 keeps the function, ports, registers and ``ID`` (0xDCC00002, the register map's
+revision) of release 1.1 and lowers the power of the sustained 200 kHz workload from 54.5 to
+37.7 mW. The register banks that hold on most cycles are clocked through 84 functional clock gates,
+which leave 3,472 of the 5,672 flops and the clock tree below them without an edge while they hold
+(``doc/spec.rst``, Functional clock gates). These banks are the descriptor entries, the bank,
+staging and read output registers, the sequencer's status and shift registers, the packer's event
+context, link words and slot status, the trigger slot numbers, and the register file's
+configuration, counters and error fields. Since the clock tree, the scan groups and the chains
+change, 1.2 is a new layout through the main flow, on a square outline that the flow derives at 56%
+utilization and that stays inside the locked die-area ceiling. The change was reviewed before the
+RTL changed (``doc/design_review.rst``, Release 1.2), and ``runs/power-01.rst`` and
+``runs/gating-01.rst`` record the breakdown, the plan and the layouts.
+
+Later commits change only documents and records.
+
 Excerpt of the sign-off report
 ------------------------------
 
@@ -57,22 +75,28 @@ Power by kind
 -------------
 
 Sign-off figures in mW at the typical corner, estimates. 1.1 is the ECO layout of commit 7474ac3
-rebuilt and run again for its kinds (run r11-power, the same 54.504 mW as rel11).
+rebuilt and run again for its kinds (run r11-power, the same 54.504 mW as rel11). The 1.2 baseline
+is the 1.1 function taken through the main flow without the gates (run base, ``runs/power-01.rst``).
+The last three rows split the same totals into internal, switching and leakage power.
 
-==============  ========  ========  ======
-kind            1.1       1.2       change
-==============  ========  ========  ======
-clock tree      9.316     4.702     -4.614
-sequential      22.475    10.342    -12.133
-combinational   2.381     2.341     -0.040
-SRAMs           3.192     3.189     -0.003
-pads            17.141    17.134    -0.007
-total           54.504    37.709    -16.795
-==============  ========  ========  ======
+=============  ===============  ===================  ===========  ==================
+kind           1.1 (r11-power)  1.2 baseline (base)  1.2 (rel12)  change, 1.1 to 1.2
+=============  ===============  ===================  ===========  ==================
+clock tree     9.316            8.709                4.702        -4.614
+sequential     22.475           22.370               10.342       -12.133
+combinational  2.381            2.360                2.341        -0.040
+SRAMs          3.192            3.190                3.189        -0.003
+pads           17.141           17.129               17.134       -0.007
+total          54.504           53.758               37.709       -16.795
+internal       33.116           33.286               19.811
+switching      21.376           20.455               17.880
+leakage        0.012            0.017                0.017
+=============  ===============  ===================  ===========  ==================
 
-The goal of 46.3 mW is met by 8.6 mW. The shift workload reads 20.437 mW against 1.1's 20.2 mW: in
-shift every functional gate is open, so the flops and the tree below the gates see the same edges
-as in 1.1, and the rise is the 84 gates themselves and the deeper tree.
+The goal of 46.3 mW is met by 8.6 mW. The shift workload reads 20.437 mW against 1.1's 20.2 mW
+(run rel11), with a drop of 0.150% against 0.158%. In shift every functional gate is open, so the
+flops and the tree below the gates see the same edges as in 1.1, and the rise is the 84 gates
+themselves and the deeper tree.
 
 Margins
 -------
@@ -98,15 +122,87 @@ The worst setup, +0.097 ns, is the scan-in path from ``lnk_d[4]`` to the SCD pin
 ``u_regs.bad_count[5]``, which func timing times against the 5.6 ns link budget. The worst hold,
 +0.115 ns at fast in every mode, is the data input of a link word from the nibble history.
 
-Open, weak or not run
----------------------
+Targets and results
+-------------------
 
-- The kit's extra DRC rules and the stricter antenna deck were not run, and sign-off does not see
-  antennas on the pads' inputs, for want of gate areas in their LEF.
-- Power is a typical-corner estimate without glitch power. The fast corner of the SRAMs uses the
-  kit's -55 C views.
-- The testbench's ``links`` run never applies its 1.25 ns link-clock phase step (found in 1.1; the
-  testbench is locked).
+Every figure comes from run rel12 on commit 6f159b7 unless the run column names another. Power
+is computed at the typical corner only and is an estimate.
+
++--------------------------------+-----------------------------+------------------------------+--------+
+| target                         | limit                       | measured                     | run    |
++================================+=============================+==============================+========+
+| SIGNOFF PASS with the release  | every check                 | 30 passed, nothing open      | rel12  |
+| bars                           |                             |                              |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| sustained workload's power     | at most 46.3 mW (15% below  | 37.709 mW                    | rel12  |
+|                                | 1.1's 54.5 mW), a goal of   |                              |        |
+|                                | the project's configuration |                              |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| function unchanged             | the locked testbench, the   | 17 of 17 runs, rtl and equiv | rel12  |
+|                                | model, rtl and equiv        | pass                         |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| event, first staging read to   | at most 330 core cycles     | 316                          | rel12  |
+| last buffer write              |                             |                              |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| setup and hold, func, shift    | no negative slack           | setup +0.097 ns, hold        | rel12  |
+| and capture, slow and fast, 5% |                             | +0.115 ns                    |        |
+| OCV, clock-gating checks       |                             |                              |        |
+| included                       |                             |                              |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| port budgets                   | as the limits               | met (output setup +1.010 ns  | rel12  |
+|                                |                             | slow, SPI output hold        |        |
+|                                |                             | +1.759 ns fast)              |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| core-domain skew, func         | at most 0.6 ns              | 0.360 ns                     | rel12  |
+|                                |                             |                              | own    |
+|                                |                             |                              | checks |
++--------------------------------+-----------------------------+------------------------------+--------+
+| hold buffers                   | under 8% of cell area       | 4.20%                        | rel12  |
+|                                |                             |                              | own    |
+|                                |                             |                              | checks |
++--------------------------------+-----------------------------+------------------------------+--------+
+| utilization                    | 56% placed after scan       | 56.19% (57.23% routed)       | rel12  |
++--------------------------------+-----------------------------+------------------------------+--------+
+| outline                        | square, at most             | 2,751.84 um, 7,572,624 um2   | rel12  |
+|                                | 7,636,159 um2               |                              |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| scan                           | every flop and gate         | 5,672 flops in 16 chains of  | rel12  |
+|                                | scanned, 16 chains within   | 354 to 355, groups of 1,418; | own    |
+|                                | 5%, four groups 10 ns apart | 84 gates each in one group   | checks |
++--------------------------------+-----------------------------+------------------------------+--------+
+| scan shift simulation,         | pass                        | pass                         | rel12  |
+| four-state check               |                             |                              | own    |
+|                                |                             |                              | checks |
++--------------------------------+-----------------------------+------------------------------+--------+
+| static IR drop, sustained run  | at most 1.6% at its power   | 0.206% (2.47 mV) at 37.7 mW  | rel12  |
++--------------------------------+-----------------------------+------------------------------+--------+
+| static IR drop, shift workload | at most 1.6% at its power   | 0.150% (1.81 mV) at 20.4 mW  | rel12  |
++--------------------------------+-----------------------------+------------------------------+--------+
+| DRC with seal ring, fill and   | clean, no waiver            | DRC 0 markers, LVS clean     | rel12  |
+| bond pads, and LVS             |                             |                              |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| coverage and mutants           | 90% of lines and branches;  | 99.8% and 99.8%; 28 of 30,   | rel12  |
+|                                | 26 of 30, 14 of 20          | 19 of 20                     |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+| standard cells                 | about 31,000 (estimate)     | 21,924 logic cells, 23,018   | rel12  |
+|                                |                             | with buffers and ties, at    |        |
+|                                |                             | ``DESC_ENTRIES`` = 48        |        |
++--------------------------------+-----------------------------+------------------------------+--------+
+
+Status at release
+-----------------
+
+Release 1.2 is signed off: every target above is met, with the power goal of 46.3 mW beaten by
+8.6 mW, and ``signoff/pending`` is empty. Open, weak or not run, none of them a sign-off miss:
+
+- The worst setup is the scan-in path from ``lnk_d[4]`` to the SCD pin of ``u_regs.bad_count[5]``,
+  +0.097 ns (1.1: +0.139 ns from ``lnk_d[2]``), and the worst functional setup is +0.987 ns.
+- The core-domain skew rose from 0.209 to 0.360 ns and the hold-buffer share from 2.39% to 4.20%,
+  inside their limits, since the tree balances 84 gated subtrees against the free ones.
+- The shift workload rose by 0.2 mW (20.437 against 20.2 mW), the gates' own power in shift.
+- The gates' enables are seen only through the ports, by the same locked runs as 1.1. Of the
+  drawn mutants, one in a gate enable (a descriptor entry's, stuck at 0) was caught by
+  ``test=links``.
 - Three mutants survive. The report printed them as::
 
       survivor 7 (all): rtl/regfile.sv:341: u_core.u_regs.events_count[9] stuck at 0 in
@@ -116,10 +212,16 @@ Open, weak or not run
       survivor 102 (control): rtl/packer.sv:184: u_core.u_pack.take inverted in
       'take && event_last', in the logic of u_core.u_pack.event_admitted
 
-  with one more (the reset term of link 1's slot-status gate, inverted) proved equivalent and two
-  set aside by rule. An earlier version of this record called them the same three as in 1.0 and
-  1.1. They are not: the first, a bit of the ``EVENTS`` count that no run carries past 511, takes
-  the place of 1.0's and 1.1's ``u_gate_spi2`` survivor, which this draw does not hold.
-  ``tb/README.rst`` gives the answer to each.
-- The core-domain skew (0.360 ns) and the hold-buffer share (4.20%) are higher than 1.1's (0.209 ns
-  and 2.39%) and inside their limits.
+  with one more (the reset term of link 1's slot-status gate, inverted) replaced by the command's
+  proof that it changes no output, and two set aside by rule. An earlier version of this record
+  called them the same three as in 1.0 and 1.1. They are not: the first, a bit of the ``EVENTS``
+  count that no run carries past 511, takes the place of 1.0's and 1.1's ``u_gate_spi2`` survivor,
+  which this draw does not hold. Release 1.3 catches it. ``tb/README.rst`` gives the answer to each.
+- The testbench's ``links`` run never applies its 1.25 ns link-clock phase step, a weakness found
+  in 1.1 that stayed while the testbench was locked. Release 1.3 mends it (``tb/README.rst``).
+- The kit's extra DRC rules and the stricter antenna deck were not run, and sign-off does not see
+  antennas on the pads' inputs, for want of gate areas in their LEF.
+- Power is a typical-corner estimate without glitch power. The fast corner of the SRAMs uses the
+  kit's -55 C views.
+- The chip has 21,924 logic cells against the 31,000 estimate, at ``DESC_ENTRIES`` = 48, the end of
+  its range. The enable logic that the gates made redundant is gone, and nothing is padded.

@@ -26,6 +26,35 @@ extra26 and antenna26::
     d1f2fffa91d7de97b3ced4ad2f9dc326c4ed938ae0cb23e5c5bed6369bbe5957  build/flow/final/espanola_dcc.def
     136e2abf4a1badd5f2ad6f401c4aefb3010f8c840b82556877c0beb3d43e3252  build/flow/final/espanola_dcc.gds
 
+What the release changes
+------------------------
+
+Release 2.0 carries the 1.4 RTL and testbench, in which the data-loss flags and ``ID`` 0xDCC00003
+are plain RTL, and adds a second speed grade. Its core clock runs at 110.22 MHz, 11/4 of the
+40.08 MHz bunch-crossing clock, with ``out_clk`` at 55.11 MHz, beside the 100.2 MHz part. Function,
+registers, pinout, package, die and pads are unchanged (``doc/spec.rst``, Speed grades). One
+layout, built with the 110.22 MHz constraints, is signed off at both core clocks.
+
+- The functional constraints read the core period from ``CORE_PERIOD``, so one SDC per mode serves
+  both grades. ``signoff/espanola_dcc_110.toml`` includes the locked 110.22 MHz limits and reads
+  ``design_110.json`` (``clk_core`` 9.072 ns), and shares its layout part with
+  ``signoff/espanola_dcc.toml``. ``make signoff`` signs the layout off with both configurations.
+- The hand-off views carry a functional SDC and timing models for each grade (Views below). The
+  functional SDC has the period written in, and the views' check reads each SDC alone, without
+  ``CORE_PERIOD``, and fails on the plain source.
+- The flow reads the Liberty files that sign-off reads (``flow/liberty.tcl``), repairs setup and
+  hold in every mode at the slow, typical and fast corners, and times its routed repairs on the
+  extraction scaled per corner as sign-off scales it. Its final timer now gives sign-off's setup
+  slack at every endpoint. Before, it read the packer's CRC loop 0.435 ns slower, from the kit's
+  later revision of the cells (``runs/speed-02.rst``).
+- The testbench derives every wait from the core period and the link clock, and every run passes at
+  9.98 ns and at 9.072 ns. The bench is held as it stands.
+- Each scan-in passes an AND with ``scan_en`` before its chain, so it reaches no register outside
+  shift (``runs/speed-01.rst``). The plan needs no RTL change, and its review's seven faults, all in
+  documents, are fixed there (``doc/design_review.rst``, Speed grade 110.22 MHz).
+
+The commits after e483e2c up to release 2.1 change only its records and documents.
+
 Excerpt of the sign-off reports
 -------------------------------
 
@@ -132,13 +161,99 @@ The check's cases failed as they must: the plain ``constraints/func.sdc`` (``can
 "::env(CORE_PERIOD)"``) and the 110.22 MHz SDC held to the 100.2 MHz period. These slacks are the
 views' own check at the slow corner only, and they agree with sign-off's.
 
-Open or weak
-------------
+Targets and results
+-------------------
 
+Every figure comes from the release run rel20, whose figures equal sig26's, unless the run column
+names another. Power is computed at the typical corner only and is an estimate.
+
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| target              | limit               | 100.2 MHz                   | 110.22 MHz  | run          |
++=====================+=====================+=============================+=============+==============+
+| SIGNOFF PASS with   | every check         | 30 passed                   | 30 passed   | rel20        |
+| the release bars    |                     |                             |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| function: bench,    | every run           | 17 of 17 bench items;       | 17 of 17;   | rel20        |
+| gate-level runs,    |                     | gatesim 24 of 24            | gatesim 24  |              |
+| rtl, equiv          |                     |                             | of 24       |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| coverage, lines and | at least 90%        | 99.8%, 99.8%                | 100%, 100%  | rel20        |
+| branches            |                     |                             |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| mutants, all and    | 85% of 30, 70% of   | 29 of 30, 19 of 20          | 29 of 30,   | rel20        |
+| control             | 20                  |                             | 19 of 20    |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| event, first        | at most 330 core    | 316                         | 316         | rel20        |
+| staging read to     | cycles              |                             |             |              |
+| last buffer write   |                     |                             |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| setup, func, shift  | no negative slack   | +0.303 ns (shift, bank      | +0.245 ns   | rel20        |
+| and capture, every  |                     | read)                       | (func, CRC  |              |
+| corner              |                     |                             | loop)       |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| hold, every mode    | no negative slack   | +0.106 ns                   | +0.106 ns   | rel20        |
+| and corner          |                     |                             |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| sustained           | at most 46.3 mW at  | 37.86 mW                    | 40.55 mW    | rel20        |
+| workload's power    | 100.2 MHz (release  |                             |             |              |
+|                     | 1.2 goal)           |                             |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| static IR drop,     | at most 1.6% at its | 0.216% (2.59 mV)            | 0.231%      | rel20        |
+| sustained run       | power               |                             | (2.77 mV)   |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| static IR drop,     | at most 1.6% at its | 0.151% (1.81 mV) at 20.4 mW | same layout | rel20        |
+| shift workload      | power               |                             | and test    |              |
+|                     |                     |                             | clock       |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| core-domain skew,   | at most 0.6 ns      | 0.375 ns at slow, 0.161 ns  | same layout | rel20 own    |
+| func                |                     | at fast                     |             | checks       |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| hold buffers        | under 8% of cell    | 2.70%                       | same layout | rel20 own    |
+|                     | area                |                             |             | checks       |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| utilization, placed | 56% placed, at most | 57.59% routed               | same layout | rel20        |
+| cells and macros    | 60% routed          |                             |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| scan                | 16 chains within    | 363 to 364, shift           | same layout | rel20 own    |
+|                     | 5%, four groups     | simulation passes           |             | checks       |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| four-state check,   | no unknown after    | pass                        | same        | rel20 own    |
+| RTL and netlists    | reset               |                             |             | checks       |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| DRC with seal ring, | clean, no waiver    | DRC 0, LVS clean            | DRC 0, LVS  | rel20        |
+| fill and bond pads, |                     |                             | clean       |              |
+| and LVS             |                     |                             |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| the kit's extra DRC | clean               | 863 rules, 0 markers;       | same GDS    | extra26,     |
+| rules and antenna   |                     | antenna and stricter        |             | antenna26,   |
+| decks               |                     | antenna deck 0 markers      |             | strict26     |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+| die area            | at most 7.6362 mm2  | 7.5726 mm2 (2,751.84 um     | same        | rel20        |
+|                     |                     | square)                     |             |              |
++---------------------+---------------------+-----------------------------+-------------+--------------+
+
+Status at release
+-----------------
+
+Both configurations are signed off on the release layout, and ``signoff/pending`` is empty. Open or
+weak, none of them a sign-off miss:
+
+- The thinnest classes at 110.22 MHz are the packer's CRC loop (+0.245 ns), the bank reads
+  (+0.288 ns) and the output registers (+0.335 ns against a 0.527 ns lag window). The CRC loop and
+  the bank reads gave up 0.15 and 0.11 ns against sig23, which the flow had bought by repairing
+  against the kit's slower revision of the cells.
 - By the kit's revision 0.1.4 of the cells, which sign-off does not read, the CRC loop is 0.232 ns
-  short of 110.22 MHz at the slow corner (``runs/speed-02.rst``).
-- The 110.22 MHz grade is not screened at speed by scan, since capture runs from the 100 MHz test
-  clock at both grades.
-- Power is computed at the typical corner only.
-- The timing models were checked for their ports only, not read back into a timer against the
-  flat design.
+  short of 110.22 MHz at the slow corner, and meets 100.2 MHz with +0.649 ns
+  (``runs/speed-02.rst``).
+- Scan capture runs from the 100 MHz test clock at both grades, so the 110.22 MHz grade is not
+  screened at speed by scan (``doc/integration.rst``, Speed grade 110.22 MHz).
+- The flow's estimates before routing are not scaled by corner. A setup margin of 0.25 ns stands
+  in.
+- At 9.072 ns a placed link edge in the bench sits only 0.56 ns from a core edge, and whether
+  ``LINK_RST`` lands inside the dropped event's channels in ``full`` is set by timing and not seen
+  at the ports (``tb/README.rst``). The threshold-write timing is documented from the RTL, and no
+  bench run checks its exact cycles.
+- Power is computed at the typical corner only, and the timing models were checked for their
+  ports only, not read back into a timer against the flat design.
+- The gate proof's reference is release 1.1's RTL with the 1.4 register-map patch
+  (``tests/gates/flags_1.4.patch``) applied.
