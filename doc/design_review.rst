@@ -577,3 +577,160 @@ serial form. No case made the packers differ. The rows below are weaknesses of t
      - low
      - The specification states the proof as it runs.
      - ``make check-packer``
+
+Release 3.0: memory self-test
+-----------------------------
+
+The memory self-test of release 3.0 (``Memory self-test`` in the specification and in the
+interface, with the MBIST registers at 0x18 to 0x1C) was reviewed from the requirements, the whole
+specification and interface, the RTL that it builds on (the reset sequencer, the staging control,
+the zero-suppression pipeline, the event buffer, the register file, the core, the three SRAM
+wrappers and the clock and reset unit), the floorplan script and the kit's SRAM views: datasheets,
+Liberty files, Verilog models and LEF. The cases worked were every row of the interface's outcome
+table through the reset sequencer as it stands and with the test step that the plan adds,
+``A_BIST_EN`` switching on staging port A while the link clock runs, a read under BIST against the
+Liberty arcs and the output registers at the pins, the power of the nine macros at 110.22 MHz and
+its static drop, the BIST paths across the core at 9.072 ns, the pin edges of the banks and the
+staging macros, and the run length, the backgrounds, March C-, the diagnostic, the register map and
+the area. A start during traffic, while armed, while busy and in the first cycle after ``rst_n``,
+``LINK_RST``, ``CORE_RST`` or a run ends, a register reset or ``rst_n`` during a run and test mode
+were found to behave as the table says. So were the switch of port A's clock inside the macro while
+the link domain is held in reset, the read arcs with ``BIST_CLK`` on the ``CLK`` net, the run length
+and its 17-bit count, the lane pairs of the backgrounds, the fault classes of March C-, the decode
+of 0x18 to 0x1C beside ``LINK_ERRORS`` and the hold share. The first five rows were fixed in the plan
+before the review. The rows after them are the review's, each with the fix that the plan then took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The gate proof (``make check-gates``, ``tools/gates.mk``, ``tests/gates/changed_units.py``)
+       rejects a file found in one release only and a changed file that is not a proof unit. The
+       MBIST RTL, the wrappers, the core, the package and the register file would trip it and stop
+       ``make signoff``.
+     - high
+     - The proof covers the 3.0 RTL, as a 3.0 patch on its 1.1 reference or as the 3.0 RTL with the
+       test held idle against 2.1's, keeps every gate that it covered in 2.1 and has a failing
+       case.
+     - ``make check-gates``, ``make check-gates-case``
+   * - A pass shows nothing on its own, because the kit's memory models hold no faults. A stuck
+       address-counter bit, a skipped element or a dead compare lane would still pass.
+     - high
+     - The exact run length in ``MBIST_CYCLES`` and a single-bit diagnostic.
+     - the bench's MBIST checks, the own fault check
+   * - The cost of the access options is net length at the macro edges, not pins, and staging port
+       A's clock needs the macro's own ``A_BIST_EN`` and ``A_BIST_CLK`` or a glitch-free clock mux.
+     - medium
+     - BIST ports, with ``A_BIST_CLK`` on the core group clock. Net length and congestion are
+       measured on the first layout.
+     - ``runs/mbist-01.rst``
+   * - The MBIST logic may carry the placed utilization out of 56% within one point. About
+       23,000 um2 is 0.56 points of the 2,026.08 um core, which takes release 1.3's placed 56.74%
+       to about 57.3%.
+     - medium
+     - The area is counted in the choice. If the band is left, the outline is derived again at
+       freeze and the miss of the die-area goal stands in ``signoff/pending``.
+     - the layout check in CI, ``runs/mbist-01.rst``
+   * - Sign-off's twelve bench runs are all taken, and one full March is tens of thousands of
+       cycles.
+     - medium
+     - The full pass goes to one run, the diagnostics run over short ranges, and
+       ``tb/README.rst`` gives each run's cycle budget and time.
+     - the bench runs
+   * - Software writes ``COEF_ADDR`` 0 and then ``COEF_DATA`` A and B while a run goes on. The
+       register file holds a single request and sends a write out at once, since a frame used to
+       outlast any wait for the memory, so B's frame replaces the held address and data of A.
+       After the run address 1 holds B and A is lost, while the outcome table keeps every
+       coefficient written during the test. A ``COEF_CMD`` fetch followed by a ``COEF_DATA`` write
+       becomes that write, ``COEF_BUSY`` falls at its end and ``COEF_DATA`` still reads the word
+       fetched before. The interface's rule that a write completes before the next frame can
+       arrive (310 core cycles against 4 us) fails while the grant waits for up to 71,687 cycles.
+     - high
+     - ``COEF_DATA`` and ``COEF_CMD`` writes are ignored while ``MBIST_STATUS.BUSY`` is high,
+       ``COEF_ADDR`` does not step, and the outcome table says so. Software loads the coefficients
+       after the run, as the test procedure asks.
+     - the bench's coefficient writes and fetch during a run
+   * - A ``COEF_CMD`` fetch written during a run sets ``request_pending`` in ``zs_pipe``, and the
+       macro enable is ``coef_rd_en | request_pending``. With only the grant held, ``A_MEN`` of
+       ``u_coef`` stays high until after ``A_BIST_EN`` falls, where the datasheet allows no
+       operation with ``MEN`` high in the cycle before and after ``BIST_EN`` changes, and the
+       wrapper's assertion fails.
+     - medium
+     - The test's hold term gates the macro enable as well as the grant, so that ``A_MEN`` is a
+       pipeline read or a granted request.
+     - the wrappers' ``MEN`` assertions in every bench run
+   * - The bank groups are placed in the two bank channels and compare ``bank_q`` at the pins. A
+       channel is 90 um, exactly two 20 um halos, whose rows are cut, and two 25 um pin-edge soft
+       blockages, so no row in it is open to placement. ``runs/place-03.rst`` records that the
+       blockage keeps ``bank_q`` out of the channel, 1.3 ns of buffers from the macro pin. The
+       groups would land at the channel mouths, and the 156 BIST nets of a bank pair would run up
+       to 784 um along the channel that the blockage keeps for routes.
+     - medium
+     - Each bank group is placed at its channel's mouth beside ``bank_q``, and its nets run along
+       the channel. The congestion at the bank edges on the first layout decides whether rows are
+       opened in the channels later.
+     - floorplan check (keep-outs), ``runs/mbist-01.rst``
+   * - A controller that runs elements 3 and 4 upward, or a polarity bit stuck at 0 in a group
+       where it feeds both the written word and the expected word, passes on the kit's fault-free
+       models with every flag clear, ``MBIST_CYCLES`` at the stated count and every diagnostic as the
+       interface gives it, because the diagnostic inverts the expected word after the shared
+       logic. The first loses the address-decoder faults that need the down order (an address that
+       also writes a lower one), and with the second, lane 0 holds 0 in every background. The own
+       fault check sees them only if it injects those cases, which the plan does not name.
+     - medium
+     - The chip's bench cannot look inside the chip, so the pins are watched where the test can
+       reach them: the own fault check runs the controller and a compare group on a memory model
+       of its own and injects an address-decoder fault in each direction, stuck-at 0 and 1 in the
+       lowest and highest lane, and a state coupling between lanes j and j XOR 2^k for every k.
+     - the bench's MBIST checks, the own fault check, sign-off's mutants
+   * - The Memory self-test section of the interface keeps ``MBIST_STATUS.BUSY`` high until the
+       link side arms again, and the register notes only until the test has ended, up to 6 link
+       and 6 core cycles earlier. A ``START`` written between the two is ignored by the first text
+       and runs a second test by the second, since writes are ignored only while ``BUSY`` is high.
+     - medium
+     - One definition: ``BUSY`` until the test has ended and ``RESET_BUSY`` until the link side has
+       armed, in both places, and the outcome of a ``START`` in that interval (a second test in a
+       sequence of its own) in the outcome table.
+     - a bench case with a ``START`` between the test's end and the arming
+   * - With ``FIRST`` 0, ``LAST`` 15 and a diagnostic at ``ADDR`` 100, that address is never read
+       and no flag is set, while the interface says the run must end with the macro's flag set and
+       names only element 0, an address beyond the macro and a bit beyond the word as exceptions.
+       A ``MACRO`` outside ``SELECT`` or of 9 to 15, ``BACKGROUND`` 7 and ``ELEMENT`` 6 or 7 are not
+       named either.
+     - low
+     - The interface says that a diagnostic sets its flag only when its read takes place and lists
+       these cases, which set none.
+     - the bench's diagnostic cases
+   * - The drop estimate sets 80 mW against the sustained run's 40.6 mW, which includes about
+       18.8 mW of pad power drawn from the IO supplies (17.1 mW at 100.2 MHz in release 1.2's
+       split). The core rail carries about 22 mW in that run and at least 83 mW in the test, 3.8
+       times as much, or about 0.8% by the plan's own scaling, not 0.5%. The macros alone go from
+       about 3.5 mW to 78 mW, two thirds of it in the east column, so scaling by the total bounds
+       nothing, and the Power grid section still counts two workloads.
+     - low
+     - The estimate is made on the core rail (about 0.8%), and the Power grid section adds the test
+       as a third workload with its own activity and the 1.6% limit. ``SELECT`` resets to all
+       macros while the measured drop allows it.
+     - grid, power and ir checks with the test's activity, ``runs/mbist-01.rst``
+   * - The area row of the choice gives the BIST ports the compare groups and pattern gates only.
+       The 568 BIST inputs with hold arcs need a delay cell each, about 9,300 um2 at 16.3 um2 a
+       cell, against 10,000 um2 for the 576 multiplexers, which would reuse the functional delay
+       cells. The two options then cost nearly the same area, and the delay cells add 0.23 points
+       of placed utilization beside the logic.
+     - low
+     - The table counts the delay cells, and the choice rests on the functional paths, which the
+       BIST ports leave alone, and on port A's clock. The hold share stays near 3.7%, under 8%.
+     - hold share script, the layout check in CI
+   * - The farthest BIST pin from the centre, at the east end of ``u_bank0``, lies about 1.6 mm
+       away along the routes. Clock to output (0.5 ns), about 1.6 ns of route, the 0.82 ns delay
+       cell, the 0.97 ns ``BIST_MEN`` setup, the 0.27 ns uncertainty and 5% derate make about
+       4.4 ns of the 9.072 ns, so the controller could drive the pins directly, against the
+       plan's reason for the second register.
+     - low
+     - The specification gives the group register's use, which is to turn a few controller bits
+       into the 581 driven pins at the macro edges without 581 nets across the core.
+     - none (document); timing of the first layout

@@ -464,8 +464,9 @@ From release 3.0 the chip tests its nine SRAMs with a March test (MBIST) at the 
 is started by writing ``MBIST_CTRL.START``. It acts as a ``CORE_RST`` with the test added: the link
 side is disarmed, the event in progress and the stored events are discarded, an output event in
 progress ends at once, every selected macro is tested, and the link side arms again.
-``STATUS.RESET_BUSY`` and ``MBIST_STATUS.BUSY`` are high until then, and ``MBIST_STATUS.DONE``
-rises with the result. Configuration registers and counters are kept, as in ``CORE_RST``, and the
+``MBIST_STATUS.BUSY`` is high from the start's write cycle until the test has ended, when
+``MBIST_STATUS.DONE`` rises with the result, and ``STATUS.RESET_BUSY`` until the link side has armed
+again, up to 6 link and 6 core cycles later. Configuration registers and counters are kept, as in ``CORE_RST``, and the
 run needs ``lnk_clk`` running.
 
 Macros are numbered as follows in ``SELECT``, ``MACRO`` and ``FLAGS``:
@@ -497,22 +498,24 @@ background. The addresses run from ``FIRST`` up to ``LAST`` and back, modulo 1,0
 N = ((``LAST`` - ``FIRST``) mod 1024) + 1 addresses. A 512-word macro takes no operation at an
 address of 512 or more. A macro fails when any bit that it reads differs from the expected one.
 
-A run takes exactly 70 N + 7 core cycles from the cycle in which the macros are enabled to the
+A run takes exactly 70 N + 9 core cycles from the cycle in which the macros are enabled to the
 cycle in which ``DONE`` rises, whatever the selection, and ``MBIST_CYCLES`` holds that count. A full
-range (N = 1,024) takes 71,687 cycles, 715.4 us at 100.2 MHz and 650.3 us at 110.22 MHz. The
+range (N = 1,024) takes 71,689 cycles, 715.5 us at 100.2 MHz and 650.4 us at 110.22 MHz. The
 reset sequence before and after adds at most 9 link and 46 core cycles, as for ``CORE_RST``.
 
 The diagnostic inverts the expected value of bit ``BIT`` of macro ``MACRO`` in the read of element
 ``ELEMENT`` at address ``ADDR`` in background ``BACKGROUND``, so that run must end with that macro's
-flag set, every other flag clear and ``MBIST_CYCLES`` unchanged. Element 0 reads nothing, and an
-address or bit beyond the macro's size is never read, so such a diagnostic changes nothing.
+flag set, every other flag clear and ``MBIST_CYCLES`` unchanged. The flag is set only when that
+read takes place, so a diagnostic changes nothing when ``ELEMENT`` is 0, 6 or 7, ``BACKGROUND`` is
+7, ``MACRO`` is 9 or more or not selected, ``ADDR`` lies outside the range or at 512 or more on a
+512-word macro, or ``BIT`` is 32 or more on a 32-bit macro.
 
 A tester or software runs the test as follows:
 
 #. Write ``MBIST_RANGE``, ``MBIST_DIAG`` (``ENABLE`` 0 for a production test) and ``MBIST_CTRL``
    with ``SELECT`` and ``START``.
 #. Poll ``MBIST_STATUS`` until ``BUSY`` is low and ``DONE`` is high, and ``STATUS.RESET_BUSY`` low.
-#. Check that ``MBIST_CYCLES`` reads 70 N + 7 and that ``FLAGS`` is 0.
+#. Check that ``MBIST_CYCLES`` reads 70 N + 9 and that ``FLAGS`` is 0.
 #. Load the 296 coefficients again if macro 4 was selected. Staging and bank contents need nothing,
    since the run clears their slots and descriptors.
 
@@ -528,12 +531,15 @@ start while ``LINK_RST`` or ``CORE_RST`` runs   the test runs in that sequence i
                                                 once, with the datapath cleared
 start while ``MBIST_STATUS.BUSY`` is high       the write is ignored, as are writes to ``MBIST_CTRL``,
                                                 ``MBIST_RANGE`` and ``MBIST_DIAG`` while busy
+start after ``DONE`` while ``RESET_BUSY``       a second test runs in a sequence of its own once the
+is still high                                   link side has armed
 ``LINK_RST`` or ``CORE_RST`` during the test    the test runs to its end; the reset then runs as a sequence
                                                 of its own, and ``RESET_BUSY`` stays high through both
 ``rst_n`` during the test                       ends it at once; every MBIST register returns to its reset
                                                 value and the tested macros hold undefined data
-coefficient write or fetch during the test      waits with ``COEF_BUSY`` high and is carried out after the
-                                                test, so a coefficient written then is kept
+``COEF_DATA`` or ``COEF_CMD`` written while     ignored: nothing is written or fetched and ``COEF_ADDR``
+``MBIST_STATUS.BUSY`` is high                   does not step. The test overwrites the coefficients, and
+                                                software loads them after it
 ``CNT_CLR`` during the test                     clears the counters as at any other time
 start in the first cycle after ``rst_n``,       accepted; one written before the link side has armed waits
 ``LINK_RST`` or ``CORE_RST`` ends               until it has, as a register reset does

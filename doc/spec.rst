@@ -309,19 +309,20 @@ part                        instance                     clock           functio
 ==========================  ===========================  ==============  ===============================================
 controller                  ``u_mbist``                  core group 2    March sequence, address range, backgrounds,
                                                                          diagnostic match, cycle count, done
-compare groups              ``u_mbist_stage0..3``,       the macros'     pipeline register at the macro pins, data
+compare groups              ``g_mbist_stage[0..3]``,     the macros'     pipeline register at the macro pins, data
                             ``u_mbist_coef``,            own core        background, compare of every lane, sticky
-                            ``u_mbist_bank01``,          group clock     fail flag a macro
-                            ``u_mbist_bank23``
+                            ``g_mbist_bank[0..1]``       group clock     fail flag a macro
 configuration and status    in ``regfile``               core group 2    select, range, diagnostic, status, cycles
 sequence step               in ``reset_seq``             core group 2    holds the link domain in reset while MBIST runs
 ==========================  ===========================  ==============  ===============================================
 
 The controller produces one operation a cycle (an address, read or write, the background and its
 polarity, and the diagnostic match) in its output register. A compare group takes it into a second
-register at its macros' pins, where it drives the BIST port of each selected macro. Two group
-registers are needed because a path across the 2,026 um core does not fit one 9.072 ns cycle
-together with the macro's setup. The read data is taken by the functional output register at the
+register at its macros' pins, where it drives the BIST port of each selected macro. The second
+register turns 18 bits that cross the core into the 581 driven BIST pins at the macro edges, so
+that no wide bus crosses the core and the pattern gates and hold delay cells sit at the pins. The
+farthest pin lies about 1.6 mm from the controller, which one cycle at 9.072 ns could reach, so the
+register is there for the wiring and not for the period. The read data is taken by the functional output register at the
 macro's pins (``rd_data`` of ``stage_ctl``, ``bank_q`` of ``evbuf`` and the coefficient register
 of ``zs_pipe``), whose clock gate the test holds open, and the group compares that register with the
 expected word one cycle later. No logic follows a macro output in its own cycle, as in the
@@ -329,7 +330,9 @@ functional paths (Macro timing). A group stores a fail for a macro when any lane
 cycle, and the flag stays set until the next start.
 
 The banks are grouped by the channel that they face, ``u_bank0`` with ``u_bank1`` and ``u_bank2``
-with ``u_bank3``, so each group sits in one channel with both pin edges within reach. Each staging
+with ``u_bank3``. A channel is 90 um wide and its rows are cut by the two halos and held free by the
+pin blockages, so each group sits at its channel's mouth beside the bank output registers, and its
+nets run along the channel to both pin edges. Each staging
 macro and the coefficient macro has a group of its own, clocked by the core group clock of its
 port B or of the macro.
 
@@ -344,7 +347,8 @@ item                            BIST ports (chosen)                             
 ==============================  ===============================================  ================================================
 cells on functional paths       none; one input added to three clock-gate        a mux2 on each of 576 macro inputs
                                 enables and to the coefficient grant
-area                            compare groups and pattern gates only            576 mux2, about 10,000 um2, on top of the groups
+area                            compare groups, pattern gates and about          576 mux2, about 10,000 um2, on top of the groups;
+                                9,300 um2 of hold delay cells at 568 BIST        the existing delay cells serve
 pins and nets                   no new pins; the BIST pins are routed today to   no new nets at the macros
                                 tie cells, and about 570 of them get a driven
                                 net from the group at the same Metal2 edge
@@ -353,7 +357,9 @@ staging port A                  ``A_BIST_EN`` and ``A_BIST_CLK`` switch it to   
 hold at the macro inputs        about 570 more inputs that need one delay cell   none added
 ==============================  ===============================================  ================================================
 
-The net length at the pin edges is the cost of the chosen option. The first full layout measures
+Counted with the hold delay cells the two options cost about the same area, so the choice rests on
+the functional paths, which the BIST ports leave untouched, and on staging port A's clock. The net
+length at the pin edges is the cost of the chosen option. The first full layout measures
 it and the congestion at the bank and staging pin edges (``runs/mbist-01.rst``).
 
 Each macro's ``BIST_CLK`` is tied to the net of its port's ``CLK``, so the Liberty arcs from ``CLK``
@@ -411,11 +417,14 @@ N = ((LAST - FIRST) mod 1024) + 1 addresses. A 512-word macro skips every addres
 so its operations fall on the in-range addresses below 512. Each background takes 10 N operation
 cycles, and the run takes exactly::
 
-    cycles = 70 N + RUN_OVERHEAD
+    cycles = 70 N + 9
 
-core cycles, from the cycle in which the controller enables the macros to the one in which it sets
-``DONE``, both counted, for any selection. ``RUN_OVERHEAD`` is the constant of the interface
-(Memory self-test). The count does not depend on the selection, so a stuck address bit, a skipped
+core cycles, from the cycle in which the controller raises its enable to the one in which it sets
+``DONE``, both counted, for any selection. The nine cycles are two before the first operation
+(``BIST_EN`` reaches the pins a cycle after the controller's register, and the datasheet wants an
+idle macro cycle after it changes), five after the last (the read reaches its fail flag four cycles
+after it leaves the controller, and ``BIST_EN`` falls two cycles before the end), the first cycle
+and the last. The count does not depend on the selection, so a stuck address bit, a skipped
 element or a background lost in the controller changes the cycle count that ``MBIST_CYCLES``
 reports, while a dead compare lane, flag or comparison shows in the diagnostic below.
 
@@ -437,26 +446,29 @@ A start is a core reset request with the test added (``req_bist``). ``u_rstseq``
 sequence to the step in which the link domain is held, the counts are cleared and the datapath is
 cleared. In that step it opens the test window, and it releases the link domain only after the
 controller reports the end. The window needs ``lnk_clk`` running, as every register reset does.
-While the test may own the coefficient macro, the coefficient grant of ``zs_pipe`` waits, so an SPI
-write or fetch is carried out after the test.
+The register file ignores coefficient writes and fetches while a run is pending or on, since the held
+request would wait for the whole run and the next frame would overwrite it. As a guard, the
+coefficient grant of ``zs_pipe`` and its enable wait while the test may own the macro.
 
 Every selected macro runs at once. At 110.22 MHz the kit's typical figures (118 uW/MHz for a bank,
 47.6 for the other macros, one port active a cycle) give about 52 mW for the banks and 26 mW for the
-others, about 80 mW of macro power against the sustained workload's 40.6 mW for the whole chip.
-Static drop scales with current, and the sustained workload drops 0.205% (run rel21), so the test at
-about twice that power is planned at about 0.5%, inside the 1.6% limit. ``SELECT`` can still run
-the macros in groups. Its drop is checked as a workload of its own (Power grid).
+others, about 78 mW of macro power, two thirds of it in the east bank column. The sustained
+workload's 40.6 mW includes about 18.8 mW of pad power on the IO supplies, so its core rail carries
+about 22 mW and drops 0.205% (run rel21). The test puts at least 83 mW on the core rail, about four
+times as much, and static drop scales with current, so it is planned at about 0.8%, inside the 1.6%
+limit. ``SELECT`` can still run the macros in groups. The drop is checked as a workload of its own
+(Power grid).
 
-A full range of 1,024 addresses takes 71,680 operation cycles, 0.72 ms at 100.2 MHz and 0.65 ms
-at 110.22 MHz, plus the reset sequence around it (about 0.6 us).
+A full range of 1,024 addresses takes 71,689 cycles, 0.72 ms at 100.2 MHz and 0.65 ms at 110.22
+MHz, plus the reset sequence around it (about 0.6 us).
 
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
 
 The floorplan script places the cells of each compare group at its macros' pin edges by query of
 the group's instance path, since its register drives that edge and reads the output registers
-there: the staging groups in the receiver bands, the bank groups in the two bank channels, the
-coefficient group south of ``u_coef``. The controller sits in the centre with the register file's
+there: the staging groups in the receiver bands, the bank groups at the mouths of the two bank
+channels, the coefficient group south of ``u_coef``. The controller sits in the centre with the register file's
 south band within one cycle's reach of every group. Every new flop is a scan flop in the chains of
 its clock root, and the chains stay 16 within 5%.
 
@@ -964,7 +976,9 @@ scales with current, so the limit is held as 1.6% at the workload's own power (1
 chip is one flat level, so the whole budget belongs to it. The drop is judged with the pads as the
 only sources. Two workloads count: the sustained 200 kHz run with every channel above threshold
 (``test=workload``, which also gives the activity for power), and the scan shift simulation with
-its staggered groups.
+its staggered groups. From release 3.0 the memory self-test counts as a third workload: the window
+of the bench's full MBIST run at 110.22 MHz, with its power at the typical corner, under the same
+1.6% limit.
 
 Timing budgets
 --------------
