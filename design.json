@@ -11,6 +11,8 @@
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_1p_512x32.sv",
     "rtl/sram_1p_1024x64.sv",
+    "rtl/mbist_ctl.sv",
+    "rtl/mbist_group.sv",
     "rtl/test_ctrl.sv",
     "rtl/clk_rst.sv",
     "rtl/reset_seq.sv",

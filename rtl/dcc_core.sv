@@ -162,6 +162,55 @@ module dcc_core
   logic        ev_dropped;
   logic        ev_truncated;
 
+  // memory self-test
+  logic        req_bist;
+  logic        bist_accept;
+  logic        bist_busy;
+  logic        bist_run;
+  logic        bist_window;
+  logic        bist_finish;
+  logic        bist_done;
+  logic [16:0] bist_cycles;
+  logic [8:0]  bist_fail;
+  logic [8:0]  cfg_bist_select;
+  logic [9:0]  cfg_bist_first;
+  logic [9:0]  cfg_bist_last;
+  logic        cfg_diag_enable;
+  logic [9:0]  cfg_diag_address;
+  logic [2:0]  cfg_diag_element;
+  logic [2:0]  cfg_diag_background;
+  logic [3:0]  cfg_diag_macro;
+  logic [5:0]  cfg_diag_bit;
+  logic        op_enable;
+  logic        op_valid;
+  logic        op_write;
+  logic [9:0]  op_address;
+  logic [2:0]  op_background;
+  logic        op_invert;
+  logic        op_flip;
+  logic [3:0]  stage_bist_en;
+  logic [3:0]  stage_bist_men;
+  logic [3:0]  stage_bist_wen;
+  logic [3:0]  stage_bist_ren;
+  logic [3:0][8:0]  stage_bist_addr;
+  logic [3:0][31:0] stage_bist_din;
+  logic [3:0]  stage_capture;
+  logic        coef_bist_en;
+  logic        coef_bist_men;
+  logic        coef_bist_wen;
+  logic        coef_bist_ren;
+  logic [8:0]  coef_bist_addr;
+  logic [31:0] coef_bist_din;
+  logic        coef_capture_unused;
+  logic [3:0]  bank_bist_en;
+  logic [3:0]  bank_bist_men;
+  logic [1:0]  bank_bist_wen;
+  logic [1:0]  bank_bist_ren;
+  logic [1:0][9:0]  bank_bist_addr;
+  logic [1:0][63:0] bank_bist_din;
+  logic [1:0]  bank_capture;
+  logic [3:0][63:0] bank_q;
+
   // spi to registers
   logic        spi_req_toggle;
   logic        spi_req_read;
@@ -203,6 +252,8 @@ module dcc_core
     .test_mode(test_mode),
     .req_link_reset(req_link_reset),
     .req_core_reset(req_core_reset),
+    .req_bist(req_bist),
+    .bist_finish(bist_finish),
     .link_rst_n(link_rst_n),
     .armed(armed),
     .fill_zero(fill_zero),
@@ -211,7 +262,11 @@ module dcc_core
     .read_clear(read_clear),
     .dp_clear(dp_clear),
     .core_ready(core_ready),
-    .reset_busy(reset_busy)
+    .reset_busy(reset_busy),
+    .bist_accept(bist_accept),
+    .bist_busy(bist_busy),
+    .bist_run(bist_run),
+    .bist_window(bist_window)
   );
 
   // link side
@@ -282,15 +337,16 @@ module dcc_core
       .b_men(stage_b_men[pair]),
       .b_ren(stage_b_ren[pair]),
       .b_addr(stage_b_addr[pair]),
-      .b_dout(stage_b_dout[pair])
+      .b_dout(stage_b_dout[pair]),
+      .bist_capture(stage_capture[pair])
     );
   end
 
   // staging macros, two links each
-  sram_2p_512x32 u_stage0 (.a_clk(clk_link_g[0]), .a_men(stage_a_men[0]), .a_wen(stage_a_wen[0]), .a_addr(stage_a_addr[0]), .a_din(stage_a_din[0]), .b_clk(clk_core_g[0]), .b_men(stage_b_men[0]), .b_ren(stage_b_ren[0]), .b_addr(stage_b_addr[0]), .b_dout(stage_b_dout[0]));
-  sram_2p_512x32 u_stage1 (.a_clk(clk_link_g[1]), .a_men(stage_a_men[1]), .a_wen(stage_a_wen[1]), .a_addr(stage_a_addr[1]), .a_din(stage_a_din[1]), .b_clk(clk_core_g[1]), .b_men(stage_b_men[1]), .b_ren(stage_b_ren[1]), .b_addr(stage_b_addr[1]), .b_dout(stage_b_dout[1]));
-  sram_2p_512x32 u_stage2 (.a_clk(clk_link_g[2]), .a_men(stage_a_men[2]), .a_wen(stage_a_wen[2]), .a_addr(stage_a_addr[2]), .a_din(stage_a_din[2]), .b_clk(clk_core_g[2]), .b_men(stage_b_men[2]), .b_ren(stage_b_ren[2]), .b_addr(stage_b_addr[2]), .b_dout(stage_b_dout[2]));
-  sram_2p_512x32 u_stage3 (.a_clk(clk_link_g[3]), .a_men(stage_a_men[3]), .a_wen(stage_a_wen[3]), .a_addr(stage_a_addr[3]), .a_din(stage_a_din[3]), .b_clk(clk_core_g[3]), .b_men(stage_b_men[3]), .b_ren(stage_b_ren[3]), .b_addr(stage_b_addr[3]), .b_dout(stage_b_dout[3]));
+  sram_2p_512x32 u_stage0 (.rst_n(core_rst_n), .a_clk(clk_link_g[0]), .a_men(stage_a_men[0]), .a_wen(stage_a_wen[0]), .a_addr(stage_a_addr[0]), .a_din(stage_a_din[0]), .b_clk(clk_core_g[0]), .b_men(stage_b_men[0]), .b_ren(stage_b_ren[0]), .b_addr(stage_b_addr[0]), .b_dout(stage_b_dout[0]), .bist_en(stage_bist_en[0]), .bist_men(stage_bist_men[0]), .bist_wen(stage_bist_wen[0]), .bist_ren(stage_bist_ren[0]), .bist_addr(stage_bist_addr[0]), .bist_din(stage_bist_din[0]));
+  sram_2p_512x32 u_stage1 (.rst_n(core_rst_n), .a_clk(clk_link_g[1]), .a_men(stage_a_men[1]), .a_wen(stage_a_wen[1]), .a_addr(stage_a_addr[1]), .a_din(stage_a_din[1]), .b_clk(clk_core_g[1]), .b_men(stage_b_men[1]), .b_ren(stage_b_ren[1]), .b_addr(stage_b_addr[1]), .b_dout(stage_b_dout[1]), .bist_en(stage_bist_en[1]), .bist_men(stage_bist_men[1]), .bist_wen(stage_bist_wen[1]), .bist_ren(stage_bist_ren[1]), .bist_addr(stage_bist_addr[1]), .bist_din(stage_bist_din[1]));
+  sram_2p_512x32 u_stage2 (.rst_n(core_rst_n), .a_clk(clk_link_g[2]), .a_men(stage_a_men[2]), .a_wen(stage_a_wen[2]), .a_addr(stage_a_addr[2]), .a_din(stage_a_din[2]), .b_clk(clk_core_g[2]), .b_men(stage_b_men[2]), .b_ren(stage_b_ren[2]), .b_addr(stage_b_addr[2]), .b_dout(stage_b_dout[2]), .bist_en(stage_bist_en[2]), .bist_men(stage_bist_men[2]), .bist_wen(stage_bist_wen[2]), .bist_ren(stage_bist_ren[2]), .bist_addr(stage_bist_addr[2]), .bist_din(stage_bist_din[2]));
+  sram_2p_512x32 u_stage3 (.rst_n(core_rst_n), .a_clk(clk_link_g[3]), .a_men(stage_a_men[3]), .a_wen(stage_a_wen[3]), .a_addr(stage_a_addr[3]), .a_din(stage_a_din[3]), .b_clk(clk_core_g[3]), .b_men(stage_b_men[3]), .b_ren(stage_b_ren[3]), .b_addr(stage_b_addr[3]), .b_dout(stage_b_dout[3]), .bist_en(stage_bist_en[3]), .bist_men(stage_bist_men[3]), .bist_wen(stage_bist_wen[3]), .bist_ren(stage_bist_ren[3]), .bist_addr(stage_bist_addr[3]), .bist_din(stage_bist_din[3]));
 
   // core pipeline
   event_seq u_seq (
@@ -353,6 +409,7 @@ module dcc_core
     .zs_bits(zs_bits),
     .zs_length(zs_length),
     .coef_req(coef_req),
+    .coef_hold(bist_run),
     .coef_write(coef_write),
     .coef_addr(coef_addr),
     .coef_wdata(coef_wdata),
@@ -366,7 +423,7 @@ module dcc_core
     .mem_dout(coef_dout)
   );
 
-  sram_1p_512x32 u_coef (.clk(clk_core_g[2]), .men(coef_men), .wen(coef_wen), .ren(coef_ren), .addr(coef_maddr), .din(coef_din), .dout(coef_dout));
+  sram_1p_512x32 u_coef (.clk(clk_core_g[2]), .rst_n(core_rst_n), .men(coef_men), .wen(coef_wen), .ren(coef_ren), .addr(coef_maddr), .din(coef_din), .dout(coef_dout), .bist_en(coef_bist_en), .bist_men(coef_bist_men), .bist_wen(coef_bist_wen), .bist_ren(coef_bist_ren), .bist_addr(coef_bist_addr), .bist_din(coef_bist_din));
 
   packer u_pack (
     .clk(clk_core_g[3]),
@@ -442,14 +499,16 @@ module dcc_core
     .bank_ren(bank_ren),
     .bank_addr(bank_addr),
     .bank_din(bank_din),
-    .bank_dout(bank_dout)
+    .bank_dout(bank_dout),
+    .bist_capture({bank_capture[1], bank_capture[1], bank_capture[0], bank_capture[0]}),
+    .bank_q(bank_q)
   );
 
   // event-buffer banks, interleaved on the two lowest word-address bits
-  sram_1p_1024x64 u_bank0 (.clk(clk_core_g[3]), .men(bank_men[0]), .wen(bank_wen[0]), .ren(bank_ren[0]), .addr(bank_addr[0]), .din(bank_din[0]), .dout(bank_dout[0]));
-  sram_1p_1024x64 u_bank1 (.clk(clk_core_g[3]), .men(bank_men[1]), .wen(bank_wen[1]), .ren(bank_ren[1]), .addr(bank_addr[1]), .din(bank_din[1]), .dout(bank_dout[1]));
-  sram_1p_1024x64 u_bank2 (.clk(clk_core_g[3]), .men(bank_men[2]), .wen(bank_wen[2]), .ren(bank_ren[2]), .addr(bank_addr[2]), .din(bank_din[2]), .dout(bank_dout[2]));
-  sram_1p_1024x64 u_bank3 (.clk(clk_core_g[3]), .men(bank_men[3]), .wen(bank_wen[3]), .ren(bank_ren[3]), .addr(bank_addr[3]), .din(bank_din[3]), .dout(bank_dout[3]));
+  sram_1p_1024x64 u_bank0 (.clk(clk_core_g[3]), .rst_n(core_rst_n), .men(bank_men[0]), .wen(bank_wen[0]), .ren(bank_ren[0]), .addr(bank_addr[0]), .din(bank_din[0]), .dout(bank_dout[0]), .bist_en(bank_bist_en[0]), .bist_men(bank_bist_men[0]), .bist_wen(bank_bist_wen[0]), .bist_ren(bank_bist_ren[0]), .bist_addr(bank_bist_addr[0]), .bist_din(bank_bist_din[0]));
+  sram_1p_1024x64 u_bank1 (.clk(clk_core_g[3]), .rst_n(core_rst_n), .men(bank_men[1]), .wen(bank_wen[1]), .ren(bank_ren[1]), .addr(bank_addr[1]), .din(bank_din[1]), .dout(bank_dout[1]), .bist_en(bank_bist_en[1]), .bist_men(bank_bist_men[1]), .bist_wen(bank_bist_wen[0]), .bist_ren(bank_bist_ren[0]), .bist_addr(bank_bist_addr[0]), .bist_din(bank_bist_din[0]));
+  sram_1p_1024x64 u_bank2 (.clk(clk_core_g[3]), .rst_n(core_rst_n), .men(bank_men[2]), .wen(bank_wen[2]), .ren(bank_ren[2]), .addr(bank_addr[2]), .din(bank_din[2]), .dout(bank_dout[2]), .bist_en(bank_bist_en[2]), .bist_men(bank_bist_men[2]), .bist_wen(bank_bist_wen[1]), .bist_ren(bank_bist_ren[1]), .bist_addr(bank_bist_addr[1]), .bist_din(bank_bist_din[1]));
+  sram_1p_1024x64 u_bank3 (.clk(clk_core_g[3]), .rst_n(core_rst_n), .men(bank_men[3]), .wen(bank_wen[3]), .ren(bank_ren[3]), .addr(bank_addr[3]), .din(bank_din[3]), .dout(bank_dout[3]), .bist_en(bank_bist_en[3]), .bist_men(bank_bist_men[3]), .bist_wen(bank_bist_wen[1]), .bist_ren(bank_bist_ren[1]), .bist_addr(bank_bist_addr[1]), .bist_din(bank_bist_din[1]));
 
   framer u_framer (
     .clk(clk_core_g[3]),
@@ -472,6 +531,128 @@ module dcc_core
     .out_frame(out_frame),
     .out_busy(out_busy)
   );
+
+  // memory self-test: the controller's operation register, then a register at
+  // each group's macro pins
+  mbist_ctl u_mbist (
+    .clk(clk_core_g[2]),
+    .rst_n(core_rst_n),
+    .window(bist_window),
+    .clear(bist_accept),
+    .first(cfg_bist_first),
+    .last(cfg_bist_last),
+    .diag_enable(cfg_diag_enable),
+    .diag_address(cfg_diag_address),
+    .diag_element(cfg_diag_element),
+    .diag_background(cfg_diag_background),
+    .finish(bist_finish),
+    .done(bist_done),
+    .cycles(bist_cycles),
+    .op_enable(op_enable),
+    .op_valid(op_valid),
+    .op_write(op_write),
+    .op_address(op_address),
+    .op_background(op_background),
+    .op_invert(op_invert),
+    .op_flip(op_flip)
+  );
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_mbist_stage
+    mbist_group #(
+      .MACROS(1),
+      .ADDRESS_BITS(9),
+      .BITS(32),
+      .FIRST_MACRO(pair)
+    ) u_mbist_stage (
+      .clk(clk_core_g[pair]),
+      .rst_n(core_rst_n),
+      .test_mode(test_mode),
+      .clear(bist_accept),
+      .select(cfg_bist_select[pair]),
+      .diag_macro(cfg_diag_macro),
+      .diag_bit(cfg_diag_bit),
+      .op_enable(op_enable),
+      .op_valid(op_valid),
+      .op_write(op_write),
+      .op_address(op_address),
+      .op_background(op_background),
+      .op_invert(op_invert),
+      .op_flip(op_flip),
+      .read_data(stage_rd_data[pair]),
+      .bist_en(stage_bist_en[pair]),
+      .bist_men(stage_bist_men[pair]),
+      .bist_wen(stage_bist_wen[pair]),
+      .bist_ren(stage_bist_ren[pair]),
+      .bist_addr(stage_bist_addr[pair]),
+      .bist_din(stage_bist_din[pair]),
+      .capture(stage_capture[pair]),
+      .fail(bist_fail[pair])
+    );
+  end
+
+  mbist_group #(
+    .MACROS(1),
+    .ADDRESS_BITS(9),
+    .BITS(32),
+    .FIRST_MACRO(4)
+  ) u_mbist_coef (
+    .clk(clk_core_g[2]),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .clear(bist_accept),
+    .select(cfg_bist_select[4]),
+    .diag_macro(cfg_diag_macro),
+    .diag_bit(cfg_diag_bit),
+    .op_enable(op_enable),
+    .op_valid(op_valid),
+    .op_write(op_write),
+    .op_address(op_address),
+    .op_background(op_background),
+    .op_invert(op_invert),
+    .op_flip(op_flip),
+    .read_data(coef_rdata),
+    .bist_en(coef_bist_en),
+    .bist_men(coef_bist_men),
+    .bist_wen(coef_bist_wen),
+    .bist_ren(coef_bist_ren),
+    .bist_addr(coef_bist_addr),
+    .bist_din(coef_bist_din),
+    .capture(coef_capture_unused),
+    .fail(bist_fail[4])
+  );
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_mbist_bank
+    mbist_group #(
+      .MACROS(2),
+      .ADDRESS_BITS(10),
+      .BITS(64),
+      .FIRST_MACRO(5 + 2 * pair)
+    ) u_mbist_bank (
+      .clk(clk_core_g[3]),
+      .rst_n(core_rst_n),
+      .test_mode(test_mode),
+      .clear(bist_accept),
+      .select(cfg_bist_select[6 + 2 * pair -: 2]),
+      .diag_macro(cfg_diag_macro),
+      .diag_bit(cfg_diag_bit),
+      .op_enable(op_enable),
+      .op_valid(op_valid),
+      .op_write(op_write),
+      .op_address(op_address),
+      .op_background(op_background),
+      .op_invert(op_invert),
+      .op_flip(op_flip),
+      .read_data(bank_q[2 * pair + 1 -: 2]),
+      .bist_en(bank_bist_en[2 * pair + 1 -: 2]),
+      .bist_men(bank_bist_men[2 * pair + 1 -: 2]),
+      .bist_wen(bank_bist_wen[pair]),
+      .bist_ren(bank_bist_ren[pair]),
+      .bist_addr(bank_bist_addr[pair]),
+      .bist_din(bank_bist_din[pair]),
+      .capture(bank_capture[pair]),
+      .fail(bist_fail[6 + 2 * pair -: 2])
+    );
+  end
 
   // control
   spi_slave u_spi (
@@ -509,6 +690,20 @@ module dcc_core
     .cfg_desc_min(cfg_desc_min),
     .req_link_reset(req_link_reset),
     .req_core_reset(req_core_reset),
+    .req_bist(req_bist),
+    .cfg_bist_select(cfg_bist_select),
+    .cfg_bist_first(cfg_bist_first),
+    .cfg_bist_last(cfg_bist_last),
+    .cfg_diag_enable(cfg_diag_enable),
+    .cfg_diag_address(cfg_diag_address),
+    .cfg_diag_element(cfg_diag_element),
+    .cfg_diag_background(cfg_diag_background),
+    .cfg_diag_macro(cfg_diag_macro),
+    .cfg_diag_bit(cfg_diag_bit),
+    .bist_busy(bist_busy),
+    .bist_done(bist_done),
+    .bist_cycles(bist_cycles),
+    .bist_fail(bist_fail),
     .stats_clear(stats_clear),
     .coef_req(coef_req),
     .coef_write(coef_write),

@@ -52,6 +52,16 @@ package dcc_pkg;
   localparam logic [6:0] REG_OCCUPANCY = 7'h0E;
   localparam logic [6:0] REG_CYCLES_MAX = 7'h0F;
   localparam logic [6:0] REG_LINK_ERRORS = 7'h10;
-  localparam logic [31:0] CHIP_ID = 32'hDCC0_0003;
+  localparam logic [6:0] REG_MBIST_CTRL = 7'h18;
+  localparam logic [6:0] REG_MBIST_RANGE = 7'h19;
+  localparam logic [6:0] REG_MBIST_DIAG = 7'h1A;
+  localparam logic [6:0] REG_MBIST_STATUS = 7'h1B;
+  localparam logic [6:0] REG_MBIST_CYCLES = 7'h1C;
+  localparam logic [31:0] CHIP_ID = 32'hDCC0_0004;
+
+  // memory self-test
+  localparam int MBIST_MACROS = 9;
+  localparam int MBIST_BACKGROUNDS = 7;
+  localparam int MBIST_LAST_ELEMENT = 5;
 
 endpackage

@@ -42,7 +42,9 @@ module evbuf
   output logic [3:0]       bank_ren,
   output logic [3:0][9:0]  bank_addr,
   output logic [3:0][63:0] bank_din,
-  input  logic [3:0][63:0] bank_dout
+  input  logic [3:0][63:0] bank_dout,
+  input  logic [3:0]       bist_capture,
+  output logic [3:0][63:0] bank_q
 );
 
   function automatic int index_width(input int entries);
@@ -244,7 +246,6 @@ module evbuf
   // The output registers load only in the cycle after a read of their bank, and the
   // read register only in the cycle before rd_valid, which are the only cycles whose
   // data is used; a macro's output holds between its reads.
-  logic [3:0][63:0] bank_q;
   logic             read_clk;
 
   always_ff @(posedge clk) begin
@@ -256,7 +257,8 @@ module evbuf
     logic bank_loaded;
     logic bank_clk;
 
-    assign bank_loaded = read_issued && issued_bank == 2'(bank);
+    // the memory self-test compares every read from this register
+    assign bank_loaded = (read_issued && issued_bank == 2'(bank)) || bist_capture[bank];
 
     clock_gate u_gate_bank (
       .clk(clk),

@@ -20,6 +20,20 @@ module regfile
   output logic [5:0]  cfg_desc_min,
   output logic        req_link_reset,
   output logic        req_core_reset,
+  output logic        req_bist,
+  output logic [8:0]  cfg_bist_select,
+  output logic [9:0]  cfg_bist_first,
+  output logic [9:0]  cfg_bist_last,
+  output logic        cfg_diag_enable,
+  output logic [9:0]  cfg_diag_address,
+  output logic [2:0]  cfg_diag_element,
+  output logic [2:0]  cfg_diag_background,
+  output logic [3:0]  cfg_diag_macro,
+  output logic [5:0]  cfg_diag_bit,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic [16:0] bist_cycles,
+  input  logic [8:0]  bist_fail,
   output logic        stats_clear,
   output logic        coef_req,
   output logic        coef_write,
@@ -51,6 +65,7 @@ module regfile
   logic        write_ctrl;
   logic        write_coef_data;
   logic        write_coef_fetch;
+  logic        write_bist;
   logic [31:0] read_value;
 
   logic [8:0]  coef_address;
@@ -92,8 +107,12 @@ module regfile
   assign access = req_sync != spi_ack_toggle;
   assign write = access && !spi_req_read;
   assign write_ctrl = write && (spi_req_addr == REG_CTRL);
-  assign write_coef_data = write && (spi_req_addr == REG_COEF_DATA);
-  assign write_coef_fetch = write && (spi_req_addr == REG_COEF_CMD) && spi_req_wdata[0];
+  // the memory self-test registers, and the coefficient requests, are
+  // ignored while a run is pending or on: the held request would otherwise
+  // wait for the whole run and be overwritten by the next frame
+  assign write_bist = write && !bist_busy;
+  assign write_coef_data = write_bist && (spi_req_addr == REG_COEF_DATA);
+  assign write_coef_fetch = write_bist && (spi_req_addr == REG_COEF_CMD) && spi_req_wdata[0];
 
   // statistics clear, in the cycle of the CTRL write
   assign stats_clear = write_ctrl && spi_req_wdata[18];
@@ -196,13 +215,52 @@ module regfile
     end
   end
 
+  // memory self-test configuration
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_bist_select <= '1;
+    end else if (write_bist && (spi_req_addr == REG_MBIST_CTRL)) begin
+      cfg_bist_select <= spi_req_wdata[8:0];
+    end
+  end
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_bist_first <= '0;
+      cfg_bist_last <= '1;
+    end else if (write_bist && (spi_req_addr == REG_MBIST_RANGE)) begin
+      cfg_bist_first <= spi_req_wdata[9:0];
+      cfg_bist_last <= spi_req_wdata[25:16];
+    end
+  end
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_diag_bit <= '0;
+      cfg_diag_address <= '0;
+      cfg_diag_element <= '0;
+      cfg_diag_background <= '0;
+      cfg_diag_macro <= '0;
+      cfg_diag_enable <= 1'b0;
+    end else if (write_bist && (spi_req_addr == REG_MBIST_DIAG)) begin
+      cfg_diag_bit <= spi_req_wdata[5:0];
+      cfg_diag_address <= spi_req_wdata[15:6];
+      cfg_diag_element <= spi_req_wdata[18:16];
+      cfg_diag_background <= spi_req_wdata[22:20];
+      cfg_diag_macro <= spi_req_wdata[27:24];
+      cfg_diag_enable <= spi_req_wdata[31];
+    end
+  end
+
   // reset requests
   // writing both bits starts the core reset alone
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_link_reset <= 1'b0;
       req_core_reset <= 1'b0;
+      req_bist <= 1'b0;
     end else begin
+      req_bist <= write_bist && (spi_req_addr == REG_MBIST_CTRL) && spi_req_wdata[16];
       req_link_reset <= write_ctrl && spi_req_wdata[16] && !spi_req_wdata[17];
       req_core_reset <= write_ctrl && spi_req_wdata[17];
     end
@@ -433,6 +491,11 @@ module regfile
       REG_TRIG_REFUSED: read_value = refused_count;
       REG_OCCUPANCY: read_value = {10'd0, free_desc, 3'd0, occupancy};
       REG_CYCLES_MAX: read_value = {22'd0, cycles_max};
+      REG_MBIST_CTRL: read_value = {23'd0, cfg_bist_select};
+      REG_MBIST_RANGE: read_value = {6'd0, cfg_bist_last, 6'd0, cfg_bist_first};
+      REG_MBIST_DIAG: read_value = {cfg_diag_enable, 3'd0, cfg_diag_macro, 1'd0, cfg_diag_background, 1'd0, cfg_diag_element, cfg_diag_address, cfg_diag_bit};
+      REG_MBIST_STATUS: read_value = {15'd0, bist_fail, 5'd0, |bist_fail, bist_done, bist_busy};
+      REG_MBIST_CYCLES: read_value = {15'd0, bist_cycles};
       default: begin
         if (spi_req_addr[6:3] == REG_LINK_ERRORS[6:3]) begin
           read_value = {8'd0, bad_count[spi_req_addr[2:0]], loss_count[spi_req_addr[2:0]], discard_count[spi_req_addr[2:0]]};

@@ -4,6 +4,8 @@ module reset_seq (
   input  logic       test_mode,
   input  logic       req_link_reset,
   input  logic       req_core_reset,
+  input  logic       req_bist,
+  input  logic       bist_finish,
   input  logic       link_rst_n,
   input  logic       armed,
   input  logic [3:0] fill_zero,
@@ -12,7 +14,11 @@ module reset_seq (
   output logic       read_clear,
   output logic       dp_clear,
   output logic       core_ready,
-  output logic       reset_busy
+  output logic       reset_busy,
+  output logic       bist_accept,
+  output logic       bist_busy,
+  output logic       bist_run,
+  output logic       bist_window
 );
 
   logic       link_up;
@@ -20,6 +26,7 @@ module reset_seq (
   logic       request;
   logic       pending;
   logic       core_request;
+  logic       bist_request;
   logic       arming;
   logic [4:0] hold_count;
   logic       hold_done;
@@ -47,7 +54,7 @@ module reset_seq (
   // requests
   // a request is kept until the link side is seen armed, so that the disarm
   // step below never acts on a stale low
-  assign request = !test_mode && (req_link_reset || req_core_reset);
+  assign request = !test_mode && (req_link_reset || req_core_reset || req_bist);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,12 +69,38 @@ module reset_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_request <= 1'b0;
-    end else if (request && req_core_reset) begin
+    end else if (request && (req_core_reset || req_bist)) begin
       core_request <= 1'b1;
     end else if (disarmed) begin
       core_request <= 1'b0;
     end
   end
+
+  // memory self-test, run as a core reset that waits for it while the link
+  // domain is held
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request <= 1'b0;
+    end else if (bist_accept) begin
+      bist_request <= 1'b1;
+    end else if (disarmed) begin
+      bist_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_run <= 1'b0;
+    end else if (disarmed) begin
+      bist_run <= bist_request;
+    end else if (bist_finish) begin
+      bist_run <= 1'b0;
+    end
+  end
+
+  assign bist_accept = request && req_bist;
+  assign bist_busy = bist_request || bist_run;
+  assign bist_window = bist_run && link_hold && read_clear && hold_done && (&fill_zero);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,7 +117,7 @@ module reset_seq (
   assign start = core_ready && !arming && pending;
   assign disarmed = !core_ready && !seq_hold && !armed_sync;
   assign link_down = link_hold && !read_clear && !link_up;
-  assign drained = link_hold && read_clear && hold_done && (&fill_zero);
+  assign drained = link_hold && read_clear && hold_done && (&fill_zero) && !bist_run;
   assign released = seq_hold && !link_hold && link_up;
   assign rearmed = arming && armed_sync;
 
@@ -191,6 +224,11 @@ module reset_seq (
   arming_after_ready: assert property (
     @(posedge clk) disable iff (!rst_n)
     !(arming && !core_ready)
+  );
+
+  bist_with_clear: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(bist_window && !dp_clear)
   );
 
   busy_in_sequence: assert property (

@@ -1,13 +1,21 @@
 module sram_1p_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
   input  logic [8:0]  addr,
   input  logic [31:0] din,
-  output logic [31:0] dout
+  output logic [31:0] dout,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_din
 );
 
+  // the BIST clock is the port clock's own net, so that the CLK arcs time reads under BIST
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(men),
@@ -18,14 +26,27 @@ module sram_1p_512x32 (
     .A_DLY(1'b1),
     .A_DOUT(dout),
     .A_BM({32{1'b1}}),
-    .A_BIST_CLK(1'b0),
-    .A_BIST_EN(1'b0),
-    .A_BIST_MEN(1'b0),
-    .A_BIST_WEN(1'b0),
-    .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'd0),
-    .A_BIST_DIN(32'd0),
-    .A_BIST_BM(32'd0)
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_men),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM({32{1'b1}})
+  );
+
+  // BIST_EN has no timing arc: the datasheet allows no operation in the
+  // cycle before and after it changes, and the test runs only while the
+  // functional side is held in reset
+  bist_switch_idle: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (bist_en || $past(bist_en)) |-> !men && !$past(men)
+  );
+
+  bist_enable_quiet: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (bist_en != $past(bist_en)) |-> !bist_men && !$past(bist_men)
   );
 
 endmodule

@@ -24,7 +24,8 @@ module stage_ctl (
   output logic             b_men,
   output logic             b_ren,
   output logic [8:0]       b_addr,
-  input  logic [31:0]      b_dout
+  input  logic [31:0]      b_dout,
+  input  logic             bist_capture
 );
 
   logic            grant_odd;
@@ -138,7 +139,7 @@ module stage_ctl (
 
   clock_gate u_gate_rd (
     .clk(core_clk),
-    .enable(rd_pending || !core_rst_n),
+    .enable(rd_pending || !core_rst_n || bist_capture),
     .test_enable(scan_en),
     .gated_clk(rd_clk)
   );

@@ -17,6 +17,7 @@ module zs_pipe (
   output logic [31:0]     zs_bits,
   output logic [5:0]      zs_length,
   input  logic            coef_req,
+  input  logic            coef_hold,
   input  logic            coef_write,
   input  logic [8:0]      coef_addr,
   input  logic [31:0]     coef_wdata,
@@ -69,9 +70,10 @@ module zs_pipe (
 
   // macro port, pipeline reads first
   // The register file holds the request fields from coef_req until coef_done,
-  // so they drive the macro pins without a copy here.
-  assign request_grant = request_pending & ~coef_rd_en;
-  assign mem_men = coef_rd_en | request_pending;
+  // so they drive the macro pins without a copy here. A request waits while
+  // the memory self-test may own the macro.
+  assign request_grant = request_pending & ~coef_rd_en & ~coef_hold;
+  assign mem_men = coef_rd_en | (request_pending & ~coef_hold);
   assign mem_wen = request_grant & coef_write;
   assign mem_ren = coef_rd_en | ~coef_write;
   assign mem_addr = coef_rd_en ? coef_rd_addr : coef_addr;

@@ -1,0 +1,145 @@
+module mbist_group #(
+  parameter int MACROS = 1,
+  parameter int ADDRESS_BITS = 9,
+  parameter int BITS = 32,
+  parameter int FIRST_MACRO = 0
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+  input  logic                          clear,
+  input  logic [MACROS-1:0]             select,
+  input  logic [3:0]                    diag_macro,
+  input  logic [5:0]                    diag_bit,
+  input  logic                          op_enable,
+  input  logic                          op_valid,
+  input  logic                          op_write,
+  input  logic [9:0]                    op_address,
+  input  logic [2:0]                    op_background,
+  input  logic                          op_invert,
+  input  logic                          op_flip,
+  input  logic [MACROS-1:0][BITS-1:0]   read_data,
+  output logic [MACROS-1:0]             bist_en,
+  output logic [MACROS-1:0]             bist_men,
+  output logic                          bist_wen,
+  output logic                          bist_ren,
+  output logic [ADDRESS_BITS-1:0]       bist_addr,
+  output logic [BITS-1:0]               bist_din,
+  output logic                          capture,
+  output logic [MACROS-1:0]             fail
+);
+
+  // pins register
+  logic                    enable_pins;
+  logic                    valid_pins;
+  logic                    write_pins;
+  logic [ADDRESS_BITS-1:0] address_pins;
+  logic                    in_range_pins;
+  logic [2:0]              background_pins;
+  logic                    invert_pins;
+  logic                    flip_pins;
+
+  // read in the macro, then in its output register
+  logic [MACROS-1:0]       read_macro;
+  logic [2:0]              background_macro;
+  logic                    invert_macro;
+  logic                    flip_macro;
+  logic [MACROS-1:0]       read_output;
+  logic [2:0]              background_output;
+  logic                    invert_output;
+  logic                    flip_output;
+
+  logic [BITS-1:0]         expected;
+  logic [BITS-1:0]         lane;
+
+  // data background: bit j of background b (1 to 6) is bit b-1 of j
+  function automatic logic [BITS-1:0] pattern(input logic [2:0] background, input logic invert);
+    logic [BITS-1:0] word;
+    for (int position = 0; position < BITS; position++) begin
+      logic [5:0] index;
+      index = 6'(position);
+      word[position] = background != 3'd0 && background != 3'd7 && index[background - 3'd1];
+    end
+    return word ^ {BITS{invert}};
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_pins <= 1'b0;
+      valid_pins <= 1'b0;
+      write_pins <= 1'b0;
+      address_pins <= '0;
+      in_range_pins <= 1'b0;
+      background_pins <= '0;
+      invert_pins <= 1'b0;
+      flip_pins <= 1'b0;
+    end else begin
+      enable_pins <= op_enable;
+      valid_pins <= op_valid;
+      write_pins <= op_write;
+      address_pins <= op_address[ADDRESS_BITS-1:0];
+      in_range_pins <= ADDRESS_BITS == 10 || !op_address[9];
+      background_pins <= op_background;
+      invert_pins <= op_invert;
+      flip_pins <= op_flip;
+    end
+  end
+
+  // macro pins
+  // BIST_EN stays low in test mode, so no scan state puts a macro in BIST mode
+  assign bist_en = {MACROS{enable_pins && !test_mode}} & select;
+  assign bist_men = {MACROS{valid_pins && in_range_pins}} & bist_en;
+  assign bist_wen = write_pins;
+  assign bist_ren = !write_pins;
+  assign bist_addr = address_pins;
+  assign bist_din = pattern(background_pins, invert_pins);
+  assign capture = enable_pins;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_macro <= '0;
+      background_macro <= '0;
+      invert_macro <= 1'b0;
+      flip_macro <= 1'b0;
+      read_output <= '0;
+      background_output <= '0;
+      invert_output <= 1'b0;
+      flip_output <= 1'b0;
+    end else begin
+      read_macro <= bist_men & {MACROS{!write_pins}};
+      background_macro <= background_pins;
+      invert_macro <= invert_pins;
+      flip_macro <= flip_pins;
+      read_output <= read_macro;
+      background_output <= background_macro;
+      invert_output <= invert_macro;
+      flip_output <= flip_macro;
+    end
+  end
+
+  // compare of the output registers, one cycle after the macro's read
+  assign expected = pattern(background_output, invert_output);
+
+  for (genvar position = 0; position < BITS; position++) begin : g_lane
+    assign lane[position] = diag_bit == 6'(position);
+  end
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    logic [BITS-1:0] flipped;
+    logic            mismatch;
+
+    assign flipped = expected ^ (lane & {BITS{flip_output && diag_macro == 4'(FIRST_MACRO + macro)}});
+    assign mismatch = |(read_data[macro] ^ flipped);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fail[macro] <= 1'b0;
+      end else if (clear) begin
+        fail[macro] <= 1'b0;
+      end else if (read_output[macro] && mismatch) begin
+        fail[macro] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
