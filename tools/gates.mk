@@ -1,6 +1,6 @@
-# functional clock gates of release 1.2 against the ungated RTL of 1.1 with
-# the data-loss flags and ID of 1.4 applied, unit by unit, each gate taken
-# as the load enable of its registers
+# functional clock gates of the RTL against the ungated RTL of 1.1 with the
+# data-loss flags and ID of 1.4 and the memory self-test of 3.0 applied, unit
+# by unit, each gate taken as the load enable of its registers
 
 GATES_BASE := a4e03d7
 GATES_BUILD := build/gates
@@ -20,6 +20,7 @@ gates-proof:
 	@git cat-file -e $(GATES_BASE)^{commit} || { echo "release 1.1 ($(GATES_BASE)) is missing from the history"; exit 1; }
 	git archive $(GATES_BASE) rtl | tar -x -C $(GATES_OUT)/ungated
 	patch -d $(GATES_OUT)/ungated -p1 --quiet --forward < tests/gates/flags_1.4.patch
+	patch -d $(GATES_OUT)/ungated -p1 --quiet --forward < tests/gates/mbist_3.0.patch
 	python3 tests/gates/changed_units.py --ungated $(GATES_OUT)/ungated/rtl --gated $(GATES_RTL) --units tests/gates/units.tsv
 	@start=$$(date +%s); real=$$(realpath $(GATES_OUT)); \
 	printf '%s\n' $(GATES_UNITS) | xargs -P $(GATES_THREADS) -I{} tools/gates_unit.sh {} $(GATES_OUT)/ungated/rtl $(GATES_RTL) $$real/units \
@@ -35,7 +36,9 @@ check-gates:
 
 # a gate that misses one load condition: the DROPPED counter's gate
 # without ev_dropped, which the proof must find at dropped_count alone;
-# then the unit list without regfile, which the change check must refuse
+# then the unit list without regfile, which the change check must refuse;
+# then the bank and staging output gates without bist_capture, which the
+# proof must find at bank_q and the staging rd_data alone
 GATES_CASE := $(GATES_BUILD)/case
 
 check-gates-case:
@@ -49,6 +52,13 @@ check-gates-case:
 	python3 tests/gates/changed_units.py --ungated $(GATES_CASE)/proof/ungated/rtl --gated rtl \
 		--units $(GATES_CASE)/units_short.tsv > $(GATES_CASE)/units_short.log; test $$? -eq 1
 	grep -q "regfile changed and is no unit of the proof" $(GATES_CASE)/units_short.log
+	mkdir -p $(GATES_CASE)/capture
+	cp -r rtl $(GATES_CASE)/capture/rtl
+	patch -s -d $(GATES_CASE)/capture -p1 < tests/cases/bist_capture_missed.patch
+	! $(MAKE) --no-print-directory gates-proof GATES_RTL=$(GATES_CASE)/capture/rtl GATES_OUT=$(GATES_CASE)/capture/proof
+	awk -F'\t' '$$1 == "evbuf" && $$2 == "registers" && $$3 == 1' $(GATES_CASE)/capture/proof/summary.tsv | grep -q "bank_q"
+	awk -F'\t' '$$1 == "stage_ctl" && $$2 == "registers" && $$3 == 1' $(GATES_CASE)/capture/proof/summary.tsv | grep -q "rd_data"
+	awk -F'\t' '$$3 != 0 && $$1 != "evbuf" && $$1 != "stage_ctl"' $(GATES_CASE)/capture/proof/summary.tsv | { ! grep .; }
 
 # the packer of release 2.0 against the current one, register by register
 # and from reset: the CRC update was rebuilt in 2.1 with the same registers
