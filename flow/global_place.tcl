@@ -5,13 +5,126 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# memory self-test registers by the data flow: each compare group's
+# registers in front of the BIST pins that they drive, beyond the halo and
+# the pin channel, the bank groups at the mouths of their channels, where
+# the bank output registers that they compare also sit, and the controller
+# at the middle of the groups, since its one operation a cycle goes to all
+# of them. They are held while the placer pulls their logic to them, then
+# freed for legalization.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bist_offset [expr {round(($halo + $pin_channel + 10.0) * $dbu)}]
+
+proc bist_pins_centre {macro} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {![string match *BIST* [[$iterm getMTerm] getName]]} continue
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} continue
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+        incr count
+    }
+    if {$count == 0} {
+        error "global_place: [$macro getName] has no placed BIST pin"
+    }
+    list [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
+
+proc bist_front {macro} {
+    global bist_offset
+    lassign [bist_pins_centre $macro] x y
+    set box [$macro getBBox]
+    switch [$macro getOrient] {
+        R0 { return [list $x [expr {[$box yMin] - $bist_offset}]] }
+        MX { return [list $x [expr {[$box yMax] + $bist_offset}]] }
+        R90 { return [list [expr {[$box xMax] + $bist_offset}] $y] }
+    }
+    error "global_place: [$macro getName] has an unexpected orientation"
+}
+
+# a generate index may be stored with or without an escape
+proc bist_registers {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] == 0} {
+        error "global_place: no register matches $pattern"
+    }
+    return $found
+}
+
+proc bist_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "global_place: [llength $found] macros match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+set bist_targets [dict create]
+foreach index {0 1 2 3} {
+    dict set bist_targets [format {^u_core\.g_mbist_stage\\?\[%d\\?\]\.u_mbist_stage\.} $index] \
+        [bist_front [bist_macro "u_stage$index\[./\]u_macro$"]]
+}
+dict set bist_targets {^u_core\.u_mbist_coef\.} [bist_front [bist_macro {u_coef[./]u_macro$}]]
+foreach pair {0 1} {
+    set lower [[bist_macro "u_bank[expr {2 * $pair}]\[./\]u_macro$"] getBBox]
+    set upper [[bist_macro "u_bank[expr {2 * $pair + 1}]\[./\]u_macro$"] getBBox]
+    dict set bist_targets [format {^u_core\.g_mbist_bank\\?\[%d\\?\]\.u_mbist_bank\.} $pair] \
+        [list [expr {[$lower xMin] - $bist_offset}] [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+}
+
+set sum_x 0
+set sum_y 0
+dict for {prefix target} $bist_targets {
+    set sum_x [expr {$sum_x + [lindex $target 0]}]
+    set sum_y [expr {$sum_y + [lindex $target 1]}]
+}
+set count [dict size $bist_targets]
+dict set bist_targets {^u_core\.u_mbist\.} [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+# each group's registers in a block of rows around its target
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set held {}
+dict for {prefix target} $bist_targets {
+    lassign $target x y
+    set registers [bist_registers $prefix]
+    set columns 8
+    set index 0
+    foreach inst $registers {
+        set column [expr {$index % $columns}]
+        set row [expr {$index / $columns}]
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$x + ($column - $columns / 2) * $width}] [expr {$y + ($row - 2) * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr index
+    }
+    puts [format "global_place: %3d registers of %s at %.1f %.1f" [llength $registers] $prefix \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # output registers and their buffers beside their pads, in the east band,
 # so that out_d leaves from where out_clk does and each scan chain ends
 # next to its scan-out pad
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set east [expr {[[$block getCoreArea] xMax] - round($pin_channel * $dbu)}]
 foreach pad [$block getInsts] {
     if {![string match u_pad_out_* [$pad getName]]} continue

@@ -33,11 +33,12 @@ foreach file [liberty_files slow] {
 set utilization 0.56
 set placement_growth 1.07
 
-# The outline is fixed at the RTL freeze of release 1.2 (536 rows, a core
-# of 2,026.08 um a side), so that a later change of the logic keeps the
-# die, the pad ring and the pinout. The floorplan still derives the side
-# from the netlist and prints it beside the fixed one.
-set core_rows 536
+# The outline is fixed at the RTL freeze of release 3.0 (546 rows, a core
+# of 2,063.88 um a side), which holds the placed design with the memory
+# self-test at 56%, so that a later change of the logic keeps the die, the
+# pad ring and the pinout. Releases 1.2 to 2.1 had 536 rows. The floorplan
+# still derives the side from the netlist and prints it beside the fixed one.
+set core_rows 546
 set seal_margin 140.0
 set pad_depth 180.0
 set bond_pad bondpad_70x70

@@ -59,13 +59,13 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 # the supply pads are the only sources: a feed point on the core ring's centre line opposite the
 # middle of each VDD and VSS pad (the ring-to-pad straps and the pad cells themselves are left out);
-# the points follow the 1.2 outline, whose north and east ring lines lie at 2,414.96 um (VDD) and
-# 2,399.96 um (VSS) and whose east pads stand at 2,431 um
-sources.VDD = [["TopMetal1", 336.88, 1135.0], ["TopMetal2", 1315.0, 2414.96], ["TopMetal1", 2414.96, 1190.0], ["TopMetal2", 426.0, 336.88], ["TopMetal2", 2178.0, 336.88]]
-sources.VSS = [["TopMetal1", 351.88, 1230.0], ["TopMetal2", 1430.0, 2399.96], ["TopMetal1", 2399.96, 1554.0], ["TopMetal2", 572.0, 351.88], ["TopMetal2", 2324.0, 351.88]]
+# the points follow the 3.0 outline, whose north ring lines lie at 2,452.76 um (VDD) and 2,437.76 um
+# (VSS), whose east ring lines lie at 2,452.88 um and 2,437.88 um, and whose east pads stand at 2,469 um
+sources.VDD = [["TopMetal1", 336.88, 1144.0], ["TopMetal2", 1333.0, 2452.76], ["TopMetal1", 2452.88, 1200.0], ["TopMetal2", 428.0, 336.88], ["TopMetal2", 2204.0, 336.88]]
+sources.VSS = [["TopMetal1", 351.88, 1240.0], ["TopMetal2", 1450.0, 2437.76], ["TopMetal1", 2437.88, 1568.0], ["TopMetal2", 576.0, 351.88], ["TopMetal2", 2352.0, 351.88]]
 # the pad supplies run only through the pad cells, so they are fed on each IO supply pad's own rail
-sources.IOVDD = [["TopMetal2", 246.25, 1705.0], ["TopMetal2", 2504.75, 1281.0], ["TopMetal2", 1156.0, 246.25]]
-sources.IOVSS = [["TopMetal2", 187.25, 1800.0], ["TopMetal2", 2563.75, 1463.0], ["TopMetal2", 1448.0, 187.25]]
+sources.IOVDD = [["TopMetal2", 246.25, 1720.0], ["TopMetal2", 2542.75, 1292.0], ["TopMetal2", 1168.0, 246.25]]
+sources.IOVSS = [["TopMetal2", 187.25, 1816.0], ["TopMetal2", 2601.75, 1476.0], ["TopMetal2", 1464.0, 187.25]]
 
 [[timing.macro_pin]]
 name = ["u_pad_out_d_*/pad", "u_pad_out_frame/pad", "u_pad_out_busy/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad"]
