@@ -7,6 +7,7 @@ include model/murphi/model.mk
 include tests/checks.mk
 include flow/backend.mk
 include tests/desc16/desc16.mk
+include tests/mbist_faults.mk
 
 .PHONY: all ci test-model check-function check-placed own-checks signoff views scan-description clean
 
@@ -28,7 +29,7 @@ check-placed: flow-place
 		check-scan-phase-case check-xprop check-xprop-case check-xprop-netlist check-xprop-netlist-case
 
 # what every landing must pass
-ci: test-model check-function check-desc16 flow-ci check-placed
+ci: test-model check-function check-desc16 flow-ci check-placed check-mbist-faults check-mbist-faults-case
 
 # the project's own checks on the routed design, its timing by the kit's
 # later revision of the cells, the proofs of the functional clock gates
@@ -41,6 +42,7 @@ own-checks: flow-final
 	$(MAKE) check-gates check-gates-case
 	$(MAKE) check-packer check-packer-case check-packer-compare check-packer-compare-case
 	$(MAKE) flow-kit-timing flow-kit-timing-case
+	$(MAKE) check-mbist-faults check-mbist-faults-case
 
 # scan description of the final netlist, with the views
 scan-description: $(V)/scan_description.tsv
