@@ -9,6 +9,7 @@ CLASSES = [
     ("crossing", "crossings' bounds between clocks", lambda s, e, sc, ec: sc != ec and "-" not in (sc, ec) and "clk_out" not in (sc, ec)),
     ("output", "framer and output registers to the pins", lambda s, e, sc, ec: ec == "clk_out"),
     ("reset", "reset release (recovery)", lambda s, e, sc, ec: e.endswith("/RESET_B")),
+    ("mbist", "memory self-test, its BIST pins and compares", lambda s, e, sc, ec: "mbist" in s or "mbist" in e or "_BIST_" in e),
     ("bank_read", "bank reads to their registers", lambda s, e, sc, ec: re.match(r"u_core\.u_bank\d\.u_macro/", s)),
     ("bank_mux", "bank mux and bank inputs", lambda s, e, sc, ec: "u_evbuf.bank_q" in s or re.match(r"u_core\.u_bank\d\.u_macro/", e)),
     ("stage_read", "staging reads", lambda s, e, sc, ec: re.match(r"u_core\.u_stage\d\.u_macro/", s)),
