@@ -13,8 +13,8 @@ clocks, 100.2 MHz and 110.22 MHz, on a new layout of the same die, pads and pino
 1.3 added spare cells for metal-only fixes (see Metal-only fixes) to release 1.2 on that die. Release 1.2 keeps the function of release 1.1 and clock-gates register banks
 inside the core to lower its power (see Release 1.2). Release 1.1 added a statistics clear to release 1.0 (see Release
 1.1). Figures name the run that measured them. The power, timing and drop figures given here are
-release 1.3's, from the release run that the README names, unless the text names release 2.0 or
-2.1, whose figures are in the README's sections of those releases, and the others are of release 1.0,
+release 1.3's, from the release run that its record names, unless the text names release 2.0 or
+2.1, whose figures are in those releases' records (``runs/release-2.0.rst``, ``runs/release-2.1.rst``), and the others are of release 1.0,
 built and signed off in run ``rc3`` (``runs/release-1.0.rst``), where the text says so. The figures
 of release 1.1 are in its own record (``runs/release-1.1.rst``).
 
@@ -57,7 +57,7 @@ board that does not test the chip.
 Power
 -----
 
-Power and static drop below are release 1.3's, from its release run (README, Release 1.3), with
+Power and static drop below are release 1.3's, from its release run (``runs/release-1.3.rst``), with
 release 1.0's (run ``rc3``, ``runs/release-1.0.rst``) beside them. Release 1.2 read 37.7 mW and
 20.4 mW. The command computes power at
 the typical corner (1.20 V, 25 C) on the final netlist with extracted wires, pad cells included,
@@ -172,7 +172,7 @@ The chip changes ``out_d``, ``out_frame`` and ``out_busy`` on the core edge at w
 falls, and the board samples them on the rising edge of ``out_clk``, half an ``out_clk`` period
 (9.98 ns) later. The rising edge launches nothing, so each value holds until the next falling
 edge. At the pins the outputs keep these windows around every rising edge of ``out_clk``, as timed
-in release 1.3 (README, Release 1.3). The budgets hold for every release; release 1.2 kept 9.01
+in release 1.3 (``runs/release-1.3.rst``). The budgets hold for every release; release 1.2 kept 9.01
 and 8.59 ns at slow, and release 1.0 9.04 and 8.97 ns (run ``rc3``).
 
 =================================  ========  ===========================  ===========================
@@ -221,6 +221,39 @@ free descriptors fall below ``DESC_MIN``. For sustained bursts of large events `
 raised to the bound that the specification derives (32 of the 48 descriptors for full events), or
 events are dropped. ``TRUNC_OFF`` below ``TRUNC_ON`` gives hysteresis. No setting can overwrite
 unsent data, so the highest threshold only trades truncated events against buffered ones.
+
+Memory self-test
+----------------
+
+From release 3.0 the nine SRAMs are tested by the chip's own March test (interface, Memory
+self-test), in functional mode at the core clock of the part's grade, with ``lnk_clk`` running. The
+scan patterns reach only the registers around the macros, so the production test runs both. A
+tester runs the memory test as follows:
+
+#. Release ``rst_n`` with ``test_mode`` low and wait until ``STATUS.ARMED`` reads 1.
+#. Write ``MBIST_RANGE`` with 0x03FF0000 (the whole range), ``MBIST_DIAG`` with 0, and
+   ``MBIST_CTRL`` with 0x000101FF (every macro, ``START``).
+#. Wait for the run, then poll ``MBIST_STATUS`` until ``BUSY`` is 0 and ``DONE`` is 1.
+#. The part passes when ``FLAGS`` reads 0 and ``MBIST_CYCLES`` reads 71,689.
+#. Run the diagnostic once for each macro (``MBIST_DIAG.ENABLE`` with a bit, address, element
+   and background of the tester's choice, a short range around the address), and require that
+   macro's flag alone, with ``MBIST_CYCLES`` at 70 N + 9. This shows that every flag and the
+   comparison work on the part.
+
+==================================  =============  ==============
+item                                100.2 MHz      110.22 MHz
+==================================  =============  ==============
+full run, 71,689 core cycles        715.5 us       650.4 us
+reset sequence around it, at most   0.6 us         0.6 us
+nine diagnostics of 16 addresses    9 x 11.3 us    9 x 10.2 us
+==================================  =============  ==============
+
+The SPI frames add about 5 us each. The test finds stuck-at, transition, address-decoder and
+coupling faults of the arrays and of the paths through the BIST ports (the classes and their
+detection are in the specification, Memory self-test). It does not test the functional ports'
+input paths to the macros, which only the function and the scan patterns around them cover, nor
+retention, speed margins beyond the grade's clock, or the port A path at the link clock. After a
+run the coefficients must be loaded again before traffic.
 
 Test mode
 ---------
@@ -310,7 +343,7 @@ every mode        ``rst_n``                                          asynchronou
 ================  =================================================  =================  ==================
 
 The sign-off margins of release 1.3 are the worst slack over every endpoint of each mode, in ns
-(README, Release 1.3, which gives 1.2's beside them; release 1.0's are in
+(``runs/release-1.3.rst``, which gives 1.2's beside them; release 1.0's are in
 ``runs/release-1.0.rst``):
 
 =======  =======  ======  ======  ============  ===========
@@ -466,7 +499,7 @@ give each gate's registers and enable.
 Release 1.2 is built as a new layout through the main flow, with its own whole sign-off, and not
 as an ECO on 1.1's layout. The floorplan follows the same rules at 1.2's RTL freeze, which give a
 die of 2,751.84 um with the pads of release 1.0 in the same order. Placement, the clock tree and
-routing are new, and every measured figure of the layout is in the release record and the README.
+routing are new, and every measured figure of the layout is in the release record.
 
 Each functional gate and its flops lie in one scan group. The scan stitching treats a gate and the
 flops behind it as one item, places the whole item in one group and hangs the gate below that
@@ -583,7 +616,7 @@ finishing of 1.3 then writes the GDS with the seal ring, bond pads and the kit's
 diode can be added, so the stage reports antenna faults for the sign-off's antenna and DRC checks.
 
 Power, static drop, timing and every other layout figure of release 1.4 equal those of 1.3 within
-0.02 mW and 0.01 ns (README, Release 1.4, run sig14): 37.985 mW on the sustained workload, setup
+0.02 mW and 0.01 ns (``runs/release-1.4.rst``, run sig14): 37.985 mW on the sustained workload, setup
 +0.036 ns and hold +0.129 ns. The delay of a path through spares was planned at 0.8 to 1.2 ns (Spare
 cells). The paths of this
 change have 5 ns or more of setup slack at the slow corner, because the register file's read and

@@ -81,6 +81,9 @@ cells an entry, and it is set after the first synthesis to the value that brings
 (``runs/synth-02.rst``, which also has the counts by unit), so the count is 48, the end of the
 range. At 48 entries the release run rc3 (``runs/release-1.0.rst``) counts 24,601
 logic cells, 26,237 with buffers and ties, so the chip stays below the estimate of about 31,000.
+The memory self-test of release 3.0 was planned at 1,800 cells and came to 3,422 in its own units
+(308 in the controller, 3,114 in the seven groups) and 343 in the units it touches, 26,527 for the
+chip from synthesis (``runs/mbist-01.rst``).
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_2p_512x32``, ``sram_1p_512x32``,
 ``sram_1p_1024x64`` (macro instance ``u_macro``), ``clock_gate``, ``clock_mux``, ``reset_mux``,
@@ -671,12 +674,17 @@ From release 1.3, ``make check-gates`` proves every changed unit equal to its re
 (commit a4e03d7, read from the history) with each functional gate read as the load enable of its
 flops, so that a gate whose enable misses a load condition fails the proof. The units' netlists
 of both releases are compared register by register with the resets held inactive, 1.2's netlist
-is compared with 1.1's RTL from reset, and each netlist with its own RTL. That proves 73 of the 84
-gates register by register. The five banks gated with the cycles of their use (``cm_shift``,
-``header_shift``, ``bank_q``, the event buffer's ``rd_data`` and the staging ``rd_data``, 11 gates)
-and ``rd_pending`` differ from 1.1 register by register by design, are left out of the proof as
-free inputs of both designs, and are covered at the ports by the testbench alone
-(``runs/gates-equiv-01.rst``). The reset terms of the enables matter only to a simulation that
+is compared with 1.1's RTL from reset, and each netlist with its own RTL. In release 2.1 that proved
+73 of the 84 gates register by register. The five banks gated with the cycles of their use
+(``cm_shift``, ``header_shift``, ``bank_q``, the event buffer's ``rd_data`` and the staging
+``rd_data``, 11 gates) and ``rd_pending`` differed from 1.1 register by register by design, were
+left out of the proof as free inputs of both designs, and were covered at the ports by the
+testbench alone (``runs/gates-equiv-01.rst``). From release 3.0 the reference is 1.1's RTL with the
+1.4 flags and the memory self-test applied (``tests/gates/mbist_3.0.patch``), in which ``bank_q`` and
+the staging ``rd_data`` load under an explicit enable that includes the test's capture. Their
+eight gates are then proved register by register too, 81 of the 84, and ``cm_shift``,
+``header_shift`` and the event buffer's ``rd_data`` stay cut. A case without the capture term fails
+at those two registers alone. The reset terms of the enables matter only to a simulation that
 starts in reset and are covered by the testbench and the four-state check.
 
 Scan chains
@@ -854,6 +862,15 @@ die side                          2.81 mm       2.763 mm        2.752 mm        
 utilization, routed               about 59%     56.87%          57.23%          rc3, 1.2 release run
 hold-buffer share                 under 8%      2.41%           4.20%           rc3, 1.2 release run
 ================================  ============  ==============  ==============  ==============================
+
+Release 3.0 adds the memory self-test and is frozen at the RTL of commit 52cfe8a (RTL freeze of
+release 3.0). From here an RTL change needs a reason from a report, a review or a failing test.
+With 6,016 flops and 579,875 um2 of cells after scan insertion, a placement in the 536-row core of
+release 1.2 filled 58.14%, outside the band of one point around 56%, so the outline follows the rule
+again: 546 rows, a core of 2,064.00 by 2,063.88 um that the placed design fills at 56.09%, and a die
+of 2,789.76 um, 7,782,761 um2 (layout mbist-a, ``runs/mbist-01.rst``). That die lies 1.9% above the
+ceiling of the locked limits, and the miss stands in ``signoff/pending`` until the limits take it.
+The pad order and sides are those of release 1.2, and the pads spread over the longer sides.
 
 Macro placement
 ~~~~~~~~~~~~~~~
