@@ -84,23 +84,35 @@ check-scan-phase-case: $(SCAN_DESCRIPTION)
 	grep -q "chain 8: .* scan-out samples wrong" $(CHECKS)/cases/phase_swap.log
 	grep -q "chain 12: .* scan-out samples wrong" $(CHECKS)/cases/phase_swap.log
 
-# four-state RTL from reset; XPROP_WATCH adds inner signals as NAME=PATH
-XPROP_WATCH ?=
+# four-state RTL from reset; XPROP_WATCH adds inner signals as NAME=PATH,
+# by default the memory self-test's enables at every macro
+BIST_MACROS := u_stage0 u_stage1 u_stage2 u_stage3 u_coef u_bank0 u_bank1 u_bank2 u_bank3
+XPROP_WATCH ?= $(foreach macro,$(BIST_MACROS),$(macro)_bist_en=u_core.$(macro).bist_en $(macro)_bist_men=u_core.$(macro).bist_men)
 
 check-xprop:
 	$(XPROP) --out $(CHECKS)/xprop $(if $(XPROP_WATCH),--watch $(XPROP_WATCH))
 
-# the pad enable register without its reset
+# the pad enable register without its reset, then a compare group's enable
+# register without its reset
 check-xprop-case:
 	$(XPROP) --out $(CHECKS)/xprop_case --drop-reset spi_slave.miso_oe > $(CHECKS)/xprop_case.log; test $$? -eq 1
 	grep "spi_miso_enable unknown" $(CHECKS)/xprop_case.log
+	$(XPROP) --out $(CHECKS)/xprop_case_bist --drop-reset mbist_group.enable_pins --watch $(XPROP_WATCH) \
+		> $(CHECKS)/xprop_case_bist.log; test $$? -eq 1
+	grep "u_bank0_bist_en unknown" $(CHECKS)/xprop_case_bist.log
 
 # the same on the gate netlist, spare cells included, and on a copy whose
 # pad enable flop has its reset tied off
 XPROP_NETLIST = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_gates)' --netlist $(SCAN_NETLIST)
 
+# the netlist is flat, so the enables are watched at the macros' own pins
+XPROP_NETLIST_WATCH ?= $(foreach macro,$(filter-out u_stage%,$(BIST_MACROS)),$(macro)_bist_en='\u_core.$(macro).u_macro .A_BIST_EN' \
+	$(macro)_bist_men='\u_core.$(macro).u_macro .A_BIST_MEN') \
+	$(foreach macro,$(filter u_stage%,$(BIST_MACROS)),$(foreach port,A B,$(macro)_$(port)_bist_en='\u_core.$(macro).u_macro .$(port)_BIST_EN' \
+	$(macro)_$(port)_bist_men='\u_core.$(macro).u_macro .$(port)_BIST_MEN'))
+
 check-xprop-netlist:
-	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist $(if $(XPROP_WATCH),--watch $(XPROP_WATCH))
+	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist $(if $(XPROP_NETLIST_WATCH),--watch $(XPROP_NETLIST_WATCH))
 
 check-xprop-netlist-case:
 	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist_case --drop-reset u_core.u_spi.miso_oe \
