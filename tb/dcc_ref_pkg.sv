@@ -8,7 +8,7 @@ package dcc_ref_pkg;
   localparam int FULL_EVENT_WORDS = 168;
   localparam logic [31:0] LINK_IDLE = 32'h1ACFFC1D;
   localparam logic [15:0] OUT_IDLE = 16'hBCBC;
-  localparam logic [31:0] CHIP_ID = 32'hDCC00003;
+  localparam logic [31:0] CHIP_ID = 32'hDCC00004;
 
   localparam int ST_COMPLETE = 0;
   localparam int ST_SHORT = 1;
@@ -35,6 +35,11 @@ package dcc_ref_pkg;
   localparam logic [6:0] REG_OCCUPANCY = 7'h0E;
   localparam logic [6:0] REG_CYCLES_MAX = 7'h0F;
   localparam logic [6:0] REG_LINK_ERRORS = 7'h10;
+  localparam logic [6:0] REG_MBIST_CTRL = 7'h18;
+  localparam logic [6:0] REG_MBIST_RANGE = 7'h19;
+  localparam logic [6:0] REG_MBIST_DIAG = 7'h1A;
+  localparam logic [6:0] REG_MBIST_STATUS = 7'h1B;
+  localparam logic [6:0] REG_MBIST_CYCLES = 7'h1C;
 
   localparam logic [31:0] CTRL_RESET = 32'h000001FF;
   localparam int CTRL_LINK_RST = 16;
@@ -47,6 +52,22 @@ package dcc_ref_pkg;
   localparam int STATUS_COEF_BUSY = 3;
   localparam int STATUS_TRUNC_SEEN = 4;
   localparam int STATUS_DROP_SEEN = 5;
+
+  // memory self-test
+  localparam logic [31:0] MBIST_CTRL_RESET = 32'h000001FF;
+  localparam logic [31:0] MBIST_RANGE_RESET = 32'h03FF0000;
+  localparam logic [31:0] MBIST_DIAG_MASK = 32'h8F77FFFF;
+  localparam int MBIST_START = 16;
+  localparam int MBIST_BUSY = 0;
+  localparam int MACROS = 9;
+  localparam int MACRO_COEF = 4;
+  localparam int MBIST_ADDRESSES = 1024;
+  localparam int MBIST_OVERHEAD = 7;
+  localparam logic [8:0] ALL_MACROS = 9'h1FF;
+
+  // the reset sequence around a run, at most
+  localparam int MBIST_SEQUENCE_LINK = 9;
+  localparam int MBIST_SEQUENCE_CORE = 46;
 
   // xorshift, so that every simulator draws the same traffic
   class prng;
@@ -95,6 +116,77 @@ package dcc_ref_pkg;
 
   function automatic logic [31:0] channel_word(bit tot, bit toa, int adc, int field_b, int field_c);
     return {tot, toa, 10'(adc), 10'(field_b), 10'(field_c)};
+  endfunction
+
+  // macros 0 to 4 are 512x32 (staging, coefficients), 5 to 8 are 1024x64 (banks)
+  function automatic int macro_words(int macro);
+    return macro <= MACRO_COEF ? 512 : 1024;
+  endfunction
+
+  function automatic int macro_bits(int macro);
+    return macro <= MACRO_COEF ? 32 : 64;
+  endfunction
+
+  function automatic int mbist_length(int first, int last);
+    return (last - first + MBIST_ADDRESSES) % MBIST_ADDRESSES + 1;
+  endfunction
+
+  function automatic int mbist_cycles(int first, int last);
+    return 70 * mbist_length(first, last) + MBIST_OVERHEAD;
+  endfunction
+
+  function automatic bit mbist_in_range(int address, int first, int last);
+    return (address - first + MBIST_ADDRESSES) % MBIST_ADDRESSES < mbist_length(first, last);
+  endfunction
+
+  function automatic logic [31:0] mbist_range_word(int first, int last);
+    return {6'b0, 10'(last), 6'b0, 10'(first)};
+  endfunction
+
+  // bit j of background b is bit b-1 of j
+  function automatic logic [63:0] background_word(int background);
+    logic [63:0] word;
+    for (int j = 0; j < 64; j++) word[j] = background == 0 ? 1'b0 : 1'((j >> (background - 1)) & 1);
+    return word;
+  endfunction
+
+  typedef struct {
+    bit enable;
+    int macro;
+    int background;
+    int element;
+    int address;
+    int bit_number;
+  } mbist_diag_t;
+
+  function automatic logic [31:0] mbist_diag_word(mbist_diag_t diag);
+    return {diag.enable, 3'b0, 4'(diag.macro), 1'b0, 3'(diag.background), 1'b0, 3'(diag.element),
+            10'(diag.address), 6'(diag.bit_number)};
+  endfunction
+
+  function automatic mbist_diag_t no_diagnostic();
+    mbist_diag_t diag;
+    diag.enable = 0;
+    diag.macro = 0;
+    diag.background = 0;
+    diag.element = 0;
+    diag.address = 0;
+    diag.bit_number = 0;
+    return diag;
+  endfunction
+
+  // The diagnostic fails one read, which element 0 lacks, and which a macro makes only at its own
+  // addresses and bits within the range. Only a selected macro raises its flag.
+  function automatic logic [8:0] mbist_flags(logic [8:0] select, int first, int last, mbist_diag_t diag);
+    if (!diag.enable || diag.macro >= MACROS || !select[diag.macro]) return 0;
+    if (diag.element < 1 || diag.element > 5 || diag.background > 6) return 0;
+    if (diag.address >= macro_words(diag.macro) || diag.bit_number >= macro_bits(diag.macro)) return 0;
+    if (!mbist_in_range(diag.address, first, last)) return 0;
+    return 9'(1) << diag.macro;
+  endfunction
+
+  function automatic logic [31:0] mbist_result(logic [8:0] flags);
+    return {15'b0, flags, 5'b0, |flags, 1'b1, 1'b0};
   endfunction
 
   // what one link left in one slot

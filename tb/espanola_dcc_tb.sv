@@ -45,6 +45,7 @@ module espanola_dcc_tb;
   real link_half_period;
   real link_phase_step = 0;
   real link_hold = 0;
+  realtime link_edge_time = 0;
   prng random;
   int errors;
   int wild_low;
@@ -125,6 +126,7 @@ module espanola_dcc_tb;
         link_hold = 0;
       end
       lnk_clk = ~lnk_clk;
+      link_edge_time = $realtime;
     end
   end
 
@@ -1106,6 +1108,8 @@ module espanola_dcc_tb;
 
   task automatic finish_run();
     $display("%s: %0d output events checked, %0d cut by a reset", test_name, received_count, cuts);
+    if (mbist_runs > 0)
+      $display("%s: %0d self-test starts, %0d core cycles in the runs that ended", test_name, mbist_runs, mbist_run_cycles);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -1963,6 +1967,15 @@ module espanola_dcc_tb;
     drain(1.0e6);
     #10000;
     check_counters();
+
+    // self-test diagnostics, then events with the coefficients restored
+    mbist_diagnostics();
+    for (int k = 0; k < 3; k++) begin
+      foreach (kinds[l]) kinds[l] = random.chance(60) ? 0 : (random.chance(40) ? 1 : random.range(2, 30));
+      cm_event(kinds);
+    end
+    drain(1.0e6);
+    check_counters();
   endtask
 
   // register access, frame rules and coefficient access beside traffic
@@ -2005,7 +2018,12 @@ module espanola_dcc_tb;
     for (int a = REG_EVENTS; a <= REG_TRIG_REFUSED; a++) expect_register(a, 0, $sformatf("register %h", a));
     expect_register(REG_CYCLES_MAX, 0, "CYCLES_MAX");
     for (int l = 0; l < LINKS; l++) expect_register(REG_LINK_ERRORS + l, 0, "LINK_ERRORS");
-    expect_register(7'h18, 0, "unused 0x18");
+    expect_register(REG_MBIST_CTRL, MBIST_CTRL_RESET, "MBIST_CTRL");
+    expect_register(REG_MBIST_RANGE, MBIST_RANGE_RESET, "MBIST_RANGE");
+    expect_register(REG_MBIST_DIAG, 0, "MBIST_DIAG");
+    expect_register(REG_MBIST_STATUS, 0, "MBIST_STATUS");
+    expect_register(REG_MBIST_CYCLES, 0, "MBIST_CYCLES");
+    expect_register(7'h1D, 0, "unused 0x1d");
     expect_register(7'h7F, 0, "unused 0x7f");
     spi_read(REG_STATUS, data);
     if (data[15:8] !== 8'hFF || data[STATUS_RESET_BUSY] || data[STATUS_COEF_BUSY] || data[STATUS_TRUNCATING] ||
@@ -2038,6 +2056,21 @@ module espanola_dcc_tb;
     spi_write(REG_CTRL, 32'h00000155);
     expect_register(REG_CTRL, 32'h00000155, "CTRL");
     write_ctrl(CTRL_RESET);
+    spi_write(REG_MBIST_CTRL, 32'hFFFEFEAA);
+    expect_register(REG_MBIST_CTRL, 32'h000000AA, "MBIST_CTRL width");
+    spi_write(REG_MBIST_CTRL, 32'h00000155);
+    expect_register(REG_MBIST_CTRL, 32'h00000155, "MBIST_CTRL");
+    spi_write(REG_MBIST_RANGE, 32'hFFFFFFFF);
+    expect_register(REG_MBIST_RANGE, 32'h03FF03FF, "MBIST_RANGE width");
+    spi_write(REG_MBIST_RANGE, 32'hFC00FC00);
+    expect_register(REG_MBIST_RANGE, 0, "MBIST_RANGE unused bits");
+    spi_write(REG_MBIST_DIAG, 32'hFFFFFFFF);
+    expect_register(REG_MBIST_DIAG, MBIST_DIAG_MASK, "MBIST_DIAG width");
+    spi_write(REG_MBIST_DIAG, ~MBIST_DIAG_MASK);
+    expect_register(REG_MBIST_DIAG, 0, "MBIST_DIAG unused bits");
+    expect_register(REG_MBIST_STATUS, 0, "MBIST_STATUS after the self-test register writes");
+    spi_write(REG_MBIST_CTRL, MBIST_CTRL_RESET);
+    spi_write(REG_MBIST_RANGE, MBIST_RANGE_RESET);
     configure(2048, 3072, 2048, 4);
 
     // read-only and unused addresses
@@ -2045,12 +2078,16 @@ module espanola_dcc_tb;
     spi_write(REG_STATUS, 32'hFFFFFFFF);
     for (int a = REG_EVENTS; a <= REG_CYCLES_MAX; a++) spi_write(a, 32'hFFFFFFFF);
     spi_write(REG_LINK_ERRORS + 3, 32'h00FFFFFF);
+    spi_write(REG_MBIST_STATUS, 32'hFFFFFFFF);
+    spi_write(REG_MBIST_CYCLES, 32'hFFFFFFFF);
     spi_write(7'h20, 32'hFFFFFFFF);
     expect_register(REG_ID, CHIP_ID, "ID after a write");
     for (int a = REG_EVENTS; a <= REG_TRIG_REFUSED; a++) expect_register(a, 0, $sformatf("register %h after a write", a));
     expect_register(REG_CYCLES_MAX, 0, "CYCLES_MAX after a write");
     expect_register(REG_OCCUPANCY, {10'b0, 6'(desc_entries), 16'b0}, "OCCUPANCY after a write");
     expect_register(REG_LINK_ERRORS + 3, 0, "LINK_ERRORS after a write");
+    expect_register(REG_MBIST_STATUS, 0, "MBIST_STATUS after a write");
+    expect_register(REG_MBIST_CYCLES, 0, "MBIST_CYCLES after a write");
     expect_register(7'h20, 0, "unused 0x20 after a write");
 
     // frames cut before bit 39 write nothing, and bits after it are ignored
@@ -2071,6 +2108,9 @@ module espanola_dcc_tb;
     if (bits_in[47:16] !== CHIP_ID) fail($sformatf("a 64-bit read of ID gives %h", bits_in[47:16]));
     configure(2048, 3072, 2048, 4);
 
+    // a full self-test pass, then the coefficients loaded again
+    mbist_full_pass();
+
     // coefficients: load, fetch, wrap of COEF_ADDR
     load_coefficients(COEF_RANDOM);
     expect_register(REG_COEF_ADDR, COEF_WORDS, "COEF_ADDR after the load");
@@ -2085,6 +2125,10 @@ module espanola_dcc_tb;
     spi_write(REG_COEF_CMD, 1);
     expect_register(REG_COEF_DATA, 32'h5A5A0F0F, "coefficient 511");
     link_cycles(100);
+
+    // a full event after the self-test and the reload
+    plain_event(ev, traffic(100, 0, 100, 100, 1));
+    wait_seen(100000.0);
 
     // access beside traffic
     poll_running = 1;
@@ -2123,6 +2167,8 @@ module espanola_dcc_tb;
     spi_read(REG_STATUS, data);
     if (data[STATUS_COEF_BUSY]) fail("STATUS.COEF_BUSY still high 8 us after a write");
     drain(1.0e6);
+
+    mbist_fetch();
 
     // new coefficients between events
     for (int k = 0; k < 8; k++) begin
@@ -2431,6 +2477,14 @@ module espanola_dcc_tb;
     run_traffic(2, 401, traffic(60, 5, 30, 30));
     drain(1.0e6);
     check_counters();
+
+    // self-test runs beside traffic and other resets
+    mbist_in_traffic();
+    mbist_with_reset(CTRL_LINK_RST);
+    mbist_with_reset(CTRL_CORE_RST);
+    drain(1.0e6);
+    check_counters();
+    mbist_rst_n();
   endtask
 
   // minimum rst_n, alone and with a register reset, stepped across the clock crossings
@@ -2572,6 +2626,24 @@ module espanola_dcc_tb;
     after_step(1, 1);
     expect_flags(0, 1, 0, "after both register resets in one write");
     check_counters();
+
+    // self-test starts across the end of LINK_RST and CORE_RST, in turn, and of rst_n
+    begin
+      mbist_diag_t diag;
+      logic [8:0] select;
+      int first;
+      int last;
+      spare_coefficients(diag, select, first, last);
+      mbist_setup(select, diag.address, diag.address, diag);
+    end
+    for (int k = 0; k < MBIST_REGISTER_STEPS; k++)
+      mbist_after_register_reset(k % 2 == 0 ? CTRL_LINK_RST : CTRL_CORE_RST, 3 * k - 6);
+    run_traffic(1, 401, traffic(20, 5, 30, 30));
+    drain(1.0e6);
+    for (int k = 0; k < MBIST_RST_N_STEPS; k++) mbist_after_rst_n(5 * k - 8);
+    apply_rst_n(1000.0);
+    after_step(0);
+    expect_register(REG_MBIST_STATUS, 0, "MBIST_STATUS after rst_n ended a run");
   endtask
 
   // scan shift under test_mode, then normal events
@@ -2671,6 +2743,7 @@ module espanola_dcc_tb;
     drain(1.0e6);
     #5000;
     check_counters();
+    mbist_test_mode();
   endtask
 
   // statistics clear
@@ -3700,8 +3773,540 @@ module espanola_dcc_tb;
     clear_in_reset(1);
     clear_in_reset(24);
     clear_after_reset(CTRL_LINK_RST);
+    mbist_clear();
+    mbist_in_reset(CTRL_CORE_RST, 0);
+    mbist_in_reset(CTRL_LINK_RST, 24);
+    drain(1.0e6);
+    check_counters();
     quiet_time = -1;
     clear_after_reset(CTRL_CORE_RST);
+  endtask
+
+  // memory self-test
+
+  logic [8:0] mbist_select;
+  int mbist_first;
+  int mbist_last;
+  mbist_diag_t mbist_diag;
+  realtime mbist_bit39;
+  int mbist_runs;
+  longint mbist_run_cycles;
+
+  // starts swept across the end of a register reset and of rst_n
+  localparam int MBIST_REGISTER_STEPS = 12;
+  localparam int MBIST_RST_N_STEPS = 6;
+
+  // Holds the link clock so that its next edge comes at the given time. The hold is set just after an
+  // edge, so that it cannot fall on the edge that the clock process is about to make.
+  task automatic hold_link_until(realtime hold_end);
+    @(lnk_clk);
+    #0.1;
+    link_hold = hold_end - (link_edge_time + link_half_period);
+    if (link_hold < 0.0) link_hold = 0.0;
+  endtask
+
+  task automatic mbist_setup(logic [8:0] select, int first, int last, mbist_diag_t diag);
+    spi_write(REG_MBIST_RANGE, mbist_range_word(first, last));
+    spi_write(REG_MBIST_DIAG, mbist_diag_word(diag));
+    mbist_select = select;
+    mbist_first = first;
+    mbist_last = last;
+    mbist_diag = diag;
+  endtask
+
+  // A start is a core reset with the test added, so whatever is in flight may be discarded and an
+  // output event cut.
+  task automatic mbist_start();
+    wait (!spi_lock);
+    cut_allowed = 1;
+    expect_reset_losses();
+    bench_armed = 0;
+    mbist_bit39 = $realtime + 4000.0;
+    mbist_runs++;
+    spi_write(REG_MBIST_CTRL, {15'b0, 1'b1, 7'b0, mbist_select});
+    flush_links();
+  endtask
+
+  // the events in flight were discarded, and numbering restarts at 0
+  function automatic void mbist_settle();
+    while (expected.size() > 0) begin
+      if (expected[0].may_abort) begin
+        stored_high++;
+        truncated_high++;
+      end
+      void'(expected.pop_front());
+    end
+    cut_allowed = 0;
+    trig_count = 0;
+    bench_armed = 1;
+  endfunction
+
+  // A run ends at most 9 link and 46 core cycles of reset sequence after its 70 N + 7 core cycles,
+  // counted from the write cycle, which lies within 5 core cycles of bit 39. A read is answered 800 ns
+  // into its frame, so a timed run's first read is answered just after that bound and must find the
+  // result. Runs that meet a held clock or another reset are polled instead.
+  task automatic mbist_finish(string name, bit timed = 1);
+    logic [31:0] data;
+    logic [8:0] flags;
+    realtime due;
+    int polls;
+    due = mbist_bit39 + core_time(5 + mbist_cycles(mbist_first, mbist_last) + MBIST_SEQUENCE_CORE + 2) +
+          link_time(MBIST_SEQUENCE_LINK + 1) - 800.0;
+    wait (!spi_lock);
+    if (due > $realtime) #(due - $realtime);
+    polls = 0;
+    do begin
+      spi_read(REG_MBIST_STATUS, data);
+      polls++;
+    end while (!timed && data[MBIST_BUSY] && polls < 50);
+    flags = mbist_flags(mbist_select, mbist_first, mbist_last, mbist_diag);
+    if (data !== mbist_result(flags))
+      fail($sformatf("MBIST_STATUS reads %h %s, expected %h (SELECT %h, range %0d to %0d, MBIST_DIAG %h)", data,
+                     name, mbist_result(flags), mbist_select, mbist_first, mbist_last, mbist_diag_word(mbist_diag)));
+    expect_register(REG_MBIST_CYCLES, mbist_cycles(mbist_first, mbist_last), {"MBIST_CYCLES ", name});
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, data);
+      polls++;
+    end while (!timed && data[STATUS_RESET_BUSY] && polls < 10);
+    if (data[STATUS_RESET_BUSY] || !data[STATUS_ARMED]) fail($sformatf("STATUS reads %h %s", data, name));
+    mbist_run_cycles += mbist_cycles(mbist_first, mbist_last);
+    mbist_settle();
+    if (verbose)
+      $display("%0.3f us: self-test %s, SELECT %h, range %0d to %0d, MBIST_DIAG %h, flags %h", $realtime / 1000.0,
+               name, mbist_select, mbist_first, mbist_last, mbist_diag_word(mbist_diag), flags);
+  endtask
+
+  // a run leaves background 6 at every tested address of a selected macro
+  task automatic restore_coefficients();
+    int address;
+    int next_address;
+    if (!mbist_select[MACRO_COEF]) return;
+    next_address = -1;
+    for (int k = 0; k < mbist_length(mbist_first, mbist_last); k++) begin
+      address = (mbist_first + k) % MBIST_ADDRESSES;
+      if (address >= COEF_WORDS) continue;
+      if (address != next_address) spi_write(REG_COEF_ADDR, address);
+      spi_write(REG_COEF_DATA, coef_shadow[address]);
+      next_address = address + 1;
+    end
+  endtask
+
+  task automatic mbist_run(logic [8:0] select, int first, int last, mbist_diag_t diag, string name);
+    mbist_setup(select, first, last, diag);
+    mbist_start();
+    mbist_finish(name);
+    restore_coefficients();
+  endtask
+
+  // diagnostics drawn from the seed
+  localparam int RANGE_AROUND = 0;
+  localparam int RANGE_SINGLE = 1;
+  localparam int RANGE_WRAP = 2;
+
+  function automatic mbist_diag_t random_diagnostic(int macro);
+    mbist_diag_t diag;
+    diag.enable = 1;
+    diag.macro = macro;
+    diag.background = random.below(7);
+    diag.element = random.range(1, 5);
+    diag.address = random.below(macro_words(macro));
+    diag.bit_number = random.below(macro_bits(macro));
+    return diag;
+  endfunction
+
+  function automatic logic [8:0] random_select(int macro);
+    return 9'(random.next()) | (9'(1) << macro);
+  endfunction
+
+  // the coefficients only with a diagnostic on them, to spare their reload
+  function automatic logic [8:0] select_for(int macro);
+    logic [8:0] select;
+    select = random_select(macro);
+    if (macro != MACRO_COEF) select[MACRO_COEF] = 0;
+    return select;
+  endfunction
+
+  // A diagnostic whose selection leaves the coefficients out, or tests only their unused words, to
+  // spare a reload. The range holds 17 to 31 addresses, so that the run outlasts an SPI frame.
+  task automatic spare_coefficients(output mbist_diag_t diag, output logic [8:0] select, output int first,
+                                    output int last);
+    diag = random_diagnostic(random.below(MACROS));
+    if (diag.macro == MACRO_COEF) diag.address = random.range(COEF_WORDS + 16, 512 - 16);
+    else diag.address = random.range(16, macro_words(diag.macro) - 16);
+    first = diag.address - random.range(8, 15);
+    last = diag.address + random.range(8, 15);
+    select = select_for(diag.macro);
+  endtask
+
+  // A short range around the diagnostic's address: up to five addresses either side, the address
+  // alone, or a range that wraps past address 1023, for which the address is moved near an end.
+  function automatic void range_around(inout mbist_diag_t diag, input int shape, input int span,
+                                       output int first, output int last);
+    int below;
+    int above;
+    below = random.below(span + 1);
+    above = random.below(span + 1);
+    if (shape == RANGE_SINGLE) begin
+      below = 0;
+      above = 0;
+    end else if (shape == RANGE_WRAP) begin
+      if (macro_words(diag.macro) == MBIST_ADDRESSES && random.chance(50)) begin
+        above = random.range(1, span);
+        diag.address = MBIST_ADDRESSES - 1 - random.below(above);
+      end else begin
+        below = random.range(1, span);
+        diag.address = random.below(below);
+      end
+    end
+    first = (diag.address - below + MBIST_ADDRESSES) % MBIST_ADDRESSES;
+    last = (diag.address + above) % MBIST_ADDRESSES;
+  endfunction
+
+  // one diagnostic on every macro in random order, then diagnostics that change nothing
+  task automatic mbist_diagnostics();
+    int order [MACROS];
+    int other;
+    int held;
+    int first;
+    int last;
+    mbist_diag_t diag;
+    foreach (order[m]) order[m] = m;
+    for (int m = MACROS - 1; m > 0; m--) begin
+      other = random.below(m + 1);
+      held = order[m];
+      order[m] = order[other];
+      order[other] = held;
+    end
+    foreach (order[k]) begin
+      diag = random_diagnostic(order[k]);
+      range_around(diag, k % 3, 5, first, last);
+      mbist_run(select_for(diag.macro), first, last, diag, $sformatf("with a diagnostic on macro %0d", diag.macro));
+    end
+
+    diag = random_diagnostic(random.below(MACROS));
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    diag.element = 0;
+    mbist_run(select_for(diag.macro), first, last, diag, "with a diagnostic in element 0");
+
+    diag = random_diagnostic(random.below(MACRO_COEF + 1));
+    diag.address = 512 + random.below(512);
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    mbist_run(select_for(diag.macro), first, last, diag, "with a diagnostic above a 512-word macro");
+
+    diag = random_diagnostic(random.below(MACRO_COEF + 1));
+    diag.bit_number = 32 + random.below(32);
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    mbist_run(select_for(diag.macro), first, last, diag, "with a diagnostic above a 32-bit macro");
+
+    diag = random_diagnostic(random.below(MACROS));
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    mbist_run(9'(random.next()) & ~(9'(1) << diag.macro), first, last, diag, "with a diagnostic on an unselected macro");
+  endtask
+
+  // Every macro over the whole range, at the reset SELECT and range. A coefficient write, a second
+  // start and new settings arrive while it runs.
+  task automatic mbist_full_pass();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [63:0] background;
+    int address;
+    int other;
+    mbist_diag_t ignored;
+    mbist_setup(ALL_MACROS, 0, MBIST_ADDRESSES - 1, no_diagnostic());
+    mbist_start();
+    expect_register(REG_MBIST_STATUS, 32'h1, "MBIST_STATUS in a full pass");
+    expect_register(REG_MBIST_CTRL, MBIST_CTRL_RESET, "MBIST_CTRL in a full pass");
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_RESET_BUSY] || data[STATUS_ARMED]) fail($sformatf("STATUS reads %h in a full pass", data));
+
+    // a coefficient write waits for the end of the test
+    address = random.below(COEF_WORDS);
+    value = make_coefficient(COEF_RANDOM);
+    spi_write(REG_COEF_ADDR, address);
+    spi_write(REG_COEF_DATA, value);
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY low after a coefficient write during a full pass", data));
+
+    // writes while busy are ignored
+    ignored = random_diagnostic(random.below(MACROS));
+    spi_write(REG_MBIST_RANGE, mbist_range_word(ignored.address, ignored.address + 3));
+    spi_write(REG_MBIST_DIAG, mbist_diag_word(ignored));
+    spi_write(REG_MBIST_CTRL, {15'b0, 1'b1, 7'b0, 9'h0AA});
+    expect_register(REG_MBIST_CTRL, MBIST_CTRL_RESET, "MBIST_CTRL after writes in a full pass");
+    expect_register(REG_MBIST_RANGE, MBIST_RANGE_RESET, "MBIST_RANGE after writes in a full pass");
+    expect_register(REG_MBIST_DIAG, 0, "MBIST_DIAG after writes in a full pass");
+    expect_register(REG_MBIST_STATUS, 32'h1, "MBIST_STATUS after a second start in a full pass");
+    mbist_finish("after a full pass");
+    spi_read(REG_STATUS, data);
+    if (data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY high after a full pass", data));
+
+    // the word written during the run is kept, and the other coefficients hold background 6
+    background = background_word(6);
+    coef_shadow[address] = value;
+    check_coefficient(address);
+    other = (address + 1 + random.below(COEF_WORDS - 1)) % COEF_WORDS;
+    coef_shadow[other] = background[31:0];
+    check_coefficient(other);
+    $display("spi: full self-test pass of %0d core cycles, coefficient %0d written during it", mbist_cycles(0, 1023),
+             address);
+  endtask
+
+  // A fetch during a run is carried out after it. The run tests unused coefficient words, which
+  // then hold background 6 and need no reload.
+  task automatic mbist_fetch();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [63:0] background;
+    int address;
+    int first;
+    int last;
+    mbist_diag_t diag;
+    address = COEF_WORDS + 8 + random.below(512 - COEF_WORDS - 16);
+    value = make_coefficient(COEF_RANDOM);
+    spi_write(REG_COEF_ADDR, address);
+    spi_write(REG_COEF_DATA, value);
+    spi_write(REG_COEF_ADDR, address);
+    spi_write(REG_COEF_CMD, 1);
+    expect_register(REG_COEF_DATA, value, "COEF_DATA before a fetch during a run");
+    diag = random_diagnostic(MACRO_COEF);
+    diag.address = address - 3 + random.below(7);
+    first = address - 5;
+    last = address + 5;
+    mbist_setup(random_select(MACRO_COEF), first, last, diag);
+    mbist_start();
+    spi_write(REG_COEF_CMD, 1);
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY low after a fetch during a run", data));
+    mbist_finish("with a fetch during the run");
+    spi_read(REG_STATUS, data);
+    if (data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY high after a run with a fetch", data));
+    background = background_word(6);
+    expect_register(REG_COEF_DATA, background[31:0], "COEF_DATA of a fetch during a run");
+  endtask
+
+  // a start 88 output words into a full event cuts it, as CORE_RST does
+  task automatic mbist_in_traffic();
+    mbist_diag_t diag;
+    int first;
+    int last;
+    int cuts_before;
+    diag = random_diagnostic(random.below(MACROS));
+    range_around(diag, random.below(3), 5, first, last);
+    mbist_setup(select_for(diag.macro), first, last, diag);
+    run_traffic(4, 401, traffic(100, 0, 100, 100, 1));
+    link_cycles(600);
+    wait_header();
+    cuts_before = cuts;
+    #(header_time + output_time(88) - 4000.0 - $realtime);
+    mbist_start();
+    mbist_finish("started in an output event");
+    if (cuts == cuts_before) fail("a self-test start 88 words into a full event did not cut it");
+    restore_coefficients();
+    run_traffic(2, 401, traffic(60, 5, 30, 30));
+    wait_seen(100000.0);
+  endtask
+
+  // LINK_RST or CORE_RST written during a run, which ends as usual before the reset runs
+  task automatic mbist_with_reset(int bit_number);
+    logic [31:0] data;
+    logic [8:0] select;
+    mbist_diag_t diag;
+    int first;
+    int last;
+    string name;
+    name = bit_number == CTRL_LINK_RST ? "with LINK_RST during the run" : "with CORE_RST during the run";
+    spare_coefficients(diag, select, first, last);
+    mbist_setup(select, first, last, diag);
+    mbist_start();
+    spi_write(REG_CTRL, ctrl_shadow | (32'h1 << bit_number));
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_RESET_BUSY]) fail($sformatf("STATUS reads %h %s", data, name));
+    mbist_finish(name, 0);
+    restore_coefficients();
+    run_traffic(1, 401, traffic(60, 5, 30, 30));
+    wait_seen(100000.0);
+  endtask
+
+  // rst_n ends a run and returns every self-test register to its reset value. The run leaves the
+  // coefficients out, because the macros that it tested hold undefined data afterwards.
+  task automatic mbist_rst_n();
+    mbist_diag_t diag;
+    int first;
+    int last;
+    diag = random_diagnostic(random.below(MACROS));
+    first = random.below(MBIST_ADDRESSES);
+    last = (first + random.range(40, 80)) % MBIST_ADDRESSES;
+    mbist_setup((9'(random.next()) | 9'h1) & ~(9'(1) << MACRO_COEF), first, last, diag);
+    mbist_start();
+    #(mbist_bit39 + core_time(random.range(60, 2000)) - $realtime);
+    rst_n = 0;
+    bench_armed = 0;
+    #1500;
+    expected.delete();
+    reset_model();
+    rst_n = 1;
+    #10;
+    expect_register(REG_ID, CHIP_ID, "ID after rst_n during a run");
+    expect_register(REG_MBIST_STATUS, 0, "MBIST_STATUS after rst_n during a run");
+    expect_register(REG_MBIST_CYCLES, 0, "MBIST_CYCLES after rst_n during a run");
+    expect_register(REG_MBIST_CTRL, MBIST_CTRL_RESET, "MBIST_CTRL after rst_n during a run");
+    expect_register(REG_MBIST_RANGE, MBIST_RANGE_RESET, "MBIST_RANGE after rst_n during a run");
+    expect_register(REG_MBIST_DIAG, 0, "MBIST_DIAG after rst_n during a run");
+    expect_flags(0, 0, 0, "after rst_n during a run");
+    cut_allowed = 0;
+    bench_armed = 1;
+    configure(400, 3072, 2048, 4);
+    run_traffic(2, 401, traffic(60, 5, 30, 30));
+    drain(1.0e6);
+    check_counters();
+  endtask
+
+  // a statistics clear during a run clears every counter as at any other time
+  task automatic mbist_clear();
+    logic [8:0] select;
+    mbist_diag_t diag;
+    int first;
+    int last;
+    spare_coefficients(diag, select, first, last);
+    mbist_setup(select, first, last, diag);
+    mbist_start();
+    clear_now(clear_value());
+    mbist_finish("with a clear during the run");
+    restore_coefficients();
+    expect_all_counters(0, "after a clear during a run");
+    expect_register(REG_CYCLES_MAX, 0, "CYCLES_MAX after a clear during a run");
+    expect_flags(0, 0, 0, "after a clear during a run");
+    stored_low = 0;
+    stored_high = 0;
+    truncated_low = 0;
+    truncated_high = 0;
+  endtask
+
+  // A start while a register reset runs, its link clock held for 13 us so that the start lands inside
+  // the reset. The hold begins at the write or 24 link cycles after it, so that the start meets the
+  // sequence before and after it has disarmed the link side.
+  task automatic mbist_in_reset(int bit_number, int hold_cycles);
+    logic [31:0] data;
+    mbist_diag_t diag;
+    int first;
+    int last;
+    string name;
+    name = $sformatf("started in %s held %0d link cycles after its write", bit_number == CTRL_LINK_RST ? "LINK_RST" :
+                     "CORE_RST", hold_cycles);
+    diag = random_diagnostic(random.below(MACROS));
+    range_around(diag, random.below(3), 5, first, last);
+    mbist_setup(select_for(diag.macro), first, last, diag);
+    cut_allowed = 1;
+    expect_reset_losses();
+    bench_armed = 0;
+    fork
+      spi_write(REG_CTRL, ctrl_shadow | (32'h1 << bit_number));
+      begin
+        #(4000.0 + hold_cycles * 2.0 * link_half_period);
+        link_hold = 13000.0;
+      end
+    join
+    flush_links();
+    mbist_start();
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_RESET_BUSY]) fail($sformatf("STATUS reads %h %s", data, name));
+    expect_register(REG_MBIST_STATUS, 32'h1, {"MBIST_STATUS ", name});
+    mbist_finish(name, 0);
+    restore_coefficients();
+    run_traffic(1, 401, traffic(60, 5, 30, 30));
+    wait_seen(100000.0);
+  endtask
+
+  // A start swept across the end of a register reset. The reset's link clock is held from 24 link
+  // cycles after its write until `offset` core cycles before bit 39 of the start, so that the reset
+  // ends close to that bit. Every step runs the one address and diagnostic set beforehand.
+  task automatic mbist_after_register_reset(int bit_number, int offset);
+    realtime reset_bit39;
+    cut_allowed = 1;
+    expect_reset_losses();
+    bench_armed = 0;
+    wait (!spi_lock);
+    reset_bit39 = $realtime + 4000.0;
+    spi_write(REG_CTRL, ctrl_shadow | (32'h1 << bit_number));
+    flush_links();
+    fork
+      mbist_start();
+      begin
+        #(reset_bit39 + link_time(24) - $realtime);
+        hold_link_until(mbist_bit39 - core_time(offset));
+      end
+    join
+    mbist_finish($sformatf("started %0d core cycles after the held %s", offset,
+                           bit_number == CTRL_LINK_RST ? "LINK_RST" : "CORE_RST"), 0);
+  endtask
+
+  // A start in the first frame after rst_n, with the link clock held until `offset` core cycles before
+  // its bit 39. Before the link side has armed the start waits for it. The run takes the reset range,
+  // so it is still running when the next rst_n ends it.
+  task automatic mbist_after_rst_n(int offset);
+    logic [31:0] data;
+    rst_n = 0;
+    bench_armed = 0;
+    #1000;
+    expected.delete();
+    reset_model();
+    mbist_select = 9'(random.next()) & ~(9'(1) << MACRO_COEF);
+    mbist_first = 0;
+    mbist_last = MBIST_ADDRESSES - 1;
+    mbist_diag = no_diagnostic();
+    @(lnk_clk);
+    #0.1;
+    link_hold = $realtime + 4010.0 - core_time(offset) - (link_edge_time + link_half_period);
+    rst_n = 1;
+    #10;
+    mbist_start();
+    expect_register(REG_MBIST_STATUS, 32'h1, $sformatf("MBIST_STATUS after a start %0d core cycles after the link clock resumed", offset));
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_RESET_BUSY] || data[STATUS_ARMED])
+      fail($sformatf("STATUS reads %h in a run started in the first frame after rst_n", data));
+    cut_allowed = 0;
+  endtask
+
+  // a write on the test clock, which starts at the rise of rst_n since spi_cs_n resets nothing in test mode
+  task automatic capture_write(logic [6:0] address, logic [31:0] data, int cycles_after);
+    logic [39:0] frame;
+    frame = {1'b0, address, data};
+    rst_n = 0;
+    #200;
+    spi_cs_n = 0;
+    spi_mosi = frame[39];
+    rst_n = 1;
+    for (int bit_number = 0; bit_number < 40; bit_number++) begin
+      @(negedge clk_core);
+      spi_mosi = bit_number < 39 ? frame[38 - bit_number] : 1'b0;
+    end
+    spi_cs_n = 1;
+    repeat (cycles_after) @(negedge clk_core);
+  endtask
+
+  // A START in capture mode must leave every macro out of BIST mode. With the reset SELECT and range,
+  // a run would overwrite every coefficient within the 1500 test-clock cycles that follow. No register
+  // can be read after the write, because only rst_n starts another frame and it clears them all.
+  task automatic mbist_test_mode();
+    rst_n = 0;
+    #200;
+    in_shift = 1;
+    test_clock = 1;
+    test_mode = 1;
+    capture_write(REG_MBIST_CTRL, MBIST_CTRL_RESET | (32'h1 << MBIST_START), 1500);
+    rst_n = 0;
+    #200;
+    test_mode = 0;
+    test_clock = 0;
+    in_shift = 0;
+    #100;
+    start_run(COEF_RANDOM, 0);
+    expect_register(REG_MBIST_STATUS, 0, "MBIST_STATUS after a start in capture mode");
+    for (int k = 0; k < 2; k++) check_coefficient(random.below(COEF_WORDS));
+    run_traffic(3, 401, traffic(50, 10, 30, 30));
+    drain(1.0e6);
+    check_counters();
   endtask
 
   bit bench_started;
@@ -3738,6 +4343,8 @@ module espanola_dcc_tb;
     poll_running = 0;
     trig_count = 0;
     desc_entries = 0;
+    mbist_runs = 0;
+    mbist_run_cycles = 0;
     for (int l = 0; l < LINKS; l++) begin
       link_nibble[l] = 0;
       link_slip[l] = 0;
