@@ -55,9 +55,13 @@ views: flow-views
 	$(MAKE) check-views check-views-case check-models check-models-case
 
 # the whole sign-off of the routed chip at 100.2 MHz and then at
-# 110.22 MHz, the static drop of the shift workload at its own power, then
-# the project's own checks
+# 110.22 MHz, the static drop of the shift and self-test workloads at their
+# own power, then the project's own checks
 SHIFT_POWER := -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+
+# the memory self-test's workload: the full pass of the spi run at 110.22 MHz,
+# all nine macros at once, its power at the typical corner and its static drop
+MBIST_POWER := -D power_run=test=spi -D power_from=mbist_start_ns -D power_to=mbist_end_ns
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
 # after a change that moves them
@@ -69,6 +73,7 @@ signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_BARS); status=$$?; \
 	signoff run $(SIGNOFF_CONFIG_110) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) --out build/signoff/espanola_dcc_110 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_POWER) --only grid,power,ir --out build/signoff/shift_power || status=1; \
+	signoff run $(SIGNOFF_CONFIG_110) $(MBIST_POWER) --only grid,power,ir --out build/signoff/mbist_power || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 clean:
