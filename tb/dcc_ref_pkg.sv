@@ -59,10 +59,11 @@ package dcc_ref_pkg;
   localparam logic [31:0] MBIST_DIAG_MASK = 32'h8F77FFFF;
   localparam int MBIST_START = 16;
   localparam int MBIST_BUSY = 0;
+  localparam int MBIST_DONE = 1;
   localparam int MACROS = 9;
   localparam int MACRO_COEF = 4;
   localparam int MBIST_ADDRESSES = 1024;
-  localparam int MBIST_OVERHEAD = 7;
+  localparam int MBIST_OVERHEAD = 9;
   localparam logic [8:0] ALL_MACROS = 9'h1FF;
 
   // the reset sequence around a run, at most
@@ -175,8 +176,8 @@ package dcc_ref_pkg;
     return diag;
   endfunction
 
-  // The diagnostic fails one read, which element 0 lacks, and which a macro makes only at its own
-  // addresses and bits within the range. Only a selected macro raises its flag.
+  // The diagnostic fails one read, so it sets a flag only where that read takes place: elements 1 to
+  // 5 of backgrounds 0 to 6, on a selected macro, at its own addresses and bits within the range.
   function automatic logic [8:0] mbist_flags(logic [8:0] select, int first, int last, mbist_diag_t diag);
     if (!diag.enable || diag.macro >= MACROS || !select[diag.macro]) return 0;
     if (diag.element < 1 || diag.element > 5 || diag.background > 6) return 0;

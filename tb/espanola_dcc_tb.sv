@@ -2482,6 +2482,7 @@ module espanola_dcc_tb;
     mbist_in_traffic();
     mbist_with_reset(CTRL_LINK_RST);
     mbist_with_reset(CTRL_CORE_RST);
+    mbist_after_done();
     drain(1.0e6);
     check_counters();
     mbist_rst_n();
@@ -3789,6 +3790,7 @@ module espanola_dcc_tb;
   int mbist_last;
   mbist_diag_t mbist_diag;
   realtime mbist_bit39;
+  realtime mbist_window_end;
   int mbist_runs;
   longint mbist_run_cycles;
 
@@ -3841,7 +3843,7 @@ module espanola_dcc_tb;
     bench_armed = 1;
   endfunction
 
-  // A run ends at most 9 link and 46 core cycles of reset sequence after its 70 N + 7 core cycles,
+  // A run ends at most 9 link and 46 core cycles of reset sequence after its 70 N + 9 core cycles,
   // counted from the write cycle, which lies within 5 core cycles of bit 39. A read is answered 800 ns
   // into its frame, so a timed run's first read is answered just after that bound and must find the
   // result. Runs that meet a held clock or another reset are polled instead.
@@ -3859,6 +3861,10 @@ module espanola_dcc_tb;
       spi_read(REG_MBIST_STATUS, data);
       polls++;
     end while (!timed && data[MBIST_BUSY] && polls < 50);
+    if (mbist_window_end > 0 && data[MBIST_DONE]) begin
+      $display("FIGURE mbist_end_ns %0d", longint'(mbist_window_end));
+      mbist_window_end = 0;
+    end
     flags = mbist_flags(mbist_select, mbist_first, mbist_last, mbist_diag);
     if (data !== mbist_result(flags))
       fail($sformatf("MBIST_STATUS reads %h %s, expected %h (SELECT %h, range %0d to %0d, MBIST_DIAG %h)", data,
@@ -3917,6 +3923,12 @@ module espanola_dcc_tb;
 
   function automatic logic [8:0] random_select(int macro);
     return 9'(random.next()) | (9'(1) << macro);
+  endfunction
+
+  function automatic int spare_macro();
+    int macro;
+    macro = random.below(MACROS - 1);
+    return macro < MACRO_COEF ? macro : macro + 1;
   endfunction
 
   // the coefficients only with a diagnostic on them, to spare their reload
@@ -4002,12 +4014,49 @@ module espanola_dcc_tb;
     diag = random_diagnostic(random.below(MACROS));
     range_around(diag, RANGE_AROUND, 5, first, last);
     mbist_run(9'(random.next()) & ~(9'(1) << diag.macro), first, last, diag, "with a diagnostic on an unselected macro");
+
+    diag = random_diagnostic(spare_macro());
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    diag.element = random.range(6, 7);
+    mbist_run(select_for(diag.macro), first, last, diag, $sformatf("with a diagnostic in element %0d", diag.element));
+
+    diag = random_diagnostic(spare_macro());
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    diag.background = 7;
+    mbist_run(select_for(diag.macro), first, last, diag, "with a diagnostic in background 7");
+
+    diag = random_diagnostic(spare_macro());
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    diag.macro = random.range(MACROS, 15);
+    mbist_run(select_for(spare_macro()), first, last, diag, $sformatf("with a diagnostic on macro %0d", diag.macro));
+
+    // the address within the macro, the range clear of it
+    diag = random_diagnostic(spare_macro());
+    range_around(diag, RANGE_AROUND, 5, first, last);
+    do diag.address = random.below(macro_words(diag.macro));
+    while (mbist_in_range(diag.address, first, last));
+    mbist_run(select_for(diag.macro), first, last, diag, "with a diagnostic outside the range");
+  endtask
+
+  // The window of the power analysis must hold the test's activity alone, whatever the sequence
+  // takes. It opens at the latest start that the bound allows and closes at the earliest end, and the
+  // end is printed once DONE has been read.
+  task automatic mbist_window();
+    realtime bit39;
+    bit39 = mbist_bit39;
+    #(bit39 + core_time(5 + MBIST_SEQUENCE_CORE + 2) + link_time(MBIST_SEQUENCE_LINK + 1) - $realtime);
+    @(posedge clk_core);
+    $display("FIGURE mbist_start_ns %0d", longint'($realtime));
+    #(bit39 + core_time(mbist_cycles(mbist_first, mbist_last) - 2) - $realtime);
+    @(posedge clk_core);
+    mbist_window_end = $realtime;
   endtask
 
   // Every macro over the whole range, at the reset SELECT and range. A coefficient write, a second
-  // start and new settings arrive while it runs.
+  // start and new settings arrive while it runs, and all of them are ignored.
   task automatic mbist_full_pass();
     logic [31:0] data;
+    logic [31:0] fetched;
     logic [31:0] value;
     logic [63:0] background;
     int address;
@@ -4015,18 +4064,24 @@ module espanola_dcc_tb;
     mbist_diag_t ignored;
     mbist_setup(ALL_MACROS, 0, MBIST_ADDRESSES - 1, no_diagnostic());
     mbist_start();
+    fork
+      mbist_window();
+    join_none
     expect_register(REG_MBIST_STATUS, 32'h1, "MBIST_STATUS in a full pass");
     expect_register(REG_MBIST_CTRL, MBIST_CTRL_RESET, "MBIST_CTRL in a full pass");
     spi_read(REG_STATUS, data);
     if (!data[STATUS_RESET_BUSY] || data[STATUS_ARMED]) fail($sformatf("STATUS reads %h in a full pass", data));
 
-    // a coefficient write waits for the end of the test
+    // a coefficient write while busy
     address = random.below(COEF_WORDS);
     value = make_coefficient(COEF_RANDOM);
+    spi_read(REG_COEF_DATA, fetched);
     spi_write(REG_COEF_ADDR, address);
     spi_write(REG_COEF_DATA, value);
     spi_read(REG_STATUS, data);
-    if (!data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY low after a coefficient write during a full pass", data));
+    if (data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY high after a coefficient write during a full pass", data));
+    expect_register(REG_COEF_ADDR, address, "COEF_ADDR after a coefficient write during a full pass");
+    expect_register(REG_COEF_DATA, fetched, "COEF_DATA after a coefficient write during a full pass");
 
     // writes while busy are ignored
     ignored = random_diagnostic(random.below(MACROS));
@@ -4041,19 +4096,23 @@ module espanola_dcc_tb;
     spi_read(REG_STATUS, data);
     if (data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY high after a full pass", data));
 
-    // the word written during the run is kept, and the other coefficients hold background 6
+    // every coefficient holds background 6, the one written during the run too, and a write after it is stored
     background = background_word(6);
-    coef_shadow[address] = value;
+    coef_shadow[address] = background[31:0];
     check_coefficient(address);
     other = (address + 1 + random.below(COEF_WORDS - 1)) % COEF_WORDS;
     coef_shadow[other] = background[31:0];
     check_coefficient(other);
-    $display("spi: full self-test pass of %0d core cycles, coefficient %0d written during it", mbist_cycles(0, 1023),
-             address);
+    spi_write(REG_COEF_ADDR, address);
+    spi_write(REG_COEF_DATA, value);
+    coef_shadow[address] = value;
+    check_coefficient(address);
+    $display("spi: full self-test pass of %0d core cycles, coefficient %0d written during it and after it",
+             mbist_cycles(0, 1023), address);
   endtask
 
-  // A fetch during a run is carried out after it. The run tests unused coefficient words, which
-  // then hold background 6 and need no reload.
+  // A fetch during a run is ignored, so COEF_DATA keeps the word fetched before. The run tests unused
+  // coefficient words, which then hold background 6 and need no reload.
   task automatic mbist_fetch();
     logic [31:0] data;
     logic [31:0] value;
@@ -4077,12 +4136,17 @@ module espanola_dcc_tb;
     mbist_start();
     spi_write(REG_COEF_CMD, 1);
     spi_read(REG_STATUS, data);
-    if (!data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY low after a fetch during a run", data));
+    if (data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY high after a fetch during a run", data));
     mbist_finish("with a fetch during the run");
     spi_read(REG_STATUS, data);
     if (data[STATUS_COEF_BUSY]) fail($sformatf("STATUS %h: COEF_BUSY high after a run with a fetch", data));
+    expect_register(REG_COEF_DATA, value, "COEF_DATA after a fetch during a run");
+
+    // a fetch after the run finds background 6
+    spi_write(REG_COEF_CMD, 1);
+    expect_register(REG_COEF_ADDR, address, "COEF_ADDR after a fetch during a run");
     background = background_word(6);
-    expect_register(REG_COEF_DATA, background[31:0], "COEF_DATA of a fetch during a run");
+    expect_register(REG_COEF_DATA, background[31:0], "COEF_DATA of a fetch after a run");
   endtask
 
   // a start 88 output words into a full event cuts it, as CORE_RST does
@@ -4126,6 +4190,39 @@ module espanola_dcc_tb;
     restore_coefficients();
     run_traffic(1, 401, traffic(60, 5, 30, 30));
     wait_seen(100000.0);
+  endtask
+
+  // A start written after DONE while RESET_BUSY is still high runs a second test once the link side
+  // has armed. The link clock is held from shortly before the earliest end of the first run until
+  // both writes are done, so that the link side cannot arm in between. Only the second start selects
+  // the diagnostic's macro, so its flag shows that the second test ran.
+  task automatic mbist_after_done();
+    logic [31:0] data;
+    mbist_diag_t diag;
+    int first;
+    int last;
+    int cycles;
+    realtime done_by;
+    diag = random_diagnostic(spare_macro());
+    first = (diag.address - random.range(2, 5) + MBIST_ADDRESSES) % MBIST_ADDRESSES;
+    last = (diag.address + random.range(2, 5)) % MBIST_ADDRESSES;
+    cycles = mbist_cycles(first, last);
+    mbist_setup(select_for(diag.macro) & ~(9'(1) << diag.macro), first, last, diag);
+    mbist_start();
+    done_by = mbist_bit39 + core_time(5 + cycles + MBIST_SEQUENCE_CORE + 2) + link_time(MBIST_SEQUENCE_LINK + 1);
+    #(mbist_bit39 + core_time(cycles - 8) - $realtime);
+    hold_link_until(done_by + 20000.0);
+    #(done_by - $realtime);
+    expect_register(REG_MBIST_STATUS, 32'h2, "MBIST_STATUS after DONE with the link clock held");
+    expect_register(REG_MBIST_CYCLES, cycles, "MBIST_CYCLES after DONE with the link clock held");
+    spi_read(REG_STATUS, data);
+    if (!data[STATUS_RESET_BUSY] || data[STATUS_ARMED])
+      fail($sformatf("STATUS reads %h after DONE with the link clock held", data));
+    mbist_run_cycles += cycles;
+    mbist_select[diag.macro] = 1;
+    mbist_start();
+    expect_register(REG_MBIST_STATUS, 32'h1, "MBIST_STATUS after a start written after DONE");
+    mbist_finish("started after DONE with the link clock held", 0);
   endtask
 
   // rst_n ends a run and returns every self-test register to its reset value. The run leaves the
@@ -4345,6 +4442,7 @@ module espanola_dcc_tb;
     desc_entries = 0;
     mbist_runs = 0;
     mbist_run_cycles = 0;
+    mbist_window_end = 0;
     for (int l = 0; l < LINKS; l++) begin
       link_nibble[l] = 0;
       link_slip[l] = 0;
