@@ -142,8 +142,16 @@ record          6 of 15                         6 of 15                         
 Every other check passed at both grades: design, size, structure, placement, antenna, crossings,
 equiv, parasitics, electrical, corners, slack (57 of 57), grid, constrained, clocks, exceptions,
 sdc, routing, rtl, macros, DRC (0) and LVS. ``rtl`` left 86 of 20,624 compare points to random
-cycles, against 85 in 2.1. The wrappers' assertions that no operation meets a change of ``BIST_EN``
-held in the bench runs that the RTL passed before this commit (release 2.1's bench, below).
+cycles, against 85 in 2.1.
+
+Release 2.1's bench on the new RTL
+----------------------------------
+
+``make check-bench-2.1`` runs the bench of c1f1577 on this RTL at both periods, with only ``ID`` and
+the unused address that it reads moved by ``tests/bench_2.1.patch``. All 24 runs passed, so the
+function of 2.1 is unchanged wherever that bench looks. That bench starts no test, so the wrappers'
+assertions that no operation meets a change of ``BIST_EN`` are exercised only by the new bench. The
+guard's case, an event-buffer write row with a stuck bit, fails all 24.
 
 Timing
 ------
