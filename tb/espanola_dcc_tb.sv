@@ -1043,6 +1043,20 @@ module espanola_dcc_tb;
     wait_armed();
   endtask
 
+  // memory self-test state
+  logic [8:0] mbist_select;
+  int mbist_first;
+  int mbist_last;
+  mbist_diag_t mbist_diag;
+  realtime mbist_bit39;
+  realtime mbist_window_end;
+  int mbist_runs;
+  longint mbist_run_cycles;
+
+  // starts swept across the end of a register reset and of rst_n
+  localparam int MBIST_REGISTER_STEPS = 12;
+  localparam int MBIST_RST_N_STEPS = 6;
+
   // end of a run: drain, then every counter against what was seen
   task automatic drain(realtime limit);
     realtime start;
@@ -3784,19 +3798,6 @@ module espanola_dcc_tb;
   endtask
 
   // memory self-test
-
-  logic [8:0] mbist_select;
-  int mbist_first;
-  int mbist_last;
-  mbist_diag_t mbist_diag;
-  realtime mbist_bit39;
-  realtime mbist_window_end;
-  int mbist_runs;
-  longint mbist_run_cycles;
-
-  // starts swept across the end of a register reset and of rst_n
-  localparam int MBIST_REGISTER_STEPS = 12;
-  localparam int MBIST_RST_N_STEPS = 6;
 
   // Holds the link clock so that its next edge comes at the given time. The hold is set just after an
   // edge, so that it cannot fall on the edge that the clock process is about to make.
