@@ -82,8 +82,8 @@ cells an entry, and it is set after the first synthesis to the value that brings
 range. At 48 entries the release run rc3 (``runs/release-1.0.rst``) counts 24,601
 logic cells, 26,237 with buffers and ties, so the chip stays below the estimate of about 31,000.
 The memory self-test of release 3.0 was planned at 1,800 cells and came to 3,422 in its own units
-(308 in the controller, 3,114 in the seven groups) and 343 in the units it touches, 26,527 for the
-chip from synthesis (``runs/mbist-01.rst``).
+(308 in the controller, 3,114 in the seven groups) and 343 in the units it touches, 26,502 for the
+chip from synthesis against release 2.1's 22,737 (``runs/mbist-01.rst``).
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_2p_512x32``, ``sram_1p_512x32``,
 ``sram_1p_1024x64`` (macro instance ``u_macro``), ``clock_gate``, ``clock_mux``, ``reset_mux``,

@@ -279,3 +279,30 @@ layout, so they include the timing stage (kit21) and the packer's proof and comp
 extra27, antenna27 and strict27 read sig27's GDS. rel21 is the release run of 2.1 from a clean
 clone: ``.ci/run``, ``make signoff SIGNOFF_BARS=--release`` and ``make views``, with the same final
 DEF and GDS as sig27.
+
+Release 3.0
+-----------
+
+Layouts of the main flow with the memory self-test (``runs/mbist-01.rst``), the functional
+constraints at 9.072 ns and 8 threads, signed off at both core periods. rel21gr and nohold stop at
+global route, so their setup is the router's estimate at 9.072 ns, and their power and markers
+column gives the tracks over capacity after repair. kit30 is the timing stage with the kit's
+revision 0.1.4 of the cells.
+
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+run           commit   stage reached           setup 9.072/9.98   hold      power mW           markers  area      record
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+rel21gr       c1f1577  global route            +0.31 / n/a        n/a       1 track over       n/a      n/a       mbist-01.rst
+mbist-a       918a383  GDS, timing             +0.05 / n/a        +0.11     not run            0        694,055   mbist-01.rst
+mbist01       918a383  whole, both grades      +0.053 / +0.235    +0.113    bench of 2.1       0        694,055   mbist-01.rst
+nohold        918a383  global route            +0.31 / n/a        n/a       560 tracks over    n/a      n/a       mbist-01.rst
+kit30         918a383  0.1.4 timing, mbist-a   -0.114 / n/a       +0.110    n/a                n/a      694,055   mbist-01.rst
+sig30         911fa39  whole, both grades      +0.053 / +0.235    +0.113    43.64 / 40.70      0        694,055   mbist-01.rst
+============  =======  ======================  =================  ========  =================  =======  ========  ==============
+
+mbist-a (final DEF 8e8c7edd..., GDS ef55a444...) left 165 tracks over capacity after the router's
+repair, all in the gap between the bank pairs. mbist01 read the layout with the bench of release
+2.1, which failed on ``ID``, so the bench, coverage, mutants, gate-level runs and power did not run.
+sig30 read it again with the bench of the current interface: OPEN at both grades, with the die
+area as the one listed miss, and ``runs/signoff.csv`` holds its figures. nohold is the same netlist
+placed without holding the test's registers.
