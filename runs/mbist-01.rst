@@ -11,8 +11,9 @@ logic and of each class of ``runs/speed-03.rst``, and the timing by the kit's ce
 Synthesis
 ---------
 
-Synthesis gave 26,527 cells (6,016 flops) against 22,762 (5,674 flops) for release 2.1's build in run
-rel21. ``runs/speed-03.rst`` gives 22,737 for layout crc-a of the same RTL. Each unit that changed was
+Synthesis gave 26,502 cells by sign-off's count (``synth_cells``, to which the synthesis report
+adds the nine macros and 16 supply pads for 26,527) and 6,016 flops, against release 2.1's 22,737
+cells and 5,674 flops (run rel21). Each unit that changed was
 also synthesized alone at the slow corner with the kit's cells and no wires (``tools/gates_unit.tcl``
 with the chip's parameters), before and after:
 
@@ -31,7 +32,7 @@ unit                                  2.1 cells   2.1 area (um2)   3.0 cells   3
 ====================================  ==========  ===============  ==========  ===============
 
 The test adds 3,422 cells and 45,655 um2 in its own units and 343 cells in the units it touches,
-which accounts for the 3,765 of the whole chip. That is about twice the area that the plan set
+which accounts for the 3,765 that the whole chip gained. That is about twice the area that the plan set
 against the outline. A third of a group's area is XOR and XNOR cells: the written background, the
 expected background and the diagnostic's lane, each once a lane, ahead of the compare's XOR and OR
 tree. The chip now stands at about 26,500 of the planned 31,000 cells.
@@ -213,6 +214,73 @@ func     typ     hold   +0.189      ``scan_lockup_8_151``
 func     fast    hold   +0.110      ``scan_lockup_8_151``
 =======  ======  =====  ==========  ===================================================
 
+Sign-off with the bench of the current interface
+------------------------------------------------
+
+The bench was then brought to the interface as it stands (commit fa55d3c: 70 N + 9 cycles,
+coefficient requests ignored while a run is pending or on, the diagnostic's cases that set no flag,
+and the window of the full pass printed for the power run). Runs sig30 read the same layout from a
+clean checkout of 911fa39, with ``--record``:
+
+==================  ==========================================  ==========================================
+figure              100.2 MHz                                   110.22 MHz
+==================  ==========================================  ==========================================
+verdict             OPEN: 27 passed, ``goals`` open (die area,  OPEN: 27 passed, ``goals`` open (die area,
+                    listed)                                     listed)
+bench, gatesim      17 of 17, 24 of 24                          17 of 17, 24 of 24
+coverage            99.85% of lines, 99.84% of branches         100%, 100%
+mutants             28 of 30, 19 of 20                          28 of 30, 19 of 20
+power               40.70 mW (rel21 37.90, +7.4%)               43.64 mW (rel21 40.60, +7.5%)
+static drop         0.224% (2.69 mV)                            0.237% (2.85 mV)
+setup, hold         +0.235, +0.113 ns                           +0.053, +0.113 ns
+==================  ==========================================  ==========================================
+
+The mutant draws hold eight mutants of the test logic, all caught (by ``spi``, ``cm_missing`` and
+``mixed``). Release 2.1's two survivors remain (``link_rx.sv:159`` and, in the control draw,
+``packer.sv:205``), and a new one survives: ``evbuf.sv:235``, the bank match of a framer read
+stuck at 1, so that every bank reads on each framer read. No run has yet been written for it. The
+bench runs took 41 and 47 s by sign-off's count on a loaded machine, 37.2 and 38.4 s alone.
+
+The power rose by 2.80 mW at 100.2 MHz with the test idle. By unit of sign-off's power run, the
+test's own instances draw 1.22 mW, since their 342 registers are clocked in every cycle; the macros
+draw 0.60 mW more, about 50 uW on each bank and 85 uW on each staging macro, because each
+``BIST_CLK`` is now on its port's clock net; the clock tree draws 0.69 mW more; and the rest is
+spread. Gating the groups' clocks while no test runs, and the ``BIST_CLK`` pins with them, are the
+candidates for the second step.
+
+=================================  ============  ============
+power at 100.2 MHz (mW)            rel21         sig30
+=================================  ============  ============
+total                              37.90         40.70
+clock                              5.10          5.79
+sequential                         10.35         11.61
+combinational                      2.12          2.37
+macros                             3.19          3.79
+pads                               17.14         17.13
+=================================  ============  ============
+
+The self-test's own workload is the window of the full pass in ``spi`` at 110.22 MHz (run
+mbist_power, ``make signoff``'s ``MBIST_POWER``), 550.3 to 1,200.1 us of the run. It draws 80.11 mW
+at the typical corner, an estimate: 51.07 mW in the macros, 13.64 mW sequential, 7.80 mW of clock,
+3.56 mW combinational and 4.03 mW of pads. Its static drop is 0.574% (6.89 mV), against the 1.6%
+limit and the plan's estimate of about 0.8%. The macros draw less than the plan's 78 mW, since the
+512-word macros are idle for the upper half of a full range.
+
+=================================  ============  ============  ============
+workload                           power (mW)    drop          run
+=================================  ============  ============  ============
+sustained, 100.2 MHz               40.70         0.224%        sig30
+sustained, 110.22 MHz              43.64         0.237%        sig30
+shift                              21.93         0.164%        shift30
+self-test, 110.22 MHz              80.11         0.574%        mbist_power
+=================================  ============  ============  ============
+
+Own checks on mbist-a: skew 0.346 ns at slow and 0.155 ns at fast (limit 0.6), hold buffers 3.50% of
+cell area (2,401 cells), routed utilization 57.09%, 16 chains of 384 to 385 flops with the shift
+simulation passing, the four-state check on the final netlist with the BIST enables known. The
+self-test's fault check (``make check-mbist-faults``) found all 488 faults of each shape, and
+release 2.1's bench passed all 24 runs.
+
 Test time
 ---------
 
@@ -222,8 +290,9 @@ A full run takes 71,689 core cycles (``MBIST_CYCLES``, 70 N + 9 with N = 1,024),
 What failed or was not checked
 ------------------------------
 
-* The bench-based checks, power and static drop of every workload, and the test's own drop, did not
-  run in this pass (above).
+* The first pass's bench-based checks failed on the bench of 2.1 and ran again in sig30 (above).
+* The sustained workload's power rose 7.4% and 7.5%, against the 2% that release 3.0 allows.
+* A new mutant survives, and the bench takes 37 to 47 s against sign-off's 40 s.
 * ``die_area_um2`` misses the locked ceiling by 1.9% (``signoff/pending``).
 * The test logic's worst path is +0.053 ns at 110.22 MHz by sign-off's cells, against the +0.25 ns
   that release 3.0 sets for it, and -0.114 ns by the kit's 0.1.4 cells.

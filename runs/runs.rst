@@ -298,6 +298,8 @@ mbist01       918a383  whole, both grades      +0.053 / +0.235    +0.113    benc
 nohold        918a383  global route            +0.31 / n/a        n/a       560 tracks over    n/a      n/a       mbist-01.rst
 kit30         918a383  0.1.4 timing, mbist-a   -0.114 / n/a       +0.110    n/a                n/a      694,055   mbist-01.rst
 sig30         911fa39  whole, both grades      +0.053 / +0.235    +0.113    43.64 / 40.70      0        694,055   mbist-01.rst
+mbist_power   911fa39  self-test drop, 110.22  n/a                n/a       80.11, 0.574%      n/a      694,055   mbist-01.rst
+shift30       911fa39  shift drop              n/a                n/a       21.93, 0.164%      n/a      694,055   mbist-01.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 mbist-a (final DEF 8e8c7edd..., GDS ef55a444...) left 165 tracks over capacity after the router's
@@ -305,4 +307,5 @@ repair, all in the gap between the bank pairs. mbist01 read the layout with the 
 2.1, which failed on ``ID``, so the bench, coverage, mutants, gate-level runs and power did not run.
 sig30 read it again with the bench of the current interface: OPEN at both grades, with the die
 area as the one listed miss, and ``runs/signoff.csv`` holds its figures. nohold is the same netlist
-placed without holding the test's registers.
+placed without holding the test's registers. mbist_power and shift30 (``build/signoff/shift_power30``)
+give the power and the static drop of the full self-test pass and of the shift workload.

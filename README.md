@@ -11,46 +11,45 @@ grade.
 
 ![layout](doc/layout.png)
 
-The final GDS of layout crc-a (release 2.1, [runs/speed-03.rst](runs/speed-03.rst)) with its pad
-ring, 77 bond pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py` from the
-views of that layout. The spare cells and the scan-in gates are too small to show at this scale.
+The final GDS of layout mbist-a (release 3.0 in progress, [runs/mbist-01.rst](runs/mbist-01.rst))
+with its pad ring, 77 bond pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py`.
+The spare cells, the scan-in gates and the self-test's registers are too small to show at this scale.
 
 ## Targets and results
 
-Both speed grades are signed off on the layout of release 2.1, and `signoff/pending` is empty.
-Every figure comes from the release run rel21 ([runs/release-2.1.rst](runs/release-2.1.rst)),
-whose figures equal sig27's, unless the run column names another. Power is computed at the typical
-corner only and is an estimate. The 2.0 column of `runs/speed-03.rst` gives the figures that 2.1 is
-held to.
+The main line is release 3.0 in progress: release 2.1 with a memory built-in self-test of the nine
+SRAMs (a March test through their BIST ports, started and read over SPI). Its RTL is frozen at
+52cfe8a, and its first full layout, mbist-a (commit 918a383), is **not signed off**. Release 2.1
+(c1f1577, run rel21) stays the signed-off release, and its targets and results are in
+[runs/release-2.1.rst](runs/release-2.1.rst). The figures below are of mbist-a, from the sign-off
+runs sig30 (both grades, from a clean checkout of 911fa39 with the bench of fa55d3c) and the
+records that the run column names. Power is computed at the typical corner only and is an estimate.
 
 | target | limit | 100.2 MHz | 110.22 MHz | run |
 |---|---|---|---|---|
-| SIGNOFF PASS with the release bars | every check | 30 passed | 30 passed | rel21 |
-| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | rel21 |
-| packer against release 2.0 | proof equal; no output differs | 4 of 4 proofs; 501,652 bank writes in 72 runs, no mismatch | same | rel21 own checks |
-| coverage, lines and branches | at least 90% | 99.8%, 99.8% | 100%, 100% | rel21 |
-| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | rel21 |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rel21 |
-| setup, func, shift and capture, every corner, sign-off's cells | no negative slack; at 110.22 MHz at least 2.0's +0.245 ns | +0.496 ns (shift, bank read) | +0.410 ns (func, `out_d[0]`) | rel21 |
-| setup in every mode at slow, hold in every mode and corner, by the kit's 0.1.4 cells at 9.072 ns | no negative slack | - | setup +0.293 ns (func, `out_d[0]`), hold +0.088 ns (fast) | rel21 own checks |
-| hold, every mode and corner | no negative slack | +0.115 ns | +0.115 ns | rel21 |
-| sustained workload's power | at most 46.3 mW at 100.2 MHz; within 2% of 2.0's 40.55 mW at 110.22 MHz | 37.90 mW | 40.60 mW (+0.1%) | rel21 |
-| cell area | within 2% of 2.0's 625,894 um2 | 618,828 um2 (-1.1%) | same layout | rel21 |
-| static IR drop, sustained run | at most 1.6% at its power | 0.193% (2.32 mV) | 0.205% (2.46 mV) | rel21 |
-| static IR drop, shift workload | at most 1.6% at its power | 0.147% (1.76 mV) at 19.7 mW | same layout and test clock | rel21 |
-| core-domain skew, func | at most 0.6 ns | 0.343 ns at slow, 0.137 ns at fast | same layout | rel21 own checks |
-| hold buffers | under 8% of cell area | 2.35% | same layout | rel21 own checks |
-| utilization, placed cells and macros | 56% placed, at most 60% routed | 57.42% routed | same layout | rel21 own checks |
-| scan | 16 chains within 5%, four groups | 363 to 364, shift simulation passes | same layout | rel21 own checks |
-| four-state check, RTL and netlists | no unknown after reset | pass | same | rel21 own checks |
-| timing models against the flat design | each port's arcs within 50 ps, never optimistic | - | 109 port checks within 10 ps at slow | rel21 views |
-| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | rel21 |
-| the kit's extra DRC rules and antenna decks | clean | 863 rules, 0 markers; antenna and stricter antenna deck 0 markers | same GDS | extra27, antenna27, strict27 |
-| die area | at most 7.6362 mm2 | 7.5726 mm2 (2,751.84 um square) | same | rel21 |
-
-The main line is now being extended with a memory built-in self-test for the nine SRAMs (release
-3.0, in progress), so the figures above are those of release 2.1 (commit c1f1577, run rel21) until
-that work lands its own run.
+| SIGNOFF PASS, both grades on one layout | every check, or a listed miss | open: `goals` (die area, listed), 27 passed | open: `goals` (die area, listed), 27 passed | sig30 |
+| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | sig30 |
+| memory self-test, full pass | done in exactly 70 N + 9 cycles, no flag | 71,689 cycles, flags 0 (`spi`) | same | sig30 |
+| memory self-test, diagnostics | each raises its own macro's flag alone | all 9 macros, and 8 cases that must change nothing | same | sig30 |
+| self-test fault classes on a faulty memory model | every injected fault found | 488 of 488 on each shape, 40 fault-free pass | - | `make check-mbist-faults` |
+| release 2.1's bench on the 3.0 RTL | every run passes | 12 of 12 | 12 of 12 | `make check-bench-2.1` |
+| coverage, lines and branches | at least 90% | 99.85%, 99.84% | 100%, 100% | sig30 |
+| mutants, all and control | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sig30 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | sig30 |
+| setup, every mode and corner, sign-off's cells | no negative slack; each class of `runs/speed-03.rst` within 0.05 ns of rel21; the test logic at least +0.25 ns | +0.235 ns (shift) | +0.053 ns (func, a bank group's fail flag from the diagnostic's configuration); five classes lost over 0.05 ns | sig30, mbist-01 |
+| setup and hold by the kit's 0.1.4 cells at 9.072 ns | no negative slack | - | setup -0.114 ns (func, the same fail flag), hold +0.110 ns (fast) | kit30 |
+| hold, every mode and corner | no negative slack | +0.113 ns | +0.113 ns | sig30 |
+| sustained workload's power, the test idle | within 2% of rel21's 37.90 and 40.60 mW | 40.70 mW (+7.4%) | 43.64 mW (+7.5%) | sig30 |
+| static IR drop, sustained run | at most 1.6% at its power | 0.224% (2.69 mV) | 0.237% (2.85 mV) | sig30 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.164% (1.97 mV) at 21.93 mW | same layout and test clock | shift30 |
+| static IR drop, self-test workload (all macros at once) | at most 1.6% at its power | - | 0.574% (6.89 mV) at 80.11 mW (typical corner, an estimate) | mbist_power |
+| core-domain skew, func | at most 0.6 ns | 0.346 ns at slow, 0.155 ns at fast | same layout | mbist-a own checks |
+| hold buffers | under 8% of cell area | 3.50% | same layout | mbist-a own checks |
+| scan | 16 chains within 5%, four groups | 384 to 385, shift simulation passes | same layout | mbist-a own checks |
+| four-state check, RTL and netlists, the BIST enables included | no unknown after reset | pass | same | mbist-a own checks |
+| utilization, placed cells and macros | 56% within one point placed | 56.09% placed, 57.09% routed | same layout | mbist-a, sig30 |
+| die area | at most 7.6362 mm2 (locked) | 7.7828 mm2 (2,789.76 um square), listed miss | same | sig30 |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | sig30 |
 
 ## Releases
 
@@ -68,8 +67,8 @@ Each release is rebuilt and signed off at its own commit with the command in its
 for one, is rebuilt by `git checkout e483e2c`, then `make signoff SIGNOFF_BARS=--release` and
 `make views`. The record of each release in `runs/` gives what it changed, its release run, its
 targets and results, and what stayed open. The metal-only rules of 1.1 and 1.4 stay at their
-commits, since the main line carries the 1.4 function and testbench as plain RTL on the layout of
-release 2.1.
+commits, since the main line carries the 1.4 function and testbench as plain RTL. Release 2.1 stays
+buildable at c1f1577 while the main line carries release 3.0's work.
 
 The release run rel21 started from a clean clone of c1f1577 with an empty `build/` and HOME and ran
 `.ci/run`, `make signoff SIGNOFF_BARS=--release` and `make views`, 73 minutes in all. It gave
@@ -78,27 +77,29 @@ final DEF and GDS equal those of sig27.
 
 ## Open items
 
-None of these is a sign-off miss. The record of release 2.1 gives each with its figures.
+Release 3.0 closes in a second step. Its targets stand in the table above, and these are the misses and
+weak points of the first pass, each with its figures in [runs/mbist-01.rst](runs/mbist-01.rst).
 
-- The thinnest setup classes at 110.22 MHz are the output registers (+0.410 ns against a 0.527 ns
-  lag window) and the bank reads (+0.479 ns). The kit's 0.1.4 cells read them 0.03 to 0.12 ns
-  lower, and give a hold of +0.088 ns at the fast corner.
-- The flow repairs only to its 0.25 ns setup margin, which also stands in for its estimates before
-  routing, as those are not scaled by corner. Four classes with more than 0.8 ns to spare lost over
-  0.05 ns against rel20 when the new netlist was placed.
-- No bench run reaches a kill or a clear in a cycle in which SP1 enters the CRC, which only the
-  packer's proof covers. Sign-off's `rtl` check leaves the 64 bits of `crc_state` and 21 product
-  bits to random cycles, and the flow's equivalence run proves them.
-- Scan capture runs from the 100 MHz test clock at both grades, so the 110.22 MHz grade is not
-  screened at speed by scan (`doc/integration.rst`, Speed grade 110.22 MHz).
-- A timing model shows up to 0.14 ns less slack at the output ports than the chip has, and the
-  models were compared at 110.22 MHz and the slow corner only.
-- In the bench at 9.072 ns, a placed link edge sits 0.56 ns from a core edge, whether `LINK_RST`
-  lands inside the dropped event's channels in `full` is not seen at the ports, and no run checks
-  the exact cycles of a threshold write ([tb/README.rst](tb/README.rst)).
-- Power is computed at the typical corner only.
-- The gate proof's reference is release 1.1's RTL with the 1.4 register-map patch, and the packer's
-  proof reads release 2.0's packer, both from the history.
+- The die of the 3.0 outline is 1.9% over the locked ceiling (`signoff/pending`), since the test's
+  logic took about twice the area planned against the outline (45,655 um2 in its own units).
+- The test logic's worst path is +0.053 ns at 110.22 MHz, from the diagnostic's configuration in the
+  register file across the core into a bank group's fail flag, against the +0.25 ns set for it, and
+  -0.114 ns by the kit's 0.1.4 cells, so `make flow-kit-timing` and with it `make own-checks` fail.
+  That configuration is static during a run, but the timer sees a one-cycle path.
+- Five classes of `runs/speed-03.rst` lost over 0.05 ns against rel21 (bank reads 0.19, staging
+  reads 0.24, output registers 0.09, packer 0.65, coefficient reads 0.20 ns), not yet explained path
+  by path.
+- The sustained workload's power rose 7.4% and 7.5% with the test idle, against the 2% allowed: the
+  test's 342 registers are clocked in every cycle (1.2 mW), each macro's `BIST_CLK` now toggles with
+  its clock (0.6 mW) and the clock tree grew (0.7 mW).
+- Global routing leaves 165 tracks over capacity in the gap between the two bank pairs (detailed
+  routing is clean); the BIST pin edges have none.
+- A new mutant survives (`evbuf.sv:235`, every bank read on each framer read), beside release
+  2.1's two; the twelve bench runs take 37 to 47 s against sign-off's 40 s, by the machine's load.
+- Carried over from release 2.1: the thin output and bank-read classes by the kit's 0.1.4 cells, no
+  bench run reaching a kill or clear in an SP1 cycle, no at-speed scan at 110.22 MHz, the timing
+  models' output pessimism, the bench's placed link edge at 0.56 ns, and power at the typical corner
+  only ([runs/release-2.1.rst](runs/release-2.1.rst)).
 
 ## Building
 
@@ -113,10 +114,10 @@ CI calls `.ci/run` on every landing, which installs pytest when it is missing an
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, the bench with coverage and mutants through sign-off, the bench at the 110.22 MHz period, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, and the own checks on the placed design |
+| `make ci` | model tests, the bench with coverage and mutants through sign-off, the bench at the 110.22 MHz period, the 16-descriptor workload, the flow through detailed placement with its checks, equivalence and the early sign-off, the own checks on the placed design and the self-test's fault check |
 | `make flow-place` | synthesis through detailed placement, each stage rerun only when its inputs change |
 | `make flow-final` | clock trees, repair, routing, repair on the routed wires, the ECO stage, finishing and the GDS with seal ring, fill and bond pads |
-| `make signoff` | the layout to GDS, the whole sign-off at 100.2 MHz and at 110.22 MHz, the shift workload's drop and the own checks with the proofs (`SIGNOFF_BARS=--release` applies the release bars) |
+| `make signoff` | the layout to GDS, the whole sign-off at 100.2 MHz and at 110.22 MHz, the drop of the shift and self-test workloads and the own checks with the proofs, release 2.1's bench on the current RTL and the self-test's fault check (`SIGNOFF_BARS=--release` applies the release bars) |
 | `make views` | the hand-off views in `build/flow/views` (GDS, LEF, Liberty of each grade and corner, SPEF, netlist, SDC, pinout, scan description, spare cells) and their checks |
 | `signoff run signoff/espanola_dcc.toml -D decks=extra --only drc --out build/signoff/extra` | the kit's extra DRC rules on the final GDS (about 27 minutes), which the release bars leave out at this size |
 | `make model` | the Murphi models of the slot protocol, outside CI (Debian package rumur) |
