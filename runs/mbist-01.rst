@@ -238,7 +238,11 @@ setup, hold         +0.235, +0.113 ns                           +0.053, +0.113 n
 The mutant draws hold eight mutants of the test logic, all caught (by ``spi``, ``cm_missing`` and
 ``mixed``). Release 2.1's two survivors remain (``link_rx.sv:159`` and, in the control draw,
 ``packer.sv:205``), and a new one survives: ``evbuf.sv:235``, the bank match of a framer read
-stuck at 1, so that every bank reads on each framer read. No run has yet been written for it. The
+stuck at 1, so that every bank reads on each framer read. By reasoning it changes no port: a bank
+that the packer writes in the same cycle does a write-through at the write address, which stores
+the same word, and the other banks' output registers load only for the bank that the read was
+issued to, while no read is issued during a self-test run. That reasoning is not proved, and no run
+has been written for it. The
 bench runs took 41 and 47 s by sign-off's count on a loaded machine, 37.2 and 38.4 s alone.
 
 The power rose by 2.80 mW at 100.2 MHz with the test idle. By unit of sign-off's power run, the
