@@ -648,7 +648,7 @@ before the review. The rows after them are the review's, each with the fix that 
        coefficient written during the test. A ``COEF_CMD`` fetch followed by a ``COEF_DATA`` write
        becomes that write, ``COEF_BUSY`` falls at its end and ``COEF_DATA`` still reads the word
        fetched before. The interface's rule that a write completes before the next frame can
-       arrive (310 core cycles against 4 us) fails while the grant waits for up to 71,687 cycles.
+       arrive (310 core cycles against 4 us) fails while the grant waits for a whole run, about 71,700 cycles.
      - high
      - ``COEF_DATA`` and ``COEF_CMD`` writes are ignored while ``MBIST_STATUS.BUSY`` is high,
        ``COEF_ADDR`` does not step, and the outcome table says so. Software loads the coefficients
