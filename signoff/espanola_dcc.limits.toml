@@ -143,8 +143,8 @@ load_ff = 5000
 figure = "bench_event_cycles"
 max = 330
 
-# the outline fixed at RTL freeze: a square die of 2,763.36 um, from the core of 2,037.6 um
-# that holds the placed design at 56%
+# the outline fixed at the RTL freeze of release 3.0: a square die of 2,789.76 um, from the
+# core of 546 rows that holds the placed design with the memory self-test at 56%
 [[goal]]
 figure = "die_area_um2"
-max = 7636159
+max = 7782761

@@ -148,4 +148,4 @@ max = 330
 # the outline of the 100.2 MHz part, whose package and pinout the speed grade keeps
 [[goal]]
 figure = "die_area_um2"
-max = 7636159
+max = 7782761
