@@ -437,10 +437,72 @@ Diagnostic
 A diagnostic inverts one chosen bit of the expected word at one chosen address, element and
 background of one chosen macro. The controller matches the address, element, background and the
 element's read operation, and passes the match down with the operation. The group decodes the macro
-and the bit from static configuration and inverts that lane of its expected word, so exactly one
+and the bit from its own copy of the configuration and inverts that lane of its expected word, so exactly one
 compare of exactly one macro fails and raises that macro's flag alone, while the run length stays
 the same. A diagnostic at element 0, at an address beyond a 512-word macro, or at a bit beyond a
 32-bit word changes nothing.
+
+Diagnostic copy
+~~~~~~~~~~~~~~~
+
+The diagnostic's macro and bit are written in the register file, in the south band, and the compare
+that uses them sits at the macros' pin edges, up to 1.6 mm away. Each group therefore keeps a copy
+beside its compare: one match bit a macro (``MBIST_DIAG.MACRO`` equal to the macro's number) and the
+six bits of ``MBIST_DIAG.BIT``. The copy loads in every cycle in which the group's clock runs, and
+the lane decode, the inversion, the compare and the OR tree read only the copy, so the path from the
+register file ends at the copy and carries no logic but the macro's 4-bit match.
+
+A write to ``MBIST_DIAG`` is ignored while ``BUSY`` is high, which it is from the cycle after the
+accepted ``START`` to the end of the run, and the group's clock runs from the accepted ``START`` on
+(Clock gates of the test). A run's first read reaches the compare at least N + 6 cycles after the
+accepted ``START``, so at every compare of a run the copy holds the configuration that was written
+before the ``START``, as the register file itself would. No timing exception is needed.
+
+Clock gates of the test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The test's registers change only while a run is started or on, so they are clocked through
+functional clock gates (Functional clock gates) that stop them in every other cycle, with the same
+rules as the other functional gates: a ``clock_gate`` wrapper in the unit, an enable computed from
+that unit's own clock domain, the unit's reset in the enable and ``scan_en`` as test enable.
+
+==================  ===================  ================================================================
+gate                unit                 enable
+==================  ===================  ================================================================
+``u_gate_mbist``    ``mbist_ctl``        reset, ``clear``, ``window``, or the state not ``IDLE``
+``u_gate_mbist``    ``mbist_group``,     reset, ``clear``, the controller's ``op_enable``, or the group's
+                    seven instances      own registered enable at the pins
+``u_gate_bist``     ``sram_2p_512x32``,  ``BIST_EN`` of the macro; test enable tied low
+                    four instances
+==================  ===================  ================================================================
+
+In the controller every register holds in ``IDLE`` unless ``window`` or ``clear`` is high. The
+address counter therefore loads ``FIRST`` in ``ENTER`` and ``LEAVE`` only, and the wait counter
+returns to zero with ``finish``, so that no register of the controller follows the configuration
+while no run is on. ``DONE`` and ``MBIST_CYCLES`` hold their last values between runs, as before.
+
+A group's gate opens in the cycle in which ``op_enable`` rises, so the edge that loads it into the
+pin register passes. ``op_enable`` falls at the edge that sets the last read's flag (Range and run
+length), and the pin register one edge later, so the last compare and the return of every pipeline
+register to idle happen with the gate open, and the gate closes after them. ``clear`` is the accepted ``START``, so the
+flags are cleared with the gate open, even when the run itself waits for the window. A reset opens
+every gate, so that an asynchronous reset that is asserted at the start of a simulation is applied
+at the first edge. Between runs the gated registers hold the idle values, the flags and the copy.
+
+Staging port A's ``A_BIST_CLK`` is the core group clock of port B behind a gate of its own in the
+wrapper, enabled by the macro's ``BIST_EN``. Port A is only written under test and ``A_DOUT`` is
+never read, so a stopped ``A_BIST_CLK`` costs nothing outside a run. ``BIST_EN`` rises at least two
+cycles before the first ``A_BIST_MEN`` and falls at least two cycles after the last, so the gate
+passes every edge of a write and at least one idle edge on each side of it. The gate adds its delay
+to ``A_BIST_CLK`` only, and the clock tree balances the gated pin as a sink of the group clock, so
+the BIST inputs of port A are timed to it as before. The test enable is tied low, because
+``BIST_EN`` is held low in test mode and port A's BIST clock has nothing to do in shift or capture.
+The read ports' ``BIST_CLK`` stays on the net of their ``CLK``, so that the ``CLK`` arcs time every
+read.
+
+In shift every gate but ``u_gate_bist`` is open through ``scan_en``. In capture each gate takes its
+functional enable, which is computed from scanned flops, so the capture of every gated flop is set
+by the loaded pattern.
 
 Sequence step, power and time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
