@@ -446,17 +446,17 @@ Diagnostic copy
 ~~~~~~~~~~~~~~~
 
 The diagnostic's macro and bit are written in the register file, in the south band, and the compare
-that uses them sits at the macros' pin edges, up to 1.6 mm away. Each group therefore keeps a copy
-beside its compare: one match bit a macro (``MBIST_DIAG.MACRO`` equal to the macro's number) and the
-six bits of ``MBIST_DIAG.BIT``. The copy loads in every cycle in which the group's clock runs, and
-the lane decode, the inversion, the compare and the OR tree read only the copy, so the path from the
-register file ends at the copy and carries no logic but the macro's 4-bit match.
+that uses them sits at the macros' pin edges, up to about 2 mm of route away. Each group therefore
+keeps a copy beside its compare: one match bit a macro (``MBIST_DIAG.MACRO`` equal to the macro's
+number) and the six bits of ``MBIST_DIAG.BIT``. The copy loads with ``clear``, the accepted
+``START``, and holds until the next one. The lane decode, the inversion, the compare and the OR tree
+read only the copy, so the path from the register file ends at the copy and carries no logic but the
+macro's 4-bit match.
 
-A write to ``MBIST_DIAG`` is ignored while ``BUSY`` is high, which it is from the cycle after the
-accepted ``START`` to the end of the run, and the group's clock runs from the accepted ``START`` on
-(Clock gates of the test). A run's first read reaches the compare at least N + 6 cycles after the
-accepted ``START``, so at every compare of a run the copy holds the configuration that was written
-before the ``START``, as the register file itself would. No timing exception is needed.
+The register file ignores a write to ``MBIST_DIAG`` from the start until the run has ended
+(``BUSY``), and a write before the start has completed by the cycle of ``clear``. Every compare of a
+run therefore uses the configuration that was written before its ``START``, as it did when the
+groups read the register file. No timing exception is needed.
 
 Clock gates of the test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,7 +464,8 @@ Clock gates of the test
 The test's registers change only while a run is started or on, so they are clocked through
 functional clock gates (Functional clock gates) that stop them in every other cycle, with the same
 rules as the other functional gates: a ``clock_gate`` wrapper in the unit, an enable computed from
-that unit's own clock domain, the unit's reset in the enable and ``scan_en`` as test enable.
+that unit's own clock domain, the unit's reset in the enable, ``scan_en`` as test enable, and every
+register's own load condition kept behind the gate.
 
 ==================  ===================  ================================================================
 gate                unit                 enable
@@ -472,8 +473,6 @@ gate                unit                 enable
 ``u_gate_mbist``    ``mbist_ctl``        reset, ``clear``, ``window``, or the state not ``IDLE``
 ``u_gate_mbist``    ``mbist_group``,     reset, ``clear``, the controller's ``op_enable``, or the group's
                     seven instances      own registered enable at the pins
-``u_gate_bist``     ``sram_2p_512x32``,  ``BIST_EN`` of the macro; test enable tied low
-                    four instances
 ==================  ===================  ================================================================
 
 In the controller every register holds in ``IDLE`` unless ``window`` or ``clear`` is high. The
@@ -481,28 +480,46 @@ address counter therefore loads ``FIRST`` in ``ENTER`` and ``LEAVE`` only, and t
 returns to zero with ``finish``, so that no register of the controller follows the configuration
 while no run is on. ``DONE`` and ``MBIST_CYCLES`` hold their last values between runs, as before.
 
+``op_enable`` is the controller's enable: it rises at the edge that enters ``ENTER``, the first
+cycle of the run, and the group's pin register takes it one edge later as the macros' ``BIST_EN``.
+With L the last cycle of ``MARCH`` and edges counted from the end of L:
+
+====  ===============================================  =================================================
+edge  controller                                       group
+====  ===============================================  =================================================
+0     last operation into the operation register       
+1                                                      last operation into the pin register
+2                                                      macro read
+3                                                      macro output register loaded
+4     ``op_enable`` falls                              last compare sets the flag
+5                                                      ``BIST_EN`` falls, last edge that the gate passes
+6     ``finish``, state ``IDLE``, ``DONE`` rises        gate closed
+====  ===============================================  =================================================
+
 A group's gate opens in the cycle in which ``op_enable`` rises, so the edge that loads it into the
-pin register passes. ``op_enable`` falls at the edge that sets the last read's flag (Range and run
-length), and the pin register one edge later, so the last compare and the return of every pipeline
-register to idle happen with the gate open, and the gate closes after them. ``clear`` is the accepted ``START``, so the
-flags are cleared with the gate open, even when the run itself waits for the window. A reset opens
-every gate, so that an asynchronous reset that is asserted at the start of a simulation is applied
-at the first edge. Between runs the gated registers hold the idle values, the flags and the copy.
+pin register passes, and it passes every edge to edge 5, at which the pin register and the read
+pipeline have all returned to idle. ``clear`` opens the gate for its own edge, which clears the flags
+and loads the diagnostic copy, even when the run itself waits for the window: between that edge and
+the rise of ``op_enable`` the group's clock is stopped. A reset opens every gate, so that an
+asynchronous reset that is asserted at the start of a simulation is applied at the first edge.
+Between runs the gated registers hold the idle values, the flags and the copy.
 
-Staging port A's ``A_BIST_CLK`` is the core group clock of port B behind a gate of its own in the
-wrapper, enabled by the macro's ``BIST_EN``. Port A is only written under test and ``A_DOUT`` is
-never read, so a stopped ``A_BIST_CLK`` costs nothing outside a run. ``BIST_EN`` rises at least two
-cycles before the first ``A_BIST_MEN`` and falls at least two cycles after the last, so the gate
-passes every edge of a write and at least one idle edge on each side of it. The gate adds its delay
-to ``A_BIST_CLK`` only, and the clock tree balances the gated pin as a sink of the group clock, so
-the BIST inputs of port A are timed to it as before. The test enable is tied low, because
-``BIST_EN`` is held low in test mode and port A's BIST clock has nothing to do in shift or capture.
-The read ports' ``BIST_CLK`` stays on the net of their ``CLK``, so that the ``CLK`` arcs time every
-read.
+In shift every gate is open through ``scan_en``. In capture each gate takes its functional enable,
+which is computed from scanned flops and pins, so the capture of every gated flop is set by the
+loaded pattern.
 
-In shift every gate but ``u_gate_bist`` is open through ``scan_en``. In capture each gate takes its
-functional enable, which is computed from scanned flops, so the capture of every gated flop is set
-by the loaded pattern.
+BIST port controls between runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty charges a macro port's clock edge with ``MEN`` low whenever its ``WEN`` or ``REN``
+is high, about 0.5 pJ an edge, 50 uW a port at 100.2 MHz, and this holds for a ``BIST_CLK`` pin with
+its BIST controls as it does for ``CLK``. The BIST controls therefore rest low between runs. A group
+drives ``BIST_WEN`` and ``BIST_REN`` only while its pin register's enable is high, and the staging
+wrapper drives ``A_BIST_WEN`` and ``B_BIST_REN`` from the macro's ``BIST_EN`` instead of a constant
+high. Within a run the pins carry exactly what they carried before. The controls change only in
+cycles in which ``BIST_MEN`` is low and has been low for a cycle, so no setup or hold arc of the
+macro is met when they do. Each ``BIST_CLK`` stays on the net of its port's ``CLK`` (staging port
+A's on port B's), which now costs no macro power between runs.
 
 Sequence step, power and time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
