@@ -30,6 +30,17 @@ proc refuse_complaints {file complaints} {
     }
 }
 
+proc operating_point {file} {
+    set channel [open $file]
+    set header [read $channel 20000]
+    close $channel
+    if {![regexp {nom_voltage\s*:\s*(-?[0-9.]+)} $header -> voltage]
+        || ![regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $header -> temperature]} {
+        reject "no nominal voltage and temperature in [file tail $file]"
+    }
+    return [list $voltage $temperature]
+}
+
 source $env(FLOW_DIR)/liberty.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -39,8 +50,19 @@ if {[info exists env(PORT_MODEL)]} {
     # come from the constraints, so the standard cells are the only other
     # library.
     refuse_complaints $env(PORT_LEF) [read_view read_lef $env(PORT_LEF)]
-    read_liberty [lindex [liberty_files $corner] 0]
+    set cell_library [lindex [liberty_files $corner] 0]
+    read_liberty $cell_library
     refuse_complaints $env(PORT_MODEL) [read_view read_liberty $env(PORT_MODEL)]
+
+    # the model must be of the corner whose cells drive it
+    lassign [operating_point $env(PORT_MODEL)] model_voltage model_temperature
+    lassign [operating_point $cell_library] voltage temperature
+    if {$model_voltage != $voltage || $model_temperature != $temperature} {
+        reject "[file tail $env(PORT_MODEL)] is at $model_voltage V and $model_temperature C,\
+            the $corner corner's cells at $voltage V and $temperature C"
+    }
+    puts "port timing: model [file tail $env(PORT_MODEL)] at $model_voltage V and $model_temperature C,\
+        cells [file tail $cell_library]"
     set cells [get_lib_cells -quiet */$top]
     if {[llength $cells] != 1} {
         reject "[llength $cells] library cells named $top"
@@ -89,6 +111,22 @@ if {[info exists env(PORT_MODEL)]} {
     refuse_complaints $env(PORT_NETLIST) [read_view read_verilog $env(PORT_NETLIST)]
     link_design $top
     refuse_complaints $env(PORT_SPEF) [read_view read_spef $env(PORT_SPEF)]
+
+    # the corners' wires differ only in the scale of their capacitance
+    set channel [open $env(PORT_SPEF)]
+    set header [read $channel 2000]
+    close $channel
+    if {![regexp -line {^\*C_UNIT ([0-9.]+) PF$} $header -> scale]} {
+        reject "no capacitance unit in [file tail $env(PORT_SPEF)]"
+    }
+    if {![info exists env(PORT_CAPACITANCE)] || ![string is double -strict $env(PORT_CAPACITANCE)]} {
+        reject "no capacitance scale given for the $corner corner"
+    }
+    if {$scale != $env(PORT_CAPACITANCE)} {
+        reject "[file tail $env(PORT_SPEF)] scales capacitance by $scale, the $corner corner's wires by $env(PORT_CAPACITANCE)"
+    }
+    puts "port timing: libraries [lmap file [liberty_files $corner] {file tail $file}]"
+    puts "port timing: wires [file tail $env(PORT_SPEF)], capacitance scaled by $scale"
 }
 
 # The black box has no inner pins, so constraints on them are dropped
@@ -103,6 +141,19 @@ if {[info exists env(PORT_MODEL)]} {
     set complaints [lsearch -all -inline -regexp -not $complaints {pin '[^']+/[^']+' not found}]
 }
 refuse_complaints $env(PORT_SDC) $complaints
+
+# the grade's core period
+set clock [get_clocks -quiet clk_core]
+if {[llength $clock] == 0} {
+    reject "clk_core is not defined in [file tail $env(PORT_SDC)]"
+}
+if {![info exists env(PORT_PERIOD)] || ![string is double -strict $env(PORT_PERIOD)]} {
+    reject "no core period given for the grade"
+}
+set period [get_property $clock period]
+if {abs($period - $env(PORT_PERIOD)) > 1e-4} {
+    reject [format "clk_core has a period of %g ns in %s, the grade's is %g ns" $period [file tail $env(PORT_SDC)] $env(PORT_PERIOD)]
+}
 set_propagated_clock [all_clocks]
 
 # worst path of each port, by group and check
@@ -159,4 +210,9 @@ foreach {group direction ports delays} $groups {
 }
 close $report
 close $out
+
+# a generated clock has its period once the paths are timed
+foreach clock [all_clocks] {
+    puts [format "port timing: clock %s period %g ns" [get_name $clock] [get_property $clock period]]
+}
 puts "port timing: $name written"

@@ -187,38 +187,68 @@ check-views-case:
 		--out $(VIEW_CHECKS)/pinout_swapped.tsv > $(VIEW_CHECKS)/pinout_swapped.log; test $$? -eq 1
 	grep -qF "u_pad_lnk_d_0 is on lnk_d[0], its bond pad IO_BOND_u_pad_lnk_d_1 on lnk_d[1]" $(VIEW_CHECKS)/pinout_swapped.log
 
-# The timing model of one grade and corner in a board wrapper, held to the
+# The timing model of each grade and corner in a board wrapper, held to the
 # flat design at the same ports, both read with the grade's functional SDC.
 # MODEL_VIEWS may name the views of a release, whose folder is only read.
 MODEL_VIEWS ?= $(V)
 MODEL_CHECKS ?= $(CHECKS)/models
+MODEL_GRADES ?= $(VIEW_GRADES)
+MODEL_CORNERS ?= $(VIEW_CORNERS)
 MODEL_GRADE ?= 110
 MODEL_CORNER ?= slow
 MODEL_LIMIT := 0.05
 MODEL_TAG = $(MODEL_GRADE)_$(MODEL_CORNER)
 
 # $(1) is the table to write, $(2) the design: PORT_MODEL and PORT_LEF for
-# the model, PORT_NETLIST and PORT_SPEF for the flat design
-time_ports = env -u CORE_PERIOD PORT_CORNER=$(MODEL_CORNER) PORT_TABLE=$(abspath $(1)) \
-	PORT_SDC=$(abspath $(MODEL_VIEWS))/espanola_dcc_$(MODEL_GRADE)_func.sdc $(2) \
+# the model, PORT_NETLIST, PORT_SPEF and PORT_CAPACITANCE for the flat design
+time_ports = env -u CORE_PERIOD PORT_CORNER=$(MODEL_CORNER) PORT_PERIOD=$(call view_period,$(MODEL_GRADE)) \
+	PORT_TABLE=$(abspath $(1)) PORT_SDC=$(abspath $(MODEL_VIEWS))/espanola_dcc_$(MODEL_GRADE)_func.sdc $(2) \
 	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/port_timing.tcl > $(basename $(1)).log 2>&1
 port_timing = $(time_ports) || { tail -5 $(basename $(1)).log; exit 1; }
 model_design = PORT_MODEL=$(abspath $(1)) PORT_LEF=$(abspath $(MODEL_VIEWS))/espanola_dcc.lef
 flat_design = PORT_NETLIST=$(abspath $(MODEL_VIEWS))/espanola_dcc.v \
-	PORT_SPEF=$(abspath $(MODEL_VIEWS))/espanola_dcc_$(MODEL_CORNER).spef
+	PORT_SPEF=$(abspath $(MODEL_VIEWS))/espanola_dcc_$(MODEL_CORNER).spef PORT_CAPACITANCE=$(VIEW_CAPACITANCE_$(MODEL_CORNER))
 compare_models = python3 scripts/model_compare.py --model $(1) --flat $(2) --limit $(MODEL_LIMIT) --out $(3)
 
-.PHONY: check-models check-models-case
+.PHONY: check-model check-models check-models-case check-model-views-case
 
-check-models:
+# One grade and corner. The tables of an earlier run are removed first, so
+# that none is read in place of a missing one.
+check-model:
 	@mkdir -p $(MODEL_CHECKS)
+	rm -f $(foreach table,model flat compare,$(MODEL_CHECKS)/$(table)_$(MODEL_TAG).tsv)
 	$(call port_timing,$(MODEL_CHECKS)/model_$(MODEL_TAG).tsv,$(call model_design,$(MODEL_VIEWS)/espanola_dcc_$(MODEL_TAG).lib))
 	$(call port_timing,$(MODEL_CHECKS)/flat_$(MODEL_TAG).tsv,$(flat_design))
-	$(call compare_models,$(MODEL_CHECKS)/model_$(MODEL_TAG).tsv,$(MODEL_CHECKS)/flat_$(MODEL_TAG).tsv,$(MODEL_CHECKS)/compare_$(MODEL_TAG).tsv)
+	$(call compare_models,$(MODEL_CHECKS)/model_$(MODEL_TAG).tsv,$(MODEL_CHECKS)/flat_$(MODEL_TAG).tsv,$(MODEL_CHECKS)/compare_$(MODEL_TAG).tsv) \
+		> $(MODEL_CHECKS)/compare_$(MODEL_TAG).log; status=$$?; cat $(MODEL_CHECKS)/compare_$(MODEL_TAG).log; exit $$status
 
-# the setup arc of the worst link input moved later and then earlier by
-# 0.2 ns in a copy of the model, the hold arc of another link input left out of a copy, and a
-# model file that is not there
+# Every grade and corner is checked, and any that fails or lacks a view
+# fails the whole check after the others have run. results.tsv gives the
+# outcome of each and compare_all.tsv their figures.
+check-models:
+	@test -n "$(strip $(MODEL_GRADES))" && test -n "$(strip $(MODEL_CORNERS))" || { echo "model check: no grade or corner to check"; exit 1; }
+	@mkdir -p $(MODEL_CHECKS)
+	rm -f $(MODEL_CHECKS)/results.tsv $(MODEL_CHECKS)/compare_all.tsv
+	status=0; \
+	for grade in $(MODEL_GRADES); do \
+		for corner in $(MODEL_CORNERS); do \
+			echo "model check: $$grade $$corner"; \
+			if $(MAKE) --no-print-directory check-model MODEL_GRADE=$$grade MODEL_CORNER=$$corner; then \
+				result=passed; else result=failed; status=1; fi; \
+			printf '%s\t%s\t%s\n' $$grade $$corner $$result >> $(MODEL_CHECKS)/results.tsv; \
+			table=$(MODEL_CHECKS)/compare_$${grade}_$$corner.tsv; \
+			test ! -f $$table || awk -v grade=$$grade -v corner=$$corner -v header=$$(test -f $(MODEL_CHECKS)/compare_all.tsv || echo 1) \
+				'NR == 1 && header {print "grade\tcorner\t" $$0} NR > 1 {print grade "\t" corner "\t" $$0}' $$table >> $(MODEL_CHECKS)/compare_all.tsv; \
+		done; \
+	done; \
+	cat $(MODEL_CHECKS)/results.tsv; exit $$status
+
+# The setup arc of the worst link input moved later and then earlier by
+# 0.2 ns in a copy of the 110.22 MHz slow model, the hold arc of another
+# link input left out of a copy, and a model file that is not there. The
+# guards on the corner and grade: the slow model read with the fast cells,
+# the fast wires timed as slow, and the 100.2 MHz SDC held to the
+# 110.22 MHz period.
 MODEL_CASES := $(MODEL_CHECKS)/cases
 MODEL_ARCS = python3 tests/cases/model_arcs.py --liberty $(MODEL_VIEWS)/espanola_dcc_$(MODEL_TAG).lib
 
@@ -245,5 +275,38 @@ check-models-case:
 	grep -F "model check: link hold: lnk_d[5] is checked in the flat design and not in the model" $(MODEL_CASES)/compare_dropped.log
 	$(call time_ports,$(MODEL_CASES)/absent.tsv,$(call model_design,$(MODEL_CASES)/absent.lib)); test $$? -eq 1
 	grep -F "port timing: absent.tsv: missing $(abspath $(MODEL_CASES))/absent.lib" $(MODEL_CASES)/absent.log
+	$(call time_ports,$(MODEL_CASES)/corner.tsv,$(call model_design,$(MODEL_VIEWS)/espanola_dcc_$(MODEL_GRADE)_slow.lib) PORT_CORNER=fast); \
+		test $$? -eq 1
+	grep -F "port timing: corner.tsv: espanola_dcc_$(MODEL_GRADE)_slow.lib is at 1.08 V and 125.0 C, the fast corner's cells at 1.32 V and -40 C" \
+		$(MODEL_CASES)/corner.log
+	$(call time_ports,$(MODEL_CASES)/wires.tsv,$(flat_design) PORT_SPEF=$(abspath $(MODEL_VIEWS))/espanola_dcc_fast.spef); test $$? -eq 1
+	grep -F "port timing: wires.tsv: espanola_dcc_fast.spef scales capacitance by $(VIEW_CAPACITANCE_fast), the $(MODEL_CORNER) corner's wires by $(VIEW_CAPACITANCE_$(MODEL_CORNER))" \
+		$(MODEL_CASES)/wires.log
+	$(call time_ports,$(MODEL_CASES)/period.tsv,$(call model_design,$(MODEL_VIEWS)/espanola_dcc_$(MODEL_TAG).lib) \
+		PORT_SDC=$(abspath $(MODEL_VIEWS))/espanola_dcc_100_func.sdc); test $$? -eq 1
+	grep -F "port timing: period.tsv: clk_core has a period of $(call view_period,100) ns in espanola_dcc_100_func.sdc, the grade's is $(call view_period,$(MODEL_GRADE)) ns" \
+		$(MODEL_CASES)/period.log
+	$(MAKE) --no-print-directory check-model-views-case
+
+# The whole check on views in which the 100.2 MHz fast model holds a link
+# hold arc 0.2 ns early, and the typical SPEF and the 110.22 MHz typical
+# model are missing: exactly those three combinations must fail, each for
+# its own reason, and the other three pass.
+MODEL_CASE_VIEWS := $(MODEL_CASES)/views
+
+check-model-views-case:
+	rm -rf $(MODEL_CASE_VIEWS) $(MODEL_CASES)/all
+	mkdir -p $(MODEL_CASE_VIEWS)
+	ln -s $(abspath $(MODEL_VIEWS))/* $(MODEL_CASE_VIEWS)/
+	rm $(MODEL_CASE_VIEWS)/espanola_dcc_100_fast.lib $(MODEL_CASE_VIEWS)/espanola_dcc_typ.spef $(MODEL_CASE_VIEWS)/espanola_dcc_110_typ.lib
+	python3 tests/cases/model_arcs.py --liberty $(MODEL_VIEWS)/espanola_dcc_100_fast.lib --pin lnk_frame --timing-type hold_rising \
+		--shift -0.2 --out $(MODEL_CASE_VIEWS)/espanola_dcc_100_fast.lib
+	$(MAKE) --no-print-directory check-models MODEL_VIEWS=$(MODEL_CASE_VIEWS) MODEL_CHECKS=$(MODEL_CASES)/all \
+		> $(MODEL_CASES)/all.log 2>&1; test $$? -eq 2
+	printf '100\tslow\tpassed\n100\ttyp\tfailed\n100\tfast\tfailed\n110\tslow\tpassed\n110\ttyp\tfailed\n110\tfast\tpassed\n' \
+		| diff - $(MODEL_CASES)/all/results.tsv
+	grep "model check: link hold: lnk_frame .* the model +0\.2[0-9]* ns optimistic, over the 0.050 ns limit" $(MODEL_CASES)/all/compare_100_fast.log
+	grep -F "port timing: flat_100_typ.tsv: missing $(abspath $(MODEL_CASE_VIEWS))/espanola_dcc_typ.spef" $(MODEL_CASES)/all/flat_100_typ.log
+	grep -F "port timing: model_110_typ.tsv: missing $(abspath $(MODEL_CASE_VIEWS))/espanola_dcc_110_typ.lib" $(MODEL_CASES)/all/model_110_typ.log
 
 include tests/packer_compare.mk
