@@ -416,33 +416,45 @@ link and SPI clocks included, are left out and are covered by the chip's own sig
 capture are timed on the netlist with the SPEF and their own SDCs. The two grades' models differ
 only in the minimum period of ``clk_core``.
 
-``make views`` runs ``make check-models``, which reads the 110.22 MHz slow model and its SDC in the
-open timer, in a board netlist that holds the chip as a black box, and times the views' netlist
-with the slow SPEF under the same SDC. For each port it compares the worst setup and hold slack.
-A model cannot carry the clock reconvergence credit of the clock path that the output registers
-and the ``out_clk`` divider share inside the chip, so with 5% derating the model shows less slack
-at the output ports than the chip has. Ports are therefore compared on slack less that credit, and
-the check fails where the arcs differ by more than 50 ps or the model shows more slack than the
-chip. On the views of run sig27 every one of 109 port checks agrees within 10 ps. The worst slack
-of each group (ns):
+``make views`` runs ``make check-models``, which checks the model of each grade at the slow, typical
+and fast corners, six in all. Each model is read with its grade's SDC in the open timer, in a board
+netlist that holds the chip as a black box, and the views' netlist is timed under the same SDC with
+the SPEF and the Liberty files of the model's corner. For each port it compares the worst setup and
+hold slack. A model cannot carry the clock reconvergence credit of the clock path that the output
+registers and the ``out_clk`` divider share inside the chip, so with 5% derating the model shows
+less slack at the output ports than the chip has. Ports are therefore compared on slack less that
+credit, and a model fails where its arcs differ from the chip's by more than 50 ps or it shows more
+slack than the chip.
 
-=============  ======  ===========  ===========  ==========
-ports          check   model        flat design  difference
-=============  ======  ===========  ===========  ==========
-link           setup   3.265        3.272        -0.007
-link           hold    1.052        1.054        -0.001
-output         setup   0.299        0.410        -0.111
-output         hold    7.708        7.770        -0.062
-SPI inputs     setup   43.749       43.756       -0.007
-SPI inputs     hold    1.254        1.250        +0.004
-``spi_miso``   setup   40.606       40.605       +0.001
-``spi_miso``   hold    4.221        4.225        -0.004
-``rst_n``      setup   13.697       13.697       -0.000
-=============  ======  ===========  ===========  ==========
+The check also stops on a view of the wrong grade or corner. The model must carry the nominal
+voltage and temperature of the corner's cell library, the SPEF must carry the corner's capacitance
+scale (1.12 at slow, 1.0 at typical, 0.88 at fast), and ``clk_core`` must have the grade's period
+(9.98 ns or 9.072 ns) in the SDC. Every combination is run even after one has failed, and a failure
+or a missing model, SPEF or SDC in any of them fails the target. The outcome of each is written to
+``results.tsv`` and its figures to ``compare_all.tsv`` in ``build/checks/models``.
 
-The output group's difference is the credit that the model leaves out, 0.04 ns in the model
-against up to 0.17 ns in the flat design, so at an output port the model shows up to 0.14 ns less
-slack than the chip has.
+On the views of layout mbist-a every one of the 109 port checks of each of the six models agrees
+within 10 ps, and the two grades' differences agree within 1 ps. The worst slack of each group in the model less that in the flat
+design, at each corner (ns):
+
+=============  ======  ======  =======  ======
+ports          check   slow    typical  fast
+=============  ======  ======  =======  ======
+link           setup   -0.007  +0.001   +0.001
+link           hold    +0.000  +0.001   +0.000
+output         setup   -0.073  -0.050   -0.032
+output         hold    -0.094  -0.058   -0.040
+SPI inputs     setup   -0.006  +0.001   +0.001
+SPI inputs     hold    +0.004  +0.002   +0.001
+``spi_miso``   setup   +0.000  +0.002   -0.000
+``spi_miso``   hold    -0.003  +0.000   +0.001
+``rst_n``      setup   +0.000  +0.001   +0.001
+=============  ======  ======  =======  ======
+
+The output group's difference is the credit that the model leaves out. At the slow corner it is
+0.04 ns in the model against 0.11 to 0.22 ns in the flat design, and at the fast corner 0.02 ns
+against 0.04 to 0.09 ns. The worst link hold slack, 0.516 ns at the fast corner
+(``lnk_d[10]``), reads the same in the model and in the flat design.
 
 Metal-only fixes
 ----------------

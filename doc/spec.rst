@@ -1259,8 +1259,9 @@ packer proof                     the packer's netlist against release 2.0's, reg
 packer comparison                release 2.0's packer beside the chip's in every bench run, at    no output differs
                                  both periods, every output in every core cycle
                                  (``make check-packer-compare``)
-timing models                    the 110.22 MHz slow model in a board netlist against the flat    each port's arcs within
-                                 design, port by port (``make check-models``)                     50 ps, never optimistic
+timing models                    the model of each grade at the slow, typical and fast corners    each port's arcs within
+                                 in a board netlist against the flat design, port by port         50 ps, never optimistic,
+                                 (``make check-models``)                                          in every model
 slot protocol model              ``make model``, outside CI                                       no error or deadlock
 ===============================  ===============================================================  ==========================
 
