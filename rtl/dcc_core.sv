@@ -536,6 +536,7 @@ module dcc_core
   // each group's macro pins
   mbist_ctl u_mbist (
     .clk(clk_core_g[2]),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .window(bist_window),
     .clear(bist_accept),
@@ -565,6 +566,7 @@ module dcc_core
       .FIRST_MACRO(pair)
     ) u_mbist_stage (
       .clk(clk_core_g[pair]),
+      .scan_en(scan_en),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
       .clear(bist_accept),
@@ -597,6 +599,7 @@ module dcc_core
     .FIRST_MACRO(4)
   ) u_mbist_coef (
     .clk(clk_core_g[2]),
+    .scan_en(scan_en),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .clear(bist_accept),
@@ -629,6 +632,7 @@ module dcc_core
       .FIRST_MACRO(5 + 2 * pair)
     ) u_mbist_bank (
       .clk(clk_core_g[3]),
+      .scan_en(scan_en),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
       .clear(bist_accept),

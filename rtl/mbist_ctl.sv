@@ -2,6 +2,7 @@ module mbist_ctl
   import dcc_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        window,
   input  logic        clear,
@@ -69,8 +70,21 @@ module mbist_ctl
 
   assign finish = state == LEAVE && wait_count == LEAVE_LAST;
 
+  // register gate
+  logic run_load;
+  logic run_clk;
+
+  assign run_load = !rst_n || clear || window || state != IDLE;
+
+  clock_gate u_gate_mbist (
+    .clk(clk),
+    .enable(run_load),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -82,7 +96,6 @@ module mbist_ctl
             state <= ENTER;
             op_enable <= 1'b1;
           end
-          wait_count <= '0;
         end
         ENTER: begin
           if (wait_count == ENTER_LAST) begin
@@ -103,42 +116,46 @@ module mbist_ctl
           end
           if (finish) begin
             state <= IDLE;
+            wait_count <= '0;
+          end else begin
+            wait_count <= wait_count + 3'd1;
           end
-          wait_count <= wait_count + 3'd1;
         end
       endcase
     end
   end
 
-  // march counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // march counters, which hold in IDLE
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       background <= '0;
       element <= '0;
       phase <= 1'b0;
       address <= '0;
-    end else if (state != MARCH) begin
+    end else if (state == MARCH) begin
+      if (two_ops && !phase) begin
+        phase <= 1'b1;
+      end else if (element_end) begin
+        phase <= 1'b0;
+        element <= next_element;
+        address <= next_down ? last : first;
+        if (element == 3'(MBIST_LAST_ELEMENT)) begin
+          background <= background + 3'd1;
+        end
+      end else begin
+        phase <= 1'b0;
+        address <= down ? address - 10'd1 : address + 10'd1;
+      end
+    end else if (state != IDLE) begin
       background <= '0;
       element <= '0;
       phase <= 1'b0;
       address <= first;
-    end else if (two_ops && !phase) begin
-      phase <= 1'b1;
-    end else if (element_end) begin
-      phase <= 1'b0;
-      element <= next_element;
-      address <= next_down ? last : first;
-      if (element == 3'(MBIST_LAST_ELEMENT)) begin
-        background <= background + 3'd1;
-      end
-    end else begin
-      phase <= 1'b0;
-      address <= down ? address - 10'd1 : address + 10'd1;
     end
   end
 
   // operation register, taken by the compare groups at the macros
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       op_write <= 1'b0;
@@ -157,7 +174,7 @@ module mbist_ctl
   end
 
   // result
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       cycles <= '0;

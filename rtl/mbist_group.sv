@@ -5,6 +5,7 @@ module mbist_group #(
   parameter int FIRST_MACRO = 0
 ) (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          rst_n,
   input  logic                          test_mode,
   input  logic                          clear,
@@ -49,8 +50,14 @@ module mbist_group #(
   logic                    invert_output;
   logic                    flip_output;
 
+  // diagnostic copy
+  logic [MACROS-1:0]       match_copy;
+  logic [5:0]              bit_copy;
+
   logic [BITS-1:0]         expected;
   logic [BITS-1:0]         lane;
+  logic                    run_load;
+  logic                    run_clk;
 
   // data background: bit j of background b (1 to 6) is bit b-1 of j
   function automatic logic [BITS-1:0] pattern(input logic [2:0] background, input logic invert);
@@ -63,7 +70,17 @@ module mbist_group #(
     return word ^ {BITS{invert}};
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register gate, open from op_enable to one edge after it
+  assign run_load = !rst_n || clear || op_enable || enable_pins;
+
+  clock_gate u_gate_mbist (
+    .clk(clk),
+    .enable(run_load),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_pins <= 1'b0;
       valid_pins <= 1'b0;
@@ -95,7 +112,7 @@ module mbist_group #(
   assign bist_din = pattern(background_pins, invert_pins);
   assign capture = enable_pins;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_macro <= '0;
       background_macro <= '0;
@@ -117,21 +134,36 @@ module mbist_group #(
     end
   end
 
+  // The diagnostic's configuration sits up to 1.6 mm away, so the compare
+  // reads only this copy, which loads while the gate is open. MBIST_DIAG
+  // cannot be written from the start of a run to its end.
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_copy <= '0;
+      bit_copy <= '0;
+    end else begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        match_copy[macro] <= diag_macro == 4'(FIRST_MACRO + macro);
+      end
+      bit_copy <= diag_bit;
+    end
+  end
+
   // compare of the output registers, one cycle after the macro's read
   assign expected = pattern(background_output, invert_output);
 
   for (genvar position = 0; position < BITS; position++) begin : g_lane
-    assign lane[position] = diag_bit == 6'(position);
+    assign lane[position] = bit_copy == 6'(position);
   end
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     logic [BITS-1:0] flipped;
     logic            mismatch;
 
-    assign flipped = expected ^ (lane & {BITS{flip_output && diag_macro == 4'(FIRST_MACRO + macro)}});
+    assign flipped = expected ^ (lane & {BITS{flip_output && match_copy[macro]}});
     assign mismatch = |(read_data[macro] ^ flipped);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
       if (!rst_n) begin
         fail[macro] <= 1'b0;
       end else if (clear) begin
@@ -141,5 +173,17 @@ module mbist_group #(
       end
     end
   end
+
+  // every compare sets its flag at an edge that the gate passes
+  compare_open: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (|read_output) |-> run_load
+  );
+
+  // the copy holds the configuration of the run at every compare
+  copy_current: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (|read_output) |-> bit_copy == diag_bit
+  );
 
 endmodule

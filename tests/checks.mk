@@ -85,9 +85,14 @@ check-scan-phase-case: $(SCAN_DESCRIPTION)
 	grep -q "chain 12: .* scan-out samples wrong" $(CHECKS)/cases/phase_swap.log
 
 # four-state RTL from reset; XPROP_WATCH adds inner signals as NAME=PATH,
-# by default the memory self-test's enables at every macro
+# by default the memory self-test's enables at every macro and the enables
+# of the test's own clock gates
 BIST_MACROS := u_stage0 u_stage1 u_stage2 u_stage3 u_coef u_bank0 u_bank1 u_bank2 u_bank3
-XPROP_WATCH ?= $(foreach macro,$(BIST_MACROS),$(macro)_bist_en=u_core.$(macro).bist_en $(macro)_bist_men=u_core.$(macro).bist_men)
+BIST_GATES := u_mbist=u_mbist u_mbist_stage0=g_mbist_stage[0].u_mbist_stage u_mbist_stage1=g_mbist_stage[1].u_mbist_stage \
+	u_mbist_stage2=g_mbist_stage[2].u_mbist_stage u_mbist_stage3=g_mbist_stage[3].u_mbist_stage u_mbist_coef=u_mbist_coef \
+	u_mbist_bank0=g_mbist_bank[0].u_mbist_bank u_mbist_bank1=g_mbist_bank[1].u_mbist_bank
+XPROP_WATCH ?= $(foreach macro,$(BIST_MACROS),$(macro)_bist_en=u_core.$(macro).bist_en $(macro)_bist_men=u_core.$(macro).bist_men) \
+	$(foreach gate,$(BIST_GATES),$(word 1,$(subst =, ,$(gate)))_gate=u_core.$(word 2,$(subst =, ,$(gate))).run_load)
 
 check-xprop:
 	$(XPROP) --out $(CHECKS)/xprop $(if $(XPROP_WATCH),--watch $(XPROP_WATCH))
@@ -106,10 +111,13 @@ check-xprop-case:
 XPROP_NETLIST = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_gates)' --netlist $(SCAN_NETLIST)
 
 # the netlist is flat, so the enables are watched at the macros' own pins
+# and at the gate cells of the test
 XPROP_NETLIST_WATCH ?= $(foreach macro,$(filter-out u_stage%,$(BIST_MACROS)),$(macro)_bist_en='\u_core.$(macro).u_macro .A_BIST_EN' \
 	$(macro)_bist_men='\u_core.$(macro).u_macro .A_BIST_MEN') \
 	$(foreach macro,$(filter u_stage%,$(BIST_MACROS)),$(foreach port,A B,$(macro)_$(port)_bist_en='\u_core.$(macro).u_macro .$(port)_BIST_EN' \
-	$(macro)_$(port)_bist_men='\u_core.$(macro).u_macro .$(port)_BIST_MEN'))
+	$(macro)_$(port)_bist_men='\u_core.$(macro).u_macro .$(port)_BIST_MEN')) \
+	$(foreach gate,$(BIST_GATES),$(word 1,$(subst =, ,$(gate)))_gate='\u_core.$(word 2,$(subst =, ,$(gate))).u_gate_mbist.u_cell .GATE') \
+	$(foreach macro,$(filter u_stage%,$(BIST_MACROS)),$(macro)_bist_gate='\u_core.$(macro).u_gate_bist.u_cell .GATE')
 
 check-xprop-netlist:
 	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist $(if $(XPROP_NETLIST_WATCH),--watch $(XPROP_NETLIST_WATCH))

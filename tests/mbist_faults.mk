@@ -2,7 +2,8 @@
 # shapes, every fault class
 MBIST_FAULTS := build/faults
 MBIST_FAULTS_THREADS ?= 4
-CHECK_MBIST_FAULTS = python3 tests/mbist_faults.py --threads $(MBIST_FAULTS_THREADS)
+CHECK_MBIST_FAULTS = python3 tests/mbist_faults.py --threads $(MBIST_FAULTS_THREADS) \
+	--models $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: check-mbist-faults check-mbist-faults-case
 

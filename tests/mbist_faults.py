@@ -95,7 +95,7 @@ NO_CELL_FAULTS = 16
 
 FAULT_FREE_ROW = ("fault-free, passed", "", "")
 
-RTL_FILES = ["dcc_pkg.sv", "mbist_ctl.sv", "mbist_group.sv"]
+RTL_FILES = ["dcc_pkg.sv", "clock_gate.sv", "mbist_ctl.sv", "mbist_group.sv"]
 HARNESS_FILES = ["tests/mbist_fault_memory.sv", "tests/mbist_faults.sv"]
 
 
@@ -278,13 +278,15 @@ def generate(shape, random_source):
 
 def build(arguments, out):
     rtl = Path(arguments.rtl)
-    files = [rtl / name for name in RTL_FILES] + [Path(name) for name in HARNESS_FILES]
+    files = [Path(name) for name in arguments.models] + [rtl / name for name in RTL_FILES]
+    files += [Path(name) for name in HARNESS_FILES]
     for path in files:
         if not path.is_file():
             raise OSError(f"{path} is missing")
     command = [arguments.verilator, "--binary", "--timing", "--assert", "-j", str(arguments.threads),
                "--Mdir", str(out / "obj"), "--top-module", "mbist_faults", "-o", "mbist_faults",
-               f"-GNARROW={BATCH}", f"-GWIDE={BATCH // 2}"]
+               f"-GNARROW={BATCH}", f"-GWIDE={BATCH // 2}",
+               "--timescale", "1ns/1ps", "-Wno-TIMESCALEMOD", "-Wno-SPECIFYIGN"]
     command += [str(path.resolve()) for path in files]
     with open(out / "build.log", "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
@@ -393,6 +395,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--models", nargs="+", required=True, help="the kit's cell models, for the clock gates")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)

@@ -30,6 +30,7 @@ module mbist_faults #(
 
   mbist_ctl u_mbist (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .window(window),
     .clear(clear),
@@ -70,6 +71,7 @@ module mbist_faults #(
       .FIRST_MACRO(0)
     ) u_group (
       .clk(clk),
+      .scan_en(1'b0),
       .rst_n(rst_n),
       .test_mode(1'b0),
       .clear(clear),
@@ -132,6 +134,7 @@ module mbist_faults #(
       .FIRST_MACRO(0)
     ) u_group (
       .clk(clk),
+      .scan_en(1'b0),
       .rst_n(rst_n),
       .test_mode(1'b0),
       .clear(clear),
