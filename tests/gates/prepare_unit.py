@@ -17,10 +17,11 @@ parser.add_argument("--register-names", action="store_true",
                     help="name each register cell after its register bit alone")
 args = parser.parse_args()
 
+# a row of the module holds for each of its parameter sets (MODULE:NAME)
 names = []
 for line in open(args.cuts):
     fields = line.rstrip("\n").split("\t")
-    if not line.startswith("#") and len(fields) == 3 and fields[0] == args.unit:
+    if not line.startswith("#") and len(fields) == 3 and fields[0] in (args.unit, args.unit.split(":")[0]):
         names.append(fields[1])
 
 
@@ -57,19 +58,26 @@ def cut_reference(text, name):
         sys.exit(f"{args.unit}: no wire or output {name} in the reference")
     width = int(declaration.group(1)) + 1 if declaration.group(1) else 1
 
-    # the one register cell whose output is the whole wire
+    # the one register cell whose output is the whole wire, or one cell a
+    # bit where a generate loop writes the register bit by bit; a one-bit
+    # output port is driven from a wire NAME.reg of its own
+    target = name
+    if re.search(r"\n\s*wire\s+" + re.escape(identifier(name + ".reg")) + r"\s*;", text):
+        target = name + ".reg"
     cell = re.compile(r"\n\s*\\\$\w*dff\w*\s+#\([^;]*?\)\s*\S+\s*\([^;]*?\.Q\("
-                      + re.escape(identifier(name).strip()) + r"\s*\)\s*\)\s*;")
-    count = len(cell.findall(text))
-    if count != 1:
-        sys.exit(f"{args.unit}: {count} register cells drive {name} in the reference")
+                      + re.escape(identifier(target).strip()) + r"(?:\[(\d+)\])?\s*\)\s*\)\s*;")
+    found = [match.group(1) for match in cell.finditer(text)]
+    bits = sorted(int(bit) for bit in found if bit is not None)
+    if found != [None] and (None in found or bits != list(range(width))):
+        sys.exit(f"{args.unit}: {len(found)} register cells drive {name} in the reference")
     text = cell.sub("", text)
-    text = append(text, f"  assign {identifier(name)} = {identifier('cut.' + name)};\n")
+    text = append(text, f"  assign {identifier(target)} = {identifier('cut.' + name)};\n")
     return add_input(text, "cut." + name, width), width
 
 
 def cut_netlist(text, name):
-    instance = re.compile(r"\n\s*sg13g2_\w+\s+\\" + re.escape(name) + r"(\[(\d+)\])?\$\S*\s*\(([^;]*?)\)\s*;")
+    # a one-bit register's name needs no escape
+    instance = re.compile(r"\n\s*sg13g2_\w+\s+\\?" + re.escape(name) + r"(\[(\d+)\])?\$\S*\s*\(([^;]*?)\)\s*;")
     bits = {}
     for match in instance.finditer(text):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
