@@ -27,7 +27,7 @@ gates-proof:
 		> $(GATES_OUT)/units.log 2>&1; \
 	cat $(GATES_OUT)/units/*/result.tsv > $(GATES_OUT)/summary.tsv; \
 	echo "$$(( $$(date +%s) - start )) s for $(words $(GATES_UNITS)) units" | tee $(GATES_OUT)/time.txt
-	@awk -F'\t' '{printf "%-10s %-12s exit %s %4s s  %s\n", $$1, $$2, $$3, $$4, $$5} $$3 != 0 {failed++} \
+	@awk -F'\t' '{printf "%-24s %-12s exit %s %4s s  %s\n", $$1, $$2, $$3, $$4, $$5} $$3 != 0 {failed++} \
 		END {if (failed || NR != 4 * $(words $(GATES_UNITS))) {print "gate proof FAILED"; exit 1} print "gate proof PASSED"}' \
 		$(GATES_OUT)/summary.tsv
 
@@ -38,7 +38,10 @@ check-gates:
 # without ev_dropped, which the proof must find at dropped_count alone;
 # then the unit list without regfile, which the change check must refuse;
 # then the bank and staging output gates without bist_capture, which the
-# proof must find at bank_q and the staging rd_data alone
+# proof must find at bank_q and the staging rd_data alone; then the
+# self-test's controller gate without window and the group gates without
+# op_enable, which it must find at the controller's count and at each
+# group's enable_pins alone
 GATES_CASE := $(GATES_BUILD)/case
 
 check-gates-case:
@@ -59,6 +62,13 @@ check-gates-case:
 	awk -F'\t' '$$1 == "evbuf" && $$2 == "registers" && $$3 == 1' $(GATES_CASE)/capture/proof/summary.tsv | grep -q "bank_q"
 	awk -F'\t' '$$1 == "stage_ctl" && $$2 == "registers" && $$3 == 1' $(GATES_CASE)/capture/proof/summary.tsv | grep -q "rd_data"
 	awk -F'\t' '$$3 != 0 && $$1 != "evbuf" && $$1 != "stage_ctl"' $(GATES_CASE)/capture/proof/summary.tsv | { ! grep .; }
+	mkdir -p $(GATES_CASE)/mbist
+	cp -r rtl $(GATES_CASE)/mbist/rtl
+	patch -s -d $(GATES_CASE)/mbist -p1 < tests/cases/mbist_gate_enable_missed.patch
+	! $(MAKE) --no-print-directory gates-proof GATES_RTL=$(GATES_CASE)/mbist/rtl GATES_OUT=$(GATES_CASE)/mbist/proof
+	awk -F'\t' '$$1 == "mbist_ctl" && $$2 == "registers" && $$3 == 1' $(GATES_CASE)/mbist/proof/summary.tsv | grep -q "cycles\[0\]"
+	test $$(awk -F'\t' '$$1 ~ /^mbist_group:/ && $$2 == "registers" && $$3 == 1' $(GATES_CASE)/mbist/proof/summary.tsv | grep -c "(1): enable_pins") -eq 3
+	awk -F'\t' '$$3 != 0 && $$1 !~ /^mbist_/' $(GATES_CASE)/mbist/proof/summary.tsv | { ! grep .; }
 
 # the packer of release 2.0 against the current one, register by register
 # and from reset: the CRC update was rebuilt in 2.1 with the same registers

@@ -1,9 +1,11 @@
 #!/bin/bash
 # usage: tools/gates_unit.sh UNIT UNGATED_RTL GATED_RTL OUT
-# OUT must be a real path: eqcheck refuses a symbolic link on the way
+# OUT must be a real path: eqcheck refuses a symbolic link on the way.
+# A unit is a module, or MODULE:NAME for one of its parameter sets.
 set -uo pipefail
 
 unit=$1
+module=${unit%%:*}
 ungated_rtl=$(realpath "$2")
 gated_rtl=$(realpath "$3")
 out=$4/$unit
@@ -29,7 +31,7 @@ mkdir -p "$out"
 synthesize() {
     local files
     files="$1/dcc_pkg.sv $(ls "$1"/*.sv | grep -v '/dcc_pkg.sv$' | sort | tr '\n' ' ')"
-    GATES_TOP=$unit GATES_OUT=$out/$2 GATES_THREADS=1 GATES_PARAMETERS="$parameters" GATES_RTL="$files" \
+    GATES_TOP=$module GATES_OUT=$out/$2 GATES_THREADS=1 GATES_PARAMETERS="$parameters" GATES_RTL="$files" \
         gatesyn "$repo/tools/gates_unit.tcl" > "$out/$2.log" 2>&1
 }
 
@@ -66,7 +68,7 @@ prove() {
             --golden "$job/in/golden.v" --candidate "$job/in/candidate.v" ${prepare#cuts} > "$job/prepare.log" 2>&1 \
             || { printf '%s\t%s\t5\t0\tpreparation failed: %s\n' "$unit" "$name" "$(tail -1 "$job/prepare.log")" >> "$out/result.tsv"; return; }
     fi
-    sed -e "s|@TOP@|$unit|" -e "s|@LIBRARY@|$library|" -e "s|@CLOCKS@|$(quoted "$clocks")|" \
+    sed -e "s|@TOP@|$module|" -e "s|@LIBRARY@|$library|" -e "s|@CLOCKS@|$(quoted "$clocks")|" \
         -e "s|@CONSTANTS@|$constants|" -e "s|@RESETS@|$(held "$resets" 0)|" -e '/^constants: {}$/d' \
         "$repo/tools/$template" > "$job/job.yaml"
     [ -n "$hints" ] && echo "hints: ['in/stages']" >> "$job/job.yaml"
