@@ -106,8 +106,10 @@ module mbist_group #(
   // BIST_EN stays low in test mode, so no scan state puts a macro in BIST mode
   assign bist_en = {MACROS{enable_pins && !test_mode}} & select;
   assign bist_men = {MACROS{valid_pins && in_range_pins}} & bist_en;
-  assign bist_wen = write_pins;
-  assign bist_ren = !write_pins;
+  // the Liberty charges a clock edge with MEN low and WEN or REN high, so
+  // both rest low between runs
+  assign bist_wen = enable_pins && write_pins;
+  assign bist_ren = enable_pins && !write_pins;
   assign bist_addr = address_pins;
   assign bist_din = pattern(background_pins, invert_pins);
   assign capture = enable_pins;
@@ -134,14 +136,14 @@ module mbist_group #(
     end
   end
 
-  // The diagnostic's configuration sits up to 1.6 mm away, so the compare
-  // reads only this copy, which loads while the gate is open. MBIST_DIAG
-  // cannot be written from the start of a run to its end.
+  // The diagnostic's configuration sits up to 2 mm away, so the compare
+  // reads only this copy, taken at the accepted start. MBIST_DIAG cannot be
+  // written from the start of a run to its end.
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       match_copy <= '0;
       bit_copy <= '0;
-    end else begin
+    end else if (clear) begin
       for (int macro = 0; macro < MACROS; macro++) begin
         match_copy[macro] <= diag_macro == 4'(FIRST_MACRO + macro);
       end

@@ -21,23 +21,16 @@ module sram_2p_512x32 (
   logic [31:0] a_dout_unused;
   logic        a_bist_men;
   logic        b_bist_men;
-  logic        a_bist_clk;
 
   // the test writes through port A and reads through port B, as the function does
   assign a_bist_men = bist_men && bist_wen;
   assign b_bist_men = bist_men && bist_ren;
 
-  // A_BIST_CLK is port B's core clock, stopped while BIST_EN is low: BIST_EN
-  // moves port A onto it inside the macro, with no clock mux on the link tree.
-  // The test enable is low because BIST_EN is held low in test mode.
-  clock_gate u_gate_bist (
-    .clk(b_clk),
-    .enable(bist_en),
-    .test_enable(1'b0),
-    .gated_clk(a_bist_clk)
-  );
-
   // port a writes only, port b reads only; delay select high as the datasheet asks
+  // A_BIST_CLK is port B's core clock: BIST_EN moves port A onto it inside the
+  // macro, with no clock mux on the link tree. The BIST write and read enables
+  // follow BIST_EN, since the Liberty charges an edge with MEN low and WEN or
+  // REN high.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK(a_clk),
     .A_MEN(a_men),
@@ -48,10 +41,10 @@ module sram_2p_512x32 (
     .A_DLY(1'b1),
     .A_DOUT(a_dout_unused),
     .A_BM({32{1'b1}}),
-    .A_BIST_CLK(a_bist_clk),
+    .A_BIST_CLK(b_clk),
     .A_BIST_EN(bist_en),
     .A_BIST_MEN(a_bist_men),
-    .A_BIST_WEN(1'b1),
+    .A_BIST_WEN(bist_en),
     .A_BIST_REN(1'b0),
     .A_BIST_ADDR(bist_addr),
     .A_BIST_DIN(bist_din),
@@ -69,7 +62,7 @@ module sram_2p_512x32 (
     .B_BIST_EN(bist_en),
     .B_BIST_MEN(b_bist_men),
     .B_BIST_WEN(1'b0),
-    .B_BIST_REN(1'b1),
+    .B_BIST_REN(bist_en),
     .B_BIST_ADDR(bist_addr),
     .B_BIST_DIN(32'd0),
     .B_BIST_BM({32{1'b1}})

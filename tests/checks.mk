@@ -111,13 +111,13 @@ check-xprop-case:
 XPROP_NETLIST = python3 tests/xprop.py --models $(CHECK_MODELS) --simulate '$(simulate_gates)' --netlist $(SCAN_NETLIST)
 
 # the netlist is flat, so the enables are watched at the macros' own pins
-# and at the gate cells of the test
+# and at the gate cells of the test, with staging port A's write enable
 XPROP_NETLIST_WATCH ?= $(foreach macro,$(filter-out u_stage%,$(BIST_MACROS)),$(macro)_bist_en='\u_core.$(macro).u_macro .A_BIST_EN' \
 	$(macro)_bist_men='\u_core.$(macro).u_macro .A_BIST_MEN') \
 	$(foreach macro,$(filter u_stage%,$(BIST_MACROS)),$(foreach port,A B,$(macro)_$(port)_bist_en='\u_core.$(macro).u_macro .$(port)_BIST_EN' \
 	$(macro)_$(port)_bist_men='\u_core.$(macro).u_macro .$(port)_BIST_MEN')) \
 	$(foreach gate,$(BIST_GATES),$(word 1,$(subst =, ,$(gate)))_gate='\u_core.$(word 2,$(subst =, ,$(gate))).u_gate_mbist.u_cell .GATE') \
-	$(foreach macro,$(filter u_stage%,$(BIST_MACROS)),$(macro)_bist_gate='\u_core.$(macro).u_gate_bist.u_cell .GATE')
+	$(foreach macro,$(filter u_stage%,$(BIST_MACROS)),$(macro)_bist_wen='\u_core.$(macro).u_macro .A_BIST_WEN')
 
 check-xprop-netlist:
 	$(XPROP_NETLIST) --out $(CHECKS)/xprop_netlist $(if $(XPROP_NETLIST_WATCH),--watch $(XPROP_NETLIST_WATCH))
