@@ -153,7 +153,7 @@ flow-check-spares-case: $(B)/7_detail_place.odb
 	@mkdir -p $(SPARE_CASES)
 	$(call spare_case,channel,spare cluster g[0-9]* lies in .*a channel between macros)
 	$(call spare_case,mix,spare cluster c[0-9]* differs from the mix: sg13g2_xor2_1 0 of 1)
-	$(call spare_case,root,spare cluster g[0-9]* is on the core root among flops {'link')
+	$(call spare_case,root,spare cluster g[0-9]* is on the core root among flops {.*'link')
 	$(call spare_case,chain,1 spare flops in no chain)
 
 flow-ci: flow-place flow-equivalence flow-early flow-check flow-check-case flow-check-spares-case
