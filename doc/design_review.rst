@@ -734,3 +734,77 @@ before the review. The rows after them are the review's, each with the fix that 
      - The specification gives the group register's use, which is to turn a few controller bits
        into the 581 driven pins at the macro edges without 581 nets across the core.
      - none (document); timing of the first layout
+
+Release 3.0: the diagnostic copy and the test's clock gates
+------------------------------------------------------------
+
+The first layout of release 3.0 timed the diagnostic's configuration across the core into a bank
+group's fail flag in one cycle, and its sustained power rose 7.4% with the test idle
+(``runs/mbist-01.rst``). The plan then gave each group a copy of the diagnostic's macro match and
+bit, and gated the controller's and groups' clocks between runs (``Diagnostic copy`` and ``Clock
+gates of the test`` in the specification), with a gate on staging port A's ``A_BIST_CLK``. That plan
+was reviewed from the requirements, the specification, the interface and the kit's SRAM and
+clock-gate views, without the RTL. The cases worked were a run's first and last compare against the
+gates' enables, a ``START`` before the window opens, while busy, after ``DONE`` with
+``RESET_BUSY`` high and in the first cycle after a register reset, ``rst_n``, ``CORE_RST`` and
+``LINK_RST`` during a run, shift and capture through the new gates, the copy at a run's first read
+for N = 1 and for a late window, diagnostics out of range, and port A's gated clock against the
+datasheet's rule on ``BIST_EN`` and the Liberty's setup and hold. The run length of 70 N + 9 cycles,
+``DONE``, ``MBIST_CYCLES``, the flags' clear and hold, and capture from scanned flops came out as the
+plan gives them. The rows below are the faults found, each with the fix that the plan then took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The gate proof's 3.0 reference is the frozen self-test, whose controller loads ``FIRST``
+       in every ``IDLE`` cycle and whose groups read ``MBIST_DIAG`` directly. With ``FIRST``
+       written from 0 to 5 while idle, the reference's address follows and the gated one holds, so
+       the proof fails at that register, or else the new gates stay unproved.
+     - medium
+     - The reference is the new RTL with its gates taken out, so the proof compares each gate with
+       the load conditions of its registers. Registers that follow the controller's output only
+       while the gate is open are cut, each with its reason.
+     - ``make check-gates``, and ``make check-gates-case`` with ``window`` and ``op_enable`` left
+       out of the enables
+   * - A copy that loads in every cycle in which its gate is open has no ungated meaning: with
+       ``MBIST_DIAG.BIT`` written from 3 to 7 while idle, the gated copy keeps 3 until the next
+       start, which breaks the rule that a gated register holds what it would hold ungated.
+     - medium
+     - The copy loads with ``clear``, the accepted ``START``, and holds. That load condition lies
+       behind the gate, and it matches the register file's lock on ``MBIST_DIAG`` while ``BUSY``.
+     - ``make check-gates`` (the copy is proved, not cut), the bench's diagnostic runs
+   * - The gate on ``A_BIST_CLK`` saves nothing. With ``A_BIST_MEN``, ``A_BIST_WEN`` and
+       ``A_BIST_REN`` low the pin draws no internal power in the Liberty, while the idle gate
+       draws about 0.02 pJ a cycle, and port A's clock tree would end on a single pin.
+     - low
+     - The gate is dropped. The Liberty's real charge between runs is an edge with ``MEN`` low and
+       ``WEN`` or ``REN`` high (about 0.5 pJ), which the test's controls caused, so the BIST write
+       and read enables rest low between runs (``BIST port controls between runs``).
+     - sign-off's power check on the layout of release 3.0
+   * - The gate on ``A_BIST_CLK`` has its test enable tied low and its enable held low in test
+       mode, so scan can neither open nor observe it.
+     - low
+     - Dropped with the gate.
+     - none (no such gate)
+   * - The text says the group's clock runs from the accepted ``START`` on, while the gate passes
+       the ``clear`` edge and then stays closed until ``op_enable`` rises, up to a whole register
+       reset later. The copy's argument rested on that, the distance to the register file was
+       given as 1.6 mm where it is about 2 mm of route, and ``BUSY`` was said to start a cycle
+       after the start where the interface says the start's write cycle.
+     - low
+     - The copy's argument rests on the register file's lock and the load at ``clear``, the
+       distance is about 2 mm, and the text no longer redefines ``BUSY``.
+     - none (document)
+   * - ``op_enable`` is not defined against ``BIST_EN``. Were it to rise with the first operation,
+       ``BIST_EN`` and the first ``BIST_MEN`` would reach the pins at one edge, which the datasheet
+       forbids.
+     - low
+     - The plan defines ``op_enable`` as the controller's enable, raised when the run enters
+       ``ENTER``, and gives a cycle table of the last operation to ``DONE`` against the gate.
+     - the wrappers' assertions on ``BIST_EN`` in the bench and the fault check, the groups'
+       assertion that every compare falls on an edge the gate passes

@@ -502,7 +502,8 @@ pipeline have all returned to idle. ``clear`` opens the gate for its own edge, w
 and loads the diagnostic copy, even when the run itself waits for the window: between that edge and
 the rise of ``op_enable`` the group's clock is stopped. A reset opens every gate, so that an
 asynchronous reset that is asserted at the start of a simulation is applied at the first edge.
-Between runs the gated registers hold the idle values, the flags and the copy.
+Between runs the gated registers hold their values: the reset values until the first run, then the
+idle operation, the flags and the copy.
 
 In shift every gate is open through ``scan_en``. In capture each gate takes its functional enable,
 which is computed from scanned flops and pins, so the capture of every gated flop is set by the
@@ -763,8 +764,16 @@ testbench alone (``runs/gates-equiv-01.rst``). From release 3.0 the reference is
 the staging ``rd_data`` load under an explicit enable that includes the test's capture. Their
 eight gates are then proved register by register too, 81 of the 84, and ``cm_shift``,
 ``header_shift`` and the event buffer's ``rd_data`` stay cut. A case without the capture term fails
-at those two registers alone. The reset terms of the enables matter only to a simulation that
-starts in reset and are covered by the testbench and the four-state check.
+at those two registers alone. The self-test's eight gates (Clock gates of the test) are proved
+against their own RTL without the gates. The controller's gate is proved at every register but its
+operation register, and each group's gate at its pin enable and the diagnostic copy. The operation
+register and the other group registers load only while their gate is open and follow the
+controller's held outputs between runs, so they are cut, each with its reason in
+``tests/gates/cuts.tsv``, and are covered by the fault check, the testbench and the groups' assertion
+that every compare falls on an edge the gate passes. That proves 81 of the 92 gates whole. A case
+without ``window`` and ``op_enable`` in the enables fails at the controller's count and at each
+group's pin enable. The reset terms of the enables matter only to a simulation that starts in reset
+and are covered by the testbench and the four-state check.
 
 Scan chains
 ~~~~~~~~~~~
