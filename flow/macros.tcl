@@ -93,10 +93,23 @@ foreach pair {0 1} {
     put_macro [dict get $bank [expr {2 * $pair + 1}]] $column_x [expr {$y + $bank_height + $bank_channel}] R0
 }
 
-# coefficient macro in the middle of the free centre, pins facing the
-# pipeline to its south
+# A cell between the pairs reaches the rest of the core only along the
+# gap, since the banks block Metal1 to Metal4 and Metal5 runs east to west,
+# so a hard blockage keeps the gap for the routes that cross the column.
+set below [[dict get $bank 1] getBBox]
+set above [[dict get $bank 2] getBBox]
+set gap_bottom [expr {[$below yMax] + round($halo * $dbu)}]
+set gap_top [expr {[$above yMin] - round($halo * $dbu)}]
+if {$gap_top > $gap_bottom} {
+    odb::dbBlockage_create $block [$below xMin] $gap_bottom [$below xMax] $gap_top
+}
+
+# Coefficient macro at mid-height, pins facing the pipeline to its south.
+# The corridor between it and the bank column also carries the routes
+# between the two channel mouths, so it is a staging gap wider than the
+# corridor on the staging side.
 set centre_left [expr {$core_x + $stage_depth + $receiver_band}]
-set centre_right [expr {$column_x - $receiver_band}]
+set centre_right [expr {$column_x - $receiver_band - $staging_gap}]
 set coef_x [expr {($centre_left + $centre_right - $coef_width) / 2}]
 set coef_y [expr {($core_y + $core_top) / 2}]
 put_macro $coef $coef_x $coef_y R0

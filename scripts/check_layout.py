@@ -309,6 +309,23 @@ def check_floorplan(report, design, sizes, pin_edges, settings):
                     cell[1] < macro[3] + margin and macro[1] - margin < cell[3]:
                 inside.append(f"{name} in the halo of {unit}")
     report.check(not inside, f"{len(inside)} cells in macro halos, first {inside[:3]}")
+
+    # the gap between the pairs holds routes alone
+    below, above = box["u_bank1"], box["u_bank2"]
+    gap = (below[0], below[3] + halo, below[2], above[1] - halo)
+    if gap[3] > gap[1]:
+        covered = any(not soft and x1 <= gap[0] + 1.0 and y1 <= gap[1] + 1.0 and x2 >= gap[2] - 1.0
+                      and y2 >= gap[3] - 1.0 for soft, (x1, y1, x2, y2) in design["blockages"])
+        report.check(covered, "no hard blockage covers the gap between the bank pairs")
+    between = []
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if master.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")) or master not in sizes:
+            continue
+        cell = box_of(design, sizes, name)
+        if cell[0] < below[2] and below[0] < cell[2] and cell[1] < above[1] and below[3] < cell[3]:
+            between.append(name)
+    report.check(not between, f"{len(between)} cells between the bank pairs, first {between[:3]}")
+
     for unit, macro in box.items():
         facing = MACRO_FACING[unit]
         covered = False

@@ -10,7 +10,7 @@ ROW ROW_531_2 CoreSite 1347840 2370060 FS DO 41 BY 1 STEP 480 0 ;
 ROW ROW_531_3 CoreSite 2093280 2370060 FS DO 585 BY 1 STEP 480 0 ;
 ROW ROW_0_2 CoreSite 2293920 362880 N DO 167 BY 1 STEP 480 0 ;
 
-COMPONENTS 98 ;
+COMPONENTS 99 ;
     - IO_CORNER_NORTH_EAST_INST sg13g2_Corner + FIXED ( 2416000 2416000 ) S ;
     - IO_CORNER_NORTH_WEST_INST sg13g2_Corner + FIXED ( 140000 2416000 ) FS ;
     - IO_CORNER_SOUTH_EAST_INST sg13g2_Corner + FIXED ( 2416000 140000 ) FN ;
@@ -27,6 +27,7 @@ COMPONENTS 98 ;
     - u_core.u_bank1.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1489440 808920 ) N ;
     - u_core.u_bank2.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1489440 1243620 ) FS ;
     - u_core.u_bank3.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1489440 1670760 ) N ;
+    - _22348_ sg13g2_xnor2_1 + PLACED ( 1900320 1190700 ) N ;
     - u_core.u_coef.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 827520 1368360 ) N ;
     - u_core.u_stage0.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 362880 661500 ) E ;
     - u_core.u_stage1.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 362880 1406160 ) W ;
