@@ -19,6 +19,10 @@ foreach bterm [$block getBTerms] {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# A route without overflow writes no congestion report, so the reports of
+# an earlier run in the same folder are removed first.
+file delete -force $results/reports/congestion.rpt $results/reports/congestion_repaired.rpt
 global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 
 # repair on global-route parasitics at both corners
