@@ -329,8 +329,10 @@ register is there for the wiring and not for the period. The read data is taken 
 macro's pins (``rd_data`` of ``stage_ctl``, ``bank_q`` of ``evbuf`` and the coefficient register
 of ``zs_pipe``), whose clock gate the test holds open, and the group compares that register with the
 expected word one cycle later. No logic follows a macro output in its own cycle, as in the
-functional paths (Macro timing). A group stores a fail for a macro when any lane differs in a read
-cycle, and the flag stays set until the next start.
+functional paths (Macro timing). The compare works in slices of 16 lanes, each registered where its
+lanes lie, since a bank's read lanes span the whole 800 um edge of the macro. A group stores a fail
+for a macro one cycle after any slice of a read differs, and the flag stays set until the next
+start.
 
 The banks are grouped by the channel that they face, ``u_bank0`` with ``u_bank1`` and ``u_bank2``
 with ``u_bank3``. A channel is 90 um wide and its rows are cut by the two halos and held free by the
@@ -425,7 +427,7 @@ cycles, and the run takes exactly::
 core cycles, from the cycle in which the controller raises its enable to the one in which it sets
 ``DONE``, both counted, for any selection. The nine cycles are two before the first operation
 (``BIST_EN`` reaches the pins a cycle after the controller's register, and the datasheet wants an
-idle macro cycle after it changes), five after the last (the read reaches its fail flag four cycles
+idle macro cycle after it changes), five after the last (the read reaches its fail flag five cycles
 after it leaves the controller, and ``BIST_EN`` falls two cycles before the end), the first cycle
 and the last. The count does not depend on the selection, so a stuck address bit, a skipped
 element or a background lost in the controller changes the cycle count that ``MBIST_CYCLES``
@@ -491,8 +493,9 @@ edge  controller                                       group
 1                                                      last operation into the pin register
 2                                                      macro read
 3                                                      macro output register loaded
-4     ``op_enable`` falls                              last compare sets the flag
-5                                                      ``BIST_EN`` falls, last edge that the gate passes
+4     ``op_enable`` falls                              last compare into the slice registers
+5                                                      flag set, ``BIST_EN`` falls, last edge that the
+                                                       gate passes
 6     ``finish``, state ``IDLE``, ``DONE`` rises        gate closed
 ====  ===============================================  =================================================
 
@@ -551,8 +554,13 @@ Placement and scan
 The floorplan script places the cells of each compare group at its macros' pin edges by query of
 the group's instance path, since its register drives that edge and reads the output registers
 there: the staging groups in the receiver bands, the bank groups at the mouths of the two bank
-channels, the coefficient group south of ``u_coef``. The controller sits in the centre with the register file's
-south band within one cycle's reach of every group. Every new flop is a scan flop in the chains of
+channels, the coefficient group south of ``u_coef``. The groups' middle falls on ``u_coef``, so the
+controller sits at that height on the macro's west side, whose corridor global route leaves half
+used, with the register file's south band and every group within one cycle's reach. Global routing
+must leave no edge over capacity, so the gap between the two bank pairs holds no cells: a cell
+there could reach the core only through the gap's two ends, under the banks' blockage of Metal1 to
+Metal4, and ``u_coef`` stands 30 um west of the centre's middle so that the corridor between it and
+the bank column is one staging gap wider than the one on the staging side. Every new flop is a scan flop in the chains of
 its clock root, and the chains stay 16 within 5%.
 
 Clocks, modes and resets

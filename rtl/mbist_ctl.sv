@@ -33,7 +33,7 @@ module mbist_ctl
 
   // cycles around the march: BIST_EN reaches the pins one cycle after op_enable,
   // and the datasheet wants no operation in the macro cycle before and after
-  // it changes; the last read reaches its fail flag four cycles after it
+  // it changes; the last read reaches its fail flag five cycles after it
   // leaves this unit
   localparam logic [2:0] ENTER_LAST = 3'd1;
   localparam logic [2:0] LEAVE_DISABLE = 3'd3;

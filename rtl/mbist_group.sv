@@ -54,6 +54,10 @@ module mbist_group #(
   logic [MACROS-1:0]       match_copy;
   logic [5:0]              bit_copy;
 
+  // compare slices, registered ahead of the flag
+  localparam int SLICE_BITS = 16;
+  localparam int SLICES = BITS / SLICE_BITS;
+
   logic [BITS-1:0]         expected;
   logic [BITS-1:0]         lane;
   logic                    run_load;
@@ -158,28 +162,47 @@ module mbist_group #(
     assign lane[position] = bit_copy == 6'(position);
   end
 
+  // A bank's read lanes span the whole edge of the macro, so each slice of
+  // 16 lanes is compared and registered where it lies, and the flag takes
+  // the slices' OR one cycle later.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
-    logic [BITS-1:0] flipped;
-    logic            mismatch;
+    logic [BITS-1:0]   flipped;
+    logic [BITS-1:0]   difference;
+    logic [SLICES-1:0] slice_fail;
 
     assign flipped = expected ^ (lane & {BITS{flip_output && match_copy[macro]}});
-    assign mismatch = |(read_data[macro] ^ flipped);
+    assign difference = read_data[macro] ^ flipped;
+
+    always_ff @(posedge run_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice_fail <= '0;
+      end else begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          slice_fail[slice] <= read_output[macro] && |difference[slice * SLICE_BITS +: SLICE_BITS];
+        end
+      end
+    end
 
     always_ff @(posedge run_clk or negedge rst_n) begin
       if (!rst_n) begin
         fail[macro] <= 1'b0;
       end else if (clear) begin
         fail[macro] <= 1'b0;
-      end else if (read_output[macro] && mismatch) begin
+      end else if (|slice_fail) begin
         fail[macro] <= 1'b1;
       end
     end
   end
 
-  // every compare sets its flag at an edge that the gate passes
+  // every compare reaches its slices and its flag at edges that the gate passes
   compare_open: assert property (
     @(posedge clk) disable iff (!rst_n)
     (|read_output) |-> run_load
+  );
+
+  flag_open: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (|read_output) |=> run_load
   );
 
   // the copy holds the configuration of the run at every compare
