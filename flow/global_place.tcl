@@ -93,7 +93,21 @@ dict for {prefix target} $bist_targets {
     set sum_y [expr {$sum_y + [lindex $target 1]}]
 }
 set count [dict size $bist_targets]
-dict set bist_targets {^u_core\.u_mbist\.} [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set middle_x [expr {$sum_x / $count}]
+set middle_y [expr {$sum_y / $count}]
+
+# The middle falls on u_coef, whose east corridor carries the routes between
+# the bank channel mouths, so the controller goes to the macro's west side,
+# where global route leaves the corridor half used.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$middle_x > [$box xMin] - $bist_offset && $middle_x < [$box xMax] + $bist_offset &&
+        $middle_y > [$box yMin] - $bist_offset && $middle_y < [$box yMax] + $bist_offset} {
+        set middle_x [expr {[$box xMin] - $bist_offset}]
+    }
+}
+dict set bist_targets {^u_core\.u_mbist\.} [list $middle_x $middle_y]
 
 # each group's registers in a block of rows around its target
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
