@@ -64,6 +64,24 @@ foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
 }
 
+# The scan-group gates are held where detailed placement left them, beside
+# the end of the clock trunk. Left free, the tree builder moved them up to
+# 1.3 mm towards their sinks, which put 0.3 ns more on every path from the
+# pad to a gate, and the macro clocks no longer came ahead of their read
+# registers.
+set held_gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {u_gate_(core|link|spi)[0-9][./]u_cell$} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        incr held_gates
+    }
+}
+if {$held_gates == 0} {
+    error "clock tree: no scan-group gate found"
+}
+puts "clock tree: $held_gates scan-group gates held in place"
+
 # tree: leaves of 8 at most, since the kit's fanout limit binds clocks too
 set cts_options [list -sink_clustering_size 8 -sink_clustering_max_diameter 60]
 tool_hook clock_tree
