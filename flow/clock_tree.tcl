@@ -95,6 +95,181 @@ report_scenes "after the tree"
 report_clock_skew -clock clk_core
 report_clock_latency
 
+# Useful skew. The tree clocks a macro and its read registers alike, and
+# the divider of out_clk with the output registers, although the read and
+# the output port are the tight side of each. These registers are clocked
+# later where the paths that they start have room. A buffer (about 0.1 ns
+# at slow) goes in while the two sides differ by more than its delay, and
+# two at most keep the core clock's spread under 0.6 ns.
+set skew_cell sg13g2_buf_1
+set skew_stages 2
+set skew_room 0.1
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+proc clock_input_of {inst} {
+    set cell [[$inst getMaster] getName]
+    if {[string match *gcp* $cell]} {
+        return [$inst findITerm CLK]
+    }
+    if {[regexp {_(buf|inv)_} $cell]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { return $iterm }
+        }
+    }
+    return ""
+}
+
+# sinks below a clock pin, through buffers and clock gates
+proc sinks_below {pin} {
+    global sinks_of_pin
+    set key [$pin getId]
+    if {![info exists sinks_of_pin($key)]} {
+        set inst [$pin getInst]
+        set sinks [list $inst]
+        if {[clock_input_of $inst] ne "" && [set net [output_of $inst]] ne ""} {
+            set sinks {}
+            foreach load [$net getITerms] {
+                if {![$load isOutputSignal]} { lappend sinks {*}[sinks_below $load] }
+            }
+        }
+        set sinks_of_pin($key) $sinks
+    }
+    return $sinks_of_pin($key)
+}
+
+# the highest pin above a register that clocks nothing but the members
+proc entry_pin {pin members} {
+    while {[set source [driver_of [$pin getNet]]] ne ""} {
+        set above [clock_input_of [$source getInst]]
+        if {$above eq "" || [$above getNet] eq "NULL"} break
+        foreach sink [sinks_below $above] {
+            if {![dict exists $members $sink]} { return $pin }
+        }
+        set pin $above
+    }
+    return $pin
+}
+
+proc worst_slack {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+proc clock_later {label registers capture launch} {
+    global skew_cell skew_stages skew_room sinks_of_pin
+    set members [dict create]
+    foreach inst $registers { dict set members $inst 1 }
+    for {set stage 0} {1} {incr stage} {
+        set read [worst_slack $capture]
+        set start [worst_slack $launch]
+        puts [format "useful skew: %s after %d buffers, %.3f ns captured, %.3f ns launched" $label $stage $read $start]
+        if {$stage == $skew_stages || $start - $read <= $skew_room} break
+
+        array unset sinks_of_pin
+        set by_net [dict create]
+        foreach inst $registers {
+            set pin [entry_pin [$inst findITerm CLK] $members]
+            dict set by_net [[$pin getNet] getName] [[$pin getInst] getName]/[[$pin getMTerm] getName] 1
+        }
+        set count 0
+        dict for {net pins} $by_net {
+            set pins [dict keys $pins]
+            set loads [list -load_pins [get_pins $pins]]
+            if {[llength $pins] > 1} { lappend loads -net [get_nets $net] }
+            insert_buffer -buffer_cell $skew_cell {*}$loads -buffer_name skew_${label}_$stage \
+                -net_name skew_${label}_$stage
+            incr count
+        }
+        puts "useful skew: $label, a buffer on $count clock nets"
+        estimate_parasitics -placement
+    }
+}
+
+# read registers of each macro, behind buffers and inverters
+proc read_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $cell] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+        } elseif {[regexp {_(buf|inv)_} $cell] && [set next [output_of $inst]] ne ""} {
+            lappend found {*}[read_registers $next]
+        }
+    }
+    return $found
+}
+
+proc register_pins {registers name} {
+    get_pins [lmap inst $registers { string cat [$inst getName] / $name }]
+}
+
+set read_macros 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend registers {*}[read_registers [$iterm getNet]]
+        }
+    }
+    if {[llength $registers] == 0} continue
+    clock_later [lindex [split [$macro getName] .] end-1] $registers \
+        [register_pins $registers D] [register_pins $registers Q]
+    incr read_macros
+}
+if {$read_macros == 0} {
+    error "clock tree: no macro drives a register"
+}
+
+# the divider behind each forwarded clock's port, through the pad and buffers
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[get_property $clock is_generated] ne "1" || [llength $sources] != 1} continue
+    set net [[$block findBTerm [get_full_name [lindex $sources 0]]] getNet]
+    set divider ""
+    while {$divider eq "" && [set source [driver_of $net]] ne ""} {
+        set inst [$source getInst]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            set divider $inst
+            break
+        }
+        set next ""
+        foreach iterm [$inst getITerms] {
+            set wire [$iterm getNet]
+            if {[$iterm isInputSignal] && $wire ne "NULL" && $wire ne $net && [$wire getSigType] eq "SIGNAL"} { set next $wire }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    if {$divider eq ""} {
+        error "clock tree: no register drives the port of [get_full_name $clock]"
+    }
+    set captured [lmap path [find_timing_paths -path_delay max -to $clock -group_path_count 1000 -endpoint_path_count 1] {
+        get_property $path endpoint
+    }]
+    clock_later [get_full_name $clock] [list $divider] $captured [register_pins [list $divider] Q]
+}
+report_scenes "after useful skew"
+
 # repair at both corners
 set repair_options [list -setup_margin $setup_margin -hold_margin $hold_margin]
 tool_hook repair_after_tree
