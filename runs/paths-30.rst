@@ -4,7 +4,9 @@ paths-30: the five classes that the first layout of release 3.0 lost, path by pa
 Layout mbist-a (``runs/mbist-01.rst``) lost more than 0.05 ns against rel21 in five classes of
 ``runs/speed-03.rst`` at 110.22 MHz, func mode, slow corner. This record sets the worst path of each
 class in mbist-a beside the path between the same ends in rel21, stage by stage, gives the cause of
-each loss with its figures, and tests four fixes on layouts built from mbist-a's databases.
+each loss with its figures, and tests fixes on layouts built from mbist-a's databases. The clock
+tree stage of the flow now holds the scan-group gates and clocks the macros' read registers and the
+divider of ``out_clk`` later where their paths have room (section Fixes in the flow).
 
 ===================  ========  ========  ======
 class                rel21     mbist-a   lost
@@ -78,19 +80,19 @@ most macro clocks arrived 0.10 to 0.23 ns ahead of their read registers, in mbis
 more than 0.11 ns. Macro clock less the mean of its read registers' clocks, late, at sign-off, with
 the count of read registers on the macro's own gate:
 
-=========  ===================  ===================  ===================
-macro      rel21                mbist-a              paths-a (below)
-=========  ===================  ===================  ===================
-u_coef     -0.232 (26 of 32)    +0.023 (0 of 32)     +0.023 (0 of 32)
-u_stage0   +0.089 (0 of 32)     -0.109 (0 of 32)     +0.022 (0 of 32)
-u_stage1   -0.010 (0 of 32)     +0.124 (0 of 32)     -0.011 (0 of 32)
-u_stage2   +0.023 (0 of 32)     +0.061 (0 of 32)     +0.028 (0 of 32)
-u_stage3   -0.108 (32 of 32)    -0.053 (32 of 32)    -0.007 (32 of 32)
-u_bank0    -0.115 (0 of 64)     +0.027 (0 of 64)     -0.068 (0 of 64)
-u_bank1    -0.140 (0 of 64)     +0.032 (0 of 64)     -0.052 (0 of 64)
-u_bank2    -0.098 (0 of 64)     +0.003 (0 of 64)     -0.008 (0 of 64)
-u_bank3    -0.204 (64 of 64)    -0.020 (0 of 64)     -0.003 (0 of 64)
-=========  ===================  ===================  ===================
+=========  ===================  ===================  ===================  ===================
+macro      rel21                mbist-a              paths-a (below)      skew3 (below)
+=========  ===================  ===================  ===================  ===================
+u_coef     -0.232 (26 of 32)    +0.023 (0 of 32)     +0.023 (0 of 32)     -0.179 (0 of 32)
+u_stage0   +0.089 (0 of 32)     -0.109 (0 of 32)     +0.022 (0 of 32)     -0.205 (0 of 32)
+u_stage1   -0.010 (0 of 32)     +0.124 (0 of 32)     -0.011 (0 of 32)     -0.239 (0 of 32)
+u_stage2   +0.023 (0 of 32)     +0.061 (0 of 32)     +0.028 (0 of 32)     -0.170 (0 of 32)
+u_stage3   -0.108 (32 of 32)    -0.053 (32 of 32)    -0.007 (32 of 32)    -0.197 (32 of 32)
+u_bank0    -0.115 (0 of 64)     +0.027 (0 of 64)     -0.068 (0 of 64)     -0.253 (0 of 64)
+u_bank1    -0.140 (0 of 64)     +0.032 (0 of 64)     -0.052 (0 of 64)     -0.236 (0 of 64)
+u_bank2    -0.098 (0 of 64)     +0.003 (0 of 64)     -0.008 (0 of 64)     -0.230 (0 of 64)
+u_bank3    -0.204 (64 of 64)    -0.020 (0 of 64)     -0.003 (0 of 64)     -0.232 (0 of 64)
+=========  ===================  ===================  ===================  ===================
 
 A read register on its macro's gate shares more of the clock path, so the reconvergence credit
 covers more of it. In rel21 those registers were clearly better, and in mbist-a no bank or
@@ -332,35 +334,145 @@ over 0.237 ns by sign-off's cells, more than the 0.05 ns that the class target a
 repairs setup to its 0.25 ns margin on estimates, so a class that lands above it stays where the
 tree puts it.
 
+Fixes in the flow
+-----------------
+
+Two of these fixes are now steps of ``flow/clock_tree.tcl``, and both find their objects by query.
+Each run below was built by the flow's stages from mbist-a's placed database (run pinned from its
+database after the spare cells) at 4 threads, and was read as the prototypes were, with sign-off's
+clocks and electrical checks, all nine sessions of ``make flow-kit-timing`` and the own checks of
+skew and hold share added.
+
+Before the tree, the stage sets every scan-group gate FIRM and do-not-touch, found by the name
+pattern that the scan chains stage reads. Run held is paths-a built by the flow. Its setup report
+after the tree is the same file, and sign-off reads +0.36937 ns on both.
+
+After the tree and ahead of timing repair, the stage takes each macro's read registers (the scan
+flops whose D pin an output of the macro drives through buffers and inverters) and the register
+behind the port of each generated clock (``out_div`` for ``clk_out``). For each set it compares the
+worst setup slack of the paths that the registers capture (the reads, or the output ports timed by
+``clk_out``) with the worst of the paths that they start. While the second exceeds the first by
+more than a buffer's delay (0.1 ns at the slow corner), one ``sg13g2_buf_1`` is inserted ahead of
+the highest pin of the tree that clocks only that set, at most twice, since two buffers already
+take the core clock's spread from 0.30 to 0.47 ns against its limit of 0.6 ns. On mbist-a that pin
+is the read clock gate of each bank and staging macro (``g_bank[*].u_gate_bank``,
+``g_stage[*].u_stage_ctl.u_gate_rd``), 14 leaf nets for the coefficient registers and the leaf
+buffer of ``out_div``. The stage reports each step, for example::
+
+    useful skew: u_bank3 after 0 buffers, 0.014 ns captured, 2.254 ns launched
+    useful skew: u_bank3 after 2 buffers, 0.198 ns captured, 2.048 ns launched
+    useful skew: u_coef after 0 buffers, 1.431 ns captured, 1.821 ns launched
+    useful skew: u_coef after 2 buffers, 1.609 ns captured, 1.560 ns launched
+    useful skew: clk_out after 2 buffers, 0.477 ns captured, 1.051 ns launched
+
+The runs differ as follows:
+
+* held: the gates held, as paths-a.
+* pinned: as held, and the scan chains stage pins each macro's read registers into the group whose
+  gate clocks the macro, as the chain tails are pinned.
+* skew1: as held, with one buffer at most, where the two sides differ by 0.5 ns or more.
+* skew2: as held, with two buffers at most, each while the sides differ by 0.2 ns or more.
+* skew3: as held, with two buffers at most, each while the sides differ by more than 0.1 ns. This
+  is the stage as it stands. A second build of it gave the same figures.
+
+Worst setup slack by class at 110.22 MHz, func, slow, sign-off's cells unless stated. The 0.1.4 rows
+come from ``make flow-kit-timing``, whose hold row is the worst of all modes at the fast corner,
+and skew and hold buffers from ``scripts/clock_skew.py`` and ``scripts/hold_share.py``:
+
+==========================  =======  =======  =======  =======  =======  =======  =======
+class or check              rel21    mbist-a  held     pinned   skew1    skew2    skew3
+==========================  =======  =======  =======  =======  =======  =======  =======
+output registers            +0.410   +0.322   +0.376   +0.227   +0.398   +0.464   +0.479
+bank reads                  +0.479   +0.290   +0.369   +0.379   +0.455   +0.493   +0.567
+staging reads               +0.931   +0.688   +0.894   +0.869   +0.957   +0.965   +0.879
+coefficient reads           +1.563   +1.365   +1.392   +1.651   +1.389   +1.491   +1.561
+packer, whole class         +1.490   +0.840   +1.047   +1.226   +0.677   +1.055   +1.054
+packer, rel21's endpoints   +1.490   +1.337   +1.141   +1.337   +1.339   +1.271   +1.315
+memory self-test            none     +0.053   +0.597   +1.084   +0.198   +0.049   +0.125
+func, worst                 +0.410   +0.053   +0.369   +0.227   +0.198   +0.049   +0.125
+shift, worst                +0.496   +0.235   +0.439   +0.576   +0.199   +0.049   +0.250
+capture, worst              +0.951   -        +1.002   +0.576   +0.990   +0.949   +0.919
+hold, worst                 +0.115   +0.113   +0.128   +0.104   +0.128   +0.127   +0.127
+output, 0.1.4               +0.293   +0.257   +0.288   +0.168   +0.309   +0.373   +0.389
+bank reads, 0.1.4           +0.373   +0.247   +0.258   +0.339   +0.342   +0.385   +0.456
+func setup, 0.1.4           +0.293   -0.114   +0.258   +0.168   -0.020   -0.163   -0.106
+shift setup, 0.1.4          +0.398   -        +0.313   +0.527   -0.020   -0.163   +0.018
+capture setup, 0.1.4        +0.870   -        +0.948   +0.527   +0.880   +0.737   +0.794
+hold, 0.1.4                 +0.088   +0.110   +0.081   +0.086   +0.079   +0.078   +0.081
+skew at slow (ns)           0.343    0.346    0.300    0.347    0.388    0.474    0.472
+hold buffers (%)            2.35     3.50     3.00     3.57     3.07     3.14     3.24
+==========================  =======  =======  =======  =======  =======  =======  =======
+
+In skew3 the output and bank-read classes lie above rel21 by both revisions of the cells, and the
+coefficient reads within 0.002 ns. Against held, the capture clock of the worst bank read
+(``u_bank2`` to ``bank_q[140]``) comes 0.210 ns later, that of the coefficient read into
+``coefficient[22]`` 0.186 ns later, and the ``out_clk`` edge at ``out_d[7]`` 0.136 ns later, with
+the data paths unchanged within 0.065 ns. Hold closes at every corner, with +0.127 ns at fast by
+sign-off's cells and +0.081 ns by 0.1.4. Sign-off's clocks check passed with the output registers
+0.109 ns from their mean and a clock-pin slew of 78 ps at typical, and its electrical, placement,
+structure, routing and antenna checks passed on skew3. At 100.2 MHz sign-off reads func +1.006,
+shift +0.250 and capture +0.919 ns, hold +0.127 ns.
+
+Run pinned gained 0.26 ns on the coefficient reads and was dropped. Its group 3 gate then clocked
+all 256 bank read registers, spread over the bank column from y = 593 um, and the tree builder
+balanced the other groups to that branch with buffers between the test-clock mux and their gates
+(0.66 to 0.95 ns to the gate input against 0.53 ns in held). Every register came about 0.4 ns
+later, so the output class fell to +0.227 ns and the bank reads gained 0.010 ns. The chains stayed
+within 384 and 385 flops, but their wire between neighbours grew from 177 to 198 mm, 28 mm of it in
+chain 12, which threads the bank registers and the band north of them column by column.
+
+These classes still miss in skew3:
+
+* Staging reads, +0.879 ns, 0.052 ns below rel21. The worst read register of ``u_stage2`` lies
+  465 um from its pin, and its one repeater came out a ``buf_1`` (0.473 ns, with 0.484 ns of
+  setup), against 0.380 and 0.442 ns on the same ends in skew2, where the class read +0.965 ns. The
+  clock is the same in both runs within 0.021 ns. The loss is the distance from the pin, which
+  paths-c cured in placement (+1.364 ns).
+* Packer, +1.315 ns on rel21's endpoints, the CRC loop. The select register ``sp_link[0]``
+  (``sdfrbpq_1``) reaches the loop through four to six buffers in series (1.298 ns at
+  ``crc_state[19]`` in skew3, 1.736 ns in held), where rel21's ``sdfrbpq_2`` drove it with no
+  repeater (0.562 ns). The chain is built in placement and grows in the repairs that follow, which
+  leave it in place because the loop lies above the repair margin. The whole class reads +1.054 ns at ``cycles_max``, whose paths
+  started in the zero-suppression pipeline in rel21.
+* Memory self-test, +0.125 ns, which fails ``make flow-kit-timing`` at func (-0.106 ns at
+  ``g_mbist_bank[0].fail[0]``), the one negative slack of skew3 by 0.1.4. It is the path from the
+  diagnostic's configuration in the register file to a bank group's fail flag, and it read +0.049
+  to +1.084 ns over these runs with the same clocks (launch and capture within 0.022 ns of held).
+  After the global route stage's repair, the worst of these endpoints read +0.61 ns in skew2 and
+  +0.91 ns in skew3, above the repair margin, and once routed they lost 0.56 and 0.78 ns on the
+  nets that cross the congested gap between the bank pairs. How much they lose follows the drive
+  that the repair after the tree left there. In skew2 the ``nor2`` that drives 330 um of that net
+  came out ``nor2_1`` (1.87 ns) where held kept ``nor2_2`` (1.25 ns). The specification now keeps a copy of the configuration in each compare group, which
+  ends this path at the copy.
+
 Recommended
 -----------
 
-1. Hold the twelve scan-group gates before the tree (``flow/clock_tree.tcl``, or at the end of
-   ``flow/scan_chains.tcl`` where they get their final sinks): FIRM and do-not-touch at the place
-   that detailed placement gives them. This is paths-a, and it recovers the worst path and the
-   test logic's margin.
-2. Keep each macro and its read registers on one group gate by pinning the read registers into
-   the macro's group in ``flow/scan_chains.tcl``, as the chain tails are pinned. paths-b moved the
-   macro clocks instead, which gained on the output, bank and coefficient reads and lost on the
-   packer and the test logic. Moving the registers leaves the macro clocks on their RTL gates, and
-   was not tried.
-3. Hold the staging and coefficient read registers at their pins in ``flow/global_place.tcl``, with
-   1 and 2, as paths-c did for the staging reads.
-4. The output and bank-read classes stay below rel21 in paths-a by either revision of the cells
-   (+0.376 and +0.369 ns against +0.410 and +0.479 ns, +0.288 and +0.258 ns against +0.293 and
-   +0.373 ns by 0.1.4). No run held both there: paths-b came nearest on the output and paths-d on
-   the bank reads. Their endpoints need a repair margin of their own, above the spread measured
-   here, which was not tried.
-5. Judge the packer's class by its endpoints. ``cycles_max`` is back at its rel21 figure in
-   paths-a, and the CRC loop moves with its select register's repeaters.
+1. Keep the clock tree stage as it stands (skew3): the held gates and the useful skew at the
+   macros' read registers and at the divider of each forwarded clock. On mbist-a's netlist it
+   brings the output and bank-read classes above rel21 by both revisions of the cells and the
+   coefficient reads to rel21's figure, with hold, skew and hold buffers inside their limits.
+2. Do not pin read registers into their macro's group (run pinned).
+3. Hold the staging read registers at their pins in ``flow/global_place.tcl``, as paths-c did,
+   which was not tried together with skew3.
+4. Judge the packer by the CRC loop's select buffering and the self-test by the new netlist, whose
+   compare groups keep their own copy of the diagnostic configuration. Neither depends on the
+   clock tree.
+5. Build the next netlist with the flow and read it as these runs were.
 
 Not checked
 -----------
 
-* The four runs were read only by sign-off's parasitics and slack checks at 110.22 MHz and by the
-  0.1.4 cells at func slow. Their DRC, LVS, antennas, hold-buffer share, power, drop, bench,
-  equivalence and scan shift were not run, nor the 100.2 MHz grade.
-* They start from mbist-a's placed database (a, b, d) and power-grid database (c), not from a
-  clean build, and recommendations 2 and 3 were not built together with 1.
-* The spread of the classes rests on five layouts of one netlist. Why the builder moves the gates
+* The runs start from mbist-a's placed database (pinned from its database after the spare cells),
+  not from a clean build, and were read only by sign-off's parasitics, slack, clocks and electrical
+  checks at 110.22 MHz, by ``make flow-kit-timing`` and by the skew and hold-share checks. Skew3
+  also passed sign-off's placement, structure, routing and antenna checks, and its slack was read
+  at 100.2 MHz. DRC, LVS, equivalence, the bench, the gate-level runs, the scan shift simulation,
+  power and drop were not run on any of them.
+* The useful skew delays the read registers by up to 0.21 ns, and the hold buffers grew from 3.00%
+  to 3.24% of the cell area. The shift simulation of the chains through these registers was not
+  run.
+* The stage's checks were seen to fail on databases with the scan-group gates renamed, with
+  ``out_div`` cut from the ``out_clk`` pad and with every macro output cut.
+* The spread of the classes rests on nine layouts of one netlist. Why the builder moves the gates
   further in 3.0 than in 2.1 was not found.
