@@ -676,17 +676,19 @@ module espanola_dcc_tb;
   logic [127:0] spi_result_bits;
   int spi_request_count;
   bit spi_request_read;
+  realtime spi_request_start;
   int spi_requests;
   int spi_completed;
   bit spi_lock;
 
   task automatic spi_frame(input logic [127:0] bits_out, input int count, output logic [127:0] bits_in,
-                           input bit is_read);
+                           input bit is_read, input realtime start = -1);
     wait (!spi_lock);
     spi_lock = 1;
     spi_request_bits = bits_out;
     spi_request_count = count;
     spi_request_read = is_read;
+    spi_request_start = start;
     spi_requests++;
     wait (spi_completed == spi_requests);
     bits_in = spi_result_bits;
@@ -698,6 +700,7 @@ module espanola_dcc_tb;
     logic [127:0] bits_in;
     int count;
     bit is_read;
+    realtime read_start;
     logic early_miso;
     spi_requests = 0;
     spi_completed = 0;
@@ -707,6 +710,7 @@ module espanola_dcc_tb;
       bits_out = spi_request_bits;
       count = spi_request_count;
       is_read = spi_request_read;
+      read_start = spi_request_start;
       bits_in = 0;
       spi_cs_n = 0;
       spi_mosi = bits_out[count - 1];
@@ -738,6 +742,12 @@ module espanola_dcc_tb;
       spi_mosi = random.next() & 1;
       #(100 + random.below(40));
       spi_result_bits = bits_in;
+
+      // register reads of spi_read are judged here, so that the judging code exists once too
+      if (is_read && read_start >= 0) begin
+        if (bits_out[46:40] == REG_STATUS) status_read(bits_in[31:0], read_start);
+        if (bits_out[46:40] == REG_DROPPED) dropped_read(bits_in[31:0], read_start);
+      end
       spi_completed++;
     end
   end
@@ -779,10 +789,8 @@ module espanola_dcc_tb;
     logic [127:0] bits_in;
     realtime start;
     start = $realtime;
-    spi_frame({80'b0, 1'b1, address, 40'(random.next())}, 48, bits_in, 1);
+    spi_frame({80'b0, 1'b1, address, 40'(random.next())}, 48, bits_in, 1, start);
     data = bits_in[31:0];
-    if (address == REG_STATUS) status_read(data, start);
-    if (address == REG_DROPPED) dropped_read(data, start);
   endtask
 
   // TRUNCATING and the two flags in one read, each 0 or 1, or 2 for either
@@ -862,6 +870,12 @@ module espanola_dcc_tb;
   task automatic write_coefficients();
     spi_write(REG_COEF_ADDR, 0);
     for (int i = 0; i < COEF_WORDS; i++) spi_write(REG_COEF_DATA, coef_shadow[i]);
+  endtask
+
+  // A load with no traffic holds the link clock for the shortest load of 297 frames, which halves its
+  // processor time. The clock runs again before the load ends.
+  task automatic hold_links_for_load();
+    hold_link_until($realtime + (COEF_WORDS + 1) * 4200.0);
   endtask
 
   // A fetch waits up to 310 core cycles for the pipeline, so COEF_DATA is read once COEF_BUSY is low.
@@ -1031,7 +1045,10 @@ module espanola_dcc_tb;
     rst_n = 1;
     spi_read(REG_ID, data);
     if (data !== CHIP_ID) fail($sformatf("ID reads %h", data));
-    if (load) load_coefficients(coef_mode);
+    if (load) begin
+      hold_links_for_load();
+      load_coefficients(coef_mode);
+    end
     spi_read(REG_OCCUPANCY, data);
     desc_entries = int'(data[21:16]);
     if (data[12:0] != 0 || desc_entries < 16 || desc_entries > 48)
@@ -1273,6 +1290,7 @@ module espanola_dcc_tb;
     end
     start_run(COEF_ZERO, 0);
     coef_shadow = coef_file;
+    hold_links_for_load();
     write_coefficients();
     write_ctrl(config_words[0]);
     configure(config_words[1], config_words[2], config_words[3], config_words[4]);
@@ -2126,6 +2144,7 @@ module espanola_dcc_tb;
     mbist_full_pass();
 
     // coefficients: load, fetch, wrap of COEF_ADDR
+    hold_links_for_load();
     load_coefficients(COEF_RANDOM);
     expect_register(REG_COEF_ADDR, COEF_WORDS, "COEF_ADDR after the load");
     check_coefficient(0);
@@ -2973,9 +2992,11 @@ module espanola_dcc_tb;
     dcc_event filler;
     link_cycles(1000);
     spi_read(REG_DROPPED, dropped);
+    // The wait is on changes of the shared count. A condition on the local copy would add a trigger
+    // for each inlined copy of this task, evaluated in every time step of every run.
     do begin
       seen = long_headers;
-      wait (long_headers > seen);
+      while (long_headers <= seen) @(long_headers);
     end while (event_length < 166);
     filler_paused = 1;
     read_start = $realtime;
@@ -3114,12 +3135,33 @@ module espanola_dcc_tb;
     if (outcome >= 0) sweep_seen[offset] = outcome;
   endtask
 
+  // One process runs every sweep step, so that the step's code exists once in the compiled bench.
+  int step_kind;
+  int step_offset;
+  int step_outcome;
+  int step_requests;
+  int step_completed;
+
+  initial begin
+    step_requests = 0;
+    step_completed = 0;
+    forever begin
+      wait (step_requests > step_completed);
+      clear_step(step_kind, step_offset, step_outcome);
+      step_completed++;
+    end
+  end
+
   // a step that must give an outcome, repeated while the drop regime does not allow one
   task automatic sweep_point(int kind, int offset, output int outcome);
     int tries;
     tries = 0;
     do begin
-      clear_step(kind, offset, outcome);
+      step_kind = kind;
+      step_offset = offset;
+      step_requests++;
+      wait (step_completed == step_requests);
+      outcome = step_outcome;
       tries++;
       sweep_tries++;
     end while (outcome < 0 && tries < 6);
