@@ -9,6 +9,7 @@ include flow/backend.mk
 include tests/desc16/desc16.mk
 include tests/mbist_faults.mk
 include tests/bench_2.1.mk
+include tests/bank_monitor.mk
 
 .PHONY: all ci test-model check-function check-placed own-checks signoff views scan-description clean
 
@@ -35,9 +36,10 @@ ci: test-model check-function check-desc16 flow-ci check-placed check-mbist-faul
 # the project's own checks on the routed design, its timing by the kit's
 # later revision of the cells, the proofs of the functional clock gates
 # against release 1.1 and of the packer against release 2.0, the packer
-# beside 2.0's in every bench run, and release 2.1's testbench on the
+# beside 2.0's in every bench run and release 2.1's testbench on the
 # current RTL, which read those releases from the history and so run here
-# rather than in CI
+# rather than in CI, and the bank monitor on the RTL and the final netlist
+# with their failing cases, whose bench CI runs only in the mutant step
 own-checks: flow-final
 	$(MAKE) check-chains check-scan check-xprop-netlist SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-xprop flow-final-check flow-final-check-case
@@ -46,6 +48,7 @@ own-checks: flow-final
 	$(MAKE) flow-kit-timing flow-kit-timing-case
 	$(MAKE) check-mbist-faults check-mbist-faults-case
 	$(MAKE) check-bench-2.1 check-bench-2.1-case
+	$(MAKE) check-bank-monitor check-bank-monitor-case check-bank-monitor-netlist check-bank-monitor-netlist-case
 
 # scan description of the final netlist, with the views
 scan-description: $(V)/scan_description.tsv

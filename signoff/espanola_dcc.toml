@@ -7,6 +7,15 @@ patience = 4
 figure = "power_mw"
 max = 46.3
 
+# the bench again with a monitor at the pins of the four event-buffer banks, which the design's
+# own bench may not reach. It counts for coverage and mutants but not at a release, and gate-level
+# runs leave it out
+[[extra_bench]]
+top = "espanola_dcc_bank_tb"
+files = ["tb/espanola_dcc_tb.sv", "tb/bank_monitor.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=full", "+test=resets"]
+
 [vars]
 # decks=extra runs the kit's extra DRC rules as well, into its own --out
 decks = "main"
