@@ -244,7 +244,12 @@ Event buffer
 ------------
 
 The event buffer is four 1024x64 banks, 4,096 words. Word address w lies in bank w[1:0] at row
-w[11:2], so the packer's consecutive writes visit each bank once in four words. The packer has
+w[11:2], so the packer's consecutive writes visit each bank once in four words. Each access
+enables one bank only: a packer write enables bank w[1:0] of its word address with ``WEN``, and a
+framer read enables bank w[1:0] of the word that it reads with ``REN``. In any core cycle at most
+one bank is written and at most one is read, never the same one, and a bank's ``MEN`` is high only in
+a cycle in which it is written or read. The framer reads the stored words in the order of their
+addresses, from word 0 after ``rst_n`` or a datapath clear. The packer has
 priority. It writes at most one data word every two cycles to consecutive addresses, and SP0 and
 SP1, which lie in two different banks, in the spare cycles, so no bank is written in more than two
 cycles running, and the framer is built for a wait of at most three cycles. It needs one word in
