@@ -130,6 +130,46 @@ dict for {prefix target} $bist_targets {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Each staging buffer's read register in front of the port B output pin
+# that drives it: placed by its fan-in alone it landed up to 465 um from
+# that pin, and the read takes most of the cycle in the macro.
+proc read_register_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+set read_offset [expr {$bist_offset + 2 * $row_height}]
+foreach index {0 1 2 3} {
+    set macro [bist_macro "u_stage$index\[./\]u_macro$"]
+    set box [$macro getBBox]
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set register [read_register_of [$iterm getNet]]
+        if {$register eq "" || [$register getPlacementStatus] eq "FIRM"} continue
+        lassign [$iterm getAvgXY] found px py
+        switch [$macro getOrient] {
+            R0 { set at [list [expr {round($px)}] [expr {[$box yMin] - $read_offset}]] }
+            MX { set at [list [expr {round($px)}] [expr {[$box yMax] + $read_offset}]] }
+            R90 { set at [list [expr {[$box xMax] + $read_offset}] [expr {round($py)}]] }
+        }
+        $register setLocation {*}$at
+        $register setPlacementStatus FIRM
+        lappend held $register
+        incr count
+    }
+    if {$count != 32} {
+        error "global_place: $count of 32 read registers of [$macro getName] found"
+    }
+}
+puts "global_place: the staging read registers held at their output pins"
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 foreach inst $held {
