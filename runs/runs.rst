@@ -300,6 +300,18 @@ kit30         918a383  0.1.4 timing, mbist-a   -0.114 / n/a       +0.110    n/a 
 sig30         911fa39  whole, both grades      +0.053 / +0.235    +0.113    43.64 / 40.70      0        694,055   mbist-01.rst
 mbist_power   911fa39  self-test drop, 110.22  n/a                n/a       80.11, 0.574%      n/a      694,055   mbist-01.rst
 shift30       911fa39  shift drop              n/a                n/a       21.93, 0.164%      n/a      694,055   mbist-01.rst
+fp30          1266b35  global route            +0.36 / n/a        +0.10     0 tracks over      n/a      n/a       floorplan-30.rst
+paths-a       918a383  GDS, timing             +0.369 / n/a       +0.128    n/a                n/a      n/a       paths-30.rst
+c1            f542f53  GDS, timing             +0.09 / n/a        +0.12     1 track over       n/a      n/a       mbist-02.rst
+pw100         f542f53  power and drop, c1      n/a                n/a       38.45 at 100.2     n/a      n/a       mbist-02.rst
+c2            e6e1df3  GDS, sign-off slack     +0.181 / n/a       +0.129    0 tracks over      n/a      n/a       mbist-02.rst
+pw110         e6e1df3  power and drop, c2      n/a                n/a       40.94 at 110.22    n/a      n/a       mbist-02.rst
+c3            eb55f93  GDS, timing             +0.47 / n/a        +0.13     0 tracks over      n/a      n/a       mbist-02.rst
+c4            c568f5f  GDS, sign-off slack     +0.140 / n/a       +0.114    0 tracks over      n/a      n/a       mbist-02.rst
+kit-c4        c568f5f  0.1.4 timing, c4        +0.112 / n/a       +0.110    n/a                n/a      n/a       mbist-02.rst
+extra30       c568f5f  drc with extra rules    n/a                n/a       n/a                0        n/a       release-3.0.rst
+antenna30     c568f5f  kit antenna deck        n/a                n/a       n/a                0        n/a       release-3.0.rst
+strict30      c568f5f  stricter antenna deck   n/a                n/a       n/a                0        n/a       release-3.0.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 mbist-a (final DEF 8e8c7edd..., GDS ef55a444...) left 165 tracks over capacity after the router's
