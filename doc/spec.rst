@@ -965,7 +965,11 @@ hold-buffer share                 under 8%      2.41%           4.20%           
 ================================  ============  ==============  ==============  ==============================
 
 Release 3.0 adds the memory self-test and is frozen at the RTL of commit 52cfe8a (RTL freeze of
-release 3.0). From here an RTL change needs a reason from a report, a review or a failing test.
+release 3.0). From here an RTL change needs a reason from a report, a review or a failing test. The
+RTL then changed for three such reasons: the diagnostic copy and the test's clock gates for the
+fail-flag path and the idle power of ``runs/mbist-01.rst``, the BIST controls at rest for the macros'
+idle charge in the Liberty, and the compare slices for the fail-flag path of layout c1
+(``runs/mbist-02.rst``). None of them moved the outline.
 With 6,016 flops and 579,875 um2 of cells after scan insertion, a placement in the 536-row core of
 release 1.2 filled 58.14%, outside the band of one point around 56%, so the outline follows the rule
 again: 546 rows, a core of 2,064.00 by 2,063.88 um that the placed design fills at 56.09%, and a die

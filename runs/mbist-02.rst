@@ -46,7 +46,26 @@ against rel21                          --            +7.4%, +7.5%  +1.4%, +0.8%
 =====================================  ============  ============  ============
 
 Both were read with ``signoff run CONFIG --only grid,power,ir`` on the layout (runs pw100 on c1 and
-pw110 on c2), with the bench's workload on that layout's netlist. The limit is 2% above rel21.
+pw110 on c2), with the bench's workload on that layout's netlist. The limit is 2% above rel21. On the release layout (c4,
+run rec100) ``scripts/power_table.py`` splits the 100.2 MHz figure by kind against rel21 and
+mbist-a:
+
+=================================  =======  =======  =======
+power at 100.2 MHz (mW)            rel21    mbist-a  c4
+=================================  =======  =======  =======
+total                              37.90    40.70    38.37
+clock tree buffers and inverters   4.82     5.52     5.05
+flops                              10.30    11.56    10.32
+the test's flops, of those         --       1.22     0.003
+hold and repair buffers            1.10     1.26     1.27
+other logic                        1.02     1.11     1.08
+macros                             3.19     3.79     3.19
+pads                               17.14    17.13    17.14
+=================================  =======  =======  =======
+
+The test's 360 flops hold through the whole workload, and the macros draw what they drew in rel21.
+What remains of the rise, 0.47 mW, is the clock tree of the larger core (0.23 mW) and the hold
+buffers at the BIST pins and other repairs (0.18 mW).
 
 The fail flags
 --------------

@@ -312,6 +312,13 @@ kit-c4        c568f5f  0.1.4 timing, c4        +0.112 / n/a       +0.110    n/a 
 extra30       c568f5f  drc with extra rules    n/a                n/a       n/a                0        n/a       release-3.0.rst
 antenna30     c568f5f  kit antenna deck        n/a                n/a       n/a                0        n/a       release-3.0.rst
 strict30      c568f5f  stricter antenna deck   n/a                n/a       n/a                0        n/a       release-3.0.rst
+rec100        c568f5f  whole, 100.2, recorded  n/a / +0.140       +0.114    38.37              0        703,722   release-3.0.rst
+rec110        c568f5f  whole, 110.22, record   +0.140 / n/a       +0.114    41.08              0        703,722   release-3.0.rst
+shift31       c568f5f  shift drop              n/a                n/a       21.47, 0.144%      n/a      703,722   release-3.0.rst
+mbist31       c568f5f  self-test drop, 110.22  n/a                n/a       80.76, 0.508%      n/a      703,722   release-3.0.rst
+own-c4        9cb49b2  own checks, c4          +0.112 (0.1.4)     +0.110    n/a                n/a      703,722   release-3.0.rst
+alone100      c568f5f  bench alone, 9.98       n/a                n/a       31.4 s             n/a      n/a       release-3.0.rst
+alone110      c568f5f  bench alone, 9.072      n/a                n/a       48.7 s, 35.6 s     n/a      n/a       release-3.0.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 mbist-a (final DEF 8e8c7edd..., GDS ef55a444...) left 165 tracks over capacity after the router's
@@ -321,3 +328,11 @@ sig30 read it again with the bench of the current interface: OPEN at both grades
 area as the one listed miss, and ``runs/signoff.csv`` holds its figures. nohold is the same netlist
 placed without holding the test's registers. mbist_power and shift30 (``build/signoff/shift_power30``)
 give the power and the static drop of the full self-test pass and of the shift workload.
+
+fp30 and paths-a tried the floorplan and the clock tree from mbist-a's databases. c1 to c4 are the
+layouts of the second step, built from clean folders (``runs/mbist-02.rst``), and c4 is the release
+layout (final DEF dd4a8db4..., GDS e475ec92...). rec100 and rec110 read it with ``--record`` on a
+clean clone of c568f5f, SIGNOFF PASS at both grades, and wrote ``runs/signoff.csv``. shift31 and
+mbist31 give the drop of the shift and self-test workloads, extra30, antenna30 and strict30 the
+kit's extra decks on the same GDS, own-c4 the project's own checks and alone100 and alone110 the
+bench's time by sign-off's count with no other job on the machine.
