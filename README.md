@@ -19,8 +19,10 @@ cells, the scan-in gates and the self-test's registers are too small to show at 
 
 The main line is release 3.0: release 2.1 with a memory built-in self-test of the nine SRAMs (a
 March test through their BIST ports, started and read over SPI), signed off at both grades on one
-layout. Its figures come from the release run rel30 of commit c568f5f, unless the run column names
-another record. Power is computed at the typical corner only and is an estimate.
+layout. Its figures come from the runs in the run column, all on the release layout c4: rec100 and
+rec110 are the whole sign-offs with `--record` on a clean clone of c568f5f, and the others are named
+in [runs/release-3.0.rst](runs/release-3.0.rst). Power is computed at the typical corner only and
+is an estimate.
 
 | target | limit | 100.2 MHz | 110.22 MHz | run |
 |---|---|---|---|---|
