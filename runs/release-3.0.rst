@@ -27,11 +27,18 @@ compared with them:
 3. rel30, the release run: a clean clone of c4663a8 with an empty ``HOME`` and ``build/`` ran
    ``.ci/run``, ``make signoff SIGNOFF_BARS=--release`` and ``make views``.
 
-rel30 started at 12:44 on c4663a8. ``.ci/run`` passed in 11.5 minutes (to 12:56), and ``make
-signoff SIGNOFF_BARS=--release`` and ``make views`` follow; their outcome is given here when they
-end.
+rel30 started at 12:44 on c4663a8. Every step ended with exit status 0: ``.ci/run`` to 12:56 (11.5
+minutes), ``make signoff SIGNOFF_BARS=--release`` to 14:40 (the flow from synthesis, both whole
+sign-offs, the shift and self-test workloads and the own checks) and ``make views`` to 14:43,
+119 minutes in all. Both whole sign-offs printed ``SIGNOFF PASS`` with ``--release``, 30 checks passed
+each (frozen, rebuilt, levels and faults not applicable), and the record check found all 23 figures
+of each equal to those of rec100 and rec110. Every own check, every case and the views' checks
+passed. At the release the mutant score counts the design's own bench alone, 28 of 30 and 19 of 20,
+with ``evbuf.sv:235``, ``link_rx.sv:159`` and ``packer.sv:205`` listed as survivors; the bank
+monitor's second bench, which catches the first, counts only outside a release (rec100, rec110).
 
-The final DEF and GDS of c4, rec100, rec110, extra30, antenna30 and strict30::
+rel30's final DEF and GDS have the same sha256 as those of c4, rec100, rec110, extra30, antenna30
+and strict30::
 
     dd4a8db499e74b686bd5ccfe97b0059b71dfa42670fc7e8b0ea8c67603b01271  build/flow/final/espanola_dcc.def
     e475ec924a0e2c0c28882d3e5a920c16624d4dc096f567097ecb98d13b9bae91  build/flow/final/espanola_dcc.gds
@@ -185,7 +192,12 @@ their times are long.
 Views
 -----
 
-``make views`` runs at the end of rel30.
+``make views`` in rel30 wrote the views of both grades into ``build/flow/views``, stamped with layout
+dd4a8db4... and commit c4663a8: GDS, LEF, the netlist, SPEF of the slow, typical and fast corners,
+the SDC of each grade and mode, and Liberty models of both grades at the three corners. Each view SDC
+read alone passed at its grade's period, and the model check compared all six models with the flat
+design, each passing its port checks within 50 ps and never optimistic. Its cases failed as they
+must. ``doc/integration.rst`` keeps the tester's self-test sequence and its time at each grade.
 
 Targets and results
 -------------------
@@ -198,8 +210,8 @@ time, and 9.98 ns reads 31.4 s (alone100).
 Status at release
 -----------------
 
-Both configurations are signed off on the release layout by rec100 and rec110, and
-``signoff/pending`` is empty. Open or weak, none of them a sign-off miss:
+Both configurations are signed off on the release layout with the release bars (rel30), as they
+were by rec100 and rec110, and ``signoff/pending`` is empty. Open or weak, none of them a sign-off miss:
 
 - The bench at 9.072 ns is over the 34 s of release 3.0 by sign-off's count (above).
 - At a release the mutant score counts the design's own bench only, 28 of 30, since the bank

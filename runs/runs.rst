@@ -319,6 +319,7 @@ mbist31       c568f5f  self-test drop, 110.22  n/a                n/a       80.7
 own-c4        9cb49b2  own checks, c4          +0.112 (0.1.4)     +0.110    n/a                n/a      703,722   release-3.0.rst
 alone100      c568f5f  bench alone, 9.98       n/a                n/a       31.4 s             n/a      n/a       release-3.0.rst
 alone110      c568f5f  bench alone, 9.072      n/a                n/a       48.7 s, 35.6 s     n/a      n/a       release-3.0.rst
+rel30         c4663a8  release, both grades    +0.140 / +0.140    +0.114    41.08 / 38.37      0        703,722   release-3.0.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 mbist-a (final DEF 8e8c7edd..., GDS ef55a444...) left 165 tracks over capacity after the router's
@@ -335,4 +336,6 @@ layout (final DEF dd4a8db4..., GDS e475ec92...). rec100 and rec110 read it with 
 clean clone of c568f5f, SIGNOFF PASS at both grades, and wrote ``runs/signoff.csv``. shift31 and
 mbist31 give the drop of the shift and self-test workloads, extra30, antenna30 and strict30 the
 kit's extra decks on the same GDS, own-c4 the project's own checks and alone100 and alone110 the
-bench's time by sign-off's count with no other job on the machine.
+bench's time by sign-off's count with no other job on the machine. rel30 is the release run of
+c4663a8 from a clean clone: SIGNOFF PASS at both grades with the release bars, and the same DEF and
+GDS as c4.

@@ -26,7 +26,7 @@ is an estimate.
 
 | target | limit | 100.2 MHz | 110.22 MHz | run |
 |---|---|---|---|---|
-| SIGNOFF PASS, both grades on one layout | every check | PASS, 29 passed | PASS, 29 passed | rec100, rec110 |
+| SIGNOFF PASS, both grades on one layout, release bars | every check | PASS, 30 passed | PASS, 30 passed | rel30 (rec100, rec110: 29 passed with `--record`) |
 | function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | rec100, rec110 |
 | memory self-test, full pass | done in exactly 70 N + 9 cycles, no flag | 71,689 cycles, flags 0 (`spi`) | same | rec100, rec110 |
 | memory self-test, diagnostics | each raises its own macro's flag alone | all 9 macros, and 8 cases that must change nothing | same | rec100, rec110 |
@@ -64,6 +64,7 @@ is an estimate.
 | [1.4](runs/release-1.4.rst) | 1262c39 | data-loss flags in `STATUS` and `ID` 0xDCC00003, as a metal-only change on 1.3's layout through its spare cells | `make signoff-eco SIGNOFF_BARS=--release` |
 | [2.0](runs/release-2.0.rst) | e483e2c | the 110.22 MHz speed grade beside 100.2 MHz, both signed off on one new layout with the 1.4 function; views of each grade; the flow timed with sign-off's Liberty files | `make signoff SIGNOFF_BARS=--release`, then `make views` |
 | [2.1](runs/release-2.1.rst) | c1f1577 | the packer's CRC update as balanced parities, so that 110.22 MHz also closes by the kit's 0.1.4 cells; a new layout, the 1.4 function; timing by 0.1.4, the packer's proof against 2.0 and the models' check against the flat design | `make signoff SIGNOFF_BARS=--release`, then `make views` |
+| [3.0](runs/release-3.0.rst) | c4663a8 | a memory built-in self-test of the nine SRAMs through their BIST ports, started and read over SPI, on a new outline of 546 rows; the 2.1 function; a new layout | `make signoff SIGNOFF_BARS=--release`, then `make views` |
 
 Each release is rebuilt and signed off at its own commit with the command in its row. Release 2.0,
 for one, is rebuilt by `git checkout e483e2c`, then `make signoff SIGNOFF_BARS=--release` and
@@ -72,10 +73,12 @@ targets and results, and what stayed open. The metal-only rules of 1.1 and 1.4 s
 commits, since the main line carries the 1.4 function and testbench as plain RTL. Release 2.1 stays
 buildable at c1f1577.
 
-Release 3.0's layout (c4, final DEF dd4a8db4..., GDS e475ec92...) was read by runs rec100 and rec110,
-one whole sign-off of each grade with `--record` on a clean clone of c568f5f after `.ci/run` had
-passed there: **SIGNOFF PASS** for both, 29 checks passed each. Its release run with the release
-bars is rel30 ([runs/release-3.0.rst](runs/release-3.0.rst)).
+Release 3.0's layout (c4, final DEF dd4a8db4..., GDS e475ec92...) was read by rec100 and rec110,
+one whole sign-off of each grade with `--record`. The release run rel30 then started from a clean
+clone of c4663a8 with an empty `build/` and HOME and ran `.ci/run` (11.5 minutes),
+`make signoff SIGNOFF_BARS=--release` and `make views`, 119 minutes in all. It gave **SIGNOFF PASS** for
+both configurations with the release bars (30 checks passed each), and its final DEF and GDS equal
+c4's.
 
 ## Open items
 
