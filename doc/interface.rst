@@ -230,10 +230,12 @@ every word of the previous event has been allocated:
 
 No setting of the thresholds can therefore overwrite unsent data. Truncation is set when an
 allocation carries the occupancy above ``TRUNC_ON``, or while fewer than ``DESC_MIN`` descriptors
-are free. It ends when the occupancy is below ``TRUNC_OFF`` and at least ``DESC_MIN`` descriptors
-are free. An event checked 4 core cycles or more after the allocation that set truncation is
-truncated. One checked earlier may be stored whole or truncated, so the order is free there. An
-allocation that sets truncation wins over the end condition in the same cycle. ``DESC_MIN`` of 0 is
+are free. It ends when the occupancy is below both ``TRUNC_OFF`` and ``TRUNC_ON`` and at least
+``DESC_MIN`` descriptors are free. Every event checked from 4 core cycles after the allocation that
+set truncation until truncation ends by that condition is truncated (or dropped). One checked
+earlier may be stored whole or truncated, so the order is free there. An allocation that sets
+truncation wins over the end condition in the same cycle. The rule holds for every pair of
+thresholds, ``TRUNC_OFF`` above ``TRUNC_ON`` included. ``DESC_MIN`` of 0 is
 legal and turns off the descriptor condition. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
 of channel data per event beside the 18 words of header, trailer and maps, so ``TRUNC_ON`` should
 leave room for bursts above that. Truncation must start while enough descriptors are free for the
@@ -315,12 +317,16 @@ Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest v
 cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss flags. ``LINK_RST``, ``CORE_RST`` and
 ``CNT_CLR`` read 0. Writing 1 to ``LINK_RST`` or ``CORE_RST`` starts a reset of that part, and
 ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
-``LINK_EN`` and ``LINK_TIMEOUT`` are used in the link clock domain and take effect within 8 link
-cycles. ``CM_GROUP4`` is read at each event start. The truncation thresholds act on the
+``LINK_EN`` is used in the link clock domain and takes effect within 8 link cycles. Each write of
+``LINK_TIMEOUT`` is carried into the link clock domain as one whole value. Counted in rising
+``lnk_clk`` edges after the write cycle, a trigger sampled on edge 4 or later takes the new value,
+one sampled on edge 1 or 2 the old value, and one on edge 3 either of them. Each slot keeps the
+timeout that it took at its trigger, so a write never moves the deadline of a slot already open.
+``CM_GROUP4`` is read at each event start. The truncation thresholds act on the
 truncation state, which every event check reads, without waiting for an event start. Counted from
 the write cycle W: a ``DESC_MIN`` above the free descriptors sets ``TRUNCATING`` from cycle W+2, with
 no event in the buffer if need be (and, from release 1.4, ``TRUNC_SEEN`` from W+3), and a
-``TRUNC_OFF`` above the occupancy, with ``DESC_MIN`` met, clears it from W+2. ``TRUNC_ON`` is
+``TRUNC_OFF`` or ``TRUNC_ON`` write that meets the end condition clears it from W+2. ``TRUNC_ON`` is
 compared only in the cycle after an allocation, so a ``TRUNC_ON`` written below the occupancy sets
 ``TRUNCATING`` two cycles after the first allocation in or after cycle W, and not at all until an
 event writes. An event checked in cycle W+1 or earlier follows the old state, and one checked later
@@ -583,7 +589,10 @@ rises is ignored. A register reset ends (``STATUS.RESET_BUSY`` falls) only once 
 armed again, so a trigger in any link cycle after the core cycle in which ``RESET_BUSY`` reads 0 is
 accepted, as event 0 if it is the first. A register reset written before the link side has armed waits until it has. The register
 resets need ``lnk_clk`` running. Event numbers restart at 0 after each reset. SPI frames are ignored
-while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. The output sends the idle
+while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. A frame whose
+``spi_cs_n`` fell while ``rst_n`` was low stays ignored after ``rst_n`` rises, up to the rise of
+``spi_cs_n``, and none of its bits is taken. The first frame served is the first whose ``spi_cs_n``
+falls after ``rst_n`` has risen. The output sends the idle
 word while the framer is in reset.
 
 In test mode every reset comes from ``rst_n`` alone: ``LINK_RST``, ``CORE_RST`` and the ``spi_cs_n``
