@@ -146,7 +146,8 @@ step   action                                                    note
 =====  ========================================================  ==========================================
 
 ``CM_GROUP4`` and the thresholds are read at each event start and may be changed while running.
-``LINK_EN`` and ``LINK_TIMEOUT`` take effect within 8 link cycles.
+``LINK_EN`` takes effect within 8 link cycles. A ``LINK_TIMEOUT`` write applies to the triggers
+from 4 link cycles after it and leaves the slots already open with the value that they took.
 
 Run control
 ~~~~~~~~~~~

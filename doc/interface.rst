@@ -235,7 +235,8 @@ are free. It ends when the occupancy is below both ``TRUNC_OFF`` and ``TRUNC_ON`
 set truncation until truncation ends by that condition is truncated (or dropped). One checked
 earlier may be stored whole or truncated, so the order is free there. An allocation that sets
 truncation wins over the end condition in the same cycle. The rule holds for every pair of
-thresholds, ``TRUNC_OFF`` above ``TRUNC_ON`` included. ``DESC_MIN`` of 0 is
+thresholds, ``TRUNC_OFF`` above ``TRUNC_ON`` included. With ``TRUNC_ON`` at 0 every allocation sets
+truncation, and it ends only once ``TRUNC_ON`` has been raised. ``DESC_MIN`` of 0 is
 legal and turns off the descriptor condition. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
 of channel data per event beside the 18 words of header, trailer and maps, so ``TRUNC_ON`` should
 leave room for bursts above that. Truncation must start while enough descriptors are free for the
@@ -590,9 +591,10 @@ armed again, so a trigger in any link cycle after the core cycle in which ``RESE
 accepted, as event 0 if it is the first. A register reset written before the link side has armed waits until it has. The register
 resets need ``lnk_clk`` running. Event numbers restart at 0 after each reset. SPI frames are ignored
 while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. A frame whose
-``spi_cs_n`` fell while ``rst_n`` was low stays ignored after ``rst_n`` rises, up to the rise of
-``spi_cs_n``, and none of its bits is taken. The first frame served is the first whose ``spi_cs_n``
-falls after ``rst_n`` has risen. The output sends the idle
+``spi_cs_n`` falls one core cycle or more before ``rst_n`` rises stays ignored after ``rst_n`` rises,
+up to the rise of ``spi_cs_n``, and none of its bits is taken. A frame whose ``spi_cs_n`` falls as
+``rst_n`` rises or later is served. For one that falls within the last core cycle before, the
+outcome is free between the two, and the frame is never taken in part. The output sends the idle
 word while the framer is in reset.
 
 In test mode every reset comes from ``rst_n`` alone: ``LINK_RST``, ``CORE_RST`` and the ``spi_cs_n``

@@ -228,7 +228,12 @@ word and the status write never delays packet data.
 
 The receiver compares the event number of each packet header with the trigger number of its oldest
 open slot, discards older packets, closes the slot as missing for a newer one and closes it as late
-when ``LINK_TIMEOUT`` expires (the rules are the interface's). Since every accepted trigger opens a
+when ``LINK_TIMEOUT`` expires (the rules are the interface's). ``LINK_TIMEOUT`` reaches ``u_trig``
+as a held word with a toggle. The register file flips ``cfg_timeout_toggle`` with every write, and
+the link side loads its copy once the toggle has passed a two-stage synchronizer, so the copy takes
+only a settled word. The copy is reset by ``rst_n`` alone, through a link-domain synchronizer of its
+own, and keeps its value through the register resets, as the register does. Each accepted trigger
+loads its slot's count from the copy. Since every accepted trigger opens a
 slot on every link at once, slot k mod 6 holds trigger k on every link, and the sequencer starts
 event k once all eight filled counts have passed it. It frees the slot after the event's last
 staging read.
@@ -273,8 +278,10 @@ wrote its last data word in its cycle 313 and reserved its SP0 and SP1 at the st
 event's cycle 1 is at the earliest that event's cycle 305, so the check comes at least five cycles
 after the previous event's last allocation, counting a last word that overflows into cycle 314. No words are then in flight, the free space is exact,
 and an event admitted whole or truncated always fits. The same five cycles meet the rule that an
-allocation which sets truncation truncates an event checked four cycles or more later. An RTL
-assertion checks that rule.
+allocation which sets truncation truncates an event checked four cycles or more later. Truncation
+ends only with the occupancy below both ``TRUNC_OFF`` and ``TRUNC_ON``, so no pair of thresholds
+ends it in the cycle after it is set. An RTL assertion checks the rule against the interface's end
+condition.
 
 Output rate and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -818,11 +825,21 @@ the lockup latches absorb what is left in shift.
 Resets
 ~~~~~~
 
-``rst_n`` is asserted asynchronously and released through two-stage synchronizers in the core and
-link domains. The SPI slave is reset by ``rst_n`` directly, since ``spi_sclk`` need not run, and
-holds its frame logic in reset while ``spi_cs_n`` is high. The request toggle and the held words
-that cross into the core stay outside the frame reset, so raising ``spi_cs_n`` never makes a second
-write.
+``rst_n`` is asserted asynchronously and released through two-stage synchronizers in the core,
+link and SPI domains. The SPI domain's synchronizer needs two ``spi_sclk`` edges after ``rst_n``
+rises, so the request registers of the first frame served leave reset by its bit 2, well before
+they load at bit 7.
+
+The SPI frame logic (bit count, shift register and ``spi_miso`` enable) is reset asynchronously
+while ``spi_cs_n`` is high, and after ``rst_n`` also until ``spi_cs_n`` has been high if a frame was
+open during the reset. For that, ``u_clk_rst`` sets ``frame_blocked`` on a core edge that sees
+``rst_n`` and ``spi_cs_n`` both low, and clears it asynchronously while ``spi_cs_n`` is high. The
+flag changes only while the frame reset is asserted anyway, so only a falling ``spi_cs_n`` or the
+rise of ``rst_n`` before any core edge has seen the frame releases the frame logic. The master's
+50 ns input budget puts the first rising ``spi_sclk`` edge at least 50 ns after ``spi_cs_n`` falls,
+so a frame that opens within the last core cycle before ``rst_n`` rises is either ignored or taken
+whole, never in part. The request toggle and the held words that cross into the core stay outside
+the frame reset, so raising ``spi_cs_n`` never makes a second write.
 
 ``CTRL.LINK_RST`` and ``CTRL.CORE_RST`` start the sequence in ``u_rstseq``. The core first disarms
 the link side and waits until it sees it disarmed. It then holds the sequencer and the staging read

@@ -12,6 +12,7 @@ module clk_rst (
   output logic [3:0] clk_spi_g,
   output logic       core_rst_n,
   output logic       link_rst_n,
+  output logic       link_config_rst_n,
   output logic       spi_rst_n,
   output logic       spi_frame_rst_n,
   output logic       out_phase,
@@ -22,6 +23,7 @@ module clk_rst (
   logic clk_spi_root;
   logic core_sync_n;
   logic link_sync_n;
+  logic link_config_sync_n;
   logic spi_sync_n;
   logic out_div;
 
@@ -71,6 +73,13 @@ module clk_rst (
     .sync_rst_n(link_sync_n)
   );
 
+  // the link side's copy of the configuration is kept through the register resets
+  reset_sync u_sync_link_config (
+    .clk(clk_link_g[0]),
+    .async_rst_n(rst_n_pin),
+    .sync_rst_n(link_config_sync_n)
+  );
+
   reset_sync u_sync_spi (
     .clk(clk_spi_g[2]),
     .async_rst_n(rst_n_pin),
@@ -92,6 +101,13 @@ module clk_rst (
     .rst_n(link_rst_n)
   );
 
+  reset_mux u_rst_mux_link_config (
+    .rst_func_n(link_config_sync_n),
+    .rst_test_n(rst_n_pin),
+    .select_test(test_mode),
+    .rst_n(link_config_rst_n)
+  );
+
   reset_mux u_rst_mux_spi (
     .rst_func_n(spi_sync_n),
     .rst_test_n(rst_n_pin),
@@ -99,8 +115,30 @@ module clk_rst (
     .rst_n(spi_rst_n)
   );
 
+  // a frame that spi_cs_n opened while rst_n was low stays in reset after the
+  // release. The flag is set on a core edge that sees both low and cleared while
+  // spi_cs_n is high, so it changes only while the frame reset is asserted anyway,
+  // and a frame that spi_cs_n opens as rst_n rises is served
+  logic frame_blocked;
+  logic frame_unblock_n;
+
+  reset_mux u_rst_mux_unblock (
+    .rst_func_n(!spi_cs_n),
+    .rst_test_n(rst_n_pin),
+    .select_test(test_mode),
+    .rst_n(frame_unblock_n)
+  );
+
+  always_ff @(posedge clk_core_g[2] or negedge frame_unblock_n) begin
+    if (!frame_unblock_n) begin
+      frame_blocked <= 1'b0;
+    end else if (!rst_n_pin) begin
+      frame_blocked <= 1'b1;
+    end
+  end
+
   reset_mux u_rst_mux_frame (
-    .rst_func_n(rst_n_pin & !spi_cs_n),
+    .rst_func_n(rst_n_pin & !spi_cs_n & !frame_blocked),
     .rst_test_n(rst_n_pin),
     .select_test(test_mode),
     .rst_n(spi_frame_rst_n)

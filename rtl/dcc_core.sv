@@ -28,6 +28,7 @@ module dcc_core
   logic [3:0] group_enable;
   logic       core_rst_n;
   logic       link_rst_n;
+  logic       link_config_rst_n;
   logic       spi_rst_n;
   logic       spi_frame_rst_n;
   logic       out_phase;
@@ -45,6 +46,7 @@ module dcc_core
   logic [7:0]  cfg_link_en;
   logic        cfg_cm_group4;
   logic [15:0] cfg_link_timeout;
+  logic        cfg_timeout_toggle;
   logic [12:0] cfg_trunc_on;
   logic [12:0] cfg_trunc_off;
   logic [5:0]  cfg_desc_min;
@@ -240,6 +242,7 @@ module dcc_core
     .clk_spi_g(clk_spi_g),
     .core_rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
+    .link_config_rst_n(link_config_rst_n),
     .spi_rst_n(spi_rst_n),
     .spi_frame_rst_n(spi_frame_rst_n),
     .out_phase(out_phase),
@@ -274,9 +277,11 @@ module dcc_core
     .clk(clk_link_g[0]),
     .scan_en(scan_en),
     .rst_n(link_rst_n),
+    .config_rst_n(link_config_rst_n),
     .frame_pin(lnk_frame),
     .core_ready(core_ready),
-    .timeout_cfg(cfg_link_timeout),
+    .timeout_word(cfg_link_timeout),
+    .timeout_toggle(cfg_timeout_toggle),
     .can_accept(can_accept),
     .armed(armed),
     .accept(trig_accept),
@@ -689,6 +694,7 @@ module dcc_core
     .cfg_link_en(cfg_link_en),
     .cfg_cm_group4(cfg_cm_group4),
     .cfg_link_timeout(cfg_link_timeout),
+    .cfg_timeout_toggle(cfg_timeout_toggle),
     .cfg_trunc_on(cfg_trunc_on),
     .cfg_trunc_off(cfg_trunc_off),
     .cfg_desc_min(cfg_desc_min),

@@ -121,7 +121,8 @@ module evbuf
 
   assign occupancy_next = occupancy + 13'(alloc_count) - 13'(rd_valid) - 13'(returned);
   assign trunc_set = (allocated && occupancy > trunc_on) || free_desc < desc_min;
-  assign trunc_release = occupancy < trunc_off && free_desc >= desc_min;
+  // below both thresholds, so that no pair of them ends truncation in the cycle after it is set
+  assign trunc_release = occupancy < trunc_off && occupancy < trunc_on && free_desc >= desc_min;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,20 +301,24 @@ module evbuf
   end
 
   // an event checked 4 cycles or more after the allocation that set truncation is
-  // truncated: truncation is on 4 cycles after that allocation, holds until released,
-  // and every event checked while it is on is truncated or dropped
+  // truncated until truncation ends by the end condition as the interface states it,
+  // or by a clear, and every event checked while it is on is truncated or dropped
   logic trunc_trigger;
+  logic trunc_end_rule;
+  logic trunc_ended;
 
   assign trunc_trigger = alloc_count != 2'd0 && occupancy_next > trunc_on;
+  assign trunc_end_rule = occupancy < trunc_off && occupancy < trunc_on && free_desc >= desc_min;
+  assign trunc_ended = clear || (truncating && trunc_end_rule && !trunc_set);
 
   property truncation_in_time;
     @(posedge clk) disable iff (!rst_n || clear)
-      $past(trunc_trigger, 4) |-> truncating || trunc_release;
+      $past(trunc_trigger, 4) |-> truncating || $past(trunc_ended, 1) || $past(trunc_ended, 2) || $past(trunc_ended, 3);
   endproperty
 
   property truncation_held;
     @(posedge clk) disable iff (!rst_n || clear)
-      truncating && !trunc_release |=> truncating;
+      truncating && !trunc_end_rule |=> truncating;
   endproperty
 
   property truncation_applied;

@@ -15,6 +15,7 @@ module regfile
   output logic [7:0]  cfg_link_en,
   output logic        cfg_cm_group4,
   output logic [15:0] cfg_link_timeout,
+  output logic        cfg_timeout_toggle,
   output logic [12:0] cfg_trunc_on,
   output logic [12:0] cfg_trunc_off,
   output logic [5:0]  cfg_desc_min,
@@ -183,11 +184,14 @@ module regfile
     end
   end
 
+  // the link side takes the held word once the toggle has passed its synchronizer
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_link_timeout <= 16'd2048;
+      cfg_timeout_toggle <= 1'b0;
     end else if (write && (spi_req_addr == REG_LINK_TIMEOUT)) begin
       cfg_link_timeout <= spi_req_wdata[15:0];
+      cfg_timeout_toggle <= !cfg_timeout_toggle;
     end
   end
 

@@ -4,9 +4,11 @@ module trig_ctl
   input  logic             clk,
   input  logic             scan_en,
   input  logic             rst_n,
+  input  logic             config_rst_n,
   input  logic             frame_pin,
   input  logic             core_ready,
-  input  logic [15:0]      timeout_cfg,
+  input  logic [15:0]      timeout_word,
+  input  logic             timeout_toggle,
   input  logic [7:0]       can_accept,
   output logic             armed,
   output logic             accept,
@@ -21,6 +23,9 @@ module trig_ctl
   logic [11:0]      trigger_number;
   logic [2:0]       accept_slot;
   logic [5:0][15:0] remaining;
+  logic             timeout_sync;
+  logic             timeout_seen;
+  logic [15:0]      timeout;
 
   // pad register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,11 +82,30 @@ module trig_ctl
     end
   end
 
+  // LINK_TIMEOUT copy
+  // the held word has settled by the time its write toggle leaves the synchronizer,
+  // so every slot takes one whole value. The copy is reset by rst_n alone and keeps
+  // its value through the register resets, as the register does
+  sync_bit u_sync_timeout (
+    .clk(clk),
+    .rst_n(config_rst_n),
+    .async_in(timeout_toggle),
+    .sync_out(timeout_sync)
+  );
+
+  always_ff @(posedge clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
+      timeout_seen <= 1'b0;
+      timeout <= 16'd2048;
+    end else if (timeout_sync != timeout_seen) begin
+      timeout_seen <= timeout_sync;
+      timeout <= timeout_word;
+    end
+  end
+
   // timeout per slot
   // the flag rises LINK_TIMEOUT + 1 cycles after the frame register held the
-  // trigger, so a header word completed in that cycle is late. timeout_cfg is
-  // taken from the core domain without a synchronizer: it is a static crossing,
-  // changed only while no triggers arrive
+  // trigger, so a header word completed in that cycle is late
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
@@ -89,8 +113,8 @@ module trig_ctl
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (taken & accept_slot == 3'(slot)) begin
-          remaining[slot] <= timeout_cfg;
-          slot_expired[slot] <= timeout_cfg == 16'd0;
+          remaining[slot] <= timeout;
+          slot_expired[slot] <= timeout == 16'd0;
         end else begin
           if (remaining[slot] != 16'd0) begin
             remaining[slot] <= remaining[slot] - 16'd1;

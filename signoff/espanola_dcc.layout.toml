@@ -154,7 +154,7 @@ reason = "each holds the last bit of a root's segment for half a test-clock peri
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.g_link[*].u_link.align_loss_toggle", "u_core.g_link[*].u_link.aligned", "u_core.g_link[*].u_link.discard_toggle", "u_core.g_stage[*].u_stage_ctl.freed_gray", "u_core.g_stage[*].u_stage_ctl.written_gray", "u_core.u_regs.spi_ack_toggle", "u_core.u_rstseq.core_ready", "u_core.u_spi.req_toggle", "u_core.u_trig.refused_toggle", "u_core.u_trig.u_sync_ready.stage2", "u_core.u_regs.cfg_link_en"]
+from = ["u_core.g_link[*].u_link.align_loss_toggle", "u_core.g_link[*].u_link.aligned", "u_core.g_link[*].u_link.discard_toggle", "u_core.g_stage[*].u_stage_ctl.freed_gray", "u_core.g_stage[*].u_stage_ctl.written_gray", "u_core.u_regs.spi_ack_toggle", "u_core.u_rstseq.core_ready", "u_core.u_spi.req_toggle", "u_core.u_trig.refused_toggle", "u_core.u_trig.u_sync_ready.stage2", "u_core.u_regs.cfg_link_en", "u_core.u_regs.cfg_timeout_toggle"]
 reason = "toggles, levels and Gray slot counts, each bit through a two-stage sync_bit"
 
 [[crossing]]
@@ -168,16 +168,16 @@ from = ["u_core.u_regs.spi_rdata"]
 reason = "held read word, loaded into the SPI shift register at bit 15 only once the answer toggle has passed u_spi.u_sync_ack"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_core.u_regs.cfg_link_timeout"]
-reason = "LINK_TIMEOUT is written only while no triggers arrive, and each accept takes a copy"
+reason = "held LINK_TIMEOUT word, loaded into the link side's copy only once its write toggle has passed u_trig.u_sync_timeout"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
-reason = "the SPI frame logic is also held by spi_cs_n, which the board keeps high while rst_n is low, so the release never meets an spi_sclk edge"
+reason = "the SPI frame logic is also held by spi_cs_n and, for a frame open during the reset, by u_clk_rst.frame_blocked until spi_cs_n rises, so the release of rst_n comes at least 40 ns (the 50 ns input budget less one core cycle) before the first spi_sclk edge of any frame that it lets through"
 
 [[crossing]]
 scheme = "reset"
