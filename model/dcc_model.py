@@ -350,7 +350,7 @@ class EventBuffer:
             self.truncating = True
         elif self.free_descriptors < self.desc_min:
             self.truncating = True
-        elif self.occupancy < self.trunc_off:
+        elif self.occupancy < self.trunc_off and self.occupancy < self.trunc_on:
             self.truncating = False
 
     def take(self, number, slots, coefficients, cm_group4=True):

@@ -224,6 +224,21 @@ def test_truncation_hysteresis():
     assert (buffer.events, buffer.truncated, buffer.dropped) == (3, 1, 0)
 
 
+def test_truncation_ends_below_both_thresholds():
+    buffer = m.EventBuffer(descriptors=32, trunc_on=100, trunc_off=4096, desc_min=0)
+    slots = [complete_slot(channels=[m.channel_word(1, 2, 3, True, True)] * m.CHANNELS)] * 8
+    first = buffer.take(0, slots, keep_all())
+    assert first.length > 100 and buffer.truncating
+    second = buffer.take(1, slots, keep_all())
+    assert second.flags & m.FLAG_TRUNCATED and buffer.truncating
+    buffer.send()
+    assert buffer.occupancy == 16 and not buffer.truncating
+    buffer = m.EventBuffer(descriptors=32, trunc_on=0, trunc_off=1, desc_min=0)
+    buffer.take(0, slots, keep_all())
+    buffer.send()
+    assert buffer.occupancy == 0 and buffer.truncating
+
+
 def test_descriptor_minimum_holds_truncation():
     buffer = m.EventBuffer(descriptors=3, trunc_on=4000, trunc_off=2000, desc_min=2)
     slots = [LinkSlot(Status.LATE)] * 8
