@@ -1,6 +1,6 @@
 # functional clock gates of the RTL against the ungated RTL of 1.1 with the
-# data-loss flags and ID of 1.4 and the memory self-test of 3.0 applied, unit
-# by unit, each gate taken as the load enable of its registers
+# data-loss flags and ID of 1.4, the memory self-test of 3.0 and the repairs of
+# 3.1 applied, unit by unit, each gate taken as the load enable of its registers
 
 GATES_BASE := a4e03d7
 GATES_BUILD := build/gates
@@ -21,6 +21,7 @@ gates-proof:
 	git archive $(GATES_BASE) rtl | tar -x -C $(GATES_OUT)/ungated
 	patch -d $(GATES_OUT)/ungated -p1 --quiet --forward < tests/gates/flags_1.4.patch
 	patch -d $(GATES_OUT)/ungated -p1 --quiet --forward < tests/gates/mbist_3.0.patch
+	patch -d $(GATES_OUT)/ungated -p1 --quiet --forward < tests/gates/fixes_3.1.patch
 	python3 tests/gates/changed_units.py --ungated $(GATES_OUT)/ungated/rtl --gated $(GATES_RTL) --units tests/gates/units.tsv
 	@start=$$(date +%s); real=$$(realpath $(GATES_OUT)); \
 	printf '%s\n' $(GATES_UNITS) | xargs -P $(GATES_THREADS) -I{} tools/gates_unit.sh {} $(GATES_OUT)/ungated/rtl $(GATES_RTL) $$real/units \
