@@ -209,12 +209,15 @@ Trigger rate and truncation thresholds
 --------------------------------------
 
 Triggers must be at least 400 link cycles apart (200 kHz at most). Each link has six slots, and a
-trigger that finds a link without a free slot is refused and counted. With a link that sends
-nothing, every slot waits for its timeout and the core frees it about 260 link cycles later. At the
-full rate the slot of trigger k must be free again when trigger k + 6 arrives, 2,400 link cycles
-after it, so ``LINK_TIMEOUT`` must be at most about 2,140 link cycles, and at least the readout
-chips' longest latency from a trigger to the end of their packet header. The reset value of 2048
-meets both for readout chips that answer within it.
+trigger that finds a link without a free slot is refused and counted. At the full rate the slot of
+trigger k must be free again when trigger k + 6 arrives, 2,400 link cycles after it. A slot is held
+until its packet has ended or its timeout has expired, and the core frees it about 260 link cycles
+later, once it has read the event. With a link that sends nothing, every slot waits for its
+timeout, so ``LINK_TIMEOUT`` must be at most about 2,140 link cycles. A packet ends 39 words of 8
+link cycles (312 link cycles) after its header, so a header that completes L link cycles after its
+trigger leaves the slot free in time only for L up to 2,400 - 312 - 260 = 1,828. The readout chips
+must therefore complete every header within 1,800 link cycles (22.5 us) of its trigger, and
+``LINK_TIMEOUT`` must be at least their longest latency. The reset value of 2048 meets both.
 
 At 200 kHz the output sustains about 45 words of channel data an event. Larger events are
 absorbed by the event buffer, and truncation starts when the occupancy passes ``TRUNC_ON`` or the
