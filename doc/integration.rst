@@ -219,12 +219,13 @@ trigger leaves the slot free in time only for L up to 2,400 - 312 - 260 = 1,828.
 must therefore complete every header within 1,800 link cycles (22.5 us) of its trigger, and
 ``LINK_TIMEOUT`` must be at least their longest latency. The reset value of 2048 meets both.
 
-At 200 kHz the output sustains about 45 words of channel data an event. Larger events are
-absorbed by the event buffer, and truncation starts when the occupancy passes ``TRUNC_ON`` or the
-free descriptors fall below ``DESC_MIN``. For sustained bursts of large events ``DESC_MIN`` must be
-raised to the bound that the specification derives (32 of the 48 descriptors for full events), or
-events are dropped. ``TRUNC_OFF`` below ``TRUNC_ON`` gives hysteresis. No setting can overwrite
-unsent data, so the highest threshold only trades truncated events against buffered ones.
+At 200 kHz the output sustains about 45 words of channel data an event. Larger events are absorbed
+by the event buffer, and truncation starts when the occupancy passes ``TRUNC_ON`` or the free
+descriptors fall below ``DESC_MIN``. For sustained bursts of large events ``DESC_MIN`` must be kept
+at or above the bound that the specification derives, or events are dropped. For full events that is
+32 of the 48 descriptors at 100.2 MHz and 31 at 110.22 MHz, which the reset value of 36 meets.
+``TRUNC_OFF`` below ``TRUNC_ON`` gives hysteresis. No setting can overwrite unsent data, so the
+highest threshold only trades truncated events against buffered ones.
 
 Memory self-test
 ----------------

@@ -240,8 +240,9 @@ truncation, and it ends only once ``TRUNC_ON`` has been raised. ``DESC_MIN`` of 
 legal and turns off the descriptor condition. ``out_busy`` follows the truncation state. At 200 kHz the output sustains about 45 words
 of channel data per event beside the 18 words of header, trailer and maps, so ``TRUNC_ON`` should
 leave room for bursts above that. Truncation must start while enough descriptors are free for the
-whole events ahead of it to drain: with N descriptors (``DESC_ENTRIES``, 48 in this design) and full
-events, ``DESC_MIN`` must be at least about two thirds of N, so it resets to three quarters of N.
+whole events ahead of it to drain. With N descriptors (``DESC_ENTRIES``, 48 in this design) and
+sustained full events, ``DESC_MIN`` must be at least 32 at 100.2 MHz and 31 at 110.22 MHz. It resets
+to three quarters of N (36), which meets both.
 
 SPI
 ---

@@ -291,21 +291,26 @@ The output carries 50.1 MHz x 16 bits, 12.5 M words of 64 bits a second, or 62.6
 45 words of channel data an event can be sustained. Larger events must be absorbed by the buffer,
 and a sustained run of them is truncated in part.
 
-Descriptors bound the number of stored events. Once truncation starts with n whole events queued,
-the output needs n x r event periods to send them, where r is an event's output words over 62.6
-(2.72 for a full event of 170 words). As many truncated events arrive in that time and n events
-leave, so the queue grows by n (r - 1). With n at most ``DESC_ENTRIES - DESC_MIN`` and one
-descriptor for the rounding, no event is dropped when::
+Descriptors bound the number of stored events. An event holds its descriptor until the framer
+takes its header (interface, Event buffer and truncation). Truncation starts at the check that
+leaves fewer than ``DESC_MIN`` descriptors free, when n = ``DESC_ENTRIES - DESC_MIN + 1`` whole
+events hold descriptors, the checked one included. The framer may have taken the header of one
+more whole event just before that check. That event no longer holds a descriptor but still has
+all of its words to send, so the output needs up to (n + 1) r event periods before it reaches the
+first truncated event, where r is an event's output words over 62.6 (2.72 for a full event of 170
+words). Fewer than (n + 1) r events arrive in that time. Each of them takes a descriptor, and only
+the n whole events give theirs back. No event is dropped when these arrivals number at most
+``DESC_ENTRIES``, which holds when (n + 1) r is at most ``DESC_ENTRIES + 1``, or::
 
-    DESC_MIN >= DESC_ENTRIES * (r - 1) / r + 1
+    DESC_MIN >= (DESC_ENTRIES + 1) * (r - 1) / r + 1
 
-For full events this is 12 at 16 entries, 22 at 32 and 32 at 48, and for 72-word bodies 6 at 32.
-The reset value of ``DESC_MIN`` suits events up to about 60 body words, which the output sends as
-fast as they arrive. In a sustained run of full events about 29% are then stored whole, since
-f x 170 + (1 - f) x 18 = 62.6 words. The occupancy thresholds act only when events are large and
-descriptors are many, and whatever the settings, the admission rule keeps stored data intact.
-``DESC_ENTRIES`` is chosen between 16 and 48 by cell count as stated under Units, and the
-testbench's sustained run programs ``DESC_MIN`` by the bound above.
+For full events this is 12 at 16 entries, 22 at 32 and 32 at 48, and for 72-word bodies 7 at 32. The
+reset value of ``DESC_MIN``, three quarters of ``DESC_ENTRIES``, meets the bound for full events at
+every size and at both grades (36 against 32 at 48 entries). In a sustained run of full events about
+29% are then stored whole, since f x 170 + (1 - f) x 18 = 62.6 words. The occupancy thresholds act
+only when events are large and descriptors are many, and whatever the settings, the admission rule
+keeps stored data intact. ``DESC_ENTRIES`` is chosen between 16 and 48 by cell count as stated under
+Units, and the testbench's sustained run programs ``DESC_MIN`` by the bound above.
 
 Memory self-test
 ----------------
@@ -1234,7 +1239,7 @@ crossing bound          9.98 ns       9.072 ns       one core period
 
 Figures of this document that follow from the output rate take these values at 110.22 MHz: 13.8 M
 words of 64 bits a second, or 68.9 words an event at 200 kHz; the ratio r of a full event's
-170 words to that is 2.47, so the ``DESC_MIN`` bound is 11, 21 and 30 at 16, 32 and 48 entries and 4
+170 words to that is 2.47, so the ``DESC_MIN`` bound is 12, 21 and 31 at 16, 32 and 48 entries and 4
 for 72-word bodies at 32; and about 33% of full events are stored whole in a sustained run. The
 reset sequences, counted in core and link cycles, end sooner, so their times in ns stated for
 100.2 MHz are upper bounds at 110.22 MHz. The testbench runs every test at both core periods,
