@@ -110,12 +110,12 @@ counts clear, and then the link domain, the core read side and the arming are re
 running, and one written before the link side has armed waits until it has. What each reset
 clears is given in the interface (Resets).
 
-Event numbers restart at 0 after every reset, and the readout chips number their packets by
-counting triggers in the same way. The board must therefore reset the readout chips' event
-counters together with this chip, and send no trigger between the two resets and
-``STATUS.ARMED``. This holds for ``rst_n`` and both register resets. A trigger that the chip
-ignores but the readout chips count puts every later packet one event ahead, and the chip then
-closes every slot as missing.
+Event numbers restart at 0 after every reset, and the readout chips number their packets by counting
+triggers in the same way. The board must therefore reset the readout chips' event counters together
+with this chip, and send no trigger after the two resets until ``STATUS.ARMED`` is set and every
+enabled link is aligned (``STATUS.ALIGNED``). This holds after ``rst_n`` and after both register
+resets, which restart word alignment. A trigger that the chip ignores but the readout chips count
+puts every later packet one event ahead, and the chip then closes every slot as missing.
 
 Coefficient loading
 -------------------

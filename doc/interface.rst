@@ -589,7 +589,9 @@ trigger number does not count, until the link side is armed (``STATUS.ARMED``). 
 at most 64 link cycles after ``rst_n`` rises, so a trigger in the first link cycle after ``rst_n``
 rises is ignored. A register reset ends (``STATUS.RESET_BUSY`` falls) only once the link side has
 armed again, so a trigger in any link cycle after the core cycle in which ``RESET_BUSY`` reads 0 is
-accepted, as event 0 if it is the first. A register reset written before the link side has armed waits until it has. The register
+accepted, as event 0 if it is the first. A register reset restarts word alignment, so the board
+waits for ``STATUS.ALIGNED`` of every enabled link before the first trigger, as after ``rst_n``. A
+register reset written before the link side has armed waits until it has. The register
 resets need ``lnk_clk`` running. Event numbers restart at 0 after each reset. SPI frames are ignored
 while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. A frame whose
 ``spi_cs_n`` falls one core cycle or more before ``rst_n`` rises stays ignored after ``rst_n`` rises,
