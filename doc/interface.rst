@@ -122,13 +122,15 @@ oldest slot as missing and is then discarded. A link therefore never puts the da
 the slot of another, whatever it delivers.
 
 A packet starts in the link cycle in which its header word is complete, and it is on time if that
-cycle is at most ``LINK_TIMEOUT`` cycles after the trigger. A discarded packet does not stop the
-timeout of the oldest slot. Slots close in order, so a slot whose timeout expired while an older
-slot was still receiving is closed as late as soon as it becomes the oldest. A trigger that arrives
-while the link is unaligned has its slot closed as unaligned when that slot becomes the oldest, and
-its packet, if it arrives after the link has aligned again, is discarded. The first alignment after
-a reset is not counted as a loss. The receiver of a disabled link keeps aligning, so
-``STATUS.ALIGNED`` stays valid, but its words are ignored and nothing is counted for it.
+cycle is at most ``LINK_TIMEOUT`` cycles after the trigger. A trigger's slot opens in the link cycle
+after the trigger, so a header completed earlier is matched against the slots already open. A
+discarded packet does not stop the timeout of the oldest slot. Slots close in order, so a slot whose
+timeout expired while an older slot was still receiving is closed as late as soon as it becomes the
+oldest. A trigger that arrives while the link is unaligned has its slot closed as unaligned when
+that slot becomes the oldest, and its packet, if it arrives after the link has aligned again, is
+discarded. The first alignment after a reset is not counted as a loss. The receiver of a disabled
+link keeps aligning, so ``STATUS.ALIGNED`` stays valid, but its words are ignored and nothing is
+counted for it.
 
 Output
 ------
@@ -279,7 +281,8 @@ address  name              type  reset         bits
 0x02     ``STATUS``        RO                  [0] RESET_BUSY, [1] ARMED, [2] TRUNCATING, [3] COEF_BUSY,
                                                [4] TRUNC_SEEN, [5] DROP_SEEN (from release 1.4),
                                                [15:8] ALIGNED (link i on bit 8+i)
-0x03     ``LINK_TIMEOUT``  RW    2048          [15:0] link cycles from a trigger to the start of its packet
+0x03     ``LINK_TIMEOUT``  RW    2048          [15:0] link cycles from a trigger to the start of its packet,
+                                               0 acts as 1
 0x04     ``TRUNC_ON``      RW    3072          [12:0] occupancy threshold that sets truncation
 0x05     ``TRUNC_OFF``     RW    2048          [12:0] occupancy threshold below which truncation ends
 0x06     ``DESC_MIN``      RW    3/4 of N      [5:0] free descriptors below which truncation is held on
