@@ -184,13 +184,13 @@ stable after the rising edge       0.0 ns    8.48 ns (slack +8.48 ns)     9.15 n
 =================================  ========  ===========================  ===========================
 
 Each window is the budget plus the slack, after the 0.60 ns setup or 0.05 ns hold uncertainty and
-the 5% derate. The hold figures are the flow's own final timing of the ``out_clk`` paths, since
-the sign-off report gives the worst output hold of the mode, which is ``spi_miso``. The
-receiver's setup and the board's skew between ``out_clk`` and the data must fit in the first
-window, and the receiver's hold and the skew in the second. Route ``out_clk`` and the data lines
-as one group of similar length. Between events ``out_frame`` is low and the idle word is sent, and
-``out_busy`` is high while truncation is on, so the trigger system can use it to throttle
-triggers.
+the 5% derate. The hold figures are the flow's own final timing of the ``out_clk`` paths, since the
+sign-off report gives the worst output hold of the mode, which is ``spi_miso``. The receiver's setup
+and the board's skew between ``out_clk`` and the data must fit in the first window, and the
+receiver's hold and the skew in the second. Route ``out_clk`` and the data lines as one group of
+similar length. While no event is sent, ``out_frame`` is low and the idle word is sent, but events
+may also follow one another with no idle word between them (interface, Output). ``out_busy`` is high
+while truncation is on, so the trigger system can use it to throttle triggers.
 
 SPI
 ---

@@ -155,9 +155,9 @@ lag behind the falling ``out_clk``     1.38 ns     0.527 ns    half the ``out_cl
 Because the rising edge of ``out_clk`` launches nothing, the next change after a sampling edge comes
 only at the following falling edge.
 
-Each 64-bit word is sent as four 16-bit words, bits [63:48] first. Between events ``out_frame`` is low and ``out_d`` carries the
-idle word ``0xBCBC``. An event is a header word, its body and a trailer word, with ``out_frame``
-high for all of them:
+Each 64-bit word is sent as four 16-bit words, bits [63:48] first. While no event is sent,
+``out_frame`` is low and ``out_d`` carries the idle word ``0xBCBC``. An event is a header word, its
+body and a trailer word, with ``out_frame`` high for all of them:
 
 =========  ====================================================================================
 word       content
@@ -170,9 +170,11 @@ trailer    [63:56] ``0xED``, [55:44] event number, [43:32] L, [31:0] zero
 
 The header flags are: [28] truncated, [29] aborted by a reset, [30] some link not complete (a
 disabled link included), [31] zero. An aborted event has no body (L is 0) and only flag [29] set. A
-short packet of one or two words gives a sub-packet with its header word and no channels. Events leave in the order in which they were accepted.
-At the full output rate an event takes ``8 * (L + 2)`` core cycles and the output carries up to
-62.6 words per event at 200 kHz with the 100.2 MHz core clock, and 68.9 with the 110.22 MHz one.
+short packet of one or two words gives a sub-packet with its header word and no channels. Events
+leave in the order in which they were accepted. Events may follow one another with no idle word
+between them, so a receiver separates them by L, not by ``out_frame``. At the full output rate an
+event takes ``8 * (L + 2)`` core cycles and the output carries up to 62.6 words per event at 200 kHz
+with the 100.2 MHz core clock, and 68.9 with the 110.22 MHz one.
 
 Sub-packet
 ~~~~~~~~~~
