@@ -232,7 +232,8 @@ every word of the previous event has been allocated:
    channels), and its header flag is set.
 #. Otherwise it is stored whole.
 
-No setting of the thresholds can therefore overwrite unsent data. Truncation is set when an
+No setting of the thresholds can therefore overwrite unsent data. An event holds a descriptor from
+its check until the framer takes its header, before the header is sent. Truncation is set when an
 allocation carries the occupancy above ``TRUNC_ON``, or while fewer than ``DESC_MIN`` descriptors
 are free. It ends when the occupancy is below both ``TRUNC_OFF`` and ``TRUNC_ON`` and at least
 ``DESC_MIN`` descriptors are free. Every event checked from 4 core cycles after the allocation that
