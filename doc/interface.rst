@@ -291,7 +291,8 @@ address  name              type  reset         bits
 0x06     ``DESC_MIN``      RW    3/4 of N      [5:0] free descriptors below which truncation is held on
 0x07     ``COEF_ADDR``     RW    0             [8:0] coefficient address
 0x08     ``COEF_DATA``     RW                  write: stores the word at COEF_ADDR, then COEF_ADDR
-                                               increments; read: the word fetched by COEF_CMD
+                                               increments modulo 512; read: the word fetched by
+                                               COEF_CMD
 0x09     ``COEF_CMD``      WO                  [0] fetch the word at COEF_ADDR into COEF_DATA
 0x0A     ``EVENTS``        RO    0             events stored, whole, truncated or aborted
 0x0B     ``DROPPED``       RO    0             events dropped
@@ -299,7 +300,8 @@ address  name              type  reset         bits
 0x0D     ``TRIG_REFUSED``  RO    0             triggers refused for want of a slot
 0x0E     ``OCCUPANCY``     RO                  [12:0] occupancy, [21:16] free descriptors
 0x0F     ``CYCLES_MAX``    RO    0             [9:0] longest event seen, in core cycles from its first
-                                               staging read to its last event-buffer write, both counted
+                                               staging read to its last event-buffer write, both counted.
+                                               Dropped events are not counted.
 0x10+i   ``LINK_ERRORS``   RO    0             link i: [7:0] discarded packets, [15:8] alignment losses,
                                                [23:16] slots closed late, missing or unaligned
 0x18     ``MBIST_CTRL``    RW    0x000001FF    [8:0] SELECT (macro m on bit m), [16] START (write 1 to start
@@ -312,14 +314,16 @@ address  name              type  reset         bits
 0x1C     ``MBIST_CYCLES``  RO    0             [16:0] core cycles of the last run
 =======  ================  ====  ============  =============================================================
 
-``ID`` names the revision of the register map, not the release. Release 1.1 added ``CNT_CLR`` to
-the map and set ``ID`` to 0xDCC00002. Releases 1.2 and 1.3 keep that map, so ``ID`` reads 0xDCC00002
-in releases 1.1 to 1.3. Release 1.4 adds ``TRUNC_SEEN`` and ``DROP_SEEN`` and sets ``ID`` to
-0xDCC00003. The other bits of ``STATUS`` are unchanged, and bits [7:6] and [31:16] read 0. Release
-3.0 adds the five MBIST registers at 0x18 to 0x1C and sets ``ID`` to 0xDCC00004. Their unused bits
-read 0. ``BUSY`` is high from the start's write cycle until the test has ended, ``DONE`` from the
-end of a run until the next start or ``rst_n``, and ``FLAGS`` and ``MBIST_CYCLES`` keep the last
-run's result until then. ``START`` clears ``DONE``, the flags and the count in its write cycle.
+Unused bits of every register read 0 and ignore writes.
+
+``ID`` names the revision of the register map, not the release. Release 1.1 added ``CNT_CLR`` to the
+map and set ``ID`` to 0xDCC00002. Releases 1.2 and 1.3 keep that map, so ``ID`` reads 0xDCC00002 in
+releases 1.1 to 1.3. Release 1.4 adds ``TRUNC_SEEN`` and ``DROP_SEEN`` and sets ``ID`` to
+0xDCC00003. The other bits of ``STATUS`` are unchanged. Release 3.0 adds the five MBIST registers at
+0x18 to 0x1C and sets ``ID`` to 0xDCC00004. ``BUSY`` is high from the start's write cycle until the
+test has ended, ``DONE`` from the end of a run until the next start or ``rst_n``, and ``FLAGS`` and
+``MBIST_CYCLES`` keep the last run's result until then. ``START`` clears ``DONE``, the flags and the
+count in its write cycle.
 
 Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest value. They are
 cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss flags. ``LINK_RST``, ``CORE_RST`` and
