@@ -425,9 +425,9 @@ request                                    outcome
 =========================================  ======================================================
 
 In every register reset, the events that the reset drops from the staging slots and the sequencer,
-and the link errors of their slots, are not counted. Only an event that the packer aborts, or that the
-event buffer refuses, is counted. ``CNT_CLR`` acts in test mode too, where it is a synchronous clear
-of the counters and flags and not a reset.
+and the link errors of their slots, are not counted. Only an event that the packer aborts, or that
+the event buffer refuses, is counted. An aborted event never counts in ``TRUNCATED``. ``CNT_CLR``
+acts in test mode too, where it is a synchronous clear of the counters and flags and not a reset.
 
 Data-loss flags
 ~~~~~~~~~~~~~~~
