@@ -130,7 +130,8 @@ oldest. A trigger that arrives while the link is unaligned has its slot closed a
 that slot becomes the oldest, and its packet, if it arrives after the link has aligned again, is
 discarded. The first alignment after a reset is not counted as a loss. The receiver of a disabled
 link keeps aligning, so ``STATUS.ALIGNED`` stays valid, but its words are ignored and nothing is
-counted for it.
+counted for it. A slot that is open when its link's ``LINK_EN`` bit changes closes as disabled or by
+the rules above, and which one is free.
 
 Output
 ------
@@ -329,7 +330,8 @@ Counters are 32 bits (``LINK_ERRORS`` fields 8 bits) and stop at their largest v
 cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss flags. ``LINK_RST``, ``CORE_RST`` and
 ``CNT_CLR`` read 0. Writing 1 to ``LINK_RST`` or ``CORE_RST`` starts a reset of that part, and
 ``STATUS.RESET_BUSY`` is high until it has ended. Writing both starts a core reset.
-``LINK_EN`` is used in the link clock domain and takes effect within 8 link cycles. Each write of
+``LINK_EN`` is used in the link clock domain and takes effect within 8 link cycles (Trigger accepts
+and slots gives the outcome for slots already open). Each write of
 ``LINK_TIMEOUT`` is carried into the link clock domain as one whole value. Counted in rising
 ``lnk_clk`` edges after the write cycle, a trigger sampled on edge 4 or later takes the new value,
 one sampled on edge 1 or 2 the old value, and one on edge 3 either of them. Each slot keeps the
