@@ -310,7 +310,8 @@ every size and at both grades (36 against 32 at 48 entries). In a sustained run 
 29% are then stored whole, since f x 170 + (1 - f) x 18 = 62.6 words. The occupancy thresholds act
 only when events are large and descriptors are many, and whatever the settings, the admission rule
 keeps stored data intact. ``DESC_ENTRIES`` is chosen between 16 and 48 by cell count as stated under
-Units, and the testbench's sustained run programs ``DESC_MIN`` by the bound above.
+Units, and the testbench's sustained run keeps ``DESC_MIN`` at its reset value, which meets the bound
+above.
 
 Memory self-test
 ----------------
