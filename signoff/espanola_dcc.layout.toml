@@ -180,6 +180,20 @@ to = ["u_core.u_spi.*"]
 reason = "the SPI frame logic is also held by spi_cs_n and, for a frame open during the reset, by u_clk_rst.frame_blocked until spi_cs_n rises, so the release of rst_n comes at least 40 ns (the 50 ns input budget less one core cycle) before the first spi_sclk edge of any frame that it lets through"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "spi_cs_n"]
+to = ["u_core.u_clk_rst.frame_blocked"]
+reason = "the flag is set by a core edge that sees rst_n and spi_cs_n low and cleared while spi_cs_n is high; it changes only while rst_n or spi_cs_n holds the frame logic in reset, and the clear's release finds its input equal to its output"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_clk_rst.frame_blocked"]
+to = ["u_core.u_spi.*"]
+reason = "frame_blocked only adds to the frame reset and changes only while rst_n or spi_cs_n already asserts it, so it never releases the frame logic itself"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "u_core.u_rstseq.link_hold", "u_core.u_clk_rst.u_sync_link.stage2"]
