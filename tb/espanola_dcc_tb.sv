@@ -1377,6 +1377,64 @@ module espanola_dcc_tb;
     check_counters();
   endtask
 
+  // With TRUNC_OFF above TRUNC_ON, truncation ends only below both. An event of TRUNC_ON + 1 words
+  // into an empty buffer sets it, and a short event whose packets close right behind is checked
+  // at least five cycles after that event's last allocation. It must be truncated, since the
+  // occupancy falls below TRUNC_ON only once two body words of the first have been sent.
+  localparam int KEPT_CHANNELS = 28;
+
+  task automatic truncation_above_on();
+    dcc_event first;
+    dcc_event second;
+    int status [LINKS];
+    int words [LINKS];
+    int offset;
+    configure(2048, 127, 4096, 0);
+
+    // 28 channels of 32 bits on every link fill 14 data words, so the body has 8 x 16 = 128 words
+    all_status(status, words);
+    first = new_event(trig_count);
+    fill_event(first, status, words, traffic(100, 0, 100, 100, 1), coef_shadow, random);
+    for (int l = 0; l < LINKS; l++) begin
+      offset = random.below(CHANNELS);
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [31:0] word;
+        word = first.slots[l].data[3 + c];
+        if ((c + offset) % CHANNELS < KEPT_CHANNELS) first.slots[l].data[3 + c] = {2'b11, word[29:0]};
+        else first.slots[l].data[3 + c] = {2'b00, 10'd0, word[19:0]};
+      end
+    end
+    first.build(coef_shadow);
+    if (first.whole_words() != 128)
+      fail($sformatf("the event above TRUNC_ON has %0d words, not 128", first.whole_words()));
+    first.pending_links = LINKS;
+
+    // five-word packets, two kept channels on every link
+    for (int l = 0; l < LINKS; l++) begin
+      status[l] = ST_SHORT;
+      words[l] = 5;
+    end
+    second = new_event(trig_count + 1);
+    fill_event(second, status, words, traffic(100, 0, 100, 100, 1), coef_shadow, random);
+    second.build(coef_shadow);
+    second.pending_links = LINKS;
+    second.must_truncate = 1;
+    trig_count += 2;
+
+    @(negedge lnk_clk);
+    lnk_frame = 1;
+    @(negedge lnk_clk);
+    @(negedge lnk_clk);
+    lnk_frame = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      push_packet(l, first, PACKET_WORDS, 1);
+      push_packet(l, second, 5, 1);
+    end
+    expected.push_back(first);
+    expected.push_back(second);
+    drain(1.0e6);
+  endtask
+
   // truncation entry and exit, fixed settings, and the highest threshold
   task automatic test_truncation();
     dcc_event ev;
@@ -1441,6 +1499,8 @@ module espanola_dcc_tb;
       drain(1.0e6);
     end
 
+    truncation_above_on();
+
     // Truncation is held while fewer than DESC_MIN descriptors are free, not at DESC_MIN itself. A
     // long event ahead keeps the framer busy, so the middle one still holds its descriptor when the
     // last is checked, whether a descriptor comes free at the start or at the end of its sending.
@@ -1455,7 +1515,7 @@ module espanola_dcc_tb;
     drain(1.0e6);
     if (out_busy !== 1'b0) fail("out_busy high at idle with DESC_MIN equal to the descriptor count");
 
-    // every allocation sets truncation, which then ends only below TRUNC_OFF
+    // every allocation sets truncation, which then ends only below both thresholds
     configure(2048, 0, 0, 0);
     plain_event(ev, traffic(60, 5, 40, 40));
     ev.may_truncate = 0;
@@ -1467,12 +1527,18 @@ module espanola_dcc_tb;
     drain(1.0e6);
     if (out_busy !== 1'b1) fail("out_busy fell at an empty buffer with TRUNC_OFF at 0");
 
-    // Thresholds are taken at an event start, so one event runs before the new TRUNC_OFF is judged.
+    // No occupancy lies below a TRUNC_ON of 0, so TRUNC_OFF at 1 leaves truncation on, and a TRUNC_ON
+    // written above the occupancy ends it without an event.
     spi_write(REG_TRUNC_OFF, 1);
     trunc_off_shadow = 1;
     plain_event(ev, traffic(60, 5, 40, 40));
+    ev.must_truncate = 1;
     drain(1.0e6);
-    if (out_busy !== 1'b0) fail("out_busy stays high at an empty buffer with TRUNC_OFF at 1");
+    if (out_busy !== 1'b1) fail("out_busy fell at an empty buffer with TRUNC_ON at 0 and TRUNC_OFF at 1");
+    spi_write(REG_TRUNC_ON, 1);
+    trunc_on_shadow = 1;
+    link_cycles(20);
+    if (out_busy !== 1'b0) fail("out_busy stays high at an empty buffer after TRUNC_ON was written to 1");
     plain_event(ev, traffic(60, 5, 40, 40));
     ev.may_truncate = 0;
     link_cycles(399);
