@@ -1334,6 +1334,40 @@ module espanola_dcc_tb;
       end
     end
     check_counters();
+    sustained_below_off();
+  endtask
+
+  // Events at 200 kHz with TRUNC_ON below TRUNC_OFF, so that truncation ends below TRUNC_ON. Full
+  // events fill the buffer up to TRUNC_ON, and then three in five are full, so that truncation starts
+  // and ends several times.
+  localparam int SUSTAINED_EVENTS = 30;
+  localparam int FILLING_EVENTS = 12;
+
+  task automatic sustained_below_off();
+    dcc_event ev;
+    realtime phase_start;
+    int rises;
+    int falls;
+    configure(2048, 1500, 2048, 27);
+    allow_truncation = 1;
+    phase_start = $realtime;
+    for (int k = 0; k < SUSTAINED_EVENTS; k++) begin
+      if (k < FILLING_EVENTS || random.chance(60)) plain_event(ev, traffic(100, 0, 100, 100, 1));
+      else plain_event(ev, traffic(100, 0, 30, 50, 1));
+      link_cycles(399);
+    end
+    drain(1.0e6);
+    rises = 0;
+    falls = 0;
+    foreach (busy_change_time[i]) begin
+      if (busy_change_time[i] > phase_start && busy_change_value[i]) rises++;
+      if (busy_change_time[i] > phase_start && !busy_change_value[i] && rises > 0) falls++;
+    end
+    $display("mixed: out_busy rose %0d and fell %0d times in %0d events with TRUNC_ON 1500 and TRUNC_OFF 2048, %0d truncated",
+             rises, falls, SUSTAINED_EVENTS, truncated_low);
+    if (rises < 3 || falls < 3)
+      fail($sformatf("truncation started %0d and ended %0d times, expected 3 or more", rises, falls));
+    check_counters();
   endtask
 
   // Short events at 200 kHz, each held truncated by DESC_MIN, carry EVENTS and TRUNCATED past 511
