@@ -2016,8 +2016,104 @@ module espanola_dcc_tb;
     end
     if (link_steps_taken != 10) fail($sformatf("%0d of 10 link clock phase steps taken", link_steps_taken));
     drain(1.0e6);
+    timeout_in_traffic();
+    drain(1.0e6);
     #20000;
     check_counters();
+  endtask
+
+  // LINK_TIMEOUT written beside triggers every 400 link cycles, while one link's headers complete
+  // about SLOW_HEADER link cycles after their triggers, between the two values written
+  localparam int SLOW_LINK = 5;
+  localparam int SLOW_HEADER = 1000;
+  localparam int SLOW_TRIGGERS = 12;
+  localparam int SHORT_TIMEOUT = 300;
+
+  task automatic timeout_in_traffic();
+    longint frame_cycle [SLOW_TRIGGERS];
+    int timeout [SLOW_TRIGGERS];
+    dcc_event slow [SLOW_TRIGGERS];
+    realtime bit39 [5];
+    int written [5];
+    realtime first_edge;
+    longint first_cycle;
+    real period;
+    int late_slots;
+    spi_write(REG_LINK_TIMEOUT, 2048);
+    link_timeout_shadow = 2048;
+    link_cycles(20);
+
+    // rising lnk_clk edges are counted from this one; the trigger raised at falling edge c is
+    // sampled by the rising edge that follows it
+    @(posedge lnk_clk);
+    first_edge = $realtime;
+    first_cycle = link_cycle;
+    period = 2.0 * link_half_period;
+    foreach (frame_cycle[k]) frame_cycle[k] = first_cycle + 10 + 400 * k;
+    timeout = '{2048, 2048, 2048, SHORT_TIMEOUT, SHORT_TIMEOUT, 2048, 2048, SHORT_TIMEOUT, SHORT_TIMEOUT,
+                SHORT_TIMEOUT, 2048, 2048};
+
+    // Trigger 2 is sampled on the second edge after bit 39 and keeps the old value, as triggers 0
+    // and 1 do, whose slots are still open.
+    bit39[0] = first_edge + (frame_cycle[2] - 2 - first_cycle) * period + period / 4;
+    written[0] = SHORT_TIMEOUT;
+
+    // written 150 link cycles after trigger 4, whose slot must still close at its old deadline
+    bit39[1] = first_edge + (frame_cycle[4] + 150 - first_cycle) * period + period / 4;
+    written[1] = 2048;
+
+    // Trigger 7 is sampled on the fourth edge after the latest write cycle, six core cycles after
+    // bit 39, and takes the new value. The slot of trigger 6 keeps the old one.
+    bit39[2] = first_edge + (frame_cycle[7] - 3 - first_cycle) * period - period / 4 - core_time(6);
+    written[2] = SHORT_TIMEOUT;
+
+    // trigger 9 keeps 300 as trigger 2 kept 2048
+    bit39[3] = first_edge + (frame_cycle[9] - 2 - first_cycle) * period + period / 4;
+    written[3] = 2048;
+
+    // the run's own value again, once the last trigger has taken 2048
+    bit39[4] = first_edge + (frame_cycle[SLOW_TRIGGERS - 1] + 20 - first_cycle) * period;
+    written[4] = 700;
+
+    late_slots = 0;
+    fork
+      for (int k = 0; k < SLOW_TRIGGERS; k++) begin
+        int status [LINKS];
+        int words [LINKS];
+        do @(posedge lnk_clk); while (link_cycle < frame_cycle[k] - 2);
+        frame_at_cycle = frame_cycle[k];
+        slow[k] = new_event(trig_count);
+        trig_count++;
+        all_status(status, words);
+        if (timeout[k] < SLOW_HEADER) status[SLOW_LINK] = ST_LATE;
+        fill_event(slow[k], status, words, traffic(50, 10, 30, 30), coef_shadow, random);
+        slow[k].build(coef_shadow);
+        slow[k].pending_links = status[SLOW_LINK] == ST_LATE ? -1000 : LINKS;
+        expected.push_back(slow[k]);
+        do @(posedge lnk_clk); while (link_cycle < frame_cycle[k]);
+        for (int l = 0; l < LINKS; l++) if (l != SLOW_LINK) push_packet(l, slow[k], PACKET_WORDS, 1);
+      end
+
+      // the slow link's queue is empty by then, so the header completes 8 to 16 cycles later
+      for (int k = 0; k < SLOW_TRIGGERS; k++) begin
+        do @(posedge lnk_clk); while (link_cycle < frame_cycle[k] + SLOW_HEADER - 16);
+        push_packet(SLOW_LINK, slow[k], PACKET_WORDS, timeout[k] > SLOW_HEADER);
+        if (timeout[k] < SLOW_HEADER) begin
+          link_bad_slots[SLOW_LINK]++;
+          link_discarded[SLOW_LINK]++;
+          late_slots++;
+        end
+      end
+
+      foreach (bit39[j]) begin
+        #(bit39[j] - 4000.0 - $realtime);
+        if (spi_lock) fail("the SPI master is busy at a LINK_TIMEOUT write placed against a trigger");
+        spi_write(REG_LINK_TIMEOUT, written[j]);
+        link_timeout_shadow = written[j];
+      end
+    join
+    $display("links: LINK_TIMEOUT written %0d times beside %0d triggers, %0d slots of link %0d late",
+             $size(bit39), SLOW_TRIGGERS, late_slots, SLOW_LINK);
   endtask
 
   // common mode with links missing from their groups
