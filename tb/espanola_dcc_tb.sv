@@ -680,6 +680,7 @@ module espanola_dcc_tb;
   int spi_requests;
   int spi_completed;
   bit spi_lock;
+  bit spi_ignored;
 
   task automatic spi_frame(input logic [127:0] bits_out, input int count, output logic [127:0] bits_in,
                            input bit is_read, input realtime start = -1);
@@ -723,7 +724,7 @@ module espanola_dcc_tb;
         // the 50 ns output budget against spi_sclk puts each bit out before the falling edge
         if (is_read && i >= 2 && rst_n === 1'b1 && spi_miso !== early_miso)
           fail($sformatf("spi_miso changed after the falling edge before rising edge %0d", i));
-        if (i >= 1 && rst_n === 1'b1 && spi_miso !== 1'b0 && spi_miso !== 1'b1)
+        if (i >= 1 && rst_n === 1'b1 && !spi_ignored && spi_miso !== 1'b0 && spi_miso !== 1'b1)
           fail($sformatf("spi_miso is %b before rising edge %0d of a frame", spi_miso, i));
         if (is_read && i >= 8 && i <= 15 && rst_n === 1'b1 && spi_miso !== 1'b0)
           fail($sformatf("spi_miso is %b in turnaround bit %0d", spi_miso, i));
@@ -2206,6 +2207,76 @@ module espanola_dcc_tb;
     check_counters();
   endtask
 
+  // A frame opened while rst_n is low, with rst_n released after rising spi_sclk edge `release_edge`
+  // of it (before its first edge for -1), at a time in that cycle drawn from the seed, and low for
+  // at least 1 us. The link clock runs while rst_n is low and is held from the release until the
+  // last of the `reads` reads that follow is under way. The master's checks of spi_miso skip this
+  // frame alone.
+  task automatic frame_in_rst_n(logic [127:0] bits, int count, int release_edge, int reads);
+    logic [127:0] bits_in;
+    realtime release_at;
+    rst_n = 0;
+    bench_armed = 0;
+    release_at = 100.0 * (release_edge + 1) + 5 + random.below(90);
+    #(release_at < 1000.0 ? 1000.0 - release_at : 5.0);
+    spi_ignored = 1;
+    fork
+      spi_frame(bits, count, bits_in, 0);
+      begin
+        #(release_at);
+        rst_n = 1;
+        hold_link_until($realtime - release_at + 100.0 * count + 5000.0 * reads);
+      end
+    join
+    spi_ignored = 0;
+  endtask
+
+  // Nothing of a frame opened while rst_n is low may be taken, wherever rst_n rises in it, and the
+  // next frame is served. Only the registers that such a frame could write are read after it.
+  task automatic frames_from_rst_n();
+    realtime start;
+    start = $realtime;
+    for (int edge_number = -1; edge_number < 48; edge_number++) begin
+      string name;
+      name = $sformatf("after a STATUS read opened under rst_n, released after edge %0d", edge_number);
+      frame_in_rst_n({80'b0, 1'b1, REG_STATUS, 40'b0}, 48, edge_number, edge_number < 2 ? 2 : 1);
+      expect_register(REG_TRUNC_ON, 3072, {"TRUNC_ON ", name});
+      if (edge_number < 2) expect_register(REG_COEF_ADDR, 0, {"COEF_ADDR ", name});
+    end
+    for (int edge_number = -1; edge_number < 40; edge_number++) begin
+      string name;
+      name = $sformatf("opened under rst_n, released after edge %0d", edge_number);
+      case ((edge_number + 1) % 3)
+        0: begin
+          frame_in_rst_n({88'b0, 1'b0, REG_TRUNC_ON, 32'h00000555}, 40, edge_number, 1);
+          expect_register(REG_TRUNC_ON, 3072, {"TRUNC_ON after its write ", name});
+        end
+        1: begin
+          frame_in_rst_n({88'b0, 1'b0, REG_CTRL, 32'h000000AA}, 40, edge_number, 1);
+          expect_register(REG_CTRL, CTRL_RESET, {"CTRL after its write ", name});
+        end
+        default: begin
+          frame_in_rst_n({88'b0, 1'b0, REG_COEF_DATA, 32'h5A5A0F0F}, 40, edge_number, 1);
+          expect_register(REG_COEF_ADDR, 0, {"COEF_ADDR after a COEF_DATA write ", name});
+        end
+      endcase
+    end
+
+    // frames opened in the first spi_sclk cycle after rst_n rises are served
+    rst_n = 0;
+    #1000;
+    rst_n = 1;
+    #5;
+    spi_write(REG_TRUNC_OFF, 1234);
+    expect_register(REG_TRUNC_OFF, 1234, "TRUNC_OFF written in the first frame after rst_n");
+    rst_n = 0;
+    #1000;
+    rst_n = 1;
+    #5;
+    expect_register(REG_ID, CHIP_ID, "ID in the first frame after rst_n");
+    $display("spi: 89 frames opened under rst_n and 2 right after it, %0.1f us", ($realtime - start) / 1000.0);
+  endtask
+
   // register access, frame rules and coefficient access beside traffic
   task automatic test_spi();
     logic [31:0] data;
@@ -2414,6 +2485,19 @@ module espanola_dcc_tb;
     drain(1.0e6);
     #5000;
     check_counters();
+
+    // frames across rst_n, then every register that a write can change
+    frames_from_rst_n();
+    expect_register(REG_CTRL, CTRL_RESET, "CTRL after the frames across rst_n");
+    expect_register(REG_LINK_TIMEOUT, 2048, "LINK_TIMEOUT after the frames across rst_n");
+    expect_register(REG_TRUNC_ON, 3072, "TRUNC_ON after the frames across rst_n");
+    expect_register(REG_TRUNC_OFF, 2048, "TRUNC_OFF after the frames across rst_n");
+    expect_register(REG_DESC_MIN, (3 * desc_entries) / 4, "DESC_MIN after the frames across rst_n");
+    expect_register(REG_COEF_ADDR, 0, "COEF_ADDR after the frames across rst_n");
+    expect_register(REG_MBIST_CTRL, MBIST_CTRL_RESET, "MBIST_CTRL after the frames across rst_n");
+    expect_register(REG_MBIST_RANGE, MBIST_RANGE_RESET, "MBIST_RANGE after the frames across rst_n");
+    expect_register(REG_MBIST_DIAG, 0, "MBIST_DIAG after the frames across rst_n");
+    expect_register(REG_MBIST_STATUS, 0, "MBIST_STATUS after the frames across rst_n");
   endtask
 
   // An event with DESC_MIN above the descriptor count sets truncation, and the next one, with DESC_MIN back,
