@@ -333,7 +333,7 @@ cleared by ``rst_n`` and, from release 1.1, by ``CNT_CLR``, as are the data-loss
 ``LINK_EN`` is used in the link clock domain and takes effect within 8 link cycles (Trigger accepts
 and slots gives the outcome for slots already open). Each write of
 ``LINK_TIMEOUT`` is carried into the link clock domain as one whole value. Counted in rising
-``lnk_clk`` edges after the write cycle, a trigger sampled on edge 4 or later takes the new value,
+``lnk_clk`` edges after the end of the write cycle, a trigger sampled on edge 4 or later takes the new value,
 one sampled on edge 1 or 2 the old value, and one on edge 3 either of them. Each slot keeps the
 timeout that it took at its trigger, so a write never moves the deadline of a slot already open.
 ``CM_GROUP4`` is read at each event start. The truncation thresholds act on the
@@ -607,7 +607,7 @@ register reset written before the link side has armed waits until it has. The re
 resets need ``lnk_clk`` running. Event numbers restart at 0 after each reset. SPI frames are ignored
 while ``rst_n`` is low and are served during ``LINK_RST`` and ``CORE_RST``. A frame whose
 ``spi_cs_n`` falls one core cycle or more before ``rst_n`` rises stays ignored after ``rst_n`` rises,
-up to the rise of ``spi_cs_n``, and none of its bits is taken. A frame whose ``spi_cs_n`` falls as
+up to the rise of ``spi_cs_n``, and none of its bits is taken (``spi_miso`` stays at high impedance). A frame whose ``spi_cs_n`` falls as
 ``rst_n`` rises or later is served. For one that falls within the last core cycle before, the
 outcome is free between the two, and the frame is never taken in part. The output sends the idle
 word while the framer is in reset.
