@@ -808,3 +808,51 @@ plan gives them. The rows below are the faults found, each with the fix that the
        ``ENTER``, and gives a cycle table of the last operation to ``DONE`` against the gate.
      - the wrappers' assertions on ``BIST_EN`` in the bench and the fault check, the groups'
        assertion that every compare falls on an edge the gate passes
+
+Release 3.1: repairs of release 3.0
+-----------------------------------
+
+Three faults of release 3.0 were shown at the ports or in the RTL's structure, each with the case
+below. Each repair follows its cause wherever that cause occurs, and the interface states the rule
+that the repair meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``LINK_TIMEOUT`` written from 2048 to 300 while triggers arrive at 200 kHz: five bits change
+       on one core edge and reach ``trig_ctl`` over separate routes bounded only to one core
+       period, so a trigger accepted inside that spread can load a mix such as 0 (every slot of the
+       event closed late) or 2,348 (above the 2,140 that keeps 200 kHz). The crossing was listed
+       as static on a reason that no document stated.
+     - high
+     - The register file flips a toggle with each write, and the link side loads a copy of the held
+       word once the toggle has passed a two-stage synchronizer. The copy is reset by ``rst_n``
+       alone, and each slot keeps the value that it took at its trigger. The crossing is listed as
+       qualified.
+     - sign-off's crossings check without the static entry (fails on release 3.0, passes on 3.1),
+       ``test=links`` with ``LINK_TIMEOUT`` written in traffic, ``make check-gates``
+   * - A 48-bit ``STATUS`` read whose ``spi_cs_n`` falls while ``rst_n`` is low, with ``rst_n``
+       rising between rising ``spi_sclk`` edges 1 and 2: the frame reset, ``rst_n`` and not
+       ``spi_cs_n``, releases in mid-frame, and the rest of the frame is taken as a write of 0 to
+       ``COEF_DATA`` (one edge earlier, to ``TRUNC_ON``).
+     - high
+     - ``frame_blocked`` in ``u_clk_rst`` is set on a core edge that sees ``rst_n`` and ``spi_cs_n``
+       low and cleared while ``spi_cs_n`` is high, and holds the frame logic in reset, so a frame
+       open during the reset is ignored to its end.
+     - ``test=spi`` (frames opened under ``rst_n``, released after each rising edge), the
+       four-state check, sign-off's crossings check
+   * - ``TRUNC_OFF`` 4096, ``TRUNC_ON`` 127 and ``DESC_MIN`` 0: an event of 128 words sets
+       truncation, and the end condition (occupancy below ``TRUNC_OFF``) holds in the next cycle,
+       so the next event, checked five cycles later, is stored whole. The RTL's assertion excused
+       every cycle with the end condition and so checked less than the rule.
+     - medium
+     - Truncation ends only with the occupancy below both thresholds, which leaves every pair with
+       ``TRUNC_OFF`` at or below ``TRUNC_ON`` as it was. The assertion checks the 4-cycle rule
+       against the interface's end condition, not the RTL's.
+     - ``test=truncation`` and the sustained run with ``TRUNC_ON`` below ``TRUNC_OFF`` in
+       ``test=mixed``, the model's unit test

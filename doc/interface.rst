@@ -7,8 +7,8 @@ events on a 16-bit output with a forwarded clock. This document gives everything
 ports and registers. The unit structure, the floorplan and the clocking are in the specification
 (``spec.rst``).
 
-This document describes the register map of release 3.0, with the memory self-test registers and
-``ID`` 0xDCC00004 (Memory self-test). Releases 1.4 to 2.1 have the same map without the five MBIST
+This document describes release 3.1, whose register map is that of release 3.0, with the memory
+self-test registers and ``ID`` 0xDCC00004 (Memory self-test). Releases 1.4 to 2.1 have the same map without the five MBIST
 registers, with ``ID`` 0xDCC00003, and start no test. Releases 1.2 and 1.3 behave exactly as release
 1.1, whose register map also lacks the two data-loss flags of ``STATUS``. Where release 1.0 differs,
 the text says so.

@@ -789,7 +789,8 @@ testbench alone (``runs/gates-equiv-01.rst``). From release 3.0 the reference is
 1.4 flags and the memory self-test applied (``tests/gates/mbist_3.0.patch``), in which ``bank_q`` and
 the staging ``rd_data`` load under an explicit enable that includes the test's capture. Their
 eight gates are then proved register by register too, 81 of the 84, and ``cm_shift``,
-``header_shift`` and the event buffer's ``rd_data`` stay cut. A case without the capture term fails
+``header_shift`` and the event buffer's ``rd_data`` stay cut. From release 3.1 the reference also takes the repairs of 3.1
+(``tests/gates/fixes_3.1.patch``), which add no gate. A case without the capture term fails
 at those two registers alone. The self-test's eight gates (Clock gates of the test) are proved
 against their own RTL without the gates. The controller's gate is proved at every register but its
 operation register, and each group's gate at its pin enable and the diagnostic copy. The operation
@@ -992,12 +993,15 @@ release 3.0). From here an RTL change needs a reason from a report, a review or 
 RTL then changed for three such reasons: the diagnostic copy and the test's clock gates for the
 fail-flag path and the idle power of ``runs/mbist-01.rst``, the BIST controls at rest for the macros'
 idle charge in the Liberty, and the compare slices for the fail-flag path of layout c1
-(``runs/mbist-02.rst``). None of them moved the outline.
+(``runs/mbist-02.rst``). None of them moved the outline. Release 3.1 changes the RTL of 3.0 for
+three faults shown at the ports and in its structure: the ``LINK_TIMEOUT`` crossing, the SPI frame
+reset after ``rst_n`` and the end of truncation (Resets, Staging, Admission and truncation, and
+``runs/release-3.1.rst``). It keeps the outline of 3.0 and is laid out anew.
 With 6,016 flops and 579,875 um2 of cells after scan insertion, a placement in the 536-row core of
 release 1.2 filled 58.14%, outside the band of one point around 56%, so the outline follows the rule
 again: 546 rows, a core of 2,064.00 by 2,063.88 um that the placed design fills at 56.09%, and a die
-of 2,789.76 um, 7,782,761 um2 (layout mbist-a, ``runs/mbist-01.rst``). That die lies 1.9% above the
-ceiling of the locked limits, and the miss stands in ``signoff/pending`` until the limits take it.
+of 2,789.76 um, 7,782,761 um2 (layout mbist-a, ``runs/mbist-01.rst``), which the locked limits take
+as their die goal.
 The pad order and sides are those of release 1.2, and the pads spread over the longer sides.
 
 Macro placement
