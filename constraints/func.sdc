@@ -92,11 +92,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # spi_cs_n clears frame_blocked asynchronously, only while the frame reset is
 # asserted anyway, and the release finds the flag's input equal to its output.
-# The clear is bounded to one SPI period from the launching edge, so it is done
-# within 50 ns of the rise of spi_cs_n, and has no removal check. A timing
-# model of the chip has no such pin, so there the bound is left out.
-set frame_blocked_clear [get_pins -hierarchical *frame_blocked*/RESET_B]
-if {[llength $frame_blocked_clear] > 0} {
-    set_max_delay 100.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to $frame_blocked_clear
-    set_false_path -hold -from [get_ports spi_cs_n] -to $frame_blocked_clear
-}
+# The flag is the only core-domain endpoint of spi_cs_n, so the bound is set
+# toward clk_core, which a timing model of the chip also has. It is one SPI
+# period from the launching edge, so the clear is done within 50 ns of the
+# rise of spi_cs_n, and has no removal check.
+set_max_delay 100.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
