@@ -320,6 +320,28 @@ own-c4        9cb49b2  own checks, c4          +0.112 (0.1.4)     +0.110    n/a 
 alone100      c568f5f  bench alone, 9.98       n/a                n/a       31.4 s             n/a      n/a       release-3.0.rst
 alone110      c568f5f  bench alone, 9.072      n/a                n/a       48.7 s, 35.6 s     n/a      n/a       release-3.0.rst
 rel30         c4663a8  release, both grades    +0.140 / +0.140    +0.114    41.08 / 38.37      0        703,722   release-3.0.rst
+cdc_before    c4663a8  crossings, 3.0 rebuilt  n/a                n/a       192 unlisted       n/a      703,722   release-3.1.rst
+3.1-a         3ee020b  global route            -42.27 / n/a       n/a       0 tracks over      n/a      n/a       release-3.1.rst
+pre100        5ff4d9c  whole, 100.2, 3.1-b     n/a / +0.595       +0.118    38.60              1        707,213   release-3.1.rst
+3.1-c         66940b4  GDS, sign-off slack     +0.322 / +0.595    +0.118    0 tracks over      0        707,233   release-3.1.rst
+sig100-31c    2407e7c  whole, 100.2, recorded  n/a / +0.595       +0.118    38.60              0        707,233   release-3.1.rst
+sig110-31c    2407e7c  whole, 110.22, record   +0.322 / n/a       +0.118    41.33              0        707,233   release-3.1.rst
+shift-31c     2407e7c  shift drop              n/a                n/a       21.21, 0.147%      n/a      707,233   release-3.1.rst
+mbist-31c     2407e7c  self-test drop, 110.22  n/a                n/a       80.61, 0.498%      n/a      707,233   release-3.1.rst
+own-31c       2407e7c  own checks, 3.1-c       +0.220 (0.1.4)     +0.079    n/a                n/a      707,233   release-3.1.rst
+ci-31         2407e7c  CI, clean clone         n/a                n/a       25.4 min           n/a      n/a       release-3.1.rst
+extra-31c     2407e7c  drc with extra rules    n/a                n/a       n/a                0        n/a       release-3.1.rst
+views-31c     828b33e  views, 3.1-c            n/a                n/a       models failed      n/a      n/a       release-3.1.rst
+3.1-d         200beda  GDS, sign-off slack     +0.425 / +0.610    +0.128    0 tracks over      0        708,222   release-3.1.rst
+rec100-31     200beda  whole, 100.2, recorded  n/a / +0.610       +0.128    38.69              0        708,222   release-3.1.rst
+rec110-31     200beda  whole, 110.22, record   +0.425 / n/a       +0.128    41.42              0        708,222   release-3.1.rst
+shift-31      200beda  shift drop              n/a                n/a       21.19, 0.154%      n/a      708,222   release-3.1.rst
+mbist-31      200beda  self-test drop, 110.22  n/a                n/a       80.65, 0.501%      n/a      708,222   release-3.1.rst
+own-31        200beda  own checks, 3.1-d       +0.348 (0.1.4)     +0.085    n/a                n/a      708,222   release-3.1.rst
+views-31      200beda  views, 3.1-d            n/a                n/a       checks pass        n/a      n/a       release-3.1.rst
+extra-31      200beda  drc with extra rules    n/a                n/a       n/a                0        n/a       release-3.1.rst
+antenna-31    200beda  kit antenna deck        n/a                n/a       n/a                0        n/a       release-3.1.rst
+strict-31     200beda  stricter antenna deck   n/a                n/a       n/a                0        n/a       release-3.1.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 mbist-a (final DEF 8e8c7edd..., GDS ef55a444...) left 165 tracks over capacity after the router's
@@ -339,3 +361,14 @@ kit's extra decks on the same GDS, own-c4 the project's own checks and alone100 
 bench's time by sign-off's count with no other job on the machine. rel30 is the release run of
 c4663a8 from a clean clone: SIGNOFF PASS at both grades with the release bars, and the same DEF and
 GDS as c4.
+
+cdc_before is sign-off's crossings check on a rebuild of release 3.0 (final DEF equal to c4's)
+without the static entry of ``LINK_TIMEOUT``. 3.1-a to 3.1-d are the layouts of release 3.1
+(``runs/release-3.1.rst``): 3.1-a was stopped at detailed routing for the clear of ``frame_blocked``
+at -42.27 ns, and pre100 read 3.1-b whole, with the bench of 3.0, and failed on 18 scan-enable pins'
+slew and one Metal2 spacing fault (the DRC column), which the ECO stage of 3.1-c mends. sig100-31c
+and sig110-31c read 3.1-c whole with ``--record`` (SIGNOFF PASS at both grades), shift-31c and
+mbist-31c the drop of the other two workloads, own-31c the own checks, extra-31c the extra DRC rules
+and ci-31 ``.ci/run`` on a clean clone beside those runs. views-31c failed the timing models' check,
+whose fix in the constraints gives 3.1-d. rec100-31 and rec110-31 are the whole sign-offs of 3.1-d
+with ``--record`` (SIGNOFF PASS at both grades), and the other rows of 200beda read 3.1-d.

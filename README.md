@@ -11,47 +11,50 @@ grade.
 
 ![layout](doc/layout.png)
 
-The final GDS of release 3.0 (layout c4, [runs/release-3.0.rst](runs/release-3.0.rst)) with its pad
-ring, 77 bond pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py`. The spare
-cells, the scan-in gates and the self-test's registers are too small to show at this scale.
+The final GDS of release 3.1 (layout 3.1-d, [runs/release-3.1.rst](runs/release-3.1.rst)) with its
+pad ring, 77 bond pads and seal ring, drawn with the fill hidden by `scripts/gds_picture.py`. The
+spare cells, the scan-in gates and the self-test's registers are too small to show at this scale.
 
 ## Targets and results
 
-The main line is release 3.0: release 2.1 with a memory built-in self-test of the nine SRAMs (a
-March test through their BIST ports, started and read over SPI), signed off at both grades on one
-layout. Its figures come from the runs in the run column, all on the release layout c4: rec100 and
-rec110 are the whole sign-offs with `--record` on a clean clone of c568f5f, and the others are named
-in [runs/release-3.0.rst](runs/release-3.0.rst). Power is computed at the typical corner only and
-is an estimate.
+The main line is release 3.1: release 3.0 (the memory built-in self-test of the nine SRAMs) with
+three repairs, the `LINK_TIMEOUT` crossing into the link domain, the SPI frame reset across the
+release of `rst_n` and the end of truncation with `TRUNC_OFF` above `TRUNC_ON`, laid out anew and
+signed off at both grades on one layout. Its figures come from the runs in the run column, all on
+layout 3.1-d (final DEF 31846ccd..., GDS 33bd70ab...): rec100-31 and rec110-31 are the whole
+sign-offs with `--record` on commit 200beda, and the others are named in
+[runs/release-3.1.rst](runs/release-3.1.rst). Power is computed at the typical corner only and is an
+estimate. No release run with the release bars has been made for 3.1.
 
 | target | limit | 100.2 MHz | 110.22 MHz | run |
 |---|---|---|---|---|
-| SIGNOFF PASS, both grades on one layout, release bars | every check | PASS, 30 passed | PASS, 30 passed | rel30 (rec100, rec110: 29 passed with `--record`) |
-| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | rec100, rec110 |
-| memory self-test, full pass | done in exactly 70 N + 9 cycles, no flag | 71,689 cycles, flags 0 (`spi`) | same | rec100, rec110 |
-| memory self-test, diagnostics | each raises its own macro's flag alone | all 9 macros, and 8 cases that must change nothing | same | rec100, rec110 |
-| self-test fault classes on a faulty memory model | every injected fault found | 488 of 488 on each shape, 40 fault-free pass | - | own checks of c4 |
-| release 2.1's bench on the 3.0 RTL | every run passes | 12 of 12 | 12 of 12 | own checks of c4 |
-| coverage, lines and branches | at least 90% | 99.85%, 99.84% | 99.85%, 99.84% | rec100, rec110 |
-| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (28 of 30 by the design's own bench, which binds at a release) | 29 of 30, 19 of 20 (28 of 30 by the design's own bench) | rec100, rec110 |
-| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rec100, rec110 |
-| setup, every mode and corner, sign-off's cells | no negative slack; each class of `runs/speed-03.rst` within 0.05 ns of rel21; the test logic at least +0.25 ns | +0.140 ns (shift, `out_clk`) | +0.140 ns (shift, `out_clk`); func +0.479 ns; every class at or above rel21; the test logic +0.963 ns | rec100, rec110, mbist-02 |
-| setup and hold by the kit's 0.1.4 cells at 9.072 ns | no negative slack | - | func +0.427 ns, shift +0.112 ns, hold +0.110 ns (fast); output and bank reads above rel21's +0.293 and +0.373 ns | own checks of c4 |
-| hold, every mode and corner | no negative slack | +0.114 ns | +0.114 ns | rec100, rec110 |
-| sustained workload's power, the test idle | within 2% of rel21's 37.90 and 40.60 mW | 38.37 mW (+1.2%) | 41.08 mW (+1.2%) | rec100, rec110 |
-| static IR drop, sustained run | at most 1.6% at its power | 0.195% (2.33 mV) | 0.207% (2.48 mV) | rec100, rec110 |
-| static IR drop, shift workload | at most 1.6% at its power | 0.144% (1.72 mV) at 21.47 mW | same layout and test clock | shift31 |
-| static IR drop, self-test workload (all macros at once) | at most 1.6% at its power | - | 0.508% (6.09 mV) at 80.76 mW (typical corner, an estimate) | mbist31 |
-| core-domain skew, func | at most 0.6 ns | 0.453 ns at slow, 0.198 ns at fast | same layout | own checks of c4 |
-| hold buffers | under 8% of cell area | 3.69% | same layout | own checks of c4 |
-| scan | 16 chains within 5%, four groups | 389 to 390, shift simulation passes | same layout | own checks of c4 |
-| four-state check, RTL and netlists, the BIST enables and the test's gates included | no unknown after reset | pass | same | own checks of c4 |
-| global routing | no edge over capacity | 0 tracks | same layout | c4, rel30 |
-| utilization, placed cells and macros | 56% within one point placed | 56.33% placed, 57.32% routed | same layout | c4 |
-| die area | at most 7.7828 mm2 (locked) | 7.7828 mm2 (2,789.76 um square) | same | rec100, rec110 |
-| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | rec100, rec110 |
-| the kit's extra DRC rules and antenna decks | clean | 863 rules 0 markers; antenna and stricter antenna deck 0 markers | same GDS | extra30, antenna30, strict30 |
-| bench time, twelve runs | at most 34 s alone at each period | 31.4 s by sign-off's count | 35.6 s and 48.7 s by sign-off's count, over the limit; 31.5 s of processor time one run at a time | alone100, alone110, alone110b |
+| SIGNOFF PASS, both grades on one layout | every check | PASS, 29 passed | PASS, 29 passed | rec100-31, rec110-31 |
+| function: bench, gate-level runs, rtl, equiv | every run | 17 of 17 bench items; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 | rec100-31, rec110-31 |
+| the three repairs | each case fails on 3.0 and passes on 3.1 | crossings check without the static entry: FAIL on 3.0, PASS (13 of 13); `links`, `spi`, `truncation` and `mixed` cases fail on the 3.0 RTL | same | cdc_before, rec100-31, rec110-31 |
+| memory self-test, full pass | done in exactly 70 N + 9 cycles, no flag | 71,689 cycles, flags 0 (`spi`) | same | rec100-31, rec110-31 |
+| self-test fault classes on a faulty memory model | every injected fault found | 488 of 488 on each shape, 40 fault-free pass | - | own checks of 3.1-d |
+| release 2.1's bench on the 3.1 RTL | every run passes | 12 of 12 (one step of `truncation` follows the 3.1 end of truncation) | 12 of 12 | own checks of 3.1-c (same RTL) |
+| coverage, lines and branches | at least 90% | 99.85%, 99.84% | 99.85%, 99.84% | rec100-31, rec110-31 |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (28 of 30 by the design's own bench, which binds at a release) | 29 of 30, 19 of 20 (28 of 30 by the design's own bench) | rec100-31, rec110-31 |
+| event, first staging read to last buffer write | at most 330 core cycles | 316 | 316 | rec100-31, rec110-31 |
+| setup, every mode and corner, sign-off's cells | no negative slack; each class of `runs/speed-03.rst` within 0.05 ns of rel21; the test logic at least +0.25 ns | +0.610 ns (shift) | +0.425 ns (func, `out_frame`); the test logic +1.007 ns; the packer 0.520 ns below rel21, the other classes at or above it | rec100-31, rec110-31 |
+| setup and hold by the kit's 0.1.4 cells at 9.072 ns | no negative slack | - | func +0.348 ns, shift +0.496 ns, hold +0.085 ns (fast); the output class above rel21's +0.293 ns | own checks of 3.1-d |
+| hold, every mode and corner | no negative slack | +0.128 ns | +0.128 ns | rec100-31, rec110-31 |
+| sustained workload's power, the test idle | within 2% of rel21's 37.90 and 40.60 mW | 38.69 mW (+2.1%, over) | 41.42 mW (+2.0%, over) | rec100-31, rec110-31 |
+| static IR drop, sustained run | at most 1.6% at its power | 0.195% (2.33 mV) | 0.206% (2.48 mV) | rec100-31, rec110-31 |
+| static IR drop, shift workload | at most 1.6% at its power | 0.154% (1.85 mV) at 21.19 mW | same layout and test clock | shift-31 |
+| static IR drop, self-test workload (all macros at once) | at most 1.6% at its power | - | 0.501% (6.01 mV) at 80.65 mW (typical corner, an estimate) | mbist-31 |
+| core-domain skew, func | at most 0.6 ns | 0.469 ns at slow, 0.216 ns at fast | same layout | own checks of 3.1-d |
+| hold buffers | under 8% of cell area | 3.29% | same layout | own checks of 3.1-d |
+| scan | 16 chains within 5%, four groups | 390 to 391, shift simulation passes | same layout | own checks of 3.1-d |
+| four-state check, RTL and netlists, the BIST enables and the test's gates included | no unknown after reset | pass | same | own checks of 3.1-d |
+| global routing | no edge over capacity | 0 tracks | same layout | 3.1-d |
+| utilization, placed cells and macros | 56% within one point placed | 56.34% placed, 57.43% routed | same layout | 3.1-d, rec100-31 |
+| die area | at most 7.7828 mm2 (locked) | 7.7828 mm2 (2,789.76 um square) | same | rec100-31, rec110-31 |
+| DRC with seal ring, fill and bond pads, and LVS | clean, no waiver | DRC 0, LVS clean | DRC 0, LVS clean | rec100-31, rec110-31 |
+| the kit's extra DRC rules and antenna decks | clean | extra rules, antenna deck and stricter antenna deck 0 markers each | same GDS | extra-31, antenna-31, strict-31 |
+| hand-off views and their checks | every view, both grades, three corners | built, checks pass | built, checks pass | views of 200beda |
+| bench time, twelve runs | at most 34 s alone at each period | not timed alone; 61.1 s by sign-off's count under load (3.0: 31.4 s alone) | not timed alone; 60.2 s under load (3.0: 35.6 s alone, over the limit) | rec100-31, rec110-31 |
 
 ## Releases
 
@@ -80,21 +83,31 @@ clone of c4663a8 with an empty `build/` and HOME and ran `.ci/run` (11.5 minutes
 both configurations with the release bars (30 checks passed each), and its final DEF and GDS equal
 c4's.
 
+Release 3.1 is the main line: 3.0 with three repairs and a new layout, 3.1-d. rec100-31 and
+rec110-31, one whole sign-off of each grade with `--record` on commit 200beda, gave **SIGNOFF PASS**
+at both grades (29 checks each), and their figures are in `runs/signoff.csv` (commit 5ab43e8). Every
+own check passed, `make views` built and checked the views, and `.ci/run` passed on a clean clone of
+2407e7c. Its release run with the release bars is still to be made, so it has no row above yet.
+
 ## Open items
 
-These are weak points of release 3.0, none of them a sign-off miss, each with its figures in
-[runs/mbist-02.rst](runs/mbist-02.rst) and [runs/release-3.0.rst](runs/release-3.0.rst).
+These are weak points of release 3.1, none of them a sign-off miss, each with its figures in
+[runs/release-3.1.rst](runs/release-3.1.rst).
 
+- No release run (`make signoff SIGNOFF_BARS=--release` and `make views` on a clean clone) has been
+  made for 3.1.
+- Sustained power is 2.1% above rel21 at 100.2 MHz (38.69 against 37.90 mW), outside the 2% that
+  release 3.0 held, with 3.5% more wire than 3.0's layout. At 110.22 MHz it is 41.42 mW (+2.0% against 40.60 mW, 0.01 mW over the 2%).
+- At 110.22 MHz the packer class (+0.970 ns) lies 0.520 ns below rel21's +1.490 ns, outside the 0.05 ns that release 3.0 held. Every slack is positive, and every other class is at or above rel21.
+- The bench misses its 34 s at 9.072 ns by sign-off's count (35.6 s alone on 3.0). The cases of 3.1
+  add about 1.9 s of processor time at 9.98 ns and 1.5 s at 9.072 ns, and the bench was not timed
+  alone on 3.1. Under the load of other runs sign-off read 61 s and more against its 40 s guide.
 - The survivor `evbuf.sv:235` (every bank read at each framer read) is caught only by the second
   bench, the bank monitor, which sign-off counts for mutants but not at a release, so the release
-  score is 28 of 30 by the design's own bench. The monitor reaches inside the design, which the
-  design's own bench may not.
-- The bench misses its 34 s at 9.072 ns by sign-off's count when it runs alone (35.6 s and 48.7 s in
-  two runs of the twelve side by side), though one run at a time takes 31.5 s of processor time;
-  at 9.98 ns it reads 31.4 s. Under the load of other runs sign-off notes 44 to 45 s against its
-  40 s guide.
-- The worst setup of all modes is now the `out_clk` port in shift and capture (+0.140 ns, +0.112 ns
-  by the kit's 0.1.4 cells), since the useful skew clocks the `out_clk` divider later.
+  score is 28 of 30 by the design's own bench.
+- The interface gives the least spacing between an event's check and the previous event's last
+  allocation only through the specification (five cycles), and does not say whether words that the
+  framer has read ahead count as sent.
 - The self-test's power and drop rest on the macros' typical Liberty views, and the test's area is
   about twice the plan's. The test logic's compare of a bank takes two cycles.
 - Carried over from release 2.1: no bench run reaching a kill or clear in an SP1 cycle, no at-speed
