@@ -149,8 +149,8 @@ The kit's extra DRC rules, its antenna deck and the stricter antenna deck of ``s
 closing`` found 0 markers each on the GDS of 3.1-d (extra-31, antenna-31, strict-31), as the extra rules did on 3.1-c (extra-31c).
 
 A clean clone of 2407e7c with an empty ``HOME`` and ``build/`` passed ``.ci/run`` in 25.4 minutes
-while sig110-31c and the own checks ran beside it. The commits after it change the constraints, the
-records and the documents.
+while sig110-31c and the own checks ran beside it, and a clean clone of 4e9d016, the commit of these
+records, passed it in 22.3 minutes with nothing else running.
 
 Open and not run
 ----------------

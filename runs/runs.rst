@@ -342,6 +342,7 @@ views-31      200beda  views, 3.1-d            n/a                n/a       chec
 extra-31      200beda  drc with extra rules    n/a                n/a       n/a                0        n/a       release-3.1.rst
 antenna-31    200beda  kit antenna deck        n/a                n/a       n/a                0        n/a       release-3.1.rst
 strict-31     200beda  stricter antenna deck   n/a                n/a       n/a                0        n/a       release-3.1.rst
+ci-31d        4e9d016  CI, clean clone         n/a                n/a       22.3 min           n/a      n/a       release-3.1.rst
 ============  =======  ======================  =================  ========  =================  =======  ========  ==============
 
 mbist-a (final DEF 8e8c7edd..., GDS ef55a444...) left 165 tracks over capacity after the router's

@@ -87,7 +87,7 @@ Release 3.1 is the main line: 3.0 with three repairs and a new layout, 3.1-d. re
 rec110-31, one whole sign-off of each grade with `--record` on commit 200beda, gave **SIGNOFF PASS**
 at both grades (29 checks each), and their figures are in `runs/signoff.csv` (commit 5ab43e8). Every
 own check passed, `make views` built and checked the views, and `.ci/run` passed on a clean clone of
-2407e7c. Its release run with the release bars is still to be made, so it has no row above yet.
+4e9d016 in 22.3 minutes. Its release run with the release bars is still to be made, so it has no row above yet.
 
 ## Open items
 
